@@ -1,0 +1,484 @@
+..
+   ===========================================================================
+   interface.rst
+   Ports, registers and transfer rules of IMARX
+   ===========================================================================
+
+==========================
+IMARX interface datasheet
+==========================
+
+1. Overview
+===========
+
+IMARX receives 32 T1 or E1 links in up to 16 IMA groups and delivers the user cells of every
+group on one 64-bit cell bus. The core runs on ``core_clk`` (86.016 MHz). The AHB-Lite register
+bank runs on ``hclk`` (50 MHz), which is asynchronous to it. This document gives what can be
+seen at the ports of the top (``imarx``) and of the hardened partition (``imarx_partition``),
+and the register map. Internal structure is described in the specification.
+
+2. Top-level ports
+==================
+
+2.1 Port list
+-------------
+
+The ports of ``imarx`` are listed below. All inputs except the clocks and ``core_rst_n`` are
+sampled on the rising edge of their clock, and all outputs change after the rising edge of
+their clock.
+
+=============================  =====  =========  ==================================================
+Port                           Dir    Clock      Function
+=============================  =====  =========  ==================================================
+``core_clk``                   in     .          core clock, 11.625 ns
+``core_rst_n``                 in     async      core reset, active low, asserted asynchronously
+``hclk``                       in     .          fabric clock, 20 ns
+``hresetn``                    in     hclk       fabric reset, active low, released synchronously
+``link_data[255:0]``           in     core_clk   link bytes, link n on bits [8n+7:8n]
+``link_valid[31:0]``           in     core_clk   byte strobe, bit n for link n
+``cell_data[63:0]``            out    core_clk   cell bus word
+``cell_valid``                 out    core_clk   cell bus word valid
+``cell_first``                 out    core_clk   first word of a cell
+``cell_ready``                 in     core_clk   cell bus ready
+``hsel``                       in     hclk       AHB-Lite slave select
+``haddr[11:0]``                in     hclk       AHB-Lite address
+``htrans[1:0]``                in     hclk       AHB-Lite transfer type
+``hwrite``                     in     hclk       AHB-Lite write
+``hsize[2:0]``                 in     hclk       AHB-Lite transfer size
+``hwdata[31:0]``               in     hclk       AHB-Lite write data
+``hready``                     in     hclk       AHB-Lite ready of the previous transfer
+``hreadyout``                  out    hclk       AHB-Lite slave ready
+``hresp``                      out    hclk       AHB-Lite response, 1 is ERROR
+``hrdata[31:0]``               out    hclk       AHB-Lite read data
+``irq``                        out    hclk       interrupt, active high level
+``scan_en``                    in     .          scan shift enable, 0 in functional mode
+``test_mode``                  in     .          test mode, 0 in functional mode
+``scan_in[20:0]``              in     .          scan chain inputs
+``scan_out[20:0]``             out    .          scan chain outputs
+=============================  =====  =========  ==================================================
+
+2.2 Scan chains
+---------------
+
+The scan chains are listed below. In the RTL the scan outputs are tied low. The chains are
+stitched during implementation, and shift only with ``test_mode`` and ``scan_en`` high.
+
+==============  ========================================
+Chain           Registers
+==============  ========================================
+0 to 15         partition p, chain c is number 4p + c
+16 to 19        core-domain registers of the top
+20              fabric-domain registers of the top
+==============  ========================================
+
+3. Link ports
+=============
+
+Link n (0 to 31) delivers one byte on ``link_data[8n+7:8n]`` in every ``core_clk`` cycle in
+which ``link_valid[n]`` is high. Bytes may arrive in every cycle. The byte stream is a sequence
+of 53-octet ATM cells with no fixed alignment to ``link_valid``. The first transmitted bit of a
+byte is bit 7.
+
+3.1 Cell delineation
+--------------------
+
+Delineation follows ITU-T I.432. The header error control octet (HEC) is the CRC-8 of the four
+header octets with the generator x^8 + x^2 + x + 1, register starting at zero, bit 7 of the
+first octet first, and the result added to 0x55.
+
+===========  =====================================================  ================
+State        Exit condition                                         Next state
+===========  =====================================================  ================
+HUNT         a correct HEC at any octet position                    PRESYNC
+PRESYNC      6 more correct HECs, one cell apart                    SYNC
+PRESYNC      one incorrect HEC                                      HUNT
+SYNC         7 consecutive incorrect HECs                           HUNT
+===========  =====================================================  ================
+
+In SYNC a single-bit header error is corrected, and the corrected header is delivered.
+Correction follows the two modes of ITU-T I.432. In correction mode, a cell with a single-bit
+error is corrected and the engine enters detection mode. A cell with a multi-bit error is
+discarded and the engine enters detection mode. In detection mode every errored header is
+discarded, and a correct header returns the engine to correction mode. A discarded cell in
+SYNC still takes a ring slot (section 3.3), tagged as errored.
+
+The 48 payload octets are descrambled with the self-synchronising polynomial x^43 + 1. The
+descrambler runs over the serial payload bits only, bit 7 of each octet first, from PRESYNC on,
+with its 43-bit history cleared at reset and at entry to HUNT. Headers are not scrambled.
+``LINK_CONFIG.DESCRAMBLE`` turns descrambling off.
+
+3.2 IMA frame tracking
+----------------------
+
+ICP and filler cells (ATM Forum IMA 1.1) have the header 0x00 0x00 0x00 0x0B (VPI 0, VCI 0,
+PTI 101, CLP 1). The payload octets that IMARX reads are listed below, numbered from 1.
+
+======  ============  ===========================================================
+Octet   Bits          Content
+======  ============  ===========================================================
+1       7:0           OAM label, 0x03
+2       7             cell ID, 1 for ICP and 0 for filler
+2       4:0           IMA link ID
+3       7:0           IMA frame sequence number (FSN), 0 to 255
+4       7:0           ICP cell offset, 0 to M - 1
+5       2:0           link stuff indication (LSI); 0 marks a stuff event
+47-48   9:0 of 47-48  CRC-10 (bits 1:0 of octet 47 and octet 48)
+======  ============  ===========================================================
+
+The CRC-10 uses the generator x^10 + x^9 + x^5 + x^4 + x + 1 over all 384 payload bits, register
+starting at zero, and a correct cell leaves a remainder of zero. A valid ICP cell has a correct
+CRC-10, the OAM label 0x03 and cell ID 1. A filler cell has the ICP header, the OAM label 0x03
+and cell ID 0. Every other cell is a user cell.
+
+The tracker sees only cells in delineation SYNC. It keeps the position k (0 to M - 1) and the
+frame sequence number F of each cell. The frame length M is set in ``LINK_CONFIG.M``.
+
+===========  =======================================================================  ========
+State        Exit condition                                                           Next
+===========  =======================================================================  ========
+HUNT         a valid ICP cell; k := its offset, F := its FSN                          PRESYNC
+PRESYNC      at the next expected ICP position, a valid ICP with the expected F, k    SYNC
+PRESYNC      at that position, any other cell                                         HUNT
+SYNC         at 2 consecutive expected ICP positions, any cell but a valid ICP        HUNT
+             with the expected F and k
+any          delineation leaves SYNC                                                  HUNT
+===========  =======================================================================  ========
+
+Every cell advances k by one, and k wraps from M - 1 to 0 with F incremented modulo 256. A
+valid ICP cell in SYNC or PRESYNC with LSI 0 is followed by a stuff cell, a repeat of the ICP.
+The stuff cell is discarded, does not advance k and takes no ring slot, and the ICP cell's tag
+carries the stuff flag.
+
+3.3 Ring slots
+--------------
+
+From the ICP cell that enters PRESYNC until the tracker returns to HUNT, every cell takes one
+slot of its link's ring of 146 slots, in order. Cells in HUNT take no slot. Each slot is seven
+64-bit words. Word 0 holds the four header octets (bits 63:32, the first octet in 63:56) and
+the ring tag (bits 31:0). Words 1 to 6 hold the 48 payload octets after descrambling, the first
+octet of each word in bits 63:56. Word 0 is written after words 1 to 6.
+
+The ring tag is listed below.
+
+=======  ===============  ======================================================
+Bits     Field            Meaning
+=======  ===============  ======================================================
+31:30    TYPE             0 user, 1 ICP, 2 filler, 3 errored (header discarded)
+29       STUFF            ICP cell followed by a stuff cell
+28       CRC_ERROR        ICP or filler with a wrong CRC-10
+27       CORRECTED        header corrected
+26:24    LINK             local link number, 0 to 7
+23:16    .                0
+15:8     FSN              frame sequence number F
+7:0      POSITION         position k in the frame
+=======  ===============  ======================================================
+
+A cell with the ICP header, OAM label 0x03 and a wrong CRC-10 is tagged ICP or filler by its
+cell ID, with CRC_ERROR set.
+
+4. Cell bus
+===========
+
+4.1 Transfer
+------------
+
+A word is transferred at a rising edge of ``core_clk`` at which ``cell_valid`` and
+``cell_ready`` are both high. Once ``cell_valid`` is high, it stays high and ``cell_data`` and
+``cell_first`` stay unchanged until the word is transferred. A cell is seven words, word 0 first
+with ``cell_first`` high. Words of one cell are sent in order, and ``cell_valid`` may be low
+between them. The bus carries at most one word every second cycle, which is one cell in 14
+cycles.
+
+4.2 Delivered cell
+------------------
+
+Only user cells are delivered. Words 1 to 6 are the ring's payload words. Word 0 holds the
+header in bits 63:32 and the delivery tag in bits 31:0, listed below.
+
+=======  ===========  ==========================================
+Bits     Field        Meaning
+=======  ===========  ==========================================
+31:28    GROUP        group number, 0 to 15
+27:23    LINK         link number, 0 to 31
+22:17    .            0
+16       CORRECTED    header corrected by delineation
+15:8     FSN          frame sequence number F
+7:0      POSITION     position k in the frame
+=======  ===========  ==========================================
+
+4.3 Order
+---------
+
+Within one group, cells leave in the order of (F, k, link number) among the ACTIVE members.
+This restores the order in which the far end distributed the cells over the links. The order
+between cells of different groups is not specified. The groups are served in turn, one slot
+of one group at a time.
+
+5. Groups and links
+===================
+
+5.1 Link states
+---------------
+
+Each link L (0 to 31, link l of partition p is L = 8p + l) has a state in ``LINK[L].STATE``.
+
+=====  ==========  ==================================================================
+Code   State       Meaning
+=====  ==========  ==================================================================
+0      IDLE        not a member, its ring is not read
+1      ADDING      member requested, waiting to be aligned with its group
+2      ACTIVE      member, its cells are read
+3      FAILED      skipped by the reader, removed at the group's next frame boundary
+=====  ==========  ==================================================================
+
+Writing ``LINK[L]`` with MEMBER 1 in IDLE takes the link to ADDING in group ``LINK[L].GROUP``.
+The field GROUP can only be changed in IDLE. A write that changes GROUP in any other state
+leaves GROUP unchanged.
+
+5.2 Adding a link
+-----------------
+
+A link in ADDING becomes ACTIVE only while its IMA frame state is SYNC.
+
+- When its group has no ACTIVE member, the link becomes ACTIVE when the next cell at position
+  0 is written into its ring. The group then starts at that cell's (F, 0).
+- Otherwise the link becomes ACTIVE at the group's next frame boundary into frame F', when its
+  ring holds the unread slot of (F', 0) and at most 136 unread slots from there. If it does
+  not, it stays ADDING and is tried again at the following boundary.
+
+5.3 Reading
+-----------
+
+The reader serves the active groups in turn, one slot at a time. For a group at (F, k) it reads
+the slot of position k of the next ACTIVE member in link order. After the last member it moves
+to k + 1, and after k = M - 1 to (F + 1, 0), which is the group's frame boundary. A slot's ring
+tag must show (F, k). A user cell is delivered. ICP, filler, errored and stuff-marked slots are
+dropped.
+
+When the next member's ring holds no unread slot, the group waits and the reader serves the
+other groups.
+
+5.4 Failure and removal
+-----------------------
+
+An ACTIVE link goes to FAILED, and the reader skips it from then on, for any reason below. The
+reason is kept in ``LINK[L].REASON``.
+
+=====  ===========  ===============================================================
+Code   Reason       Condition
+=====  ===========  ===============================================================
+1      DELINEATION  delineation leaves SYNC
+2      FRAME        IMA frame state leaves SYNC
+3      OVERFLOW     the ring holds 145 unread slots
+4      TAG          the tag of the slot read does not show the group's (F, k)
+5      STARVED      the group waits for this link's next slot while another member
+                    of the group holds 136 or more unread slots
+=====  ===========  ===============================================================
+
+At the group's next frame boundary, every FAILED link goes to IDLE, its MEMBER bit is cleared
+and ``IRQ_STATUS`` bit L is set. A group with no ACTIVE member left applies this at once.
+Writing MEMBER 0 to an ACTIVE link makes it leave at the next frame boundary, without an
+interrupt. Writing MEMBER 0 in ADDING returns the link to IDLE at once.
+
+5.5 Group state
+---------------
+
+``GROUP[g].ACTIVE`` is 1 while group g has an ACTIVE member. ``GROUP[g].FSN`` and
+``GROUP[g].POSITION`` give (F, k) of the slot that the group reads next.
+
+6. Register map
+===============
+
+6.1 Access rules
+----------------
+
+Registers are 32 bits wide and accessed as whole words. A transfer with ``hsize`` other than
+0b010, or with ``haddr[1:0]`` not zero, gets an ERROR response and has no effect. Reads of
+unused addresses return zero and writes to them are ignored. Bits not listed read zero.
+
+Fabric registers (0x000 to 0x0FF) answer with no wait state. Every other register is held in
+the core, and an access to it crosses to ``core_clk`` and back, with wait states. While
+``BRIDGE_STATUS.CORE_READY`` is 0, an access to a core register gets an ERROR response and has
+no effect. The response is a two-cycle ERROR as AMBA AHB-Lite requires.
+
+6.2 Map
+-------
+
+The registers are listed below. Access types are RW (read and write), RO (read only) and W1C
+(write 1 to clear).
+
+==========================  ======  ==========  =====  ===========================================
+Address                     Name    Domain      Type   Fields
+==========================  ======  ==========  =====  ===========================================
+0x000                       ID      fabric      RO     31:0 0x494D5258
+0x004                       BRIDGE  fabric      RO     0 CORE_READY, 1 IRQ_PENDING
+0x100                       CONTROL core        RW     0 ENABLE (reader and group state machine)
+0x104                       STATUS  core        RO     0 INIT_DONE
+0x108                       IRQ_    core        W1C    31:0 link L removed after a failure
+                            STATUS
+0x10C                       IRQ_    core        RW     31:0 enable of IRQ_STATUS bit L
+                            ENABLE
+0x110                       CELLS   core        RO     31:0 cells delivered, wraps
+0x140 + 4g                  GROUP   core        RW     1:0 M (0: 32, 1: 64, 2: 128, 3: 256);
+(g = 0..15)                                            RO: 15:8 FSN, 23:16 POSITION, 31 ACTIVE
+0x180 + 4L                  LINK    core        RW     3:0 GROUP, 4 MEMBER;
+(L = 0..31)                                            RO: 10:8 STATE, 14:12 REASON,
+                                                       23:16 unread slots
+0x800 + 0x200p + 4a         PART    partition   .      7:0 partition register a (section 6.3)
+(p = 0..3, a = 0..127)                          
+==========================  ======  ==========  =====  ===========================================
+
+All core registers reset to zero. ``IRQ_PENDING`` and ``irq`` are the OR of ``IRQ_STATUS`` and
+``IRQ_ENABLE`` bit by bit, as last reported by the core. The core reports it with every
+response and with an idle-time status poll, so ``irq`` follows a change in the core within 40
+``hclk`` cycles while the bus is idle.
+
+6.3 Partition registers
+-----------------------
+
+Each partition holds the 8-bit registers listed below for its links l = 0 to 7 (global link
+8p + l). Counters wrap at 256 and reset to zero.
+
+==========  ==============  =====  ====================================================
+a           Name            Type   Fields
+==========  ==============  =====  ====================================================
+0x00 + l    LINK_CONFIG     RW     0 ENABLE, 2:1 M (as GROUP.M), 3 DESCRAMBLE (reset 1)
+0x08 + l    LINK_STATUS     RO     1:0 delineation (0 HUNT, 1 PRESYNC, 2 SYNC),
+                                   3:2 IMA frame state (0 HUNT, 1 PRESYNC, 2 SYNC)
+0x10 + l    HEC_CORRECTED   RO     headers corrected
+0x18 + l    HEC_DISCARDED   RO     headers discarded in SYNC
+0x20 + l    ICP_ERRORS      RO     expected ICP positions without a valid matching ICP
+0x28 + l    STUFF_EVENTS    RO     stuff cells discarded
+0x30 + l    CELLS_WRITTEN   RO     ring slots written
+==========  ==============  =====  ====================================================
+
+With ENABLE 0 the link's bytes are ignored and its engine stays in HUNT.
+
+7. Resets
+=========
+
+7.1 Effect
+----------
+
+The effect of each reset is listed below.
+
+============================  ==========================================================
+Event                         Effect
+============================  ==========================================================
+``core_rst_n`` low            partitions, reader, group state machine and output buffer
+                              return to reset; core registers return to their reset
+                              values; link bytes are ignored; ``cell_valid`` falls within
+                              3 ``core_clk`` cycles, and a cell in progress is abandoned
+after ``core_rst_n`` rises    the core writes all 64 words of the context table, then sets
+                              CORE_READY; core accesses before that get ERROR
+``hresetn`` low               AHB slave and bridge return to reset; ``hreadyout`` is high,
+                              ``hresp`` OKAY and ``irq`` low; the core keeps its state and
+                              configuration
+============================  ==========================================================
+
+The minimum lengths are listed below. Both clocks must run during a reset.
+
+===============  =============================
+Reset            Minimum low time
+===============  =============================
+``core_rst_n``   8 ``core_clk`` cycles
+``hresetn``      4 ``hclk`` cycles
+===============  =============================
+
+7.2 Access across a reset
+-------------------------
+
+A core-register write whose transfer is cut by either reset is applied either whole or not at
+all, never twice and never with other data. A core reset clears the configuration anyway. After
+``hresetn`` rises, a transfer in the first cycle is accepted. After a core reset, the first
+core access that gets OKAY sees the reset values.
+
+8. Requests that meet
+=====================
+
+The outcome where two requests meet on one address or resource is listed below.
+
+=================================================  ==================================================
+Requests                                           Outcome
+=================================================  ==================================================
+AHB write and a hardware update of one register    IRQ_STATUS: a bit set by hardware in the cycle of a
+in the same core cycle                             write that clears it stays set. LINK: a removal and
+                                                   a MEMBER write in one cycle apply the removal
+                                                   first, then the write
+two AHB transfers                                  served one at a time in bus order
+reader and queue writer on one bank                the reader wins; the writer waits a cycle
+reader and group state machine on the context      the reader goes first; the state machine waits
+table
+output buffer write and read                       writes take even cycles and reads odd ones; they
+                                                   never meet
+=================================================  ==================================================
+
+9. Partition ports
+==================
+
+9.1 Port list
+-------------
+
+The ports of ``imarx_partition`` are listed below. All are on ``core_clk``, and every input and
+output is registered inside the partition.
+
+======================  =====  ==========================================================
+Port                    Dir    Function
+======================  =====  ==========================================================
+``core_clk``            in     core clock
+``core_rst_n``          in     synchronous reset, active low
+``link_data[63:0]``     in     link bytes, local link l on bits [8l+7:8l]
+``link_valid[7:0]``     in     byte strobes
+``rd_valid``            in     read request
+``rd_addr[12:0]``       in     bank (12:11) and row (10:0)
+``rd_data[63:0]``       out    read data
+``cfg_valid``           in     register request
+``cfg_write``           in     1 for a write
+``cfg_addr[7:0]``       in     register address a
+``cfg_wdata[7:0]``      in     write data
+``cfg_rdata[7:0]``      out    read data
+``cfg_ready``           out    request done
+``evt_valid``           out    cell event
+``evt_link[2:0]``       out    local link of the event
+``evt_code[2:0]``       out    event code
+``evt_data[7:0]``       out    event data
+``scan_en``             in     scan shift enable
+``test_mode``           in     test mode
+``scan_in[3:0]``        in     scan chain inputs
+``scan_out[3:0]``       out    scan chain outputs
+======================  =====  ==========================================================
+
+9.2 Ring address
+----------------
+
+Local link l uses bank l >> 1. Slot s (0 to 145), word w (0 to 6) is at row
+(l & 1) x 1022 + 7s + w. Rows 2044 to 2047 are unused.
+
+9.3 Read
+--------
+
+A read presented with ``rd_valid`` in cycle t returns the addressed word on ``rd_data`` in
+cycle t + 4, for that cycle only. Reads are accepted in every cycle and never wait.
+
+9.4 Configuration
+-----------------
+
+The top holds ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` until
+``cfg_ready``. The partition raises ``cfg_ready`` for one cycle between 2 and 4 cycles after
+``cfg_valid`` rises, with ``cfg_rdata`` valid in that cycle (zero for a write). The top lowers
+``cfg_valid`` in the next cycle. Addresses 0x80 to 0xFF read zero.
+
+9.5 Cell events
+---------------
+
+Each event is one cycle of ``evt_valid``. There is no back-pressure, and no event is lost. The
+events of one link leave in the order in which they occur. The event codes are listed below.
+
+=====  ===========  ==================================================================
+Code   Event        Data
+=====  ===========  ==================================================================
+0      WRITTEN      slot s, 0 to 145, whose word 0 has been written
+1      FRAME        F of the next WRITTEN slot of this link, sent when that slot is at
+                    position 0
+2      STATE        1:0 delineation state, 3:2 IMA frame state, after a change
+=====  ===========  ==================================================================
