@@ -100,7 +100,9 @@ Correction follows the two modes of ITU-T I.432. In correction mode, a cell with
 error is corrected and the engine enters detection mode. A cell with a multi-bit error is
 discarded and the engine enters detection mode. In detection mode every errored header is
 discarded, and a correct header returns the engine to correction mode. A discarded cell in
-SYNC still takes a ring slot (section 3.3), tagged as errored.
+SYNC still takes a ring slot (section 3.3), tagged as errored. A corrected header counts as an
+incorrect HEC towards the seven that end SYNC. The cell whose header is the seventh incorrect
+one is counted in HEC_DISCARDED and takes no slot.
 
 The 48 payload octets are descrambled with the self-synchronising polynomial x^43 + 1. The
 descrambler runs over the serial payload bits only, bit 7 of each octet first, from PRESYNC on,
@@ -127,7 +129,7 @@ Octet   Bits          Content
 
 The CRC-10 uses the generator x^10 + x^9 + x^5 + x^4 + x + 1 over all 384 payload bits, register
 starting at zero, and a correct cell leaves a remainder of zero. A valid ICP cell has a correct
-CRC-10, the OAM label 0x03 and cell ID 1. A filler cell has the ICP header, the OAM label 0x03
+CRC-10, the OAM label 0x03, cell ID 1 and an offset below M. A filler cell has the ICP header, the OAM label 0x03
 and cell ID 0. Every other cell is a user cell.
 
 The tracker sees only cells in delineation SYNC. It keeps the position k (0 to M - 1) and the
@@ -147,7 +149,8 @@ any          delineation leaves SYNC                                            
 Every cell advances k by one, and k wraps from M - 1 to 0 with F incremented modulo 256. A
 valid ICP cell in SYNC or PRESYNC with LSI 0 is followed by a stuff cell, a repeat of the ICP.
 The stuff cell is discarded, does not advance k and takes no ring slot, and the ICP cell's tag
-carries the stuff flag.
+carries the stuff flag. This holds for the ICP cell that ends HUNT too. The cell that sends the
+tracker back to HUNT keeps its slot.
 
 3.3 Ring slots
 --------------
@@ -242,9 +245,12 @@ A link in ADDING becomes ACTIVE only while its IMA frame state is SYNC.
 
 - When its group has no ACTIVE member, the link becomes ACTIVE when the next cell at position
   0 is written into its ring. The group then starts at that cell's (F, 0).
-- Otherwise the link becomes ACTIVE at the group's next frame boundary into frame F', when its
-  ring holds the unread slot of (F', 0) and at most 136 unread slots from there. If it does
-  not, it stays ADDING and is tried again at the following boundary.
+- Otherwise the link becomes ACTIVE at the group's next frame boundary into frame F'. Its read
+  slot is then the slot of (F', 0), known from the link's latest cell at position 0. When the
+  link is ahead, that slot must still be unread with at most 136 unread slots from there. When
+  the link is behind by less than one frame, the slot is not written yet, and the group waits
+  for it as for any member without an unread slot. A link that is further behind, or too far
+  ahead, stays ADDING and is tried again at the following boundary.
 
 5.3 Reading
 -----------
