@@ -1,0 +1,62 @@
+# ============================================================================
+# place.tcl
+# Top global and detailed placement, trial route
+# ============================================================================
+
+source flow/imarx/setup.tcl
+
+set step $::env(PLACE_STEP)
+set inputs {global 2_pdn detailed 3_gplace route 3_dplace}
+read_db $out/[dict get $inputs $step].odb
+read_top_views slow
+read_checked_sdc $sdc
+source $kit_dir/setRC.tcl
+
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pad_wide_cells
+
+switch $step {
+    global {
+        # ------------------------------------------------------------------
+        # Global placement
+        # ------------------------------------------------------------------
+        global_placement -timing_driven -routability_driven -density $place_density
+        write_db $out/3_gplace.odb
+        save_picture $out/3_gplace.png placement
+        set upper [lindex [[[ord::get_db_block] findInst u_partition0] getLocation] 1]
+        set notch_x [[odb::dbDoubleProperty_find [ord::get_db_block] imarx_notch_x] getValue]
+        save_picture $out/3_gplace_t.png placement \
+            [list 1650 [expr {[ord::dbu_to_microns $upper] - 400}] [expr {$notch_x + 400}] \
+                [expr {[ord::dbu_to_microns $upper] + 700}]]
+    }
+    detailed {
+        # ------------------------------------------------------------------
+        # Repair and legalisation
+        # ------------------------------------------------------------------
+        estimate_parasitics -placement
+        repair_design
+        detailed_placement
+        optimize_mirroring
+        check_placement -verbose
+        global_connect
+        check_supplies {VDD VSS}
+        check_unconstrained 0
+        estimate_parasitics -placement
+        report_worst_slack -max
+        report_tns
+        report_design_area
+        write_db $out/3_dplace.odb
+        save_picture $out/3_dplace.png placement
+    }
+    route {
+        # ------------------------------------------------------------------
+        # Trial global route
+        # ------------------------------------------------------------------
+        global_route -allow_congestion -congestion_iterations 30 -verbose \
+            -congestion_report_file $out/route_trial_congestion.rpt
+        save_picture $out/route_trial_congestion.png congestion
+    }
+}

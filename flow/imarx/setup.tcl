@@ -1,0 +1,68 @@
+# ============================================================================
+# setup.tcl
+# Top settings by flow stage
+# ============================================================================
+
+set design     imarx
+set out        build/imarx
+set macros     {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set partition  build/imarx_partition
+set netlist    $out/synth.v
+set sdc        constraints/imarx_func.sdc
+if {[info exists ::env(SDC)]} {
+    set sdc $::env(SDC)
+}
+
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/grid.tcl
+
+set threads 8
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}
+set_thread_count $threads
+
+proc read_top_views {corner} {
+    global macros partition
+    read_kit_libs $corner $macros
+    read_liberty $partition/imarx_partition_$corner.lib
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Partitions stand 20.16 um inside the north and east edges and 40.32 um
+# inside the west and south edges, where the links enter: each partition's
+# 72 link registers of the top stand between the die pins and the partition's
+# link pins, and 40.32 um holds ten rows of them and twice the tracks along
+# the edge.  Partitions sit on multiples of the strap pitch in x and of the
+# 1.68 um reserved-track period in y.  P0 and P1 face across a 38.64 um
+# channel, the largest multiple of 1.68 within 40 um.
+set edge_margin       20.16
+set link_margin       40.32
+set facing_channel    38.64
+set lower_column_min  200.0
+set channel_min       20.0
+set channel_max       40.0
+set upper_width       850.0
+set strip_height      80.64
+set partition_halo    1.92
+set macro_halo        10.08
+
+# Upper part of T, from south to north: output stage and capture registers
+# below the output buffer, the reader band between the two SRAMs, the
+# context table, then the AHB logic up to the north edge
+set corner_zone       60.48
+set reader_band       120.96
+
+# ============================================================================
+# Placement and routing
+# ============================================================================
+set signal_layers     Metal2-TopMetal1
+set place_density     0.60
+
+# The top's own logic fills a few per cent of its rows, and its channels
+# and margins carry the partitions' interfaces, so Metal2 and Metal3 are
+# not derated for pin access as in the partition's band.
+set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -1,0 +1,64 @@
+# ============================================================================
+# place.tcl
+# Partition global and detailed placement, trial route
+# ============================================================================
+
+source flow/imarx_partition/setup.tcl
+
+set step $::env(PLACE_STEP)
+set inputs {global 2_pdn detailed 3_gplace route 3_dplace}
+read_db $out/[dict get $inputs $step].odb
+read_kit_libs slow $macros
+read_checked_sdc $sdc
+source $kit_dir/setRC.tcl
+
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pad_wide_cells
+
+switch $step {
+    global {
+        # ------------------------------------------------------------------
+        # Global placement
+        # ------------------------------------------------------------------
+        # A first pass without pins sets the cells, the pins are then
+        # placed against them inside their edge segments, and the second
+        # pass places the cells against the final pins.
+        global_placement -skip_io -density $place_density
+        constrain_partition_pins
+        place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 0 \
+            -min_distance 1 -min_distance_in_tracks
+        global_placement -timing_driven -routability_driven -density $place_density
+        write_db $out/3_gplace.odb
+        save_picture $out/3_gplace.png placement
+    }
+    detailed {
+        # ------------------------------------------------------------------
+        # Repair and legalisation
+        # ------------------------------------------------------------------
+        estimate_parasitics -placement
+        repair_design
+        detailed_placement
+        optimize_mirroring
+        check_placement -verbose
+        global_connect
+        check_supplies {VDD VSS}
+        check_unconstrained
+        estimate_parasitics -placement
+        report_worst_slack -max
+        report_tns
+        report_design_area
+        write_db $out/3_dplace.odb
+        save_picture $out/3_dplace.png placement
+    }
+    route {
+        # ------------------------------------------------------------------
+        # Trial global route
+        # ------------------------------------------------------------------
+        global_route -allow_congestion -congestion_iterations 30 -verbose \
+            -congestion_report_file $out/route_trial_congestion.rpt
+        save_picture $out/route_trial_congestion.png congestion
+    }
+}

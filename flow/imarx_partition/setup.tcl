@@ -1,0 +1,92 @@
+# ============================================================================
+# setup.tcl
+# Partition settings by flow stage
+# ============================================================================
+
+set design  imarx_partition
+set out     build/imarx_partition
+set macros  {RM_IHPSG13_1P_2048x64_c2_bm_bist}
+set netlist $out/synth.v
+set sdc     constraints/imarx_partition_func.sdc
+if {[info exists ::env(SDC)]} {
+    set sdc $::env(SDC)
+}
+
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/grid.tcl
+
+set threads 8
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}
+set_thread_count $threads
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Width, from west to east: link column, two banks with a 20.16 gap (two
+# halos), one halo and the port column.  The link column carries 72 link
+# wires upright on Metal2 and Metal4; at the routing adjustments below it
+# holds 2.5 wires a micron, so 72 wires need 28.8 um plus the part of the
+# gcell that overlaps the bank.  The width of 1711.20 leaves 39.84 um for the
+# P2/P3 channel at 24 strap pitches, and 1720.80 would leave only 30.24.
+set west_column   40.32
+set bank_gap      20.16
+set macro_halo    10.08
+set east_column   71.68
+set die_width     1711.20
+
+# Band height: planned cells at 52% of the area that can hold cells.  The
+# planned figure stands in only while the netlist is a port stub.  The die
+# height is a multiple of 15.12, the least common multiple of the 1.68 um
+# reserved-track period and the 3.78 um row, so that the banks stand flush
+# with both edges of the core and the reserved tracks align in R0 and MX.
+set target_utilisation  0.52
+set planned_cell_area   393100
+set scan_growth_per_flop 15.0
+set repair_growth        1.18
+set height_step          15.12
+
+# Pins: links on the south edge inside the link column, the rest on the
+# east edge, from the north corner down
+set port_span     130.0
+set port_margin   2.0
+
+proc constrain_partition_pins {} {
+    global west_column port_span port_margin
+    set block  [ord::get_db_block]
+    set height [ord::dbu_to_microns [[$block getDieArea] dy]]
+    set links {}
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        if {[string match link_* $name]} {
+            lappend links $name
+        } else {
+            lappend ports $name
+        }
+    }
+    set_io_pin_constraint -pin_names $links -region bottom:0-$west_column
+    set_io_pin_constraint -pin_names $ports \
+        -region right:[expr {$height - $port_span}]-[expr {$height - $port_margin}]
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+# TopMetal1 straps are the supply pins: 23 VDD straps from 53.04 um at the
+# strap pitch, and a VSS strap half a pitch after each VDD strap but the
+# last, symmetric about the vertical centre line.  The first Metal4 stripe
+# stands clear of the link column.
+set strap_first       53.04
+
+# ============================================================================
+# Placement and routing
+# ============================================================================
+set signal_layers     Metal2-Metal5
+set place_density     0.62
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
