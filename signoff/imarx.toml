@@ -3,10 +3,144 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/imarx.limits.toml"
-design  = "designs/imarx.json"
+include  = "signoff/imarx.limits.toml"
+design   = "designs/imarx.json"
+patience = 2
+
+[vars]
+partition_views = "build/imarx_partition"
 
 [files]
 synth = "build/imarx/synth.v"
 odb   = "build/imarx/final.odb"
 gds   = "build/imarx/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/imarx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/imarx_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# Fabric reset, timed as an AHB-Lite input
+[[timing.port]]
+name     = ["hresetn"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 10.0]
+
+# Functional ports keep their budgets in shift mode
+[[timing.port]]
+name     = ["link_data*", "link_valid*"]
+modes    = ["shift"]
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name     = ["cell_ready"]
+modes    = ["shift"]
+input_ns = [0.0, 5.8]
+
+[[timing.port]]
+name      = ["cell_data*", "cell_valid", "cell_first"]
+modes     = ["shift"]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name     = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes    = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["hreadyout", "hresp", "hrdata*", "irq"]
+modes     = ["shift"]
+output_ns = [0.0, 9.0]
+
+# Scan data has nearly the whole cycle in functional mode, and a quarter of the
+# cycle on each side in shift mode
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Bank memory inside each partition
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# Output buffer
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Context table
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Hardened partition. An early run may take its timing views from elsewhere
+# (-D partition_views=FOLDER).
+[[macro]]
+name = "imarx_partition"
+lef  = "build/imarx_partition/imarx_partition.lef"
+gds  = "build/imarx_partition/final.gds"
+lib  = { slow = "$partition_views/imarx_partition_slow.lib", typical = "$partition_views/imarx_partition_typ.lib", fast = "$partition_views/imarx_partition_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.fabric_request", "u_config_cdc.core_acknowledge", "core_ready"]
+reason = "four-phase request and acknowledge, and the core's ready flag, each through a two-stage imarx_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.held_poll", "u_config_cdc.held_write", "u_config_cdc.held_address", "u_config_cdc.held_wdata", "u_config_cdc.held_rdata", "u_config_cdc.held_irq"]
+reason = "held request and response, loaded only while the handshake is idle and read only after the synchronised request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously and released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses u_core_reset_sync, so the tester drives the core reset directly and holds it while shifting"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's five chains are stitched during implementation, and the RTL ties scan_out low"

@@ -9,6 +9,7 @@ package require json
 set design $::env(DESIGN)
 set out    $::env(OUT)
 file mkdir $out
+file delete -force $out/synth.v $out/synth_buffered.v $out/synth_stat.txt
 
 set channel [open designs/$design.json]
 set config  [json::json2dict [read $channel]]
@@ -22,12 +23,19 @@ set top [dict get $config top]
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# Kit memories come from their Liberty. Any other macro is a hardened block,
+# read from its RTL as a black box.
 read_liberty -lib $liberty
 set macro_args {}
+set blocks {}
 foreach macro [dict get $config macros] {
-    set view $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -lib $view
-    lappend macro_args -liberty $view
+    if {[string match RM_IHPSG13_* $macro]} {
+        set view $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+        read_liberty -lib $view
+        lappend macro_args -liberty $view
+    } else {
+        lappend blocks $macro
+    }
 }
 
 # Pads, tri-states, latches, delay and physical cells are never mapped. Scan
@@ -47,13 +55,21 @@ foreach cell $dont_use {
 # Read and elaborate
 # ----------------------------------------------------------------------------
 
-# The top takes the hardened partition as a black box
 set slang_args [list --top $top]
-if {$top ne "imarx_partition"} {
-    lappend slang_args --blackboxed-module imarx_partition
+foreach block $blocks {
+    lappend slang_args --blackboxed-module $block
 }
 read_slang {*}$slang_args {*}[dict get $config files]
 hierarchy -check -top $top
+
+# A hardened block is placed as it was built, so its instances carry no
+# parameters (read_slang passes the defaults on, and even a genvar)
+foreach block $blocks {
+    set dump [tee -q -s result.string dump t:$block]
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $dump] {
+        setparam -unset $name t:$block
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Generic synthesis, flat within the level

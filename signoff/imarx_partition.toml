@@ -1,0 +1,94 @@
+# ============================================================================
+# imarx_partition.toml
+# Sign-off configuration of the hardened partition
+# ============================================================================
+
+include = "signoff/imarx_partition.limits.toml"
+design  = "designs/imarx_partition.json"
+
+[files]
+synth = "build/imarx_partition/synth.v"
+odb   = "build/imarx_partition/final.odb"
+gds   = "build/imarx_partition/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/imarx_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/imarx_partition_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The top's share of each one-cycle path between the levels, kept in shift mode
+[[timing.port]]
+name     = ["link_data*", "link_valid*", "rd_valid", "rd_addr*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name     = ["core_rst_n"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["rd_data*", "cfg_rdata*", "cfg_ready", "evt_valid", "evt_link*", "evt_code*", "evt_data*"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 7.0]
+
+# Scan data in shift mode has half the cycle on each side
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 7.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the four chains are stitched during implementation, and the RTL ties scan_out low"
+
+# The partition's reset is synchronous, so test mode has nothing to bypass here.
+# The port stays so that every level has the same test interface.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode has no load inside the partition, whose reset is synchronous"
