@@ -268,7 +268,8 @@ other groups.
 -----------------------
 
 An ACTIVE link goes to FAILED, and the reader skips it from then on, for any reason below. The
-reason is kept in ``LINK[L].REASON``.
+reason is kept in ``LINK[L].REASON``, also in IDLE after the removal, until a write of MEMBER 1
+takes the link to ADDING and clears it.
 
 =====  ===========  ===============================================================
 Code   Reason       Condition
@@ -313,31 +314,32 @@ no effect. The response is a two-cycle ERROR as AMBA AHB-Lite requires.
 The registers are listed below. Access types are RW (read and write), RO (read only) and W1C
 (write 1 to clear).
 
-==========================  ======  ==========  =====  ===========================================
-Address                     Name    Domain      Type   Fields
-==========================  ======  ==========  =====  ===========================================
-0x000                       ID      fabric      RO     31:0 0x494D5258
-0x004                       BRIDGE  fabric      RO     0 CORE_READY, 1 IRQ_PENDING
-0x100                       CONTROL core        RW     0 ENABLE (reader and group state machine)
-0x104                       STATUS  core        RO     0 INIT_DONE
-0x108                       IRQ_    core        W1C    31:0 link L removed after a failure
+==========================  =======  ==========  =====  ===========================================
+Address                     Name     Domain      Type   Fields
+==========================  =======  ==========  =====  ===========================================
+0x000                       ID       fabric      RO     31:0 0x494D5258
+0x004                       BRIDGE   fabric      RO     0 CORE_READY, 1 IRQ_PENDING
+0x100                       CONTROL  core        RW     0 ENABLE (reader and group state machine)
+0x104                       STATUS   core        RO     0 INIT_DONE
+0x108                       IRQ\_    core        W1C    31:0 link L removed after a failure
                             STATUS
-0x10C                       IRQ_    core        RW     31:0 enable of IRQ_STATUS bit L
+0x10C                       IRQ\_    core        RW     31:0 enable of IRQ_STATUS bit L
                             ENABLE
-0x110                       CELLS   core        RO     31:0 cells delivered, wraps
-0x140 + 4g                  GROUP   core        RW     1:0 M (0: 32, 1: 64, 2: 128, 3: 256);
-(g = 0..15)                                            RO: 15:8 FSN, 23:16 POSITION, 31 ACTIVE
-0x180 + 4L                  LINK    core        RW     3:0 GROUP, 4 MEMBER;
-(L = 0..31)                                            RO: 10:8 STATE, 14:12 REASON,
-                                                       23:16 unread slots
-0x800 + 0x200p + 4a         PART    partition   .      7:0 partition register a (section 6.3)
-(p = 0..3, a = 0..127)                          
-==========================  ======  ==========  =====  ===========================================
+0x110                       CELLS    core        RO     31:0 cells delivered, wraps
+0x140 + 4g                  GROUP    core        RW     1:0 M (0: 32, 1: 64, 2: 128, 3: 256);
+(g = 0..15)                                             RO: 15:8 FSN, 23:16 POSITION, 31 ACTIVE
+0x180 + 4L                  LINK     core        RW     3:0 GROUP, 4 MEMBER;
+(L = 0..31)                                             RO: 10:8 STATE, 14:12 REASON,
+                                                        23:16 unread slots
+0x800 + 0x200p + 4a         PART     partition   .      7:0 partition register a (section 6.3)
+(p = 0..3, a = 0..127)
+==========================  =======  ==========  =====  ===========================================
 
 All core registers reset to zero. ``IRQ_PENDING`` and ``irq`` are the OR of ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` bit by bit, as last reported by the core. The core reports it with every
 response and with an idle-time status poll, so ``irq`` follows a change in the core within 40
-``hclk`` cycles while the bus is idle.
+``hclk`` cycles while the bus is idle. The unread field of ``LINK`` reads 0 unless the link is
+ACTIVE, and 0 while a link that joined behind its group has no unread slot.
 
 6.3 Partition registers
 -----------------------
@@ -470,9 +472,11 @@ cycle t + 4, for that cycle only. Reads are accepted in every cycle and never wa
 -----------------
 
 The top holds ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` until
-``cfg_ready``. The partition raises ``cfg_ready`` for one cycle between 2 and 4 cycles after
+``cfg_ready``. The partition raises ``cfg_ready`` for one cycle exactly 3 cycles after
 ``cfg_valid`` rises, with ``cfg_rdata`` valid in that cycle (zero for a write). The top lowers
-``cfg_valid`` in the next cycle. Addresses 0x80 to 0xFF read zero.
+``cfg_valid`` after ``cfg_ready``, not necessarily in the next cycle, and the partition accepts
+no new request until it has seen ``cfg_valid`` low. Addresses 0x38 to 0xFF read zero, and writes
+to them are ignored.
 
 9.5 Cell events
 ---------------
@@ -488,3 +492,5 @@ Code   Event        Data
                     position 0
 2      STATE        1:0 delineation state, 3:2 IMA frame state, after a change
 =====  ===========  ==================================================================
+
+Codes 3 to 7 are not used, so ``evt_code[2]`` is always 0.

@@ -25,7 +25,8 @@ every link in four SRAM banks. The top (``imarx``) reads the rings group by grou
 filler cells, and holds the link context table, the group state machine, the output buffer and
 the AHB-Lite register bank.
 
-The main figures are listed below.
+The main figures are listed below. Cell counts come from the first synthesis and areas from
+placement without parasitics, so both are estimates.
 
 ================================  ==============================================================
 Item                              Value
@@ -39,14 +40,16 @@ corners                           slow_1p08V_125C (setup, hold), fast_1p32V_m40C
                                   typ_1p20V_25C (power, IR drop)
 on-chip variation                 5% early and 5% late
 clock uncertainty                 setup 0.35 ns, hold 0.05 ns
-engines per partition             8 (parameter ``ENGINES``, legal 4 to 8)
+engines per partition             8, one for each link
 SRAM macros                       16 x 2048x64 in the partitions, 1 x 512x64 and 1 x 64x64 in
                                   the top
 ring per link                     146 cells of 7 words
-planned cells                     16,000 per partition, 12,000 in the top's own logic, about
-                                  76,000 placed
-partition                         1.71 x 1.66 mm at the planned cell area
-top outline                       L of about 5.47 x 3.41 mm, northeast 2.85 x 1.64 mm notched
+cells at first synthesis          17,124 per partition (5,426 flops, 77 clock gates), 28,224 in
+                                  the top's own logic (4,799 flops), against a plan of 16,000
+                                  and 12,000
+partition                         1,711.20 x 1,874.88 um
+top outline                       L of 5,492.64 x 3,848.88 um (about 5.49 x 3.85 mm), northeast
+                                  2,852.16 x 1,853.04 um notched
 reader latency                    6 cycles from issue to output-buffer write (limit 7)
 cell bus throughput               one cell per 14 ``core_clk`` cycles
 static IR drop                    2.0% in a partition plus 1.0% in the top, 3% (36 mV of 1.2 V)
@@ -54,6 +57,12 @@ static IR drop                    2.0% in a partition plus 1.0% in the top, 3% (
 
 The kit has no SRAM model at -40 C. Its fast SRAM model (1.32 V, -55 C) is used at the fast
 corner.
+
+At first synthesis the top's own logic has 2.35 times its planned cell count and the partition
+7% more than planned, which is a deviation from the plan. Most of the top's excess is the per-link state of the
+reader (two 10-bit up and down counters, two saturating counters and their comparators for each
+of 32 links) and the 32-to-1 multiplexers of the group state machine. The partition's outline
+and the top's outline follow the synthesised area (section 8.1).
 
 2. Data flow and units
 ======================
@@ -79,57 +88,52 @@ read and no buffer space. The output stage sends the buffered cells on the cell 
 2.2 Units
 ---------
 
-The units are listed below, one module to a file. Units marked preliminary are described in this
-document by the decisions that their RTL follows.
+The units are listed below, one module to a file, with the instances that hold them.
 
-==============================  =========  ==========================================  ===========
-File (``rtl/``)                 Level      Function                                    Status
-==============================  =========  ==========================================  ===========
-``imarx.v``                     top        partitions, read port registers, core       preliminary
-                                           reset pipeline, scan wiring
-``imarx_group_reader.v``        top        14-cycle window, look-ahead, tag check,     preliminary
-                                           data reads, unread counts, overflow and
-                                           starvation
-``imarx_context_table.v``       top        64x64 SRAM, read-modify-write with bypass,  preliminary
-                                           initialisation after reset
-``imarx_group_fsm.v``           top        addition and removal of links at frame      preliminary
-                                           boundaries, link and group state
-``imarx_output_buffer.v``       top        512x64 SRAM, 73 cell slots, cell bus stage  preliminary
-                                           with skid registers
-``imarx_ahb_regs.v``            top        AHB-Lite slave, ID and BRIDGE, fabric side  preliminary
+==============================  =========  ==========================================  ===================================
+File (``rtl/``)                 Level      Function                                    Instances
+==============================  =========  ==========================================  ===================================
+``imarx.v``                     top        reset synchroniser and pipeline,            ``imarx``
+                                           partitions, partition configuration bus,
+                                           unused-address answer, ``core_ready``
+``imarx_group_reader.v``        top        event capture, per-link counts, 14-cycle    ``u_group_reader``
+                                           window, look-ahead, tag check, move queue,
+                                           data reads
+``imarx_context_table.v``       top        64x64 SRAM, port priority, read register,   ``u_context_table``
+                                           bypass, initialisation after reset
+``imarx_group_fsm.v``           top        link records, failures, starts, joins,      ``u_group_fsm``
+                                           removal, core registers 0x100 to 0x1FF
+``imarx_output_buffer.v``       top        512x64 SRAM ring of 73 cells, skid          ``u_output_buffer``
+                                           registers, cell bus registers
+``imarx_ahb_regs.v``            top        AHB-Lite slave, ID and BRIDGE, fabric side  ``u_ahb_regs``
                                            of the crossing
-``imarx_config_cdc.v``          top        request and acknowledge crossing, held      preliminary
-                                           registers, core state into ``hclk``
-``imarx_partition.v``           partition  eight links, four banks, bank select and    preliminary
-                                           ``rd_data`` register
-``imarx_link_input.v``          partition  link port registers, time-slot selection    preliminary
-                                           when ENGINES is below 8
-``imarx_cell_delineation.v``    partition  HEC hunt, presync, sync, header             preliminary
+``imarx_config_cdc.v``          top        request and acknowledge crossing, held      ``u_config_cdc``
+                                           registers, ``core_ready`` into ``hclk``
+``imarx_partition.v``           partition  engines, bank SRAMs, read path, port        ``u_partition0`` to ``u_partition3``
+                                           registers
+``imarx_link_input.v``          partition  link port registers, ENABLE mask            ``u_link_input``
+``imarx_cell_delineation.v``    partition  HEC hunt, presync, sync, serial header      ``g_engine[i].u_cell_delineation``
                                            correction, descrambler
-``imarx_ima_frame_tracker.v``   partition  ICP, filler and stuff cells, CRC-10, F and  preliminary
-                                           k, link frame state, commit decision
-``imarx_queue_writer.v``        partition  packing into words, slot pointers,          preliminary
-                                           per-bank write queues
-``imarx_bank_port.v``           partition  bank arbitration (reader first), SRAM       preliminary
-                                           capture register
-``imarx_partition_regs.v``      partition  registers on the ``cfg_`` bus, counters,    preliminary
+``imarx_ima_frame_tracker.v``   partition  ICP, filler and stuff cells, CRC-10, F and  ``g_engine[i].u_ima_frame_tracker``
+                                           k, frame state, commit decision, ring tag
+``imarx_queue_writer.v``        partition  packing into words, ring pointers, rows     ``u_queue_writer``
+``imarx_bank_port.v``           partition  write queues, reader-first arbitration,     ``u_bank_port0`` to ``u_bank_port3``
+                                           SRAM capture register
+``imarx_partition_regs.v``      partition  ``cfg_`` port, link registers, counters,    ``u_partition_regs``
                                            event queues
-``imarx_sram_2048x64.v``        partition  bank SRAM wrapper                           written
-``imarx_sram_512x64.v``         top        output buffer SRAM wrapper                  written
-``imarx_sram_64x64.v``          top        context table SRAM wrapper                  written
-``imarx_clock_gate.v``          both       clock gate with test enable                 written
-``imarx_sync.v``                top        two-stage synchroniser                      written
-``imarx_reset_sync.v``          top        reset synchroniser with test bypass         written
-==============================  =========  ==========================================  ===========
+``imarx_sram_2048x64.v``        partition  bank SRAM wrapper                           ``u_sram0`` to ``u_sram3``
+``imarx_sram_512x64.v``         top        output buffer SRAM wrapper                  ``u_output_buffer.u_sram``
+``imarx_sram_64x64.v``          top        context table SRAM wrapper                  ``u_context_table.u_sram``
+``imarx_clock_gate.v``          partition  clock gate with test enable                 77 in each partition
+``imarx_sync.v``                top        two-stage synchroniser                      three in ``u_config_cdc``
+``imarx_reset_sync.v``          top        reset synchroniser with test bypass         ``u_core_reset_sync``
+==============================  =========  ==========================================  ===================================
 
-The instance names are fixed, because the floorplan finds the macros by them and by their
-master names. The top holds ``u_partition0`` to ``u_partition3``, ``u_group_reader``,
-``u_context_table`` (with ``u_sram``), ``u_group_fsm``, ``u_output_buffer`` (with ``u_sram``),
-``u_ahb_regs``, ``u_config_cdc`` and ``u_core_reset_sync``. The partition holds
-``u_link_input``, the engines ``g_engine[i].u_cell_delineation`` and
-``g_engine[i].u_ima_frame_tracker``, ``u_queue_writer``, ``u_bank_port0`` to ``u_bank_port3``,
-``u_partition_regs`` and the bank SRAMs ``u_sram0`` to ``u_sram3``, which are instantiated one by
-one without a generate loop. The top instantiates the partition without a parameter override.
+The floorplan finds the macros by these instance names and by their master names. The bank
+SRAMs ``u_sram0`` to ``u_sram3`` are instantiated one by one without a generate loop. The top
+instantiates the partition without a parameter override. The partition's ``ENGINES`` parameter
+(default 8) is present but not used, so every value gives the eight-engine partition. Sharing an
+engine between links by time slot is not built.
 
 2.3 Ring and differential delay
 -------------------------------
@@ -159,23 +163,45 @@ counted as cells.
 3. Partition
 ============
 
-.. note::
-
-   Preliminary. The partition RTL is being written to the decisions in this section.
-
 3.1 Link input and engines
 --------------------------
 
-With ``ENGINES`` at 8, every link has its own delineation engine and frame tracker, and every
-link port accepts a byte in every cycle. With ``ENGINES`` below 8, links share an engine by time
-slot, and a link port that shares an engine accepts at most one byte every second cycle. The
-parameter changes nothing else at the partition's ports.
+Every link has its own delineation engine and frame tracker, and every link port accepts a byte
+in every cycle. The link ports come from the top's pins with no register in the top, so the
+partition's port registers in ``u_link_input`` are the first stage of the link path. The ENABLE
+mask of ``LINK_CONFIG`` acts after the port register.
+
+The stages of the link path are listed below for a byte that is on ``link_data`` in cycle t.
+
+=========  =====================  ================================================================
+Cycle      Stage                  Registers loaded at the end of the cycle
+=========  =====================  ================================================================
+t          port                   ``u_link_input`` data and valid
+t + 1      window                 five-octet window (no reset) and its 8-bit remainder modulo
+                                  x^8 + x^2 + x + 1, updated octet by octet
+t + 2      delineation            state, position counter, HEC counts, descrambler history,
+                                  header register, payload octet
+t + 3      tracker and writer     CRC-10, ICP fields, assembly register (a word is complete at
+                                  payload octet 8n + 7), row
+t + 4      queue push             bank write queue entry
+t + 5 on   bank write             SRAM write in the first cycle in which the bank has no read
+=========  =====================  ================================================================
+
+The remainder of the window is updated with each octet and is not computed from the window. Until
+five octets have arrived after reset, the octet that leaves the window is taken as zero.
+
+When the last payload octet of a cell is on the port in cycle t, the tracker decides in t + 4,
+the commit and the tag are registered in t + 5, word 0 is pushed in t + 6 and written into the
+SRAM in t + 7 at the earliest. Its WRITTEN event enters the link's event queue in t + 9 at the
+earliest and reaches ``evt_valid`` in t + 10 at the earliest. A HEC octet on the port in cycle t
+changes the delineation state in t + 2, and the STATE event reaches ``evt_valid`` in t + 5 at the
+earliest.
 
 3.2 Delineation and frame tracking
 ----------------------------------
 
 The rules below complete the interface datasheet (Cell delineation, IMA frame tracking). The
-reference model follows them, and the committed vectors depend on them.
+reference model and the RTL follow them, and the committed vectors depend on them.
 
 +------------------+-------------------------------------------------------------------------------+
 | Point            | Rule                                                                          |
@@ -198,18 +224,48 @@ reference model follows them, and the committed vectors depend on them.
 | miscorrection    | The HEC has a distance of 4, so a 3-bit header error can be corrected into a  |
 |                  | wrong header and delivered, as ITU-T I.432 allows.                            |
 +------------------+-------------------------------------------------------------------------------+
+| valid ICP        | An ICP cell whose offset is M or more is not a valid ICP.                     |
++------------------+-------------------------------------------------------------------------------+
 | stuff cell       | Every valid ICP cell with LSI 0 that leaves the tracker in PRESYNC or SYNC    |
 |                  | drops the next cell, whatever it holds. This includes the ICP that ends HUNT  |
 |                  | and a valid ICP away from its expected position.                              |
 +------------------+-------------------------------------------------------------------------------+
-| return to HUNT   | The cell that sends the tracker back to HUNT keeps its slot and does not      |
-|                  | start a new hunt.                                                             |
+| return to HUNT   | A tracker decision uses the state at the cell's arrival. The cell that sends  |
+|                  | the tracker back to HUNT keeps its slot and does not start a new hunt.        |
 +------------------+-------------------------------------------------------------------------------+
-| event order      | The STATE event of a change that a cell causes comes before that cell's FRAME |
-|                  | and WRITTEN events.                                                           |
+| IMA state        | While delineation is not in SYNC, the IMA frame state reads HUNT in the same  |
+|                  | cycle, with no STATE event of its own.                                        |
++------------------+-------------------------------------------------------------------------------+
+| event order      | A link's events leave in the order of their instants. STATE is sent when the  |
+|                  | state changes, WRITTEN when word 0 is written, and FRAME just before its      |
+|                  | WRITTEN. In one cycle WRITTEN goes first. The STATE event of a change that a  |
+|                  | cell causes therefore comes before that cell's FRAME and WRITTEN, and a       |
+|                  | STATE that leaves SYNC at the next header can come before the WRITTEN of the  |
+|                  | cell committed just before it.                                                |
++------------------+-------------------------------------------------------------------------------+
+| ENABLE 0         | Bytes are dropped after the port register. Delineation goes to HUNT, the      |
+|                  | correction search stops and the tracker follows. A partly written slot is     |
+|                  | abandoned, and the ring pointers and counters keep their values.              |
++------------------+-------------------------------------------------------------------------------+
+| DESCRAMBLE 0     | Only the XOR is bypassed. The descrambler history still shifts.               |
++------------------+-------------------------------------------------------------------------------+
+| M reduced in     | k counts on to its old wrap, and the link hunts again at the next expected    |
+| traffic          | ICP position.                                                                 |
 +------------------+-------------------------------------------------------------------------------+
 
-3.3 Writing a cell
+3.3 Serial header correction
+----------------------------
+
+Single-bit header correction is a serial Meggitt search and not a parallel syndrome decoder over
+the 40 bits, which saves about 1,000 cells. On an incorrect HEC in SYNC and correction mode, the
+engine loads the syndrome. In each of the next 40 cycles the syndrome is multiplied by x and
+compared with x^39 modulo the generator, and the header register rotates by one bit, so the bit
+in error is inverted as it passes. The search ends 40 cycles after the HEC octet, long before the
+cell's 48 payload octets have arrived. The tracker samples the errored and corrected flags and the
+ICP header match at payload octet 47. ``HEC_CORRECTED`` and ``HEC_DISCARDED`` count such a cell
+when the search ends.
+
+3.4 Writing a cell
 ------------------
 
 Every cell that the delineation engine sees in SYNC is written speculatively into the next free
@@ -223,18 +279,19 @@ tracker decides one of two outcomes.
   the slot.
 
 Word 0 is therefore always the last word of a slot to be written. The CRC-10 of an ICP or filler
-cell is known only at the end of the cell, and the tag is final only then.
+cell is known only at the end of the cell, and the tag is final only then. The queue writer keeps
+the ring pointer of each link and fills the ``LINK`` field of the tag.
 
-3.4 Banks and arbitration
--------------------------
+3.5 Banks and write queues
+--------------------------
 
 A bank holds two links (interface datasheet, Ring address). Its bank port has a write queue of
-three words for each of the two links, between the queue writer and the SRAM. A read from the top
-always wins the bank, and the writer waits for a free cycle, taking the two queues in turn. No
-word and no event is ever dropped.
+two words for each of the two links, so four entries of 64 data bits, an 11-bit row and a word-0
+flag, each entry behind its own clock gate. A read from the top always wins the bank. Otherwise
+the two queues take turns when both are waiting. No word and no event is ever dropped.
 
 Two links at one byte per cycle write 7 words per 53 cycles each, so a bank must give its writer
-3.7 of every 14 cycles. The top's look-ahead limit (section 4.2) leaves at least 4. The bank
+3.7 of every 14 cycles. The top's look-ahead limit (section 4.3) leaves at least 4. The bank
 cycles of one 14-cycle window are listed below for the bank that holds the cell being moved.
 
 ======================================  ==========================  ===========
@@ -247,34 +304,92 @@ writer need, two links at full rate     .                           3.7
 ======================================  ==========================  ===========
 
 Cycles are counted at the reader's issue register. The bank sees each of them 2 cycles later,
-which changes no count.
+which changes no count. Every other bank is read only by look-ahead and leaves its writer at least
+7 cycles of 14.
 
-Every other bank is read only by look-ahead, on odd cycles, and leaves its writer at least 7
-cycles of 14.
+The queue depth of two words follows from the spacing of the free cycles. A simulation of one bank
+over every phase of two links at one byte per cycle, with random gaps and the writer held to cycles
+1, 5, 9 and 13 of each window, filled a link's queue to 2 words at most and kept a word waiting
+for 11 cycles at most. The depth has no margin beyond this. If the four free cycles of a window
+came together, 3 words would be needed, and an overflowing queue would corrupt a ring word
+without any report. The depth therefore depends on the look-ahead limit being spread over the
+window as in section 4.3.
 
-3.5 Read port
+3.6 Read port
 -------------
 
 The read path has four registers. The port register takes ``rd_valid`` and ``rd_addr`` (edge 1),
-the SRAM samples the address (edge 2), a capture register takes the SRAM output directly at the
-macro's pins with no logic before it (edge 3), and the ``rd_data`` register takes the output of
-the 4:1 bank select (edge 4). The latency is fixed at 4 cycles.
+and the bank decode and the read or write address select feed the SRAM, which samples the address
+(edge 2). A capture register takes the SRAM output directly at the macro's pins with no logic
+before it (edge 3), and the ``rd_data`` register takes the output of the 4:1 bank select (edge
+4). Both are clock-gated by the registered read flag. The latency is fixed at 4 cycles, and
+``rd_data`` keeps its value until the next read returns.
 
-3.6 Events and configuration
-----------------------------
+3.7 Events
+----------
 
-Each link has its own event queue, and the queues are served in round-robin order onto the
-``evt_`` port. A link produces at most a WRITTEN and a FRAME event per cell, and a cell takes 53
-cycles at full rate, so eight links need about 0.3 events per cycle and the port keeps up. STATE
-events follow state changes only. The configuration bus carries the partition registers of the
-interface datasheet (Partition registers) with the handshake given there (Configuration).
+Each link has an event queue of 4 entries of 6 bits (code and STATE value). The FRAME number is
+held once per link, because two FRAME events of one link are at least a cell apart. The longest
+burst of one link is 4 entries: an IMA STATE at the end of a cell, its FRAME and WRITTEN, and the
+two delineation STATE changes from SYNC to HUNT and from HUNT to PRESYNC at the next header.
+
+The queues are served round robin onto the ``evt_`` port, one event per cycle. The links above the
+last one granted come first, then the lowest, so a waiting link is served within 8 cycles. A
+FRAME and WRITTEN entry takes two grants of its link, FRAME (F) first and WRITTEN (s) later. The
+slot number s comes from a per-link slot counter (0 to 145) in the event logic, which advances
+with every WRITTEN and follows the writer's ring pointer, because the word-0 writes of a link are
+in commit order. A STATE event is sent whenever the pair of IMA and delineation states differs
+from that of the cycle before. Events are never merged. A link at one byte per cycle produces at
+most 2 events per 53 cycles, so eight links use at most 0.3 of the port.
+
+3.8 Counters
+------------
+
+The counters are 8 bits wide, wrap at 256 and reset to 0. They count the events listed below.
+
++-------------------+---------------------------------------------------------------------------+
+| Register          | Counts                                                                    |
++===================+===========================================================================+
+| ``HEC_CORRECTED`` | headers in SYNC with an incorrect HEC in correction mode whose syndrome   |
+|                   | is that of a single-bit error in any of the 40 bits                       |
++-------------------+---------------------------------------------------------------------------+
+| ``HEC_DISCARDED`` | headers in SYNC with an incorrect HEC that are not corrected, including   |
+|                   | the seventh, which ends SYNC                                              |
++-------------------+---------------------------------------------------------------------------+
+| ``ICP_ERRORS``    | cells in PRESYNC or SYNC at the expected ICP position that are not a      |
+|                   | valid ICP with the expected F and k, including the one that returns the   |
+|                   | tracker to HUNT                                                           |
++-------------------+---------------------------------------------------------------------------+
+| ``STUFF_EVENTS``  | cells discarded as the stuff cell after a valid ICP with LSI 0            |
++-------------------+---------------------------------------------------------------------------+
+| ``CELLS_WRITTEN`` | word-0 writes into the bank, at the same instants as WRITTEN              |
++-------------------+---------------------------------------------------------------------------+
+
+Each kind of counter has one incrementer, which serves the eight links in turn. An event sets a
+pending bit, and the count is updated at most 8 cycles later. Two events of one link's counter are at
+least 13 cycles apart, so none is lost.
+
+3.9 Configuration port
+----------------------
+
+The ``cfg_`` inputs are registered, and a request is accepted in the cycle after ``cfg_valid``
+is first seen. ``cfg_ready`` and ``cfg_rdata`` are high exactly 3 cycles after ``cfg_valid``
+rises. The port then waits until it sees ``cfg_valid`` low before it accepts another request.
+Writes return 0. Only bits 3:0 of ``LINK_CONFIG`` can be written, and reads of 0x38 to 0xFF
+return 0.
+
+3.10 Reset and clock gates
+--------------------------
+
+The partition registers its ``core_rst_n`` input once, like every other input, and uses the
+register as the synchronous reset of its control registers. Data registers (window, assembly,
+queue entries, capture, header, tag and ``rd_data``) have no reset. The 77 clock gates are
+those of the 8 header registers, the 8 assembly registers, the 16 bank-queue entries, the 4
+capture registers, ``rd_data`` and the 40 counters, and every one has its test enable driven by
+``scan_en``.
 
 4. Top
 ======
-
-.. note::
-
-   Preliminary. The top RTL is being written to the decisions in this section.
 
 4.1 Read pipeline
 -----------------
@@ -290,63 +405,123 @@ Edge   Register                                                      Place
 2      SRAM samples the address, reader before writer                partition
 3      capture register at the macro's pins                          partition
 4      4:1 bank select into the ``rd_data`` register                 partition
-5      capture register of ``rd_data``                               top
-6      output-buffer write (data read) or tag check (look-ahead)     top
+5      capture register of ``rd_data``, 4:1 partition select         top
+6      output-buffer SRAM samples the word (data read), or the       top
+       tag check result is registered (look-ahead)
 =====  ============================================================  ============
 
 The paths from edge 0 to 1 and from edge 4 to 5 each have a whole cycle for wire between the top
-and a partition, which is up to about 2.6 mm for ``u_partition3``.
+and a partition, which is up to about 2.6 mm for ``u_partition3``. One ``rd_addr`` register
+drives all four partitions, and ``rd_valid`` has one bit for each.
 
-4.2 Window and look-ahead
--------------------------
+4.2 Window
+----------
 
-The output buffer is single-ported, so the top runs a 14-cycle window. The use of each cycle is
-listed below.
+The output buffer is single-ported, so the top runs a 14-cycle window, counted by ``window``
+from 0 to 13. The use of each cycle is listed below, with the cycle counted when the issue
+register holds the read (edge 0).
 
-==========================  ==========================================  ==============================
-Cycle of the window         Output buffer                               Bank read issued
-==========================  ==========================================  ==============================
-0, 2, 4, 6, 8, 10, 12       write of the word read 6 cycles before      data read of word c/2 of the
-                                                                        cell being moved
-1, 5, 9, 13                 read for the cell bus                       look-ahead, never to the bank
-                                                                        of the data reads
-3, 7, 11                    read for the cell bus                       look-ahead, any bank
-==========================  ==========================================  ==============================
+==========================  ================================  ===========================================
+Cycle of the window         Output buffer pins                Issue register
+==========================  ================================  ===========================================
+0, 2, 4, 6, 8, 10, 12       read for the cell bus             data read of word c/2 of the cell moved in
+                                                              this window
+1, 3, 5, 7, 9, 11, 13       write of the word issued 5        look-ahead, limited in 1, 5, 9 and 13
+                            cycles before                     (section 4.3)
+==========================  ================================  ===========================================
 
 The reader moves at most one user cell per window, so the bus rate is one cell per 14 cycles. A
-look-ahead reads word 0 of a slot that is next in service order and returns its tag 6 cycles after
-issue. A slot whose tag shows a user cell at the expected (F, k) gets a cell slot of the output
-buffer reserved, and its seven data reads are issued on the even cycles of a following window. A
-dropped slot costs its look-ahead only. With up to seven look-aheads per window, the bus keeps its
-rate as long as one slot in seven is a user cell (one in three when every slot that follows is in
-the bank of the data reads), and any stall of the reader (context table, group change) is hidden
-by the look-ahead.
+cell is moved as follows.
 
-The look-ahead limit keeps the writer's share of the bank (section 3.4). In cycles 1, 5, 9 and
-13, no look-ahead goes to the bank that the window's data reads use. A window without data reads
-has no limit.
+- Cycle 10. The head of the move queue is taken for the next window if the output buffer has
+  room, and 7 words of the buffer are reserved. The entry is dropped if its link has left ACTIVE
+  with reason OVERFLOW, because its words may have been overwritten.
+- Cycle 11. The row of the slot's word 0 is computed.
+- Cycle 13. Word 0 is prepared and then issued in cycle 0. Word w is prepared in cycle 2w - 1 and
+  issued in cycle 2w.
+- Cycle 12 of the window that carries the data reads. The slot is finished (its link's unread
+  count falls by one) once word 6 has been issued.
 
-4.3 Tag check
--------------
+For word 0, bits 31:0 of the word written into the buffer are replaced by the delivery tag
+(group, global link, six zero bits, ring-tag bit 27 and ring-tag bits 15:0).
 
-A slot is read only after its WRITTEN event has reached the top, and WRITTEN is sent only when
-word 0 is in the bank, so a read never meets a slot that is still being written. The ring tag must
-show the group's (F, k), and only a slot of TYPE user is delivered. The delivery tag of word 0 is
-formed from the group, the global link number, the CORRECTED flag and (F, k).
+4.3 Look-ahead
+--------------
 
-4.4 Link state, overflow and starvation
----------------------------------------
+A look-ahead reads word 0 of the slot that is next in service order and checks its tag. It is
+decided in two steps, step A in an even cycle and step B in the following odd cycle, and the
+issue register takes it 4 cycles after step B. Its stages are listed below for a look-ahead
+issued in cycle c, which is odd.
 
-The top keeps for every link its unread count (one more for each WRITTEN event, one less for
-each slot that the reader finishes), its write slot, and its latest frame start (slot and F of
-the last FRAME event). The admission rule is given in the interface datasheet (Adding a link).
-At a boundary into F', a link whose latest frame start is F' + d (d of 0 or more) takes the read
-slot s - d x M modulo 146, where s is the frame start's slot, and joins when at most 136 slots
-from there are unread. A link whose latest frame start is F' - 1 takes the read slot s + M modulo
-146, which is not written yet. Its unread count is signed and starts at zero or below, and the
-group waits for it as for any member without an unread slot, with the STARVED rule in force. A
-link further behind stays ADDING. The arithmetic holds because every position takes exactly one
-slot from the entry to frame PRESYNC on.
+==============  ============================================================================
+Cycle           Action
+==============  ============================================================================
+c - 5, step A   For the group being served, find the first ACTIVE member at or above the
+                cursor, and the first member overall for position k + 1. Choose the next
+                group round robin among the ready groups (active, not at a boundary and not
+                waiting).
+c - 4, step B   Act on the candidate (listed below), update the group's (F, k) and cursor,
+                and load the next group.
+c - 3           The context table reads word L.
+c - 2           SRAM access (5.2 ns at the slow corner).
+c - 1           The slot comes from the table's register or bypass. The row is
+                (L & 1) x 1022 + 7 x slot, and the next read position is (slot + 1 modulo
+                146, and k + 1, or F + 1 and 0).
+c               The issue register drives ``rd_valid`` and ``rd_addr``, and the next read
+                position is written back into word L.
+c + 5           The top's capture register holds the word, and the tag is compared.
+c + 6           The result is registered and acted on (section 4.5).
+==============  ============================================================================
+
+Step B has four outcomes.
+
+- Boundary. When k = M - 1 and no member is left, the group moves to (F + 1, 0) and is held at
+  its boundary until the group state machine has done the boundary (section 4.7).
+- Skip. A member that is no longer ACTIVE is passed over.
+- Issue. The member has an unissued slot, fewer than 8 look-aheads and queued moves are
+  outstanding, and the bank limit does not apply.
+- Wait. The member has no unissued slot. The group waits until the next WRITTEN event of any of
+  its links, unless another member holds 136 or more unread slots, in which case the member
+  fails with STARVED.
+
+A dropped slot costs its look-ahead only. With seven look-aheads per window the bus keeps its
+rate while one slot in seven is a user cell, and one in three when every slot that follows is in
+the bank of the data reads. The look-ahead hides the reader's own stalls (context table, group
+change).
+
+The look-ahead limit keeps the writer's share of the bank (section 3.5). A step B in window cycle
+11, 1, 5 or 9, which issues in cycle 1, 5, 9 or 13, never issues to the bank (link bits 4:1) of
+the cell whose data reads that window carries. For step B in cycle 11 this is the next window's
+cell, which was chosen in cycle 10. A window without data reads has no limit.
+
+4.4 Per-link and per-group state
+--------------------------------
+
+The reader keeps the state listed below for every link. Counts are signed where a join can make
+them negative.
+
+==================  ========  =================================================================
+State               Bits      Content
+==================  ========  =================================================================
+last slot           8         slot of the last WRITTEN event
+frame, next         8, 1      F from the last FRAME event, and whether the next WRITTEN is a
+                              frame start
+since               9         slots since the latest frame start, that slot included,
+                              saturating
+fresh               1         the last WRITTEN slot was at position 0
+run                 8         slots written since the link last entered frame PRESYNC,
+                              saturating
+states              4         delineation and IMA frame state from STATE events
+unread              10        slots written and not yet finished by the reader
+unissued            10        slots written and not yet looked at
+==================  ========  =================================================================
+
+The unread and unissued counts move only while the link is ACTIVE. At a join they are loaded
+with the join count (section 4.6), plus the WRITTEN event of that cycle. Three flags are
+registered from them: a slot is available (unissued above 0), the link is full (unread of 136
+or more) and the link overflows (unread of 145 or more). For every group the reader keeps F, k,
+the cursor (0 to 32), the boundary flag and the waiting flag, which any WRITTEN event of one of
+the group's links clears.
 
 A link is failed with OVERFLOW when its unread count reaches 145. The writer always fills the
 slot after its last committed one. With 145 unread this is the last free slot. One more commit
@@ -358,63 +533,216 @@ ADDING) wraps without effect.
 A link is failed with STARVED when its group waits for that link's next slot while another member
 of the group holds 136 or more unread slots. Without the rule, a member that stops delivering
 bytes would block its group until every healthy member overflowed. The 9 slots between 136 and
-145 take at least 9 x 53 = 477 cycles to fill at full rate. While ``cell_ready`` is high, the
-reader comes back to a waiting group after serving the 15 other groups, which takes about
-15 x 14 = 210 cycles, so a healthy member never reaches OVERFLOW first.
+145 take at least 9 x 53 = 477 cycles to fill at full rate. A healthy member writes a slot at
+least every 53 cycles at full rate, and every WRITTEN of the group clears its waiting flag, so
+the waiting member is looked at again within 53 cycles plus one round of the other groups (at
+most 16 steps of 2 cycles). A healthy member therefore never reaches OVERFLOW first.
 
-4.5 Context table
+4.5 Tag check
+-------------
+
+A slot is read only after its WRITTEN event has reached the top, and WRITTEN is sent only when
+word 0 is in the bank, so a read never meets a slot that is still being written. The ring tag
+must show the group's (F, k). The result of a look-ahead is handled in one of three ways.
+
+- A matching tag of a user cell (TYPE 0 and STUFF 0) puts the slot into the move queue of 8
+  entries, and the cell is delivered.
+- A tag that does not match on an ACTIVE link fails the link with TAG.
+- Every other result is dropped, and the slot is finished.
+
+A result whose link has left ACTIVE since its look-ahead is dropped, except after STARVED, which
+only fails a link that has nothing left to read, so its earlier slots are still delivered.
+
+4.6 Joins
+---------
+
+The admission rule is given in the interface datasheet (Adding a link). The group state machine
+applies it at a group's boundary into frame F', after the reader has advanced F. For each link
+of the group in ADDING it takes a snapshot of the reader's state of that link (since, F, last
+slot, run and IMA state) and computes d = F_link - F' modulo 256, where F_link is the F of the
+link's latest frame start. The cases are listed below, with M the group's frame length.
+
+==========================  ===========================  ===================================
+d                           Unread count at the join     Condition
+==========================  ===========================  ===================================
+-1 (link behind)            since - M, zero or below     none
+0 to 4 (link ahead)         since + d x M                at most 136, and at most run
+other                       .                            the link stays ADDING
+==========================  ===========================  ===================================
+
+The link must be in IMA SYNC with since above 0. The read slot is (last slot + 1 - unread)
+modulo 146, which is the frame start's slot less d x M for a link ahead and the frame start's
+slot plus M for a link behind. The condition on run is the PRESYNC condition. The slot of
+(F', 0) must have been written since the link last entered frame PRESYNC, because only from
+there does every position take exactly one slot. A d of 5 or more always exceeds 136 at M = 32.
+
+A link behind starts with a count of zero or below. The group waits for it as for any member
+with no unread slot, and the STARVED rule applies. ``LINK.unread`` reads 0 while the count is
+not positive.
+
+The state machine writes word L of the context table and then, in one cycle, sets the link
+ACTIVE and loads the reader's counts. If any event of the link has arrived since the snapshot,
+the apply cycle included, it repeats the join from a new snapshot.
+
+A group with no ACTIVE member is started by a scan that visits one link per cycle and latches a
+start for a link in ADDING, in IMA SYNC and fresh, whose group is not active, while
+``CONTROL.ENABLE`` is 1. The start uses d = 0 at the link's own latest frame start and sets the
+group to (F, 0) and active. It therefore takes the link's latest frame start when the start task
+runs, which is the first position-0 cell after the request unless the state machine is busy for
+more than about one cell.
+
+4.7 Failure, removal and link writes
+------------------------------------
+
+Failures are applied to all links in parallel, only in ACTIVE, with the priority DELINEATION,
+FRAME, OVERFLOW, TAG, STARVED. A removal or register write in the same cycle acts on the state
+after the failure. The group state machine does one task at a time, in the priority order empty
+group (a scan over the 16 groups, one per cycle), boundary (flag set and no look-ahead of the
+group between step B and its result), start, register access.
+
+At a boundary, or at once for a group with no ACTIVE member, a FAILED link goes to IDLE with
+MEMBER 0 and its ``IRQ_STATUS`` bit set. An ACTIVE link that is leaving goes to IDLE with MEMBER
+0 and no interrupt. When no ACTIVE member is left, ``GROUP.ACTIVE`` goes to 0. An empty group is
+found within 16 cycles, and its removal follows as the next task.
+
+A ``LINK`` write is applied as listed below. MEMBER is always stored.
+
+==================  ======================================================================
+State               Write
+==================  ======================================================================
+IDLE                GROUP is taken. MEMBER 1 takes the link to ADDING and clears REASON.
+ADDING              MEMBER 0 returns the link to IDLE.
+ACTIVE, FAILED      MEMBER 0 marks the link as leaving at the next boundary.
+==================  ======================================================================
+
+REASON keeps its value in IDLE after a removal until the link is added again.
+
+4.8 Context table
 -----------------
 
-The context table is a 64x64 SRAM. Word L holds link L's read position (slot, F and k), and word
-32 + L its membership record (group, MEMBER, state and reason). The reader reads a word,
-updates it and writes it back, and a read of a word whose write is still in flight takes the
-new value from a bypass. The reader goes first, and the group state machine uses the cycles
-that the reader leaves. The SRAM output (5.2 ns at the slow corner) is taken into a register
-before any logic.
+The context table is a 64x64 SRAM. Its words are listed below. Bits 63:24 are written as zero
+and are not read.
 
-The SRAM is not cleared by reset. After every core reset the top writes all 64 words with their
-reset values, one per cycle, before the reader and the state machine start. ``STATUS.INIT_DONE``
-and ``core_ready`` rise when the last word is written.
+==============  ============  ===============================================================
+Word            Bits          Content
+==============  ============  ===============================================================
+L (0 to 31)     23:16         next slot to read
+                15:8          its F
+                7:0           its k
+32 + L          15:0          record in the ``LINK`` register layout (3:0 GROUP, 4 MEMBER,
+                              9:8 STATE, 14:12 REASON)
+==============  ============  ===============================================================
 
-4.6 Output buffer and cell bus
+Word L is written at the join and by every look-ahead. The SRAM serves, in order of priority,
+the initialisation, reader writes, reader reads and the group state machine. Reader reads fall in
+even cycles and reader writes in odd ones. The SRAM output (5.2 ns at the slow corner) goes into
+a register before any logic. A write to the word read in the cycle before replaces the stale
+word from a bypass register. This covers look-ahead n + 1 of the same link, which reads one
+cycle before look-ahead n writes back.
+
+The SRAM is not cleared by reset. After every core reset the top writes all 64 words with zero,
+one per cycle, before the reader and the state machine start. ``STATUS.INIT_DONE`` and
+``core_ready`` rise when the last word is written. A record change sets a dirty bit, and a
+background writer copies the record into word 32 + L.
+
+4.9 Output buffer and cell bus
 ------------------------------
 
-The output buffer is a 512x64 SRAM holding 73 cell slots of 7 words (511 rows). The reader
-reserves a cell slot before it issues the data reads of a cell, and it waits while none is free.
-The cell bus stage reads on odd cycles into a pair of skid registers, so a word already read
-when ``cell_ready`` falls is held and sent later. The SRAM output (6.4 ns) is taken into a
-register before any logic. The cell bus output registers take the output of the reset
-synchroniser as an asynchronous reset, so ``cell_valid`` falls within 3 cycles of a core reset.
+The output buffer is a 512x64 SRAM used as a ring of 511 words, which holds 73 cells. A cell's 7
+words are reserved when the move is taken in cycle 10, and the buffer has room while at most 504
+words are reserved. Reserved words are freed one at a time as they are read. Writes use the odd
+cycles and reads for the cell bus the even ones.
 
-4.7 Group state machine
------------------------
+A read is issued only when the skid registers can take every word in flight. The SRAM output
+(6.4 ns) goes into a register, then into a skid FIFO of 2 entries, then into the cell bus
+registers. ``cell_valid`` is held until the word is transferred and is then low for one cycle,
+so ``cell_ready`` is used only as the hold term of the ``cell_valid`` register. The transfer is
+registered before any other use, and ``CELLS`` counts the transfers of word 0.
 
-The group state machine adds and removes links at frame boundaries, as the interface datasheet
-gives (Groups and links). It learns of a group's frame boundary from the reader, when the group
-moves from (F, M - 1) to (F + 1, 0). It writes the membership records of the context table and
-keeps ``GROUP[g].ACTIVE``.
+``cell_valid`` and ``core_ready`` take the reset synchroniser's output as an asynchronous reset,
+so ``cell_valid`` falls at the assertion of ``core_rst_n``.
 
-4.8 Register bank and configuration crossing
---------------------------------------------
+4.10 Core registers
+-------------------
 
-All configuration is held in the core (the top's core registers and the partition registers) and
-is read back from there. The fabric side holds only ID and BRIDGE. An access to a core register
-crosses with a four-phase request and acknowledge. The fabric's held address and write-data
-registers and the core's held read-data register have no reset and are loaded only while their
-handshake is idle. The core side takes the held address and write data into its own registers
-in the cycle in which it accepts a request. It raises the acknowledge only while it still sees
-the request high.
+The core registers (0x100 to 0x1FF) are held in ``u_group_fsm``. The top routes the partition
+window of the register map to the ``cfg_`` bus of partition p with ``cfg_addr`` = {0,
+``haddr[8:2]``}, and answers every other core address with zero. A ``LINK`` read waits until
+the link's record is clean, reads word 32 + L and adds the unread field, which is 0 unless the
+link is ACTIVE and is clamped to 0 to 255. A bit of ``IRQ_STATUS`` set by a removal in the cycle
+of a write that clears it stays set.
 
-The core's reset state crosses into ``hclk`` as ``core_ready``, which is 0 from the assertion of
-the core reset until the context table has been written. While the fabric sees ``core_ready`` at
-0, core accesses get ERROR, a request in progress is abandoned with ERROR, and the fabric waits
-for the synchronised acknowledge to be low before its next request. After its own reset, the core
-side accepts a request only once it has seen the synchronised request low.
+A partition access takes 6 core cycles from the core request to the response. The top raises
+``cfg_valid`` in the cycle after the request, the partition answers 3 cycles after that, and the
+top registers ``cfg_ready`` and then the read data. ``cfg_valid`` falls 2 cycles after
+``cfg_ready``.
+
+4.11 Configuration crossing
+---------------------------
+
+All configuration is held in the core (the core registers and the partition registers) and is
+read back from there. The fabric side holds only ID and BRIDGE. ``u_ahb_regs`` answers ID and
+BRIDGE with no wait state, refuses a transfer with ``hsize`` other than 0b010 or ``haddr[1:0]``
+not zero with a two-cycle ERROR, reads other addresses below 0x100 as zero, and hands every
+address from 0x100 up to ``u_config_cdc``, holding ``hreadyout`` low until the crossing answers.
+
+An access to a core register crosses with a four-phase request and acknowledge. The fabric's held
+address and write-data registers and the core's held read-data and interrupt registers have no
+reset and are loaded only while their handshake is idle. The core side copies the held address
+and write data into its own registers in the cycle in which it accepts a request, and it raises
+the acknowledge only while it still sees the request high. Three ``imarx_sync`` instances carry
+the only synchronised bits: the request into ``core_clk``, and the acknowledge and
+``core_ready`` into ``hclk``.
+
+The steps of an access with an idle handshake are listed below, with Th = 20 ns, Tc = 11.625 ns
+and a core response D core cycles after the core request (D of 1 or more).
+
+======================  =======  ================================================================
+Edge                    Side     Action
+======================  =======  ================================================================
+E0                      fabric   address phase sampled, ``hreadyout`` 0
+E1                      fabric   held registers loaded with ``hwdata``
+E2                      fabric   request 1
+E2 + up to 3 Tc         core     request seen after two stages, accepted and copied, core
+                                 request pulse
++ D Tc                  core     core response
++ 1 Tc                  core     held read data and interrupt state loaded, acknowledge 1
++ up to 3 Th            fabric   acknowledge seen, ``hreadyout`` 1 with ``hrdata``, ``irq``
+                                 updated, request 0
++ up to 3 Tc            core     request seen low, acknowledge 0
++ up to 3 Th            fabric   acknowledge seen low, handshake idle
+======================  =======  ================================================================
+
+A status poll takes the same steps, with the acknowledge raised in the accept cycle and no core
+request. The fabric polls after 15 idle ``hclk`` cycles with no access waiting and the core
+ready. The resulting figures are listed below.
+
+==============================================  ==================================================
+Quantity                                        Value
+==============================================  ==================================================
+data phase of a core access, D = 1              7 to 8 ``hclk`` cycles
+data phase, larger D                            about 19 + 0.58 x (D - 1) ``hclk`` cycles at most
+extra wait behind a poll already started        up to 10.5 ``hclk`` cycles (7 Th + 6 Tc)
+D of a partition register                       6
+change of the core's interrupt state to         28.5 ``hclk`` cycles at most (25 Th + 6 Tc), bus
+``irq``                                         idle
+fall of ``core_ready`` to ERROR at the fabric   3 ``hclk`` cycles
+rise of ``hresetn`` to the first core request   3 ``hclk`` cycles
+==============================================  ==================================================
+
+The core's reset state crosses into ``hclk`` as ``core_ready``. It falls at the assertion of
+the core reset and rises when the context table has been written. While the fabric sees
+``core_ready`` at 0, core accesses get ERROR, a request in progress is abandoned with ERROR, and
+the fabric waits for the synchronised acknowledge to be low before its next request. A response
+that arrives while the fabric sees ``core_ready`` at 0 is answered with ERROR, even when the core
+applied the write, which the reset then clears. After its own reset, the core side accepts a
+request only once it has seen the synchronised request low. The acknowledge synchroniser resets
+to 1, and no request starts until both synchronisers hold valid values, two cycles after
+``hresetn`` rises. A transfer in the first cycle after ``hresetn`` rises is accepted and its
+core access waits those two cycles. ``BRIDGE.CORE_READY`` reads 0 in them.
 
 The acknowledge carries the core's interrupt state, the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``
-taken bit by bit. While the bus is idle the fabric side issues a status poll, so ``irq`` follows
-the core within 40 ``hclk`` cycles. The top routes the partition window of the register map to
-the ``cfg_`` bus of partition p with ``cfg_addr`` = ``haddr[8:2]`` and ``cfg_addr[7]`` at 0.
+taken bit by bit, so ``irq`` follows the core within 40 ``hclk`` cycles while the bus is idle.
 
 5. Clocks, resets and test
 ==========================
@@ -447,23 +775,44 @@ read data                      to fabric      held, no reset, loaded only while 
 =============================  =============  =================================================
 
 Every path between the domains is bounded by a datapath-only maximum delay of 11.625 ns, one
-period of the faster clock. This keeps held data ahead of the request or acknowledge that it
-travels with, since the synchroniser takes at least one more destination cycle.
+period of the faster clock, and has no hold check. A held register is read no earlier than two
+synchroniser stages after its request or acknowledge, which is two destination cycles, so the
+bound leaves at least one cycle of margin.
 
 Both clocks enter on the north edge. The top's ``core_clk`` tree drives the four partitions'
 clock pins, balanced against the insertion delay inside each partition, and the branch to
-``u_partition3`` runs through the strip (section 8.2).
+``u_partition3`` runs through the strip (section 8.3). No clock tree has been built yet.
 
 5.2 Resets
 ----------
 
 ``core_rst_n`` is asserted asynchronously into ``u_core_reset_sync``, which releases it after two
 ``core_clk`` edges and is bypassed by ``test_mode``. Its output passes a two-stage register
-pipeline in the top. The pipeline output drives the ``core_rst_n`` of every partition, where it
-is a synchronous reset, and it also resets the top's own core logic, so all core logic leaves
-reset in the same cycle. The cell bus output registers and the ``core_ready`` flag take the
-synchroniser's output directly as an asynchronous reset. They leave reset two cycles before the
-rest, while their inputs still hold them idle.
+pipeline in the top, which the synchroniser's output clears asynchronously. The pipeline output
+drives the ``core_rst_n`` pin of every partition, and each partition registers it once more
+before it uses it as a synchronous reset (section 3.10). The top's own core logic takes one more
+register stage of its own, so that all core logic leaves reset in the same cycle.
+``cell_valid`` and ``core_ready`` take the synchroniser's output directly as an asynchronous
+reset.
+
+The release is listed below, with the edges counted from the first ``core_clk`` edge after
+``core_rst_n`` rises.
+
+=====  =====================================================================================
+Edge   Release
+=====  =====================================================================================
+1, 2   synchroniser, output high after edge 2
+3, 4   the two pipeline stages, partition ``core_rst_n`` pins high after edge 4
+5      partition reset registers and the top's last stage
+6      first edge at which every core register leaves its reset value
+=====  =====================================================================================
+
+At assertion the synchroniser's output, the pipeline and the top's last stage fall at once, so
+``cell_valid`` and ``core_ready`` fall at once and the top's core registers reset at the next
+edge. The partitions' registers reset at the second edge.
+
+The link ports go from the top's pins straight to the partitions' port registers, which are the
+first stage of the link path (section 3.1). No top register stands in the way.
 
 ``hresetn`` is the asynchronous reset of every fabric register. The system releases it
 synchronously to ``hclk``, as AMBA requires, so it has no release synchroniser and is timed with
@@ -471,29 +820,31 @@ the AHB input budget.
 
 A register that must be reset is never placed behind a clock gate that can be closed during reset,
 because it would miss its synchronous reset. The effect of each reset at the ports is given in the
-interface datasheet (Resets). The minimum lengths and what they must clear are listed below.
+interface datasheet (Resets). The minimum lengths and their reasons are listed below.
 
 ===============  ==============  ==================================================================
 Reset            Minimum         Reason
 ===============  ==============  ==================================================================
-``core_rst_n``   8 ``core_clk``  The reset reaches the cell bus registers and the ``core_ready``
-                 cycles          flag at once and every synchronously reset register at the
-                                 third edge. The synchroniser holds it 2 edges past the pin's
-                                 release, so a reset of L cycles gives those registers L + 2
-                                 reset edges, and no pipeline needs more than one. The
-                                 ``core_ready`` flag stays low through the table's
-                                 initialisation, so the fabric always sees it fall. The minimum of
-                                 8 cycles leaves a wide margin over these needs and over a reset
-                                 source that is not aligned to the clock.
+``core_rst_n``   8 ``core_clk``  The fabric needs up to 3 ``hclk`` cycles to see ``core_ready``
+                 cycles          fall and drop its request, and the core side then needs 2
+                                 ``core_clk`` cycles to see the request low. The core side must
+                                 stay in reset for longer than these 3 ``hclk`` + 2 ``core_clk``
+                                 (83 ns). Otherwise it can apply, after the reset, a write that
+                                 the fabric launched just before it saw the reset and has
+                                 answered with ERROR. 8 cycles and the release above
+                                 keep the core side in reset for about 128 ns. The synchronous
+                                 resets need 2 edges only.
 ``hresetn``      4 ``hclk``      The fabric's request falls at assertion. The core sees it low
                  cycles          within 2 ``core_clk`` cycles and lowers any acknowledge in the
                                  next, which is 35 ns. The fabric's acknowledge synchroniser is
-                                 held clear by the reset, so it must not leave reset before the
-                                 real acknowledge is low. 4 cycles (80 ns) cover the 35 ns twice
-                                 over. The held address and data stay unchanged throughout,
-                                 because they have no reset and are not loaded while the reset
-                                 holds the handshake.
+                                 held at 1 by the reset, so the fabric does not start a request
+                                 before the real acknowledge is low. 4 cycles (80 ns) cover the
+                                 35 ns twice over. The held address and data stay unchanged
+                                 throughout, because they have no reset and are not loaded
+                                 while the reset holds the handshake.
 ===============  ==============  ==================================================================
+
+Both clocks must run during a reset.
 
 5.3 Test
 --------
@@ -513,10 +864,12 @@ through, so every asynchronous reset is driven from a port, and both resets are 
 shift. Every ``imarx_clock_gate`` has its test enable driven by ``scan_en``, so gated registers
 shift.
 
-The chains are stitched in the flow, about 500 flops each, and no chain mixes the two domains.
-A partition has four chains. The top has four core chains and one fabric chain. In the RTL the
-scan outputs are tied low. The numbering of the chains at the top's ports is given in the
-interface datasheet (Scan chains).
+Synthesis maps every flop to ``sg13g2_dfrbpq_1`` or ``_2``, and the floorplan stage swaps each
+for an ``sg13g2_sdfrbpq_1`` of the same name. Placement stitches the chains by location, along
+a Hilbert curve with short runs reversed, and no chain mixes the two domains. A partition has
+four chains of 1,356 or 1,357 flops. The top has four core chains and one fabric chain, which
+are stitched only in the top flow. In the RTL the scan outputs are tied low. The numbering of
+the chains at the top's ports is given in the interface datasheet (Scan chains).
 
 6. Errors
 =========
@@ -580,7 +933,7 @@ the interface datasheet gives (Failure and removal).
 |                                      | and data, which stay unchanged, or never sees it. A write  |
 |                                      | is applied whole or not at all.                            |
 +--------------------------------------+------------------------------------------------------------+
-| core reset during a cell on the bus  | ``cell_valid`` falls within 3 cycles and the cell is       |
+| core reset during a cell on the bus  | ``cell_valid`` falls at the assertion and the cell is      |
 |                                      | abandoned. The next cell starts with ``cell_first``.       |
 +--------------------------------------+------------------------------------------------------------+
 
@@ -613,9 +966,23 @@ and every output drives 20 fF.
 | ``irq``                                      |              |               |             |
 +----------------------------------------------+--------------+---------------+-------------+
 
-The scan ports are timed in ``shift`` mode only.
+The link ports end at the partitions' port registers (section 5.2). Of the 6.68 ns left inside,
+the partition keeps 4.275 ns (section 7.2), so the top has about 2.4 ns for the wire from its pin
+to the partition's pin. In ``func`` the scan ports have a budget of 1.0 ns, and in ``shift``
+10 ns on each side, a quarter of the 40 ns cycle.
 
-7.2 SRAM capture
+7.2 Partition ports
+-------------------
+
+Every partition port is registered on both sides, so a path between the top and a partition is
+one cycle from register to register, 11.625 - 0.35 = 11.275 ns. The top keeps 7.0 ns for its
+clock-to-output, up to 2.6 mm of buffered wire to ``u_partition3`` and its setup, and the
+partition keeps 4.275 ns on each side. Every partition input and output therefore has a budget of
+7.0 ns (minimum 0), scan ports included in ``func``. ``core_rst_n`` fans out to every reset
+register of the partition through its port register, and its budget is 5.0 ns. In ``shift`` the
+functional budgets stay, and the scan ports have 20 ns on each side.
+
+7.3 SRAM capture
 ----------------
 
 The bank SRAM's output is captured at the macro's pins. Its budget at the slow corner is listed
@@ -632,143 +999,180 @@ early derate of the capture clock (5% of about 2 ns)        about -0.1
 left for the wire from the pins                             about 1.5
 ==========================================================  ===========
 
-The SRAM's clock must therefore arrive no later than the capture register's. The output buffer
+The SRAM's clock must therefore arrive no later than the capture register's. On the synthesised
+partition (slow corner, ideal clocks, no wires, an estimate) the macro's output arrives at the
+capture register at 9.44 ns, with a setup slack of 1.63 ns, and the placed partition with scan
+has a worst slack of 1.47 ns. The SRAM's hold time of 0.99 ns at the slow corner leaves the bank
+inputs 0.61 ns and the output buffer's inputs 0.82 ns short of hold before repair, so placement
+must repair hold on every SRAM input. The output buffer
 (6.4 ns, 6.72 ns derated) and the context table (5.2 ns, 5.46 ns derated) leave 4.6 ns and 5.8 ns
 before setup, and are read into a register before any logic too.
 
 8. Floorplan
 ============
 
-8.1 Partition
+8.1 Cell area
+-------------
+
+The plan sized the partition for 393,100 um2 of standard cells, about 24.6 um2 for each of
+16,000 planned cells, which gave a partition of about 1.70 x 1.65 mm and a top of about 5.46 x
+3.38 mm. The synthesised netlist needs more. Its standard cells take 395,623 um2 before scan, and
+the sizing adds 15 um2 for the scan version of each of its 5,503 sequential cells (5,426 flops
+and 77 clock gates) and then 18% for the clock tree and placement repair:
+
+    C = (395,623 + 15 x 5,503) x 1.18 = 564,238 um2
+
+This is 44% above the plan, so the partition and the top's outline are taller than planned. The
+figures are from synthesis and are estimates until the design is routed.
+
+8.2 Partition
 -------------
 
 The four banks stand in a 2 x 2 array, flush with the partition's north and south edges. The upper
 two are in R0 with their pins down and the lower two in MX with their pins up, facing a central
 horizontal band of logic. The link engines sit at the band's west end, the queue writer in its
-middle and the bank ports under each macro's pin row. A column of about 30 um on the west side
-carries the link wires from the south edge up to the band and holds no cells. A column of about
-80 um on the east side holds the read and configuration port registers and runs up to the
-interface pins. A halo of 10.08 um separates each macro from the cells that it faces. The
-partition's width is made up as listed below.
+middle and the bank ports under each macro's pin row. A column on the west side carries the 72
+link wires from the south edge up to the band on Metal2 and Metal4 and holds no cells. A column
+on the east side holds the read and configuration port registers and runs up to the interface
+pins. A halo of 10.08 um separates each macro from the cells that it faces. The partition's width
+is made up as listed below.
 
 ==============================================  ==============
 Part                                            um
 ==============================================  ==============
-west column                                     30.24
+west column                                     40.32
 bank macro                                      784.48
 space between the banks of a row (two halos)    20.16
 bank macro                                      784.48
 halo                                            10.08
-east column                                     81.76
+east column                                     71.68
 partition width W                               1,711.20
 ==============================================  ==============
 
-The width is chosen so that ``u_partition2`` and ``u_partition3`` stand 24 strap pitches apart
-(1,751.04 um) with a channel of 39.84 um between them (section 9).
+The west column holds the 72 link wires at 2.5 wires per um, the track supply that the band's
+Metal2 adjustment leaves, which is 28.8 um plus the part of the routing cell that overlaps the
+bank. A column of 30.24 um sent the excess over the southern banks. The width is chosen so that
+``u_partition2`` and ``u_partition3`` stand 24 strap pitches apart (1,751.04 um) with a channel
+of 39.84 um between them (section 9).
 
-The height H is twice the macro height of 626.7 um plus the band, and it is a multiple of
+The height H is twice the macro height of 626.70 um plus the band, and it is a multiple of
 15.12 um, the least common multiple of the 1.68 um reserved-track pattern and the 3.78 um row. The
 banks then stand flush with both edges of the core, and the reserved tracks align in R0 and MX.
 The band is sized for 52% utilisation. Utilisation is the standard-cell area after scan insertion
 and placement repair over the area that can hold cells, which is the core (the partition less the
-west column, 1,680.96 um wide) less two strips of banks with their halos. Each strip is 1,599.20 um
+west column, 1,670.88 um wide) less two strips of banks with their halos. Each strip is 1,599.20 um
 wide (two banks, the space between them and the east halo) and 636.78 um high (a bank and its
-halo on the band side). For a cell area C the height is therefore
+halo on the band side). For the cell area C of section 8.1 the height is
 
-    H = (C / 0.52 + 2 x 1,599.20 x 636.78) / 1,680.96, rounded to a multiple of 15.12
+    H = (C / 0.52 + 2 x 1,599.20 x 636.78) / 1,670.88 = 1,868.33 um, rounded up to 1,874.88 um
 
-Until a synthesised netlist exists, C is the planned 393,100 um2 (about 24.6 um2 for each of the
-16,000 planned cells). This gives H = 1,663.20 um (110 x 15.12 um) and a band of 409.80 um, and the
-partition is 1.71 x 1.66 mm. At RTL freeze C is the netlist's cell area plus 15 um2 per flop for
-its scan version, increased by 18% for the clock tree and repair, and the height and the top's
-coordinates follow. The east column holds little more than the port registers, so the band
-itself runs at about 59%.
+which is 124 x 15.12 um, with a band of 621.48 um. The partition is therefore 1,711.20 x
+1,874.88 um. The rows that can hold cells cover 1,088,752 um2. After placement with scan the
+cells fill 45.4% of them (an estimate without parasitics). The clock tree, which the sizing allows
+for, is not built yet.
 
-The link pins are on the south edge within the west column, and every other pin is on the east
-edge within 130 um of the north corner (both in R0). The interface has 132 nets.
+The link pins are on the south edge within the west column, on Metal2 and Metal4. Every other pin
+is on the east edge within 130 um of the north corner, on every other Metal3 track. The interface
+has 132 nets.
 
-8.2 Top
+8.3 Top
 -------
 
-The top's outline is an L with its northeast quarter notched. Partitions stand 20 um inside the
-die's edges, so that the top can spread and buffer the link pins, and facing blocks stand at most
-40 um apart. The outline is made up as listed below, for the partition of section 8.1.
+The top's outline is an L with its northeast quarter notched. Partitions stand 40.32 um inside
+the west and south edges, where the links enter, and 20.16 um inside the north and east edges,
+and facing blocks stand at most 40 um apart. The outline is made up as listed below, for the
+partition of section 8.2.
 
 +----------------------------------------------------------------+------------+
 | Part                                                           | um         |
 +================================================================+============+
-| width: margin, P1, channel, lower column of T, channel, P2,    | 5,472.16   |
-| channel, P3, margin (20 + W + 40 + 178.72 + 40 + W + 39.84 + W |            |
-| + 20)                                                          |            |
+| width: margin, P1, lower column of T, P2, channel, P3, margin  | 5,492.64   |
+| (40.32 + W + 258.72 + W + 39.84 + W + 20.16)                   |            |
 +----------------------------------------------------------------+------------+
-| height: margin, P1, channel, P0, margin (20.16 + H + 38.64 + H | 3,405.36   |
+| height: margin, P1, channel, P0, margin (40.32 + H + 38.64 + H | 3,848.88   |
 | + 20.16)                                                       |            |
 +----------------------------------------------------------------+------------+
-| notch width, east of the 850 um upper part of T                | 2,850.96   |
+| notch width, east of the 850.32 um upper part of T             | 2,852.16   |
 +----------------------------------------------------------------+------------+
-| notch height, north of the 80 um strip                         | 1,642.00   |
+| notch height, north of the 80.64 um strip                      | 1,853.04   |
 +----------------------------------------------------------------+------------+
 
-The notch is 25% of the bounding box, and the outline is about 5.47 x 3.41 mm. The vertical
-margins and the P0/P1 channel are multiples of 1.68 um, so the reserved tracks stay aligned
-(section 8.3). The x origins of the partitions differ by whole strap pitches of 72.96 um (section
-9). P1 and P2 stand 27 pitches (1,969.92 um) apart, which sets the lower column of T to 178.72 um.
-The partitions are placed as listed below, with origins in um from the die's southwest corner.
+The notch starts at (2,640.48, 1,995.84) and is 25.0% of the bounding box. The outline is about
+5.49 x 3.85 mm, against the plan's 5.46 x 3.38 mm, because H grew with the cell area. The
+vertical margins and the P0/P1 channel are multiples of 1.68 um, so the reserved tracks stay
+aligned (section 8.4). The x origins of the partitions differ by whole strap pitches of 72.96 um
+(section 9). P1 and P2 stand 27 pitches (1,969.92 um) apart, the fewest that leave at least
+200 um between them, which sets the lower column of T to 258.72 um, and P2 and P3 stand 24
+pitches apart. The partitions are placed as listed below, with origins in um from the die's
+southwest corner.
 
-================  ===================  ===========  =========================  ==========================
-Instance          Origin               Orientation  Link pins face             Interface pins face
-================  ===================  ===========  =========================  ==========================
-``u_partition0``  (20, 1,722.00)       R0           P0/P1 channel              upper part of T, north end
-``u_partition1``  (20, 20.16)          MX           P0/P1 channel              lower column of T, south
-                                                                               end
-``u_partition2``  (1,989.92, 20.16)    MY           south edge                 lower column of T, north
-                                                                               end
-``u_partition3``  (3,740.96, 20.16)    MY           south edge                 top of the P2/P3 channel,
-                                                                               then the strip
-================  ===================  ===========  =========================  ==========================
+================  ======================  ===========  =====================  ==========================
+Instance          Origin                  Orientation  Link pins face         Interface pins face
+================  ======================  ===========  =====================  ==========================
+``u_partition0``  (40.32, 1,953.84)       R0           P0/P1 channel          upper part of T, north end
+``u_partition1``  (40.32, 40.32)          MX           P0/P1 channel          lower column of T, south
+                                                                              end
+``u_partition2``  (2,010.24, 40.32)       MY           south edge             lower column of T, north
+                                                                              end
+``u_partition3``  (3,761.28, 40.32)       MY           south edge             top of the P2/P3 channel,
+                                                                              then the strip
+================  ======================  ===========  =====================  ==========================
 
 The top region T has three parts.
 
-- The lower column, 178.72 um wide between ``u_partition1`` and ``u_partition2``, holds the port
+- The lower column, 258.72 um wide between ``u_partition1`` and ``u_partition2``, holds the port
   registers and repeaters of both interfaces. It is the top's own placement region and not a
   channel, so that no channel carries two partitions' interfaces.
-- The upper part, 850 um wide and 1,683.36 um high east of ``u_partition0``, holds the reader,
-  the context table and the group state machine near the notch corner, the output buffer next
-  to the cell bus pins, and the AHB logic at the north edge. The two top macros are 784.48 um
-  wide and fill most of its width.
-- The strip, 80 um high along the notch's south edge, carries ``u_partition3``'s interface and
-  clock 1.1 mm west to the upper part. It has 190 Metal3 tracks and 142 free Metal5 tracks for
-  the 132 interface nets and the clock trunk.
+- The upper part, from x = 1,790.16 to 2,640.48 um and from the top of ``u_partition1`` up to the
+  north edge, holds the reader, the context table and the group state machine, the output buffer
+  next to the cell bus pins, and the AHB logic at the north edge. The output buffer stands in MX
+  (pins up) at (1,800.24, 2,056.32), and the context table in R0 (pins down) 120.96 um above it,
+  with the reader band between them. A zone of 60.48 um below the output buffer holds the capture
+  registers and the cell bus stage.
+- The strip, 80.64 um high from the top of ``u_partition3`` to the notch, carries
+  ``u_partition3``'s interface and clock west to the upper part.
 
-The channels are P0/P1 (38.64 um), P2/P3 (39.84 um), and P0 to T, P1 to T and T to P2 (40 um
-each). The top's pins are placed as listed below.
+The channels are P0/P1 (38.64 um), P2/P3 (39.84 um) and P0 to T (38.64 um). Partitions keep a
+halo of 1.92 um, because the channels and margins hold the top's repeaters. The top's pins are
+placed as listed below.
 
 ==========================================  ==================================================
-Ports                                       Side
+Ports                                       Side and layer
 ==========================================  ==================================================
-links 0 to 15                               west edge, near the mouth of the P0/P1 channel
-links 16 to 31                              south edge, at the link pins of P2 and P3
-cell bus                                    west inner edge of the notch, at the inner corner
-AHB-Lite, ``irq``, clocks, resets, scan     north edge
+links 0 to 15                               west edge, centred on the P0/P1 channel, every
+                                            Metal3 track, P1's links below P0's in the order
+                                            of the partition pins
+links 16 to 31                              south edge, below the link columns of P2 and P3,
+                                            alternate Metal2 and Metal4 tracks
+cell bus                                    west edge of the notch, every other Metal3 track
+AHB-Lite, ``irq``, clocks, resets, scan     north edge, above the upper part of T, pairs of
+                                            Metal2 and Metal4 pins 0.48 um apart, the pairs
+                                            1.92 um apart
 ==========================================  ==================================================
 
-8.3 Reserved Metal5 tracks
+Every pin is 0.20 um wide and 0.72 um deep. Each top link pin drives the partition pin of the
+same link directly. The link pins follow the
+order of the partition pins, so their wires do not cross.
+
+8.4 Reserved Metal5 tracks
 --------------------------
 
 Metal5 runs horizontally at a pitch of 0.42 um. Every fourth track, counted on the top's grid, is
 kept free of block shapes (signal, supply and pin) at both levels, which is a pattern of 1.68 um
-with the reserved tracks at y = 0.84 + 1.68 n um. A reserved track is free when no block shape
-overlaps its minimum-width wire (0.10 um either side of the centre line), and the block's shapes
-keep the 0.21 um spacing to it. Partition heights and every partition's y origin are multiples
-of 1.68 um, so the pattern is the same in R0, MX and MY.
+with the reserved tracks at y = 0.84 + 1.68 n um from the top's origin. A reserved track is free
+when no block shape overlaps its minimum-width wire (0.10 um either side of the centre line), and
+the block's shapes keep the 0.21 um spacing to it. Partition heights and every partition's y
+origin are multiples of 1.68 um, so the pattern is the same in R0, MX and MY. A partition carries
+1,116 reserved tracks as routing obstructions 0.20 um wide.
 
 Cell rows repeat every 3.78 um, which is 2 x 1.68 + 0.42 um. Each rail therefore steps 0.42 um
 against the pattern, and every fourth rail lies on a reserved track. A stack from such a rail
 straight to TopMetal1 would put its Metal5 pad (0.62 um) on the track. The rails instead join
 Metal4 stripes under every TopMetal1 strap through Via1 to Via3, and the Via4 and TopVia1 cuts
 stand on the Metal4 stripe in the gaps between reserved tracks, with the centre of the Metal5
-pad 0.62 to 1.06 um above a reserved track's centre line. Metal5 supply stripes are at most
-1.06 um wide and centred midway between two reserved tracks, on a multiple of 1.68 um.
+pad 0.62 to 1.06 um above a reserved track's centre line. Metal5 supply stripes are 0.96 um wide
+and centred midway between two reserved tracks, 0.36 um from each, which is more than the 0.24 um
+of spacing and half-width together.
 
 9. Power grid and IR drop
 =========================
@@ -786,18 +1190,22 @@ TopMetal1     straps                                      2.80 um    VDD at 53.0
                                                                      36.48 um further
 ============  ==========================================  =========  ================================
 
-The rails join the Metal4 stripes, every Via4 and TopVia1 cut lies inside a Metal5 stripe
-(section 8.3), and the banks' VDD! and VDDARRAY! pins both connect to VDD. With 23 VDD straps
-and 22 VSS straps on a width of 1,711.20 um, the straps are symmetric about the partition's
-vertical centre line. The partitions are placed on the strap pitch, so the top's TopMetal1 straps
-run through on the same tracks in every orientation, and they are the top's supply pins for the
-chip's TopMetal2. Partitions route signals on Metal1 to Metal5. The top routes up to TopMetal1 and
-has no TopMetal2 shapes, so the kit's TopMetal2 spacing rule for wide parallel lines does not
-arise.
+The strap pitch of 72.96 um is 152 Metal-track pitches of 0.48 um and 32 sites of 2.28 um. The
+rails join the Metal4 stripes, every Via4 and TopVia1 cut lies inside a Metal5 stripe (section
+8.4), and the banks' VDD! and VDDARRAY! pins both connect to VDD. With 23 VDD straps and 22 VSS
+straps on a width of 1,711.20 um, the straps are symmetric about the partition's vertical centre
+line (53.04 + 22 x 72.96 = W - 53.04). The partitions are placed on the strap pitch, so the top's
+TopMetal1 straps run through on the same tracks in every orientation. The top has 75 VDD straps
+from x = 20.40 um and 75 VSS straps from x = 56.88 um at the same pitch, which are the top's
+supply pins for the chip's TopMetal2. Each top strap stops short of a partition's strap pin and
+is bridged over it on the same track.
+
+Partitions route signals on Metal1 to Metal5. The top routes up to TopMetal1 and has no TopMetal2
+shapes, so the kit's TopMetal2 spacing rule for wide parallel lines does not arise.
 
 Static IR drop is computed at typ_1p20V_25C with the activity of the sustained workload. The
 limit is shared between the levels, because their drops add. The shares are listed below, each
-for VDD and VSS alike.
+for VDD and VSS alike. No IR-drop analysis has been run yet.
 
 ===============  ===========  ===========
 Level            Share        mV at 1.2 V
@@ -815,10 +1223,12 @@ The product's rules are applied by script from the kit's data, at both levels.
 - Clock nets above the leaf buffers route on Metal4 and Metal5 only.
 - Every cell with five or more signal pins, scan flops included, has one site of padding on each
   side at every legalisation.
-- Every fourth Metal5 track stays free of block shapes (section 8.3).
+- Every fourth Metal5 track stays free of block shapes (section 8.4).
 
-A script reads the routed databases and reports clock trunk wire off Metal4 and Metal5, padding
-violations and shapes on reserved tracks. All three must be zero.
+All three counts must be zero on the routed databases. The floorplan check (``make
+check-floorplan``, run in CI) already reports padding violations and shapes on reserved tracks in
+the placed partition, and both are zero. Nothing is routed yet, so clock wire off Metal4 and
+Metal5 has not been checked.
 
 11. Verification
 ================
@@ -857,27 +1267,60 @@ load is 37%, so those cases and the throughput need runs of their own.
 11.2 Throughput
 ---------------
 
-The sustained workload prints ``FIGURE cycles_per_cell``. It is the number of ``core_clk``
-cycles from the transfer of the first delivered cell's word 0 to that of the last, divided by the
-number of cells less one, with ``cell_ready`` held high. The limit is 14.0. The offered load must
-exceed one user cell per 14 cycles, and five links at one byte per cycle offer one per 10.9 cycles
-at M = 32. A load above the bus rate fills the rings at the difference of the two rates, which
-for those five links is about 36,000 cycles to 145 unread slots, and the measurement must end
-before any ring gets there. At real
-link rates an E1 link delivers a byte every 336 cycles, and the bus has about 40 times the
-capacity that 32 links need.
+The workload run prints ``FIGURE cycles_per_cell``. It is the number of ``core_clk`` cycles from
+the transfer of the first delivered cell's word 0 to that of the last, divided by the number of
+cells less one, with ``cell_ready`` held high. The limit is 14.0. The offered load must exceed
+one user cell per 14 cycles, and the measurement must end before any ring reaches 145 unread
+slots, because a load above the bus rate fills the rings at the difference of the two rates. The
+run uses one group of eight links at M = 32 with 55% user cells and stuffing on two links, lets a
+backlog build for 3,000 cycles and then measures over 14,000 cycles. It gives 14.00. At real link
+rates an E1 link delivers a byte every 336 cycles, and the bus has about 40 times the capacity
+that 32 links need.
 
-11.3 Protocol models
---------------------
+11.3 Testbench runs
+-------------------
 
-.. note::
+The testbench ``imarx_tb`` drives the top through its ports only. Its runs are listed below, each
+selected by ``+test`` and a seed.
 
-   Preliminary. The models are being written, and their results and the decisions that they
-   settle are added here.
+==============  ================================================================================
+Run             Checks
+==============  ================================================================================
+``workload``    throughput figure (section 11.2), full delivery after draining, ``CELLS``
+``model``       the reference model's vectors, the checked FSN window compared exactly per group
+``order``       two-link group with stuffing, 1-bit and 2-bit header errors and ICP CRC errors;
+                the two links of one bank at M = 64; a one-link group at M = 256 across FSN 255
+                to 0; partition counters and ``LINK_STATUS``
+``groups``      16 groups at once with random ``cell_ready``; MEMBER 0 in ADDING; links added and
+                dropped mid-frame; access errors; a core reset in traffic, then one 32-link group
+``failure``     DELINEATION, FRAME and STARVED failures, removal, re-addition, MEMBER 0 without
+                interrupt, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` within 45 ``hclk`` cycles
+``overflow``    ``cell_ready`` held low until rings fill; both links of bank 0; STARVED against a
+                leading link; OVERFLOW; every ring overflowing
+``bridge``      core reset and fabric reset in each cycle of a core-register write and read, and
+                both together
+``resets``      each reset alone in traffic, accesses in the first cycle after each
+``minreset``    random start state, both resets at their minimum lengths, alone and together
+==============  ================================================================================
 
-The group-reader protocol is model checked in Murphi at the smallest size at which requests
-collide. One model covers the messages between the links, the group state machine and the
-reader (addition, removal, overflow, starvation and frame boundaries), and a message that a state
-does not expect is an error. The other covers the reader's pipeline with the context table,
-cycle by cycle, with only the stalls and bypasses of section 4. Both check ownership, data, order
-and deadlock.
+A four-state run under Icarus (``tests/xcheck``) checks that ``cell_valid``, ``cell_first``,
+``hreadyout``, ``hresp`` and ``irq`` are never unknown from 3 cycles after reset.
+
+On the RTL described here, ``workload``, ``model``, ``failure``, ``overflow``, ``bridge`` and
+``minreset`` with seed 9 pass. ``groups`` (seed 4), ``order`` (seed 3), ``resets`` (seed 8) and
+``minreset`` with seed 10 fail and have not been resolved. No run provokes a TAG failure or aims
+at a link that joins behind its group.
+
+11.4 Reference model and protocol model
+---------------------------------------
+
+The reference model has 31 self-tests, run by ``python3 -m pytest model``. Among them,
+``test_lagging_link_joins_in_order`` has a link join one frame behind its group,
+``test_link_over_a_frame_behind_stays_adding`` one that lags by more, and
+``test_lagging_link_starved`` one that joins and fails with STARVED before its first slot arrives.
+
+The message protocol between the links, the group state machine and the reader (addition,
+removal, overflow, starvation and frame boundaries) is modelled in Murphi
+(``model/murphi/imarx_group_protocol.m``) at reduced sizes: two links, one group, a ring of 4
+slots with overflow at 3, and M = 2. A message that a state does not expect is an error. No
+result of this model is recorded in this revision.

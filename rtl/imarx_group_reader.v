@@ -215,8 +215,15 @@ module imarx_group_reader (
             event_valid <= evt_valid;
         end
         event_link <= evt_link;
-        event_code <= evt_code;
         event_data <= evt_data;
+    end
+
+    // Codes stop at 2, so the partitions' constant bit 2 is not captured
+    always @(posedge clk) begin
+        event_code[2:0]  <= {1'b0, evt_code[1:0]};
+        event_code[5:3]  <= {1'b0, evt_code[4:3]};
+        event_code[8:6]  <= {1'b0, evt_code[7:6]};
+        event_code[11:9] <= {1'b0, evt_code[10:9]};
     end
 
     // Groups woken by a new slot of one of their links

@@ -1,0 +1,165 @@
+..
+   ===========================================================================
+   integration.rst
+   Views and rules for placing IMARX on a chip
+   ===========================================================================
+
+=========================
+IMARX integration sheet
+=========================
+
+1. Block
+========
+
+IMARX is delivered to chip integration as one hard block, ``imarx``, built in IHP SG13G2. Its
+outline is an L of 5,492.64 x 3,848.88 um with the northeast corner notched from (2,640.48,
+1,995.84) to the block's northeast corner, so the notch is 2,852.16 x 1,853.04 um. The block
+holds four hardened partitions (``imarx_partition``, 1,711.20 x 1,874.88 um each), two SRAM
+macros and the top's own logic. The ports and registers are given in the interface datasheet,
+and the design behind them in the IMARX specification.
+
+The block uses Metal1 to TopMetal1. TopMetal2 is left free for the chip, which carries its own
+grid over the block on it.
+
+2. Views
+========
+
+The views and the ``make`` targets that build them are listed below. Every file is written under
+``build/``, which is not part of the repository. A view marked "not built" has no target yet.
+
+==========================  ==========================================  ========================  ===========
+View                        File in ``build/``                          Target                    Status
+==========================  ==========================================  ========================  ===========
+top netlist, synthesised    ``imarx/synth.v``                           ``synth-top``             built
+partition netlist           ``imarx_partition/synth.v``                 ``synth-partition``       built
+partition LEF               ``imarx_partition/imarx_partition.lef``     ``abstract-partition``    placed only
+partition Liberty           ``imarx_partition/imarx_partition_``        ``abstract-partition``    placed only
+                            ``slow.lib``, ``typ.lib``, ``fast.lib``
+placed databases            ``imarx_partition/3_dplace.odb``,           ``place-partition``,      built
+                            ``imarx/3_dplace.odb``                      ``place-top``
+block LEF                   .                                           .                         not built
+block Liberty per corner    .                                           .                         not built
+routed netlist              .                                           .                         not built
+GDS                         .                                           .                         not built
+SPEF                        .                                           .                         not built
+==========================  ==========================================  ========================  ===========
+
+The constraints are ``constraints/imarx_func.sdc`` and ``constraints/imarx_shift.sdc`` in the
+repository, and those of the partition are ``constraints/imarx_partition_func.sdc`` and
+``constraints/imarx_partition_shift.sdc``.
+
+The partition's LEF and Liberty come from the placed partition, without routing, with a full
+obstruction on Metal1 to Metal5. The top has been placed only with a port stub of its own
+logic. Scan insertion has run on the partition only. The clock tree, detailed routing,
+parasitic extraction and sign-off have not been run at either level, so no timing figure of the
+block is final. The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the kit
+has no SRAM model at -40 C, so its fast SRAM model (1.32 V, -55 C) stands in at the fast corner.
+
+3. Pins
+=======
+
+Every signal pin is 0.20 um wide and 0.72 um deep. The pins are placed as listed below.
+
+==========================================  ============================  ================================
+Ports                                       Edge                          Layer
+==========================================  ============================  ================================
+``link_data``, ``link_valid`` of links 0    west, centred on the P0/P1    Metal3, every track (0.42 um)
+to 15                                       channel at y = 1,934.52 um
+``link_data``, ``link_valid`` of links 16   south, under the east ends    Metal2 and Metal4 alternating,
+to 31                                       of P2 and P3                  0.48 um
+``cell_data``, ``cell_valid``,              west edge of the notch        Metal3, every other track
+``cell_first``, ``cell_ready``              (x = 2,640.48 um), from
+                                            y = 1,997.52 um up
+AHB-Lite ports, ``irq``, ``core_clk``,      north, between x = 1,790.16   Metal2 and Metal4 in pairs,
+``hclk``, ``core_rst_n``, ``hresetn``,      and 2,640.48 um               0.48 um apart, pairs 1.92 um
+``scan_en``, ``test_mode``, ``scan_in``,                                  apart
+``scan_out``
+==========================================  ============================  ================================
+
+The link pins drive the partitions' port registers with no register in the top. The exact
+positions are in the block LEF once it is built and in the placed database until then.
+
+4. Power
+========
+
+The supply pins are the TopMetal1 straps, 2.80 um wide and running north to south over the whole
+block at a pitch of 72.96 um. There are 75 VDD straps at x = 20.40 + 72.96 k um and 75 VSS
+straps at x = 56.88 + 72.96 k um (k = 0 to 74). The chip's TopMetal2 grid must connect to these
+straps. The partitions' own straps stand on the same tracks, and every partition strap is joined
+to the block's strap above and below it. The SRAMs' VDD! and VDDARRAY! pins both connect to VDD.
+
+Static IR drop inside the block is limited to 3% of 1.2 V (36 mV), 2.0% in a partition and 1.0%
+in the top, for VDD and VSS alike, at typ_1p20V_25C with the activity of the sustained workload.
+The chip's grid must keep its own drop to the straps within what is left of the chip's budget.
+No IR-drop analysis of the block has been run yet.
+
+5. Reserved Metal5 tracks
+=========================
+
+Metal5 runs horizontally at a pitch of 0.42 um. Every fourth track, at y = 0.84 + 1.68 n um from
+the block's origin, is free of block shapes over the whole block. A track is free when no block
+shape overlaps a minimum-width wire (0.10 um either side of its centre line) and the block's
+shapes keep the 0.21 um spacing to it. The chip can route on these tracks across the block. The
+block must therefore be placed with its origin on a multiple of 1.68 um in y, relative to the
+chip's reserved-track pattern, and in an orientation that keeps Metal5 horizontal (R0, MX, MY
+or R180).
+
+6. Clocks
+=========
+
+The clocks are listed below. They are asynchronous to each other in both modes.
+
+============  ==========  ==========  ===================================================
+Clock         ``func``    ``shift``   Registers
+============  ==========  ==========  ===================================================
+``core_clk``  11.625 ns   40 ns       partitions, reader, group state machine, output
+                                      buffer, core registers
+``hclk``      20 ns       40 ns       AHB-Lite slave, fabric side of the crossing
+============  ==========  ==========  ===================================================
+
+The timing budgets of the ports are measured from the mean clock arrival at the port registers
+and are given in the IMARX specification, section 7.1. The chip must meet them with a clock
+uncertainty of 0.35 ns for setup and 0.05 ns for hold and 5% on-chip variation, early and late.
+The block's clock tree is not built yet, so its insertion delay is not known.
+
+7. Resets
+=========
+
+``core_rst_n`` is asserted asynchronously and released inside the block by its own
+synchroniser. ``hresetn`` must be released synchronously to ``hclk``, as AMBA requires. Both
+clocks must run during a reset. The minimum lengths are listed below.
+
+===============  =====================  =============================================
+Reset            Minimum low time       After release
+===============  =====================  =============================================
+``core_rst_n``   8 ``core_clk`` cycles  ``BRIDGE.CORE_READY`` rises after the context
+                                        table is written, 64 cycles
+``hresetn``      4 ``hclk`` cycles      a transfer in the first cycle is accepted
+===============  =====================  =============================================
+
+8. Test
+=======
+
+The modes are listed below. ``test_mode`` bypasses the core reset synchroniser, so both resets
+are driven from the ports in test mode and must be held high during shift.
+
+=============  =============  ===========  =============================================
+Mode           ``test_mode``  ``scan_en``  Clocks
+=============  =============  ===========  =============================================
+``func``       0              0            ``core_clk`` 11.625 ns, ``hclk`` 20 ns
+``shift``      1              1            both 40 ns
+=============  =============  ===========  =============================================
+
+The block has 21 scan chains from ``scan_in[c]`` to ``scan_out[c]``, listed below. The scan
+ports have a budget of 10 ns on each side in ``shift`` and 1.0 ns in ``func``.
+
+==========  ==========================================  ============  ======================
+Chain c     Registers                                   Clock         Length
+==========  ==========================================  ============  ======================
+4p + i      partition p (0 to 3), chain i (0 to 3)      ``core_clk``  1,356 or 1,357 flops
+16 to 19    the top's core registers                    ``core_clk``  not stitched yet
+20          the top's fabric registers                  ``hclk``      not stitched yet
+==========  ==========================================  ============  ======================
+
+After scan insertion every flop is an ``sg13g2_sdfrbpq_1``, and every clock gate is opened by
+``scan_en``.
