@@ -161,7 +161,17 @@ module imarx_output_buffer (
 
     always @(posedge clk) begin
         if (skid_pop) begin
-            cell_data  <= skid_data[skid_head];
+            cell_data <= skid_data[skid_head];
+        end
+    end
+
+    // Reset like cell_valid, so no control output is unknown after reset
+    always @(posedge clk or negedge cell_rst_n) begin
+        if (!cell_rst_n) begin
+            cell_first <= 1'b0;
+        end else if (!rst_n) begin
+            cell_first <= 1'b0;
+        end else if (skid_pop) begin
             cell_first <= skid_first[skid_head];
         end
     end

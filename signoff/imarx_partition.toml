@@ -73,8 +73,11 @@ load_ff = 20
 # Macros
 # ----------------------------------------------------------------------------
 
+# The kit's own SRAM views: the flow platform's copies give A_DOUT a
+# max_capacitance of 6.4e-14 pF, which no load meets.
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
