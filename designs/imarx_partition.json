@@ -60,6 +60,7 @@
       "+test=model +seed=2",
       "+test=order +seed=3",
       "+test=groups +seed=4",
+      "+test=groups +seed=11",
       "+test=failure +seed=5",
       "+test=overflow +seed=6",
       "+test=bridge +seed=7",

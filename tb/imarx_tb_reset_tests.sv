@@ -260,12 +260,16 @@ module imarx_tb_reset_tests;
     // Minimum-length resets from a random start state
     // ========================================================================
 
+    // A member that joins at the boundary into F' delivers nothing before
+    // (F', 0), so two more frames pass before the caller moves on.
     task automatic rejoin(input int first [$], input int second [$]);
         u_traffic.join_group(0, first, 0);
         u_traffic.join_group(1, second, 0);
         u_ctl.enable_reader();
         u_traffic.wait_active(first, 300);
         u_traffic.wait_active(second, 300);
+        u_tx.wait_frame(first[0], u_tx.current_frame(first[0]) + 2);
+        u_tx.wait_frame(second[0], u_tx.current_frame(second[0]) + 2);
     endtask
 
     task automatic run_minimum_resets();
@@ -294,7 +298,6 @@ module imarx_tb_reset_tests;
         u_ctl.wait_core_ready(50);
         u_ctl.check_reset_values(1'b0);
         rejoin(first, second);
-        u_tx.wait_frame(0, u_tx.current_frame(0) + 1);
 
         // Both together
         fork
@@ -304,7 +307,6 @@ module imarx_tb_reset_tests;
         u_ctl.wait_core_ready(50);
         u_ctl.check_reset_values(1'b0);
         rejoin(first, second);
-        u_tx.wait_frame(0, u_tx.current_frame(0) + 1);
         imarx_tb.drain_and_check(4000);
         u_traffic.check_cells_register();
     endtask

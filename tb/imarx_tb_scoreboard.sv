@@ -93,6 +93,12 @@ module imarx_tb_scoreboard (
         started[l]    = 1'b0;
     endfunction
 
+    // A restarted stream begins a new FSN sequence, so older log entries no longer apply
+    function automatic void forget_link(input int l);
+        sent[l].delete();
+        started[l] = 1'b0;
+    endfunction
+
     function automatic void set_check(input int l, input int mode);
         check_mode[l] = mode;
     endfunction

@@ -38,6 +38,19 @@ module imarx_tb_traffic_tests;
             u_ctl.wait_link_state(links[i], STATE_ACTIVE, limit_us);
     endtask
 
+    // Members join at a boundary and deliver nothing before it, so each link
+    // must send user cells after its next frame start before a test drains
+    task automatic wait_user_cells(input int links [$], input int count);
+        int base [32];
+        foreach (links[i])
+            u_tx.wait_frame(links[i], u_tx.current_frame(links[i]) + 1);
+        foreach (links[i])
+            base[links[i]] = u_tx.count_user[links[i]];
+        foreach (links[i])
+            while (u_tx.count_user[links[i]] < base[links[i]] + count)
+                @(posedge imarx_tb.core_clk);
+    endtask
+
     task automatic start_up();
         test_random = mix64(64'(imarx_tb.seed) ^ 64'h5452_4146);
         imarx_tb.power_on_reset(20, 10);
@@ -142,18 +155,24 @@ module imarx_tb_traffic_tests;
     // ========================================================================
 
     task automatic run_order();
-        int pair [$]   = '{5, 12};
-        int bank [$]   = '{16, 17};
-        int single [$] = '{24};
-        int checked [$] = '{5, 12, 16, 17, 24};
-        int read_before [5][4];
-        int sent_before [5][4];
+        int pair [$]          = '{5, 12};
+        int bank [$]          = '{16, 17};
+        int single [$]        = '{24};
+        int beside_bank [$]   = '{20};
+        int beside_single [$] = '{28};
+        int checked [$]       = '{5, 12, 16, 17, 24, 20, 28};
+        int read_before [7][4];
+        int sent_before [7][4];
 
         start_up();
         start_lines(1, pair, 0, 70, 0, 100, 8);
         start_lines(2, bank, 1, 60, 0, 30, 8);
-        start_lines(3, single, 3, 40, 0, 254, 0);
-        u_tx.icp_offset[24] = 3;
+        start_lines(3, single, 3, 40, 0, 253, 0);
+        u_tx.icp_offset[24] = 20;
+
+        // Local link 4 beside local link 0 of the same partition, another M
+        start_lines(4, beside_bank, 0, 50, 0, 60, 0);
+        start_lines(5, beside_single, 0, 50, 0, 90, 0);
 
         // Errors and stuffing start after the counters are read
         u_tx.set_stuffing(12, 2, 120, 130);
@@ -166,9 +185,13 @@ module imarx_tb_traffic_tests;
         join_group(1, pair, 0);
         join_group(2, bank, 1);
         join_group(3, single, 3);
+        join_group(4, beside_bank, 0);
+        join_group(5, beside_single, 0);
         u_ctl.enable_reader();
         wait_active(pair, 300);
         wait_active(bank, 400);
+        wait_active(beside_bank, 100);
+        wait_active(beside_single, 100);
         wait_active(single, 800);
 
         foreach (checked[i]) begin
@@ -190,6 +213,8 @@ module imarx_tb_traffic_tests;
         u_ctl.read_check(addr_group(1), 32'h8000_0000, 32'h8000_0003);
         u_ctl.read_check(addr_group(2), 32'h8000_0001, 32'h8000_0003);
         u_ctl.read_check(addr_group(3), 32'h8000_0003, 32'h8000_0003);
+        u_ctl.read_check(addr_group(4), 32'h8000_0000, 32'h8000_0003);
+        u_ctl.read_check(addr_group(5), 32'h8000_0000, 32'h8000_0003);
 
         imarx_tb.drain_and_check(6000);
         check_cells_register();
@@ -229,6 +254,7 @@ module imarx_tb_traffic_tests;
         u_ctl.remove_member(26, 15);
         u_ctl.read_check(addr_link(26), 32'h0000_000F, 32'h0000_071F);
         u_score.expect_link(26, CHECK_NONE, 15);
+        members[15] = '{25, 30, 31};
 
         for (int g = 0; g < 16; g++)
             wait_active(members[g], 900);
@@ -273,6 +299,7 @@ module imarx_tb_traffic_tests;
                                     read_status, rdata));
         u_ctl.write_ok(ADDR_IRQ_ENABLE, 32'h0);
 
+        wait_user_cells('{26}, 2);
         imarx_tb.drain_and_check(3000);
         check_cells_register();
 
@@ -286,7 +313,7 @@ module imarx_tb_traffic_tests;
         join_group(7, all_links, 0);
         u_ctl.enable_reader();
         wait_active(all_links, 600);
-        u_tx.wait_frame(0, u_tx.current_frame(0) + 2);
+        wait_user_cells(all_links, 2);
         imarx_tb.drain_and_check(4000);
         check_line_sync(all_links);
         check_cells_register();

@@ -134,6 +134,7 @@ module imarx_tb_transmitter (
         header_clean[l]       = 1'b1;
         error_run[l]          = 0;
         icp_missed[l]         = 1'b0;
+        u_score.forget_link(l);
     endfunction
 
     function automatic void set_mode(input int l, input int new_mode);
