@@ -13,12 +13,17 @@ YOSYS          := yosys
 export THREADS
 export QT_QPA_PLATFORM := offscreen
 
+# A tool's output is the stage log, since OpenROAD prints a script's Tcl
+# error there alone, and the log's end is shown when the stage fails
+logged         = > $(1) 2>&1 || { tail -n 20 $(1); false; }
+
 rtl_of         = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+synth_config   = $(shell python3 -c 'import json; c = json.load(open("designs/$(1).json")); print("SYNTH=" + ",".join([c["top"]] + c["files"] + c["macros"]))')
 PART_RTL       := $(call rtl_of,imarx_partition)
 TOP_RTL        := $(call rtl_of,imarx)
 SYNTH_SCRIPT   := flow/synth/synth.tcl
 SYNTH_TOP      ?= $(SYNTH_SCRIPT)
-FLOW_LIB       := $(wildcard flow/lib/*.tcl)
+FLOW_LIB       := $(sort $(wildcard flow/lib/*.tcl flow/scan/*.tcl))
 
 PART           := build/imarx_partition
 TOP            := build/imarx
@@ -30,11 +35,31 @@ TOP_SETUP      := flow/imarx/setup.tcl $(FLOW_LIB)
 CORNERS        := slow typ fast
 ABSTRACT       := $(PART)/imarx_partition.lef $(foreach c,$(CORNERS),$(PART)/imarx_partition_$(c).lib)
 
-.PHONY: all synth-partition synth-top floorplan-partition pdn-partition place-partition \
+# ============================================================================
+# Content stamps
+# ============================================================================
+# Each stage is rebuilt when the content of its inputs changes, never on a
+# file date alone, because a checkout or a cache of build/ brings new dates.
+# A stamp holds the digest of the stage's input files, its settings and the
+# stamp of the stage before, and is rewritten only when that digest changes.
+# Its prerequisites are the files it hashes.  The stamp is refreshed while
+# make expands the recipe, and the '+' makes make read its date again under
+# 'make -n' too, so that a dry run lists exactly the stages to be redone.  A
+# missing input leaves the recipe 'false', which stops the build.
+KIT            := PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+YOSYS_VERSION  := YOSYS=$(shell $(YOSYS) -V | tr -c 'A-Za-z0-9.+\n' _)
+ROAD_VERSION   := OPENROAD=$(shell openroad -version | tr -c 'A-Za-z0-9.+\n' _)
+
+stamp          = +$(shell scripts/content_stamp.sh $@ $(1) $(filter-out FORCE,$^) $(2) || echo false)
+built          = @scripts/content_stamp.sh --built $<
+
+.PHONY: all ci synth-partition synth-top floorplan-partition pdn-partition place-partition \
         route-trial-partition abstract-partition floorplan-top pdn-top place-top route-trial-top \
-        check-floorplan ci-flow model bench clean-partition clean-top
+        check-floorplan ci-flow model bench clean-partition clean-top FORCE
 
 all: place-partition place-top
+
+FORCE:
 
 # ============================================================================
 # Synthesis
@@ -42,13 +67,21 @@ all: place-partition place-top
 synth-partition: $(PART)/synth.v
 synth-top: $(TOP)/synth.v
 
-$(PART)/synth.v: $(PART_RTL) $(SYNTH_SCRIPT)
-	@mkdir -p $(PART)/logs
-	DESIGN=imarx_partition OUT=$(PART) $(YOSYS) -c $(SYNTH_SCRIPT) | tee $(PART)/logs/0_synth.log > /dev/null
+$(PART)/stamps/synth: $(PART_RTL) $(SYNTH_SCRIPT) FORCE
+	$(call stamp,$(PART)/synth.v,$(call synth_config,imarx_partition) $(YOSYS_VERSION) $(KIT))
 
-$(TOP)/synth.v: $(wildcard $(TOP_RTL)) $(SYNTH_TOP)
+$(PART)/synth.v: $(PART)/stamps/synth
+	@mkdir -p $(PART)/logs
+	DESIGN=imarx_partition OUT=$(PART) $(YOSYS) -c $(SYNTH_SCRIPT) $(call logged,$(PART)/logs/0_synth.log)
+	$(built)
+
+$(TOP)/stamps/synth: $(TOP_RTL) $(SYNTH_TOP) FORCE
+	$(call stamp,$(TOP)/synth.v,$(call synth_config,imarx) $(YOSYS_VERSION) $(KIT))
+
+$(TOP)/synth.v: $(TOP)/stamps/synth
 	@mkdir -p $(TOP)/logs
-	DESIGN=imarx OUT=$(TOP) $(YOSYS) -c $(SYNTH_TOP) | tee $(TOP)/logs/0_synth.log > /dev/null
+	DESIGN=imarx OUT=$(TOP) $(YOSYS) -c $(SYNTH_TOP) $(call logged,$(TOP)/logs/0_synth.log)
+	$(built)
 
 # ============================================================================
 # Partition
@@ -59,69 +92,63 @@ place-partition: $(PART)/3_dplace.odb
 route-trial-partition: $(PART)/route_trial_congestion.rpt
 abstract-partition: $(ABSTRACT)
 
-$(PART)/1_floorplan.odb: $(PART)/synth.v $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/floorplan.tcl
+# Floorplan, scan swap, grid, global placement and scan stitching, then
+# repair and legalisation
+$(PART)/stamps/floorplan: $(PART)/stamps/synth $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/floorplan.tcl FORCE
+	$(call stamp,$(PART)/1_floorplan.odb,$(ROAD_VERSION) $(KIT))
+
+$(PART)/1_floorplan.odb: $(PART)/stamps/floorplan | $(PART)/synth.v
 	@mkdir -p $(PART)/logs
-	SDC=$(SDC_PARTITION) $(OPENROAD) -log $(PART)/logs/1_floorplan.log flow/imarx_partition/floorplan.tcl > /dev/null
+	SDC=$(SDC_PARTITION) $(OPENROAD) flow/imarx_partition/floorplan.tcl $(call logged,$(PART)/logs/1_floorplan.log)
+	$(built)
 
-$(PART)/2_pdn.odb: $(PART)/1_floorplan.odb $(PART_SETUP) flow/imarx_partition/pdn.tcl
-	SDC=$(SDC_PARTITION) $(OPENROAD) -log $(PART)/logs/2_pdn.log flow/imarx_partition/pdn.tcl > /dev/null
+$(PART)/stamps/pdn: $(PART)/stamps/floorplan $(PART_SETUP) flow/imarx_partition/pdn.tcl FORCE
+	$(call stamp,$(PART)/2_pdn.odb)
 
-$(PART)/3_gplace.odb: $(PART)/2_pdn.odb $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/place.tcl
-	SDC=$(SDC_PARTITION) PLACE_STEP=global $(OPENROAD) -log $(PART)/logs/3_gplace.log flow/imarx_partition/place.tcl > /dev/null
+$(PART)/2_pdn.odb: $(PART)/stamps/pdn | $(PART)/1_floorplan.odb
+	SDC=$(SDC_PARTITION) $(OPENROAD) flow/imarx_partition/pdn.tcl $(call logged,$(PART)/logs/2_pdn.log)
+	$(built)
 
-$(PART)/3_dplace.odb: $(PART)/3_gplace.odb $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/place.tcl
-	SDC=$(SDC_PARTITION) PLACE_STEP=detailed $(OPENROAD) -log $(PART)/logs/3_dplace.log flow/imarx_partition/place.tcl > /dev/null
+$(PART)/stamps/gplace: $(PART)/stamps/pdn $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/place.tcl FORCE
+	$(call stamp,$(PART)/3_gplace.odb,PLACE_STEP=global)
 
-$(PART)/route_trial_congestion.rpt: $(PART)/3_dplace.odb $(PART_SETUP) flow/imarx_partition/place.tcl
-	SDC=$(SDC_PARTITION) PLACE_STEP=route $(OPENROAD) -log $(PART)/logs/route_trial.log flow/imarx_partition/place.tcl > /dev/null
+$(PART)/3_gplace.odb: $(PART)/stamps/gplace | $(PART)/2_pdn.odb
+	SDC=$(SDC_PARTITION) PLACE_STEP=global $(OPENROAD) flow/imarx_partition/place.tcl $(call logged,$(PART)/logs/3_gplace.log)
+	$(built)
 
-# Abstract for the top: the LEF from the placed database, and a timing model
-# for each corner in a session of its own, since a session with several
-# corners gives every view the slow clock-to-output.  The partition holds no
-# shape on TopMetal1 but its straps, so the LEF's obstruction on that layer
-# is dropped and the top's straps run through over the strap pins.
-define abstract_lef
-source flow/imarx_partition/setup.tcl
-read_db $(PART)/3_dplace.odb
-write_abstract_lef -bloat_occupied_layers $(PART)/imarx_partition.lef
-set channel [open $(PART)/imarx_partition.lef]
-set text [read $$channel]
-close $$channel
-set start [string first "\n  OBS\n" $$text]
-set obstructions [string range $$text $$start end]
-if {$$start < 0 || ![regsub {\n *LAYER TopMetal1 ;\n *RECT [^\n]*;} $$obstructions {} obstructions]} {
-    utl::error FLW 4 "no TopMetal1 obstruction found in the abstract"
-}
-set channel [open $(PART)/imarx_partition.lef w]
-puts -nonewline $$channel "[string range $$text 0 [expr {$$start - 1}]]$$obstructions"
-close $$channel
-endef
+$(PART)/stamps/dplace: $(PART)/stamps/gplace $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/place.tcl FORCE
+	$(call stamp,$(PART)/3_dplace.odb,PLACE_STEP=detailed)
 
-define abstract_lib
-source flow/imarx_partition/setup.tcl
-read_db $(PART)/3_dplace.odb
-read_kit_libs $(1) $$macros
-read_sdc $$sdc
-set_drive 0 [delete_from_list [all_inputs] [get_ports core_clk]]
-source $$kit_dir/setRC.tcl
-estimate_parasitics -placement
-write_timing_model -library_name imarx_partition_$(1) -cell_name imarx_partition $(PART)/imarx_partition_$(1).lib
-endef
+$(PART)/3_dplace.odb: $(PART)/stamps/dplace | $(PART)/3_gplace.odb
+	SDC=$(SDC_PARTITION) PLACE_STEP=detailed $(OPENROAD) flow/imarx_partition/place.tcl $(call logged,$(PART)/logs/3_dplace.log)
+	$(built)
 
-$(PART)/imarx_partition.lef: $(PART)/3_dplace.odb
-	$(file > $(PART)/logs/abstract_lef.tcl,$(abstract_lef))
-	$(OPENROAD) -log $(PART)/logs/abstract_lef.log $(PART)/logs/abstract_lef.tcl > /dev/null
+$(PART)/stamps/route_trial: $(PART)/stamps/dplace $(PART_SETUP) flow/imarx_partition/place.tcl FORCE
+	$(call stamp,$(PART)/route_trial_congestion.rpt,PLACE_STEP=route)
 
-$(PART)/imarx_partition_%.lib: $(PART)/3_dplace.odb $(SDC_PARTITION)
-	$(file > $(PART)/logs/abstract_$*.tcl,$(call abstract_lib,$*))
-	SDC=$(SDC_PARTITION) $(OPENROAD) -log $(PART)/logs/abstract_$*.log $(PART)/logs/abstract_$*.tcl > /dev/null
+$(PART)/route_trial_congestion.rpt: $(PART)/stamps/route_trial | $(PART)/3_dplace.odb
+	SDC=$(SDC_PARTITION) PLACE_STEP=route $(OPENROAD) flow/imarx_partition/place.tcl $(call logged,$(PART)/logs/route_trial.log)
+	$(built)
+
+# Abstract for the top: the LEF, and a timing view for each corner
+$(PART)/stamps/abstract_%: $(PART)/stamps/dplace $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/abstract.tcl FORCE
+	$(call stamp,$(PART)/$(if $(filter lef,$*),imarx_partition.lef,imarx_partition_$*.lib),ABSTRACT_VIEW=$*)
+
+$(PART)/imarx_partition.lef: $(PART)/stamps/abstract_lef | $(PART)/3_dplace.odb
+	ABSTRACT_VIEW=lef $(OPENROAD) flow/imarx_partition/abstract.tcl $(call logged,$(PART)/logs/abstract_lef.log)
+	$(built)
+
+$(PART)/imarx_partition_%.lib: $(PART)/stamps/abstract_% | $(PART)/3_dplace.odb
+	SDC=$(SDC_PARTITION) ABSTRACT_VIEW=$* $(OPENROAD) flow/imarx_partition/abstract.tcl $(call logged,$(PART)/logs/abstract_$*.log)
+	$(built)
 
 check-floorplan: $(PART)/3_dplace.odb
-	$(OPENROAD) -log $(PART)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(PART)/logs/check_floorplan.log
 
-# CI: the partition through placement, then the floorplan rules.  The stage
-# scripts stop on a constraint that matches nothing, an unconstrained
-# endpoint, an illegal placement or an unconnected supply pin.
+# CI: the partition from synthesis through scan swap, grid, placement and
+# scan stitching, then the floorplan and scan rules.  The stage scripts stop
+# on a constraint that matches nothing, an unconstrained endpoint, an illegal
+# placement or an unconnected supply pin.
 ci-flow: check-floorplan
 
 # ============================================================================
@@ -132,21 +159,43 @@ pdn-top: $(TOP)/2_pdn.odb
 place-top: $(TOP)/3_dplace.odb
 route-trial-top: $(TOP)/route_trial_congestion.rpt
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(ABSTRACT) $(SDC_TOP) $(TOP_SETUP) flow/imarx/floorplan.tcl
+ABSTRACT_STAMPS := $(PART)/stamps/abstract_lef $(foreach c,$(CORNERS),$(PART)/stamps/abstract_$(c))
+
+$(TOP)/stamps/floorplan: $(TOP)/stamps/synth $(ABSTRACT_STAMPS) $(SDC_TOP) $(TOP_SETUP) flow/imarx/floorplan.tcl FORCE
+	$(call stamp,$(TOP)/1_floorplan.odb,$(ROAD_VERSION) $(KIT))
+
+$(TOP)/1_floorplan.odb: $(TOP)/stamps/floorplan | $(TOP)/synth.v $(ABSTRACT)
 	@mkdir -p $(TOP)/logs
-	SDC=$(SDC_TOP) $(OPENROAD) -log $(TOP)/logs/1_floorplan.log flow/imarx/floorplan.tcl > /dev/null
+	SDC=$(SDC_TOP) $(OPENROAD) flow/imarx/floorplan.tcl $(call logged,$(TOP)/logs/1_floorplan.log)
+	$(built)
 
-$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(TOP_SETUP) flow/imarx/pdn.tcl
-	SDC=$(SDC_TOP) $(OPENROAD) -log $(TOP)/logs/2_pdn.log flow/imarx/pdn.tcl > /dev/null
+$(TOP)/stamps/pdn: $(TOP)/stamps/floorplan $(TOP_SETUP) flow/imarx/pdn.tcl FORCE
+	$(call stamp,$(TOP)/2_pdn.odb)
 
-$(TOP)/3_gplace.odb: $(TOP)/2_pdn.odb $(SDC_TOP) $(TOP_SETUP) flow/imarx/place.tcl
-	SDC=$(SDC_TOP) PLACE_STEP=global $(OPENROAD) -log $(TOP)/logs/3_gplace.log flow/imarx/place.tcl > /dev/null
+$(TOP)/2_pdn.odb: $(TOP)/stamps/pdn | $(TOP)/1_floorplan.odb
+	SDC=$(SDC_TOP) $(OPENROAD) flow/imarx/pdn.tcl $(call logged,$(TOP)/logs/2_pdn.log)
+	$(built)
 
-$(TOP)/3_dplace.odb: $(TOP)/3_gplace.odb $(SDC_TOP) $(TOP_SETUP) flow/imarx/place.tcl
-	SDC=$(SDC_TOP) PLACE_STEP=detailed $(OPENROAD) -log $(TOP)/logs/3_dplace.log flow/imarx/place.tcl > /dev/null
+$(TOP)/stamps/gplace: $(TOP)/stamps/pdn $(SDC_TOP) $(TOP_SETUP) flow/imarx/place.tcl FORCE
+	$(call stamp,$(TOP)/3_gplace.odb,PLACE_STEP=global)
 
-$(TOP)/route_trial_congestion.rpt: $(TOP)/3_dplace.odb $(TOP_SETUP) flow/imarx/place.tcl
-	SDC=$(SDC_TOP) PLACE_STEP=route $(OPENROAD) -log $(TOP)/logs/route_trial.log flow/imarx/place.tcl > /dev/null
+$(TOP)/3_gplace.odb: $(TOP)/stamps/gplace | $(TOP)/2_pdn.odb
+	SDC=$(SDC_TOP) PLACE_STEP=global $(OPENROAD) flow/imarx/place.tcl $(call logged,$(TOP)/logs/3_gplace.log)
+	$(built)
+
+$(TOP)/stamps/dplace: $(TOP)/stamps/gplace $(SDC_TOP) $(TOP_SETUP) flow/imarx/place.tcl FORCE
+	$(call stamp,$(TOP)/3_dplace.odb,PLACE_STEP=detailed)
+
+$(TOP)/3_dplace.odb: $(TOP)/stamps/dplace | $(TOP)/3_gplace.odb
+	SDC=$(SDC_TOP) PLACE_STEP=detailed $(OPENROAD) flow/imarx/place.tcl $(call logged,$(TOP)/logs/3_dplace.log)
+	$(built)
+
+$(TOP)/stamps/route_trial: $(TOP)/stamps/dplace $(TOP_SETUP) flow/imarx/place.tcl FORCE
+	$(call stamp,$(TOP)/route_trial_congestion.rpt,PLACE_STEP=route)
+
+$(TOP)/route_trial_congestion.rpt: $(TOP)/stamps/route_trial | $(TOP)/3_dplace.odb
+	SDC=$(SDC_TOP) PLACE_STEP=route $(OPENROAD) flow/imarx/place.tcl $(call logged,$(TOP)/logs/route_trial.log)
+	$(built)
 
 # ============================================================================
 # Models and bench
@@ -157,11 +206,15 @@ model:
 bench:
 	signoff run signoff/imarx.toml --only design,bench
 
+# The checks of every landing (the README's test command)
+ci:
+	scripts/ci.sh
+
 # ============================================================================
 # Cleaning
 # ============================================================================
 clean-partition:
-	rm -f $(PART)/*.odb $(PART)/*.png $(PART)/*.lef $(PART)/*.lib $(PART)/*.rpt
+	rm -rf $(PART)/*.odb $(PART)/*.png $(PART)/*.lef $(PART)/*.lib $(PART)/*.rpt $(PART)/scan_chains.txt $(PART)/stamps
 
 clean-top:
-	rm -f $(TOP)/*.odb $(TOP)/*.png $(TOP)/*.rpt
+	rm -rf $(TOP)/*.odb $(TOP)/*.png $(TOP)/*.rpt $(TOP)/scan_chains.txt $(TOP)/stamps

@@ -147,3 +147,182 @@ the lower column are not those of the design. The partition's cell estimate
 after scan and repair (564,238 um2) is 44% above the plan's 393,100 um2, so the
 partition is 1.875 mm tall rather than 1.65 mm and the top 3.85 mm rather than
 3.38 mm. The 40 remaining overflows at the P0/P1 channel mouth are open.
+
+7. Scan insertion in the partition
+==================================
+
+The partition was run again from synthesis with scan. The floorplan stage
+swaps each of the 5,426 ``sg13g2_dfrbpq_1`` flops for an ``sg13g2_sdfrbpq_1``
+of the same name (``flow/scan/scan.tcl``), before the grid. The global
+placement stage stitches four chains by location on ``scan_in[3:0]`` and
+``scan_out[3:0]`` and writes ``build/imarx_partition/scan_chains.txt``, and the
+detailed stage repairs and legalises with the padding rule, which every scan
+flop (six signal pins) now takes.
+
+The functional constraints hold ``scan_en`` at 0, and ``repair_design`` leaves
+a constant net alone, so the first run left the enable as one net of 5,503
+loads (5,426 flops and 77 clock gates):
+
+::
+
+   scan_en scan_en iterms 5503
+   SCE nets: 1
+
+With the enable freed for the whole placement stage, the timing-driven global
+placement built a tree of ``sg13g2_buf_1`` ten levels deep, and the enable's
+paths into SCE, which neither mode times (shift holds it at 1), set the slack:
+
+::
+
+   7.000    7.000 ^ input external delay
+   ...
+  12.913 ^ g_engine[1].u_ima_frame_tracker.frame_number[2]$_DFFE_PP_/SCE (sg13g2_sdfrbpq_1)
+  -2.080   slack (VIOLATED)
+
+The enable is now freed for ``repair_design`` alone and held at 0 again for
+timing, which gave 1,015 buffers on 40 nets and the slack below.
+
+The chain order was first taken in east-west bands of 25.2 um inside four
+horizontal strips (99.6 mm of wire between flops at global placement). Order
+along a Hilbert curve over the die gave 93.7 mm, and reversing runs of up to
+24 flops where that shortens the chain gave 82.7 mm in 1.8 s (a window of 60
+gave 80.4 mm in 5 s). On the top's port stub the same order took the top's
+chains from 51.6 to 25.1 mm.
+
+Synthesis leaves one tie-high cell for the RESET_B of every flop without a
+reset (5,687 loads), and ``repair_design`` leaves a constant net alone. Its
+slew at ``u_sram0`` A_BM[0] read 63 ns against 0.60, and on the top the same
+kind of net (4,873 loads) stopped the trial route:
+
+::
+
+   [WARNING GRT-0281] Net _23304_ has a large fanout of 4873 terminals.
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (521, 268) usage=65535 limit=3400
+
+``repair_tie_fanout`` gives every load a tie of its own: 6,263 cells and a
+utilisation of 49.6% in the partition (its ``-max_fanout`` changed nothing).
+The detailed stage now cuts each tie net into groups of loads that follow one
+another along a Hilbert curve, with a tie at each group's centre. Groups of
+eight left A_BM[0] at 0.60 ns (0.01 over); groups of six gave 1,043 ties and
+a worst slew of 0.59 ns, at ``u_sram0`` A_REN.
+
+The partition before and after scan is listed below.
+
+===========================  ==============  ==============
+Partition, placed            Before scan     With scan
+===========================  ==============  ==============
+Flops (scan)                 5,426 (0)       5,426 (5,426)
+Chains and lengths           none            4: 1,356 to 1,357
+Cells after legalisation     18,605          20,707
+Utilisation of the rows      37.4%           46.1%
+Padded cells                 1,651           7,077
+WNS / TNS (ns)               +1.61 / 0       +1.47 / 0
+Trial route overflow         0               0
+Trial route wirelength (um)  n/r             2,038,730
+``check_floorplan``          pass            pass
+``signoff --early``          4 passed        4 passed
+===========================  ==============  ==============
+
+``make ci-flow`` took the partition from synthesis through the floorplan and
+scan check in 1 min 33 s on 8 threads, detailed placement included (about
+20 s).
+
+8. Top on its RTL
+=================
+
+The top was synthesised from its RTL (28,335 cells, 4,795 flops, two SRAMs
+and the four partitions) and run through both placement stages and the trial
+route against the abstract of the scan partition above. Its 4,795 flops were
+swapped and stitched into four core chains of 1,172 to 1,173 flops on
+``scan_in/scan_out[19:16]`` and a fabric chain of 104 on ``[20]`` (85.7 mm of
+wire). The RTL sends the links straight to the partitions, so the top holds
+no link registers any more. While the RTL was still changing, three runs
+read a trial route overflow of 146, 181 and 429, and the last is listed
+below by area.
+
+::
+
+   Metal2          613154        161409           26.32%             0 /  3 / 163
+   Metal3          742609        179322           24.15%             5 /  1 / 97
+   Metal4          600086         50888            8.48%             0 /  1 / 154
+   Total          2547430        426817           16.75%             7 /  7 / 429
+
+======================================  ========  ==========================================
+Area                                    Overflow  Nets
+======================================  ========  ==========================================
+P0/P1 channel, west mouth               132       ``link_data``, ``link_valid`` of links 0-15
+P2/P3 channel, top                      93        ``u_partition3`` interface (``rd_data``,
+                                                  ``cfg_rdata``, ``evt_*``)
+T, reader band (y about 2400)           204       context table data, reader selects
+======================================  ========  ==========================================
+
+The P0/P1 mouth overflows without the link registers. All 144 link wires of
+P0 and P1 enter the 38.64 um channel through its west mouth, where Metal3
+and Metal5 give about 130 horizontal tracks at the adjustment of 0.15 (Metal5
+less its reserved quarter and its stripes). Splitting each partition's link
+pins between its south and west edges at the link column's corner would let
+half of them enter from the west margin. At the top of the P2/P3 channel,
+``u_partition3`` (MY) has its interface pins facing the channel, and about 200
+nets climb 39.84 um of channel (about 140 vertical tracks on Metal2 and
+Metal4) to the strip. The reader band between the two SRAMs read 37 in the
+second run and 204 in the last, after the RTL had changed.
+
+The worst slack is -3.89 ns (TNS -958.92 ns), and all 320 failing endpoints
+are partition inputs. The partition's timing view gives ``core_clk`` a clock
+tree path of 8.91 to 11.58 ns, the placement estimate of its unbuffered clock
+net (2,883 sinks, 8.2 pF), so an input such as ``link_data[17]`` must arrive
+1.09 ns after the edge. The worst path inside the top has +0.83 ns. The
+interface slack needs a partition view from after its clock tree. Pictures:
+``runs/top_place.png`` (chains after global placement, fabric chain in red)
+and ``runs/top_place_t.png``.
+
+9. Content stamps
+=================
+
+Each stage now depends on a stamp (``build/<design>/stamps/<stage>``) that holds
+the digest of its input files, its settings, the tool version and the stamp of
+the stage before, and is rewritten only when that digest changes
+(``scripts/content_stamp.sh``). A second record, written when the stage
+finishes, lets a stamp take its target's date when its inputs are those the
+target was built from, so a copy of ``build/`` with dates in any order is
+still current. In a copy of the repository with ``build/imarx_partition``
+copied (new dates), then with every source touched, then with every database
+and every stamp touched in turn:
+
+::
+
+   $ make -n place-partition
+   make: Nothing to be done for 'place-partition'.
+
+With ``byte_valid`` changed in ``rtl/imarx_link_input.v`` of that copy,
+``make -n ci-flow`` listed synthesis, floorplan, grid, both placement stages
+and the check, and ``make ci-flow`` then rebuilt all of them and passed.
+
+10. Checks seen to fail
+=======================
+
+The chain check of ``scripts/check_floorplan.tcl`` was run on three damaged
+copies of the placed partition.
+
+===========================================  =========================================================
+Damage                                       Result
+===========================================  =========================================================
+one chain flop turned back to dfrbpq_1       ``FAIL ... (sg13g2_dfrbpq_1) is not a scan flop``,
+                                             ``FAIL chain 2: 0 successors after ...``
+chain 0 cut after 1,001 flops, one flop      ``FAIL chain lengths 1001 1357 1356 1357 differ by more than 10%``,
+clocked from ``test_mode``                   ``FAIL chain 1 (core_clk): ... is clocked from test_mode``
+last flop renamed ``u_fake_sync.stage1``     ``FAIL chain 3 ends on the synchroniser first stage u_fake_sync.stage1``
+===========================================  =========================================================
+
+A constraint file with two unmatched lines stopped ``make ci-flow`` at the
+floorplan with ``ERROR FLW-0001``, and the log's end was printed.
+
+11. Not run or not met
+======================
+
+Shift timing and hold on the chains were not checked, since the flow times
+the functional mode only, and the chain ends are not placed near the scan
+ports. The top's chains were not checked by ``check_floorplan`` (it reads the
+partition). The top's overflow of 429 and its interface slack are open; the
+partition's utilisation before the clock tree is 46.1% against the 52% it
+was sized for.

@@ -12,8 +12,8 @@ read_verilog $netlist
 link_design $design
 read_checked_sdc $sdc
 
-# Scan outputs stay unconstrained until the chains are stitched, since the
-# partitions still drive them low
+# The partition ties some outputs (evt_code[2]) and its timing view gives
+# them no arc, so the top's registers on them are reported, not stopped on
 check_unconstrained 0
 
 set block [ord::get_db_block]
@@ -226,6 +226,11 @@ foreach group {p2 p3} x [list $x_p2 $x_p3] {
 place_pin_row [lsort -dictionary [dict get $groups cell]] notch [expr {$notch_y + 1.68}] 2
 set names [lsort -dictionary [dict get $groups north]]
 place_pin_row $names north [row_start [expr {($upper_x + $notch_x) / 2}] [llength $names] 0.96 0.48] 2
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+swap_scan_flops $scan_enable
 
 report_design_area
 write_db $out/1_floorplan.odb

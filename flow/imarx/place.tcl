@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Top global and detailed placement, trial route
+# Top placement, scan stitching and trial route
 # ============================================================================
 
 source flow/imarx/setup.tcl
@@ -24,8 +24,12 @@ switch $step {
         # Global placement
         # ------------------------------------------------------------------
         global_placement -timing_driven -routability_driven -density $place_density
+
+        # Scan chains by location; detailed placement legalises the buffers
+        set chain_flops [stitch_scan_chains $scan_chains $out/scan_chains.txt]
         write_db $out/3_gplace.odb
         save_picture $out/3_gplace.png placement
+        save_picture $out/3_gplace_scan.png placement {} 1000 $chain_flops
         set upper [lindex [[[ord::get_db_block] findInst u_partition0] getLocation] 1]
         set notch_x [[odb::dbDoubleProperty_find [ord::get_db_block] imarx_notch_x] getValue]
         save_picture $out/3_gplace_t.png placement \
@@ -36,8 +40,10 @@ switch $step {
         # ------------------------------------------------------------------
         # Repair and legalisation
         # ------------------------------------------------------------------
+        # Six loads a tie keep the SRAM pins on a tie within their 0.6 ns slew
+        split_tie_nets 6
         estimate_parasitics -placement
-        repair_design
+        repair_with_scan_enable $scan_enable
         detailed_placement
         optimize_mirroring
         check_placement -verbose

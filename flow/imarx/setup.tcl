@@ -16,6 +16,7 @@ if {[info exists ::env(SDC)]} {
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/grid.tcl
+source flow/scan/scan.tcl
 
 set threads 8
 if {[info exists ::env(THREADS)]} {
@@ -55,6 +56,14 @@ set macro_halo        10.08
 # context table, then the AHB logic up to the north edge
 set corner_zone       60.48
 set reader_band       120.96
+
+# ============================================================================
+# Scan
+# ============================================================================
+# Four chains of the core domain and one of the fabric domain.  Chains 0 to
+# 15 are the partitions' own and pass through the top unchanged.
+set scan_enable   scan_en
+set scan_chains   {core_clk {16 17 18 19} hclk {20}}
 
 # ============================================================================
 # Placement and routing

@@ -121,5 +121,10 @@ constrain_partition_pins
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 0 -min_distance 1 \
     -min_distance_in_tracks
 
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+swap_scan_flops $scan_enable
+
 report_design_area
 write_db $out/1_floorplan.odb

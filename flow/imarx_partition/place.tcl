@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Partition global and detailed placement, trial route
+# Partition placement, scan stitching and trial route
 # ============================================================================
 
 source flow/imarx_partition/setup.tcl
@@ -31,15 +31,21 @@ switch $step {
         place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 0 \
             -min_distance 1 -min_distance_in_tracks
         global_placement -timing_driven -routability_driven -density $place_density
+
+        # Scan chains by location; detailed placement legalises the buffers
+        set chain_flops [stitch_scan_chains $scan_chains $out/scan_chains.txt]
         write_db $out/3_gplace.odb
         save_picture $out/3_gplace.png placement
+        save_picture $out/3_gplace_scan.png placement {} 1000 $chain_flops
     }
     detailed {
         # ------------------------------------------------------------------
         # Repair and legalisation
         # ------------------------------------------------------------------
+        # Six loads a tie keep the SRAM pins on a tie within their 0.6 ns slew
+        split_tie_nets 6
         estimate_parasitics -placement
-        repair_design
+        repair_with_scan_enable $scan_enable
         detailed_placement
         optimize_mirroring
         check_placement -verbose

@@ -15,6 +15,7 @@ if {[info exists ::env(SDC)]} {
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/grid.tcl
+source flow/scan/scan.tcl
 
 set threads 8
 if {[info exists ::env(THREADS)]} {
@@ -74,6 +75,13 @@ proc constrain_partition_pins {} {
     set_io_pin_constraint -pin_names $ports \
         -region right:[expr {$height - $port_span}]-[expr {$height - $port_margin}]
 }
+
+# ============================================================================
+# Scan
+# ============================================================================
+# Four chains of the core domain, from scan_in[i] to scan_out[i]
+set scan_enable   scan_en
+set scan_chains   {core_clk {0 1 2 3}}
 
 # ============================================================================
 # Power grid
