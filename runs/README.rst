@@ -1,0 +1,48 @@
+..
+   ===========================================================================
+   README.rst
+   Table of implementation runs
+   ===========================================================================
+
+==============
+Run table
+==============
+
+1. Runs
+=======
+
+Each run that decided something is listed below, failed ones too. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.35 ns setup uncertainty, from placement parasitics with
+ideal clocks, so every slack figure here is an estimate. Hold, DRC and IR drop need a clock
+tree and routing and were not run. The overflow is the total of a trial global route. Area is
+the standard-cell area of the netlist before scan, from ``synth_stat.txt``. The record of each
+run is in ``pnr_floorplan.rst``, under the section given.
+
+===  ===============  =======================================  ===========  ========  ========  ====  ========  ===  ===========  ======
+Run  Level            Netlist and floorplan                    Stage        WNS (ns)  TNS (ns)  Hold  Overflow  DRC  Cells (um2)  Record
+===  ===============  =======================================  ===========  ========  ========  ====  ========  ===  ===========  ======
+1    imarx_partition  port stub, link column 30.24 um          trial route  .         .         n/r   997       n/r  stub         2
+2    imarx_partition  RTL, link column 40.32 um                trial route  +1.61     0.00      n/r   0         n/r  395,585      2
+3    imarx            port stub, 20.16 um margins              trial route  .         .         n/r   3,127     n/r  stub         3
+4    imarx            port stub, final floorplan               trial route  -0.39     -0.80     n/r   40        n/r  stub         3
+5    imarx_partition  RTL with scan, 4 chains                  trial route  +1.47     0.00      n/r   0         n/r  395,585      7
+6    imarx            RTL with scan, tree-less partition view  trial route  -3.89     -958.9    n/r   429       n/r  472,418      8
+===  ===============  =======================================  ===========  ========  ========  ====  ========  ===  ===========  ======
+
+2. Cell counts
+==============
+
+The cell counts at the first synthesis of each level are listed below (``make synth-partition``,
+``make synth-top``, Yosys with ABC mapping to the slow corner, before scan and buffering).
+
+================  =========  =======  ==========  ========
+Level             Cells      Flops    Plan        Ratio
+================  =========  =======  ==========  ========
+imarx_partition   17,124     5,426    16,000      1.07
+imarx (own)       28,335     4,795    12,000      2.36
+================  =========  =======  ==========  ========
+
+ENGINES is 8, the plan's value and the one nearest 16,000 cells. Values below 8 are not built,
+so no smaller count could be taken. The top's own logic is 2.4 times its plan, mostly per-link
+state of the group reader (64 flops a link) and 32-way selects. It stays under the size
+check's limit of 1.5 times the 24,000 cells of the locked limits.

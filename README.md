@@ -1,0 +1,90 @@
+<!--
+  ============================================================================
+  README.md
+  IMARX receive engine, overview and status
+  ============================================================================
+-->
+
+# IMARX receive engine
+
+IMARX is the 32-link IMA receive engine of a T1/E1 access concentrator. It delineates the ATM
+cells of 32 framer byte streams (ITU-T I.432), follows the IMA frames of each link (ATM Forum
+IMA 1.1), keeps a 146-cell ring per link in SRAM, and delivers the user cells of up to 16 IMA
+groups in order on one 64-bit valid/ready cell bus. It is built in IHP SG13G2 at 86.016 MHz,
+with an AHB-Lite register bank on an asynchronous 50 MHz fabric clock. Four identical hardened
+partitions (`imarx_partition`, eight links and four 2048x64 SRAMs each) stand in an L-shaped
+top (`imarx`) that holds the group reader, a 64x64 context table, a 512x64 output buffer and
+the register bank.
+
+![Top level after placement, scan chains in colour](runs/top_place.png)
+
+The design is **not signed off**. It is synthesised and placed at full size at both levels;
+clock trees, routing, GDS and sign-off are the next work (section "Status").
+
+## Targets and results
+
+The targets of the specification are listed against the measured figures below. Each figure
+names the run that made it; runs are recorded in `runs/`.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock | 86.016 MHz (11.625 ns) | partition placed WNS +1.47 ns, TNS 0 (estimate: ideal clock, placement parasitics) | `runs/pnr_floorplan.rst` section 7 |
+| Core clock, top | 11.625 ns | see `runs/README.rst` | `runs/README.rst` |
+| Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
+| Reader latency | at most 7 cycles | 6 by construction (edge table in the specification); not yet shown by assertion | . |
+| Partition cells | about 16,000 | 17,124 at first synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
+| Top's own cells | about 12,000 | 28,335 at first synthesis | `make synth-top` |
+| Partition utilisation | 52% at RTL freeze | outline sized for 52%; 46.1% of the rows after scan and repair | `runs/pnr_floorplan.rst` section 7 |
+| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `runs/pnr_floorplan.rst` |
+| Trial global route | no overflow | partition 0; top open (see `runs/README.rst`) | `runs/pnr_floorplan.rst` |
+| Static IR drop | 2.0% partition, 1.0% top | not run | . |
+| Manufacturability report | three zeros | not run (needs routed databases) | . |
+| Sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench and early checks | . |
+
+## Status
+
+Closed in this state of the repository:
+- specification, interface datasheet, design-review table and integration notes (`doc/`);
+- Python reference model with 31 self-tests and committed vectors (`model/`, `tests/cases/`);
+- full RTL of both levels (`rtl/`), ENGINES = 8;
+- self-checking top-level bench of eleven runs that pass on the RTL, with the four-state check;
+- constraints by level and mode, synthesis, floorplan, power grid, scan swap and stitching, and
+  placement of both levels, with content-based stages (`make`);
+- CI: lock, design, bench and early constraint checks at both levels, the partition through
+  placement with the floorplan and scan check.
+
+Open:
+- the top's trial global route overflows at the channel mouths and between its SRAMs;
+- ENGINES below 8 (two links sharing an engine) is not built, and the parameter has no effect;
+- both levels are larger than the plan (partition 1.711 x 1.875 mm, top 5.49 x 3.85 mm)
+  because the synthesised area is 44% above the plan's estimate;
+- clock trees, routing, GDS, hand-off views, sign-off, IR drop and the manufacturability report.
+
+## Use
+
+The tools the project needs are the `signoff` command (the project's sign-off), Yosys with
+read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`,
+Python 3 with pytest, and rumur from Debian's packages for `make model`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model tests, lock, design and bench checks at both levels, four-state check, partition through placement with the floorplan check, early constraint checks |
+| `make bench` | the bench on the RTL through `signoff` |
+| `make place-partition`, `make place-top` | synthesis, floorplan, grid, scan and placement of one level |
+| `make model` | the Murphi models of the group-reader protocol (outside CI) |
+
+Every stage keeps its database in `build/<design>/` and is redone only when the content of its
+inputs changes.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | Verilog, one module per file |
+| `tb/`, `tests/` | bench, four-state check, test inputs |
+| `model/` | Python reference model and Murphi models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | synthesis and the per-level Tcl flow |
+| `signoff/` | sign-off configurations and locked limits |
+| `doc/` | specification, interface, design review, integration |
+| `runs/` | run table, run records and pictures |
