@@ -33,10 +33,10 @@ step() {
 # Reference model
 step model python3 -m pytest -q model
 
-# Bench, lock and design of both levels
-step signoff_partition signoff run signoff/imarx_partition.toml --only lock,design,bench \
+# Lock, design, bench and mutants of both levels
+step signoff_partition signoff run signoff/imarx_partition.toml --only lock,design,bench,mutants -j 8 \
     --out build/signoff/imarx_partition.ci
-step signoff_top signoff run signoff/imarx.toml --only lock,design,bench \
+step signoff_top signoff run signoff/imarx.toml --only lock,design,bench,mutants -j 8 \
     --out build/signoff/imarx.ci
 
 # Four-state simulation
