@@ -46,7 +46,7 @@ step xcheck tests/xcheck/run.sh
 step flow_partition make ci-flow
 
 # Constraints of both levels before routing
-step early_partition signoff run signoff/imarx_partition.toml --early build/imarx_partition/3_gplace.odb \
+step early_partition signoff run signoff/imarx_partition.toml --early build/imarx_partition/3_dplace.odb \
     --out build/signoff/imarx_partition.early
 step synth_top make synth-top
 step early_top signoff run signoff/imarx.toml --early build/imarx/synth.v \
