@@ -55,7 +55,7 @@ built          = @scripts/content_stamp.sh --built $<
 
 .PHONY: all ci synth-partition synth-top floorplan-partition pdn-partition place-partition \
         route-trial-partition abstract-partition floorplan-top pdn-top place-top route-trial-top \
-        check-floorplan ci-flow model bench clean-partition clean-top FORCE
+        check-floorplan check-chains-top ci-flow model bench clean-partition clean-top FORCE
 
 all: place-partition place-top
 
@@ -123,14 +123,21 @@ $(PART)/3_dplace.odb: $(PART)/stamps/dplace | $(PART)/3_gplace.odb
 	SDC=$(SDC_PARTITION) PLACE_STEP=detailed $(OPENROAD) flow/imarx_partition/place.tcl $(call logged,$(PART)/logs/3_dplace.log)
 	$(built)
 
+# The global router writes its congestion report only when a net
+# overflows, so a clean trial route leaves a report that says so.
 $(PART)/stamps/route_trial: $(PART)/stamps/dplace $(PART_SETUP) flow/imarx_partition/place.tcl FORCE
 	$(call stamp,$(PART)/route_trial_congestion.rpt,PLACE_STEP=route)
 
 $(PART)/route_trial_congestion.rpt: $(PART)/stamps/route_trial | $(PART)/3_dplace.odb
+	rm -f $@
 	SDC=$(SDC_PARTITION) PLACE_STEP=route $(OPENROAD) flow/imarx_partition/place.tcl $(call logged,$(PART)/logs/route_trial.log)
+	test -f $@ || echo "no congestion" > $@
 	$(built)
 
-# Abstract for the top: the LEF, and a timing view for each corner
+# Abstract for the top: the LEF, and a timing view for each corner, one
+# corner a session.  The views come from the placed partition with its clock
+# ideal and no clock tree path, to match the top's ideal clocks at placement;
+# a view with the partition's insertion delay needs its built tree.
 $(PART)/stamps/abstract_%: $(PART)/stamps/dplace $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/abstract.tcl FORCE
 	$(call stamp,$(PART)/$(if $(filter lef,$*),imarx_partition.lef,imarx_partition_$*.lib),ABSTRACT_VIEW=$*)
 
@@ -194,8 +201,15 @@ $(TOP)/stamps/route_trial: $(TOP)/stamps/dplace $(TOP_SETUP) flow/imarx/place.tc
 	$(call stamp,$(TOP)/route_trial_congestion.rpt,PLACE_STEP=route)
 
 $(TOP)/route_trial_congestion.rpt: $(TOP)/stamps/route_trial | $(TOP)/3_dplace.odb
+	rm -f $@
 	SDC=$(SDC_TOP) PLACE_STEP=route $(OPENROAD) flow/imarx/place.tcl $(call logged,$(TOP)/logs/route_trial.log)
+	test -f $@ || echo "no congestion" > $@
 	$(built)
+
+# The top's chains, by the partition's chain check.  Not part of ci-flow,
+# because the top's placement takes about six minutes more.
+check-chains-top: $(TOP)/3_dplace.odb
+	DESIGN=imarx $(OPENROAD) scripts/check_chains.tcl 2>&1 | tee $(TOP)/logs/check_chains.log
 
 # ============================================================================
 # Models and bench

@@ -326,3 +326,170 @@ ports. The top's chains were not checked by ``check_floorplan`` (it reads the
 partition). The top's overflow of 429 and its interface slack are open; the
 partition's utilisation before the clock tree is 46.1% against the 52% it
 was sized for.
+
+12. Partition timing view at placement
+======================================
+
+The top is placed with ideal clocks, so the partition's timing view used
+there must also take its clock as ideal. ``write_timing_model`` in this
+OpenROAD build times the arcs from the clock as the SDC gives it (ideal), but
+adds ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``core_clk``
+from the unbuilt tree all the same. The same partition database gave:
+
+=====================  ============================  ============================
+View of ``core_clk``   Setup of ``link_data[17]``    Clock tree path (min, max)
+=====================  ============================  ============================
+Ideal (the SDC)        1.27 ns                       8.91, 11.58 ns
+Propagated             -8.21 ns                      8.91, 11.58 ns
+=====================  ============================  ============================
+
+The top subtracts the tree path from every input's required time, so with the
+ideal constraint the link inputs had to arrive 1.09 ns after the edge:
+
+::
+
+   11.275 ^ u_partition0/core_clk (imarx_partition)
+   -8.913    2.362   macro clock tree delay
+   -1.275    1.087   library setup time
+   -3.889   slack (VIOLATED)
+
+``flow/imarx_partition/abstract.tcl`` now writes each corner's view in its
+own session from the placed partition, stops if a clock is propagated
+(``FLW-0006``), removes the two tree-path arcs and stops if one is left
+(``FLW-0007``). A view with the partition's insertion delay needs its built
+tree. With the new view and the floorplan otherwise unchanged, the top's
+placement read:
+
+=====================================  ==================  ==================
+Top, placed (slow corner)              Old view            Ideal-clock view
+=====================================  ==================  ==================
+WNS / TNS (ns)                         -3.89 / -958.92     +1.15 / 0.00
+Failing endpoints                      320                 0
+Worst partition input (ns)             -3.89               +4.91
+=====================================  ==================  ==================
+
+The worst path was then inside the top, from
+``u_group_reader.candidate_group[1]`` through 19 cells to the group state
+machine (+1.15 ns), and no path needs pipelining at this stage. Hold is not
+repaired before the tree and read -0.42 ns.
+
+13. Channel congestion of the top
+=================================
+
+The trial route with the ideal-clock view overflowed 349 times, in three
+places. At the west mouth of the P0/P1 channel (133) all 144 link wires of P0
+and P1 entered a channel that holds about 130 horizontal tracks. At the top
+of the P2/P3 channel (86) ``u_partition3`` (MY) faced all its 132 interface
+pins to the channel. The third place was the context table's row (126, with
+204 in the run before): the table stood 121 um above the output buffer with
+its pins down, but the top's logic needs about 1 mm2 at the placement
+density and the band between the SRAMs holds 0.1 mm2, so the placer put
+most of it north of the table:
+
+::
+
+   cells north of the table   25,582 unnamed, u_group_reader 2,678, u_group_fsm 757
+   cells south of the table    3,061 unnamed, u_group_reader 687, u_output_buffer 300
+   nets crossing the table's row inside T: 431
+
+Those nets are the table's own data and address, the writes to the output
+buffer, and the interfaces of P1 to P3, which enter T from the south. Only
+the 48.7 and 55.8 um gaps beside the table and TopMetal1 over it could carry
+them.
+
+The fixes, in the order they were run, were:
+
+- Partition pins (both levels from the partition floorplan on). Links 0 to 3
+  stay on the south edge in the link column and links 4 to 7 move to the west
+  edge, 2 to 30 um from its south end. ``rd_data`` moves to the north edge
+  over the port column, and the other 68 ports keep the north end of the
+  east edge, now its top 70 um. The top's pin script takes the pin sides from
+  the partition instances: a link pin on a partition's outer edge gets a die
+  pin straight across from it, and the rest form one row at the P0/P1 mouth
+  or under the south-east corner of P2 and P3.
+- Context table at the north end of T (R0, pins down, flush with P0's north
+  edge), so that the logic lies between the two SRAMs.
+- Table against the notch, which leaves 94 um between P0 and the table for
+  P0's interface.
+- Margins of 40.32 um on every edge. The north margin now takes P0's 64
+  ``rd_data`` pins and the east margin P3's links 4 to 7, and at 20.16 um
+  both overflowed at those corners. The die grows to 5512.80 x 3869.04 um
+  (core 15,948,814 um2, +0.6%).
+
+The runs are listed below, by area. The breakdown is read from the
+congestion report and may differ from the router's total by one.
+
+=========================  =====  =====  =====  =====  =====
+Area                       Run 1  Run 2  Run 3  Run 4  Nets
+=========================  =====  =====  =====  =====  =====
+P0/P1 channel, west mouth  133    0      0      0      links 0-15
+P2/P3 channel, top         86     0      0      0      P3 interface
+T, table row               126    0      0      0      table, reader
+T, north margin            0      10     3      0      AHB, scan
+P0, north-east corner      0      90     50     0      P0 ``rd_data``
+P3, south-east corner      0      2      6      0      links 28-31
+Total (router)             349    102    60     0
+WNS (ns)                   +1.15  +1.26  +1.69  +1.57
+=========================  =====  =====  =====  =====  =====
+
+Run 1 is the floorplan of section 8 with the ideal-clock view, run 2 adds the
+pins and moves the table to the north end, run 3 moves the table against the
+notch and run 4 widens the margins. The partition with the new pins still
+routes without overflow and keeps WNS +1.47 ns. The top's route then read:
+
+::
+
+   Metal2          635640        158739           24.97%             0 /  0 /  0
+   Metal3          767901        158315           20.62%             0 /  0 /  0
+   Total          2637669        400858           15.20%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 3697329 um
+
+against 3,927,355 um in section 8. The worst path is now inside the group
+state machine, from ``u_group_fsm.dirty[2]`` through 16 cells to
+``u_group_fsm.background_record[9]`` (+1.57 ns), the worst partition input
+has +4.91 ns, and no slew or capacitance limit is broken. The global router
+writes its congestion report only when something overflows, so the make
+rule now removes the old report first and writes "no congestion" after a
+clean route. Pictures: ``runs/top_congestion.png`` (run 1 before and
+run 4 after, routing heat map), ``runs/top_place.png`` (chains after global
+placement) and ``runs/top_place_t.png``.
+
+14. Scan chains of the top
+==========================
+
+The chain section of ``scripts/check_floorplan.tcl`` is now
+``scripts/check_chains.tcl``, which the floorplan check sources for the
+partition and ``make check-chains-top`` runs on the top. Chain lengths are
+compared within each clock domain, because the fabric chain holds 104
+flops. The top's five chains pass (1,172 to 1,173 flops on chains 16 to 19,
+104 on chain 20). The target is not part of ``make ci-flow``, since the
+top's synthesis and placement would add about six minutes to it.
+
+15. Checks seen to fail
+=======================
+
+The new checks were run on damaged inputs.
+
+==============================================  ==========================================================
+Damage                                          Result
+==============================================  ==========================================================
+abstract with the clock propagated              ``ERROR FLW-0006 core_clk is propagated; the placement
+                                                view needs an ideal clock``
+abstract removing the min arc only              ``ERROR FLW-0007 a clock tree path is left in ...``
+``rd_data[0]`` east, ``link_data[40]`` south    ``FAIL pin link_data[40] is not at the south end of the
+                                                west edge``, ``FAIL pin rd_data[0] is not on the north
+                                                edge over the port column``
+top: chain 17 cut after 500 flops               ``FAIL chain 17: 0 successors after ...``,
+                                                ``FAIL 4 chains traced from scan_in to scan_out, 5
+                                                expected``, ``FAIL 4122 of 4795 flops are on a chain``
+==============================================  ==========================================================
+
+16. Not run or not met
+======================
+
+The partition's clock tree was not built, so the view with its insertion
+delay, and the top's interface slack against it, are open. Hold was not
+repaired at either level (the top reads -0.61 ns before the tree). The
+interface paths were timed at the slow corner only, and all figures come from
+placement parasitics and a trial global route. The top's chains are not
+checked in CI.

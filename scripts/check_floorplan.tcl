@@ -180,20 +180,28 @@ foreach bterm [$block getBTerms] {
                 fail "pin $name on $layer, above Metal5"
                 incr misplaced
             }
-            if {[string match link_* $name]} {
-                if {$y1 != 0 || $x2 > [um $west_column]} {
-                    fail "link pin $name is not on the south edge inside the link column"
-                    incr misplaced
-                }
-            } elseif {$x2 != $die_w || $y1 < $die_h - [um $port_span]} {
-                fail "pin $name is not at the north end of the east edge"
+            if {[string match link_* $name] && [link_of $name] < 4} {
+                set side "on the south edge inside the link column"
+                set off [expr {$y1 != 0 || $x2 > [um $west_column]}]
+            } elseif {[string match link_* $name]} {
+                set side "at the south end of the west edge"
+                set off [expr {$x1 != 0 || $y2 > [um $link_span]}]
+            } elseif {[string match $north_ports $name]} {
+                set side "on the north edge over the port column"
+                set off [expr {$y2 != $die_h || $x1 < $die_w - [um $east_column]}]
+            } else {
+                set side "at the north end of the east edge"
+                set off [expr {$x2 != $die_w || $y1 < $die_h - [um $port_span]}]
+            }
+            if {$off} {
+                fail "pin $name is not $side"
                 incr misplaced
             }
         }
     }
 }
 if {$misplaced == 0} {
-    pass "links on the south edge at the west end, ports at the north end of the east edge"
+    pass "links 0-3 on the south edge and 4-7 on the west edge at the link column, read data on the north edge and other ports on the east edge at the port column"
 }
 
 # ============================================================================
@@ -389,117 +397,7 @@ if {$tight == 0} {
 # ============================================================================
 # Scan chains
 # ============================================================================
-# Each chain is traced in the database from scan_in[i] through buffers and
-# scan flops to scan_out[i], and compared with the chain list.
-set before $failures
-set first_stages [synchroniser_first_stages]
-set flops {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [$master getName] in $clock_gates} {
-        continue
-    }
-    if {![is_scan_flop $inst]} {
-        fail "[$inst getName] ([$master getName]) is not a scan flop"
-        continue
-    }
-    lappend flops [$inst getName]
-}
-
-# Shift enable: the nets that scan_en reaches through buffers
-set enable_nets [dict create]
-set pending [list [[$block findBTerm $scan_enable] getNet]]
-while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    dict set enable_nets [$net getName] 1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            lappend pending [[$inst findITerm X] getNet]
-        }
-    }
-}
-
-set listed [dict create]
-set chain_file $out/scan_chains.txt
-if {[file exists $chain_file]} {
-    set channel [open $chain_file]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^chain ([0-9]+) } $line -> index]} {
-            dict set listed $index {}
-        } elseif {$line ne "" && ![string match #* $line]} {
-            dict lappend listed $index $line
-        }
-    }
-    close $channel
-} else {
-    fail "no chain list $chain_file"
-}
-
-set chained [dict create]
-set lengths {}
-dict for {domain indices} $scan_chains {
-    foreach index $indices {
-        set out_port "scan_out\[$index\]"
-        set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-        set order {}
-        set ended 0
-        while {1} {
-            set next [scan_successors $net]
-            if {[llength $next] != 1} {
-                fail "chain $index: [llength $next] successors after [expr {[llength $order] ? [lindex $order end] : {scan_in}}]"
-                break
-            }
-            lassign [lindex $next 0] kind next
-            if {$kind eq "port"} {
-                if {[$next getName] ne $out_port} {
-                    fail "chain $index ends on [$next getName], not $out_port"
-                }
-                set ended 1
-                break
-            }
-            set name [$next getName]
-            if {[dict exists $chained $name]} {
-                fail "chain $index: $name is already in chain [dict get $chained $name]"
-                break
-            }
-            dict set chained $name $index
-            lappend order $name
-            if {[clock_domain $next] ne $domain} {
-                fail "chain $index ($domain): $name is clocked from [clock_domain $next]"
-            }
-            if {![dict exists $enable_nets [[[$next findITerm SCE] getNet] getName]]} {
-                fail "chain $index: SCE of $name is not driven by $scan_enable"
-            }
-            set net [[$next findITerm Q] getNet]
-        }
-        if {!$ended} {
-            continue
-        }
-        lappend lengths [llength $order]
-        foreach end [list [lindex $order 0] [lindex $order end]] {
-            if {$end in $first_stages} {
-                fail "chain $index ends on the synchroniser first stage $end"
-            }
-        }
-        if {![dict exists $listed $index] || [dict get $listed $index] ne [lmap name $order {string map {\\ {}} $name}]} {
-            fail "chain $index differs from its entry in $chain_file"
-        }
-        puts [format "      chain %2d %-9s %5d flops" $index $domain [llength $order]]
-    }
-}
-set expected [llength [concat {*}[dict values $scan_chains]]]
-if {[llength $lengths] != $expected} {
-    fail "[llength $lengths] chains traced from scan_in to scan_out, $expected expected"
-} elseif {[tcl::mathfunc::max {*}$lengths] > 1.10 * [tcl::mathfunc::min {*}$lengths]} {
-    fail "chain lengths $lengths differ by more than 10%"
-}
-if {[dict size $chained] != [llength $flops]} {
-    fail "[dict size $chained] of [llength $flops] flops are on a chain"
-}
-if {$failures == $before} {
-    pass "$expected chains hold all [llength $flops] flops, one domain each, lengths within 10%, no synchroniser first stage at an end"
-}
+source scripts/check_chains.tcl
 
 # ============================================================================
 # Verdict

@@ -32,10 +32,10 @@ set part_height [ord::dbu_to_microns [$master getHeight]]
 # the straps of all four fall on the top's own strap tracks in R0, MX and MY.
 set pitches_p2 [expr {int(ceil(($part_width + $lower_column_min) / $strap_pitch))}]
 set pitches_p3 [expr {int(ceil(($part_width + $channel_min) / $strap_pitch))}]
-set x_p0 $link_margin
+set x_p0 $edge_margin
 set x_p2 [expr {$x_p0 + $pitches_p2 * $strap_pitch}]
 set x_p3 [expr {$x_p2 + $pitches_p3 * $strap_pitch}]
-set y_p1 $link_margin
+set y_p1 $edge_margin
 set y_p0 [expr {$y_p1 + $part_height + $facing_channel}]
 if {$x_p3 - $x_p2 - $part_width > $channel_max} {
     utl::error FLW 5 "P2/P3 channel [expr {$x_p3 - $x_p2 - $part_width}] um is wider than $channel_max um"
@@ -76,8 +76,13 @@ foreach {name x y orientation} $placements {
 # SRAMs
 # ----------------------------------------------------------------------------
 # The output buffer (MX, pins up) and the context table (R0, pins down) face
-# the reader band between them.  Below the output buffer, the corner zone
-# holds the capture registers and the cell bus stage next to its pins.
+# the logic of T between them.  Below the output buffer, the corner zone
+# holds the capture registers and the cell bus stage next to its pins.  The
+# table stands at the north end, flush with P0, because T's logic does not
+# fit a band between the SRAMs: with the table 121 um above the buffer most
+# of it was placed north of the table, and 431 nets crossed the table's row.
+# The table stands against the notch, so that P0's interface, which leaves
+# P0 at its north-east corner, has 94 um beside the table to come down.
 set sram_x [expr {$upper_x + $macro_halo}]
 set buffer_y [expr {$notch_y + $corner_zone}]
 foreach inst [$block getInsts] {
@@ -88,10 +93,10 @@ foreach inst [$block getInsts] {
         set table $inst
     }
 }
-set buffer_height [ord::dbu_to_microns [[$buffer getMaster] getHeight]]
-set table_y [expr {$buffer_y + $buffer_height + $reader_band}]
+set table_y [expr {$y_p0 + $part_height - [ord::dbu_to_microns [[$table getMaster] getHeight]]}]
+set table_x [expr {$notch_x - $macro_halo - [ord::dbu_to_microns [[$table getMaster] getWidth]]}]
 place_macro -macro_name [$buffer getName] -location [list $sram_x $buffer_y] -orientation MX -exact
-place_macro -macro_name [$table getName] -location [list $sram_x $table_y] -orientation R0 -exact
+place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation R0 -exact
 $buffer setPlacementStatus FIRM
 $table setPlacementStatus FIRM
 
@@ -99,7 +104,7 @@ $table setPlacementStatus FIRM
 # Rows
 # ----------------------------------------------------------------------------
 # Partitions keep a halo of four sites only, because the channels and the
-# edge margins hold the top's link registers and repeaters.
+# edge margins hold the top's repeaters.
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
 # A rail on the die's edge would stand half outside it and pdngen drops it,
@@ -140,10 +145,10 @@ foreach inst [list $buffer $table] {
 # The pin placer stops with an index error on a polygonal die, so every pin
 # is drawn here, on Metal3 tracks across the west edge and the notch's west
 # edge, and on alternate Metal2 and Metal4 tracks across the south and north
-# edges.  Links 0 to 15 enter on the west edge at the P0/P1 channel, links 16
-# to 31 on the south edge under the link columns of P2 and P3 (east ends, as
-# they stand in MY).  The cell bus stands on the notch's west edge at the
-# inner corner, and everything else on the north edge above T.
+# edges.  Links 0 to 15 enter on the west edge at P0 and P1, links 16 to 31
+# on the south edge under the south-east corners of P2 and P3 (in MY).  The
+# cell bus stands on the notch's west edge at the inner corner, and
+# everything else on the north edge above T.
 proc place_pin_row {names edge start spacing} {
     global die_height notch_x
     set block [ord::get_db_block]
@@ -183,28 +188,41 @@ proc row_start {centre count pitch grid} {
     expr {round(($centre - $count * $pitch / 2) / $grid) * $grid}
 }
 
-# Each top link pin feeds, through its input register, the partition pin of
-# the same link, so link pins follow the order of the partition pins and
-# their wires do not cross.  On the west edge, from south to north: P1's
-# pins by rising x, then P0's by falling x.
-proc partition_pin_x {name} {
+# Each top link pin feeds the partition pin of the same link, so the top
+# pins follow the order of the partition pins and their wires do not cross.
+# A partition pin on the edge that faces the die's west edge gets a top pin
+# straight across from it.  The others enter in one row: at the mouth of the
+# P0/P1 channel, from south to north P1's by rising x and then P0's by
+# falling x, or on the south edge under the south-east corner of P2 and P3
+# (MY), their south-edge pins by x and then their east-edge pins by y.
+proc partition_pin {name} {
     regexp {^link_(data|valid)\[([0-9]+)\]$} $name -> kind bit
     set width [expr {$kind eq "data" ? 64 : 8}]
     set inst [[ord::get_db_block] findInst u_partition[expr {$bit / $width}]]
     set iterm [$inst findITerm "link_$kind\[[expr {$bit % $width}]\]"]
     set box [lindex [lindex [$iterm getGeometries] 0] 1]
-    return [expr {([$box xMin] + [$box xMax]) / 2}]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set groups [dict create p0 {} p1 {} p2 {} p3 {} cell {} north {}]
+set groups [dict create p0 {} p1 {} p2 {} p3 {} straight {} cell {} north {}]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
         continue
     }
     if {[regexp {^link_(data|valid)\[([0-9]+)\]$} $name -> kind bit]} {
-        set link [expr {$kind eq "data" ? $bit / 8 : $bit}]
-        dict lappend groups p[expr {$link / 8}] [list [partition_pin_x $name] $name]
+        set part [expr {($kind eq "data" ? $bit / 8 : $bit) / 8}]
+        lassign [partition_pin $name] x y
+        if {$part < 2 && abs($x - $x_p0) < 0.5} {
+            dict lappend groups straight [list $y $name]
+        } elseif {$part < 2} {
+            dict lappend groups p$part [list $x $name]
+        } else {
+            set x_part [expr {$part == 2 ? $x_p2 : $x_p3}]
+            set key [expr {abs($y - $y_p1) < 0.5 ? $x : $x_part + $part_width + $y - $y_p1}]
+            dict lappend groups p$part [list $key $name]
+        }
     } elseif {[string match cell_* $name]} {
         dict lappend groups cell $name
     } else {
@@ -212,16 +230,19 @@ foreach bterm [$block getBTerms] {
     }
 }
 foreach group {p0 p1 p2 p3} {
-    dict set groups $group [lmap pair [lsort -integer -index 0 [dict get $groups $group]] {lindex $pair 1}]
+    dict set groups $group [lmap pair [lsort -real -index 0 [dict get $groups $group]] {lindex $pair 1}]
 }
-set west [concat [dict get $groups p1] [lreverse [dict get $groups p0]]]
 
+foreach pair [dict get $groups straight] {
+    lassign $pair y name
+    place_pin_row [list $name] west $y 1
+}
+set mouth [concat [dict get $groups p1] [lreverse [dict get $groups p0]]]
 set channel_y [expr {$y_p1 + $part_height + $facing_channel / 2}]
-place_pin_row $west west [row_start $channel_y [llength $west] 0.42 0.42] 1
+place_pin_row $mouth west [row_start $channel_y [llength $mouth] 0.42 0.42] 1
 foreach group {p2 p3} x [list $x_p2 $x_p3] {
     set names [dict get $groups $group]
-    set centre [expr {$x + $part_width - 20.16}]
-    place_pin_row $names south [row_start $centre [llength $names] 0.48 0.48] 1
+    place_pin_row $names south [row_start [expr {$x + $part_width}] [llength $names] 0.48 0.48] 1
 }
 place_pin_row [lsort -dictionary [dict get $groups cell]] notch [expr {$notch_y + 1.68}] 2
 set names [lsort -dictionary [dict get $groups north]]

@@ -33,15 +33,13 @@ proc read_top_views {corner} {
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Partitions stand 20.16 um inside the north and east edges and 40.32 um
-# inside the west and south edges, where the links enter: each partition's
-# 72 link registers of the top stand between the die pins and the partition's
-# link pins, and 40.32 um holds ten rows of them and twice the tracks along
-# the edge.  Partitions sit on multiples of the strap pitch in x and of the
-# 1.68 um reserved-track period in y.  P0 and P1 face across a 38.64 um
-# channel, the largest multiple of 1.68 within 40 um.
-set edge_margin       20.16
-set link_margin       40.32
+# Partitions stand 40.32 um inside every edge of the die, since every edge
+# faces partition pins: links on the west, south and east edges, and P0's
+# read data on the north edge, where a margin of 20.16 um overflowed 50
+# times at P0's north-east corner.  Partitions sit on multiples of the strap
+# pitch in x and of the 1.68 um reserved-track period in y.  P0 and P1 face
+# across a 38.64 um channel, the largest multiple of 1.68 within 40 um.
+set edge_margin       40.32
 set facing_channel    38.64
 set lower_column_min  200.0
 set channel_min       20.0
@@ -52,10 +50,9 @@ set partition_halo    1.92
 set macro_halo        10.08
 
 # Upper part of T, from south to north: output stage and capture registers
-# below the output buffer, the reader band between the two SRAMs, the
-# context table, then the AHB logic up to the north edge
+# below the output buffer, then the reader, group state machine and AHB
+# logic up to the context table at the north end
 set corner_zone       60.48
-set reader_band       120.96
 
 # ============================================================================
 # Scan

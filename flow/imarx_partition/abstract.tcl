@@ -35,11 +35,33 @@ if {$view eq "lef"} {
 # Timing model of one corner
 # ----------------------------------------------------------------------------
 # One corner a session, since a session with several corners gives every
-# view the slow clock-to-output
+# view the slow clock-to-output.  The clock is ideal, as at the top's
+# placement: the arcs are timed from an ideal clock, but write_timing_model
+# still adds clock tree paths from the unbuilt tree (8.9 to 11.6 ns of RC on
+# the bare clock net), which the top would subtract from every input's
+# required time, so those two arcs are removed.
 read_kit_libs $view $macros
 read_sdc $sdc
 set_drive 0 [delete_from_list [all_inputs] [get_ports core_clk]]
 source $kit_dir/setRC.tcl
 estimate_parasitics -placement
-write_timing_model -library_name imarx_partition_$view -cell_name imarx_partition \
-    $out/imarx_partition_$view.lib
+foreach clock [all_clocks] {
+    if {[$clock is_propagated]} {
+        utl::error FLW 6 "[get_name $clock] is propagated; the placement view needs an ideal clock"
+    }
+}
+
+set lib $out/imarx_partition_$view.lib
+write_timing_model -library_name imarx_partition_$view -cell_name imarx_partition $lib
+set channel [open $lib]
+set text [read $channel]
+close $channel
+set tree_arc {\n *timing\(\) \{\n[^{}]*timing_type : (?:min|max)_clock_tree_path;(?:[^{}]*\{[^{}]*\})*[^{}]*\}}
+set removed [regsub -all $tree_arc $text {} text]
+if {[string first clock_tree_path $text] >= 0} {
+    utl::error FLW 7 "a clock tree path is left in $lib"
+}
+set channel [open $lib w]
+puts -nonewline $channel $text
+close $channel
+puts "clock tree paths removed: $removed"

@@ -49,30 +49,47 @@ set scan_growth_per_flop 15.0
 set repair_growth        1.18
 set height_step          15.12
 
-# Pins: links on the south edge inside the link column, the rest on the
-# east edge, from the north corner down
-set port_span     130.0
+# Pins, all at the partition's corners.  Links 0 to 3 stand on the south
+# edge inside the link column and links 4 to 7 on the west edge at its south
+# end, so that at the top half of them come straight in from the die's edge
+# and only half pass the mouth of the channel between P0 and P1.  Read data
+# stands on the north edge over the port column and the other ports at the
+# north end of the east edge, so that u_partition3 (MY) opens half its
+# interface onto the strip and runs only the other half up its channel.
+set link_span     30.0
+set port_span     70.0
 set port_margin   2.0
+set north_ports   rd_data*
+
+proc link_of {name} {
+    regexp {^link_(data|valid)\[([0-9]+)\]$} $name -> kind bit
+    expr {$kind eq "data" ? $bit / 8 : $bit}
+}
 
 proc constrain_partition_pins {} {
-    global west_column port_span port_margin
+    global west_column east_column link_span port_span port_margin north_ports
     set block  [ord::get_db_block]
+    set width  [ord::dbu_to_microns [[$block getDieArea] dx]]
     set height [ord::dbu_to_microns [[$block getDieArea] dy]]
-    set links {}
-    set ports {}
+    set groups [dict create south {} west {} north {} east {}]
     foreach bterm [$block getBTerms] {
         if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
             continue
         }
         set name [$bterm getName]
         if {[string match link_* $name]} {
-            lappend links $name
+            dict lappend groups [expr {[link_of $name] < 4 ? "south" : "west"}] $name
+        } elseif {[string match $north_ports $name]} {
+            dict lappend groups north $name
         } else {
-            lappend ports $name
+            dict lappend groups east $name
         }
     }
-    set_io_pin_constraint -pin_names $links -region bottom:0-$west_column
-    set_io_pin_constraint -pin_names $ports \
+    set_io_pin_constraint -pin_names [dict get $groups south] -region bottom:0-$west_column
+    set_io_pin_constraint -pin_names [dict get $groups west] -region left:$port_margin-$link_span
+    set_io_pin_constraint -pin_names [dict get $groups north] \
+        -region top:[expr {$width - $east_column}]-[expr {$width - $port_margin}]
+    set_io_pin_constraint -pin_names [dict get $groups east] \
         -region right:[expr {$height - $port_span}]-[expr {$height - $port_margin}]
 }
 
