@@ -18,16 +18,19 @@ tree and routing and were not run. The overflow is the total of a trial global r
 the standard-cell area of the netlist before scan, from ``synth_stat.txt``. The record of each
 run is in ``pnr_floorplan.rst``, under the section given.
 
-===  ===============  =======================================  ===========  ========  ========  ====  ========  ===  ===========  ======
-Run  Level            Netlist and floorplan                    Stage        WNS (ns)  TNS (ns)  Hold  Overflow  DRC  Cells (um2)  Record
-===  ===============  =======================================  ===========  ========  ========  ====  ========  ===  ===========  ======
-1    imarx_partition  port stub, link column 30.24 um          trial route  .         .         n/r   997       n/r  stub         2
-2    imarx_partition  RTL, link column 40.32 um                trial route  +1.61     0.00      n/r   0         n/r  395,585      2
-3    imarx            port stub, 20.16 um margins              trial route  .         .         n/r   3,127     n/r  stub         3
-4    imarx            port stub, final floorplan               trial route  -0.39     -0.80     n/r   40        n/r  stub         3
-5    imarx_partition  RTL with scan, 4 chains                  trial route  +1.47     0.00      n/r   0         n/r  395,585      7
-6    imarx            RTL with scan, tree-less partition view  trial route  -3.89     -958.9    n/r   429       n/r  472,418      8
-===  ===============  =======================================  ===========  ========  ========  ====  ========  ===  ===========  ======
+===  ===============  ==============================================  ===========  ========  ========  ====  ========  ===  ===========  ======
+Run  Level            Netlist and floorplan                           Stage        WNS (ns)  TNS (ns)  Hold  Overflow  DRC  Cells (um2)  Record
+===  ===============  ==============================================  ===========  ========  ========  ====  ========  ===  ===========  ======
+1    imarx_partition  port stub, link column 30.24 um                 trial route  .         .         n/r   997       n/r  stub         2
+2    imarx_partition  RTL, link column 40.32 um                       trial route  +1.61     0.00      n/r   0         n/r  395,585      2
+3    imarx            port stub, 20.16 um margins                     trial route  .         .         n/r   3,127     n/r  stub         3
+4    imarx            port stub, final floorplan                      trial route  -0.39     -0.80     n/r   40        n/r  stub         3
+5    imarx_partition  RTL with scan, 4 chains                         trial route  +1.47     0.00      n/r   0         n/r  395,585      7
+6    imarx            RTL with scan, view with tree arcs              trial route  -3.89     -958.92   n/r   429       n/r  472,418      8
+7    imarx            ideal-clock partition view                      trial route  +1.15     0.00      n/r   349       n/r  472,418      12
+8    imarx            pins by side, table at notch, 40.32 um margins  trial route  +1.57     0.00      n/r   0         n/r  472,418      13
+9    imarx_partition  pins by side (links 4-7 west, rd_data north)    trial route  +1.47     0.00      n/r   0         n/r  395,585      13
+===  ===============  ==============================================  ===========  ========  ========  ====  ========  ===  ===========  ======
 
 2. Cell counts
 ==============
