@@ -69,14 +69,18 @@ specification, section 11.3) and the flow's ``make`` targets. The findings are l
 |      | old groups.                       |          |                                | ``minreset`` (random start   |
 |      |                                   |          |                                | state).                      |
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
-| R7   | ``u_partition3``'s 156 interface  | high     | Narrower configuration and     | ``make route-trial-top``     |
-|      | nets and the Metal4 and Metal5    |          | event buses (132 nets),        | (trial global route of the   |
-|      | clock trunk against a 40 um P2/P3 |          | interface pins at the north    | top, no overflow in the      |
-|      | channel (83 Metal2 and 83 Metal4  |          | end of the partition's east    | strip or the P2/P3 channel,  |
-|      | tracks) and a 40 um strip (95     |          | edge to keep the channel run   | run on a port stub of the    |
-|      | Metal3 and 71 free Metal5         |          | short, an 80 um strip, and     | top's logic).                |
-|      | tracks), about 100 usable tracks  |          | every cell bus pin on the      |                              |
-|      | after derating.                   |          | notch's west inner edge.       |                              |
+| R7   | ``u_partition3``'s 156 interface  | high     | Narrower configuration and     | ``make route-trial-top`` on  |
+|      | nets and the Metal4 and Metal5    |          | event buses (132 nets), an 80  | the top's RTL (trial global  |
+|      | clock trunk against a 40 um P2/P3 |          | um strip, and every cell bus   | route without overflow at    |
+|      | channel (83 Metal2 and 83 Metal4  |          | pin on the notch's west inner  | the top of the P2/P3 channel |
+|      | tracks) and a 40 um strip (95     |          | edge. The partition's read     | and in the strip, after      |
+|      | Metal3 and 71 free Metal5         |          | data leaves on its north edge  | placement with ideal         |
+|      | tracks), about 100 usable tracks  |          | over the port column and its   | clocks). Floorplan and       |
+|      | after derating.                   |          | other 68 ports within 70 um of | placement runs, section 13.  |
+|      |                                   |          | the east edge's north end, so  |                              |
+|      |                                   |          | ``u_partition3`` runs only 68  |                              |
+|      |                                   |          | pins up the channel and opens  |                              |
+|      |                                   |          | the read data onto the strip.  |                              |
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
 | R8   | Rows of 3.78 um step 0.42 um      | medium   | Metal4 stripes under every     | ``make check-floorplan`` in  |
 |      | against reserved Metal5 tracks    |          | TopMetal1 strap. Via4 and      | CI (no shape on a reserved   |
@@ -94,12 +98,17 @@ specification, section 11.3) and the flow's ``make`` targets. The findings are l
 |      | logic.                            |          |                                |                              |
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
 | R10  | The outline had no room for the   | medium   | The outline is restated with   | ``make floorplan-top``,      |
-|      | 20 um margins (1.65 + 0.04 + 0.20 |          | the margins (now 5,492.64 x    | which stops on a channel     |
-|      | + 0.04 + 1.65 + 0.04 + 1.65 =     |          | 3,848.88 um). The lower column | wider than 40 um, and the    |
-|      | 5.27 mm exactly), and P1 and P2   |          | between P1 and P2 is the top's | top's placement picture in   |
-|      | stood 0.28 mm apart. Link pins    |          | own placement region, and      | the run record.              |
-|      | could enter only at the 40 um     |          | facing partitions stay at most |                              |
-|      | mouth of the P0/P1 channel.       |          | 40 um apart.                   |                              |
+|      | 20 um margins (1.65 + 0.04 + 0.20 |          | margins of 40.32 um on every   | which stops on a channel     |
+|      | + 0.04 + 1.65 + 0.04 + 1.65 =     |          | edge (now 5,512.80 x 3,869.04  | wider than 40 um, and ``make |
+|      | 5.27 mm exactly), and P1 and P2   |          | um). The lower column between  | route-trial-top`` on the     |
+|      | stood 0.28 mm apart. Link pins    |          | P1 and P2 is the top's own     | top's RTL (no overflow at    |
+|      | could enter only at the 40 um     |          | placement region, and facing   | the mouth or in the          |
+|      | mouth of the P0/P1 channel.       |          | partitions stay at most 40 um  | margins). Floorplan and      |
+|      |                                   |          | apart. Links 4 to 7 of each    | placement runs, section 13.  |
+|      |                                   |          | partition leave on its west    |                              |
+|      |                                   |          | edge, so only 72 link wires    |                              |
+|      |                                   |          | pass the mouth of the P0/P1    |                              |
+|      |                                   |          | channel.                       |                              |
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
 
 2. Review of the revised plan
@@ -174,15 +183,19 @@ of the top. They are listed below.
 |      | delayed link is often left out.   |          | ADDING.                        |                              |
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
 | R17  | The top registered every link     | medium   | Link pins go straight to the   | ``make route-trial-top`` on  |
-|      | before its partition, so 72 flops |          | partitions' port registers,    | the top's RTL, not run yet.  |
-|      | per partition stood between the   |          | which are the first stage of   |                              |
-|      | die pins and the partition's link |          | the link path, and the top has |                              |
-|      | pins. The top's trial route       |          | no link register. This removes |                              |
-|      | overflowed 810 times at the link  |          | 288 nets from the mouth of the |                              |
-|      | corners, and 40 overflows stayed  |          | P0/P1 channel.                 |                              |
-|      | at the west mouth of the P0/P1    |          |                                |                              |
-|      | channel after the link margins    |          |                                |                              |
-|      | were widened to 40.32 um.         |          |                                |                              |
+|      | before its partition, so 72 flops |          | partitions' port registers,    | the top's RTL and ``make     |
+|      | per partition stood between the   |          | which are the first stage of   | route-trial-partition``      |
+|      | die pins and the partition's link |          | the link path, and the top has | (trial global route without  |
+|      | pins. The top's trial route       |          | no link register. This removes | overflow at both levels).    |
+|      | overflowed 810 times at the link  |          | 288 nets from the mouth of the | Floorplan and placement      |
+|      | corners, and 40 overflows stayed  |          | P0/P1 channel. The mouth still | runs, section 13.            |
+|      | at the west mouth of the P0/P1    |          | overflowed 133 times, because  |                              |
+|      | channel after the link margins    |          | its 144 link wires met about   |                              |
+|      | were widened to 40.32 um.         |          | 130 horizontal tracks, so      |                              |
+|      |                                   |          | links 4 to 7 of each partition |                              |
+|      |                                   |          | now leave on its west edge and |                              |
+|      |                                   |          | come straight in from the      |                              |
+|      |                                   |          | die's edge.                    |                              |
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
 
 The model tests that cover R16 are ``test_lagging_link_joins_in_order`` (a link joins one frame
@@ -197,5 +210,6 @@ On the RTL described in the specification, the testbench runs ``workload`` (14.0
 cell), ``model``, ``failure``, ``overflow``, ``bridge`` and ``minreset`` with seed 9 pass.
 ``groups`` (seed 4), ``order`` (seed 3), ``resets`` (seed 8) and ``minreset`` with seed 10 fail
 and have not been resolved, so the coverage that R2, R6, R13 and R15 take from them is still
-open. The flow runs for R7 and R10 have been made only on a port stub of the top's logic, and
-the run for R17 not at all. The sign-off grid and IR checks for R8 have not been run.
+open. The trial global routes for R7, R10 and R17 now run on the top's RTL and have no overflow
+at either level, but they follow placement with ideal clocks and are estimates until the design
+is routed. The sign-off grid and IR checks for R8 have not been run.

@@ -12,8 +12,8 @@ IMARX integration sheet
 ========
 
 IMARX is delivered to chip integration as one hard block, ``imarx``, built in IHP SG13G2. Its
-outline is an L of 5,492.64 x 3,848.88 um with the northeast corner notched from (2,640.48,
-1,995.84) to the block's northeast corner, so the notch is 2,852.16 x 1,853.04 um. The block
+outline is an L of 5,512.80 x 3,869.04 um with the northeast corner notched from (2,640.48,
+1,995.84) to the block's northeast corner, so the notch is 2,872.32 x 1,873.20 um. The block
 holds four hardened partitions (``imarx_partition``, 1,711.20 x 1,874.88 um each), two SRAM
 macros and the top's own logic. The ports and registers are given in the interface datasheet,
 and the design behind them in the IMARX specification.
@@ -49,10 +49,14 @@ repository, and those of the partition are ``constraints/imarx_partition_func.sd
 ``constraints/imarx_partition_shift.sdc``.
 
 The partition's LEF and Liberty come from the placed partition, without routing, with a full
-obstruction on Metal1 to Metal5. The top has been placed only with a port stub of its own
-logic. Scan insertion has run on the partition only. The clock tree, detailed routing,
-parasitic extraction and sign-off have not been run at either level, so no timing figure of the
-block is final. The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the kit
+obstruction on Metal1 to Metal5. Its Liberty views take ``core_clk`` as ideal and carry no clock
+tree path arcs, so they serve the top's placement only. A view with the partition's insertion
+delay needs the partition's clock tree. The top has been placed on its RTL, with its own scan
+chains, and both levels have been placed at the slow corner with ideal clocks. The estimates
+from placement parasitics are a worst setup slack of +1.57 ns in the top and +1.47 ns in the
+partition, with no overflow in the trial global route of either level. The clock tree, detailed
+routing, parasitic extraction and sign-off have not been run at either level, so no timing figure
+of the block is final. The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the kit
 has no SRAM model at -40 C, so its fast SRAM model (1.32 V, -55 C) stands in at the fast corner.
 
 3. Pins
@@ -63,10 +67,16 @@ Every signal pin is 0.20 um wide and 0.72 um deep. The pins are placed as listed
 ==========================================  ============================  ================================
 Ports                                       Edge                          Layer
 ==========================================  ============================  ================================
-``link_data``, ``link_valid`` of links 0    west, centred on the P0/P1    Metal3, every track (0.42 um)
-to 15                                       channel at y = 1,934.52 um
-``link_data``, ``link_valid`` of links 16   south, under the east ends    Metal2 and Metal4 alternating,
-to 31                                       of P2 and P3                  0.48 um
+``link_data``, ``link_valid`` of links 12   west, from y = 1,885.38 to    Metal3, every track (0.42 um)
+to 15                                       1,900.08 um
+``link_data``, ``link_valid`` of links 0    west, from y = 1,919.40 to    Metal3, every track (0.42 um)
+to 3 and 8 to 11                            1,949.22 um
+``link_data``, ``link_valid`` of links 4    west, from y = 1,968.96 to    Metal3, every track (0.42 um)
+to 7                                        1,983.66 um
+``link_data``, ``link_valid`` of links 16   south, from x = 3,704.16 to   Metal2 and Metal4 alternating,
+to 23                                       3,738.24 um                   0.48 um
+``link_data``, ``link_valid`` of links 24   south, from x = 5,455.20 to   Metal2 and Metal4 alternating,
+to 31                                       5,489.28 um                   0.48 um
 ``cell_data``, ``cell_valid``,              west edge of the notch        Metal3, every other track
 ``cell_first``, ``cell_ready``              (x = 2,640.48 um), from
                                             y = 1,997.52 um up
@@ -76,7 +86,9 @@ AHB-Lite ports, ``irq``, ``core_clk``,      north, between x = 1,790.16   Metal2
 ``scan_out``
 ==========================================  ============================  ================================
 
-The link pins drive the partitions' port registers with no register in the top. The exact
+Links 4 to 7 and 12 to 15 enter straight across from the partitions' west-edge link pins, and
+links 0 to 3 and 8 to 11 enter in one row centred on the P0/P1 channel at y = 1,934.52 um. The
+link pins drive the partitions' port registers with no register in the top. The exact
 positions are in the block LEF once it is built and in the placed database until then.
 
 4. Power
@@ -157,8 +169,8 @@ ports have a budget of 10 ns on each side in ``shift`` and 1.0 ns in ``func``.
 Chain c     Registers                                   Clock         Length
 ==========  ==========================================  ============  ======================
 4p + i      partition p (0 to 3), chain i (0 to 3)      ``core_clk``  1,356 or 1,357 flops
-16 to 19    the top's core registers                    ``core_clk``  not stitched yet
-20          the top's fabric registers                  ``hclk``      not stitched yet
+16 to 19    the top's core registers                    ``core_clk``  1,172 or 1,173 flops
+20          the top's fabric registers                  ``hclk``      104 flops
 ==========  ==========================================  ============  ======================
 
 After scan insertion every flop is an ``sg13g2_sdfrbpq_1``, and every clock gate is opened by

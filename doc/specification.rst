@@ -44,12 +44,12 @@ engines per partition             8, one for each link
 SRAM macros                       16 x 2048x64 in the partitions, 1 x 512x64 and 1 x 64x64 in
                                   the top
 ring per link                     146 cells of 7 words
-cells at first synthesis          17,124 per partition (5,426 flops, 77 clock gates), 28,224 in
-                                  the top's own logic (4,799 flops), against a plan of 16,000
+cells at first synthesis          17,124 per partition (5,426 flops, 77 clock gates), 28,335 in
+                                  the top's own logic (4,795 flops), against a plan of 16,000
                                   and 12,000
 partition                         1,711.20 x 1,874.88 um
-top outline                       L of 5,492.64 x 3,848.88 um (about 5.49 x 3.85 mm), northeast
-                                  2,852.16 x 1,853.04 um notched
+top outline                       L of 5,512.80 x 3,869.04 um (about 5.51 x 3.87 mm), northeast
+                                  2,872.32 x 1,873.20 um notched
 reader latency                    6 cycles from issue to output-buffer write (limit 7)
 cell bus throughput               one cell per 14 ``core_clk`` cycles
 static IR drop                    2.0% in a partition plus 1.0% in the top, 3% (36 mV of 1.2 V)
@@ -1002,7 +1002,7 @@ left for the wire from the pins                             about 1.5
 The SRAM's clock must therefore arrive no later than the capture register's. On the synthesised
 partition (slow corner, ideal clocks, no wires, an estimate) the macro's output arrives at the
 capture register at 9.44 ns, with a setup slack of 1.63 ns, and the placed partition with scan
-has a worst slack of 1.47 ns. The SRAM's hold time of 0.99 ns at the slow corner leaves the bank
+has a worst slack of 1.47 ns, also an estimate (section 8.5). The SRAM's hold time of 0.99 ns at the slow corner leaves the bank
 inputs 0.61 ns and the output buffer's inputs 0.82 ns short of hold before repair, so placement
 must repair hold on every SRAM input. The output buffer
 (6.4 ns, 6.72 ns derated) and the context table (5.2 ns, 5.46 ns derated) leave 4.6 ns and 5.8 ns
@@ -1032,7 +1032,7 @@ The four banks stand in a 2 x 2 array, flush with the partition's north and sout
 two are in R0 with their pins down and the lower two in MX with their pins up, facing a central
 horizontal band of logic. The link engines sit at the band's west end, the queue writer in its
 middle and the bank ports under each macro's pin row. A column on the west side carries the 72
-link wires from the south edge up to the band on Metal2 and Metal4 and holds no cells. A column
+link wires from its south end up to the band on Metal2 and Metal4 and holds no cells. A column
 on the east side holds the read and configuration port registers and runs up to the interface
 pins. A halo of 10.08 um separates each macro from the cells that it faces. The partition's width
 is made up as listed below.
@@ -1068,55 +1068,80 @@ halo on the band side). For the cell area C of section 8.1 the height is
 
 which is 124 x 15.12 um, with a band of 621.48 um. The partition is therefore 1,711.20 x
 1,874.88 um. The rows that can hold cells cover 1,088,752 um2. After placement with scan the
-cells fill 45.4% of them (an estimate without parasitics). The clock tree, which the sizing allows
+cells fill 46.1% of them (an estimate without parasitics). The clock tree, which the sizing allows
 for, is not built yet.
 
-The link pins are on the south edge within the west column, on Metal2 and Metal4. Every other pin
-is on the east edge within 130 um of the north corner, on every other Metal3 track. The interface
-has 132 nets.
+The interface has 132 nets, and the partition's pins are placed at two of its corners as listed
+below. Positions are measured along the edge from the corner named.
+
+==========================  ======  =============================================  ===================
+Pins                        Count   Edge                                           Layer
+==========================  ======  =============================================  ===================
+links 0 to 3                36      south, within the west column                  Metal2, every track
+links 4 to 7                36      west, 2 to 30 um from the south corner         Metal3, every track
+``rd_data``                 64      north, over the east column                    Metal2, every track
+all other ports             68      east, 2 to 70 um from the north corner         Metal3, every track
+==========================  ======  =============================================  ===================
+
+The links are split between two edges because the 144 link wires of ``u_partition0`` and
+``u_partition1`` met at the west mouth of the channel between them, which holds about 130
+horizontal tracks, and the trial route of the top overflowed there. Links 4 to 7 now enter the
+top straight from the die's west edge, and 72 wires pass the mouth. The read data is on the north
+edge because ``u_partition3`` (MY) faced all 132 interface pins to the P2/P3 channel. It now runs
+68 of them up the channel and opens the read data onto the strip.
 
 8.3 Top
 -------
 
 The top's outline is an L with its northeast quarter notched. Partitions stand 40.32 um inside
-the west and south edges, where the links enter, and 20.16 um inside the north and east edges,
-and facing blocks stand at most 40 um apart. The outline is made up as listed below, for the
-partition of section 8.2.
+every edge, and facing blocks stand at most 40 um apart. Every margin carries partition pins.
+The west and south margins take the links, the north margin takes the read data of
+``u_partition0``, and the east margin takes links 4 to 7 of ``u_partition3`` down to the south
+edge. Margins of 20.16 um on the north and east edges overflowed at those two corners in the
+trial route. The outline is made up as listed below, for the partition of section 8.2.
 
 +----------------------------------------------------------------+------------+
 | Part                                                           | um         |
 +================================================================+============+
-| width: margin, P1, lower column of T, P2, channel, P3, margin  | 5,492.64   |
-| (40.32 + W + 258.72 + W + 39.84 + W + 20.16)                   |            |
+| width: margin, P1, lower column of T, P2, channel, P3, margin  | 5,512.80   |
+| (40.32 + W + 258.72 + W + 39.84 + W + 40.32)                   |            |
 +----------------------------------------------------------------+------------+
-| height: margin, P1, channel, P0, margin (40.32 + H + 38.64 + H | 3,848.88   |
-| + 20.16)                                                       |            |
+| height: margin, P1, channel, P0, margin (40.32 + H + 38.64 + H | 3,869.04   |
+| + 40.32)                                                       |            |
 +----------------------------------------------------------------+------------+
-| notch width, east of the 850.32 um upper part of T             | 2,852.16   |
+| notch width, east of the 850.32 um upper part of T             | 2,872.32   |
 +----------------------------------------------------------------+------------+
-| notch height, north of the 80.64 um strip                      | 1,853.04   |
+| notch height, north of the 80.64 um strip                      | 1,873.20   |
 +----------------------------------------------------------------+------------+
 
-The notch starts at (2,640.48, 1,995.84) and is 25.0% of the bounding box. The outline is about
-5.49 x 3.85 mm, against the plan's 5.46 x 3.38 mm, because H grew with the cell area. The
-vertical margins and the P0/P1 channel are multiples of 1.68 um, so the reserved tracks stay
-aligned (section 8.4). The x origins of the partitions differ by whole strap pitches of 72.96 um
-(section 9). P1 and P2 stand 27 pitches (1,969.92 um) apart, the fewest that leave at least
-200 um between them, which sets the lower column of T to 258.72 um, and P2 and P3 stand 24
-pitches apart. The partitions are placed as listed below, with origins in um from the die's
-southwest corner.
+The notch starts at (2,640.48, 1,995.84) and is 25.2% of the bounding box, and the L covers
+15,948,814 um2. The outline is about 5.51 x 3.87 mm, against the plan's 5.46 x 3.38 mm, because H
+grew with the cell area and the margins are 40.32 um rather than 20 um. The vertical margins and
+the P0/P1 channel are multiples of 1.68 um, so the reserved tracks stay aligned (section 8.4).
+The x origins of the partitions differ by whole strap pitches of 72.96 um (section 9). P1 and P2
+stand 27 pitches (1,969.92 um) apart, the fewest that leave at least 200 um between them, which
+sets the lower column of T to 258.72 um, and P2 and P3 stand 24 pitches apart. The partitions
+are placed as listed below, with origins in um from the die's southwest corner.
 
-================  ======================  ===========  =====================  ==========================
-Instance          Origin                  Orientation  Link pins face         Interface pins face
-================  ======================  ===========  =====================  ==========================
-``u_partition0``  (40.32, 1,953.84)       R0           P0/P1 channel          upper part of T, north end
-``u_partition1``  (40.32, 40.32)          MX           P0/P1 channel          lower column of T, south
-                                                                              end
-``u_partition2``  (2,010.24, 40.32)       MY           south edge             lower column of T, north
-                                                                              end
-``u_partition3``  (3,761.28, 40.32)       MY           south edge             top of the P2/P3 channel,
-                                                                              then the strip
-================  ======================  ===========  =====================  ==========================
+================  ======================  ===========
+Instance          Origin                  Orientation
+================  ======================  ===========
+``u_partition0``  (40.32, 1,953.84)       R0
+``u_partition1``  (40.32, 40.32)          MX
+``u_partition2``  (2,010.24, 40.32)       MY
+``u_partition3``  (3,761.28, 40.32)       MY
+================  ======================  ===========
+
+The partition pins of section 8.2 then face the parts of the top listed below.
+
+================  ================  ================  ================  ============================
+Instance          Links 0 to 3      Links 4 to 7      ``rd_data``       Other ports
+================  ================  ================  ================  ============================
+``u_partition0``  P0/P1 channel     west margin       north margin      upper part of T, north end
+``u_partition1``  P0/P1 channel     west margin       south margin      lower column of T, south end
+``u_partition2``  south margin      P2/P3 channel     upper part of T   lower column of T, north end
+``u_partition3``  south margin      east margin       strip             top of the P2/P3 channel
+================  ================  ================  ================  ============================
 
 The top region T has three parts.
 
@@ -1124,13 +1149,19 @@ The top region T has three parts.
   registers and repeaters of both interfaces. It is the top's own placement region and not a
   channel, so that no channel carries two partitions' interfaces.
 - The upper part, from x = 1,790.16 to 2,640.48 um and from the top of ``u_partition1`` up to the
-  north edge, holds the reader, the context table and the group state machine, the output buffer
-  next to the cell bus pins, and the AHB logic at the north edge. The output buffer stands in MX
-  (pins up) at (1,800.24, 2,056.32), and the context table in R0 (pins down) 120.96 um above it,
-  with the reader band between them. A zone of 60.48 um below the output buffer holds the capture
-  registers and the cell bus stage.
+  north edge, holds the output buffer next to the cell bus pins, the context table at the north
+  end, and the reader, the group state machine and the AHB logic between them. The output buffer
+  stands in MX (pins up) at (1,800.24, 2,056.32). The context table stands in R0 (pins down) at
+  (1,845.92, 3,764.36), flush with the north edge of ``u_partition0`` and one halo of 10.08 um
+  from the notch, which leaves 94.40 um beside ``u_partition0`` for its interface. A zone of
+  60.48 um below the output buffer holds the capture registers and the cell bus stage.
 - The strip, 80.64 um high from the top of ``u_partition3`` to the notch, carries
   ``u_partition3``'s interface and clock west to the upper part.
+
+The context table stands at the north end because the top's logic does not fit between two
+SRAMs set close together. It needs about 1 mm2 at the placement density, and a band of 121 um
+between the output buffer and the table held about 0.1 mm2. Most of the logic was then placed
+north of the table, and 431 nets crossed the table's row.
 
 The channels are P0/P1 (38.64 um), P2/P3 (39.84 um) and P0 to T (38.64 um). Partitions keep a
 halo of 1.92 um, because the channels and margins hold the top's repeaters. The top's pins are
@@ -1139,11 +1170,16 @@ placed as listed below.
 ==========================================  ==================================================
 Ports                                       Side and layer
 ==========================================  ==================================================
-links 0 to 15                               west edge, centred on the P0/P1 channel, every
-                                            Metal3 track, P1's links below P0's in the order
-                                            of the partition pins
-links 16 to 31                              south edge, below the link columns of P2 and P3,
-                                            alternate Metal2 and Metal4 tracks
+links 4 to 7 and 12 to 15                   west edge, straight across from the partition
+                                            pins, every Metal3 track
+links 0 to 3 and 8 to 11                    west edge, one row centred on the P0/P1 channel,
+                                            every Metal3 track, P1's links below P0's in the
+                                            order of the partition pins
+links 16 to 31                              south edge, a row of 72 pins centred under the
+                                            south-east corner of each of P2 and P3,
+                                            alternate Metal2 and Metal4 tracks, ordered as
+                                            the partition's south-edge pins by x and then
+                                            its east-edge pins by y
 cell bus                                    west edge of the notch, every other Metal3 track
 AHB-Lite, ``irq``, clocks, resets, scan     north edge, above the upper part of T, pairs of
                                             Metal2 and Metal4 pins 0.48 um apart, the pairs
@@ -1151,8 +1187,8 @@ AHB-Lite, ``irq``, clocks, resets, scan     north edge, above the upper part of 
 ==========================================  ==================================================
 
 Every pin is 0.20 um wide and 0.72 um deep. Each top link pin drives the partition pin of the
-same link directly. The link pins follow the
-order of the partition pins, so their wires do not cross.
+same link directly. The link pins follow the order of the partition pins, so their wires do not
+cross.
 
 8.4 Reserved Metal5 tracks
 --------------------------
@@ -1173,6 +1209,30 @@ stand on the Metal4 stripe in the gaps between reserved tracks, with the centre 
 pad 0.62 to 1.06 um above a reserved track's centre line. Metal5 supply stripes are 0.96 um wide
 and centred midway between two reserved tracks, 0.36 um from each, which is more than the 0.24 um
 of spacing and half-width together.
+
+8.5 Placement
+-------------
+
+Both levels are placed at the slow corner with ideal clocks. The top is placed against timing
+views of the partition that take ``core_clk`` as ideal and carry no clock tree path arcs.
+OpenROAD's ``write_timing_model`` adds ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+from the unbuilt tree even for an ideal clock, and the top subtracts them from every partition
+input's required time, so the abstract step removes them. A view with the partition's insertion
+delay needs the partition's clock tree.
+
+The placed figures are listed below. They come from placement parasitics, a trial global route
+and ideal clocks, so they are estimates.
+
+===================  ========  ========  ====================  ======================
+Level                WNS (ns)  TNS (ns)  Trial route overflow  Hold
+===================  ========  ========  ====================  ======================
+``imarx_partition``  +1.47     0.00      0                     not repaired
+``imarx``            +1.57     0.00      0                     -0.61 ns, not repaired
+===================  ========  ========  ====================  ======================
+
+The top's worst path lies inside the group state machine, and its worst partition input has
+4.91 ns of slack. The clock tree and detailed routing have not been run, so the interface slack
+against the partitions' insertion delay is open.
 
 9. Power grid and IR drop
 =========================
