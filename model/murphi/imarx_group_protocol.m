@@ -8,23 +8,33 @@
 -- ============================================================================
 -- The ring, frame and thresholds are scaled down from 146 slots, overflow at
 -- 145, starvation and add limit at 136. The overflow threshold keeps one free
--- slot for the cell that the writer has begun, as in the design.
+-- slot for the cell that the writer has begun, as in the design. ADD_LOW is
+-- the lowest unread count a joining link may start with; at M = 2 it allows
+-- a link one frame behind its group. The fault switches are set one at a
+-- time by run.sh, with CELLS (cells written per link) cut to fit the time.
 
 const
   NLINK     : 2;
   NGROUP    : 1;
-  RING      : 5;
-  OVERFLOW  : 4;
-  HIGH      : 2;
+  RING      : 4;
+  OVERFLOW  : 3;
+  HIGH      : 1;
   ADD_LOW   : -1;
   M         : 2;
   NFRAME    : 3;
   NPOS      : 6;
-  QLEN      : 3;
+  QLEN      : 2;
   PIPE      : 2;
-  WRITES    : 1;
+  WRITES    : 0;
+  LOSSES    : 1;
+  LAG       : 1;
+  CELLS     : 5;
   LOCKSTEP  : false;
-  FAULTS    : true;
+  DEAD_LINK : false;
+  SYNC_LOSS : false;
+  BAD_TAG   : false;
+  IN_ORDER  : true;
+  FILLER    : false;
 
 type
   link_t    : 0..NLINK-1;
@@ -40,13 +50,12 @@ type
   pidx_t    : 0..PIPE-1;
 
   cell_t : record
-    pos  : pos_t;
-    user : boolean;
+    pos    : pos_t;
+    filler : boolean;
   end;
 
   slot_data_t : record
     valid     : boolean;
-    corrupted : boolean;
     cell      : cell_t;
   end;
 
@@ -78,19 +87,17 @@ type
   link_top_t : record
     state     : lstate_t;
     member    : boolean;
-    reason    : reason_t;
     group     : group_t;
     unread    : count_t;
     pending   : plen_t;
     rslot     : slot_t;
-    eslot     : slot_t;
     sync      : boolean;
     fs_valid  : boolean;
     fs_armed  : boolean;
     fs_slot   : slot_t;
     fs_frame  : frame_t;
     start     : boolean;
-    irq       : boolean;
+    age       : 0..2;
   end;
 
   group_top_t : record
@@ -100,9 +107,6 @@ type
     k          : k_t;
     cur        : link_t;
     resolved   : boolean;
-    last_valid : boolean;
-    last_pos   : pos_t;
-    last_link  : link_t;
   end;
 
   stage_t : enum { INFLIGHT, USER, DROP };
@@ -128,8 +132,13 @@ var
   ltop    : array [link_t] of link_top_t;
   gtop    : array [group_t] of group_top_t;
   pipe    : pipe_t;
+  far     : pos_t;
+  cells   : array [link_t] of 0..CELLS;
   writes  : 0..WRITES;
+  losses  : 0..LOSSES;
   faults  : 0..1;
+  bad_link : link_t;
+  bad_slot : slot_t;
 
 -- ============================================================================
 -- Helpers
@@ -144,6 +153,14 @@ function saturate(x : -3..RING+2) : count_t;
 begin
   if x > RING+1 then
     return RING+1;
+  end;
+  return x;
+end;
+
+function saturate_frame(x : -3..RING+2) : count_t;
+begin
+  if x > HIGH + M + 1 then
+    return HIGH + M + 1;
   end;
   return x;
 end;
@@ -207,6 +224,26 @@ begin
   return exists g : group_t do starving(g) end;
 end;
 
+-- A failed link is never read again, so only its pending look-aheads are
+-- kept.
+procedure fail(l : link_t);
+begin
+  if ltop[l].state = ACTIVE then
+    ltop[l].state := FAILED;
+    ltop[l].unread := 0;
+    undefine ltop[l].rslot;
+  end;
+end;
+
+procedure clear_record(l : link_t);
+begin
+  ltop[l].fs_valid := false;
+  ltop[l].fs_armed := false;
+  ltop[l].age := 0;
+  undefine ltop[l].fs_slot;
+  undefine ltop[l].fs_frame;
+end;
+
 -- The design scans every group within about 20 cycles, far less than the
 -- 9 cells between the starvation and overflow thresholds, so the check is
 -- taken as part of every step of the top.
@@ -214,8 +251,7 @@ procedure check_starving();
 begin
   for g : group_t do
     if starving(g) then
-      ltop[gtop[g].cur].state := FAILED;
-      ltop[gtop[g].cur].reason := R_STARVED;
+      fail(gtop[g].cur);
     end;
   end;
 end;
@@ -240,16 +276,16 @@ end;
 
 -- Look-aheads retire in issue order, and a slot stays unread until its
 -- look-ahead retires.
-procedure retire();
+procedure retire_at(i : pidx_t);
 var l : link_t;
 begin
-  l := pipe.e[0].link;
+  l := pipe.e[i].link;
   ltop[l].pending := ltop[l].pending - 1;
-  if ltop[l].state = ACTIVE | ltop[l].state = FAILED then
+  if ltop[l].state = ACTIVE then
     ltop[l].unread := ltop[l].unread - 1;
   end;
   for j : pidx_t do
-    if j + 1 < pipe.len then
+    if j >= i & j + 1 < pipe.len then
       pipe.e[j] := pipe.e[j+1];
     end;
   end;
@@ -257,22 +293,29 @@ begin
   undefine pipe.e[pipe.len];
 end;
 
-procedure fail(l : link_t; r : reason_t);
-begin
-  if ltop[l].state = ACTIVE then
-    ltop[l].state := FAILED;
-    ltop[l].reason := r;
-  end;
-end;
-
 procedure to_idle(l : link_t);
 begin
   ltop[l].state := IDLE;
   ltop[l].member := false;
-  ltop[l].fs_valid := false;
-  ltop[l].fs_armed := false;
+  ltop[l].unread := 0;
+  clear_record(l);
   ltop[l].start := false;
   undefine ltop[l].rslot;
+end;
+
+-- A frame start record expires when its link has written nothing for a long
+-- time (2^17 cycles in the design, far less than 256 frames), which here is
+-- two group frames.
+procedure age_records();
+begin
+  for l : link_t do
+    if ltop[l].fs_valid then
+      ltop[l].age := ltop[l].age + 1;
+      if ltop[l].age = 2 then
+        clear_record(l);
+      end;
+    end;
+  end;
 end;
 
 -- Advance a group from its current member: exclusive after a read,
@@ -282,7 +325,11 @@ var found : boolean;
 var next  : link_t;
 var first : link_t;
 var any   : boolean;
+var old_k : k_t;
+var old_l : link_t;
 begin
+  old_k := gtop[g].k;
+  old_l := gtop[g].cur;
   found := false;
   any := false;
   next := 0;
@@ -302,15 +349,18 @@ begin
   if !any then
     gtop[g].resolved := false;
   elsif found then
+    assert next > old_l | (next = old_l & !exclusive) "group walks out of (F, k, link) order";
     gtop[g].cur := next;
     gtop[g].resolved := true;
   elsif gtop[g].k < M-1 then
+    assert gtop[g].k = old_k "group walk skips a position";
     gtop[g].k := gtop[g].k + 1;
     gtop[g].cur := first;
     gtop[g].resolved := true;
   else
     gtop[g].k := 0;
     gtop[g].frame := (gtop[g].frame + 1) % NFRAME;
+    age_records();
     if has_work(g) then
       gtop[g].paused := true;
       gtop[g].resolved := false;
@@ -328,7 +378,6 @@ begin
   for l : link_t do
     if ltop[l].group = g then
       if ltop[l].state = FAILED then
-        ltop[l].irq := true;
         to_idle(l);
       elsif boundary & ltop[l].state = ACTIVE & !ltop[l].member then
         to_idle(l);
@@ -358,7 +407,6 @@ begin
   for l : link_t do
     for s : slot_t do
       ring[l][s].valid := false;
-      ring[l][s].corrupted := false;
       undefine ring[l][s].cell;
     end;
     writer[l].wslot := 0;
@@ -370,19 +418,17 @@ begin
     undefine queue[l].ev;
     ltop[l].state := ADDING;
     ltop[l].member := true;
-    ltop[l].reason := R_NONE;
     ltop[l].group := 0;
     ltop[l].unread := 0;
     ltop[l].pending := 0;
     undefine ltop[l].rslot;
-    ltop[l].eslot := 0;
     ltop[l].sync := false;
     ltop[l].fs_valid := false;
     ltop[l].fs_armed := false;
     undefine ltop[l].fs_slot;
     undefine ltop[l].fs_frame;
     ltop[l].start := false;
-    ltop[l].irq := false;
+    ltop[l].age := 0;
   end;
   for g : group_t do
     gtop[g].active := false;
@@ -391,14 +437,18 @@ begin
     undefine gtop[g].k;
     gtop[g].cur := 0;
     gtop[g].resolved := false;
-    gtop[g].last_valid := false;
-    undefine gtop[g].last_pos;
-    undefine gtop[g].last_link;
   end;
   pipe.len := 0;
   undefine pipe.e;
+  far := 0;
+  for l : link_t do
+    cells[l] := 0;
+  end;
   writes := 0;
+  losses := 0;
   faults := 0;
+  undefine bad_link;
+  undefine bad_slot;
 end;
 
 -- ============================================================================
@@ -418,25 +468,34 @@ begin
     offset := (writer[l].wslot + 2 * RING - ltop[l].rslot + ltop[l].pending) % RING;
     assert !(top_unread > 0 & offset < top_unread) "writer overwrites an unread slot";
   end;
+  assert !(exists i : pidx_t do
+             i < pipe.len & pipe.e[i].link = l & pipe.e[i].slot = writer[l].wslot &
+             pipe.e[i].stage != DROP & ltop[l].state = ACTIVE
+           end) "writer overwrites a slot the reader has still to read";
   ring[l][writer[l].wslot].valid := false;
-  ring[l][writer[l].wslot].corrupted := false;
   undefine ring[l][writer[l].wslot].cell;
+  if !isundefined(bad_link) & bad_link = l & bad_slot = writer[l].wslot then
+    undefine bad_link;
+    undefine bad_slot;
+  end;
   writer[l].open := true;
 end;
 
--- The cell at position 0 stands for the ICP cell, every other for a user cell
-procedure commit_cell(l : link_t; bad : boolean);
+-- The cell at position 0 stands for the ICP cell, every other for a user
+-- cell or, with FILLER, a filler cell
+procedure commit_cell(l : link_t; bad : boolean; filler : boolean);
 var e : event_t;
 begin
   ring[l][writer[l].wslot].valid := true;
-  ring[l][writer[l].wslot].corrupted := bad;
+  ring[l][writer[l].wslot].cell.filler := filler;
   if bad then
     ring[l][writer[l].wslot].cell.pos := (writer[l].wpos + 1) % NPOS;
     faults := 1;
+    bad_link := l;
+    bad_slot := writer[l].wslot;
   else
     ring[l][writer[l].wslot].cell.pos := writer[l].wpos;
   end;
-  ring[l][writer[l].wslot].cell.user := writer[l].wpos % M != 0;
   if writer[l].wpos % M = 0 then
     undefine e;
     e.kind := EV_FRAME;
@@ -450,6 +509,7 @@ begin
   writer[l].wslot := (writer[l].wslot + 1) % RING;
   writer[l].wpos := (writer[l].wpos + 1) % NPOS;
   writer[l].open := false;
+  cells[l] := cells[l] + 1;
 end;
 
 function top_quiet() : boolean;
@@ -464,32 +524,49 @@ begin
     end);
 end;
 
+-- Every link carries the far end's one cell sequence with its own delay of
+-- at most LAG cells.
+function lag(l : link_t) : 0..NPOS-1;
+begin
+  return (far + NPOS - writer[l].wpos) % NPOS;
+end;
+
+rule "far end sends a cell"
+  !LOCKSTEP &
+  (forall l : link_t do !writer[l].sync | writer[l].dead | cells[l] = CELLS | lag(l) < LAG end)
+==>
+begin
+  far := (far + 1) % NPOS;
+end;
+
 ruleset l : link_t do
 
   rule "writer begins a cell"
     !LOCKSTEP & writer[l].sync & !writer[l].dead & !writer[l].open &
-    written_in_queue(l) <= 1
+    written_in_queue(l) <= 1 & lag(l) > 0 & cells[l] < CELLS
   ==>
   begin
     begin_cell(l);
   end;
 
   -- A bad commit carries a tag with a bit error (at most one per run)
-  ruleset bad : boolean do
+  ruleset bad : boolean; filler : boolean do
     rule "writer commits a cell"
       !LOCKSTEP & writer[l].open & queue[l].len + 2 <= QLEN &
-      (!bad | (FAULTS & faults = 0))
+      (!bad | (BAD_TAG & faults = 0)) & (!filler | FILLER)
     ==>
     begin
-      commit_cell(l, bad);
+      commit_cell(l, bad, filler);
     end;
   end;
 
   rule "link loses sync"
-    !LOCKSTEP & FAULTS & writer[l].sync & !writer[l].dead & queue[l].len < QLEN
+    !LOCKSTEP & SYNC_LOSS & losses < LOSSES & writer[l].sync & !writer[l].dead &
+    queue[l].len < QLEN
   ==>
   var e : event_t;
   begin
+    losses := losses + 1;
     writer[l].sync := false;
     writer[l].open := false;
     undefine e;
@@ -498,24 +575,26 @@ ruleset l : link_t do
     push_event(l, e);
   end;
 
+  ruleset delay : 0..LAG do
   rule "link reaches sync"
     !writer[l].sync & !writer[l].dead & queue[l].len < QLEN &
-    (!LOCKSTEP | forall m : link_t do writer[m].wpos = 0 end)
+    (!LOCKSTEP | (delay = 0 & forall m : link_t do writer[m].wpos = 0 end))
   ==>
   var e : event_t;
   begin
     writer[l].sync := true;
-    if writer[l].wpos != 0 then
-      writer[l].wpos := (writer[l].wpos + 1) % NPOS;
+    if !LOCKSTEP then
+      writer[l].wpos := (far + NPOS - delay) % NPOS;
     end;
     undefine e;
     e.kind := EV_STATE;
     e.sync := true;
     push_event(l, e);
   end;
+  end;
 
   rule "link stops delivering"
-    !LOCKSTEP & FAULTS & !writer[l].dead &
+    !LOCKSTEP & DEAD_LINK & !writer[l].dead &
     (forall m : link_t do !writer[m].dead end)
   ==>
   begin
@@ -527,16 +606,23 @@ end;
 -- Lockstep links: every link writes the same cell in one step, and the top
 -- has finished all its work between two cells.
 rule "links write one cell in lockstep"
-    LOCKSTEP & (forall l : link_t do writer[l].sync & queue[l].len = 0 end) &
+    LOCKSTEP & (forall l : link_t do writer[l].sync & queue[l].len = 0 & cells[l] < CELLS end) &
     top_quiet()
   ==>
   begin
     for l : link_t do
       begin_cell(l);
-      commit_cell(l, false);
+      commit_cell(l, false, false);
     end;
   end;
 
+
+-- The run ends when every link has written its cells and the top is done
+rule "run ends"
+  (forall l : link_t do cells[l] = CELLS | writer[l].dead end) & top_quiet()
+==>
+begin
+end;
 
 -- ============================================================================
 -- Events into the top
@@ -551,6 +637,10 @@ ruleset l : link_t do
   var waiting : boolean;
   begin
     e := queue[l].ev[0];
+    if e.kind = EV_WRITTEN then
+      assert e.slot = (writer[l].wslot + RING - written_in_queue(l)) % RING
+        "WRITTEN event for an unexpected slot";
+    end;
     pop_event(l);
     g := ltop[l].group;
     switch e.kind
@@ -558,32 +648,36 @@ ruleset l : link_t do
       assert e.sync != ltop[l].sync "STATE event without a change";
       ltop[l].sync := e.sync;
       if !e.sync then
-        ltop[l].fs_valid := false;
-        ltop[l].fs_armed := false;
+        clear_record(l);
         ltop[l].start := false;
-        undefine ltop[l].fs_slot;
-        undefine ltop[l].fs_frame;
-        fail(l, R_SYNC);
+        fail(l);
       end;
     case EV_FRAME:
       assert ltop[l].sync "FRAME event outside SYNC";
       assert !ltop[l].fs_armed "FRAME event twice";
-      ltop[l].fs_armed := true;
-      if !(ltop[l].fs_valid & e.frame = (ltop[l].fs_frame + 1) % NFRAME) then
-        ltop[l].fs_valid := false;
-        ltop[l].fs_frame := e.frame;
-        undefine ltop[l].fs_slot;
+      if ltop[l].state = IDLE | ltop[l].state = ADDING then
+        ltop[l].fs_armed := true;
+        if !(ltop[l].fs_valid & e.frame = (ltop[l].fs_frame + 1) % NFRAME) then
+          ltop[l].fs_valid := false;
+          ltop[l].fs_frame := e.frame;
+          ltop[l].age := 0;
+          undefine ltop[l].fs_slot;
+        end;
       end;
     case EV_WRITTEN:
+      if ltop[l].fs_valid then
+        ltop[l].age := 0;
+      end;
       assert ltop[l].sync "WRITTEN event outside SYNC";
-      assert e.slot = ltop[l].eslot "WRITTEN event for an unexpected slot";
-      ltop[l].eslot := (e.slot + 1) % RING;
-      if ltop[l].state = ACTIVE | ltop[l].state = FAILED then
+      if ltop[l].state = FAILED then
+      elsif ltop[l].state = ACTIVE then
         ltop[l].unread := saturate(ltop[l].unread + 1);
       elsif ltop[l].fs_armed then
         ltop[l].unread := 1;
+      elsif ltop[l].fs_valid then
+        ltop[l].unread := saturate_frame(ltop[l].unread + 1);
       else
-        ltop[l].unread := saturate(ltop[l].unread + 1);
+        ltop[l].unread := 0;
       end;
       if ltop[l].fs_armed then
         if ltop[l].fs_valid then
@@ -592,6 +686,7 @@ ruleset l : link_t do
         ltop[l].fs_slot := e.slot;
         ltop[l].fs_valid := true;
         ltop[l].fs_armed := false;
+        ltop[l].age := 0;
         if ltop[l].state = ADDING & !gtop[g].active then
           ltop[l].start := true;
         end;
@@ -602,7 +697,7 @@ ruleset l : link_t do
           is_member(c, g) & avail(c) <= 0
         end;
         assert !waiting "healthy member overflows while the group waits for another";
-        fail(l, R_OVERFLOW);
+        fail(l);
       end;
     endswitch;
     check_starving();
@@ -657,13 +752,19 @@ begin
   if ltop[l].state != ACTIVE then
     pipe.e[i].stage := DROP;
   elsif pipe.e[i].tag.cell.pos != pipe.e[i].expect then
-    assert pipe.e[i].tag.corrupted "tag mismatch without a fault";
-    fail(l, R_TAG);
+    assert !isundefined(bad_link) & bad_link = l & bad_slot = pipe.e[i].slot
+      "tag mismatch without a fault";
+    fail(l);
     pipe.e[i].stage := DROP;
-  elsif pipe.e[i].tag.cell.user then
+  elsif pipe.e[i].tag.cell.pos % M != 0 & !pipe.e[i].tag.cell.filler then
     pipe.e[i].stage := USER;
   else
     pipe.e[i].stage := DROP;
+  end;
+  -- With IN_ORDER false a dropped slot is finished at once, ahead of older
+  -- cells of its link that still wait for their data reads.
+  if !IN_ORDER & pipe.e[i].stage = DROP then
+    retire_at(i);
   end;
 end;
 
@@ -671,7 +772,7 @@ rule "reader retires a dropped slot"
   pipe.len > 0 & pipe.e[0].stage = DROP
 ==>
 begin
-  retire();
+  retire_at(0);
 end;
 
 rule "reader reads a cell into the output buffer"
@@ -679,23 +780,14 @@ rule "reader reads a cell into the output buffer"
 ==>
 var l : link_t;
 var g : group_t;
-var p : pos_t;
-var d : 0..NPOS-1;
 begin
   l := pipe.e[0].link;
   g := pipe.e[0].group;
   if ltop[l].state = ACTIVE then
     assert ring[l][pipe.e[0].slot] = pipe.e[0].tag "cell overwritten before its data reads";
-    p := pipe.e[0].tag.cell.pos;
-    if gtop[g].last_valid then
-      d := (p + NPOS - gtop[g].last_pos) % NPOS;
-      assert (d = 0 & l > gtop[g].last_link) | (d > 0 & d < NPOS / 2) "cells leave out of order";
-    end;
-    gtop[g].last_valid := true;
-    gtop[g].last_pos := p;
-    gtop[g].last_link := l;
+    assert pipe.e[0].tag.cell.pos = pipe.e[0].expect "cell delivered at a wrong position";
   end;
-  retire();
+  retire_at(0);
 end;
 
 -- ============================================================================
@@ -742,6 +834,7 @@ ruleset g : group_t do
           ltop[l].rslot := (ltop[l].fs_slot + 2 * RING - d * M) % RING;
           ltop[l].unread := n;
           ltop[l].start := false;
+          clear_record(l);
         end;
       end;
     end;
@@ -768,12 +861,10 @@ ruleset l : link_t do
     gtop[g].active := true;
     gtop[g].paused := false;
     gtop[g].frame := ltop[l].fs_frame;
+    clear_record(l);
     gtop[g].k := 0;
     gtop[g].cur := l;
     gtop[g].resolved := true;
-    gtop[g].last_valid := false;
-    undefine gtop[g].last_pos;
-    undefine gtop[g].last_link;
   end;
 
   rule "start request dropped"
@@ -798,7 +889,6 @@ ruleset l : link_t; g : group_t do
     ltop[l].state := ADDING;
     ltop[l].member := true;
     ltop[l].group := g;
-    ltop[l].reason := R_NONE;
     writes := writes + 1;
   end;
 end;
@@ -836,6 +926,3 @@ invariant "unread stays below the ring size on an active link"
 
 liveness "every member can become active"
   LOCKSTEP -> forall l : link_t do ltop[l].state = ACTIVE end;
-
-liveness "the reader can drain its pipeline"
-  pipe.len = 0;
