@@ -1366,10 +1366,8 @@ Run             Checks
 A four-state run under Icarus (``tests/xcheck``) checks that ``cell_valid``, ``cell_first``,
 ``hreadyout``, ``hresp`` and ``irq`` are never unknown from 3 cycles after reset.
 
-On the RTL described here, ``workload``, ``model``, ``failure``, ``overflow``, ``bridge`` and
-``minreset`` with seed 9 pass. ``groups`` (seed 4), ``order`` (seed 3), ``resets`` (seed 8) and
-``minreset`` with seed 10 fail and have not been resolved. No run provokes a TAG failure or aims
-at a link that joins behind its group.
+All runs pass on the RTL of this revision, together in about 17 s of simulation. A TAG
+failure is provoked by no run.
 
 11.4 Reference model and protocol model
 ---------------------------------------
@@ -1379,8 +1377,47 @@ The reference model has 31 self-tests, run by ``python3 -m pytest model``. Among
 ``test_link_over_a_frame_behind_stays_adding`` one that lags by more, and
 ``test_lagging_link_starved`` one that joins and fails with STARVED before its first slot arrives.
 
-The message protocol between the links, the group state machine and the reader (addition,
-removal, overflow, starvation and frame boundaries) is modelled in Murphi
-(``model/murphi/imarx_group_protocol.m``) at reduced sizes: two links, one group, a ring of 4
-slots with overflow at 3, and M = 2. A message that a state does not expect is an error. No
-result of this model is recorded in this revision.
+The group reader's protocol is model checked in Murphi before and beside the RTL, in two models
+that ``make model`` runs with rumur (verifiers compiled with ``-O2 -mcx16``, two threads, a
+time limit of 300 s a run). ``imarx_group_protocol.m`` holds the messages between the links, the
+group state machine and the reader (WRITTEN, FRAME and STATE events, additions, removals,
+overflow, starvation and frame boundaries), and a message that a state does not expect is an
+error. ``imarx_reader_pipeline.m`` steps the reader with the context table one core cycle at a
+time. Both run at the smallest sizes at which requests collide: two links, one group, a ring
+of 3 to 5 slots, M = 2 and frame numbers modulo 3. They check that no unread slot is
+overwritten, that cells leave in (F, k, link) order, that a slot is owned by one stage at a
+time, and that no state deadlocks.
+
+The runs are listed below. The four variants marked "must fail" carry a known fault and show
+that the properties can fail.
+
+======================  ==============================================================  ============
+Run                     Configuration                                                   Result
+======================  ==============================================================  ============
+protocol_base           2 links, ring 4, overflow at 3, M = 2, 5 cells a link           pass, 4.9 M
+protocol_writes         with one MEMBER write                                           pass, 6.2 M
+protocol_dead_link      with a link that stops delivering                               pass, 8.9 M
+protocol_bad_tag        with one ring tag in error                                      pass, 3.5 M
+protocol_sync_loss      with one loss and regain of frame sync                          pass, 21.7 M
+protocol_filler         one link with filler cells, three look-aheads in flight         pass, 0.6 M
+protocol_lockstep       links in step, every member must become ACTIVE                  pass
+pipeline                14-cycle window, every input combination a cycle                pass, 0.5 M
+bad_add_rule            join only if (F', 0) is already written                         must fail
+bad_finish_order        dropped slots finished ahead of an older queued cell            must fail
+bad_overflow_limit      overflow at the ring size                                       must fail
+bad_select_slots        a look-ahead outside its cycles                                 must fail
+======================  ==============================================================  ============
+
+The models settled four rules. A link in step with its group never joined under a rule that
+waits for (F', 0) to be written, so a link may join up to one frame behind (section 5.2 of the
+interface datasheet). A slot stays unread until its seven data reads are done. The slots of one
+link finish in the order they were looked at, because a dropped slot that finishes ahead of an
+older queued user cell lets the writer overwrite that cell without OVERFLOW. A frame-start
+record of a link that has stopped must expire, because its frame number matches again after
+256 frames.
+
+The models leave out the configuration crossing (it has its own directed test over every reset
+offset), the partition internals, stuff cells, more than one group, changes of M and
+``CONTROL.ENABLE``. The pipeline model follows a planned schedule with look-ahead selection in
+cycles 0, 4 and 8, not the reader as built, which uses a one-word bypass and an 8-entry move
+queue, so it does not verify the RTL cycle by cycle.
