@@ -49,6 +49,7 @@
       "tb/imarx_tb_traffic_tests.sv",
       "tb/imarx_tb_failure_tests.sv",
       "tb/imarx_tb_reset_tests.sv",
+      "tb/imarx_tb_link_tests.sv",
       "tb/imarx_tb.sv"
     ],
     "inc": [],
@@ -66,7 +67,8 @@
       "+test=bridge +seed=7",
       "+test=resets +seed=8",
       "+test=minreset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=minreset +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=minreset +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=links +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

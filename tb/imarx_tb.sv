@@ -139,6 +139,7 @@ module imarx_tb;
     imarx_tb_traffic_tests  u_traffic ();
     imarx_tb_failure_tests  u_failure ();
     imarx_tb_reset_tests    u_reset ();
+    imarx_tb_link_tests     u_links ();
 
     // ========================================================================
     // Failure reporting
@@ -278,6 +279,7 @@ module imarx_tb;
             "bridge":   u_reset.run_bridge();
             "resets":   u_reset.run_resets();
             "minreset": u_reset.run_minimum_resets();
+            "links":    u_links.run_links();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();

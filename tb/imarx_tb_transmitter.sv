@@ -42,6 +42,11 @@ module imarx_tb_transmitter (
     int fsn_bad_from       [32];
     int fsn_bad_to         [32];
 
+    // Planned errors, by absolute cell index or, for ICP CRC errors, by frame
+    logic [39:0] plan_flips [32][int];
+    bit          plan_jam   [32][int];
+    bit          plan_crc   [32][int];
+
     // ========================================================================
     // Line state and counters
     // ========================================================================
@@ -134,6 +139,7 @@ module imarx_tb_transmitter (
         header_clean[l]       = 1'b1;
         error_run[l]          = 0;
         icp_missed[l]         = 1'b0;
+        clear_plans(l);
         u_score.forget_link(l);
     endfunction
 
@@ -154,6 +160,26 @@ module imarx_tb_transmitter (
         icp_error_permille[l] = icp_permille;
         error_from[l]         = from_frame;
         error_to[l]           = to_frame;
+    endfunction
+
+    // A planned header error makes the cell a user cell unless it is at the ICP position
+    function automatic void plan_header(input int l, input int index, input logic [39:0] flips);
+        plan_flips[l][index] = flips;
+    endfunction
+
+    function automatic void plan_jam_cells(input int l, input int index, input int count);
+        for (int n = 0; n < count; n++)
+            plan_jam[l][index + n] = 1'b1;
+    endfunction
+
+    function automatic void plan_icp_crc(input int l, input int frame);
+        plan_crc[l][frame] = 1'b1;
+    endfunction
+
+    function automatic void clear_plans(input int l);
+        plan_flips[l].delete();
+        plan_jam[l].delete();
+        plan_crc[l].delete();
     endfunction
 
     function automatic void set_bad_fsn(input int l, input int from_frame, input int to_frame);
@@ -221,6 +247,7 @@ module imarx_tb_transmitter (
         int           position;
         int           lsi;
         int           outcome;
+        int           index;
         bit           in_window;
         bit           miss;
         logic [31:0]  header;
@@ -242,9 +269,10 @@ module imarx_tb_transmitter (
             stuff_pending[l] = 1'b0;
             count_stuff[l]++;
         end else begin
+            index     = next_index[l];
             in_window = frame >= error_from[l] && frame < error_to[l];
             next_index[l]++;
-            if (mode[l] == TX_JAM) begin
+            if (mode[l] == TX_JAM || plan_jam[l].exists(index)) begin
                 kind    = KIND_JAM;
                 header  = key[31:0];
                 payload = user_payload(~key);
@@ -258,6 +286,9 @@ module imarx_tb_transmitter (
                                       group[l], m_code[l]);
                 if (lsi == 0 && !miss) begin
                     stuff_pending[l] = 1'b1;
+                end else if (!miss && plan_crc[l].exists(frame)) begin
+                    payload[0] = ~payload[0];
+                    miss       = 1'b1;
                 end else if (in_window && !miss && !icp_missed[l] && chance(l, icp_error_permille[l])) begin
                     payload[0] = ~payload[0];
                     miss       = 1'b1;
@@ -268,7 +299,8 @@ module imarx_tb_transmitter (
                 icp_missed[l] = miss;
                 if (miss)
                     count_icp_missed[l]++;
-            end else if (random_below(random_state[l], 100) < user_percent[l]) begin
+            end else if (plan_flips[l].exists(index)
+                         || random_below(random_state[l], 100) < user_percent[l]) begin
                 kind    = KIND_USER;
                 header  = user_header(key);
                 payload = user_payload(key);
@@ -279,7 +311,9 @@ module imarx_tb_transmitter (
                 if (in_window && chance(l, icp_error_permille[l]))
                     payload[0] = ~payload[0];
             end
-            if ((kind == KIND_USER || kind == KIND_FILLER) && in_window && error_run[l] < 2
+            if (kind == KIND_USER && plan_flips[l].exists(index))
+                flips = plan_flips[l][index];
+            else if ((kind == KIND_USER || kind == KIND_FILLER) && in_window && error_run[l] < 2
                 && chance(l, error_permille[l]))
                 flips = header_flips(l, random_below(random_state[l], 3) == 0);
         end
