@@ -247,6 +247,7 @@ module imarx_group_reader (
     wire [31:0]  issue_onehot;
     wire         finish;
     wire [4:0]   finish_link;
+    wire [7:0]   finish_amount;
     wire [31:0]  avail;
     wire [31:0]  big;
     wire [31:0]  over;
@@ -256,6 +257,22 @@ module imarx_group_reader (
     wire [255:0] slot_flat;
     wire [255:0] run_flat;
     wire [31:0]  event_hit;
+
+    // Frame-start records expire after 3 to 4 ticks (196,608 to 262,144 cycles)
+    // with no slot written. 256 frames take at least 434,176 cycles, so an old
+    // record is gone before its FSN can match the group again.
+    reg  [15:0] expiry_count;
+    wire        expiry_tick;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            expiry_count <= 16'd0;
+        end else begin
+            expiry_count <= expiry_count + 16'd1;
+        end
+    end
+
+    assign expiry_tick = &expiry_count;
 
     genvar link;
     generate
@@ -283,6 +300,7 @@ module imarx_group_reader (
             reg  [8:0] since;
             reg        fresh;
             reg  [7:0] run;
+            reg  [1:0] idle_ticks;
             reg  [1:0] delineation;
             reg  [1:0] frame_state;
             reg  [9:0] unread;
@@ -320,6 +338,7 @@ module imarx_group_reader (
                     since       <= 9'd0;
                     fresh       <= 1'b0;
                     run         <= 8'd0;
+                    idle_ticks  <= 2'd0;
                     delineation <= 2'd0;
                     frame_state <= 2'd0;
                 end else begin
@@ -336,6 +355,18 @@ module imarx_group_reader (
                         end
                         if (run != 8'd255) begin
                             run <= run + 8'd1;
+                        end
+                    end
+
+                    // Record expiry
+                    if (written) begin
+                        idle_ticks <= 2'd0;
+                    end else if (expiry_tick) begin
+                        if (idle_ticks == 2'd3) begin
+                            since <= 9'd0;
+                            fresh <= 1'b0;
+                        end else begin
+                            idle_ticks <= idle_ticks + 2'd1;
                         end
                     end
                     if (state) begin
@@ -368,7 +399,7 @@ module imarx_group_reader (
                     unread   <= join_unread + {9'd0, written};
                     unissued <= join_unread + {9'd0, written};
                 end else if (counting) begin
-                    unread   <= unread + {9'd0, written} - {9'd0, finished};
+                    unread   <= unread + {9'd0, written} - (finished ? {2'd0, finish_amount} : 10'd0);
                     unissued <= unissued + {9'd0, written} - {9'd0, issued};
                 end
             end
@@ -729,6 +760,8 @@ module imarx_group_reader (
     reg  [4:0]  queue_link [0:7];
     reg  [7:0]  queue_slot [0:7];
     reg  [3:0]  queue_group [0:7];
+    reg  [3:0]  queue_id [0:7];
+    reg  [3:0]  move_next_id;
     reg  [2:0]  queue_head;
     reg  [2:0]  queue_tail;
     reg  [3:0]  queue_count;
@@ -742,6 +775,8 @@ module imarx_group_reader (
     reg  [10:0] next_move_row;
     reg  [3:0]  current_move_group;
     reg  [10:0] current_move_row;
+    reg  [3:0]  next_move_id;
+    reg  [3:0]  current_move_id;
 
     // One move a window, chosen in cycle 10 for the next window
     assign head_link      = queue_link[queue_head];
@@ -769,6 +804,7 @@ module imarx_group_reader (
             next_move_link  <= head_link;
             next_move_group <= queue_group[queue_head];
             next_move_slot  <= queue_slot[queue_head];
+            next_move_id    <= queue_id[queue_head];
         end
         if (window == 4'd11) begin
             next_move_row <= slot_row(next_move_link[0], next_move_slot);
@@ -777,6 +813,7 @@ module imarx_group_reader (
             current_move_link  <= next_move_link;
             current_move_group <= next_move_group;
             current_move_row   <= next_move_row;
+            current_move_id    <= next_move_id;
         end
     end
 
@@ -928,13 +965,98 @@ module imarx_group_reader (
             queue_link[queue_tail]  <= result_link;
             queue_slot[queue_tail]  <= result_slot;
             queue_group[queue_tail] <= result_group;
+            queue_id[queue_tail]    <= move_next_id;
         end
     end
 
-    // Finished slots: dropped results in odd cycles, moves in even ones
-    assign finish      = odd ? result_drop
-                       : (((window == 4'd10) & pop & ~deliver) | ((window == 4'd12) & current_move_valid));
-    assign finish_link = odd ? result_link : ((window == 4'd10) ? head_link : current_move_link);
+    // ------------------------------------------------------------------------
+    // In-order finish
+    // ------------------------------------------------------------------------
+
+    // A slot stays unread until every older slot of its link has finished. A
+    // dropped slot behind a live move of its link is counted in the youngest
+    // such move and finishes with it, because the writer must not reuse it
+    // before then. Ids run modulo 16 and at most 10 moves are live (queue,
+    // next, current), so an id is never reused while live.
+    reg  [7:0]  move_slots [0:15];
+    reg  [7:0]  queue_match;
+    reg  [2:0]  queue_youngest;
+    reg         result_held;
+    reg  [3:0]  result_held_id;
+    integer     position;
+
+    wire        head_leaving;
+    wire        next_match;
+    wire        current_match;
+    wire        drop_held;
+    wire        drop_now;
+    wire        move_finish;
+    wire [3:0]  move_finish_id;
+    wire [3:0]  drop_id;
+
+    // The search runs in the capture cycle (even), one cycle ahead of the
+    // result. A head dropped at its pop and the current move (finished in
+    // cycle 12) are not live in the result cycle, so they are left out.
+    assign head_leaving = (window == 4'd10) & pop & ~deliver;
+
+    always @(*) begin
+        for (position = 0; position < 8; position = position + 1) begin
+            queue_match[position] = ({1'b0, position[2:0] - queue_head} < queue_count)
+                                  & ~(head_leaving & (position[2:0] == queue_head))
+                                  & (queue_link[position] == pipe_link[5]);
+        end
+        queue_youngest = queue_tail - 3'd1;
+        for (position = 8; position >= 1; position = position - 1) begin
+            if (queue_match[queue_tail - position[2:0]]) begin
+                queue_youngest = queue_tail - position[2:0];
+            end
+        end
+    end
+
+    assign next_match    = next_move_valid & (next_move_link == pipe_link[5]);
+    assign current_match = current_move_valid & (window != 4'd12) & (current_move_link == pipe_link[5]);
+
+    always @(posedge clk) begin
+        result_held    <= (|queue_match) | next_match | current_match;
+        result_held_id <= (|queue_match) ? queue_id[queue_youngest]
+                        : next_match     ? next_move_id
+                        : current_move_id;
+    end
+
+    assign drop_held      = result_drop & result_held;
+    assign drop_now       = result_drop & ~result_held;
+    assign drop_id        = result_held_id;
+    assign move_finish    = ~odd & (((window == 4'd10) & pop & ~deliver) | ((window == 4'd12) & current_move_valid));
+    assign move_finish_id = (window == 4'd10) ? queue_id[queue_head] : current_move_id;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            move_next_id <= 4'd0;
+        end else if (queue_push) begin
+            move_next_id <= move_next_id + 4'd1;
+        end
+    end
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : g_move
+            localparam integer NUMBER = entry;
+            localparam [3:0]   ID     = NUMBER[3:0];
+
+            always @(posedge clk) begin
+                if (queue_push & (move_next_id == ID)) begin
+                    move_slots[entry] <= 8'd1;
+                end else if (drop_held & (drop_id == ID)) begin
+                    move_slots[entry] <= move_slots[entry] + 8'd1;
+                end
+            end
+        end
+    endgenerate
+
+    // Finished slots: unheld drops in odd cycles, moves with their drops in even ones
+    assign finish        = odd ? drop_now : move_finish;
+    assign finish_link   = odd ? result_link : ((window == 4'd10) ? head_link : current_move_link);
+    assign finish_amount = odd ? 8'd1 : move_slots[move_finish_id];
 
     // ------------------------------------------------------------------------
     // Frame boundaries wait for the group's look-aheads in flight
