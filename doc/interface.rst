@@ -252,6 +252,12 @@ A link in ADDING becomes ACTIVE only while its IMA frame state is SYNC.
   for it as for any member without an unread slot. A link that is further behind, or too far
   ahead, stays ADDING and is tried again at the following boundary.
 
+The record of a link's latest cell at position 0 is cleared when the link writes no slot for
+between 196,608 and 262,144 ``core_clk`` cycles. Such a link can then neither start nor join a
+group until it writes its next cell at position 0. The limit lies below the 434,176 cycles of
+256 frames at one byte a cycle, so a stopped link never joins at a slot whose frame number
+has wrapped, and far above the 23,700 cycles between slots of a T1 link.
+
 5.3 Reading
 -----------
 
