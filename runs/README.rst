@@ -30,6 +30,7 @@ Run  Level            Netlist and floorplan                           Stage     
 7    imarx            ideal-clock partition view                      trial route  +1.15     0.00      n/r   349       n/r  472,418      12
 8    imarx            pins by side, table at notch, 40.32 um margins  trial route  +1.57     0.00      n/r   0         n/r  472,418      13
 9    imarx_partition  pins by side (links 4-7 west, rd_data north)    trial route  +1.47     0.00      n/r   0         n/r  395,585      13
+10   imarx            reader finishing slots in order (RTL fix)       trial route  +0.65     0.00      n/r   0         n/r  504,640      17
 ===  ===============  ==============================================  ===========  ========  ========  ====  ========  ===  ===========  ======
 
 2. Cell counts
@@ -43,9 +44,11 @@ Level             Cells      Flops    Plan        Ratio
 ================  =========  =======  ==========  ========
 imarx_partition   17,124     5,426    16,000      1.07
 imarx (own)       28,335     4,795    12,000      2.36
+imarx (own)       30,483     5,052    12,000      2.54
 ================  =========  =======  ==========  ========
 
 ENGINES is 8, the plan's value and the one nearest 16,000 cells. Values below 8 are not built,
-so no smaller count could be taken. The top's own logic is 2.4 times its plan, mostly per-link
+so no smaller count could be taken. The second top row is after the reader was made to
+finish each link's slots in order. The top's own logic is 2.5 times its plan, mostly per-link
 state of the group reader (64 flops a link) and 32-way selects. It stays under the size
 check's limit of 1.5 times the 24,000 cells of the locked limits.

@@ -493,3 +493,38 @@ repaired at either level (the top reads -0.61 ns before the tree). The
 interface paths were timed at the slow corner only, and all figures come from
 placement parasitics and a trial global route. The top's chains are not
 checked in CI.
+
+17. Top after the reader's in-order finish
+==========================================
+
+The group reader was changed to finish each link's slots in the order they
+were looked at, and to expire a stopped link's frame-start record (both found
+by the Murphi models). The top was synthesised and placed again on the
+floorplan of section 13 (commit 82d1fb1). Synthesis read 30,483 cells and
+5,052 flops (28,335 and 4,795 before). The worst path now runs from the
+reader's window counter through the per-link subtract of a finished run to
+``u_group_reader.g_link[26].unread[9]``, 16 cells deep:
+
+::
+
+   Startpoint: u_group_reader.window[2]$_SDFF_PP0_
+   Endpoint: u_group_reader.g_link[26].unread[9]$_SDFFE_PN0P_
+   worst slack max 0.65
+   tns max 0.00
+   Total          2637669        413753           15.69%             0 /  0 /  0
+
+The figures before and after are listed below (estimates, ideal clocks).
+
+====================  =============  =============
+Top, placed           Before (13)    After
+====================  =============  =============
+Cells (synthesis)     28,335         30,483
+WNS / TNS (ns)        +1.57 / 0.00   +0.65 / 0.00
+Trial route overflow  0              0
+Wirelength (um)       3,697,329      3,840,076
+====================  =============  =============
+
+The slack stays within the placement target (WNS at least -0.58 ns). The
+subtract takes an 8-bit amount now, since a run of dropped slots finishes
+with its user cell, and it is the first place to look when the tree and
+routing take the margin.

@@ -24,19 +24,19 @@ clock trees, routing, GDS and sign-off are the next work (section "Status").
 ## Targets and results
 
 The targets of the specification are listed against the measured figures below. Each figure
-names the run that made it in `runs/README.rst`; runs 8 and 9 are of commit 55119c1.
+names the run that made it in `runs/README.rst`; run 9 is of commit 55119c1 and run 10 of commit 82d1fb1.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 11.625 ns, placed WNS at least -0.58 ns | WNS +1.47 ns, TNS 0 (estimate: ideal clock, placement parasitics, slow corner, scan flops) | run 9 |
-| Core clock, top | 11.625 ns, placed WNS at least -0.58 ns | WNS +1.57 ns, TNS 0 (estimate, as above, ideal-clock partition view) | run 8 |
+| Core clock, top | 11.625 ns, placed WNS at least -0.58 ns | WNS +0.65 ns, TNS 0 (estimate, as above, ideal-clock partition view) | run 10 |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
 | Reader latency | at most 7 cycles | 6 by construction (edge table in the specification); not yet shown by assertion | . |
 | Partition cells | about 16,000 | 17,124 at first synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
-| Top's own cells | about 12,000 | 28,335 at first synthesis | `make synth-top` |
+| Top's own cells | about 12,000 | 30,483 (5,052 flops) | `make synth-top`, run 10 |
 | Partition utilisation | 52% at RTL freeze | outline sized for 52%; 46.1% of the rows after scan and repair | run 5 |
 | Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `runs/pnr_floorplan.rst` |
-| Trial global route | no overflow | partition 0, top 0 | runs 8 and 9 |
+| Trial global route | no overflow | partition 0, top 0 | runs 9 and 10 |
 | Static IR drop | 2.0% partition, 1.0% top | not run | . |
 | Manufacturability report | three zeros | not run (needs routed databases) | . |
 | Sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench and early checks | . |
@@ -57,7 +57,7 @@ Open:
 - ENGINES below 8 (two links sharing an engine) is not built, and the parameter has no effect;
 - both levels are larger than the plan (partition 1.711 x 1.875 mm, top 5.513 x 3.869 mm)
   because the synthesised area is 44% above the plan's estimate, and the top's own logic is
-  2.4 times its planned cell count;
+  2.5 times its planned cell count;
 - hold is not repaired, and timing at the fast corner and in shift mode is not run;
 - clock trees, routing, GDS, hand-off views, sign-off, IR drop and the manufacturability report.
 
