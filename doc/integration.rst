@@ -53,7 +53,7 @@ obstruction on Metal1 to Metal5. Its Liberty views take ``core_clk`` as ideal an
 tree path arcs, so they serve the top's placement only. A view with the partition's insertion
 delay needs the partition's clock tree. The top has been placed on its RTL, with its own scan
 chains, and both levels have been placed at the slow corner with ideal clocks. The estimates
-from placement parasitics are a worst setup slack of +1.57 ns in the top and +1.47 ns in the
+from placement parasitics are a worst setup slack of +0.65 ns in the top and +1.47 ns in the
 partition, with no overflow in the trial global route of either level. The clock tree, detailed
 routing, parasitic extraction and sign-off have not been run at either level, so no timing figure
 of the block is final. The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the kit

@@ -44,8 +44,8 @@ engines per partition             8, one for each link
 SRAM macros                       16 x 2048x64 in the partitions, 1 x 512x64 and 1 x 64x64 in
                                   the top
 ring per link                     146 cells of 7 words
-cells at first synthesis          17,124 per partition (5,426 flops, 77 clock gates), 28,335 in
-                                  the top's own logic (4,795 flops), against a plan of 16,000
+cells at synthesis                17,124 per partition (5,426 flops, 77 clock gates), 30,483 in
+                                  the top's own logic (5,052 flops), against a plan of 16,000
                                   and 12,000
 partition                         1,711.20 x 1,874.88 um
 top outline                       L of 5,512.80 x 3,869.04 um (about 5.51 x 3.87 mm), northeast
@@ -58,8 +58,8 @@ static IR drop                    2.0% in a partition plus 1.0% in the top, 3% (
 The kit has no SRAM model at -40 C. Its fast SRAM model (1.32 V, -55 C) is used at the fast
 corner.
 
-At first synthesis the top's own logic has 2.35 times its planned cell count and the partition
-7% more than planned, which is a deviation from the plan. Most of the top's excess is the per-link state of the
+At synthesis the top's own logic has 2.5 times its planned cell count and the partition 7% more
+than planned, which is a deviation from the plan. Most of the top's excess is the per-link state of the
 reader (two 10-bit up and down counters, two saturating counters and their comparators for each
 of 32 links) and the 32-to-1 multiplexers of the group state machine. The partition's outline
 and the top's outline follow the synthesised area (section 8.1).
@@ -1227,11 +1227,11 @@ and ideal clocks, so they are estimates.
 Level                WNS (ns)  TNS (ns)  Trial route overflow  Hold
 ===================  ========  ========  ====================  ======================
 ``imarx_partition``  +1.47     0.00      0                     not repaired
-``imarx``            +1.57     0.00      0                     -0.61 ns, not repaired
+``imarx``            +0.65     0.00      0                     -0.61 ns, not repaired
 ===================  ========  ========  ====================  ======================
 
-The top's worst path lies inside the group state machine, and its worst partition input has
-4.91 ns of slack. The clock tree and detailed routing have not been run, so the interface slack
+The top's worst path runs from the reader's window counter into a link's unread count, and its
+worst partition input had 4.91 ns of slack before the reader's in-order finish was added. The clock tree and detailed routing have not been run, so the interface slack
 against the partitions' insertion delay is open.
 
 9. Power grid and IR drop
