@@ -21,6 +21,7 @@ module imarx_tb_link_tests;
     int          index_base   [32];
     int          counter_seen [32][COUNTER_KINDS];
     int          jam_index    [32];
+    int          icp_index    [32];
 
     // ========================================================================
     // Shared steps
@@ -134,6 +135,112 @@ module imarx_tb_link_tests;
         return 40'd1 << (position % 40);
     endfunction
 
+    task automatic wait_line_idle(input int l);
+        while (u_tx.line_position[l] < 53 || u_tx.noise_left[l] > 0)
+            @(posedge imarx_tb.core_clk);
+        imarx_tb.core_wait(40);
+    endtask
+
+    // Silences the line once the cell of this index has been started
+    task automatic stop_after(input int l, input int index);
+        while (u_tx.next_index[l] <= index)
+            @(posedge imarx_tb.core_clk);
+        u_tx.set_mode(l, TX_SILENT);
+        wait_line_idle(l);
+    endtask
+
+    // The five octets ending at octet n hold a correct HEC
+    function automatic bit hec_window(input logic [7:0] octets [$], input int n);
+        return hec_of({octets[n - 4], octets[n - 3], octets[n - 2], octets[n - 1]}) == octets[n];
+    endfunction
+
+    // ========================================================================
+    // PRESYNC from a known cell, through LINK_STATUS with the line stopped
+    // ========================================================================
+
+    // Delineation starts again in HUNT at the next cell boundary. The cell that
+    // follows holds the first correct HEC, unless the octets across the restart
+    // match by chance. An error in the sixth cell after it must send the link
+    // back to HUNT, or to PRESYNC on a false match in that cell's payload.
+    task automatic presync_trial(input int l, input bit errored);
+        logic [7:0] octets [$];
+        logic [7:0] line_octets [$];
+        logic [3:0] expected;
+        int         first;
+        int         m;
+
+        m = u_tx.frame_length(l);
+        while ((u_tx.next_index[l] + 6) % m == u_tx.icp_offset[l]
+               || (u_tx.next_index[l] + 7) % m == u_tx.icp_offset[l] || u_tx.stuff_pending[l])
+            @(posedge imarx_tb.core_clk);
+        u_tx.set_mode(l, TX_SILENT);
+        wait_line_idle(l);
+        for (int n = 49; n < 53; n++)
+            octets.push_back(u_tx.line[l][n]);
+        u_ctl.write_ok(addr_part(l, PART_LINK_CONFIG), link_config_value(u_tx.m_code[l]) & ~32'h1);
+        u_ctl.write_ok(addr_part(l, PART_LINK_CONFIG), link_config_value(u_tx.m_code[l]));
+        u_ctl.read_check(addr_part(l, PART_LINK_STATUS), 32'h0, '1);
+
+        first = u_tx.next_index[l];
+        u_tx.set_mode(l, TX_RUN);
+        while (u_tx.next_index[l] == first)
+            @(posedge imarx_tb.core_clk);
+        for (int n = 0; n < 4; n++)
+            octets.push_back(u_tx.line[l][n]);
+        for (int n = 4; n < 8; n++) begin
+            if (hec_window(octets, n)) begin
+                first++;
+                break;
+            end
+        end
+
+        if (errored) begin
+            u_tx.plan_header(l, first + 6, one_bit(l + 3));
+        end else begin
+            stop_after(l, first + 5);
+            u_ctl.read_check(addr_part(l, PART_LINK_STATUS), 32'h1, '1);
+            u_tx.set_mode(l, TX_RUN);
+        end
+        stop_after(l, first + 6);
+
+        expected = 4'h2;
+        if (errored) begin
+            expected = 4'h0;
+            for (int n = 0; n < 53; n++)
+                line_octets.push_back(u_tx.line[l][n]);
+            for (int n = 5; n < 53; n++)
+                if (hec_window(line_octets, n))
+                    expected = 4'h1;
+        end
+        u_ctl.read_check(addr_part(l, PART_LINK_STATUS), 32'(expected), '1);
+        u_tx.set_mode(l, TX_RUN);
+    endtask
+
+    // ========================================================================
+    // One-link group at M = 256 across position 255 and FSN 255
+    // ========================================================================
+
+    task automatic run_long_frame(input int l, input int g);
+        localparam int FRAME = 253;
+        logic [31:0] icp_errors;
+        u_tx.set_mode(l, TX_SILENT);
+        wait_line_idle(l);
+        u_ctl.write_ok(addr_part(l, PART_LINK_CONFIG), link_config_value(3) & ~32'h1);
+        u_ctl.enable_line(l, 3);
+        u_ctl.set_group(g, 3);
+        u_ctl.read_ok(addr_part(l, PART_ICP_ERRORS), icp_errors);
+
+        // The ICP at 254 is seen, so the link joins at (255, 0)
+        u_tx.start_link(l, g, 3, 254, FRAME * 256 + 240, 0, 100, 0);
+        u_score.expect_link(l, CHECK_FULL, g);
+        u_ctl.add_member(l, g);
+        u_ctl.wait_link_state(l, STATE_ACTIVE, 500);
+        u_tx.wait_position(l, FRAME + 3, 8);
+        u_ctl.read_check(addr_part(l, PART_LINK_STATUS), 32'hA, '1);
+        u_ctl.read_check(addr_part(l, PART_ICP_ERRORS), icp_errors, '1);
+        u_ctl.read_check(addr_group(g), 32'h8000_0003, 32'h8000_0003);
+    endtask
+
     // ========================================================================
     // GROUP.M codes, reset values and writes
     // ========================================================================
@@ -216,10 +323,14 @@ module imarx_tb_link_tests;
             u_tx.plan_header(l, base + 8, one_bit(39 - l));
             u_tx.plan_icp_crc(l, frame);
             u_tx.set_bad_fsn(l, frame + 2, frame + 3);
-            u_tx.set_stuffing(l, 1, frame + 3, frame + 4);
+            u_tx.set_stuffing(l, 1, frame + 3, frame + 5);
+
+            // Stuffing ICP with an offset of M or more, then one with a wrong offset below M
+            u_tx.plan_icp_offset(l, frame + 4, offset + 32);
+            u_tx.plan_icp_offset(l, frame + 6, (offset + 1 + l % 31) % 32);
         end
         resume_all();
-        wait_frames(6);
+        wait_frames(9);
         silence_all();
         check_counters(0, "after the errors");
         take_written_base();
@@ -230,7 +341,11 @@ module imarx_tb_link_tests;
         u_ctl.write_ok(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
         for (int l = 0; l < 32; l++) begin
             frame        = u_tx.current_frame(l) + 2;
-            jam_index[l] = frame * 32 + u_tx.icp_offset[l] + 1;
+            // Local link 0 is jammed one cell later. In partition 0 the WRITTEN event
+            // of its sixth jammed cell then falls in the cycle of the STATE event
+            // of the lost delineation, behind an odd number of earlier events.
+            jam_index[l] = frame * 32 + u_tx.icp_offset[l] + 1 + ((l % 8 == 0) ? 1 : 0);
+            icp_index[l] = frame * 32 + u_tx.icp_offset[l] + 32;
             u_tx.plan_jam_cells(l, jam_index[l], 9);
             u_score.set_check(l, CHECK_PREFIX);
         end
@@ -251,7 +366,7 @@ module imarx_tb_link_tests;
         $display("%0t: every link removed", $realtime);
         for (int l = 0; l < 32; l++) begin
             written_base[l] += jam_index[l] + 6 - index_base[l];
-            index_base[l]    = jam_index[l] + 31;
+            index_base[l]    = icp_index[l];
         end
         wait_frames(3);
         silence_all();
@@ -278,7 +393,8 @@ module imarx_tb_link_tests;
         imarx_tb.drain_and_check(5000);
         u_traffic.check_cells_register();
 
-        // Links 2 and 3 alone, their bank read for every cell of a backlog
+        // Links 2 and 3 alone, their bank read for every cell of a backlog,
+        // while link 6 runs at M = 256 and links 11, 19 and 27 hunt again
         for (int l = 0; l < 32; l++) begin
             if (l / 2 != 1) begin
                 u_score.set_check(l, CHECK_PREFIX);
@@ -290,10 +406,27 @@ module imarx_tb_link_tests;
                 u_ctl.wait_link_state(l, STATE_IDLE, 300);
         u_tx.user_percent[2] = 100;
         u_tx.user_percent[3] = 100;
-        u_score.set_ready(READY_LOW, 0);
-        u_ctl.wait_unread(2, 110, 300);
-        u_score.set_ready(READY_HIGH, 0);
-        imarx_tb.core_wait(1500);
+        fork
+            run_long_frame(6, 3);
+            begin
+                presync_trial(11, 1'b1);
+                presync_trial(11, 1'b0);
+            end
+            begin
+                presync_trial(19, 1'b1);
+                presync_trial(19, 1'b0);
+            end
+            begin
+                presync_trial(27, 1'b1);
+                presync_trial(27, 1'b0);
+            end
+            begin
+                u_score.set_ready(READY_LOW, 0);
+                u_ctl.wait_unread(2, 110, 300);
+                u_score.set_ready(READY_HIGH, 0);
+                imarx_tb.core_wait(1500);
+            end
+        join
         imarx_tb.drain_and_check(5000);
         u_traffic.check_cells_register();
     endtask

@@ -46,6 +46,7 @@ module imarx_tb_transmitter (
     logic [39:0] plan_flips [32][int];
     bit          plan_jam   [32][int];
     bit          plan_crc   [32][int];
+    int          plan_offset[32][int];
 
     // ========================================================================
     // Line state and counters
@@ -176,10 +177,17 @@ module imarx_tb_transmitter (
         plan_crc[l][frame] = 1'b1;
     endfunction
 
+    // An ICP cell offset other than its position makes the ICP a miss. No stuff
+    // cell follows it, which is right only for an offset of M or more.
+    function automatic void plan_icp_offset(input int l, input int frame, input int offset);
+        plan_offset[l][frame] = offset;
+    endfunction
+
     function automatic void clear_plans(input int l);
         plan_flips[l].delete();
         plan_jam[l].delete();
         plan_crc[l].delete();
+        plan_offset[l].delete();
     endfunction
 
     function automatic void set_bad_fsn(input int l, input int from_frame, input int to_frame);
@@ -284,6 +292,11 @@ module imarx_tb_transmitter (
                 header  = ICP_HEADER;
                 payload = icp_payload(l, miss ? (frame + 128) & 255 : frame & 255, position, lsi,
                                       group[l], m_code[l]);
+                if (!miss && plan_offset[l].exists(frame)) begin
+                    payload = icp_payload(l, frame & 255, plan_offset[l][frame], lsi, group[l],
+                                          m_code[l]);
+                    miss    = 1'b1;
+                end
                 if (lsi == 0 && !miss) begin
                     stuff_pending[l] = 1'b1;
                 end else if (!miss && plan_crc[l].exists(frame)) begin
