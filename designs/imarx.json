@@ -60,6 +60,7 @@
       "tb/imarx_tb_failure_tests.sv",
       "tb/imarx_tb_reset_tests.sv",
       "tb/imarx_tb_link_tests.sv",
+      "tb/imarx_tb_reader_tests.sv",
       "tb/imarx_tb.sv"
     ],
     "inc": [],

@@ -140,6 +140,7 @@ module imarx_tb;
     imarx_tb_failure_tests  u_failure ();
     imarx_tb_reset_tests    u_reset ();
     imarx_tb_link_tests     u_links ();
+    imarx_tb_reader_tests   u_reader ();
 
     // ========================================================================
     // Failure reporting
@@ -251,10 +252,16 @@ module imarx_tb;
 
     int watchdog_us = 4000;
 
+    // A long test raises the limit before it starts
+    function automatic void extend_watchdog(input int more_us);
+        watchdog_us += more_us;
+    endfunction
+
     initial begin
         if (!$value$plusargs("watchdog_us=%d", watchdog_us))
             watchdog_us = 4000;
-        #(real'(watchdog_us) * 1000.0);
+        while ($realtime < real'(watchdog_us) * 1000.0)
+            #(100000.0);
         $display("watchdog: test %s still running after %0d us", test_name, watchdog_us);
         fail("watchdog expired");
         finish_bench();
@@ -274,8 +281,15 @@ module imarx_tb;
             "model":    u_traffic.run_model();
             "order":    u_traffic.run_order();
             "groups":   u_traffic.run_groups();
-            "failure":  u_failure.run_failure();
-            "overflow": u_failure.run_overflow();
+            "failure": begin
+                u_failure.run_failure();
+                u_reader.run_lockstep_join();
+                u_reader.run_stale_record();
+            end
+            "overflow": begin
+                u_failure.run_overflow();
+                u_reader.run_in_order_finish();
+            end
             "bridge":   u_reset.run_bridge();
             "resets":   u_reset.run_resets();
             "minreset": u_reset.run_minimum_resets();

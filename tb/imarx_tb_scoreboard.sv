@@ -23,6 +23,8 @@ module imarx_tb_scoreboard (
     // Cells older than this many cells of their link can no longer be in the design
     localparam int LOG_DEPTH = 600;
 
+    localparam int NEVER = 32'h7FFF_FFFF;
+
     // ========================================================================
     // State
     // ========================================================================
@@ -33,6 +35,7 @@ module imarx_tb_scoreboard (
     bit          started      [32];
     int          delivered    [32];
     int          discarded    [32];
+    int          required_from[32];
     bit          group_seen   [16];
     int          last_frame   [16];
     int          last_position[16];
@@ -72,6 +75,7 @@ module imarx_tb_scoreboard (
             started[l]    = 1'b0;
             delivered[l]  = 0;
             discarded[l]  = 0;
+            required_from[l] = NEVER;
         end
         for (int g = 0; g < 16; g++) begin
             group_seen[g]    = 1'b0;
@@ -88,9 +92,16 @@ module imarx_tb_scoreboard (
     // ========================================================================
 
     function automatic void expect_link(input int l, input int mode, input int group);
-        check_mode[l] = mode;
-        link_group[l] = group;
-        started[l]    = 1'b0;
+        check_mode[l]    = mode;
+        link_group[l]    = group;
+        started[l]       = 1'b0;
+        required_from[l] = NEVER;
+    endfunction
+
+    // Cells of this frame and later may not be passed over, even before the
+    // link's first delivery
+    function automatic void require_from(input int l, input int frame);
+        required_from[l] = frame;
     endfunction
 
     // A restarted stream begins a new FSN sequence, so older log entries no longer apply
@@ -130,7 +141,8 @@ module imarx_tb_scoreboard (
         sent[l].push_back(entry);
         while (sent[l].size() > 0 && entry.serial - sent[l][0].serial > LOG_DEPTH) begin
             oldest = sent[l].pop_front();
-            if (check_mode[l] == CHECK_FULL && started[l] && oldest.outcome != EXPECT_DISCARD)
+            if (check_mode[l] == CHECK_FULL && (started[l] || oldest.fabs >= required_from[l])
+                && oldest.outcome != EXPECT_DISCARD)
                 imarx_tb.fail($sformatf("link %0d cell (%0d, %0d) never delivered", l,
                                         oldest.fabs & 255, oldest.position));
         end
@@ -149,8 +161,9 @@ module imarx_tb_scoreboard (
     function automatic void flush();
         for (int l = 0; l < 32; l++) begin
             sent[l].delete();
-            started[l]    = 1'b0;
-            check_mode[l] = CHECK_NONE;
+            started[l]       = 1'b0;
+            check_mode[l]    = CHECK_NONE;
+            required_from[l] = NEVER;
         end
         forget_order();
         word_count        = 0;
@@ -243,7 +256,7 @@ module imarx_tb_scoreboard (
             skipped = sent[l].pop_front();
             if (skipped.outcome == EXPECT_DISCARD)
                 discarded[l]++;
-            else if (!started[l] && skipped.fabs < entry.fabs)
+            else if (!started[l] && skipped.fabs < entry.fabs && skipped.fabs < required_from[l])
                 continue;
             else
                 imarx_tb.fail($sformatf("link %0d lost cell (%0d, %0d) before (%0d, %0d)", l,

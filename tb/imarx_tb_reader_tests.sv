@@ -1,0 +1,366 @@
+// ============================================================================
+// imarx_tb_reader_tests.sv
+// Join, slot finish and frame record tests of the reader
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module imarx_tb_reader_tests;
+
+    import imarx_tb_pkg::*;
+
+    localparam int TX_OFF    = 0;
+    localparam int TX_SILENT = 2;
+
+    localparam int READY_HIGH = 0;
+    localparam int READY_LOW  = 1;
+
+    // ========================================================================
+    // Shared steps
+    // ========================================================================
+
+    // Transmitter frame of link l whose FSN is fsn, at or before the current one
+    function automatic int absolute_frame(input int l, input int fsn);
+        int now;
+        now = u_tx.current_frame(l);
+        return now - ((now - fsn) & 255);
+    endfunction
+
+    task automatic read_group(input int group, output bit active, output int fsn);
+        logic [31:0] rdata;
+        u_ctl.read_ok(addr_group(group), rdata);
+        active = rdata[31];
+        fsn    = int'(rdata[15:8]);
+    endtask
+
+    task automatic wait_group_active(input int group, input int limit_us, output int fsn);
+        bit      active;
+        realtime start;
+        start = $realtime;
+        forever begin
+            read_group(group, active, fsn);
+            if (active)
+                break;
+            if ($realtime - start > limit_us * 1000.0) begin
+                imarx_tb.fail($sformatf("group %0d not ACTIVE within %0d us", group, limit_us));
+                break;
+            end
+        end
+    endtask
+
+    task automatic wait_line_sync(input int l, input int limit_us);
+        logic [31:0] rdata;
+        realtime     start;
+        start = $realtime;
+        forever begin
+            u_ctl.read_ok(addr_part(l, PART_LINK_STATUS), rdata);
+            if (rdata[3:0] == 4'hA)
+                break;
+            if ($realtime - start > limit_us * 1000.0) begin
+                imarx_tb.fail($sformatf("link %0d LINK_STATUS %h, no IMA SYNC within %0d us", l,
+                                        rdata[3:0], limit_us));
+                break;
+            end
+        end
+    endtask
+
+    task automatic written_slots(input int l, output int count);
+        logic [31:0] rdata;
+        u_ctl.read_ok(addr_part(l, PART_CELLS_WRITTEN), rdata);
+        count = int'(rdata[7:0]);
+    endtask
+
+    // Leaves the group at its next boundary, then the line goes quiet
+    task automatic retire_links(input int links [$], input int group);
+        foreach (links[i]) begin
+            u_score.set_check(links[i], CHECK_PREFIX);
+            u_ctl.remove_member(links[i], group);
+        end
+        foreach (links[i])
+            u_ctl.wait_link_state(links[i], STATE_IDLE, 300);
+        foreach (links[i])
+            u_tx.set_mode(links[i], TX_OFF);
+    endtask
+
+    // ========================================================================
+    // Links in step with their group
+    // ========================================================================
+
+    // Both links are members before their first byte and send identical
+    // streams from one cycle, so the later one sees its frame start in the
+    // same cycle as the group boundary that it must join at
+    task automatic lockstep_group(input int group, input int links [$], input int offset,
+                                  input int base_frame);
+        int fsn;
+        int start_fsn;
+        int state;
+        int reason;
+        int unread;
+        int member;
+        int first;
+        bit active;
+        bit joined [$];
+        bit waiting;
+        realtime start;
+
+        u_ctl.set_group(group, 0);
+        foreach (links[i]) begin
+            u_ctl.enable_line(links[i], 0);
+            u_score.expect_link(links[i], CHECK_FULL, group);
+            u_ctl.add_member(links[i], group);
+        end
+        @(posedge imarx_tb.core_clk);
+        foreach (links[i])
+            u_tx.start_link(links[i], group, 0, offset, base_frame * 32, 0, 100, 0);
+
+        // Group start, and the links that started it
+        wait_group_active(group, 300, start_fsn);
+        first = absolute_frame(links[0], start_fsn);
+        $display("group %0d started at FSN %0d", group, start_fsn);
+        foreach (links[i]) begin
+            u_ctl.read_link(links[i], state, reason, unread, member);
+            joined.push_back(state == STATE_ACTIVE);
+            u_score.require_from(links[i], (state == STATE_ACTIVE) ? first : first + 2);
+        end
+
+        // The group is read before the links, so a link that is still
+        // ADDING was ADDING after the boundary that the group had passed
+        start = $realtime;
+        do begin
+            read_group(group, active, fsn);
+            waiting = 1'b0;
+            foreach (links[i]) begin
+                if (joined[i])
+                    continue;
+                u_ctl.read_link(links[i], state, reason, unread, member);
+                if (state == STATE_ACTIVE) begin
+                    joined[i] = 1'b1;
+                    $display("link %0d ACTIVE with group %0d at FSN %0d", links[i], group, fsn);
+                end else if (((fsn - start_fsn) & 255) >= 2) begin
+                    imarx_tb.fail($sformatf("link %0d in state %0d after the second frame boundary of group %0d (FSN %0d, start %0d)",
+                                            links[i], state, group, fsn, start_fsn));
+                    joined[i] = 1'b1;
+                end else begin
+                    waiting = 1'b1;
+                end
+            end
+            if (waiting && $realtime - start > 300000.0) begin
+                imarx_tb.fail($sformatf("group %0d still at FSN %0d after 300 us", group, fsn));
+                break;
+            end
+        end while (waiting);
+
+        u_tx.wait_frame(links[0], first + 5);
+    endtask
+
+    task automatic run_lockstep_join();
+        $display("%0t: links in step with their group", $realtime);
+        fork
+            lockstep_group(7, '{2, 3}, 11, 40);
+            lockstep_group(8, '{10, 27}, 0, 70);
+        join
+        imarx_tb.drain_and_check(3000);
+        u_traffic.check_cells_register();
+        retire_links('{2, 3}, 7);
+        retire_links('{10, 27}, 8);
+    endtask
+
+    // ========================================================================
+    // Slots finished in order behind a stalled cell bus
+    // ========================================================================
+
+    // Three user cells behind a cell bus that is already stalled, then only
+    // ICP and filler cells until 150 more slots are written
+    task automatic finish_three(input int l);
+        int planned [$];
+        int index;
+        int index_before;
+        int written_before;
+        int written_now;
+        int needed;
+        int delivered;
+        int pending;
+        int state;
+        int reason;
+        int unread;
+        int member;
+        realtime start;
+
+        u_score.set_ready(READY_LOW, 0);
+        imarx_tb.core_wait(2);
+        written_slots(l, written_before);
+        index_before = u_tx.next_index[l];
+        index        = index_before + 2;
+        while (planned.size() < 3) begin
+            if (index % 32 != u_tx.icp_offset[l]) begin
+                u_tx.plan_header(l, index, 40'd0);
+                planned.push_back(index);
+            end
+            index++;
+        end
+        delivered = u_score.delivered[l];
+        pending   = u_score.pending(l);
+
+        // Cells up to two before index_before may still have been on their way
+        needed = planned[2] - index_before + 3 + 150;
+        start  = $realtime;
+        do begin
+            imarx_tb.core_wait(200);
+            written_slots(l, written_now);
+            if ($realtime - start > 250000.0) begin
+                imarx_tb.fail($sformatf("link %0d wrote %0d slots in 250 us, %0d needed", l,
+                                        (written_now - written_before) & 255, needed));
+                break;
+            end
+        end while (((written_now - written_before) & 255) < needed);
+        u_score.set_ready(READY_HIGH, 0);
+        imarx_tb.core_wait(3000);
+
+        // All three with their own contents, or none and an OVERFLOW removal
+        delivered = u_score.delivered[l] - delivered;
+        u_ctl.read_link(l, state, reason, unread, member);
+        $display("link %0d: %0d slots written with cell_ready low, %0d of 3 user cells delivered, state %0d, reason %0d",
+                 l, (written_now - written_before) & 255, delivered, state, reason);
+        if (delivered == 0) begin
+            if (reason != REASON_OVERFLOW || (state != STATE_IDLE && state != STATE_FAILED))
+                imarx_tb.fail($sformatf("link %0d delivered none of its 3 cells, state %0d reason %0d, expected an OVERFLOW removal",
+                                        l, state, reason));
+        end else if (delivered != 3) begin
+            imarx_tb.fail($sformatf("link %0d delivered %0d of its 3 cells", l, delivered));
+        end
+        if (u_score.pending(l) != pending + 3 - delivered)
+            imarx_tb.fail($sformatf("link %0d: %0d user cells left undelivered, expected %0d", l,
+                                    u_score.pending(l), pending + 3 - delivered));
+    endtask
+
+    task automatic start_single(input int l, input int group, input int offset, input int base_frame);
+        u_ctl.enable_line(l, 0);
+        u_ctl.set_group(group, 0);
+        u_score.expect_link(l, CHECK_PREFIX, group);
+        u_ctl.add_member(l, group);
+        u_tx.start_link(l, group, 0, offset, base_frame * 32, 0, 0, 0);
+        u_ctl.wait_link_state(l, STATE_ACTIVE, 300);
+        u_tx.wait_frame(l, u_tx.current_frame(l) + 1);
+    endtask
+
+    task automatic run_in_order_finish();
+        int          state;
+        int          reason;
+        int          unread;
+        int          member;
+        realtime     start;
+        logic [31:0] irq_status;
+
+        // Output buffer empty, so the three cells can leave the ring at once
+        $display("%0t: slots finished in order, output buffer empty", $realtime);
+        start_single(24, 10, 9, 700);
+        finish_three(24);
+
+        // Link 26 of group 11 fills the output buffer with user cells until
+        // its own moves wait, so the three cells of link 24 wait behind them.
+        // The burst must stop there, because a full move queue would stop
+        // every look-ahead and hide the hazard.
+        $display("%0t: slots finished in order, output buffer full", $realtime);
+        u_ctl.read_link(24, state, reason, unread, member);
+        if (state != STATE_ACTIVE) begin
+            u_score.expect_link(24, CHECK_PREFIX, 10);
+            u_ctl.add_member(24, 10);
+            u_ctl.wait_link_state(24, STATE_ACTIVE, 300);
+        end
+        start_single(26, 11, 21, 800);
+        u_score.set_ready(READY_LOW, 0);
+        u_tx.user_percent[26] = 100;
+        start = $realtime;
+        do begin
+            u_ctl.read_link(26, state, reason, unread, member);
+            if ($realtime - start > 400000.0) begin
+                imarx_tb.fail("link 26 never held 2 unread slots with cell_ready low");
+                break;
+            end
+        end while (unread < 2);
+        u_tx.user_percent[26] = 0;
+        $display("link 26: %0d user cells sent before its moves waited", u_tx.count_user[26]);
+        finish_three(24);
+        u_ctl.read_link(26, state, reason, unread, member);
+        $display("link 26: %0d cells delivered, state %0d, reason %0d", u_score.delivered[26], state,
+                 reason);
+
+        u_tx.set_mode(24, TX_OFF);
+        u_tx.set_mode(26, TX_OFF);
+        u_ctl.read_ok(ADDR_IRQ_STATUS, irq_status);
+        u_ctl.write_ok(ADDR_IRQ_STATUS, irq_status);
+        u_traffic.check_cells_register();
+    endtask
+
+    // ========================================================================
+    // Frame record of a link that stopped writing
+    // ========================================================================
+
+    // Link 13 stops in IMA SYNC and is added three frames later; its last
+    // frame start must not match the group again when the FSN wraps
+    task automatic run_stale_record();
+        int          running = 11;
+        int          stopped = 13;
+        int          group   = 9;
+        int          last_frame;
+        int          state;
+        int          reason;
+        int          unread;
+        int          member;
+        bit          reported;
+        logic [31:0] irq_status;
+
+        $display("%0t: frame record of a stopped link", $realtime);
+        imarx_tb.extend_watchdog(6000);
+
+        // Earlier groups leave and every other line goes quiet for the long wait
+        retire_links('{4, 9}, 4);
+        retire_links('{14}, 6);
+        for (int l = 0; l < 32; l++)
+            if (l != running && l != stopped)
+                u_tx.set_mode(l, TX_OFF);
+        u_ctl.enable_line(running, 0);
+        u_ctl.enable_line(stopped, 0);
+        u_ctl.set_group(group, 0);
+        u_score.expect_link(running, CHECK_FULL, group);
+        u_ctl.add_member(running, group);
+        u_tx.start_link(running, group, 0, 6, 600 * 32, 0, 10, 0);
+        u_tx.start_link(stopped, group, 0, 17, 600 * 32 + 3, 0, 60, 0);
+        u_score.expect_link(stopped, CHECK_NONE, group);
+        u_ctl.wait_link_state(running, STATE_ACTIVE, 300);
+        wait_line_sync(stopped, 300);
+
+        last_frame = u_tx.current_frame(stopped) + 1;
+        u_tx.wait_position(stopped, last_frame, 20);
+        u_tx.set_mode(stopped, TX_SILENT);
+        $display("link %0d silent after cell (%0d, 19)", stopped, last_frame & 255);
+
+        u_tx.wait_frame(running, last_frame + 3);
+        u_ctl.add_member(stopped, group);
+
+        // One frame past the wrap of the FSN, polled once a frame
+        reported = 1'b0;
+        for (int frame = last_frame + 4; frame <= last_frame + 260; frame++) begin
+            u_tx.wait_frame(running, frame);
+            u_ctl.read_link(stopped, state, reason, unread, member);
+            if (state != STATE_ADDING && !reported) begin
+                imarx_tb.fail($sformatf("link %0d in state %0d reason %0d with %0d unread, %0d frames after it stopped",
+                                        stopped, state, reason, unread, frame - last_frame));
+                reported = 1'b1;
+            end
+        end
+        u_ctl.read_link(running, state, reason, unread, member);
+        if (state != STATE_ACTIVE)
+            imarx_tb.fail($sformatf("link %0d in state %0d reason %0d at the end", running, state,
+                                    reason));
+        u_ctl.read_ok(ADDR_IRQ_STATUS, irq_status);
+        if (irq_status[stopped])
+            imarx_tb.fail($sformatf("link %0d was removed after a failure", stopped));
+
+        u_ctl.remove_member(stopped, group);
+        u_ctl.read_check(addr_link(stopped), 32'(group), 32'h0000_771F);
+        imarx_tb.drain_and_check(3000);
+        u_traffic.check_cells_register();
+    endtask
+
+endmodule
