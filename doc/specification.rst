@@ -1354,9 +1354,16 @@ Run             Checks
 ``groups``      16 groups at once with random ``cell_ready``; MEMBER 0 in ADDING; links added and
                 dropped mid-frame; access errors; a core reset in traffic, then one 32-link group
 ``failure``     DELINEATION, FRAME and STARVED failures, removal, re-addition, MEMBER 0 without
-                interrupt, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` within 45 ``hclk`` cycles
+                interrupt, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` within 45 ``hclk`` cycles;
+                a link in step with its group joins; a stopped link added later never delivers a
+                cell from before it stopped, over 257 frames
 ``overflow``    ``cell_ready`` held low until rings fill; both links of bank 0; STARVED against a
-                leading link; OVERFLOW; every ring overflowing
+                leading link; OVERFLOW; every ring overflowing; a stalled bus never lets the
+                writer overwrite a queued cell behind dropped slots
+``links``       every error kind on every link with all counters, ``LINK_STATUS`` and reasons
+                checked exactly; ``GROUP.M`` reset values; every link starting and joining a
+                group; ICP offsets wrong and beyond M; a frame wrap at M = 256; the exact PRESYNC
+                length; both links of one bank at full rate under reads
 ``bridge``      core reset and fabric reset in each cycle of a core-register write and read, and
                 both together
 ``resets``      each reset alone in traffic, accesses in the first cycle after each
@@ -1366,8 +1373,12 @@ Run             Checks
 A four-state run under Icarus (``tests/xcheck``) checks that ``cell_valid``, ``cell_first``,
 ``hreadyout``, ``hresp`` and ``irq`` are never unknown from 3 cycles after reset.
 
-All runs pass on the RTL of this revision, together in about 17 s of simulation. A TAG
-failure is provoked by no run.
+``groups`` and ``minreset`` run with two seeds each, so the bench has twelve runs. All pass on
+the RTL of this revision, together in 37 to 40 s of simulation, of which the 257 frames of the
+stopped-link test take about 10 s. A TAG failure is provoked only by the bunched events of
+``links``. The mutant analysis of the top's configuration catches 27 of 30 mutants over all
+modules and 19 of 20 in control logic, and that of the partition's configuration 28 of 30 and
+all 20 judged in control logic (bars 26 and 14).
 
 11.4 Reference model and protocol model
 ---------------------------------------
