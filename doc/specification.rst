@@ -1374,9 +1374,9 @@ A four-state run under Icarus (``tests/xcheck``) checks that ``cell_valid``, ``c
 ``hreadyout``, ``hresp`` and ``irq`` are never unknown from 3 cycles after reset.
 
 ``groups`` and ``minreset`` run with two seeds each, so the bench has twelve runs. All pass on
-the RTL of this revision, together in 37 to 40 s of simulation, of which the 257 frames of the
+the RTL of this revision, together in 37 to 44 s of simulation, of which the 257 frames of the
 stopped-link test take about 10 s. A TAG failure is provoked only by the bunched events of
-``links``. The mutant analysis of the top's configuration catches 27 of 30 mutants over all
+``links``. The mutant analysis of the top's configuration catches 28 of 30 mutants over all
 modules and 19 of 20 in control logic, and that of the partition's configuration 28 of 30 and
 all 20 judged in control logic (bars 26 and 14).
 

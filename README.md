@@ -47,8 +47,8 @@ Closed in this state of the repository:
 - specification, interface datasheet, design-review table and integration notes (`doc/`);
 - Python reference model with 31 self-tests and committed vectors (`model/`, `tests/cases/`);
 - full RTL of both levels (`rtl/`), ENGINES = 8;
-- self-checking top-level bench of twelve runs that pass on the RTL (37 to 40 s together), with
-  the four-state check; mutants caught 27 of 30 (top) and 28 of 30 (partition), bars 26;
+- self-checking top-level bench of twelve runs that pass on the RTL (37 to 44 s together, over the 40 s aim), with
+  the four-state check; mutants caught 28 of 30 (top) and 28 of 30 (partition), bar 26;
 - constraints by level and mode, synthesis, floorplan, power grid, scan swap and stitching, and
   placement of both levels, with content-based stages (`make`);
 - CI: lock, design, bench and early constraint checks at both levels, the partition through
