@@ -47,12 +47,14 @@ Closed in this state of the repository:
 - specification, interface datasheet, design-review table and integration notes (`doc/`);
 - Python reference model with 31 self-tests and committed vectors (`model/`, `tests/cases/`);
 - full RTL of both levels (`rtl/`), ENGINES = 8;
-- self-checking top-level bench of twelve runs that pass on the RTL (37 to 44 s together, over the 40 s aim), with
-  the four-state check; mutants caught 28 of 30 (top) and 28 of 30 (partition), bar 26;
+- self-checking top-level bench of twelve runs that pass on the RTL, with the four-state check;
+  mutants caught 28 of 30 at each level (bar 26);
+- two Murphi models of the group-reader protocol (`make model`, about 8.5 minutes), whose
+  counterexamples became bench tests and two fixes of the reader;
 - constraints by level and mode, synthesis, floorplan, power grid, scan swap and stitching, and
   placement of both levels, with content-based stages (`make`);
-- CI: lock, design, bench and early constraint checks at both levels, the partition through
-  placement with the floorplan and scan check.
+- CI: lock, design, bench, mutants and early constraint checks at both levels, the partition
+  through placement with the floorplan and scan check (about 21 minutes in a clean clone).
 
 Open:
 - ENGINES below 8 (two links sharing an engine) is not built, and the parameter has no effect;
@@ -60,6 +62,9 @@ Open:
   because the synthesised area is 44% above the plan's estimate, and the top's own logic is
   2.5 times its planned cell count;
 - hold is not repaired, and timing at the fast corner and in shift mode is not run;
+- the bench's runs take 37 to 44 s together, over the 40 s aim, mostly the 257 frames of the
+  stopped-link test;
+- the Murphi pipeline model follows a planned schedule, not the reader as built;
 - clock trees, routing, GDS, hand-off views, sign-off, IR drop and the manufacturability report.
 
 ## Use
@@ -70,7 +75,7 @@ Python 3 with pytest, and rumur from Debian's packages for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, lock, design and bench checks at both levels, four-state check, partition through placement with the floorplan check, early constraint checks |
+| `make ci` | the test command: model tests, lock, design, bench and mutant checks at both levels, four-state check, partition through placement with the floorplan check, early constraint checks |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make place-partition`, `make place-top` | synthesis, floorplan, grid, scan and placement of one level |
 | `make model` | the Murphi models of the group-reader protocol (outside CI) |
