@@ -39,7 +39,7 @@ names the run that made it in `runs/README.rst`; run 9 is of commit 55119c1 and 
 | Trial global route | no overflow | partition 0, top 0 | runs 9 and 10 |
 | Static IR drop | 2.0% partition, 1.0% top | not run | . |
 | Manufacturability report | three zeros | not run (needs routed databases) | . |
-| Sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench and early checks | . |
+| Sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, mutants and early checks | `make ci` |
 
 ## Status
 
