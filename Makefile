@@ -33,7 +33,6 @@ SDC_TOP        ?= constraints/imarx_func.sdc
 PART_SETUP     := flow/imarx_partition/setup.tcl $(FLOW_LIB)
 TOP_SETUP      := flow/imarx/setup.tcl $(FLOW_LIB)
 CORNERS        := slow typ fast
-ABSTRACT       := $(PART)/imarx_partition.lef $(foreach c,$(CORNERS),$(PART)/imarx_partition_$(c).lib)
 
 # ============================================================================
 # Content stamps
@@ -54,7 +53,7 @@ stamp          = +$(shell scripts/content_stamp.sh $@ $(1) $(filter-out FORCE,$^
 built          = @scripts/content_stamp.sh --built $<
 
 .PHONY: all ci synth-partition synth-top floorplan-partition pdn-partition place-partition \
-        route-trial-partition abstract-partition floorplan-top pdn-top place-top route-trial-top \
+        route-trial-partition cts-partition groute-partition route-partition final-partition gds-partition views-partition floorplan-top pdn-top place-top route-trial-top cts-top groute-top route-top final-top gds-top views-top \
         check-floorplan check-chains-top ci-flow model bench clean-partition clean-top FORCE
 
 all: place-partition place-top
@@ -89,8 +88,12 @@ $(TOP)/synth.v: $(TOP)/stamps/synth
 floorplan-partition: $(PART)/1_floorplan.odb
 pdn-partition: $(PART)/2_pdn.odb
 place-partition: $(PART)/3_dplace.odb
+cts-partition: $(PART)/4_cts.odb
+groute-partition: $(PART)/5_groute.odb
+route-partition: $(PART)/5_route.odb
 route-trial-partition: $(PART)/route_trial_congestion.rpt
-abstract-partition: $(ABSTRACT)
+final-partition: $(PART)/final.odb
+gds-partition: $(PART)/final.gds
 
 # Floorplan, scan swap, grid, global placement and scan stitching, then
 # repair and legalisation
@@ -134,20 +137,85 @@ $(PART)/route_trial_congestion.rpt: $(PART)/stamps/route_trial | $(PART)/3_dplac
 	test -f $@ || echo "no congestion" > $@
 	$(built)
 
-# Abstract for the top: the LEF, and a timing view for each corner, one
-# corner a session.  The views come from the placed partition with its clock
-# ideal and no clock tree path, to match the top's ideal clocks at placement;
-# a view with the partition's insertion delay needs its built tree.
-$(PART)/stamps/abstract_%: $(PART)/stamps/dplace $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/abstract.tcl FORCE
-	$(call stamp,$(PART)/$(if $(filter lef,$*),imarx_partition.lef,imarx_partition_$*.lib),ABSTRACT_VIEW=$*)
+# Clock tree, then setup and hold repair at the slow and fast corners
+$(PART)/stamps/cts: $(PART)/stamps/dplace $(SDC_PARTITION) $(PART_SETUP) flow/common/cts.tcl FORCE
+	$(call stamp,$(PART)/4_cts.odb)
 
-$(PART)/imarx_partition.lef: $(PART)/stamps/abstract_lef | $(PART)/3_dplace.odb
-	ABSTRACT_VIEW=lef $(OPENROAD) flow/imarx_partition/abstract.tcl $(call logged,$(PART)/logs/abstract_lef.log)
+$(PART)/4_cts.odb: $(PART)/stamps/cts | $(PART)/3_dplace.odb
+	DESIGN=imarx_partition SDC=$(SDC_PARTITION) $(OPENROAD) flow/common/cts.tcl $(call logged,$(PART)/logs/4_cts.log)
 	$(built)
 
-$(PART)/imarx_partition_%.lib: $(PART)/stamps/abstract_% | $(PART)/3_dplace.odb
-	SDC=$(SDC_PARTITION) ABSTRACT_VIEW=$* $(OPENROAD) flow/imarx_partition/abstract.tcl $(call logged,$(PART)/logs/abstract_$*.log)
+# Global route with repair, antenna diodes and fill, then detailed route
+$(PART)/stamps/groute: $(PART)/stamps/cts $(SDC_PARTITION) $(PART_SETUP) flow/common/route.tcl FORCE
+	$(call stamp,$(PART)/5_groute.odb,ROUTE_STEP=global)
+
+$(PART)/5_groute.odb: $(PART)/stamps/groute | $(PART)/4_cts.odb
+	DESIGN=imarx_partition SDC=$(SDC_PARTITION) ROUTE_STEP=global $(OPENROAD) flow/common/route.tcl $(call logged,$(PART)/logs/5_groute.log)
 	$(built)
+
+$(PART)/stamps/route: $(PART)/stamps/groute $(SDC_PARTITION) $(PART_SETUP) flow/common/route.tcl FORCE
+	$(call stamp,$(PART)/5_route.odb,ROUTE_STEP=detailed)
+
+$(PART)/5_route.odb: $(PART)/stamps/route | $(PART)/5_groute.odb
+	DESIGN=imarx_partition SDC=$(SDC_PARTITION) ROUTE_STEP=detailed $(OPENROAD) flow/common/route.tcl $(call logged,$(PART)/logs/5_route.log)
+	$(built)
+
+# Extraction, final timing, database, DEF, netlist and SPEF
+$(PART)/stamps/final: $(PART)/stamps/route $(SDC_PARTITION) $(PART_SETUP) flow/common/final.tcl FORCE
+	$(call stamp,$(PART)/final.odb)
+
+$(PART)/final.odb: $(PART)/stamps/final | $(PART)/5_route.odb
+	DESIGN=imarx_partition SDC=$(SDC_PARTITION) $(OPENROAD) flow/common/final.tcl $(call logged,$(PART)/logs/6_final.log)
+	$(built)
+
+# GDS: the DEF with the kit's cell and SRAM layouts
+KIT_TECH       := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LEFS       := $(KIT_TECH)/lef/sg13g2_tech.lef $(KIT_TECH)/lef/sg13g2_stdcell.lef
+KIT_GDS        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_REF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STREAM         := $(PYTHON_EXE) flow/lib/stream_gds.py --tech $(KIT_TECH)/sg13g2.lyt --map $(KIT_TECH)/sg13g2.map
+PART_MACRO     := RM_IHPSG13_1P_2048x64_c2_bm_bist
+
+$(PART)/stamps/gds: $(PART)/stamps/final flow/lib/stream_gds.py FORCE
+	$(call stamp,$(PART)/final.gds)
+
+$(PART)/final.gds: $(PART)/stamps/gds | $(PART)/final.odb
+	$(STREAM) --def $(PART)/final.def --top imarx_partition --out $@ \
+		--lef $(KIT_LEFS) $(KIT_TECH)/lef/$(PART_MACRO).lef \
+		--gds $(KIT_GDS) $(SRAM_REF)/gds/$(PART_MACRO).gds $(call logged,$(PART)/logs/6_gds.log)
+	$(built)
+
+# Timing views for the top, one corner a session.  The ideal views come from
+# the placed partition with its clock ideal, for the top's placement; the
+# final views, and the LEF with the pins' antenna values, come from the
+# routed partition.
+$(PART)/stamps/ideal_%: $(PART)/stamps/dplace $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/abstract.tcl FORCE
+	$(call stamp,$(PART)/imarx_partition_ideal_$*.lib,ABSTRACT_VIEW=$*)
+
+$(PART)/imarx_partition_ideal_%.lib: $(PART)/stamps/ideal_% | $(PART)/3_dplace.odb
+	SDC=$(SDC_PARTITION) ABSTRACT_SOURCE=ideal ABSTRACT_VIEW=$* $(OPENROAD) flow/imarx_partition/abstract.tcl $(call logged,$(PART)/logs/ideal_$*.log)
+	$(built)
+
+$(PART)/stamps/view_%: $(PART)/stamps/final $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/abstract.tcl FORCE
+	$(call stamp,$(PART)/views/imarx_partition$(if $(filter lef,$*),.lef,_$*.lib),ABSTRACT_VIEW=$*)
+
+$(PART)/views/imarx_partition.lef: $(PART)/stamps/view_lef | $(PART)/final.odb
+	ABSTRACT_SOURCE=final ABSTRACT_VIEW=lef $(OPENROAD) flow/imarx_partition/abstract.tcl $(call logged,$(PART)/logs/view_lef.log)
+	$(built)
+
+$(PART)/views/imarx_partition_%.lib: $(PART)/stamps/view_% | $(PART)/final.odb
+	SDC=$(SDC_PARTITION) ABSTRACT_SOURCE=final ABSTRACT_VIEW=$* $(OPENROAD) flow/imarx_partition/abstract.tcl $(call logged,$(PART)/logs/view_$*.log)
+	$(built)
+
+# Hand-off set: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+PART_VIEWS     := $(PART)/views/imarx_partition.lef $(foreach c,$(CORNERS),$(PART)/views/imarx_partition_$(c).lib)
+IDEAL_VIEWS    := $(foreach c,$(CORNERS),$(PART)/imarx_partition_ideal_$(c).lib)
+
+views-partition: $(PART_VIEWS) $(PART)/final.gds
+	cp $(PART)/final.gds $(PART)/views/imarx_partition.gds
+	cp $(PART)/final.v $(PART)/views/imarx_partition.v
+	cp $(PART)/final.spef $(PART)/views/imarx_partition.spef
+	cp constraints/imarx_partition_func.sdc constraints/imarx_partition_shift.sdc $(PART)/views/
 
 check-floorplan: $(PART)/3_dplace.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(PART)/logs/check_floorplan.log
@@ -165,13 +233,18 @@ floorplan-top: $(TOP)/1_floorplan.odb
 pdn-top: $(TOP)/2_pdn.odb
 place-top: $(TOP)/3_dplace.odb
 route-trial-top: $(TOP)/route_trial_congestion.rpt
+cts-top: $(TOP)/4_cts.odb
+groute-top: $(TOP)/5_groute.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
 
-ABSTRACT_STAMPS := $(PART)/stamps/abstract_lef $(foreach c,$(CORNERS),$(PART)/stamps/abstract_$(c))
+ABSTRACT_STAMPS := $(PART)/stamps/view_lef $(foreach c,$(CORNERS),$(PART)/stamps/ideal_$(c))
 
 $(TOP)/stamps/floorplan: $(TOP)/stamps/synth $(ABSTRACT_STAMPS) $(SDC_TOP) $(TOP_SETUP) flow/imarx/floorplan.tcl FORCE
 	$(call stamp,$(TOP)/1_floorplan.odb,$(ROAD_VERSION) $(KIT))
 
-$(TOP)/1_floorplan.odb: $(TOP)/stamps/floorplan | $(TOP)/synth.v $(ABSTRACT)
+$(TOP)/1_floorplan.odb: $(TOP)/stamps/floorplan | $(TOP)/synth.v $(PART)/views/imarx_partition.lef $(IDEAL_VIEWS)
 	@mkdir -p $(TOP)/logs
 	SDC=$(SDC_TOP) $(OPENROAD) flow/imarx/floorplan.tcl $(call logged,$(TOP)/logs/1_floorplan.log)
 	$(built)
@@ -206,6 +279,57 @@ $(TOP)/route_trial_congestion.rpt: $(TOP)/stamps/route_trial | $(TOP)/3_dplace.o
 	test -f $@ || echo "no congestion" > $@
 	$(built)
 
+# Clock tree balanced to the partitions' final views, repair, routing,
+# extraction and final files, as in the partition
+FINAL_VIEW_STAMPS := $(foreach c,$(CORNERS),$(PART)/stamps/view_$(c))
+
+$(TOP)/stamps/cts: $(TOP)/stamps/dplace $(FINAL_VIEW_STAMPS) $(SDC_TOP) $(TOP_SETUP) flow/common/cts.tcl FORCE
+	$(call stamp,$(TOP)/4_cts.odb)
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts | $(TOP)/3_dplace.odb $(PART_VIEWS)
+	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/cts.tcl $(call logged,$(TOP)/logs/4_cts.log)
+	$(built)
+
+$(TOP)/stamps/groute: $(TOP)/stamps/cts $(SDC_TOP) $(TOP_SETUP) flow/common/route.tcl FORCE
+	$(call stamp,$(TOP)/5_groute.odb,ROUTE_STEP=global)
+
+$(TOP)/5_groute.odb: $(TOP)/stamps/groute | $(TOP)/4_cts.odb
+	DESIGN=imarx SDC=$(SDC_TOP) ROUTE_STEP=global $(OPENROAD) flow/common/route.tcl $(call logged,$(TOP)/logs/5_groute.log)
+	$(built)
+
+$(TOP)/stamps/route: $(TOP)/stamps/groute $(SDC_TOP) $(TOP_SETUP) flow/common/route.tcl FORCE
+	$(call stamp,$(TOP)/5_route.odb,ROUTE_STEP=detailed)
+
+$(TOP)/5_route.odb: $(TOP)/stamps/route | $(TOP)/5_groute.odb
+	DESIGN=imarx SDC=$(SDC_TOP) ROUTE_STEP=detailed $(OPENROAD) flow/common/route.tcl $(call logged,$(TOP)/logs/5_route.log)
+	$(built)
+
+$(TOP)/stamps/final: $(TOP)/stamps/route $(SDC_TOP) $(TOP_SETUP) flow/common/final.tcl FORCE
+	$(call stamp,$(TOP)/final.odb)
+
+$(TOP)/final.odb: $(TOP)/stamps/final | $(TOP)/5_route.odb
+	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/final.tcl $(call logged,$(TOP)/logs/6_final.log)
+	$(built)
+
+TOP_MACROS     := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+$(TOP)/stamps/gds: $(TOP)/stamps/final $(PART)/stamps/gds flow/lib/stream_gds.py FORCE
+	$(call stamp,$(TOP)/final.gds)
+
+$(TOP)/final.gds: $(TOP)/stamps/gds | $(TOP)/final.odb $(PART)/final.gds
+	$(STREAM) --def $(TOP)/final.def --top imarx --out $@ \
+		--lef $(KIT_LEFS) $(foreach m,$(TOP_MACROS),$(KIT_TECH)/lef/$(m).lef) $(PART)/views/imarx_partition.lef \
+		--gds $(KIT_GDS) $(foreach m,$(TOP_MACROS),$(SRAM_REF)/gds/$(m).gds) $(PART)/final.gds \
+		$(call logged,$(TOP)/logs/6_gds.log)
+	$(built)
+
+views-top: $(TOP)/final.gds
+	mkdir -p $(TOP)/views
+	cp $(TOP)/final.gds $(TOP)/views/imarx.gds
+	cp $(TOP)/final.v $(TOP)/views/imarx.v
+	cp $(TOP)/final.spef $(TOP)/views/imarx.spef
+	cp constraints/imarx_func.sdc constraints/imarx_shift.sdc $(TOP)/views/
+
 # The top's chains, by the partition's chain check.  Not part of ci-flow,
 # because the top's placement takes about six minutes more.
 check-chains-top: $(TOP)/3_dplace.odb
@@ -228,7 +352,7 @@ ci:
 # Cleaning
 # ============================================================================
 clean-partition:
-	rm -rf $(PART)/*.odb $(PART)/*.png $(PART)/*.lef $(PART)/*.lib $(PART)/*.rpt $(PART)/scan_chains.txt $(PART)/stamps
+	rm -rf $(PART)/*.odb $(PART)/*.png $(PART)/*.lib $(PART)/*.rpt $(PART)/final.* $(PART)/views $(PART)/scan_chains.txt $(PART)/stamps
 
 clean-top:
-	rm -rf $(TOP)/*.odb $(TOP)/*.png $(TOP)/*.rpt $(TOP)/scan_chains.txt $(TOP)/stamps
+	rm -rf $(TOP)/*.odb $(TOP)/*.png $(TOP)/*.rpt $(TOP)/final.* $(TOP)/views $(TOP)/scan_chains.txt $(TOP)/stamps

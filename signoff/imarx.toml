@@ -8,7 +8,7 @@ design   = "designs/imarx.json"
 patience = 2
 
 [vars]
-partition_views = "build/imarx_partition"
+partition_views = "build/imarx_partition/views"
 
 [files]
 synth = "build/imarx/synth.v"
@@ -110,7 +110,7 @@ lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x
 # (-D partition_views=FOLDER).
 [[macro]]
 name = "imarx_partition"
-lef  = "build/imarx_partition/imarx_partition.lef"
+lef  = "build/imarx_partition/views/imarx_partition.lef"
 gds  = "build/imarx_partition/final.gds"
 lib  = { slow = "$partition_views/imarx_partition_slow.lib", typical = "$partition_views/imarx_partition_typ.lib", fast = "$partition_views/imarx_partition_fast.lib" }
 

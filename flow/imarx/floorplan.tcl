@@ -6,8 +6,8 @@
 source flow/imarx/setup.tcl
 
 read_kit_lefs $macros
-read_lef $partition/imarx_partition.lef
-read_top_views slow
+read_lef $partition/views/imarx_partition.lef
+read_top_views slow ideal
 read_verilog $netlist
 link_design $design
 read_checked_sdc $sdc
@@ -247,6 +247,18 @@ foreach group {p2 p3} x [list $x_p2 $x_p3] {
 place_pin_row [lsort -dictionary [dict get $groups cell]] notch [expr {$notch_y + 1.68}] 2
 set names [lsort -dictionary [dict get $groups north]]
 place_pin_row $names north [row_start [expr {($upper_x + $notch_x) / 2}] [llength $names] 0.96 0.48] 2
+
+# Clock ports stand on Metal4, a trunk layer, in their own slots of the row
+foreach name {core_clk hclk} {
+    set bterm [$block findBTerm $name]
+    set bpin  [lindex [$bterm getBPins] 0]
+    set box   [lindex [$bpin getBoxes] 0]
+    set rect  [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer Metal4] {*}$rect
+    $bpin setPlacementStatus FIRM
+}
 
 # ----------------------------------------------------------------------------
 # Scan flops

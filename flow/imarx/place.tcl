@@ -8,7 +8,7 @@ source flow/imarx/setup.tcl
 set step $::env(PLACE_STEP)
 set inputs {global 2_pdn detailed 3_gplace route 3_dplace}
 read_db $out/[dict get $inputs $step].odb
-read_top_views slow
+read_top_views slow ideal
 read_checked_sdc $sdc
 source $kit_dir/setRC.tcl
 
@@ -49,7 +49,7 @@ switch $step {
         check_placement -verbose
         global_connect
         check_supplies {VDD VSS}
-        check_unconstrained 0
+        check_unconstrained
         estimate_parasitics -placement
         report_worst_slack -max
         report_tns

@@ -16,6 +16,8 @@ if {[info exists ::env(SDC)]} {
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/grid.tcl
+source flow/lib/clock.tcl
+source flow/lib/route.tcl
 source flow/scan/scan.tcl
 
 set threads 8
@@ -24,10 +26,24 @@ if {[info exists ::env(THREADS)]} {
 }
 set_thread_count $threads
 
-proc read_top_views {corner} {
+proc read_level_corners {} {
+    global macros partition
+    read_kit_corners $macros
+    foreach corner {slow fast} {
+        read_liberty -corner $corner $partition/views/imarx_partition_$corner.lib
+    }
+}
+
+# Placement reads the partition's ideal-clock views, the tree and later
+# stages its final views with the built tree's latency
+proc read_top_views {corner {kind final}} {
     global macros partition
     read_kit_libs $corner $macros
-    read_liberty $partition/imarx_partition_$corner.lib
+    if {$kind eq "ideal"} {
+        read_liberty $partition/imarx_partition_ideal_$corner.lib
+    } else {
+        read_liberty $partition/views/imarx_partition_$corner.lib
+    }
 }
 
 # ============================================================================
@@ -72,3 +88,25 @@ set place_density     0.60
 # and margins carry the partitions' interfaces, so Metal2 and Metal3 are
 # not derated for pin access as in the partition's band.
 set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# As in the partition.  The partitions' clock pins are balanced with the
+# latency that their timing views give.
+set clock_layers           Metal4-Metal5
+set clock_root_buffer      sg13g2_buf_16
+set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size     8
+set clock_cluster_diameter 60
+set clock_buffer_distance  100
+
+# Repair margins
+set setup_margin           0.10
+set hold_margin            0.03
+
+# ============================================================================
+# Routing
+# ============================================================================
+set diode_master           sg13g2_antennanp
+set antenna_margin         20

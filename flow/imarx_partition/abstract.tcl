@@ -5,17 +5,67 @@
 
 source flow/imarx_partition/setup.tcl
 
-set view $::env(ABSTRACT_VIEW)
-read_db $out/3_dplace.odb
+# ideal: placed partition, ideal clock, for the top's placement
+# final: routed partition with its extracted parasitics and built tree
+set view   $::env(ABSTRACT_VIEW)
+set source $::env(ABSTRACT_SOURCE)
+set views  $out/views
+file mkdir $views
+
+# ----------------------------------------------------------------------------
+# Antenna values of the standard cells' pins
+# ----------------------------------------------------------------------------
+proc read_cell_antennas {lef} {
+    set channel [open $lef]
+    set text [read $channel]
+    close $channel
+    set areas [dict create]
+    foreach {block macro body} [regexp -all -inline {MACRO (\S+)\n(.*?)\nEND \1} $text] {
+        foreach {pin_block pin pin_body} [regexp -all -inline {PIN (\S+)\n(.*?)\n\s*END \1} $body] {
+            foreach kind {GATE DIFF} {
+                if {[regexp "ANTENNA${kind}AREA (\[0-9.\]+)" $pin_body -> area]} {
+                    dict set areas $macro/$pin $kind $area
+                }
+            }
+        }
+    }
+    return $areas
+}
+
+# Gate area of every input and diffusion area of every driver and diode on
+# each port's net, as the level above needs them for its antenna check
+proc port_antennas {areas} {
+    set found [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set gate 0.0
+        set diff 0.0
+        foreach iterm [$net getITerms] {
+            set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $areas $key GATE]} {
+                set gate [expr {$gate + [dict get $areas $key GATE]}]
+            }
+            if {[dict exists $areas $key DIFF]} {
+                set diff [expr {$diff + [dict get $areas $key DIFF]}]
+            }
+        }
+        dict set found [$bterm getName] [list $gate $diff]
+    }
+    return $found
+}
 
 # ----------------------------------------------------------------------------
 # LEF
 # ----------------------------------------------------------------------------
 # The partition holds no shape on TopMetal1 but its straps, so the LEF's
 # obstruction on that layer is dropped and the top's straps run through over
-# the strap pins.
+# the strap pins.  Each signal pin gets its antenna values.
 if {$view eq "lef"} {
-    set lef $out/imarx_partition.lef
+    read_db $out/final.odb
+    set lef $views/imarx_partition.lef
     write_abstract_lef -bloat_occupied_layers $lef
     set channel [open $lef]
     set text [read $channel]
@@ -25,9 +75,32 @@ if {$view eq "lef"} {
     if {$start < 0 || ![regsub {\n *LAYER TopMetal1 ;\n *RECT [^\n]*;} $obstructions {} obstructions]} {
         utl::error FLW 4 "no TopMetal1 obstruction found in the abstract"
     }
+    set text "[string range $text 0 [expr {$start - 1}]]$obstructions"
+
+    set antennas [port_antennas [read_cell_antennas $kit_dir/lef/sg13g2_stdcell.lef]]
+    set annotated 0
+    dict for {pin areas} $antennas {
+        lassign $areas gate diff
+        set lines ""
+        if {$gate > 0} {
+            append lines [format "\n    ANTENNAGATEAREA %.4f LAYER Metal1 ;" $gate]
+        }
+        if {$diff > 0} {
+            append lines [format "\n    ANTENNADIFFAREA %.4f LAYER Metal1 ;" $diff]
+        }
+        if {$lines eq ""} {
+            utl::error FLW 8 "pin $pin has neither gate nor diffusion on its net"
+        }
+        set pattern "(\n  PIN [string map {[ \\[ ] \\]} $pin]\n    DIRECTION \[A-Z\]+ ;)"
+        if {![regsub $pattern $text "\\1$lines" text]} {
+            utl::error FLW 9 "pin $pin not found in $lef"
+        }
+        incr annotated
+    }
     set channel [open $lef w]
-    puts -nonewline $channel "[string range $text 0 [expr {$start - 1}]]$obstructions"
+    puts -nonewline $channel $text
     close $channel
+    puts "pins with antenna values: $annotated"
     exit
 }
 
@@ -35,33 +108,50 @@ if {$view eq "lef"} {
 # Timing model of one corner
 # ----------------------------------------------------------------------------
 # One corner a session, since a session with several corners gives every
-# view the slow clock-to-output.  The clock is ideal, as at the top's
-# placement: the arcs are timed from an ideal clock, but write_timing_model
-# still adds clock tree paths from the unbuilt tree (8.9 to 11.6 ns of RC on
-# the bare clock net), which the top would subtract from every input's
-# required time, so those two arcs are removed.
+# view the slow clock-to-output.  No input has a driving cell, since
+# write_timing_model would count it into every arc.
 read_kit_libs $view $macros
-read_sdc $sdc
-set_drive 0 [delete_from_list [all_inputs] [get_ports core_clk]]
-source $kit_dir/setRC.tcl
-estimate_parasitics -placement
-foreach clock [all_clocks] {
-    if {[$clock is_propagated]} {
-        utl::error FLW 6 "[get_name $clock] is propagated; the placement view needs an ideal clock"
+if {$source eq "ideal"} {
+    # The clock is ideal, as at the top's placement: the arcs are timed from
+    # an ideal clock, but write_timing_model still adds clock tree paths from
+    # the unbuilt tree (8.9 to 11.6 ns of RC on the bare clock net), which
+    # the top would subtract from every input's required time, so those two
+    # arcs are removed.
+    read_db $out/3_dplace.odb
+    read_sdc $sdc
+    set_drive 0 [all_inputs]
+    source $kit_dir/setRC.tcl
+    estimate_parasitics -placement
+    foreach clock [all_clocks] {
+        if {[$clock is_propagated]} {
+            utl::error FLW 6 "[get_name $clock] is propagated; the placement view needs an ideal clock"
+        }
     }
+    set lib $out/imarx_partition_ideal_$view.lib
+    set name imarx_partition_ideal_$view
+} else {
+    read_db $out/final.odb
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    set_drive 0 [all_inputs]
+    read_spef $out/final.spef
+    set lib $views/imarx_partition_$view.lib
+    set name imarx_partition_$view
 }
 
-set lib $out/imarx_partition_$view.lib
-write_timing_model -library_name imarx_partition_$view -cell_name imarx_partition $lib
-set channel [open $lib]
-set text [read $channel]
-close $channel
-set tree_arc {\n *timing\(\) \{\n[^{}]*timing_type : (?:min|max)_clock_tree_path;(?:[^{}]*\{[^{}]*\})*[^{}]*\}}
-set removed [regsub -all $tree_arc $text {} text]
-if {[string first clock_tree_path $text] >= 0} {
-    utl::error FLW 7 "a clock tree path is left in $lib"
+write_timing_model -library_name $name -cell_name imarx_partition $lib
+if {$source eq "ideal"} {
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set tree_arc {\n *timing\(\) \{\n[^{}]*timing_type : (?:min|max)_clock_tree_path;(?:[^{}]*\{[^{}]*\})*[^{}]*\}}
+    set removed [regsub -all $tree_arc $text {} text]
+    if {[string first clock_tree_path $text] >= 0} {
+        utl::error FLW 7 "a clock tree path is left in $lib"
+    }
+    set channel [open $lib w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "clock tree paths removed: $removed"
 }
-set channel [open $lib w]
-puts -nonewline $channel $text
-close $channel
-puts "clock tree paths removed: $removed"

@@ -120,6 +120,7 @@ foreach row [$block getRows] {
 constrain_partition_pins
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 0 -min_distance 1 \
     -min_distance_in_tracks
+move_clock_pin core_clk Metal5 0
 
 # ----------------------------------------------------------------------------
 # Scan flops

@@ -27,6 +27,7 @@ switch $step {
         # placed against them inside their edge segments, and the second
         # pass places the cells against the final pins.
         global_placement -skip_io -density $place_density
+        move_clock_pin core_clk Metal5 0
         constrain_partition_pins
         place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 0 \
             -min_distance 1 -min_distance_in_tracks

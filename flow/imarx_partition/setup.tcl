@@ -15,6 +15,8 @@ if {[info exists ::env(SDC)]} {
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/grid.tcl
+source flow/lib/clock.tcl
+source flow/lib/route.tcl
 source flow/scan/scan.tcl
 
 set threads 8
@@ -22,6 +24,11 @@ if {[info exists ::env(THREADS)]} {
     set threads $::env(THREADS)
 }
 set_thread_count $threads
+
+proc read_level_corners {} {
+    global macros
+    read_kit_corners $macros
+}
 
 # ============================================================================
 # Floorplan
@@ -115,3 +122,25 @@ set strap_first       53.04
 set signal_layers     Metal2-Metal5
 set place_density     0.62
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Leaves of eight at most, the kit's fanout limit.  Clock nets above the
+# leaf buffers route on Metal4 and Metal5 only.
+set clock_layers           Metal4-Metal5
+set clock_root_buffer      sg13g2_buf_16
+set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size     8
+set clock_cluster_diameter 60
+set clock_buffer_distance  100
+
+# Repair margins
+set setup_margin           0.10
+set hold_margin            0.03
+
+# ============================================================================
+# Routing
+# ============================================================================
+set diode_master           sg13g2_antennanp
+set antenna_margin         20

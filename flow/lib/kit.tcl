@@ -36,6 +36,27 @@ proc read_kit_libs {corner macros} {
     }
 }
 
+# Slow and fast corners in one session, for repair after the clock tree
+proc read_kit_corners {macros {corners {slow fast}}} {
+    global kit_dir sram_dir kit_corners sram_corners
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $kit_dir/lib/sg13g2_stdcell_[dict get $kit_corners $corner].lib
+        foreach macro $macros {
+            read_liberty -corner $corner $sram_dir/lib/${macro}_[dict get $sram_corners $corner].lib
+        }
+    }
+}
+
+# Cells that repair must not use: pads, supply and fill cells, latches and
+# clock gates, tristates and the flop that the platform bars.  The delay
+# cells stay free for hold repair.
+proc set_repair_dont_use {} {
+    set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+        sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr* sg13g2_dllrq*
+        sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2}
+}
+
 # Track pitches follow the cell grid, 0.48 across and 0.42 up
 proc make_kit_tracks {} {
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
