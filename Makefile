@@ -52,8 +52,8 @@ ROAD_VERSION   := OPENROAD=$(shell openroad -version | tr -c 'A-Za-z0-9.+\n' _)
 stamp          = +$(shell scripts/content_stamp.sh $@ $(1) $(filter-out FORCE,$^) $(2) || echo false)
 built          = @scripts/content_stamp.sh --built $<
 
-.PHONY: all ci synth-partition synth-top floorplan-partition pdn-partition place-partition \
-        route-trial-partition cts-partition groute-partition route-partition final-partition gds-partition views-partition floorplan-top pdn-top place-top route-trial-top cts-top groute-top route-top final-top gds-top views-top \
+.PHONY: all ci signoff synth-partition synth-top floorplan-partition pdn-partition place-partition \
+        route-trial-partition cts-partition groute-partition route-partition eco-partition final-partition gds-partition views-partition floorplan-top pdn-top place-top route-trial-top cts-top groute-top route-top eco-top final-top gds-top views-top \
         check-floorplan check-chains-top ci-flow model bench clean-partition clean-top FORCE
 
 all: place-partition place-top
@@ -91,6 +91,7 @@ place-partition: $(PART)/3_dplace.odb
 cts-partition: $(PART)/4_cts.odb
 groute-partition: $(PART)/5_groute.odb
 route-partition: $(PART)/5_route.odb
+eco-partition: $(PART)/5_eco.odb
 route-trial-partition: $(PART)/route_trial_congestion.rpt
 final-partition: $(PART)/final.odb
 gds-partition: $(PART)/final.gds
@@ -146,25 +147,32 @@ $(PART)/4_cts.odb: $(PART)/stamps/cts | $(PART)/3_dplace.odb
 	$(built)
 
 # Global route with repair, antenna diodes and fill, then detailed route
-$(PART)/stamps/groute: $(PART)/stamps/cts $(SDC_PARTITION) $(PART_SETUP) flow/common/route.tcl FORCE
-	$(call stamp,$(PART)/5_groute.odb,ROUTE_STEP=global)
+$(PART)/stamps/groute: $(PART)/stamps/cts $(SDC_PARTITION) $(PART_SETUP) flow/common/groute.tcl FORCE
+	$(call stamp,$(PART)/5_groute.odb)
 
 $(PART)/5_groute.odb: $(PART)/stamps/groute | $(PART)/4_cts.odb
-	DESIGN=imarx_partition SDC=$(SDC_PARTITION) ROUTE_STEP=global $(OPENROAD) flow/common/route.tcl $(call logged,$(PART)/logs/5_groute.log)
+	DESIGN=imarx_partition SDC=$(SDC_PARTITION) $(OPENROAD) flow/common/groute.tcl $(call logged,$(PART)/logs/5_groute.log)
 	$(built)
 
-$(PART)/stamps/route: $(PART)/stamps/groute $(SDC_PARTITION) $(PART_SETUP) flow/common/route.tcl FORCE
-	$(call stamp,$(PART)/5_route.odb,ROUTE_STEP=detailed)
+$(PART)/stamps/route: $(PART)/stamps/groute $(SDC_PARTITION) $(PART_SETUP) flow/common/droute.tcl FORCE
+	$(call stamp,$(PART)/5_route.odb)
 
 $(PART)/5_route.odb: $(PART)/stamps/route | $(PART)/5_groute.odb
-	DESIGN=imarx_partition SDC=$(SDC_PARTITION) ROUTE_STEP=detailed $(OPENROAD) flow/common/route.tcl $(call logged,$(PART)/logs/5_route.log)
+	DESIGN=imarx_partition SDC=$(SDC_PARTITION) $(OPENROAD) flow/common/droute.tcl $(call logged,$(PART)/logs/5_route.log)
 	$(built)
 
 # Extraction, final timing, database, DEF, netlist and SPEF
-$(PART)/stamps/final: $(PART)/stamps/route $(SDC_PARTITION) $(PART_SETUP) flow/common/final.tcl FORCE
+$(PART)/stamps/eco: $(PART)/stamps/route $(SDC_PARTITION) $(PART_SETUP) flow/common/eco.tcl FORCE
+	$(call stamp,$(PART)/5_eco.odb)
+
+$(PART)/5_eco.odb: $(PART)/stamps/eco | $(PART)/5_route.odb
+	DESIGN=imarx_partition SDC=$(SDC_PARTITION) $(OPENROAD) flow/common/eco.tcl $(call logged,$(PART)/logs/5_eco.log)
+	$(built)
+
+$(PART)/stamps/final: $(PART)/stamps/eco $(SDC_PARTITION) $(PART_SETUP) flow/common/final.tcl FORCE
 	$(call stamp,$(PART)/final.odb)
 
-$(PART)/final.odb: $(PART)/stamps/final | $(PART)/5_route.odb
+$(PART)/final.odb: $(PART)/stamps/final | $(PART)/5_eco.odb
 	DESIGN=imarx_partition SDC=$(SDC_PARTITION) $(OPENROAD) flow/common/final.tcl $(call logged,$(PART)/logs/6_final.log)
 	$(built)
 
@@ -173,7 +181,8 @@ KIT_TECH       := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_LEFS       := $(KIT_TECH)/lef/sg13g2_tech.lef $(KIT_TECH)/lef/sg13g2_stdcell.lef
 KIT_GDS        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_REF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-STREAM         := $(PYTHON_EXE) flow/lib/stream_gds.py --tech $(KIT_TECH)/sg13g2.lyt --map $(KIT_TECH)/sg13g2.map
+STREAM         := $(PYTHON_EXE) flow/lib/stream_gds.py --tech $(KIT_TECH)/sg13g2.lyt --map $(KIT_TECH)/sg13g2.map \
+		--allow-empty 'RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
 PART_MACRO     := RM_IHPSG13_1P_2048x64_c2_bm_bist
 
 $(PART)/stamps/gds: $(PART)/stamps/final flow/lib/stream_gds.py FORCE
@@ -236,6 +245,7 @@ route-trial-top: $(TOP)/route_trial_congestion.rpt
 cts-top: $(TOP)/4_cts.odb
 groute-top: $(TOP)/5_groute.odb
 route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/5_eco.odb
 final-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 
@@ -290,24 +300,31 @@ $(TOP)/4_cts.odb: $(TOP)/stamps/cts | $(TOP)/3_dplace.odb $(PART_VIEWS)
 	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/cts.tcl $(call logged,$(TOP)/logs/4_cts.log)
 	$(built)
 
-$(TOP)/stamps/groute: $(TOP)/stamps/cts $(SDC_TOP) $(TOP_SETUP) flow/common/route.tcl FORCE
-	$(call stamp,$(TOP)/5_groute.odb,ROUTE_STEP=global)
+$(TOP)/stamps/groute: $(TOP)/stamps/cts $(SDC_TOP) $(TOP_SETUP) flow/common/groute.tcl FORCE
+	$(call stamp,$(TOP)/5_groute.odb)
 
 $(TOP)/5_groute.odb: $(TOP)/stamps/groute | $(TOP)/4_cts.odb
-	DESIGN=imarx SDC=$(SDC_TOP) ROUTE_STEP=global $(OPENROAD) flow/common/route.tcl $(call logged,$(TOP)/logs/5_groute.log)
+	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/groute.tcl $(call logged,$(TOP)/logs/5_groute.log)
 	$(built)
 
-$(TOP)/stamps/route: $(TOP)/stamps/groute $(SDC_TOP) $(TOP_SETUP) flow/common/route.tcl FORCE
-	$(call stamp,$(TOP)/5_route.odb,ROUTE_STEP=detailed)
+$(TOP)/stamps/route: $(TOP)/stamps/groute $(SDC_TOP) $(TOP_SETUP) flow/common/droute.tcl FORCE
+	$(call stamp,$(TOP)/5_route.odb)
 
 $(TOP)/5_route.odb: $(TOP)/stamps/route | $(TOP)/5_groute.odb
-	DESIGN=imarx SDC=$(SDC_TOP) ROUTE_STEP=detailed $(OPENROAD) flow/common/route.tcl $(call logged,$(TOP)/logs/5_route.log)
+	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/droute.tcl $(call logged,$(TOP)/logs/5_route.log)
 	$(built)
 
-$(TOP)/stamps/final: $(TOP)/stamps/route $(SDC_TOP) $(TOP_SETUP) flow/common/final.tcl FORCE
+$(TOP)/stamps/eco: $(TOP)/stamps/route $(SDC_TOP) $(TOP_SETUP) flow/common/eco.tcl FORCE
+	$(call stamp,$(TOP)/5_eco.odb)
+
+$(TOP)/5_eco.odb: $(TOP)/stamps/eco | $(TOP)/5_route.odb
+	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/eco.tcl $(call logged,$(TOP)/logs/5_eco.log)
+	$(built)
+
+$(TOP)/stamps/final: $(TOP)/stamps/eco $(SDC_TOP) $(TOP_SETUP) flow/common/final.tcl FORCE
 	$(call stamp,$(TOP)/final.odb)
 
-$(TOP)/final.odb: $(TOP)/stamps/final | $(TOP)/5_route.odb
+$(TOP)/final.odb: $(TOP)/stamps/final | $(TOP)/5_eco.odb
 	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/final.tcl $(call logged,$(TOP)/logs/6_final.log)
 	$(built)
 
@@ -334,6 +351,16 @@ views-top: $(TOP)/final.gds
 # because the top's placement takes about six minutes more.
 check-chains-top: $(TOP)/3_dplace.odb
 	DESIGN=imarx $(OPENROAD) scripts/check_chains.tcl 2>&1 | tee $(TOP)/logs/check_chains.log
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every level from its sources to GDS, then the sign-off command on each
+# level and the project's own checks, all of them run, with the results in
+# runs/signoff.csv.  Outside CI: it takes hours.
+
+signoff: views-partition views-top
+	scripts/signoff.sh
 
 # ============================================================================
 # Models and bench

@@ -17,18 +17,18 @@ file mkdir $views
 # ----------------------------------------------------------------------------
 proc read_cell_antennas {lef} {
     set channel [open $lef]
-    set text [read $channel]
-    close $channel
     set areas [dict create]
-    foreach {block macro body} [regexp -all -inline {MACRO (\S+)\n(.*?)\nEND \1} $text] {
-        foreach {pin_block pin pin_body} [regexp -all -inline {PIN (\S+)\n(.*?)\n\s*END \1} $body] {
-            foreach kind {GATE DIFF} {
-                if {[regexp "ANTENNA${kind}AREA (\[0-9.\]+)" $pin_body -> area]} {
-                    dict set areas $macro/$pin $kind $area
-                }
-            }
+    set macro ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^MACRO (\S+)} $line -> macro]} {
+            set pin ""
+        } elseif {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+        } elseif {$pin ne "" && [regexp {ANTENNA(GATE|DIFF)AREA ([0-9.]+)} $line -> kind area]} {
+            dict set areas $macro/$pin $kind $area
         }
     }
+    close $channel
     return $areas
 }
 

@@ -3,6 +3,7 @@
 # DEF to GDS with cell and macro layouts merged
 # ============================================================================
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -15,6 +16,7 @@ parser.add_argument("--map", required=True, help="LEF/DEF layer map")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True, help="layouts of cells and macros")
 parser.add_argument("--out", required=True)
+parser.add_argument("--allow-empty", default="", help="cells that may have no layout, as a regular expression")
 args = parser.parse_args()
 
 # ----------------------------------------------------------------------------
@@ -51,9 +53,11 @@ result.dbu = layout.dbu
 result_top = result.create_cell(args.top)
 result_top.copy_tree(layout.cell(args.top))
 
+# The kit's SRAMs hold a few empty placeholder cells in their own layouts
+allowed = re.compile(args.allow_empty) if args.allow_empty else None
 errors = 0
 for cell in result.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and not (allowed and allowed.fullmatch(cell.name)):
         print(f"stream_gds: cell {cell.name} has no layout")
         errors += 1
     if cell.name != args.top and cell.parent_cells() == 0:
