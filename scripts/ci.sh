@@ -33,10 +33,10 @@ step() {
 # Reference model
 step model python3 -m pytest -q model
 
-# Lock, design, bench and mutants of both levels
-step signoff_partition signoff run signoff/imarx_partition.toml --only lock,design,bench,mutants -j 8 \
+# Lock, design, bench, mutants and coverage of both levels
+step signoff_partition signoff run signoff/imarx_partition.toml --only lock,design,bench,mutants,coverage -j 8 \
     --out build/signoff/imarx_partition.ci
-step signoff_top signoff run signoff/imarx.toml --only lock,design,bench,mutants -j 8 \
+step signoff_top signoff run signoff/imarx.toml --only lock,design,bench,mutants,coverage -j 8 \
     --out build/signoff/imarx.ci
 
 # Four-state simulation

@@ -149,3 +149,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's five chains are stitched during implementation, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "imarx_group_reader"
+text   = ["unread_selected[8] ? 8'hFF"]
+reason = "a link's unread count moves only while it is ACTIVE, which it leaves with OVERFLOW at 145, and a join loads at most 136, so bit 8 is never set while bit 9 is clear"

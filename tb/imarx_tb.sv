@@ -20,6 +20,7 @@ module imarx_tb;
     logic hclk          = 1'b0;
     logic core_rst_n    = 1'b0;
     logic hresetn       = 1'b0;
+    logic test_mode     = 1'b0;
     int   seed          = 1;
     string test_name    = "workload";
 
@@ -93,7 +94,7 @@ module imarx_tb;
         .hrdata     (hrdata),
         .irq        (irq),
         .scan_en    (1'b0),
-        .test_mode  (1'b0),
+        .test_mode  (test_mode),
         .scan_in    (21'd0),
         .scan_out   (scan_out)
     );

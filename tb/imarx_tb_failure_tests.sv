@@ -64,12 +64,15 @@ module imarx_tb_failure_tests;
         int          pair [$]   = '{4, 9};
         int          single [$] = '{20};
         int          triple [$] = '{14, 21, 28};
+        int          framed [$] = '{30};
         logic [31:0] status;
 
         u_traffic.start_up();
         u_traffic.start_lines(4, pair, 2, 50, 0, 60, 10);
         u_traffic.start_lines(5, single, 0, 50, 0, 10, 0);
         u_traffic.start_lines(6, triple, 0, 40, 0, 200, 6);
+        u_traffic.start_lines(12, framed, 1, 50, 0, 80, 0);
+        u_ctl.enable_line(30, 1);
         u_traffic.join_group(4, pair, 2);
         u_traffic.join_group(5, single, 0);
         u_traffic.join_group(6, triple, 0);
@@ -124,6 +127,21 @@ module imarx_tb_failure_tests;
                 u_ctl.remove_member(21, 6);
                 u_ctl.wait_link_state(21, STATE_IDLE, 100);
                 u_tx.wait_frame(14, u_tx.current_frame(14) + 2);
+            end
+
+            // Link 30 frames at M = 64 in a group of M = 32, so the slot at
+            // position 32 shows (F, 32) where the reader expects (F + 1, 0)
+            begin
+                u_ctl.set_group(12, 0);
+                u_score.expect_link(30, CHECK_PREFIX, 12);
+                u_ctl.add_member(30, 12);
+                wait_removed(30, REASON_TAG, 300);
+                if (u_score.delivered[30] == 0)
+                    imarx_tb.fail("link 30 delivered no cell before its TAG failure");
+                u_ctl.read_check(addr_group(12), 32'h0, 32'h8000_0000);
+                u_ctl.read_check(ADDR_IRQ_STATUS, 32'd1 << 30, 32'd1 << 30);
+                u_ctl.write_ok(ADDR_IRQ_STATUS, 32'd1 << 30);
+                u_tx.set_mode(30, TX_SILENT);
             end
         join
 

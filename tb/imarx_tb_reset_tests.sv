@@ -254,6 +254,16 @@ module imarx_tb_reset_tests;
         u_tx.wait_frame(0, u_tx.current_frame(0) + 2);
         imarx_tb.drain_and_check(5000);
         u_traffic.check_cells_register();
+
+        // Core reset in a capture cycle setting, test_mode high and scan_en
+        // low, where core_rst_n bypasses the synchroniser
+        imarx_tb.test_mode = 1'b1;
+        imarx_tb.core_reset(8);
+        u_ctl.wait_core_ready(50);
+        u_ctl.check_reset_values(1'b0);
+        imarx_tb.test_mode = 1'b0;
+        u_ctl.write_ok(ADDR_IRQ_ENABLE, 32'h0000_00FF);
+        u_ctl.read_check(ADDR_IRQ_ENABLE, 32'h0000_00FF, '1);
     endtask
 
     // ========================================================================

@@ -158,6 +158,7 @@ module imarx_tb_traffic_tests;
         int pair [$]          = '{5, 12};
         int bank [$]          = '{16, 17};
         int single [$]        = '{24};
+        int lagging [$]       = '{25};
         int beside_bank [$]   = '{20};
         int beside_single [$] = '{28};
         int checked [$]       = '{5, 12, 16, 17, 24, 20, 28};
@@ -169,6 +170,14 @@ module imarx_tb_traffic_tests;
         start_lines(2, bank, 1, 60, 0, 30, 8);
         start_lines(3, single, 3, 40, 0, 253, 0);
         u_tx.icp_offset[24] = 20;
+
+        // Link 25 trails link 24 by 60 cells and joins group 3 one frame
+        // behind, at the boundary into frame 256 (FSN 0). Its few user cells
+        // keep the cell bus below its rate.
+        u_tx.start_link(25, 3, 3, 20, 253 * 256 - 60, 0, 5, 0);
+
+        // Link 26 leads by two frames and 100 cells, too far ahead to join
+        u_tx.start_link(26, 3, 3, 20, 255 * 256 + 100, 0, 5, 0);
 
         // Local link 4 beside local link 0 of the same partition, another M
         start_lines(4, beside_bank, 0, 50, 0, 60, 0);
@@ -185,6 +194,10 @@ module imarx_tb_traffic_tests;
         join_group(1, pair, 0);
         join_group(2, bank, 1);
         join_group(3, single, 3);
+        join_group(3, lagging, 3);
+        u_score.require_from(25, 256);
+        u_ctl.enable_line(26, 3);
+        u_ctl.add_member(26, 3);
         join_group(4, beside_bank, 0);
         join_group(5, beside_single, 0);
         u_ctl.enable_reader();
@@ -202,6 +215,7 @@ module imarx_tb_traffic_tests;
             || u_tx.current_frame(24) >= 257)
             imarx_tb.fail("counters were read after the error windows began");
         check_line_sync(checked);
+        wait_active(lagging, 300);
 
         u_tx.wait_frame(12, 131);
         u_tx.wait_frame(17, 47);
@@ -210,9 +224,24 @@ module imarx_tb_traffic_tests;
         foreach (checked[i])
             u_ctl.compare_counters(checked[i], read_before[i], sent_before[i]);
         check_line_sync(checked);
+
+        // LINK writes on link 0, which has no line: GROUP is kept in ADDING
+        // and taken in IDLE
+        u_ctl.write_ok(addr_link(0), 32'h11);
+        u_ctl.read_check(addr_link(0), 32'h0000_0111, 32'h0000_771F);
+        u_ctl.write_ok(addr_link(0), 32'h14);
+        u_ctl.read_check(addr_link(0), 32'h0000_0111, 32'h0000_771F);
+        u_ctl.write_ok(addr_link(0), 32'h01);
+        u_ctl.read_check(addr_link(0), 32'h0000_0001, 32'h0000_771F);
+        u_ctl.write_ok(addr_link(0), 32'h06);
+        u_ctl.read_check(addr_link(0), 32'h0000_0006, 32'h0000_771F);
+        u_ctl.write_ok(addr_link(0), 32'h00);
         u_ctl.read_check(addr_group(1), 32'h8000_0000, 32'h8000_0003);
         u_ctl.read_check(addr_group(2), 32'h8000_0001, 32'h8000_0003);
         u_ctl.read_check(addr_group(3), 32'h8000_0003, 32'h8000_0003);
+        u_ctl.read_check(addr_link(26), 32'h0000_0113, 32'h0000_771F);
+        u_ctl.remove_member(26, 3);
+        u_ctl.read_check(addr_link(26), 32'h0000_0003, 32'h0000_771F);
         u_ctl.read_check(addr_group(4), 32'h8000_0000, 32'h8000_0003);
         u_ctl.read_check(addr_group(5), 32'h8000_0000, 32'h8000_0003);
 
