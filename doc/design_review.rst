@@ -40,10 +40,12 @@ specification, section 11.3) and the flow's ``make`` targets. The findings are l
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
 | R3   | Group {4, 9} at M = 128. Link 9   | high     | A link that loses delineation  | ``failure`` (link 9 of {4,   |
 |      | drops to HUNT at position 40 of   |          | or frame sync, overflows, or   | 9} at M = 128 jammed at      |
-|      | frame F. The reader waits for     |          | shows a tag other than (F, k)  | position 40, and a one-link  |
-|      | link 9's position 40, the frame   |          | is skipped at once and removed | group that loses frame       |
-|      | boundary never comes, and link 4  |          | at the next frame boundary.    | sync).                       |
-|      | overflows.                        |          |                                |                              |
+|      | frame F. The reader waits for     |          | shows a tag other than (F, k)  | position 40, a one-link      |
+|      | link 9's position 40, the frame   |          | is skipped at once and removed | group that loses frame sync, |
+|      | boundary never comes, and link 4  |          | at the next frame boundary.    | and link 30 at               |
+|      | overflows.                        |          |                                | ``LINK_CONFIG.M`` = 64 in    |
+|      |                                   |          |                                | group 12 at M = 32, which    |
+|      |                                   |          |                                | fails with TAG).             |
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
 | R4   | An AHB write 100 ns into a core   | high     | The core's reset state crosses | ``bridge`` (core reset in    |
 |      | reset waits for an acknowledge    |          | into ``hclk`` as               | each core cycle of a         |
@@ -85,9 +87,14 @@ specification, section 11.3) and the flow's ``make`` targets. The findings are l
 | R8   | Rows of 3.78 um step 0.42 um      | medium   | Metal4 stripes under every     | ``make check-floorplan`` in  |
 |      | against reserved Metal5 tracks    |          | TopMetal1 strap. Via4 and      | CI (no shape on a reserved   |
 |      | every 1.68 um. Every fourth rail  |          | TopVia1 cuts stand only        | track in the placed          |
-|      | lies within 0.21 um of a reserved |          | between reserved tracks.       | partition). Grid and IR      |
-|      | track, and the 0.62 um Metal5 pad |          |                                | checks of both levels at     |
-|      | of a TopVia1 stack lands on it.   |          |                                | sign-off, not run yet.       |
+|      | lies within 0.21 um of a reserved |          | between reserved tracks.       | partition) and the           |
+|      | track, and the 0.62 um Metal5 pad |          |                                | manufacturability report     |
+|      | of a TopVia1 stack lands on it.   |          |                                | (IMARX specification,        |
+|      |                                   |          |                                | section 10), which finds     |
+|      |                                   |          |                                | none on the routed           |
+|      |                                   |          |                                | partition. Grid and IR       |
+|      |                                   |          |                                | checks of both levels at     |
+|      |                                   |          |                                | sign-off, not run yet.       |
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
 | R9   | 52% over all free area (755,970   | medium   | Macros flush with the north    | ``make check-floorplan`` in  |
 |      | um2, so 393,100 um2 of cells) is  |          | and south edges. Utilisation   | CI (utilisation by that      |
@@ -173,11 +180,11 @@ of the top. They are listed below.
 | ID   | Failing case                      | Severity | Fix                            | Covered by                   |
 +======+===================================+==========+================================+==============================+
 | R16  | Group {A, B} at M = 32, B locking | high     | A link up to one frame behind  | Three reference model tests, |
-|      | about 10 cells after A. The group |          | joins at the boundary. Its     | listed below the table. No   |
-|      | crosses into F' as soon as A's    |          | read slot is its frame start's | bench run aims at it yet.    |
-|      | (F' - 1, M - 1) is read, before B |          | slot plus M, not yet written,  |                              |
-|      | has written (F', 0), so B never   |          | and its unread count starts at |                              |
-|      | holds (F', 0) at a boundary and   |          | zero or below. The group waits |                              |
+|      | about 10 cells after A. The group |          | joins at the boundary. Its     | listed below the table, and  |
+|      | crosses into F' as soon as A's    |          | read slot is its frame start's | ``order`` (link 25 joins one |
+|      | (F' - 1, M - 1) is read, before B |          | slot plus M, not yet written,  | frame behind link 24 at M =  |
+|      | has written (F', 0), so B never   |          | and its unread count starts at | 256 and loses no cell from   |
+|      | holds (F', 0) at a boundary and   |          | zero or below. The group waits | frame 256 on).               |
 |      | stays ADDING. Which link starts   |          | for it, and STARVED applies. A |                              |
 |      | an empty group is a race, so a    |          | link further behind stays      |                              |
 |      | delayed link is often left out.   |          | ADDING.                        |                              |
@@ -206,10 +213,10 @@ behind at M = 256 and fails with STARVED before its first slot arrives).
 4. Status of the covering runs
 ==============================
 
-On the RTL described in the specification, the testbench runs ``workload`` (14.00 cycles per
-cell), ``model``, ``failure``, ``overflow``, ``bridge`` and ``minreset`` with seed 9 pass.
-``groups`` (seed 4), ``order`` (seed 3), ``resets`` (seed 8) and ``minreset`` with seed 10 fail
-and have not been resolved, so the coverage that R2, R6, R13 and R15 take from them is still
-open. The trial global routes for R7, R10 and R17 now run on the top's RTL and have no overflow
-at either level, but they follow placement with ideal clocks and are estimates until the design
-is routed. The sign-off grid and IR checks for R8 have not been run.
+On the RTL described in the specification, all twelve testbench runs of the sign-off pass,
+``workload`` with 14.00 cycles per cell, so the coverage that R2, R6, R13 and R15 take from
+``groups``, ``order``, ``resets`` and ``minreset`` is in place. The trial global routes for R7,
+R10 and R17 now run on the top's RTL and have no overflow at either level, but they follow
+placement with ideal clocks and are estimates until the design is routed. The sign-off grid and
+IR checks for R8 have not been run. The top is not routed yet, so its manufacturability figures
+for R8 are not available.

@@ -290,6 +290,11 @@ Code   Reason       Condition
 
 At the group's next frame boundary, every FAILED link goes to IDLE, its MEMBER bit is cleared
 and ``IRQ_STATUS`` bit L is set. A group with no ACTIVE member left applies this at once.
+
+An ACTIVE link whose ``LINK_CONFIG.M`` differs from its group's ``GROUP.M`` fails with TAG at the
+first slot where its frame and the group's disagree. It is then removed like any failed link,
+with REASON 4 and ``IRQ_STATUS`` bit L set.
+
 Writing MEMBER 0 to an ACTIVE link makes it leave at the next frame boundary, without an
 interrupt. Writing MEMBER 0 in ADDING returns the link to IDLE at once.
 

@@ -1287,8 +1287,62 @@ The product's rules are applied by script from the kit's data, at both levels.
 
 All three counts must be zero on the routed databases. The floorplan check (``make
 check-floorplan``, run in CI) already reports padding violations and shapes on reserved tracks in
-the placed partition, and both are zero. Nothing is routed yet, so clock wire off Metal4 and
-Metal5 has not been checked.
+the placed partition, and both are zero.
+
+The manufacturability report (``scripts/manufacturability.tcl``) gives the three counts of a
+routed database with the definitions below. It fails on a count above zero and on any count it
+cannot compute, for example when the database holds no trunk net or a trunk net without a
+detailed route. Its self-test (``scripts/manufacturability_selftest.tcl``) edits a database in
+memory in 15 ways and checks that each count moves by the expected amount.
+
+- Trunk net. The clock network is traced from ``core_clk``, and at the top also from ``hclk``,
+  through buffers, inverters and clock gates. A trunk net is a net of this network none of whose
+  loads is a flop, latch, clock gate or macro clock pin. SRAMs and partitions are macros. A net
+  that drives flops and further buffers is therefore a leaf net.
+- Wire off Metal4 and Metal5. Every wire segment of a trunk net on another layer counts with its
+  centreline length, which is the long side of the drawn rectangle less the short side. Vias do
+  not count. A segment on Metal1 to Metal3 that lies wholly inside the placement box of a
+  standard cell with a pin on the same net is pin access. Pin access is reported apart and not
+  counted, and a segment that reaches outside the box counts in full.
+- Padding. Cells are taken row by row, fill cells left out. Two neighbours less than one site
+  (0.48 um) apart, or overlapping, are one violation when either has five or more signal pins.
+  An antenna diode counts as a cell because it holds diffusion. A row end at a macro halo or at
+  the die edge has no neighbour and never counts.
+- Reserved tracks. Each reserved track stands for a Metal5 wire 0.20 um wide across the die at
+  y = 0.84 + 1.68 k um from the level's own origin. A Metal5 shape counts once when its gap to
+  that wire is below the Metal5 spacing of the technology LEF, looked up with the shape's narrow
+  side as width and its x extent as parallel run length (0.21 um, 0.24 um at 0.39 um or wider
+  over more than 1 um, 0.60 um at 10 um over 10 um). Shapes are signal wires, the Metal5 boxes
+  of vias, special wires, the block's pins and the Metal5 pin shapes of cells and macros.
+- Obstructions. Obstructions are not shapes. This holds for the routing obstructions that the
+  flow places over the reserved tracks and for the OBS of cells and macros. A partition's
+  abstract carries OBS over its whole area, so the partition's shapes are counted on its own
+  database. At the top, a partition placed off the 1.68 um period, or with a height off it,
+  counts once.
+
+The figures of the first routed partition, as given by the manufacturability report on its
+final database, are listed below.
+
+==================================================  ===============================  ======
+Figure                                              Value                            Result
+==================================================  ===============================  ======
+trunk nets examined                                 485                              .
+pin access of trunk nets, not counted               958.86 um in 493 segments        .
+clock trunk wire off Metal4 and Metal5              2,572.92 um in 564 segments      fail
+padding violations                                  0                                pass
+shapes on reserved Metal5 tracks                    0                                pass
+==================================================  ===============================  ======
+
+The trunk wire figure is not met. The global route keeps trunk nets on Metal4 and Metal5 except
+in the 7.2 um routing cells that hold their pins, and the detailed router then draws Metal2 and
+Metal3 pin access across those cells. The pieces are mostly verticals of up to 6.3 um, with a
+few longer Metal3 pieces up to 17 um from their cells. Of the 564 segments, 397 (1,289.70 um)
+lie within one row height of a cell on the net. The 27 clock nets that drive both flops and
+buffers count as leaf nets, so they are not in the figure. Meeting the rule needs trunk pin
+access that stays inside the cell boxes, or a rule that admits pin access across the pin's
+routing cell. The report applies the rule as stated. The top is not routed yet, so its figures
+are not available. On its database after clock tree synthesis the report finds no padding
+violation and no shape on a reserved track.
 
 11. Verification
 ================
@@ -1350,13 +1404,16 @@ Run             Checks
 ``model``       the reference model's vectors, the checked FSN window compared exactly per group
 ``order``       two-link group with stuffing, 1-bit and 2-bit header errors and ICP CRC errors;
                 the two links of one bank at M = 64; a one-link group at M = 256 across FSN 255
-                to 0; partition counters and ``LINK_STATUS``
+                to 0; partition counters and ``LINK_STATUS``; at M = 256 a link 60 cells behind
+                joins one frame late and loses no cell from frame 256 on, and a link two frames
+                ahead stays ADDING; ``LINK`` writes in IDLE and ADDING
 ``groups``      16 groups at once with random ``cell_ready``; MEMBER 0 in ADDING; links added and
                 dropped mid-frame; access errors; a core reset in traffic, then one 32-link group
 ``failure``     DELINEATION, FRAME and STARVED failures, removal, re-addition, MEMBER 0 without
                 interrupt, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` within 45 ``hclk`` cycles;
                 a link in step with its group joins; a stopped link added later never delivers a
-                cell from before it stopped, over 257 frames
+                cell from before it stopped, over 257 frames; TAG from a member at
+                ``LINK_CONFIG.M`` = 64 in a group at M = 32
 ``overflow``    ``cell_ready`` held low until rings fill; both links of bank 0; STARVED against a
                 leading link; OVERFLOW; every ring overflowing; a stalled bus never lets the
                 writer overwrite a queued cell behind dropped slots
@@ -1366,7 +1423,8 @@ Run             Checks
                 length; both links of one bank at full rate under reads
 ``bridge``      core reset and fabric reset in each cycle of a core-register write and read, and
                 both together
-``resets``      each reset alone in traffic, accesses in the first cycle after each
+``resets``      each reset alone in traffic, accesses in the first cycle after each; a core
+                reset with ``test_mode`` high
 ``minreset``    random start state, both resets at their minimum lengths, alone and together
 ==============  ================================================================================
 
@@ -1374,11 +1432,12 @@ A four-state run under Icarus (``tests/xcheck``) checks that ``cell_valid``, ``c
 ``hreadyout``, ``hresp`` and ``irq`` are never unknown from 3 cycles after reset.
 
 ``groups`` and ``minreset`` run with two seeds each, so the bench has twelve runs. All pass on
-the RTL of this revision, together in 37 to 44 s of simulation, of which the 257 frames of the
-stopped-link test take about 10 s. A TAG failure is provoked only by the bunched events of
-``links``. The mutant analysis of the top's configuration catches 28 of 30 mutants over all
-modules and 19 of 20 in control logic, and that of the partition's configuration 28 of 30 and
-all 20 judged in control logic (bars 26 and 14).
+the RTL of this revision, together in 36 to 45 s of wall-clock time depending on the load of
+the machine, of which the 257 frames of the stopped-link test take about 10 s. ``failure``
+provokes a TAG failure with a member whose ``LINK_CONFIG.M`` differs from its group's M. The
+mutant analysis of the top's configuration catches 28 of 30 mutants over all modules and 19 of
+20 in control logic, and that of the partition's configuration 28 of 30 and all 20 judged in
+control logic (bars 26 and 14).
 
 11.4 Reference model and protocol model
 ---------------------------------------
@@ -1432,3 +1491,72 @@ offset), the partition internals, stuff cells, more than one group, changes of M
 ``CONTROL.ENABLE``. The pipeline model follows a planned schedule with look-ahead selection in
 cycles 0, 4 and 8, not the reader as built, which uses a one-word bypass and an 8-entry move
 queue, so it does not verify the RTL cycle by cycle.
+
+11.5 Project checks
+-------------------
+
+Beside the sign-off, the project runs the checks listed below. Each of the four scripts fails
+on a missing tool, file or report section, and each has been seen to fail on a faulty input.
+
+=================================  ============================================  ==========================
+Check                              Scope                                         Result so far
+=================================  ============================================  ==========================
+coverage (sign-off)                lines and branches over the twelve runs       100% at both levels
+``tests/latency/run.sh``           reader latency, issue to output-buffer write  6 cycles, limit 7
+``tests/scan/run.sh``              scan shift through every chain                partition passes
+``scripts/flat_timing.sh``         flat timing of both levels                    fails on development views
+``scripts/manufacturability.tcl``  the three counts of section 10                partition trunk wire fails
+=================================  ============================================  ==========================
+
+Coverage is measured by the sign-off over the twelve runs of the testbench. The first
+measurement gave 99.63% of lines (1,359 of 1,364) and 99.06% of branches (631 of 637) in the top,
+and 100% of both in the partition. The checks added to ``order``, ``failure`` and ``resets``
+(section 11.3) reach five of the six points missed in the top. Both levels now reach 100% of
+lines and branches, the top over 1,362 lines and 635 branches and the partition over 387 lines
+and 200 branches. The partition is tested in place through the top's testbench. One line and its
+branch are excluded in the top, which is the saturation of the unread field of ``LINK`` at 0xFF.
+No input reaches it, because a
+link's unread count changes only while the link is ACTIVE, the link fails with OVERFLOW at 145
+unread slots, and a join loads at most 136. CI runs coverage at both levels together with the
+bench and the mutants.
+
+The reader latency is checked outside the sign-off by ``tests/latency/run.sh``. A monitor bound
+into the testbench follows every read from the issue register to the output buffer's SRAM write,
+counts ``core_clk`` edges and compares the written word with a copy of the bank's contents. It
+also follows every look-ahead to its tag check. ICP, filler, errored and stuff-marked slots are
+dropped there, and every queued user cell must come back as the data read of its word 0. In the
+``workload`` run and in ``groups`` with seed 4, all 25,424 data reads take 6 cycles against the
+limit of 7. Two slowed copies of the RTL fail as they must. With one register added on
+``rd_data``, user cells with the expected (F, k) are dropped, and with two registers in front of
+the output buffer's write, words are written after 8 cycles.
+
+The scan shift simulation (``tests/scan/run.sh``) runs the final netlists in Verilator in
+``shift`` mode, with ``scan_en``, ``test_mode`` and both resets high and both clocks at 40 ns.
+The chains are read from the chain lists of the implementation. Each chain receives its own
+32-bit LFSR stream (x^32 + x^22 + x^2 + x + 1) seeded by chain and seed, and after k rising
+edges a chain of length L must show the bit applied before edge k - L + 1, for k from L to the
+longest chain plus 64. Every chain therefore compares at least 65 bits. Verilator is two-state,
+so unknown values are approximated. Flops and latches start at random values, the run is
+repeated with seeds 1 and 2, and a bit that would be unknown shows as a mismatch. Cell models
+are made from the slow standard-cell Liberty, and a cell type without a model fails the run.
+The four chains of the routed partition's final netlist pass with both seeds. The top with four
+partitions (21 chains) passes on placed development netlists only. The check fails as it must
+on netlists with a scan input tied low or high and with the scan inputs of two neighbouring
+flops swapped.
+
+Flat timing (``scripts/flat_timing.sh``) links the top's netlist with the partition's netlist in
+OpenSTA and reads the SPEF of each level, the partition's once for each of ``u_partition0`` to
+``u_partition3``. It runs both corners in both modes with propagated clocks and reports the
+worst paths, the worst setup and hold endpoints through any partition pin, and WNS and TNS. A
+run fails on a missing or unreadable file, a module or cell missing at link, a partition with
+fewer than 1,000 cells, any SPEF warning, an SDC warning for an absent object, an unannotated or
+partially annotated driver, no path across the partition boundary, or negative worst setup or
+hold slack, and the script fails unless all four runs pass. It has run only on placed
+development views of both levels before the clock tree, where all four runs fail on negative
+slack, and on faulty inputs, each of which fails. With the routed partition's final files under
+the placed top it fails too. Each tie net of the partition is named after its tie instance, so
+OpenSTA reads the SPEF nodes of its 1,043 tie nets as instance pins, and they lose their
+parasitics.
+
+The top is not routed yet, so flat timing on the final netlists of both levels, the top's scan
+run on its final netlist and the top's manufacturability figures are not yet available.
