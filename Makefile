@@ -293,11 +293,11 @@ $(TOP)/route_trial_congestion.rpt: $(TOP)/stamps/route_trial | $(TOP)/3_dplace.o
 # extraction and final files, as in the partition
 FINAL_VIEW_STAMPS := $(foreach c,$(CORNERS),$(PART)/stamps/view_$(c))
 
-$(TOP)/stamps/cts: $(TOP)/stamps/dplace $(FINAL_VIEW_STAMPS) $(SDC_TOP) $(TOP_SETUP) flow/common/cts.tcl FORCE
+$(TOP)/stamps/cts: $(TOP)/stamps/dplace $(FINAL_VIEW_STAMPS) $(SDC_TOP) $(TOP_SETUP) flow/imarx/cts.tcl FORCE
 	$(call stamp,$(TOP)/4_cts.odb)
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts | $(TOP)/3_dplace.odb $(PART_VIEWS)
-	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/cts.tcl $(call logged,$(TOP)/logs/4_cts.log)
+	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/imarx/cts.tcl $(call logged,$(TOP)/logs/4_cts.log)
 	$(built)
 
 $(TOP)/stamps/groute: $(TOP)/stamps/cts $(SDC_TOP) $(TOP_SETUP) flow/common/groute.tcl FORCE

@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 set_repair_dont_use
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pad_wide_cells

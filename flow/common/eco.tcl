@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Hold and antenna repair on the routed database
+# Slew, hold and antenna repair on the routed database
 # ============================================================================
 
 source flow/$::env(DESIGN)/setup.tcl
@@ -14,69 +14,75 @@ set_propagated_clock [all_clocks]
 set_repair_dont_use
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pad_wide_cells
+
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
 # Global-route parasitics read hold up to 0.06 ns better than extraction on
 # the input ports, so hold is repaired once more on extracted wires.
+# The extracted wires are written and read back, which annotates both
+# corners; extraction alone annotates the first.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/IHP_rcx_patterns.rules
+write_spef $out/5_eco_before.spef
+read_spef $out/5_eco_before.spef
 report_slack_by_corner
 
 # ----------------------------------------------------------------------------
-# Hold repair
+# Slew, capacitance and hold repair
 # ----------------------------------------------------------------------------
-set eco_hold_margin 0.08
+set eco_hold_margin 0.02
 
-# Every cell placed before the repair is locked, so that only the new
-# buffers are legalised, and the nets that the buffers cut are routed again.
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 remove_fillers
-global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable]
+repair_design
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
 
 set added {}
-set locked {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
         lappend added $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-set rerouted 0
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+puts "ECO cells added: [llength $added]"
+
+# The incremental global route of the cut nets had not ended after 20
+# minutes on the routed partition, so every signal wire is taken up and the
+# block is placed and routed again.  With the other cells locked, the new
+# buffers were legalised up to the far side of an SRAM, and the global
+# route then overflowed over it.  With nothing added, the routed database
+# stands as it is.
+if {[llength $added] > 0} {
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr rerouted
         }
     }
+    puts "nets routed again: $rerouted"
+    pin_access
+    global_route -congestion_iterations 50 -verbose -congestion_report_file $out/5_eco_congestion.rpt
+    detailed_route -output_drc $out/5_eco_drc.rpt -or_seed 1 -verbose 1
 }
-puts "ECO cells added: [llength $added], nets rerouted: $rerouted"
-global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Detailed route and antennas
+# Antennas
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $out/5_eco_drc.rpt -or_seed 1 -verbose 1
 set round 1
 while {[check_antennas] && $round <= 3} {
     repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin
@@ -105,4 +111,6 @@ check_supplies {VDD VSS}
 # ----------------------------------------------------------------------------
 write_db $out/5_eco.odb
 extract_parasitics -ext_model_file $kit_dir/IHP_rcx_patterns.rules
+write_spef $out/5_eco_after.spef
+read_spef $out/5_eco_after.spef
 report_slack_by_corner

@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 set_repair_dont_use
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pad_wide_cells
@@ -29,11 +29,8 @@ proc legalise_with_routes {congestion_report} {
 }
 
 # ----------------------------------------------------------------------------
-# Port diodes and global route
+# Global route
 # ----------------------------------------------------------------------------
-insert_port_diodes $diode_master
-detailed_placement
-check_placement -verbose
 pin_access
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $out/5_groute_congestion.rpt
@@ -43,9 +40,11 @@ report_slack_by_corner
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-# Hold is repaired with the scan enable free, as after the tree
+# Sign-off reads slew at the slow corner with 12% more wire capacitance
+# than nominal extraction, so slew and capacitance keep a margin.  Hold is
+# repaired with the scan enable free, as after the tree.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin

@@ -103,10 +103,13 @@ set clock_buffer_distance  100
 
 # Repair margins
 set setup_margin           0.10
-set hold_margin            0.03
+# Extraction read hold 0.06 ns worse than global-route parasitics on the
+# partition's input ports, so hold keeps 0.10 ns before routing.
+set hold_margin            0.10
 
 # ============================================================================
 # Routing
 # ============================================================================
+set route_layer_adjustments $layer_adjustments
 set diode_master           sg13g2_antennanp
 set antenna_margin         20

@@ -44,7 +44,9 @@ switch $step {
         # Repair and legalisation
         # ------------------------------------------------------------------
         # Six loads a tie keep the SRAM pins on a tie within their 0.6 ns slew
+        # Every switching port gets a buffer of its own
         split_tie_nets 6
+        buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
         estimate_parasitics -placement
         repair_with_scan_enable $scan_enable
         detailed_placement

@@ -137,10 +137,17 @@ set clock_buffer_distance  100
 
 # Repair margins
 set setup_margin           0.10
-set hold_margin            0.03
+# Extraction read hold 0.06 ns worse than global-route parasitics on the
+# partition's input ports, so hold keeps 0.10 ns before routing.
+set hold_margin            0.10
 
 # ============================================================================
 # Routing
 # ============================================================================
+# The router's own adjustments, lower than the placer's: with a buffer at
+# every port, the top of the port column holds the 64 read-data registers,
+# their output buffers and the input buffers, and the placer's adjustments
+# overflowed there (1,054 over 800 gcells).
+set route_layer_adjustments {Metal2 0.45 Metal3 0.30 Metal4 0.10 Metal5 0.10}
 set diode_master           sg13g2_antennanp
 set antenna_margin         20

@@ -1,32 +1,7 @@
 # ============================================================================
 # route.tcl
-# Port diodes, fill and routing checks
+# Fill and routing checks
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Port diodes
-# ----------------------------------------------------------------------------
-# A diode beside each input pin protects the first gate inside from the
-# metal that the level above joins to the pin, which this level's antenna
-# check cannot see.
-proc insert_port_diodes {master} {
-    set block [ord::get_db_block]
-    set diode [[ord::get_db] findMaster $master]
-    set added 0
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set box  [[lindex [$bterm getBPins] 0] getBBox]
-        set inst [odb::dbInst_create $block $diode "port_diode_$added"]
-        [$inst findITerm A] connect $net
-        $inst setLocation [$box xMin] [$box yMin]
-        $inst setPlacementStatus PLACED
-        incr added
-    }
-    puts "port diodes added: $added"
-}
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -102,7 +102,7 @@ proc split_tie_nets {max_loads} {
             } else {
                 set name "[$tie getName]_$first"
                 set driver [odb::dbInst_create $block $master $name]
-                set group_net [odb::dbNet_create $block $name]
+                set group_net [odb::dbNet_create $block ${name}_net]
                 [$driver findITerm [[$output getMTerm] getName]] connect $group_net
                 foreach load $group {
                     set iterm [lindex $load 3]
