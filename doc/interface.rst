@@ -490,7 +490,8 @@ The top holds ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` until
 ``cfg_valid`` rises, with ``cfg_rdata`` valid in that cycle (zero for a write). The top lowers
 ``cfg_valid`` after ``cfg_ready``, not necessarily in the next cycle, and the partition accepts
 no new request until it has seen ``cfg_valid`` low. Addresses 0x38 to 0xFF read zero, and writes
-to them are ignored.
+to them are ignored. No partition register is wider than four bits, so ``cfg_wdata[7:4]`` are
+not read.
 
 9.5 Cell events
 ---------------

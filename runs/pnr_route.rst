@@ -91,19 +91,66 @@ electrical               104 ports meet logic with no buffer, four SRAM input sl
 slack                    hold -0.057 ns at the fast corner on 17 link input ports
 =======================  ==================================================================
 
-21. Partition ECO
-=================
+21. Partition ECO on the routed database
+========================================
 
-The ECO stage (``flow/common/eco.tcl``) renames the 1,043 tie nets, extracts the routed
-block, buffers every switching port (109 inputs, 91 outputs), repairs slew and capacitance
-with a 15% margin for sign-off's larger wire capacitance, and repairs hold on the extracted
-wires with 0.08 ns of margin and the scan enable free. Only the new cells are legalised.
+The first ECO stage (``flow/common/eco.tcl``) renamed the 1,043 tie nets, extracted the
+routed block, buffered every switching port (109 inputs, 91 outputs) and repaired hold on the
+extracted wires. Three attempts failed:
 
-An incremental global route of the cut nets had not ended after 20 minutes, so every signal
-wire is now taken up and the block is routed again on the ECO placement, which takes about
-as long as the first detailed route.
+- with every other cell locked, an incremental global route of the cut nets had not ended
+  after 20 minutes;
+- routed again from scratch on that placement, global routing overflowed 5,210 times over
+  ``u_sram1``, and still 1,383 times with every cell free to move;
+- the diodes put beside the input pins were legalised up to 757 um away in the crowded port
+  column, and their port nets ran across the SRAM.
 
-Extraction inside the flow first annotated only the slow corner, which read hold at the fast
-corner at -0.25 ns on 323 endpoints, against -0.057 ns on 17 in sign-off. The extracted
-parasitics are now written and read back, which annotates both corners, and the flow then
-reads -0.06 ns as sign-off does.
+Extraction inside the flow had also annotated only the slow corner, which read hold at the
+fast corner at -0.25 ns on 323 endpoints, against -0.057 ns on 17 in sign-off. The extracted
+parasitics are now written and read back, which annotates both corners.
+
+22. Partition with port buffers from placement
+==============================================
+
+The port buffers moved to placement (``buffer_ports`` before repair, as the top already
+had), the tie nets are named apart from their cells where they are made, the pin diodes were
+dropped (the LEF's antenna values let the top protect the pins), and hold keeps 0.10 ns of
+margin before routing. The top of the port column then overflowed at the placer's
+adjustments:
+
+::
+
+   Total          779248        236365           30.33%            10 / 10 / 1054
+
+It holds the 64 read-data output registers next to their pins on the north edge, their 64
+output buffers, the input buffers of the east edge and the wires from the bank selects 620 um
+below. The router now has adjustments of its own (Metal2 0.45, Metal3 0.30, Metal4 and
+Metal5 0.10), at which global routing ends with no overflow, and the detailed route with no
+violation. The ECO stage now only repairs slew, capacitance and hold on the extracted
+block, and routes the block again when it adds a cell. The figures of this run are listed
+below (flow extraction, nominal RC, slow and fast corners).
+
+=====================================  ==================
+Item                                   Run 22
+=====================================  ==================
+Hold buffers (tree, global route)      435, 19
+Diodes, jumpers (global route)         117, 96
+Router violations, antenna violations  0, 0
+Setup WNS, hold WNS                    +1.72 ns, +0.02 ns
+Wire length                            1,678,279 um
+SRAMs clocked after capture            0
+=====================================  ==================
+
+Sign-off on this partition (``build/signoff/imarx_partition``, first groups) passed slack in
+every mode and corner, antenna, grid, placement, parasitics and equivalence. It found three
+SRAM input slews of up to 0.636 ns (at most 0.595) and 324 fF on a scan output's flop (at
+most 300) at the slow corner, where it reads 12% more wire capacitance than the flow's
+extraction, and two ports with no load or a constant value that the specification states
+(``cfg_wdata[7:4]``, ``evt_code[2]``), now listed with their reasons. The ECO's repair of
+slew and capacitance now keeps a 15% margin.
+
+The manufacturability report on this database reads 3,162.41 um of clock trunk wire off
+Metal4 and Metal5 in 656 segments (759.18 um of it pin access inside the buffers' own
+cells), no padding violation and no shape on a reserved Metal5 track. The detailed router
+takes Metal2 and Metal3 for pin access and short jogs within the pins' routing cells, which
+the global router's layer range for clock nets does not bind. This figure is not met.

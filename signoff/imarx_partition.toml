@@ -101,5 +101,15 @@ reason = "the four chains are stitched during implementation, and the RTL ties s
 # The port stays so that every level has the same test interface.
 [[allow]]
 what   = "unread_input"
+names  = ["cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]"]
+reason = "no partition register is wider than four bits, and the configuration bus keeps eight bits of write data like its read data"
+
+[[allow]]
+what   = "constant_output"
+names  = ["evt_code[2]"]
+reason = "event codes 3 to 7 are not used, so the top bit of the three-bit code is always 0"
+
+[[allow]]
+what   = "unread_input"
 names  = ["test_mode"]
 reason = "test_mode has no load inside the partition, whose reset is synchronous"

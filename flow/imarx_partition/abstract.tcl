@@ -89,7 +89,8 @@ if {$view eq "lef"} {
             append lines [format "\n    ANTENNADIFFAREA %.4f LAYER Metal1 ;" $diff]
         }
         if {$lines eq ""} {
-            utl::error FLW 8 "pin $pin has neither gate nor diffusion on its net"
+            puts "pin $pin has no gate or diffusion on its net"
+            continue
         }
         set pattern "(\n  PIN [string map {[ \\[ ] \\]} $pin]\n    DIRECTION \[A-Z\]+ ;)"
         if {![regsub $pattern $text "\\1$lines" text]} {
