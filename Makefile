@@ -356,8 +356,9 @@ check-chains-top: $(TOP)/3_dplace.odb
 # Sign-off
 # ============================================================================
 # Every level from its sources to GDS, then the sign-off command on each
-# level and the project's own checks, all of them run, with the results in
-# runs/signoff.csv.  Outside CI: it takes hours.
+# level, which records its figures in runs/signoff.csv, and the project's
+# own checks, all of them run, with their results in runs/own_checks.csv.
+# Outside CI: it takes hours.
 
 signoff: views-partition views-top
 	scripts/signoff.sh

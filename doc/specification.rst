@@ -781,7 +781,19 @@ bound leaves at least one cycle of margin.
 
 Both clocks enter on the north edge. The top's ``core_clk`` tree drives the four partitions'
 clock pins, balanced against the insertion delay inside each partition, and the branch to
-``u_partition3`` runs through the strip (section 8.3). No clock tree has been built yet.
+``u_partition3`` runs through the strip (section 8.3).
+
+Each tree has leaves of eight sinks at most, the kit's fanout limit, buffers about every
+100 um and ``sg13g2_buf_16`` at its root. Clock nets above the leaf buffers are routed on
+Metal4 and Metal5. The partition's clock pin stands on Metal5 on its east edge, halfway
+between two reserved tracks, and the top's clock ports on Metal4, each with a buffer of its
+own beside the pin. An SRAM is clocked no later than the earliest of its capture registers
+(section 7.3). In the partition the tree builder's chain of balancing buffers in front of each
+SRAM is removed, which clocks the SRAMs 0.13 to 0.66 ns ahead of their capture registers. In the
+top each SRAM's clock pin is moved onto the branch of its first capture register and then up
+the tree, one level at a time, until it is clocked no later than the earliest capture
+register. The partitions' clock pins are balanced with the insertion delay of their timing
+views (1.37 to 2.54 ns at the slow corner).
 
 5.2 Resets
 ----------
@@ -1231,8 +1243,11 @@ Level                WNS (ns)  TNS (ns)  Trial route overflow  Hold
 ===================  ========  ========  ====================  ======================
 
 The top's worst path runs from the reader's window counter into a link's unread count, and its
-worst partition input had 4.91 ns of slack before the reader's in-order finish was added. The clock tree and detailed routing have not been run, so the interface slack
-against the partitions' insertion delay is open.
+worst partition input had 4.91 ns of slack before the reader's in-order finish was added.
+
+Every switching port of both levels has a buffer of its own, inserted at placement. The
+routed partition and the top's clock tree are described in the run records
+(``runs/pnr_route.rst``).
 
 9. Power grid and IR drop
 =========================

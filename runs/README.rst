@@ -11,27 +11,34 @@ Run table
 1. Runs
 =======
 
-Each run that decided something is listed below, failed ones too. Slack is at the slow corner
-(1.08 V, 125 C) with 5% derates and 0.35 ns setup uncertainty, from placement parasitics with
-ideal clocks, so every slack figure here is an estimate. Hold, DRC and IR drop need a clock
-tree and routing and were not run. The overflow is the total of a trial global route. Area is
-the standard-cell area of the netlist before scan, from ``synth_stat.txt``. The record of each
-run is in ``pnr_floorplan.rst``, under the section given.
+Each run that decided something is listed below, failed ones too. Setup slack is at the slow
+corner (1.08 V, 125 C) with 5% derates and 0.35 ns setup uncertainty, and hold the worst of the
+slow and fast corners. Runs 1 to 10 come from placement parasitics with ideal clocks, runs 11
+and 14 from placement parasitics with the built tree, and runs 12 and 13 from the flow's
+extraction (nominal RC), so none is a sign-off figure. The overflow is the total of a global
+route, and DRC the router's own count. Area is the standard-cell area of the netlist before
+scan, from ``synth_stat.txt``. The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and
+those of runs 11 to 15 in ``pnr_route.rst``, under the section given.
 
-===  ===============  ==============================================  ===========  ========  ========  ====  ========  ===  ===========  ======
-Run  Level            Netlist and floorplan                           Stage        WNS (ns)  TNS (ns)  Hold  Overflow  DRC  Cells (um2)  Record
-===  ===============  ==============================================  ===========  ========  ========  ====  ========  ===  ===========  ======
-1    imarx_partition  port stub, link column 30.24 um                 trial route  .         .         n/r   997       n/r  stub         2
-2    imarx_partition  RTL, link column 40.32 um                       trial route  +1.61     0.00      n/r   0         n/r  395,585      2
-3    imarx            port stub, 20.16 um margins                     trial route  .         .         n/r   3,127     n/r  stub         3
-4    imarx            port stub, final floorplan                      trial route  -0.39     -0.80     n/r   40        n/r  stub         3
-5    imarx_partition  RTL with scan, 4 chains                         trial route  +1.47     0.00      n/r   0         n/r  395,585      7
-6    imarx            RTL with scan, view with tree arcs              trial route  -3.89     -958.92   n/r   429       n/r  472,418      8
-7    imarx            ideal-clock partition view                      trial route  +1.15     0.00      n/r   349       n/r  472,418      12
-8    imarx            pins by side, table at notch, 40.32 um margins  trial route  +1.57     0.00      n/r   0         n/r  472,418      13
-9    imarx_partition  pins by side (links 4-7 west, rd_data north)    trial route  +1.47     0.00      n/r   0         n/r  395,585      13
-10   imarx            reader finishing slots in order (RTL fix)       trial route  +0.65     0.00      n/r   0         n/r  504,640      17
-===  ===============  ==============================================  ===========  ========  ========  ====  ========  ===  ===========  ======
+===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
+Run  Level            Netlist and floorplan                           Stage        WNS (ns)  TNS (ns)  Hold   Overflow  DRC  Cells (um2)  Record
+===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
+1    imarx_partition  port stub, link column 30.24 um                 trial route  .         .         n/r    997       n/r  stub         2
+2    imarx_partition  RTL, link column 40.32 um                       trial route  +1.61     0.00      n/r    0         n/r  395,585      2
+3    imarx            port stub, 20.16 um margins                     trial route  .         .         n/r    3,127     n/r  stub         3
+4    imarx            port stub, final floorplan                      trial route  -0.39     -0.80     n/r    40        n/r  stub         3
+5    imarx_partition  RTL with scan, 4 chains                         trial route  +1.47     0.00      n/r    0         n/r  395,585      7
+6    imarx            RTL with scan, view with tree arcs              trial route  -3.89     -958.92   n/r    429       n/r  472,418      8
+7    imarx            ideal-clock partition view                      trial route  +1.15     0.00      n/r    349       n/r  472,418      12
+8    imarx            pins by side, table at notch, 40.32 um margins  trial route  +1.57     0.00      n/r    0         n/r  472,418      13
+9    imarx_partition  pins by side (links 4-7 west, rd_data north)    trial route  +1.47     0.00      n/r    0         n/r  395,585      13
+10   imarx            reader finishing slots in order (RTL fix)       trial route  +0.65     0.00      n/r    0         n/r  504,640      17
+11   imarx_partition  clock tree, SRAMs on their leaf buffers         clock tree   +1.70     0.00      +0.02  .         n/r  395,585      18
+12   imarx_partition  routed, diodes at pins                          ECO          +1.70     0.00      -0.06  0         0    395,585      19, 20
+13   imarx_partition  port buffers at placement, router adjustments   final        +1.72     0.00      +0.02  0         0    395,585      22
+14   imarx            port buffers, SRAM clocks raised                clock tree   +0.86     0.00      +0.09  .         n/r  504,640      23
+15   imarx            on run 13's views                               global rt    .         .         .      see 23    n/r  504,640      23
+===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts
 ==============

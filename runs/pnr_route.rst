@@ -154,3 +154,45 @@ Metal4 and Metal5 in 656 segments (759.18 um of it pin access inside the buffers
 cells), no padding violation and no shape on a reserved Metal5 track. The detailed router
 takes Metal2 and Metal3 for pin access and short jogs within the pins' routing cells, which
 the global router's layer range for clock nets does not bind. This figure is not met.
+
+23. Top clock tree and global route
+===================================
+
+The top was placed again on the views of record 22, with a buffer at every switching port
+(350 inputs, 122 outputs), and its tree built by ``flow/imarx/cts.tcl``: a register tree of
+4,948 sinks, 13 to 14 buffers deep, a macro tree for the four partitions' clock pins and the
+two SRAMs, balanced with 21 delay buffers against the partitions' insertion delay, and a tree
+of 104 sinks for ``hclk``. A first try left the top's SRAM clock pins on the end of the macro
+tree after its delay chain was removed, which read 4.84 ns of slew at the context table's
+clock pin and -1.57 ns of setup into it. Each SRAM now moves onto the branch of its first
+capture register and up the tree until it is clocked no later than the earliest one:
+
+::
+
+   round 1: u_context_table.u_sram.u_macro 0.343 ns late, raised to clknet_6_57_0_core_clk_regs
+   round 3: u_context_table.u_sram.u_macro 0.070 ns late, raised to clknet_4_14_0_core_clk_regs
+   macro clock u_context_table.u_sram.u_macro    4.058 ns, earliest of  24 capture registers  4.058 ns
+   macro clock u_output_buffer.u_sram.u_macro    3.992 ns, earliest of  64 capture registers  4.080 ns
+
+After setup and hold repair the top reads setup +0.86 ns and hold +0.09 ns (placement
+parasitics), and the context table's clock stands 1 ps after its earliest capture register,
+which the next tree must keep to zero with a margin. Repair added 1,535 hold buffers. Over
+1,200 of them sit on the link inputs, which go straight from the die's edge into the
+partitions: the inputs' minimum delay counts from the top's mean clock arrival, and the
+partitions' input registers are clocked later than that mean at the fast corner, because the
+tree balances the partitions' insertion delay at the slow corner.
+
+Global routing then overflowed, and detailed routing was not started:
+
+::
+
+   Total          2637670        622843           23.61%             4 /  6 / 1067
+
+Of the 716 overflowing gcells, 336 lie where the P0/P1 channel meets the top's lower column and
+T (x from 1.6 to 2.8 mm, y from 2.0 to 2.4 mm), which carries both partitions' interfaces, and
+233 at the channel's mouth on the west edge, where the link pins, their port buffers and the
+link inputs' hold buffers stand together. The trial route of run 10 had neither the port
+buffers nor the hold buffers and did not overflow. The next run must move the hold delay of
+the link inputs away from the mouth, or remove its cause by clocking the partitions' pins so
+that their input registers meet the top's mean arrival at the fast corner too, before the top
+can be routed.

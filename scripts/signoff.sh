@@ -6,6 +6,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# --own: the own checks alone, recorded beside the sign-off reports that
+# build/signoff already holds
+own_only=0
+if [ "${1:-}" = "--own" ]; then
+    own_only=1
+fi
 jobs=${SIGNOFF_JOBS:-8}
 openroad_cmd=(openroad -exit -no_init -no_splash)
 mkdir -p build/signoff/own
@@ -30,9 +36,11 @@ step() {
 # ----------------------------------------------------------------------------
 # Sign-off command, partition first, since the top's levels check reads its run
 # ----------------------------------------------------------------------------
-step signoff_imarx_partition signoff run signoff/imarx_partition.toml -j "$jobs" \
-    --out build/signoff/imarx_partition
-step signoff_imarx signoff run signoff/imarx.toml -j "$jobs" --out build/signoff/imarx
+if [ "$own_only" -eq 0 ]; then
+    step signoff_imarx_partition signoff run signoff/imarx_partition.toml --record -j "$jobs" \
+        --out build/signoff/imarx_partition
+    step signoff_imarx signoff run signoff/imarx.toml --record -j "$jobs" --out build/signoff/imarx
+fi
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -49,33 +57,13 @@ step reader_latency tests/latency/run.sh
 # ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
-python3 - "${results[@]}" <<'PYTHON'
-import csv
-import json
-import os
-import sys
-
-rows = []
-for level in ("imarx_partition", "imarx"):
-    path = f"build/signoff/{level}/report.json"
-    if not os.path.exists(path):
-        rows.append([level, "verdict", "missing", ""])
-        continue
-    report = json.load(open(path))
-    rows.append([level, "verdict", report["verdict"], ""])
-    for name, check in report["checks"].items():
-        figures = "; ".join(f"{key}={value['value']}" for key, value in check.get("figures", {}).items())
-        rows.append([level, name, check["status"], figures])
-for result in sys.argv[1:]:
-    name, status, seconds = result.split(",")
-    rows.append(["own", name, status, f"seconds={seconds}"])
-
-with open("runs/signoff.csv", "w", newline="") as handle:
-    writer = csv.writer(handle)
-    writer.writerow(["level", "check", "status", "figures"])
-    writer.writerows(rows)
-print(f"runs/signoff.csv: {len(rows)} rows")
-PYTHON
+# The sign-off command records its own figures in runs/signoff.csv; the own
+# checks' results go beside it.
+{
+    echo "# own_checks.csv, written by scripts/signoff.sh: check, result, seconds"
+    echo "check,result,seconds"
+    printf '%s\n' "${results[@]}" | grep -v '^signoff_'
+} > runs/own_checks.csv
 
 failed=$(printf '%s\n' "${results[@]}" | grep -c ',fail,')
 echo "signoff: ${#results[@]} steps, $failed failed"

@@ -18,28 +18,32 @@ the register bank.
 
 ![Top level after placement, scan chains in colour](runs/top_place.png)
 
-The design is **not signed off**. It is synthesised and placed at full size at both levels;
-clock trees, routing, GDS and sign-off are the next work (section "Status").
+The design is **not signed off**. The partition is routed to GDS with its hand-off views and
+has been through the whole sign-off run; the top is built through its clock tree, and its global
+route overflows (section "Status").
 
 ## Targets and results
 
 The targets of the specification are listed against the measured figures below. Each figure
-names the run that made it in `runs/README.rst`; run 9 is of commit 55119c1 and run 10 of commit 82d1fb1.
+names the run that made it: runs 1 to 10 are in `runs/README.rst`, records 18 to 23 in
+`runs/pnr_route.rst`, and sign-off runs are under `build/signoff/`. Partition figures come from
+commit 3cf9ebc.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 11.625 ns, placed WNS at least -0.58 ns | WNS +1.47 ns, TNS 0 (estimate: ideal clock, placement parasitics, slow corner, scan flops) | run 9 |
-| Core clock, top | 11.625 ns, placed WNS at least -0.58 ns | WNS +0.65 ns, TNS 0 (estimate, as above, ideal-clock partition view) | run 10 |
+| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup and hold met in both modes at every corner (sign-off, extracted); flow: setup +1.72 ns, hold +0.02 ns | record 22, `signoff run` |
+| Core clock, top | as above | after the clock tree: setup +0.86 ns, hold +0.09 ns (placement parasitics, estimate); not routed | record 23 |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
-| Reader latency | at most 7 cycles | 6 by construction (edge table in the specification); not yet shown by assertion | . |
-| Partition cells | about 16,000 | 17,124 at first synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
-| Top's own cells | about 12,000 | 30,483 (5,052 flops) | `make synth-top`, run 10 |
-| Partition utilisation | 52% at RTL freeze | outline sized for 52%; 46.1% of the rows after scan and repair | run 5 |
+| Reader latency | at most 7 cycles | 6 for all 25,424 data reads of two runs | `tests/latency/run.sh` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
+| Partition cells | about 16,000 | 17,124 at synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
+| Top's own cells | about 12,000 | 30,483 (5,052 flops) | `make synth-top` |
+| Partition utilisation | 52% at RTL freeze | 46.2% of the usable area after scan, port buffers and repair at placement | `make check-floorplan` |
 | Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `runs/pnr_floorplan.rst` |
-| Trial global route | no overflow | partition 0, top 0 | runs 9 and 10 |
-| Static IR drop | 2.0% partition, 1.0% top | not run | . |
-| Manufacturability report | three zeros | not run (needs routed databases) | . |
-| Sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, mutants and early checks | `make ci` |
+| Routing | no overflow, no violation | partition: overflow 0, router violations 0, antenna 0; top: global route overflows | records 22, 23 |
+| Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check; top not run | `signoff run` |
+| Manufacturability report | three zeros | partition: trunk wire off Metal4/Metal5 3,162.41 um (not met), padding 0, reserved tracks 0 | `scripts/manufacturability.tcl` |
+| Sign-off | SIGNOFF PASS at both levels | partition: see `signoff/pending`; top: not run on a layout | `make signoff` |
 
 ## Status
 
@@ -48,24 +52,33 @@ Closed in this state of the repository:
 - Python reference model with 31 self-tests and committed vectors (`model/`, `tests/cases/`);
 - full RTL of both levels (`rtl/`), ENGINES = 8;
 - self-checking top-level bench of twelve runs that pass on the RTL, with the four-state check;
-  mutants caught 28 of 30 at each level (bar 26);
-- two Murphi models of the group-reader protocol (`make model`, about 8.5 minutes), whose
-  counterexamples became bench tests and two fixes of the reader;
-- constraints by level and mode, synthesis, floorplan, power grid, scan swap and stitching, and
-  placement of both levels, with content-based stages (`make`);
-- CI: lock, design, bench, mutants and early constraint checks at both levels, the partition
-  through placement with the floorplan and scan check (about 21 minutes in a clean clone).
+  mutants caught 28 of 30 at each level (bar 26); coverage 100% of lines and branches;
+- two Murphi models of the group-reader protocol (`make model`, about 8.5 minutes);
+- constraints by level and mode, synthesis, floorplan, power grid, scan, placement, clock
+  tree, routing, ECO, extraction, GDS and hand-off views (`make views-partition`), with
+  content-based stages;
+- the partition routed: no router, antenna or padding violation, no shape on a reserved Metal5
+  track, setup and hold met at sign-off, LVS, equivalence, gate-level simulation and IR drop
+  passing;
+- own checks: manufacturability report, flat timing, scan shift simulation (the partition's four
+  chains pass on its final netlist), reader latency check, each seen to fail on a bad input;
+- CI: lock, design, bench, mutants and coverage at both levels, four-state check, the partition
+  through placement with the floorplan and scan check, early constraint checks (about 18
+  minutes in a clean clone).
 
 Open:
-- ENGINES below 8 (two links sharing an engine) is not built, and the parameter has no effect;
-- both levels are larger than the plan (partition 1.711 x 1.875 mm, top 5.513 x 3.869 mm)
-  because the synthesised area is 44% above the plan's estimate, and the top's own logic is
-  2.5 times its planned cell count;
-- hold is not repaired, and timing at the fast corner and in shift mode is not run;
-- the bench's runs take 37 to 44 s together, over the 40 s aim, mostly the 257 frames of the
-  stopped-link test;
-- the Murphi pipeline model follows a planned schedule, not the reader as built;
-- clock trees, routing, GDS, hand-off views, sign-off, IR drop and the manufacturability report.
+- the top: global routing overflows at the mouth of the P0/P1 channel, where the link inputs'
+  port buffers and 1,535 hold buffers stand (record 23), so the top has no routed database, GDS,
+  sign-off run, flat timing or top-level scan run on final netlists;
+- the partition's clock trunk wire off Metal4 and Metal5 (3,162.41 um), drawn by the detailed
+  router for pin access and short jogs;
+- the partition's sign-off misses listed in `signoff/pending` (SRAM input slew up to 0.636 ns
+  against 0.595, 324 fF on a 300 fF pin, at the slow corner);
+- RTL freeze is not declared, since the top is not routed;
+- ENGINES below 8 is not built, and the parameter has no effect;
+- both levels are larger than the plan because the synthesised area is 44% above the plan's
+  estimate, and the top's own logic is 2.5 times its planned cell count;
+- the bench's runs take 36 to 45 s together, over the 40 s aim.
 
 ## Use
 
@@ -75,9 +88,11 @@ Python 3 with pytest, and rumur from Debian's packages for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, lock, design, bench and mutant checks at both levels, four-state check, partition through placement with the floorplan check, early constraint checks |
+| `make ci` | the test command: model tests, lock, design, bench, mutant and coverage checks at both levels, four-state check, partition through placement with the floorplan check, early constraint checks |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make place-partition`, `make place-top` | synthesis, floorplan, grid, scan and placement of one level |
+| `make views-partition`, `make views-top` | a level through clock tree, routing, ECO and extraction to its GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make signoff` | every level from its sources, then `signoff run --record` on each level (figures in `runs/signoff.csv`) and the own checks (results in `runs/own_checks.csv`); hours, outside CI |
 | `make model` | the Murphi models of the group-reader protocol (outside CI) |
 
 Every stage keeps its database in `build/<design>/` and is redone only when the content of its
