@@ -1335,29 +1335,28 @@ memory in 15 ways and checks that each count moves by the expected amount.
   database. At the top, a partition placed off the 1.68 um period, or with a height off it,
   counts once.
 
-The figures of the first routed partition, as given by the manufacturability report on its
-final database, are listed below.
+The figures of the routed partition (``runs/pnr_route.rst``, record 22), as given by the
+manufacturability report on its final database, are listed below.
 
 ==================================================  ===============================  ======
 Figure                                              Value                            Result
 ==================================================  ===============================  ======
-trunk nets examined                                 485                              .
-pin access of trunk nets, not counted               958.86 um in 493 segments        .
-clock trunk wire off Metal4 and Metal5              2,572.92 um in 564 segments      fail
+trunk nets examined                                 488                              .
+pin access of trunk nets, not counted               759.18 um in 429 segments        .
+clock trunk wire off Metal4 and Metal5              3,162.41 um in 656 segments      fail
 padding violations                                  0                                pass
 shapes on reserved Metal5 tracks                    0                                pass
 ==================================================  ===============================  ======
 
 The trunk wire figure is not met. The global route keeps trunk nets on Metal4 and Metal5 except
 in the 7.2 um routing cells that hold their pins, and the detailed router then draws Metal2 and
-Metal3 pin access across those cells. The pieces are mostly verticals of up to 6.3 um, with a
-few longer Metal3 pieces up to 17 um from their cells. Of the 564 segments, 397 (1,289.70 um)
-lie within one row height of a cell on the net. The 27 clock nets that drive both flops and
+Metal3 pin access and short jogs across those cells. Of the 656 segments, 471 (1,363.62 um) lie
+within one row height of a cell on the net. The 25 clock nets that drive both flops and
 buffers count as leaf nets, so they are not in the figure. Meeting the rule needs trunk pin
 access that stays inside the cell boxes, or a rule that admits pin access across the pin's
-routing cell. The report applies the rule as stated. The top is not routed yet, so its figures
-are not available. On its database after clock tree synthesis the report finds no padding
-violation and no shape on a reserved track.
+routing cell. The report applies the rule as stated. The top is not routed (record 23), so
+its figures are not available. On its database after clock tree synthesis the report finds no
+padding violation and no shape on a reserved track.
 
 11. Verification
 ================
@@ -1568,10 +1567,9 @@ fewer than 1,000 cells, any SPEF warning, an SDC warning for an absent object, a
 partially annotated driver, no path across the partition boundary, or negative worst setup or
 hold slack, and the script fails unless all four runs pass. It has run only on placed
 development views of both levels before the clock tree, where all four runs fail on negative
-slack, and on faulty inputs, each of which fails. With the routed partition's final files under
-the placed top it fails too. Each tie net of the partition is named after its tie instance, so
-OpenSTA reads the SPEF nodes of its 1,043 tie nets as instance pins, and they lose their
-parasitics.
+slack, and on faulty inputs, each of which fails. The first routed partition named each tie net
+after its tie instance, so OpenSTA read the SPEF nodes of its 1,043 tie nets as instance pins;
+the flow now names them apart.
 
 The top is not routed yet, so flat timing on the final netlists of both levels, the top's scan
 run on its final netlist and the top's manufacturability figures are not yet available.

@@ -35,6 +35,65 @@ read_spef $out/5_eco_before.spef
 report_slack_by_corner
 
 # ----------------------------------------------------------------------------
+# Slew and capacitance at maximum RC
+# ----------------------------------------------------------------------------
+# Sign-off reads the slow corner with 12% more wire capacitance than this
+# extraction, and found SRAM input slews of up to 0.636 ns (at most 0.595)
+# and 324 fF on a 300 fF flop output, which repair did not see on its own
+# wire estimates.  The extracted wires are scaled by 1.2, that corner with a
+# margin, and the driver of every slew or capacitance violation there takes
+# the next drive strength of its cell, or, where there is none, the pin gets
+# a buffer beside it.
+proc next_drive {master} {
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem strength]} {
+        return ""
+    }
+    foreach larger {2 4 8 16} {
+        if {$larger > $strength && [[ord::get_db] findMaster $stem$larger] ne "NULL"} {
+            return $stem$larger
+        }
+    }
+    return ""
+}
+
+adjust_rc -cc_factor 1.2 -gndc_factor 1.2
+write_spef $out/5_eco_max.spef
+read_spef $out/5_eco_max.spef
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set violations [utl::redirectStringEnd]
+puts $violations
+set resized 0
+set done {}
+foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violations] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set net [$iterm getNet]
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+        }
+    }
+    if {$driver eq "NULL" || [lsearch -exact $done [$driver getName]] >= 0} {
+        continue
+    }
+    lappend done [$driver getName]
+    set larger [next_drive [[$driver getMaster] getName]]
+    if {$larger ne ""} {
+        puts "resized [$driver getName] from [[$driver getMaster] getName] to $larger"
+        replace_cell [$driver getName] $larger
+    } else {
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $pin]] \
+            -load_pins [get_pins $pin] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        puts "buffered $pin"
+    }
+    incr resized
+}
+puts "drivers resized or buffered: $resized"
+read_spef $out/5_eco_before.spef
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and hold repair
 # ----------------------------------------------------------------------------
 set eco_hold_margin 0.02
@@ -63,7 +122,7 @@ puts "ECO cells added: [llength $added]"
 # buffers were legalised up to the far side of an SRAM, and the global
 # route then overflowed over it.  With nothing added, the routed database
 # stands as it is.
-if {[llength $added] > 0} {
+if {[llength $added] > 0 || $resized > 0} {
     detailed_placement
     optimize_mirroring
     check_placement -verbose
