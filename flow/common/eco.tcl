@@ -59,6 +59,10 @@ proc next_drive {master} {
 adjust_rc -cc_factor 1.2 -gndc_factor 1.2
 write_spef $out/5_eco_max.spef
 read_spef $out/5_eco_max.spef
+# The flow's extraction reads less capacitance on a flop output than
+# sign-off (under 300 fF at 1.2 where sign-off read 324), so register
+# outputs are held to 250 fF here
+set_max_capacitance 0.25 [get_pins -of_objects [all_registers] -filter "direction == output"]
 utl::redirectStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set violations [utl::redirectStringEnd]
@@ -83,9 +87,17 @@ foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+-?[0-9.]+\s+-?[0-9.]
         puts "resized [$driver getName] from [[$driver getMaster] getName] to $larger"
         replace_cell [$driver getName] $larger
     } else {
+        # insert_buffer stops with a segmentation fault here, so the
+        # buffer is made by hand
         lassign [$iterm getAvgXY] found x y
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $pin]] \
-            -load_pins [get_pins $pin] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_slew_$resized]
+        set load_net [odb::dbNet_create $block eco_slew_${resized}_net]
+        $iterm disconnect
+        $iterm connect $load_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $load_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
         puts "buffered $pin"
     }
     incr resized
@@ -142,12 +154,18 @@ if {[llength $added] > 0 || $resized > 0} {
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
+# Only the diodes of the round move: one moved after it was routed was left
+# open (ANTENNA_33 on scan_en)
 set round 1
 while {[check_antennas] && $round <= 3} {
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] 1
+    }
     repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match ANTENNA_* [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
