@@ -1335,22 +1335,22 @@ memory in 15 ways and checks that each count moves by the expected amount.
   database. At the top, a partition placed off the 1.68 um period, or with a height off it,
   counts once.
 
-The figures of the routed partition (``runs/pnr_route.rst``, record 22), as given by the
+The figures of the routed partition (``runs/pnr_route.rst``, record 24), as given by the
 manufacturability report on its final database, are listed below.
 
 ==================================================  ===============================  ======
 Figure                                              Value                            Result
 ==================================================  ===============================  ======
 trunk nets examined                                 488                              .
-pin access of trunk nets, not counted               759.18 um in 429 segments        .
-clock trunk wire off Metal4 and Metal5              3,162.41 um in 656 segments      fail
+pin access of trunk nets, not counted               756.65 um in 416 segments        .
+clock trunk wire off Metal4 and Metal5              2,678.55 um in 652 segments      fail
 padding violations                                  0                                pass
 shapes on reserved Metal5 tracks                    0                                pass
 ==================================================  ===============================  ======
 
 The trunk wire figure is not met. The global route keeps trunk nets on Metal4 and Metal5 except
 in the 7.2 um routing cells that hold their pins, and the detailed router then draws Metal2 and
-Metal3 pin access and short jogs across those cells. Of the 656 segments, 471 (1,363.62 um) lie
+Metal3 pin access and short jogs across those cells. Of the 652 segments, 476 (1,360.84 um) lie
 within one row height of a cell on the net. The 25 clock nets that drive both flops and
 buffers count as leaf nets, so they are not in the figure. Meeting the rule needs trunk pin
 access that stays inside the cell boxes, or a rule that admits pin access across the pin's

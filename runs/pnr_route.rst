@@ -196,3 +196,33 @@ buffers nor the hold buffers and did not overflow. The next run must move the ho
 the link inputs away from the mouth, or remove its cause by clocking the partitions' pins so
 that their input registers meet the top's mean arrival at the fast corner too, before the top
 can be routed.
+
+24. Partition ECO for slew and capacitance
+==========================================
+
+The flow's repair judges slew and capacitance on its own wire estimates, and its nominal
+extraction reads 12% less wire capacitance than sign-off's slow corner, so the misses of
+record 22 were not seen inside the flow. The ECO stage now scales the extracted wires by 1.2,
+holds register outputs to 250 fF, and gives the driver of each violation the next drive
+strength of its cell, or a buffer beside the load pin where the cell has none
+(``insert_buffer`` stopped with a segmentation fault there, so the buffer is made in odb). On
+this partition it found four SRAM input pins:
+
+::
+
+   u_sram1.u_macro/A_DIN[26]               0.60    0.72   -0.13 (VIOLATED)
+   u_sram0.u_macro/A_MEN                   0.60    0.65   -0.06 (VIOLATED)
+   buffered u_sram1.u_macro/A_DIN[26]
+   resized _22593_ from sg13g2_nand2_1 to sg13g2_nand2_2
+
+It found no register output over 250 fF, so the 324 fF that sign-off read on the last flop of
+scan chain 1 rests on sign-off's own extraction. The block was then routed again with no
+router or antenna violation (168 diodes in all), and reads setup +1.72 ns and hold +0.04 ns
+(flow extraction). The manufacturability report reads 2,678.55 um of trunk wire off Metal4
+and Metal5 in 652 segments, no padding violation and no shape on a reserved track. Every SRAM
+is clocked 0.14 to 0.66 ns ahead of its earliest capture register.
+
+A diode that the antenna loop of this stage moved after it had been routed was left open on
+``scan_en`` (sign-off's routing check: ``ANTENNA_33/A ... does not reach port scan_en``). The
+loop now moves only the diodes of its own round, and the stage was run again with the same
+figures.

@@ -31,7 +31,7 @@ commit 3cf9ebc.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup and hold met in both modes at every corner (sign-off, extracted); flow: setup +1.72 ns, hold +0.02 ns | record 22, `signoff run` |
+| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup and hold met in both modes at every corner (sign-off, extracted); flow: setup +1.72 ns, hold +0.02 ns | records 22 and 24, `signoff run` |
 | Core clock, top | as above | after the clock tree: setup +0.86 ns, hold +0.09 ns (placement parasitics, estimate); not routed | record 23 |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
 | Reader latency | at most 7 cycles | 6 for all 25,424 data reads of two runs | `tests/latency/run.sh` |
@@ -42,7 +42,7 @@ commit 3cf9ebc.
 | Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `runs/pnr_floorplan.rst` |
 | Routing | no overflow, no violation | partition: overflow 0, router violations 0, antenna 0; top: global route overflows | records 22, 23 |
 | Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check; top not run | `signoff run` |
-| Manufacturability report | three zeros | partition: trunk wire off Metal4/Metal5 3,162.41 um (not met), padding 0, reserved tracks 0 | `scripts/manufacturability.tcl` |
+| Manufacturability report | three zeros | partition: trunk wire off Metal4/Metal5 2,678.55 um (not met), padding 0, reserved tracks 0 | `scripts/manufacturability.tcl` |
 | Sign-off | SIGNOFF PASS at both levels | partition: see `signoff/pending`; top: not run on a layout | `make signoff` |
 
 ## Status
@@ -70,15 +70,35 @@ Open:
 - the top: global routing overflows at the mouth of the P0/P1 channel, where the link inputs'
   port buffers and 1,535 hold buffers stand (record 23), so the top has no routed database, GDS,
   sign-off run, flat timing or top-level scan run on final netlists;
-- the partition's clock trunk wire off Metal4 and Metal5 (3,162.41 um), drawn by the detailed
+- the partition's clock trunk wire off Metal4 and Metal5 (2,678.55 um), drawn by the detailed
   router for pin access and short jogs;
 - the partition's sign-off misses listed in `signoff/pending` (SRAM input slew up to 0.636 ns
   against 0.595, 324 fF on a 300 fF pin, at the slow corner);
-- RTL freeze is not declared, since the top is not routed;
 - ENGINES below 8 is not built, and the parameter has no effect;
 - both levels are larger than the plan because the synthesised area is 44% above the plan's
   estimate, and the top's own logic is 2.5 times its planned cell count;
 - the bench's runs take 36 to 45 s together, over the 40 s aim.
+
+## RTL freeze
+
+The RTL is frozen at commit 82d1fb1, its last change. The routed partition and the top's clock
+tree are built from it, and the sign-off runs, the coverage and the review table have called
+for no further change. A later RTL change needs a reason from a report, a review or a failing
+test.
+
+At freeze the partition's standard cells take 503,302 um2 after scan, port buffers and
+placement repair, 46.2% of the 1,088,752 um2 that can hold cells by the specification's
+definition (`make check-floorplan`). 52% needs 967,888 um2 that can hold cells, which a die
+height of 1,799.28 um comes nearest on its 15.12 um step (52.3%; the next step gives 51.5%). The outlines that follow are
+derived, not built:
+
+| Level | Outline now | die_area_um2 now | Outline at 52% | die_area_um2 at 52% |
+|---|---|---|---|---|
+| partition | 1,711.20 x 1,874.88 um | 3,208,295 | 1,711.20 x 1,799.28 um | 3,078,928 |
+| top | 5,512.80 x 3,869.04 um, notch 2,872.32 x 1,873.20 um | 15,948,706 | 5,512.80 x 3,717.84 um, notch 2,872.32 x 1,797.60 um | 15,332,345 |
+
+The top's figures at 52% assume that both partition rows and the notch shrink by the
+partition's 75.60 um, with margins and channels unchanged.
 
 ## Use
 
