@@ -226,3 +226,8 @@ A diode that the antenna loop of this stage moved after it had been routed was l
 ``scan_en`` (sign-off's routing check: ``ANTENNA_33/A ... does not reach port scan_en``). The
 loop now moves only the diodes of its own round, and the stage was run again with the same
 figures.
+
+The whole sign-off run on this partition (``signoff run --record``, flow of commit bbcd68f)
+ends with ``SIGNOFF PASS imarx_partition: 28 passed``, DRC and LVS included, with setup
++1.716 ns, hold +0.018 ns, 49.1 mW on the workload and 1,678,310 um of wire; its figures are
+in ``runs/signoff.csv``.

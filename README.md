@@ -18,20 +18,20 @@ the register bank.
 
 ![Top level after placement, scan chains in colour](runs/top_place.png)
 
-The design is **not signed off**. The partition is routed to GDS with its hand-off views and
-has been through the whole sign-off run; the top is built through its clock tree, and its global
-route overflows (section "Status").
+The design is **not signed off**. The partition (`imarx_partition`) is routed to GDS with its
+hand-off views and passes the whole sign-off run (SIGNOFF PASS); the top is built through its
+clock tree, and its global route overflows (section "Status").
 
 ## Targets and results
 
 The targets of the specification are listed against the measured figures below. Each figure
 names the run that made it: runs 1 to 10 are in `runs/README.rst`, records 18 to 23 in
 `runs/pnr_route.rst`, and sign-off runs are under `build/signoff/`. Partition figures come from
-commit 3cf9ebc.
+commit bbcd68f (flow) and its sign-off run recorded in `runs/signoff.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup and hold met in both modes at every corner (sign-off, extracted); flow: setup +1.72 ns, hold +0.02 ns | records 22 and 24, `signoff run` |
+| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.716 ns, hold +0.018 ns, both modes, every corner (sign-off, extracted) | record 24, `signoff run` |
 | Core clock, top | as above | after the clock tree: setup +0.86 ns, hold +0.09 ns (placement parasitics, estimate); not routed | record 23 |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
 | Reader latency | at most 7 cycles | 6 for all 25,424 data reads of two runs | `tests/latency/run.sh` |
@@ -41,9 +41,9 @@ commit 3cf9ebc.
 | Partition utilisation | 52% at RTL freeze | 46.2% of the usable area after scan, port buffers and repair at placement | `make check-floorplan` |
 | Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `runs/pnr_floorplan.rst` |
 | Routing | no overflow, no violation | partition: overflow 0, router violations 0, antenna 0; top: global route overflows | records 22, 23 |
-| Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check; top not run | `signoff run` |
+| Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check at 49.1 mW (workload); top not run | `signoff run` |
 | Manufacturability report | three zeros | partition: trunk wire off Metal4/Metal5 2,678.55 um (not met), padding 0, reserved tracks 0 | `scripts/manufacturability.tcl` |
-| Sign-off | SIGNOFF PASS at both levels | partition: see `signoff/pending`; top: not run on a layout | `make signoff` |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks passed; top: not run on a layout (rows in `signoff/pending`) | `signoff run --record` |
 
 ## Status
 
@@ -57,11 +57,12 @@ Closed in this state of the repository:
 - constraints by level and mode, synthesis, floorplan, power grid, scan, placement, clock
   tree, routing, ECO, extraction, GDS and hand-off views (`make views-partition`), with
   content-based stages;
-- the partition routed: no router, antenna or padding violation, no shape on a reserved Metal5
-  track, setup and hold met at sign-off, LVS, equivalence, gate-level simulation and IR drop
-  passing;
+- the partition signed off: SIGNOFF PASS with every check of the command, DRC and LVS
+  included, on its routed database and GDS; no padding violation and no shape on a reserved
+  Metal5 track;
 - own checks: manufacturability report, flat timing, scan shift simulation (the partition's four
-  chains pass on its final netlist), reader latency check, each seen to fail on a bad input;
+  chains pass on its signed-off netlist), reader latency check, each seen to fail on a bad
+  input; their results are in `runs/own_checks.csv`;
 - CI: lock, design, bench, mutants and coverage at both levels, four-state check, the partition
   through placement with the floorplan and scan check, early constraint checks (about 18
   minutes in a clean clone).
@@ -72,8 +73,8 @@ Open:
   sign-off run, flat timing or top-level scan run on final netlists;
 - the partition's clock trunk wire off Metal4 and Metal5 (2,678.55 um), drawn by the detailed
   router for pin access and short jogs;
-- the partition's sign-off misses listed in `signoff/pending` (SRAM input slew up to 0.636 ns
-  against 0.595, 324 fF on a 300 fF pin, at the slow corner);
+- the flow's own antenna loop after detailed routing can move diodes that are already routed
+  (`flow/common/droute.tcl`); the ECO stage has the fix, and this build has no open;
 - ENGINES below 8 is not built, and the parameter has no effect;
 - both levels are larger than the plan because the synthesised area is 44% above the plan's
   estimate, and the top's own logic is 2.5 times its planned cell count;
