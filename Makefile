@@ -216,6 +216,15 @@ $(PART)/views/imarx_partition_%.lib: $(PART)/stamps/view_% | $(PART)/final.odb
 	SDC=$(SDC_PARTITION) ABSTRACT_SOURCE=final ABSTRACT_VIEW=$* $(OPENROAD) flow/imarx_partition/abstract.tcl $(call logged,$(PART)/logs/view_$*.log)
 	$(built)
 
+# The routed partition's mean register clock arrival at each corner, for
+# the top's clock tree, one corner a session
+$(PART)/stamps/latency_%: $(PART)/stamps/final $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/latency.tcl FORCE
+	$(call stamp,$(PART)/views/imarx_partition_latency_$*.txt,LATENCY_CORNER=$*)
+
+$(PART)/views/imarx_partition_latency_%.txt: $(PART)/stamps/latency_% | $(PART)/final.odb
+	LATENCY_CORNER=$* $(OPENROAD) flow/imarx_partition/latency.tcl $(call logged,$(PART)/logs/latency_$*.log)
+	$(built)
+
 # Hand-off set: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 PART_VIEWS     := $(PART)/views/imarx_partition.lef $(foreach c,$(CORNERS),$(PART)/views/imarx_partition_$(c).lib)
 IDEAL_VIEWS    := $(foreach c,$(CORNERS),$(PART)/imarx_partition_ideal_$(c).lib)
@@ -291,12 +300,13 @@ $(TOP)/route_trial_congestion.rpt: $(TOP)/stamps/route_trial | $(TOP)/3_dplace.o
 
 # Clock tree balanced to the partitions' final views, repair, routing,
 # extraction and final files, as in the partition
-FINAL_VIEW_STAMPS := $(foreach c,$(CORNERS),$(PART)/stamps/view_$(c))
+FINAL_VIEW_STAMPS := $(foreach c,$(CORNERS),$(PART)/stamps/view_$(c)) $(foreach c,slow fast,$(PART)/stamps/latency_$(c))
+PART_LATENCY   := $(foreach c,slow fast,$(PART)/views/imarx_partition_latency_$(c).txt)
 
 $(TOP)/stamps/cts: $(TOP)/stamps/dplace $(FINAL_VIEW_STAMPS) $(SDC_TOP) $(TOP_SETUP) flow/imarx/cts.tcl FORCE
 	$(call stamp,$(TOP)/4_cts.odb)
 
-$(TOP)/4_cts.odb: $(TOP)/stamps/cts | $(TOP)/3_dplace.odb $(PART_VIEWS)
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts | $(TOP)/3_dplace.odb $(PART_VIEWS) $(PART_LATENCY)
 	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/imarx/cts.tcl $(call logged,$(TOP)/logs/4_cts.log)
 	$(built)
 

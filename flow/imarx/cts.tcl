@@ -108,7 +108,7 @@ proc macro_clock_late {name} {
         -group_path_count 256 -endpoint_path_count 1 -format full_clock_expanded -digits 3]
     set pin_line {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[v^] (\S+) \(}
     set edge_line {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock \S+ \((?:rise|fall) edge\)}
-    set late 0
+    set late {}
     foreach path [regexp -all -inline {Startpoint:.*?slack} $report] {
         set split [string first "data arrival time" $path]
         set launch {}
@@ -120,13 +120,22 @@ proc macro_clock_late {name} {
         set capture_pins [regexp -all -inline -line $pin_line [string range $path $split end]]
         if {$launch ne {} && [llength $capture_pins] > 0
                 && [regexp -line $edge_line [string range $path $split end] -> edge]} {
-            set late [expr {max($late, $launch - ([lindex $capture_pins end-1] - $edge))}]
+            set this [expr {$launch - ([lindex $capture_pins end-1] - $edge)}]
+            set late [expr {$late eq {} ? $this : max($late, $this)}]
         }
+    }
+    if {$late eq {}} {
+        utl::error FLW 17 "no timed path from $name/A_CLK to a capture register"
     }
     return $late
 }
 
-proc raise_late_macro_clocks {masters {rounds 6}} {
+# Repair after the move resizes and buffers the capture paths, which left
+# the context table's clock 1 ps after its earliest capture register (record
+# 23), so an SRAM moves up unless it is clocked macro_clock_margin ahead.
+set macro_clock_margin 0.03
+
+proc raise_late_macro_clocks {masters {margin 0.0} {rounds 6}} {
     for {set round 1} {$round <= $rounds} {incr round} {
         estimate_parasitics -placement
         set raised 0
@@ -135,7 +144,7 @@ proc raise_late_macro_clocks {masters {rounds 6}} {
                 continue
             }
             set late [macro_clock_late [$inst getName]]
-            if {$late <= 0} {
+            if {$late <= -$margin} {
                 continue
             }
             set clock  [$inst findITerm A_CLK]
@@ -146,7 +155,8 @@ proc raise_late_macro_clocks {masters {rounds 6}} {
             }
             $clock disconnect
             $clock connect [$input getNet]
-            puts [format "round %d: %s %.3f ns late, raised to %s" $round [$inst getName] $late \
+            puts [format "round %d: %s %.3f ns late (margin %.3f), raised to %s" $round [$inst getName] \
+                $late $margin \
                 [[$input getNet] getName]]
             incr raised
         }
@@ -169,26 +179,369 @@ proc buffer_clock_ports {ports cell} {
     }
 }
 
+
+# ----------------------------------------------------------------------------
+# Partition clock branches
+# ----------------------------------------------------------------------------
+# Left to the tree builder, the four partitions' clock pins got a tree of
+# their own whose last wires ran up to 1.9 mm unbuffered (record 23): 1.2 ns
+# of wire delay and 2.3 ns of slew at a partition pin at the fast corner.
+# Wire delay hardly changes between corners while cell delay halves, so the
+# partitions, balanced at the slow corner, were clocked about 1 ns after the
+# top's registers at the fast corner, and hold repair put over 1,200 buffers
+# on the link inputs.  Each partition's pin is therefore detached before the
+# tree is built and fed afterwards by a branch of its own: buffers of one
+# size at most branch_pitch apart along a path through the top's rows, the
+# first beside the clock port's buffer and the last beside the pin.  The
+# branches are then padded with further buffers, or the register tree's
+# root is delayed, until each partition's registers (their mean arrival from
+# the pin, measured on the routed partition) meet the mean of the top's
+# registers at the slow corner.  Buffers with short wires scale alike
+# between corners, so the balance holds at the fast corner too; both are
+# reported.
+set partition_master  imarx_partition
+set branch_cell       sg13g2_buf_16
+set branch_pitch      450.0
+set branch_tolerance  0.06
+set branch_pin_offset 20.0
+
+proc partition_insts {} {
+    global partition_master
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $partition_master} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc detach_partition_clocks {} {
+    foreach inst [partition_insts] {
+        [$inst findITerm core_clk] disconnect
+        puts "clock pin [$inst getName]/core_clk detached for the tree builder"
+    }
+}
+
+proc box_microns {box} {
+    return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+proc inst_box {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 13 "no instance $name for the partition clock branches"
+    }
+    return [box_microns [$inst getBBox]]
+}
+
+# The point branch_pin_offset outside the partition's clock pin, on the
+# side of the partition that the pin faces
+proc pin_approach {inst} {
+    global branch_pin_offset
+    lassign [box_microns [[$inst findITerm core_clk] getBBox]] x0 y0 x1 y1
+    lassign [box_microns [$inst getBBox]] bx0 by0 bx1 by1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set sides [list [expr {$x - $bx0}] -1 0 [expr {$bx1 - $x}] 1 0 \
+        [expr {$y - $by0}] 0 -1 [expr {$by1 - $y}] 0 1]
+    set best {}
+    foreach {distance dx dy} $sides {
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $dx $dy]
+        }
+    }
+    lassign $best distance dx dy
+    return [list [expr {$x + $dx * $branch_pin_offset}] [expr {$y + $dy * $branch_pin_offset}]]
+}
+
+# Paths through the top's rows: west along the north strip above the
+# context table, down the rows between P0's east edge and the two SRAMs, and
+# for P3 east along the strip above P2 and down the channel between P2 and P3
+proc branch_path {inst source} {
+    lassign [inst_box u_partition0] p0x0 p0y0 p0x1 p0y1
+    lassign [inst_box u_partition2] p2x0 p2y0 p2x1 p2y1
+    lassign [inst_box u_partition3] p3x0 p3y0 p3x1 p3y1
+    lassign [inst_box u_context_table.u_sram.u_macro] cx0 cy0 cx1 cy1
+    set column  [expr {$p0x1 + 24.0}]
+    set north   [expr {$cy1 + 18.0}]
+    set strip   [expr {$p2y1 + 54.0}]
+    set channel [expr {($p2x1 + $p3x0) / 2}]
+    lassign [pin_approach $inst] ex ey
+    set path [list $source [list $column $north]]
+    if {[$inst getName] eq "u_partition3"} {
+        lappend path [list $column $strip] [list $channel $strip] [list $channel $ey]
+    } else {
+        lappend path [list $column $ey]
+    }
+    lappend path [list $ex $ey]
+    return $path
+}
+
+proc point_along {path distance} {
+    set previous [lindex $path 0]
+    foreach point [lrange $path 1 end] {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $length && $length > 0} {
+            set f [expr {$distance / $length}]
+            return [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+        }
+        set distance [expr {$distance - $length}]
+        set previous $point
+    }
+    return [lindex $path end]
+}
+
+proc path_length {path} {
+    set total 0.0
+    set previous [lindex $path 0]
+    foreach point [lrange $path 1 end] {
+        set total [expr {$total + abs([lindex $point 0] - [lindex $previous 0]) \
+            + abs([lindex $point 1] - [lindex $previous 1])}]
+        set previous $point
+    }
+    return $total
+}
+
+proc new_clock_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    set inst [odb::dbInst_create $block $cell $name]
+    set x [expr {$x - [ord::dbu_to_microns [$cell getWidth]] / 2}]
+    set y [expr {$y - [ord::dbu_to_microns [$cell getHeight]] / 2}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc clock_port_source {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        utl::error FLW 14 "$port drives [llength $iterms] pins; its port buffer alone expected"
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    lassign [box_microns [$buffer getBBox]] x0 y0 x1 y1
+    return [list [[$buffer findITerm X] getNet] [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+}
+
+proc build_partition_branches {port} {
+    global branch_cell branch_pitch
+    lassign [clock_port_source $port] source_net source
+    foreach inst [partition_insts] {
+        set name [$inst getName]
+        set path [branch_path $inst $source]
+        set length [path_length $path]
+        set stages [expr {max(1, int(ceil($length / $branch_pitch)))}]
+        set net $source_net
+        for {set k 0} {$k <= $stages} {incr k} {
+            lassign [point_along $path [expr {$length * $k / $stages}]] x y
+            set buffer [new_clock_buffer branch_${name}_$k $branch_cell $x $y]
+            [$buffer findITerm A] connect $net
+            set net [new_clock_net branch_${name}_$k]
+            [$buffer findITerm X] connect $net
+        }
+        [$inst findITerm core_clk] connect $net
+        puts [format "branch to %s/core_clk: %.0f um, %d buffers, path %s" $name $length \
+            [expr {$stages + 1}] $path]
+    }
+}
+
+# Buffers in series behind the driver of a net, all of whose loads move to
+# the last buffer's output
+proc insert_series_buffers {driver_inst count prefix} {
+    global branch_cell
+    set output [$driver_inst findITerm X]
+    set net [$output getNet]
+    lassign [box_microns [$driver_inst getBBox]] x0 y0 x1 y1
+    set base [llength [lsearch -all -glob [lmap i [[ord::get_db_block] getInsts] {$i getName}] ${prefix}_*]]
+    $output disconnect
+    set previous $output
+    for {set k 0} {$k < $count} {incr k} {
+        set index [expr {$base + $k}]
+        set buffer [new_clock_buffer ${prefix}_$index $branch_cell [expr {$x1 + 8.0 * ($k + 1)}] $y0]
+        set between [new_clock_net ${prefix}_$index]
+        $previous connect $between
+        [$buffer findITerm A] connect $between
+        set previous [$buffer findITerm X]
+    }
+    $previous connect $net
+}
+
+# The register tree's root: loads of the port buffer's net that are no
+# partition branch move behind a new first buffer, which then takes the delay
+proc split_register_root {port} {
+    global branch_cell
+    lassign [clock_port_source $port] source_net source
+    set loads {}
+    foreach iterm [$source_net getITerms] {
+        if {[$iterm isInputSignal] && ![string match branch_* [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    lassign $source x y
+    set root [new_clock_buffer register_root_0 $branch_cell [expr {$x + 14.0}] $y]
+    [$root findITerm A] connect $source_net
+    set net [new_clock_net register_root_0]
+    [$root findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "register tree root behind register_root_0: [llength $loads] loads"
+    return $root
+}
+
+proc clock_arrival_ns {pin_name clock} {
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $times $clock]} {
+        utl::error FLW 15 "no propagated $clock arrival at $pin_name"
+    }
+    return [dict map {corner time} [dict get $times $clock] {expr {$time * 1e9}}]
+}
+
+proc register_mean_ns {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    return [dict map {corner time} $means {expr {$time * 1e9}}]
+}
+
+proc read_partition_latency {corner} {
+    global partition
+    set channel [open $partition/views/imarx_partition_latency_$corner.txt]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^core_clk ([0-9.]+) } $text -> mean]} {
+        utl::error FLW 16 "no core_clk latency in the partition's $corner file"
+    }
+    return $mean
+}
+
+# Each partition's registers against the top's: positive is later
+proc partition_offsets {} {
+    set means [register_mean_ns core_clk]
+    set offsets {}
+    foreach inst [partition_insts] {
+        set arrival [clock_arrival_ns [$inst getName]/core_clk core_clk]
+        foreach corner {slow fast} {
+            dict set offsets [$inst getName] $corner [expr {[dict get $arrival $corner] \
+                + [read_partition_latency $corner] - [dict get $means $corner]}]
+        }
+    }
+    return [list $means $offsets]
+}
+
+proc report_partition_offsets {label} {
+    lassign [partition_offsets] means offsets
+    puts [format "%s: top register mean slow %.3f fast %.3f ns" $label \
+        [dict get $means slow] [dict get $means fast]]
+    dict for {name corners} $offsets {
+        puts [format "  %-14s registers %+.3f ns (slow) %+.3f ns (fast) against the top's mean" \
+            $name [dict get $corners slow] [dict get $corners fast]]
+    }
+    return $offsets
+}
+
+# The delay of one buffer of the branch cell at the slow corner starts from
+# an estimate and is then taken from each round's change.  A branch is
+# padded by the number of buffers nearest its shortfall, so a branch stays
+# within half a buffer of the mean; the register tree's root is delayed only
+# when a partition is later than branch_tolerance.
+proc balance_partition_branches {port {rounds 8}} {
+    global branch_tolerance
+    set root [split_register_root $port]
+    set stage 0.09
+    set previous {}
+    set added {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set offsets [report_partition_offsets "balance round $round"]
+        if {$previous ne {}} {
+            set steps {}
+            dict for {name count} $added {
+                set change [expr {abs([dict get $offsets $name slow] - [dict get $previous $name slow])}]
+                lappend steps [expr {$change / $count}]
+            }
+            if {[llength $steps] > 0} {
+                set stage [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+                puts [format "  one buffer: %.3f ns at the slow corner" $stage]
+            }
+        }
+        set previous $offsets
+        set added {}
+        set latest -1e9
+        dict for {name corners} $offsets {
+            set latest [expr {max($latest, [dict get $corners slow])}]
+        }
+        if {$latest > $branch_tolerance} {
+            set count [expr {max(1, int(round($latest / $stage)))}]
+            insert_series_buffers $root $count register_root_delay
+            puts "  register root delayed by $count buffers"
+            dict for {name corners} $offsets {
+                dict set added $name $count
+            }
+            continue
+        }
+        dict for {name corners} $offsets {
+            set count [expr {int(round(-[dict get $corners slow] / $stage))}]
+            if {$count <= 0} {
+                continue
+            }
+            insert_series_buffers [[ord::get_db_block] findInst branch_${name}_0] $count branch_${name}_pad
+            puts "  $name padded by $count buffers"
+            dict set added $name $count
+        }
+        if {[dict size $added] == 0} {
+            return
+        }
+    }
+    utl::warn FLW 7 "partition branches not balanced after $rounds rounds"
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# The tree builder's obstruction-aware mode moved 495 of 655 leaf buffers
+# more than 100 um from their sinks' centre (up to 800 um, out of T to its
+# west and north edges), which left leaf wires of 0.26 pF and 0.46 ns of
+# slew at the fast corner after global routing; without it the farthest
+# stood 14 um off.  T holds no macro but the two SRAMs, whose halos are
+# placement blockages that legalisation respects.
+detach_partition_clocks
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance -apply_ndr none -dont_use_dummy_load
+    -distance_between_buffers $clock_buffer_distance -apply_ndr none -dont_use_dummy_load \
+    -no_obstruction_aware
 hang_macro_clocks $macros
 buffer_clock_ports {core_clk hclk} $clock_root_buffer
+build_partition_branches core_clk
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 
-# Port budgets are taken again from the built tree's mean arrival
+# Port budgets are taken again from the built tree's mean arrival, once the
+# partitions' branches are balanced against it
 set ::clock_tree_built 1
 read_checked_sdc $sdc
+balance_partition_branches core_clk
+detailed_placement
+check_placement -verbose
+read_checked_sdc $sdc
 estimate_parasitics -placement
+report_partition_offsets "balanced branches"
 report_clock_skew
 report_clock_latency
-raise_late_macro_clocks $macros
+raise_late_macro_clocks $macros $macro_clock_margin
 report_macro_clock_arrival $macros
 
 # ----------------------------------------------------------------------------
@@ -196,9 +549,14 @@ report_macro_clock_arrival $macros
 # ----------------------------------------------------------------------------
 # Setup first, then hold with the scan enable free, so that the shift paths
 # from each flop to the next one's scan input are repaired too.
+# Each repair starts from fresh estimates: repair_design stopped with
+# EST-0104 (inconsistent parasitics state) after the setup repair here.
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports $scan_enable]
+estimate_parasitics -placement
 repair_design
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
@@ -216,5 +574,6 @@ estimate_parasitics -placement
 report_slack_by_corner
 report_clock_skew
 report_macro_clock_arrival $macros
+report_partition_offsets "after repair"
 report_design_area
 save_picture $out/4_cts.png placement

@@ -1,0 +1,39 @@
+# ============================================================================
+# latency.tcl
+# The routed partition's mean register clock arrival at one corner
+# ============================================================================
+# The top balances each partition's clock pin so that the partition's
+# registers meet the top's own registers at their mean arrival.  The timing
+# view gives only the earliest and latest clock tree path, and its earliest
+# is an SRAM, which is clocked ahead of its capture registers, so the mean
+# of the registers is measured here, one corner a session as for the views,
+# on the extracted partition with its clock propagated from the clock pin.
+
+source flow/imarx_partition/setup.tcl
+
+set corner $::env(LATENCY_CORNER)
+read_kit_libs $corner $macros
+read_db $out/final.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_spef $out/final.spef
+
+lassign [::clock_arrival::measure core_clk] name pins means
+if {[dict size $pins] == 0 || [dict size $means] != 1} {
+    utl::error FLW 12 "no propagated register clock arrival for core_clk"
+}
+set times {}
+dict for {pin corners} $pins {
+    lappend times [expr {[lindex [dict values $corners] 0] * 1e9}]
+}
+set mean [expr {[lindex [dict values $means] 0] * 1e9}]
+set file $out/views/imarx_partition_latency_$corner.txt
+file mkdir [file dirname $file]
+set channel [open $file w]
+puts $channel "# Mean, earliest and latest register clock arrival (ns) from the clock pin"
+puts $channel "# at the $corner corner, [llength $times] registers; written by flow/imarx_partition/latency.tcl"
+puts $channel [format "core_clk %.4f %.4f %.4f" $mean \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+close $channel
+puts [format "core_clk at %s: mean %.4f ns over %d registers" $corner $mean [llength $times]]
