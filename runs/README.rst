@@ -14,11 +14,12 @@ Run table
 Each run that decided something is listed below, failed ones too. Setup slack is at the slow
 corner (1.08 V, 125 C) with 5% derates and 0.35 ns setup uncertainty, and hold the worst of the
 slow and fast corners. Runs 1 to 10 come from placement parasitics with ideal clocks, runs 11
-and 14 from placement parasitics with the built tree, and runs 12, 13 and 16 from the flow's
-extraction (nominal RC), so none is a sign-off figure. The overflow is the total of a global
+and 14 from placement parasitics with the built tree, runs 12, 13 and 16 from the flow's
+extraction (nominal RC), and runs 17 and 18 from global-route parasitics after repair, so none
+is a sign-off figure. The overflow is the total of a global
 route, and DRC the router's own count. Area is the standard-cell area of the netlist before
 scan, from ``synth_stat.txt``. The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and
-those of runs 11 to 16 in ``pnr_route.rst``, under the section given.
+those of runs 11 to 18 in ``pnr_route.rst``, under the section given.
 
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 Run  Level            Netlist and floorplan                           Stage        WNS (ns)  TNS (ns)  Hold   Overflow  DRC  Cells (um2)  Record
@@ -39,6 +40,8 @@ Run  Level            Netlist and floorplan                           Stage     
 14   imarx            port buffers, SRAM clocks raised                clock tree   +0.86     0.00      +0.09  .         n/r  504,640      23
 15   imarx            on run 13's views                               global rt    .         .         .      see 23    n/r  504,640      23
 16   imarx_partition  ECO for slew and capacitance at 1.2 x RC        final        +1.72     0.00      +0.04  0         0    395,585      24
+17   imarx            partition branches, obstruction-aware on        global rt    +0.05     0.00      -0.15  0         n/r  504,640      25
+18   imarx            partition branches, no obstruction-aware        global rt    +0.22     0.00      +0.08  0         n/r  504,640      25
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts

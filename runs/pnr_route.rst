@@ -231,3 +231,56 @@ The whole sign-off run on this partition (``signoff run --record``, flow of comm
 ends with ``SIGNOFF PASS imarx_partition: 28 passed``, DRC and LVS included, with setup
 +1.716 ns, hold +0.018 ns, 49.1 mW on the workload and 1,678,310 um of wire; its figures are
 in ``runs/signoff.csv``.
+
+25. Top clock branches to the partitions
+========================================
+
+Record 23 traced the link inputs' hold buffers to the partitions' clock. Its tree (placement
+parasitics, fast corner) fed ``u_partition0/core_clk`` through a wire of 1.9 mm from its last
+buffer, with 1.22 ns of wire delay and 2.33 ns of slew at the pin, and the macro tree's root
+through another 1.9 mm wire (1.17 ns). Wire delay barely changes between corners while cell
+delay halves, so with insertion balanced at the slow corner the partitions were clocked about
+1 ns after the top's registers at the fast corner, and the link inputs needed about 1.2 ns of
+hold delay each.
+
+``flow/imarx/cts.tcl`` now detaches the four partitions' clock pins before the tree is built
+and feeds each from the clock port's buffer by a branch of its own: ``sg13g2_buf_16`` at most
+450 um apart along a path through the top's rows (the north strip, the rows between P0 and the
+SRAMs, the strip above P2 and the P2/P3 channel for P3), the last one 20 um off the pin. The
+branches are then padded, or the register tree's root is delayed, until each partition's
+registers meet the top's registers at their mean arrival at the slow corner. The partitions'
+own mean arrival from the pin comes from the routed partition, one corner a session
+(``flow/imarx_partition/latency.tcl``: 2.1925 ns slow, 1.0327 ns fast over 5,426 registers);
+the timing view's earliest clock tree path (1.24 ns slow) is an SRAM. The first round and the
+result:
+
+::
+
+   branch to u_partition1/core_clk: 4140 um, 11 buffers
+   balance round 1: top register mean slow 2.120 fast 0.980 ns
+     u_partition1   registers +1.827 ns (slow) +0.875 ns (fast) against the top's mean
+     register root delayed by 21 buffers
+   after repair: top register mean slow 4.100 fast 1.862 ns
+     u_partition0   registers -0.000 ns (slow) +0.019 ns (fast) against the top's mean
+     u_partition1   registers +0.032 ns (slow) +0.075 ns (fast) against the top's mean
+     u_partition2   registers +0.061 ns (slow) +0.075 ns (fast) against the top's mean
+     u_partition3   registers +0.057 ns (slow) +0.090 ns (fast) against the top's mean
+
+The branches of 4.1 and 4.4 mm take about 1.8 ns at the slow corner, so the register tree's
+root carries 21 buffers of delay (0.095 ns each at the slow corner), and P0's short branch 14
+of padding. Each is a buffer with a short wire, so the balance holds within 0.09 ns at the fast
+corner.
+
+A first run of this tree read hold -0.15 ns after global routing on scan paths in the group
+reader: the leaf buffer ``clkbuf_leaf_337`` stood 380 um north of its eight registers, with
+0.26 pF and 0.46 ns of slew at the fast corner. The tree builder's obstruction-aware mode had
+moved 495 of 655 leaf buffers more than 100 um from their sinks' centre (up to 800 um, to the
+west and north edges of T); with ``-no_obstruction_aware`` the farthest stands 14 um off (same
+placement, same settings otherwise). The SRAM raise loop's lateness also floored at zero, so a
+margin moved the SRAMs six levels up; it now takes the true lateness and keeps 30 ps.
+
+Result (commit 524c0cf, placement parasitics after the tree): setup +0.70 ns, hold +0.09 ns,
+27 hold buffers (1,535 in record 23); the context table clocked 0.076 ns and the output buffer
+0.083 ns ahead of their earliest capture registers. Global route: overflow 0 (1,067 in
+record 23), 3,934,108 um; after repair on global-route parasitics setup +0.22 ns and hold
++0.08 ns, 5 hold buffers, 63 diodes.

@@ -16,7 +16,8 @@ usage() {
     cat <<EOF
 usage: scripts/flat_timing.sh [--top DIR] [--partition DIR] [--out DIR]
                               [--func-sdc FILE] [--shift-sdc FILE]
-  DIR is a sign-off output folder holding layout/final.v and parasitics/{slow,fast}.spef
+  DIR is a sign-off output folder holding layout/final.v and parasitics/{slow,fast}_*.spef
+  (sign-off names each corner's SPEF after its corner, voltage and temperature)
   defaults: --top $top --partition $partition --out $out
 EOF
     exit 2
@@ -46,9 +47,12 @@ for corner in slow fast; do
         [ "$mode" = shift ] && sdc=$shift_sdc
         log=$out/${corner}_$mode.log
         echo "flat timing: $corner $mode, log $log"
+        top_spef=$(ls "$top"/parasitics/"${corner}"_*.spef 2>/dev/null | head -n 1)
+        partition_spef=$(ls "$partition"/parasitics/"${corner}"_*.spef 2>/dev/null | head -n 1)
         CORNER=$corner MODE=$mode SDC=$sdc \
-            TOP_NETLIST=$top/layout/final.v TOP_SPEF=$top/parasitics/$corner.spef \
-            PARTITION_NETLIST=$partition/layout/final.v PARTITION_SPEF=$partition/parasitics/$corner.spef \
+            TOP_NETLIST=$top/layout/final.v TOP_SPEF=${top_spef:-$top/parasitics/$corner.spef} \
+            PARTITION_NETLIST=$partition/layout/final.v \
+            PARTITION_SPEF=${partition_spef:-$partition/parasitics/$corner.spef} \
             timeout 1800 sta -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl > "$log" 2>&1
         status=$?
         summary=$(grep '^summary ' "$log" | tail -n 1)
