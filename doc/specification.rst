@@ -779,9 +779,15 @@ period of the faster clock, and has no hold check. A held register is read no ea
 synchroniser stages after its request or acknowledge, which is two destination cycles, so the
 bound leaves at least one cycle of margin.
 
-Both clocks enter on the north edge. The top's ``core_clk`` tree drives the four partitions'
-clock pins, balanced against the insertion delay inside each partition, and the branch to
-``u_partition3`` runs through the strip (section 8.3).
+Both clocks enter on the north edge. Each partition's clock pin has a branch of its own from
+the ``core_clk`` port's buffer: ``sg13g2_buf_16`` at most 450 um apart along the north strip,
+the rows between P0 and the SRAMs, and for ``u_partition3`` the strip and the P2/P3 channel
+(section 8.3). The branches are padded, and the root of the top's register tree delayed, until
+each partition's registers, at their mean arrival from the pin measured on the routed
+partition, meet the mean of the top's registers at the slow corner. The branches are built of
+buffers with short wires like the rest of the tree, so the balance holds at the fast corner
+(record 25 of the route records: within 0.06 ns at the slow and 0.09 ns at the fast corner
+after the tree).
 
 Each tree has leaves of eight sinks at most, the kit's fanout limit, buffers about every
 100 um and ``sg13g2_buf_16`` at its root. Clock nets above the leaf buffers are routed on
@@ -792,8 +798,8 @@ own beside the pin. An SRAM is clocked no later than the earliest of its capture
 SRAM is removed, which clocks the SRAMs 0.13 to 0.66 ns ahead of their capture registers. In the
 top each SRAM's clock pin is moved onto the branch of its first capture register and then up
 the tree, one level at a time, until it is clocked no later than the earliest capture
-register. The partitions' clock pins are balanced with the insertion delay of their timing
-views (1.37 to 2.54 ns at the slow corner).
+register with 30 ps to spare. The tree builder's obstruction-aware mode is off in the top,
+since it moved most leaf buffers out of T, up to 800 um from their registers.
 
 5.2 Resets
 ----------

@@ -99,6 +99,30 @@ set notch_y [[odb::dbDoubleProperty_find $block imarx_notch_y] getValue]
 block_reserved_tracks 0 0 $die_width $notch_y 0
 block_reserved_tracks 0 $notch_y $notch_x $die_height 0
 
+# ----------------------------------------------------------------------------
+# Metal4 over the SRAMs
+# ----------------------------------------------------------------------------
+# The SRAMs' own obstructions leave Metal4 open between their Metal4 supply
+# pins, and the global router counted that room: the first detailed route
+# of the top with the partitions' branch clocks still held 688 violations in
+# its tenth iteration, every one over the two SRAMs (368 shorts with their
+# Metal4 supply pins, and spacing to the reserved Metal5 tracks and between
+# the wires that crowded there).  Signal wires keep off Metal4 over each
+# SRAM; they cross it on TopMetal1 or pass beside it.  The SRAMs' pins are
+# on Metal2 at their edge, and their supply pins keep the macro grid's vias
+# from Metal5, which are special wires and not affected.
+set sram_obstructions 0
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macros} {
+        continue
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr sram_obstructions
+}
+puts "Metal4 obstructions over SRAMs: $sram_obstructions"
+
 check_supplies {VDD VSS}
 write_db $out/2_pdn.odb
 save_picture $out/2_pdn.png grid

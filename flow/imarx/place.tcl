@@ -18,6 +18,74 @@ foreach {layer adjustment} $layer_adjustments {
 }
 pad_wide_cells
 
+# split_tie_nets puts the tie of each group at the centre of its loads'
+# cells, which for an SRAM's tied pins is the SRAM's centre, and
+# legalisation then took many of them to the far side of the output buffer,
+# whose pins face up: 192 tie nets of A_BIST_DIN, A_BM and A_BIST_BM crossed
+# it, and the first detailed route of the top held every one of its 688
+# violations over the two SRAMs.  A tie whose loads are all pins of one
+# macro goes beside the middle of those pins, outside the macro's halo on
+# the edge nearest to them.
+proc ties_beside_macro_pins {} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set gap [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
+    set moved 0
+    foreach tie [$block getInsts] {
+        if {[[$tie getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+            continue
+        }
+        set net "NULL"
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            continue
+        }
+        set macro ""
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst eq $tie} {
+                continue
+            }
+            if {![[$inst getMaster] isBlock] || ($macro ne "" && $inst ne $macro)} {
+                set macro ""
+                break
+            }
+            set macro $inst
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {$macro eq ""} {
+            continue
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set box [$macro getBBox]
+        set height [[$tie getMaster] getHeight]
+        set width  [[$tie getMaster] getWidth]
+        set edges [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - $height}] \
+            [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}] \
+            [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - $width}] $y \
+            [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y]
+        set best {}
+        foreach {distance tx ty} $edges {
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $tx $ty]
+            }
+        }
+        $tie setLocation [expr {int([lindex $best 1])}] [expr {int([lindex $best 2])}]
+        $tie setPlacementStatus PLACED
+        incr moved
+    }
+    puts "ties moved beside their macro's pins: $moved"
+}
+
 switch $step {
     global {
         # ------------------------------------------------------------------
@@ -43,6 +111,7 @@ switch $step {
         # Six loads a tie keep the SRAM pins on a tie within their 0.6 ns slew
         # Every switching port gets a buffer of its own
         split_tie_nets 6
+        ties_beside_macro_pins
         buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
         estimate_parasitics -placement
         repair_with_scan_enable $scan_enable
