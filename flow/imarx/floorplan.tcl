@@ -147,8 +147,12 @@ foreach inst [list $buffer $table] {
 # edge, and on alternate Metal2 and Metal4 tracks across the south and north
 # edges.  Links 0 to 15 enter on the west edge at P0 and P1, links 16 to 31
 # on the south edge under the south-east corners of P2 and P3 (in MY).  The
-# cell bus stands on the notch's west edge at the inner corner, and
-# everything else on the north edge above T.
+# cell bus stands on the notch's west edge at the inner corner, and the
+# AHB-Lite bus, resets and scan ports further up that edge, facing T's
+# logic.  Only the two clocks enter on the north edge above T: on the north
+# edge the other ports' buffers stood above the context table, and their
+# wires crossed it to the logic below, where the first detailed route of the
+# top left about 110 violations over the table (record 26).
 proc place_pin_row {names edge start spacing} {
     global die_height notch_x
     set block [ord::get_db_block]
@@ -245,11 +249,19 @@ foreach group {p2 p3} x [list $x_p2 $x_p3] {
     place_pin_row $names south [row_start [expr {$x + $part_width}] [llength $names] 0.48 0.48] 1
 }
 place_pin_row [lsort -dictionary [dict get $groups cell]] notch [expr {$notch_y + 1.68}] 2
+set clocks {core_clk hclk}
 set names [lsort -dictionary [dict get $groups north]]
-place_pin_row $names north [row_start [expr {($upper_x + $notch_x) / 2}] [llength $names] 0.96 0.48] 2
+set fabric {}
+foreach name $names {
+    if {$name ni $clocks} {
+        lappend fabric $name
+    }
+}
+place_pin_row $fabric notch [row_start $fabric_pins_y [llength $fabric] 0.84 0.42] 2
+place_pin_row $clocks north [row_start [expr {($upper_x + $notch_x) / 2}] 2 0.96 0.48] 2
 
-# Clock ports stand on Metal4, a trunk layer, in their own slots of the row
-foreach name {core_clk hclk} {
+# Clock ports stand on Metal4, a trunk layer
+foreach name $clocks {
     set bterm [$block findBTerm $name]
     set bpin  [lindex [$bterm getBPins] 0]
     set box   [lindex [$bpin getBoxes] 0]

@@ -70,6 +70,10 @@ set macro_halo        10.08
 # logic up to the context table at the north end
 set corner_zone       60.48
 
+# Centre of the AHB-Lite, reset and scan pins on the notch's west edge,
+# beside the AHB logic in the north half of T and below the context table
+set fabric_pins_y     3400.0
+
 # ============================================================================
 # Scan
 # ============================================================================
@@ -110,6 +114,25 @@ set hold_margin            0.10
 # ============================================================================
 # Routing
 # ============================================================================
-set route_layer_adjustments $layer_adjustments
+# Global routing took more room on Metal5 and TopMetal1 over the SRAMs than
+# the detailed router found there, between the supply stripes, the reserved
+# Metal5 tracks and the via stacks down to the cells on either side: with no
+# overflow, the first detailed route left 342 violations over the SRAMs
+# after ten iterations, shorts and spacing on TopMetal1 and Metal5 and
+# wires pushed onto the SRAMs' Metal4 (record 26).
+set route_layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.40 TopMetal1 0.50}
+
+# The top's detailed routing stops after droute_end_iter iterations, and its
+# report counts what is left.  Past its tenth iteration the first route of
+# the top removed about five violations an iteration at 2.5 minutes each
+# (record 26), and the stage would have run past the session.  Only the top
+# is limited: each call of detailed_route in its stages gets the limit.
+set droute_end_iter 20
+if {[info commands ::detailed_route_unlimited] eq ""} {
+    rename ::detailed_route ::detailed_route_unlimited
+    proc ::detailed_route {args} {
+        ::detailed_route_unlimited -droute_end_iter $::droute_end_iter {*}$args
+    }
+}
 set diode_master           sg13g2_antennanp
 set antenna_margin         20
