@@ -80,10 +80,11 @@ to 31                                       5,489.28 um                   0.48 u
 ``cell_data``, ``cell_valid``,              west edge of the notch        Metal3, every other track
 ``cell_first``, ``cell_ready``              (x = 2,640.48 um), from
                                             y = 1,997.52 um up
-AHB-Lite ports, ``irq``, ``core_clk``,      north, between x = 1,790.16   Metal2 and Metal4 in pairs,
-``hclk``, ``core_rst_n``, ``hresetn``,      and 2,640.48 um               0.48 um apart, pairs 1.92 um
-``scan_en``, ``test_mode``, ``scan_in``,                                  apart
-``scan_out``
+AHB-Lite ports, ``irq``, ``core_rst_n``,    west edge of the notch        Metal3, every other track
+``hresetn``, ``scan_en``, ``test_mode``,    (x = 2,640.48 um), from
+``scan_in``, ``scan_out``                   y = 3,343.94 to 3,454.82 um
+``core_clk``, ``hclk``                      north, at x = 2,214.14 and    Metal4
+                                            2,214.62 um
 ==========================================  ============================  ================================
 
 Links 4 to 7 and 12 to 15 enter straight across from the partitions' west-edge link pins, and

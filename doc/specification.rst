@@ -1199,10 +1199,18 @@ links 16 to 31                              south edge, a row of 72 pins centred
                                             the partition's south-edge pins by x and then
                                             its east-edge pins by y
 cell bus                                    west edge of the notch, every other Metal3 track
-AHB-Lite, ``irq``, clocks, resets, scan     north edge, above the upper part of T, pairs of
-                                            Metal2 and Metal4 pins 0.48 um apart, the pairs
-                                            1.92 um apart
+AHB-Lite, ``irq``, resets, scan             west edge of the notch, every other Metal3 track,
+                                            one row centred at y = 3,400 um, beside the AHB
+                                            logic and below the context table
+``core_clk``, ``hclk``                      north edge, above the upper part of T, a Metal4
+                                            pin each
 ==========================================  ==================================================
+
+On the north edge the fabric pins' buffers stood above the context table, and their wires
+crossed it to the logic below, where the first detailed route of the top left about 110
+violations (record 26 of the route records), so only the clocks stay there. Signal wires keep
+off Metal4 over both SRAMs, between whose supply pins that route had pushed them, and the ties
+of an SRAM's tied pins stand beside those pins.
 
 Every pin is 0.20 um wide and 0.72 um deep. Each top link pin drives the partition pin of the
 same link directly. The link pins follow the order of the partition pins, so their wires do not

@@ -284,3 +284,40 @@ Result (commit 524c0cf, placement parasitics after the tree): setup +0.70 ns, ho
 0.083 ns ahead of their earliest capture registers. Global route: overflow 0 (1,067 in
 record 23), 3,934,108 um; after repair on global-route parasitics setup +0.22 ns and hold
 +0.08 ns, 5 hold buffers, 63 diodes.
+
+26. Top detailed route
+======================
+
+With the branch clock tree of record 25 the top routed globally without overflow, and the
+first detailed route then stalled over the two SRAMs: 26,525 violations after the first
+iteration, 883 after the fifth and 688 after the tenth, every one of them inside the boxes of
+the output buffer and the context table, at 2.5 minutes an iteration. Of those 688, 368 were
+shorts between signal wires on Metal4 and the SRAMs' Metal4 supply pins, and the rest spacing
+and shorts on Metal4, Metal5 and TopMetal1 where the wires crowded. The run was stopped, and
+three causes were found in the database:
+
+- ``split_tie_nets`` puts the tie of each group at the centre of its loads' cells, which for an
+  SRAM's tied pins is the SRAM's centre, and legalisation took many of them to the far side of
+  the output buffer, whose pins face up: 252 of its 348 pin nets reached cells below it, 192 of
+  them ties of ``A_BIST_DIN``, ``A_BM`` and ``A_BIST_BM``. A tie whose loads are all pins of
+  one macro now goes beside those pins (``flow/imarx/place.tcl``; 72 moved, and 60 nets below
+  remain, functional write and read data).
+- The fabric pins on the north edge had their port buffers above the context table, whose pins
+  face down, and their wires crossed it (``net13072``: guide on TopMetal1 over the table, wire
+  on Metal4 inside it). These pins now stand on the notch's west edge around y = 3,400 um,
+  facing T's AHB logic; only the clocks stay on the north edge.
+- Global routing counted more room on Metal5 and TopMetal1 over the SRAMs than the detailed
+  router found between the supply stripes, the reserved Metal5 tracks and the via stacks, and
+  the router then pushed wires onto Metal4 between the SRAMs' supply pins. Metal4 over each
+  SRAM is now a routing obstruction (``flow/imarx/pdn.tcl``), and the top's global routing
+  keeps 0.40 of Metal5 and 0.50 of TopMetal1 in reserve (its TopMetal1 use fell from 12,258 to
+  4,072 units).
+
+With the first two alone (obstruction and ties) the route still held 342 violations after ten
+iterations, about 110 over the context table and the rest over the output buffer. With all
+three, global route overflow 0 and 3,873,254 um; after repair setup +0.03 ns and hold +0.09 ns
+(global-route parasitics), 46 hold buffers after the tree and 19 after global routing, 36
+diodes. Detailed route: 26,271 violations after the first iteration, 416 after the fourth and
+0 after the fifth; one antenna round added 21 diodes and routed again to 0 router violations,
+and 8 nets still broke an antenna rule at the end of the stage. The top's detailed routing is
+limited to 20 iterations (``flow/imarx/setup.tcl``); this route did not reach the limit.
