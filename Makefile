@@ -343,9 +343,12 @@ TOP_MACROS     := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 $(TOP)/stamps/gds: $(TOP)/stamps/final $(PART)/stamps/gds flow/lib/stream_gds.py FORCE
 	$(call stamp,$(TOP)/final.gds)
 
+# The LEF reader takes a relative LEF path from the DEF's folder, so the
+# partition's LEF, a relative path, was not found and the mirrored
+# partitions were placed as zero-size macros, off by their width or height
 $(TOP)/final.gds: $(TOP)/stamps/gds | $(TOP)/final.odb $(PART)/final.gds
 	$(STREAM) --def $(TOP)/final.def --top imarx --out $@ \
-		--lef $(KIT_LEFS) $(foreach m,$(TOP_MACROS),$(KIT_TECH)/lef/$(m).lef) $(PART)/views/imarx_partition.lef \
+		--lef $(KIT_LEFS) $(foreach m,$(TOP_MACROS),$(KIT_TECH)/lef/$(m).lef) $(abspath $(PART)/views/imarx_partition.lef) \
 		--gds $(KIT_GDS) $(foreach m,$(TOP_MACROS),$(SRAM_REF)/gds/$(m).gds) $(PART)/final.gds \
 		$(call logged,$(TOP)/logs/6_gds.log)
 	$(built)

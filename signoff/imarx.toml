@@ -140,6 +140,13 @@ from   = ["core_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses u_core_reset_sync, so the tester drives the core reset directly and holds it while shifting"
 
+# AHB-Lite: NONSEQ (10) and SEQ (11) start a transfer, IDLE (00) and BUSY (01)
+# do not, so htrans[1] alone decides, and synthesis drops htrans[0]
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the register bank treats SEQ as NONSEQ and BUSY as IDLE, which htrans[1] alone tells apart"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -317,8 +317,10 @@ proc new_clock_buffer {name master x y} {
     return $inst
 }
 
+# A net takes its driver's name with _net appended: a net and a cell of one
+# name made the netlist unreadable to Yosys (sign-off's equivalence check)
 proc new_clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }
