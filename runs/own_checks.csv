@@ -1,8 +1,8 @@
 # own_checks.csv, written by scripts/signoff.sh: check, result, seconds
 check,result,seconds
-manufacturability_imarx_partition,fail,6
-manufacturability_imarx,fail,0
-flat_timing,fail,1
-scan_shift,fail,0
+manufacturability_imarx_partition,fail,5
+manufacturability_imarx,fail,12
+flat_timing,fail,228
+scan_shift,pass,85
 xcheck,pass,4
-reader_latency,pass,72
+reader_latency,pass,78

@@ -321,3 +321,72 @@ diodes. Detailed route: 26,271 violations after the first iteration, 416 after t
 0 after the fifth; one antenna round added 21 diodes and routed again to 0 router violations,
 and 8 nets still broke an antenna rule at the end of the stage. The top's detailed routing is
 limited to 20 iterations (``flow/imarx/setup.tcl``); this route did not reach the limit.
+
+27. Sign-off of the routed top, before its ECO
+==============================================
+
+The ECO stage of record 26's database took up every signal wire and routed the block again,
+as it does whenever it adds a cell (here one buffer on ``A_DOUT[20]`` and 13 larger drivers
+for slew and capacitance at 1.2 x RC, and 9 hold buffers). Its detailed route fell to 69
+violations in eight iterations and then ran one worker thread on the same tiles for over 30
+minutes; it was stopped. The routed database of record 26 was therefore written out by
+``flow/common/final.tcl`` with its input changed to ``5_route.odb`` by hand (flow setup +0.41
+ns, hold +0.06 ns on its own extraction), streamed to GDS with the command of ``make
+gds-top``, and judged by ``signoff run --only logic,layout,timing,levels`` and ``--only lvs``.
+DRC was not run.
+
+That run found three faults of the flow, each now fixed in the repository:
+
+- the clock branches' nets had the names of the buffers that drive them
+  (``branch_u_partition0_0``), which Yosys refuses, so equivalence, RTL, structure, crossings,
+  power and IR could not run, and sign-off found no parasitics on those 79 nets.
+  ``flow/imarx/cts.tcl`` now appends ``_net``; the run below renamed them in the database by a
+  one-off script, which the next build of the flow replaces.
+- the GDS placed the three mirrored partitions off by their width or height: the stream script
+  read the partition's LEF, a relative path, from the DEF's folder, found no macro and made
+  zero-size ones. The Makefile now gives that path whole; the GDS was streamed again and the
+  partitions checked in place.
+- ``htrans[0]`` is unread (only NONSEQ and SEQ start a transfer, which ``htrans[1]`` alone tells
+  apart); it is listed under ``[[allow]]`` with that reason.
+
+With the nets renamed, sign-off passes equivalence, RTL, structure, crossings, placement,
+macros, grid, power (241.5 mW on the workload at the typical corner, 200.4 mW of it in the
+SRAMs and partitions), IR (0.20% on VSS, at most 1%), corners, parasitics, clocks (port skew
+0.105 ns at most, clock pin slew 76 ps), SDC, constrained, exceptions and levels. Open:
+
+::
+
+   slack       setup -0.2039 ns func slow, u_group_fsm.g_link[28].state[1] to
+               u_group_reader.g_link[26].unread[9]; 7 of 10,627 endpoints, 0.789 ns in all
+               (an o21ai_1 driving 135 fF with 2.02 ns of slew); hold +0.035 ns
+   electrical  9 pins over their slew limit (diodes on one net, 2.909 ns of 2.507), 7 over
+               their capacitance (place13173/X 1,259 fF of 1,200; rd_valid[3]/Q 349 fF of 300;
+               the output buffer's A_DOUT[20] 86 fF of 64)
+   routing     1 short on TopMetal1 over the output buffer (net13171, net13225)
+   antenna     8 nets (ratio up to 532.79 on cfg_rdata[25], at most 200)
+
+The ECO's own report had flagged the same slew and capacitance pins; it buffers only the first
+over-loaded pin of an SRAM, since it keeps a list of the drivers it has handled, so
+``A_DOUT[17]``, ``[45]``, ``[48]``, ``[7]`` and ``[47]`` would have stayed over 64 fF at 1.2 x RC
+even had it ended. Figures of this run: die 21,329,244 um2 (the L's bounding box), standard
+cells 674,703 um2, 3,089,075 um of wire, all levels 98,826 cells.
+
+The own checks ran on the same database (``scripts/signoff.sh --own``, results in
+``runs/own_checks.csv``): the scan shift simulation passes through all 21 chains of the final
+netlists (the partitions' 16 of 1,356 or 1,357 flops, the top's four core chains of 1,237 and
+its fabric chain of 104); the manufacturability report reads 2,223.07 um of clock trunk wire
+off Metal4 and Metal5 in 267 segments on the top, no padding violation and no shape on a
+reserved Metal5 track; flat timing of both levels' netlists with sign-off's SPEFs reads:
+
+::
+
+   corner mode    setup WNS    setup TNS   hold WNS     hold TNS  boundary setup  boundary hold
+   slow   func       -0.204       -0.789      0.096        0.000           4.094          0.209
+   slow   shift       9.757        0.000      0.096        0.000          24.459          0.209
+   fast   func        4.488        0.000     -0.039       -0.039           5.629          0.057
+   fast   shift      10.915        0.000     -0.039       -0.039          27.793          0.057
+
+The hold miss is ``scan_in[17]`` to the top's first chain flop, an input-port path: flat, the
+mean arrival that the port budgets count from includes the partitions' 21,704 registers, which
+stand up to 0.09 ns after the top's own at the fast corner, so the reference moves later than
+in the top's own timing. Paths across the partitions' boundary keep +0.057 ns of hold.

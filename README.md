@@ -16,23 +16,26 @@ partitions (`imarx_partition`, eight links and four 2048x64 SRAMs each) stand in
 top (`imarx`) that holds the group reader, a 64x64 context table, a 512x64 output buffer and
 the register bank.
 
-![Top level after placement, scan chains in colour](runs/top_place.png)
+![Top level after detailed routing, the partitions' clock branches highlighted](runs/top_route.png)
 
 The design is **not signed off**. The partition (`imarx_partition`) is routed to GDS with its
-hand-off views and passes the whole sign-off run (SIGNOFF PASS); the top is built through its
-clock tree, and its global route overflows (section "Status").
+hand-off views and passes the whole sign-off run (SIGNOFF PASS). The top is routed with no
+router violation and streamed to GDS; sign-off on it, before its ECO and without DRC, leaves
+setup (-0.204 ns), slew and capacitance, one short and 8 antenna nets open (section "Status").
 
 ## Targets and results
 
 The targets of the specification are listed against the measured figures below. Each figure
-names the run that made it: runs 1 to 10 are in `runs/README.rst`, records 18 to 23 in
+names the run that made it: runs 1 to 20 are in `runs/README.rst`, records 18 to 27 in
 `runs/pnr_route.rst`, and sign-off runs are under `build/signoff/`. Partition figures come from
-commit bbcd68f (flow) and its sign-off run recorded in `runs/signoff.csv`.
+commit bbcd68f (flow) and its sign-off run recorded in `runs/signoff.csv`. Top figures come
+from the routed database of record 26 (flow of commit a3c3b2e) judged in record 27.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.716 ns, hold +0.018 ns, both modes, every corner (sign-off, extracted) | record 24, `signoff run` |
-| Core clock, top | as above | after the clock tree: setup +0.86 ns, hold +0.09 ns (placement parasitics, estimate); not routed | record 23 |
+| Core clock, top | as above | routed, before its ECO: setup -0.204 ns (7 endpoints), hold +0.035 ns (sign-off, extracted, partitions by their timing views); flat across both levels the same setup, hold +0.096 ns at the slow corner | records 26, 27, `scripts/flat_timing.sh` |
+| Clock balance, top | registers at ports within 0.5 ns of the mean | partitions' registers within +0.06 ns (slow) and +0.09 ns (fast) of the top's mean after the tree (estimate); sign-off port skew 0.105 ns, clock pin slew 76 ps | records 25, 27 |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
 | Reader latency | at most 7 cycles | 6 for all 25,424 data reads of two runs | `tests/latency/run.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
@@ -40,10 +43,10 @@ commit bbcd68f (flow) and its sign-off run recorded in `runs/signoff.csv`.
 | Top's own cells | about 12,000 | 30,483 (5,052 flops) | `make synth-top` |
 | Partition utilisation | 52% at RTL freeze | 46.2% of the usable area after scan, port buffers and repair at placement | `make check-floorplan` |
 | Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `runs/pnr_floorplan.rst` |
-| Routing | no overflow, no violation | partition: overflow 0, router violations 0, antenna 0; top: global route overflows | records 22, 23 |
-| Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check at 49.1 mW (workload); top not run | `signoff run` |
-| Manufacturability report | three zeros | partition: trunk wire off Metal4/Metal5 2,678.55 um (not met), padding 0, reserved tracks 0 | `scripts/manufacturability.tcl` |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks passed; top: not run on a layout (rows in `signoff/pending`) | `signoff run --record` |
+| Routing | no overflow, no violation | partition: overflow 0, router violations 0, antenna 0; top: overflow 0, router violations 0, but sign-off finds 1 short and 8 antenna nets | records 22, 26, 27 |
+| Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check at 49.1 mW (workload); top 0.20% at 241.5 mW | `signoff run` |
+| Manufacturability report | three zeros | trunk wire off Metal4/Metal5: partition 2,678.55 um, top 2,223.07 um (not met); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl` |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks passed; top: 17 checks pass, slack, electrical, routing and antenna open, DRC not run, LVS see `signoff/pending` | `signoff run --record`, record 27 |
 
 ## Status
 
@@ -60,19 +63,34 @@ Closed in this state of the repository:
 - the partition signed off: SIGNOFF PASS with every check of the command, DRC and LVS
   included, on its routed database and GDS; no padding violation and no shape on a reserved
   Metal5 track;
-- own checks: manufacturability report, flat timing, scan shift simulation (the partition's four
-  chains pass on its signed-off netlist), reader latency check, each seen to fail on a bad
-  input; their results are in `runs/own_checks.csv`;
+- the top placed, clocked and routed: each partition fed by a branch of its own, balanced to the
+  top's registers at both corners (27 to 46 hold buffers after the tree, where there were
+  1,535), global route overflow 0, detailed route 0 router violations, GDS with the partitions'
+  layouts; sign-off passes equivalence, RTL, structure, crossings, placement, macros, grid,
+  power, IR, corners, parasitics, clocks, SDC, constraints, exceptions and levels on it;
+- own checks: manufacturability report, flat timing, scan shift simulation, reader latency
+  check, each seen to fail on a bad input; their results are in `runs/own_checks.csv`;
 - CI: lock, design, bench, mutants and coverage at both levels, four-state check, the partition
   through placement with the floorplan and scan check, early constraint checks (about 18
   minutes in a clean clone).
 
 Open:
-- the top: global routing overflows at the mouth of the P0/P1 channel, where the link inputs'
-  port buffers and 1,535 hold buffers stand (record 23), so the top has no routed database, GDS,
-  sign-off run, flat timing or top-level scan run on final netlists;
-- the partition's clock trunk wire off Metal4 and Metal5 (2,678.55 um), drawn by the detailed
-  router for pin access and short jogs;
+- the top's ECO: its full reroute stalled on one thread after eight iterations (69 violations)
+  and was stopped, so the top's figures come from the routed database before it (record 27),
+  written out and streamed by hand with the flow's own final script and stream command;
+  setup -0.204 ns on 7 endpoints, slew and capacitance on 16 pins, one short on TopMetal1 and
+  8 antenna nets stay open, and the top's DRC was not run;
+- the ECO buffers only the first over-loaded pin of an SRAM (it skips a driver it has handled),
+  so five more ``A_DOUT`` pins of the output buffer stay over 64 fF at 1.2 x RC;
+- the three fixes of record 27 (branch nets named apart from their buffers, the partition LEF
+  given whole to the GDS merge) are committed but the top has not been built with them yet;
+  sign-off ran on the database with its nets renamed by a one-off script;
+- ``core_clk`` and ``hclk`` enter 0.48 um apart on the north edge since the fabric pins moved to
+  the notch;
+- the top's detailed routing is limited to 20 iterations (``flow/imarx/setup.tcl``); the route of
+  record 26 ended in 5;
+- clock trunk wire off Metal4 and Metal5, drawn by the detailed router for pin access and
+  short jogs: partition 2,678.55 um, top 2,223.07 um;
 - the flow's own antenna loop after detailed routing can move diodes that are already routed
   (`flow/common/droute.tcl`); the ECO stage has the fix, and this build has no open;
 - ENGINES below 8 is not built, and the parameter has no effect;
@@ -82,8 +100,8 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at commit 82d1fb1, its last change. The routed partition and the top's clock
-tree are built from it, and the sign-off runs, the coverage and the review table have called
+The RTL is frozen at commit 82d1fb1, its last change. The routed partition and the routed top
+are built from it, and the sign-off runs, the coverage and the review table have called
 for no further change. A later RTL change needs a reason from a report, a review or a failing
 test.
 
