@@ -83,8 +83,8 @@ to 31                                       5,489.28 um                   0.48 u
 AHB-Lite ports, ``irq``, ``core_rst_n``,    west edge of the notch        Metal3, every other track
 ``hresetn``, ``scan_en``, ``test_mode``,    (x = 2,640.48 um), from
 ``scan_in``, ``scan_out``                   y = 3,343.94 to 3,454.82 um
-``core_clk``, ``hclk``                      north, at x = 2,214.14 and    Metal4
-                                            2,214.62 um
+``core_clk``, ``hclk``                      north, centred at x =         Metal4
+                                            2,205.60 and 2,224.80 um
 ==========================================  ============================  ================================
 
 Links 4 to 7 and 12 to 15 enter straight across from the partitions' west-edge link pins, and

@@ -1203,7 +1203,7 @@ AHB-Lite, ``irq``, resets, scan             west edge of the notch, every other 
                                             one row centred at y = 3,400 um, beside the AHB
                                             logic and below the context table
 ``core_clk``, ``hclk``                      north edge, above the upper part of T, a Metal4
-                                            pin each
+                                            pin each, 19.2 um apart
 ==========================================  ==================================================
 
 On the north edge the fabric pins' buffers stood above the context table, and their wires

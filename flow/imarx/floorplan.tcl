@@ -258,7 +258,11 @@ foreach name $names {
     }
 }
 place_pin_row $fabric notch [row_start $fabric_pins_y [llength $fabric] 0.84 0.42] 2
-place_pin_row $clocks north [row_start [expr {($upper_x + $notch_x) / 2}] 2 0.96 0.48] 2
+# The two clocks stand 19.2 um apart, each on its own Metal4 track
+set clock_x [expr {0.48 * round(($upper_x + $notch_x) / 2 / 0.48)}]
+foreach name $clocks offset {-9.6 9.6} {
+    place_pin_row [list $name] north [expr {$clock_x + $offset}] 1
+}
 
 # Clock ports stand on Metal4, a trunk layer
 foreach name $clocks {

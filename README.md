@@ -85,8 +85,9 @@ Open:
 - the three fixes of record 27 (branch nets named apart from their buffers, the partition LEF
   given whole to the GDS merge) are committed but the top has not been built with them yet;
   sign-off ran on the database with its nets renamed by a one-off script;
-- ``core_clk`` and ``hclk`` enter 0.48 um apart on the north edge since the fabric pins moved to
-  the notch;
+- ``core_clk`` and ``hclk`` entered 0.48 um apart on the north edge in the routed top of record
+  26, since the fabric pins moved to the notch; the floorplan now sets them 19.2 um apart,
+  which no routed top has yet;
 - the top's detailed routing is limited to 20 iterations (``flow/imarx/setup.tcl``); the route of
   record 26 ended in 5;
 - clock trunk wire off Metal4 and Metal5, drawn by the detailed router for pin access and
