@@ -365,6 +365,10 @@ SRAMs and partitions), IR (0.20% on VSS, at most 1%), corners, parasitics, clock
    routing     1 short on TopMetal1 over the output buffer (net13171, net13225)
    antenna     8 nets (ratio up to 532.79 on cfg_rdata[25], at most 200)
 
+LVS (``--only lvs``, on the GDS streamed again with the partitions in place; 1,030 s) passes 11
+of its 12 items with the partitions and the SRAMs as black boxes; the one miss is the same
+short between ``net13225`` and ``net13171``.
+
 The ECO's own report had flagged the same slew and capacitance pins; it buffers only the first
 over-loaded pin of an SRAM, since it keeps a list of the drivers it has handled, so
 ``A_DOUT[17]``, ``[45]``, ``[48]``, ``[7]`` and ``[47]`` would have stayed over 64 fF at 1.2 x RC

@@ -46,7 +46,7 @@ from the routed database of record 26 (flow of commit a3c3b2e) judged in record 
 | Routing | no overflow, no violation | partition: overflow 0, router violations 0, antenna 0; top: overflow 0, router violations 0, but sign-off finds 1 short and 8 antenna nets | records 22, 26, 27 |
 | Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check at 49.1 mW (workload); top 0.20% at 241.5 mW | `signoff run` |
 | Manufacturability report | three zeros | trunk wire off Metal4/Metal5: partition 2,678.55 um, top 2,223.07 um (not met); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl` |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks passed; top: 17 checks pass, slack, electrical, routing and antenna open, DRC not run, LVS see `signoff/pending` | `signoff run --record`, record 27 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks passed; top: 17 checks pass, slack, electrical, routing, antenna and LVS (the same one short) open, DRC not run | `signoff run --record`, record 27 |
 
 ## Status
 
