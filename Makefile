@@ -324,11 +324,13 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route | $(TOP)/5_groute.odb
 	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/droute.tcl $(call logged,$(TOP)/logs/5_route.log)
 	$(built)
 
-$(TOP)/stamps/eco: $(TOP)/stamps/route $(SDC_TOP) $(TOP_SETUP) flow/common/eco.tcl FORCE
+# The top's ECO keeps the routed wires of the nets that it leaves
+# (flow/imarx/eco.tcl says why)
+$(TOP)/stamps/eco: $(TOP)/stamps/route $(SDC_TOP) $(TOP_SETUP) flow/imarx/eco.tcl FORCE
 	$(call stamp,$(TOP)/5_eco.odb)
 
 $(TOP)/5_eco.odb: $(TOP)/stamps/eco | $(TOP)/5_route.odb
-	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/eco.tcl $(call logged,$(TOP)/logs/5_eco.log)
+	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/imarx/eco.tcl $(call logged,$(TOP)/logs/5_eco.log)
 	$(built)
 
 $(TOP)/stamps/final: $(TOP)/stamps/eco $(SDC_TOP) $(TOP_SETUP) flow/common/final.tcl FORCE

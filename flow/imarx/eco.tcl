@@ -1,0 +1,450 @@
+# ============================================================================
+# eco.tcl
+# Top: slew, capacitance, setup, hold and antenna repair on the routed
+# database, keeping the routed wires of every net that the repair leaves
+# ============================================================================
+# The partition's ECO (flow/common/eco.tcl) takes up every wire and routes
+# the block again.  At the top that reroute stalled: after eight iterations
+# of detailed routing 69 violations were left and it was stopped.  Here only
+# the nets of new and resized cells lose their wires; the others keep them,
+# and the detailed router routes the cut nets around them.  Only new and
+# resized cells move in legalisation.
+
+source flow/imarx/setup.tcl
+
+read_db $out/5_route.odb
+read_level_corners
+set ::clock_tree_built 1
+read_checked_sdc $sdc
+source $kit_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+set_repair_dont_use
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pad_wide_cells
+
+set block [ord::get_db_block]
+
+# Hold margin of the ECO.  Flat timing of both levels reads the input
+# ports' hold up to 0.07 ns worse than the top alone (record 27: the flat
+# mean clock arrival that the port budgets count from includes the
+# partitions' registers, up to 0.09 ns after the top's at the fast corner),
+# so the top keeps 0.08 ns.  Setup is repaired on wires at 1.2 times their
+# extracted RC, which read the worst path of record 27 0.40 ns below
+# sign-off, so it keeps none.
+set eco_hold_margin  0.08
+set eco_setup_margin 0.0
+
+# ----------------------------------------------------------------------------
+# Extraction in a session of its own
+# ----------------------------------------------------------------------------
+# Extraction rewrites the routed wires of the session (it drops the
+# router's patches, and the detailed router then read the jogs to off-grid
+# SRAM pins as non-orthogonal wires, DRT-1010), so the wires are extracted
+# in a session of their own, at nominal RC and scaled by 1.2: sign-off reads
+# the slow corner with about 12% more wire capacitance than this extraction
+# (record 27: setup -0.204 ns there, +0.41 ns on this extraction and
+# -0.606 ns at 1.2 times).  A SPEF written and read back annotates both
+# corners; extraction alone annotates the first.
+proc extract_apart {odb prefix} {
+    global out kit_dir
+    set script $out/${prefix}_extract.tcl
+    set channel [open $script w]
+    puts $channel "# Written by flow/imarx/eco.tcl\nsource flow/imarx/setup.tcl\nread_db $odb"
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel "extract_parasitics -ext_model_file $kit_dir/IHP_rcx_patterns.rules"
+    puts $channel "write_spef $out/${prefix}_nominal.spef"
+    puts $channel "adjust_rc -cc_factor 1.2 -gndc_factor 1.2"
+    puts $channel "write_spef $out/${prefix}_max.spef"
+    close $channel
+    exec openroad -exit -no_init -no_splash $script >@ stdout 2>@ stderr
+}
+
+# Every signal net's pins, with each pin's cell, master, place and
+# orientation: a net whose entry changes in the repair (a new, resized,
+# moved or removed cell, swapped pins) loses its wires and is routed again
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set entry {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entry [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend entry [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $entry]
+    }
+    return $pins
+}
+
+proc instance_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc legalise_only {insts} {
+    set moving [dict create]
+    foreach inst $insts {
+        dict set moving [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# After a repair: new and resized cells are legalised, every net whose pins
+# changed loses its wires, the global router routes the changed nets (it
+# was started incrementally ahead of the repair), and the detailed router
+# routes them among the wires that stay.
+proc route_changes {masters before} {
+    global out
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    puts "ECO cells added or resized: [llength $changed]"
+    if {[llength $changed] > 0} {
+        legalise_only $changed
+        check_placement -verbose
+    }
+    set cut 0
+    dict for {name entry} [net_pins] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr cut
+        }
+    }
+    puts "nets routed again: $cut"
+    global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
+    detailed_route -output_drc $out/5_eco_drc.rpt -or_seed 1 -verbose 1
+    set round 1
+    while {[report_route_result $out/5_eco_drc.rpt] > 0 && $round <= 2} {
+        if {[reroute_violating_nets $out/5_eco_drc.rpt] == 0} {
+            break
+        }
+        detailed_route -output_drc $out/5_eco_drc.rpt -or_seed [expr {$round + 1}] -verbose 1
+        incr round
+    }
+}
+
+# Nets that the router's report still names lose their wires and are routed
+# again, among neighbours that are now fixed, with another seed of the
+# router's ordering each round: the first ECO of the top left one TopMetal1
+# short between two nets over the output buffer after twenty iterations,
+# and the same short again after a round with the same seed.
+proc reroute_violating_nets {drc_file} {
+    set block [ord::get_db_block]
+    set channel [open $drc_file]
+    set text [read $channel]
+    close $channel
+    set names [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        dict set names $name 1
+    }
+    set cut 0
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {"\\" ""} $name]]
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 12 "net $name of $drc_file not found"
+        }
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cut
+        }
+    }
+    puts "nets in violations routed again: $cut"
+    return $cut
+}
+# ----------------------------------------------------------------------------
+# Slew and capacitance at maximum RC
+# ----------------------------------------------------------------------------
+# Sign-off reads the slow corner with about 12% more wire capacitance than
+# this extraction, so the extracted wires are scaled by 1.2 and each
+# violation there is mended: the driver takes the next drive strength of its
+# cell; where there is none (an SRAM, a partition, the largest buffer), an
+# over-loaded output pin gets a buffer beside it that drives its loads, and
+# an input pin with too much slew a buffer beside it from the old net.
+# Each driver pin is mended once, each pin of a macro on its own.
+proc next_drive {master} {
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem strength]} {
+        return ""
+    }
+    foreach larger {2 4 8 16} {
+        if {$larger > $strength && [[ord::get_db] findMaster $stem$larger] ne "NULL"} {
+            return $stem$larger
+        }
+    }
+    return ""
+}
+
+# A buffer beside iterm.  For an output pin, the pin drives the buffer on a
+# new net and the buffer drives the old net; for an input pin, the old net
+# drives the buffer and the buffer drives the pin.
+set eco_buffers 0
+proc buffer_pin {iterm} {
+    global eco_buffers
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_slew_$eco_buffers]
+    set new_net [odb::dbNet_create $block eco_slew_${eco_buffers}_net]
+    incr eco_buffers
+    $iterm disconnect
+    $iterm connect $new_net
+    if {[$iterm isOutputSignal]} {
+        [$buffer findITerm A] connect $new_net
+        [$buffer findITerm X] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# One round over the slew and capacitance violations that the timer reads
+# now; returns the number of driver pins resized or buffered
+proc mend_slew_and_capacitance {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set violations [utl::redirectStringEnd]
+    puts $violations
+    set mended 0
+    set done [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violations] {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        set net [$iterm getNet]
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            # Driven by a port: the pin gets a buffer
+            set key $pin
+        } else {
+            set key "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+        }
+        if {[dict exists $done $key]} {
+            continue
+        }
+        dict set done $key 1
+        set larger ""
+        if {$driver ne "NULL"} {
+            set larger [next_drive [[[$driver getInst] getMaster] getName]]
+        }
+        if {$larger ne ""} {
+            set name [[$driver getInst] getName]
+            if {[dict exists $done inst:$name]} {
+                continue
+            }
+            dict set done inst:$name 1
+            puts "resized $name from [[[$driver getInst] getMaster] getName] to $larger"
+            replace_cell $name $larger
+        } elseif {$driver ne "NULL" && [$iterm isOutputSignal]} {
+            buffer_pin $iterm
+            puts "buffered output $pin"
+        } else {
+            buffer_pin $iterm
+            puts "buffered input $pin"
+        }
+        incr mended
+    }
+    puts "driver pins resized or buffered: $mended"
+    return $mended
+}
+
+# ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds clock nets too.  The tree builder's
+# tree for hclk, whose 104 registers stand within 185 x 128 um, placed no
+# buffer on the H-tree's short upper levels, so its root drove all 16 leaf
+# buffers (sign-off: clkbuf_0_hclk/X fanout 16).  A clock net with more
+# loads than the limit is split: its loads, in order of x, go in groups of
+# at most the limit, each behind a buffer of the driver's cell at the
+# group's centre.  Every load then sits one buffer deeper, so the skew
+# between them stays as it was.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver "NULL"
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] <= $limit} {
+            continue
+        }
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        if {$groups > $limit} {
+            utl::error FLW 13 "[$net getName]: [llength $loads] loads need more than one level of buffers"
+        }
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        set master [[$driver getInst] getMaster]
+        set loads [lsort -integer -index 0 $loads]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set name clkbuf_split_${split}_$group
+            set buffer [odb::dbInst_create $block $master $name]
+            set new_net [odb::dbNet_create $block ${name}_net]
+            $new_net setSigType CLOCK
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                lassign $member x y iterm
+                $iterm disconnect
+                $iterm connect $new_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $new_net
+            $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+        }
+        puts "clock net [$net getName]: [llength $loads] loads split in $groups groups"
+        incr split
+    }
+    return $split
+}
+
+# ----------------------------------------------------------------------------
+# Repair on the extracted routed wires
+# ----------------------------------------------------------------------------
+extract_apart $out/5_route.odb 5_eco_route
+read_spef $out/5_eco_route_nominal.spef
+report_slack_by_corner
+read_spef $out/5_eco_route_max.spef
+report_slack_by_corner
+
+remove_fillers
+set masters [instance_masters]
+set before [net_pins]
+global_route -start_incremental
+
+split_clock_fanout 8
+
+# The flow's extraction reads less capacitance on a flop output than
+# sign-off, so register outputs are held to 250 fF here
+set_max_capacitance 0.25 [get_pins -of_objects [all_registers] -filter "direction == output"]
+mend_slew_and_capacitance
+
+# Setup at 1.2 times RC, then slew and capacitance again, since setup
+# repair resizes loads and adds capacitance to nets that were within their
+# limit; hold at nominal RC, with the scan enable free
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+set round 1
+while {[mend_slew_and_capacitance] > 0 && $round < 3} {
+    incr round
+}
+read_spef $out/5_eco_route_nominal.spef
+unset_case_analysis [get_ports $scan_enable]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_case_analysis 0 [get_ports $scan_enable]
+
+route_changes $masters $before
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance on the new wires
+# ----------------------------------------------------------------------------
+# Nets routed again can come out longer than before: after the first ECO
+# sign-off read place12942/X at 628.7 fF of 600 at the slow corner, on a
+# net that met its limit at 1.2 times RC before the ECO.  The routed result
+# is extracted again, apart, and mended until nothing is over at 1.2 times
+# RC, up to two rounds.
+set round 1
+while {$round <= 2} {
+    write_db $out/5_eco_check.odb
+    extract_apart $out/5_eco_check.odb 5_eco_check
+    read_spef $out/5_eco_check_max.spef
+    set masters [instance_masters]
+    set before [net_pins]
+    global_route -start_incremental
+    if {[mend_slew_and_capacitance] == 0} {
+        global_route -end_incremental
+        break
+    }
+    route_changes $masters $before
+    incr round
+}
+file delete $out/5_eco_check.odb
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Only the diodes of the round move
+set round 1
+while {[check_antennas] && $round <= 4} {
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] 1
+    }
+    repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $placed [$inst getName]]} {
+            lappend diodes $inst
+        }
+    }
+    legalise_only $diodes
+    detailed_route -output_drc $out/5_eco_drc.rpt -or_seed 1 -verbose 1
+    incr round
+}
+place_fill
+check_antennas -verbose
+report_route_result $out/5_eco_drc.rpt
+global_connect
+check_supplies {VDD VSS}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+# Written ahead of extraction, which rewrites the wires
+write_db $out/5_eco.odb
+extract_parasitics -ext_model_file $kit_dir/IHP_rcx_patterns.rules
+write_spef $out/5_eco_after.spef
+read_spef $out/5_eco_after.spef
+report_slack_by_corner
+report_check_types -max_slew -max_capacitance -violators
