@@ -110,7 +110,19 @@ if {$view eq "lef"} {
 # ----------------------------------------------------------------------------
 # One corner a session, since a session with several corners gives every
 # view the slow clock-to-output.  No input has a driving cell, since
-# write_timing_model would count it into every arc.
+# write_timing_model counts it into every arc: the SDC's set_driving_cell
+# lines are skipped while it is read.  set_drive 0 after them, as before,
+# left the driving cell on the clock port, and every output arc of the
+# fast view came out 0.085 ns longer (rd_data[8]: 1.186 ns, 1.101 without
+# the driving cell), so the top read hold on the partitions' outputs that
+# much better than flat timing of both levels did (record 30).
+proc read_sdc_without_drivers {sdc} {
+    rename ::set_driving_cell ::set_driving_cell_kept
+    proc ::set_driving_cell {args} {}
+    read_sdc $sdc
+    rename ::set_driving_cell {}
+    rename ::set_driving_cell_kept ::set_driving_cell
+}
 read_kit_libs $view $macros
 if {$source eq "ideal"} {
     # The clock is ideal, as at the top's placement: the arcs are timed from
@@ -119,8 +131,7 @@ if {$source eq "ideal"} {
     # the top would subtract from every input's required time, so those two
     # arcs are removed.
     read_db $out/3_dplace.odb
-    read_sdc $sdc
-    set_drive 0 [all_inputs]
+    read_sdc_without_drivers $sdc
     source $kit_dir/setRC.tcl
     estimate_parasitics -placement
     foreach clock [all_clocks] {
@@ -133,9 +144,8 @@ if {$source eq "ideal"} {
 } else {
     read_db $out/final.odb
     set ::clock_tree_built 1
-    read_sdc $sdc
+    read_sdc_without_drivers $sdc
     set_propagated_clock [all_clocks]
-    set_drive 0 [all_inputs]
     read_spef $out/final.spef
     set lib $views/imarx_partition_$view.lib
     set name imarx_partition_$view
