@@ -103,9 +103,10 @@ $table setPlacementStatus FIRM
 # ----------------------------------------------------------------------------
 # Rows
 # ----------------------------------------------------------------------------
-# Partitions keep a halo of four sites only, because the channels and the
-# edge margins hold the top's repeaters.
-cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+# Partitions keep a halo of four sites only (five across, for the n-well
+# spacing; setup.tcl), because the channels and the edge margins hold the
+# top's repeaters.
+cut_rows -halo_width_x $partition_halo_x -halo_width_y $partition_halo
 
 # A rail on the die's edge would stand half outside it and pdngen drops it,
 # so the rows on the south edge go, and the row under the notch ends at the

@@ -63,6 +63,11 @@ set channel_max       40.0
 set upper_width       850.0
 set strip_height      80.64
 set partition_halo    1.92
+# Beside a partition's west and east edges the top's rows stop five sites
+# away: at four, the top's n-wells stood 1.44 um from the partition's, and
+# the kit's deck wants 1.8 um of p-well between n-wells of different nets
+# (NW.b1, 1,980 markers along those edges in the top's first DRC run).
+set partition_halo_x  2.40
 set macro_halo        10.08
 
 # Upper part of T, from south to north: output stage and capture registers
