@@ -1182,7 +1182,9 @@ between the output buffer and the table held about 0.1 mm2. Most of the logic wa
 north of the table, and 431 nets crossed the table's row.
 
 The channels are P0/P1 (38.64 um), P2/P3 (39.84 um) and P0 to T (38.64 um). Partitions keep a
-halo of 1.92 um, because the channels and margins hold the top's repeaters. The top's pins are
+halo of 1.92 um above and below and 2.40 um beside them, because the channels and margins hold
+the top's repeaters; beside them the halo keeps 1.8 um of p-well between the top's n-wells and
+the partitions' (the kit's rule NW.b1). The top's pins are
 placed as listed below.
 
 ==========================================  ==================================================
