@@ -358,10 +358,41 @@ report_slack_by_corner
 read_spef $out/5_eco_route_max.spef
 report_slack_by_corner
 
+# Every net with a diode of the route stage loses its wires and is routed
+# globally and in detail again: the route stage's antenna rounds legalise
+# every diode, the routed ones too, and one moved off its wire (record 31:
+# ANTENNA_130/A on net11914 left open, which sign-off's routing check
+# found).  Each diode's pin is taken off its net and put back, which marks
+# the net for the incremental global route.
+proc reroute_diode_nets {} {
+    global diode_master
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $diode_master} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $net
+            if {![dict exists $nets [$net getName]] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set nets [$net getName] 1
+        }
+    }
+    puts "nets with diodes routed again: [dict size $nets]"
+}
+
 remove_fillers
 set masters [instance_masters]
 set before [net_pins]
 global_route -start_incremental
+reroute_diode_nets
 
 split_clock_fanout 8
 
