@@ -59,6 +59,8 @@ proc extract_apart {odb prefix} {
     puts $channel "write_spef $out/${prefix}_nominal.spef"
     puts $channel "adjust_rc -cc_factor 1.2 -gndc_factor 1.2"
     puts $channel "write_spef $out/${prefix}_max.spef"
+    puts $channel "adjust_rc -cc_factor [expr {1.3 / 1.2}] -gndc_factor [expr {1.3 / 1.2}]"
+    puts $channel "write_spef $out/${prefix}_mend.spef"
     close $channel
     exec openroad -exit -no_init -no_splash $script >@ stdout 2>@ stderr
 }
@@ -189,7 +191,7 @@ proc reroute_violating_nets {drc_file} {
 # Slew and capacitance at maximum RC
 # ----------------------------------------------------------------------------
 # Sign-off reads the slow corner with about 12% more wire capacitance than
-# this extraction, so the extracted wires are scaled by 1.2 and each
+# this extraction, so the extracted wires are scaled by 1.3 (see below) and each
 # violation there is mended: the driver takes the next drive strength of its
 # cell; where there is none (an SRAM, a partition, the largest buffer), an
 # over-loaded output pin gets a buffer beside it that drives its loads, and
@@ -396,16 +398,22 @@ reroute_diode_nets
 
 split_clock_fanout 8
 
-# The flow's extraction reads less capacitance on a flop output than
-# sign-off, so register outputs are held to 250 fF here
+# Slew and capacitance are mended on wires at 1.3 times their extracted
+# RC: at 1.2 times, place12934/X stayed under its 600 fF, and sign-off read
+# 610.3 fF at the slow corner (record 32).  The flow's extraction also
+# reads less capacitance on a flop output than sign-off, so register
+# outputs are held to 250 fF here.
 set_max_capacitance 0.25 [get_pins -of_objects [all_registers] -filter "direction == output"]
+read_spef $out/5_eco_route_mend.spef
 mend_slew_and_capacitance
 
 # Setup at 1.2 times RC, then slew and capacitance again, since setup
 # repair resizes loads and adds capacitance to nets that were within their
 # limit; hold at nominal RC, with the scan enable free
+read_spef $out/5_eco_route_max.spef
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+read_spef $out/5_eco_route_mend.spef
 set round 1
 while {[mend_slew_and_capacitance] > 0 && $round < 3} {
     incr round
@@ -423,13 +431,13 @@ route_changes $masters $before
 # Nets routed again can come out longer than before: after the first ECO
 # sign-off read place12942/X at 628.7 fF of 600 at the slow corner, on a
 # net that met its limit at 1.2 times RC before the ECO.  The routed result
-# is extracted again, apart, and mended until nothing is over at 1.2 times
-# RC, up to two rounds.
+# is extracted again, apart, and mended until nothing is over at 1.3 times
+# RC, up to three rounds.
 set round 1
-while {$round <= 2} {
+while {$round <= 3} {
     write_db $out/5_eco_check.odb
     extract_apart $out/5_eco_check.odb 5_eco_check
-    read_spef $out/5_eco_check_max.spef
+    read_spef $out/5_eco_check_mend.spef
     set masters [instance_masters]
     set before [net_pins]
     global_route -start_incremental
