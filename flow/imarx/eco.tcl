@@ -59,7 +59,8 @@ proc extract_apart {odb prefix} {
     puts $channel "write_spef $out/${prefix}_nominal.spef"
     puts $channel "adjust_rc -cc_factor 1.2 -gndc_factor 1.2"
     puts $channel "write_spef $out/${prefix}_max.spef"
-    puts $channel "adjust_rc -cc_factor [expr {1.3 / 1.2}] -gndc_factor [expr {1.3 / 1.2}]"
+    # adjust_rc scales the extracted values, not the last scaled ones
+    puts $channel "adjust_rc -cc_factor 1.3 -gndc_factor 1.3"
     puts $channel "write_spef $out/${prefix}_mend.spef"
     close $channel
     exec openroad -exit -no_init -no_splash $script >@ stdout 2>@ stderr
