@@ -17,10 +17,11 @@ slow and fast corners. Runs 1 to 10 come from placement parasitics with ideal cl
 and 14 from placement parasitics with the built tree, runs 12, 13 and 16 from the flow's
 extraction (nominal RC), and runs 17 and 18 from global-route parasitics after repair, so none
 is a sign-off figure. Run 19 is from the flow's extraction after detailed routing, and run 20
-is sign-off's own (extracted, every corner), with the short that sign-off found as its DRC. The overflow is the total of a global
+is sign-off's own (extracted, every corner), with the short that sign-off found as its DRC;
+runs 21 to 23 are sign-off's own too, with the router's count as their DRC. The overflow is the total of a global
 route, and DRC the router's own count. Area is the standard-cell area of the netlist before
 scan, from ``synth_stat.txt``. The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and
-those of runs 11 to 20 in ``pnr_route.rst``, under the section given.
+those of runs 11 to 23 in ``pnr_route.rst``, under the section given.
 
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 Run  Level            Netlist and floorplan                           Stage        WNS (ns)  TNS (ns)  Hold   Overflow  DRC  Cells (um2)  Record
@@ -45,6 +46,8 @@ Run  Level            Netlist and floorplan                           Stage     
 18   imarx            partition branches, no obstruction-aware        global rt    +0.22     0.00      +0.08  0         n/r  504,640      25
 19   imarx            ties at SRAM pins, fabric pins on the notch     routed       +0.41     0.00      +0.06  0         0    504,640      26
 20   imarx            run 19 before its ECO, sign-off (no DRC)        sign-off     -0.20     -0.79     +0.04  0         1    504,640      27
+21   imarx            clocks apart, ECO of its own                    sign-off     +0.32     0.00      +0.07  0         1    504,640      28-30
+22   imarx            views without driving cells, rows 2.40 um off   sign-off     +0.36     0.00      +0.02  0         0    504,640      31
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts

@@ -394,3 +394,157 @@ The hold miss is ``scan_in[17]`` to the top's first chain flop, an input-port pa
 mean arrival that the port budgets count from includes the partitions' 21,704 registers, which
 stand up to 0.09 ns after the top's own at the fast corner, so the reference moves later than
 in the top's own timing. Paths across the partitions' boundary keep +0.057 ns of hold.
+
+28. Top rebuilt with the fixes of record 27
+===========================================
+
+The top was built again from its placement with the fixes of record 27 in the flow (clock
+branch nets named apart from their buffers, the partition LEF given whole to the GDS merge)
+and ``core_clk`` and ``hclk`` 19.2 um apart on the north edge (flow of commit 2efa701 up to
+routing). Clock tree: the partitions' registers within +0.043 ns
+(slow) and +0.078 ns (fast) of the top's mean after repair, 67 hold buffers after the tree;
+setup +0.49 ns and hold +0.09 ns on placement parasitics. Global route: overflow 0,
+3,877,048 um, setup -0.60 ns before repair and +0.08 ns after, hold +0.06 ns (global-route
+parasitics), 65 and 3 diodes with 384 jumpers. Detailed route: 26,158 violations after the
+first iteration, 348 after the fourth and 0 after the fifth; three antenna rounds (69, 7 and
+1 nets, 90, 8 and 1 diodes) each routed again to 0, and no antenna violation left by the
+router's check; 3,097,863 um and 326,328 vias, 32 minutes on 8 threads.
+
+Extracted apart (the ECO's first step), the routed database reads setup +0.43 ns and hold
++0.02 ns at nominal RC, and setup -0.59 ns (TNS -4.79 ns) at 1.2 times RC.
+
+29. Top ECO on the routed database
+==================================
+
+The partition's ECO takes up every signal wire and routes the block again. At the top that
+reroute stalled (record 27), so the top now has an ECO of its own (``flow/imarx/eco.tcl``) that
+keeps the routed wires of every net that its repair leaves. Faults met on the way and their
+fixes, each in the stage:
+
+- Extraction in the ECO's own session rewrote the routed wires, and the detailed router then
+  stopped on them (DRT-1010, non-orthogonal wires at the jogs to the SRAMs' off-grid pins).
+  The ECO extracts in a session of its own and reads the SPEFs back.
+- Only nets of new and resized cells lost their wires at first, which leaves the nets whose
+  pins setup repair swaps, or whose buffers it removes, wired to the old pins. Every net whose
+  pins, cells, masters, places or orientations differ after the repair now loses its wires.
+- Sign-off after the first such ECO (``--only logic,layout,timing,levels``) read
+  slack, antenna and routing clean, and two electrical misses: ``clkbuf_0_hclk/X`` drove 16
+  loads (at most 8; the tree builder placed no buffer on the short upper levels of the H-tree
+  for hclk's 104 registers, which stand within 185 x 128 um), and ``place12942/X`` 628.7 fF of
+  600 at the slow corner, on a net whose load setup repair had resized. A clock net with more
+  loads than the limit is now split behind buffers of its driver's cell, and slew and
+  capacitance are mended again after setup repair and on the routed result, extracted apart.
+
+The ECO of commit 378850f (16 minutes on 8 threads): 19 driver pins mended at
+1.2 times RC (14 resized, the output buffer's ``A_DOUT[0]``, ``[9]``, ``[14]``, ``[17]`` and ``[45]``
+buffered one by one), the hclk root split in two groups of 8, 6 buffers for fanout, 45 setup
+endpoints repaired at 1.2 times RC (8 resized, 3 pin swaps), 6 hold buffers at a margin of
+0.08 ns; 41 cells added or resized and 105 nets routed again. The detailed router left one
+short on TopMetal1 (``u_group_reader.capture[28]`` with ``u_output_buffer.sram_read_data[17]``
+at 2,030.02, 2,164.70 um, over the output buffer) after 20 iterations, and again after each of
+two rounds that took both nets up and routed them with router seeds 2 and 3. The same two nets
+routed clean with seed 2 from the database of the run before, in a session of its own. The
+check on the routed result found nothing over at 1.2 times RC; one antenna round mended one
+net. Flow extraction after the ECO: setup +0.80 ns and hold +0.08 ns at nominal RC.
+
+30. Sign-off of the top after its ECO
+=====================================
+
+Whole sign-off run of the database of record 29 (``signoff run signoff/imarx.toml --record
+-j 12``, signoff 1.6d). Passed: lock, design, bench, coverage, gatesim, size, equivalence,
+structure, crossings, placement, macros, grid, routing, antenna, power, parasitics, slack
+(setup +0.318 ns, hold +0.073 ns), electrical, corners, clocks, SDC, constrained and
+exceptions, and RTL, IR, mutants and LVS (12 of 12 items) after them. The top's rows of
+``signoff/pending`` were taken out before the run: a partial run of the same database
+(``--only electrical,slack,antenna,routing``) had found nothing under those four, and the
+LVS, DRC and record rows went with them for this run to judge. The router's TopMetal1 short
+of record 29 is not a short in sign-off's routing check, nor in LVS.
+
+DRC: of the deck's nine parts, eight ended (the longest in 6,563 s); the latch-up part (LU.c,
+LU.c1) was still running after two hours at this landing, so the DRC check, and levels and
+record after it, had not ended. A DRC run of the database before it (the ECO's first
+version, ``--only drc``, stopped once six of its parts had ended) found the same two kinds of
+marker as the whole run:
+
+- NW.b1, 1,980 markers: 1.44 um of p-well between the top's n-wells and the partitions' along
+  the partitions' west and east edges (x = 1,752, 2,009 and 3,760 um), where the deck wants
+  1.8 um between n-wells of different nets. The top's rows stopped four sites (1.92 um) from a
+  partition, and each cell's n-well reaches 0.24 um past it. The top's rows now stop five sites
+  (2.40 um) from a partition's west and east edges (commit 1f218e4).
+- M4.d, one marker (minimum Metal4 area) at 3,762.14 to 3,762.34, 1,867.17 to 1,867.74 um,
+  inside ``u_partition3`` 0.86 um from its west edge, where the top has no shape of its own;
+  the partition's own DRC has none. Not understood yet.
+
+Own checks on the same database (``scripts/signoff.sh --own``, ``runs/own_checks.csv``): scan
+shift through all 21 chains, four-state and reader latency pass; the manufacturability report
+reads 3,337.62 um of clock trunk wire off Metal4 and Metal5 on the top (275 segments), no
+padding violation and no shape on a reserved Metal5 track; flat timing of both levels' netlists
+with sign-off's SPEFs:
+
+::
+
+   corner mode    setup WNS    setup TNS   hold WNS     hold TNS  boundary setup  boundary hold
+   slow   func        0.318        0.000     -0.021       -0.021           4.060         -0.021
+   slow   shift       9.763        0.000     -0.021       -0.021          24.570         -0.021
+   fast   func        4.762        0.000     -0.036       -0.167           5.610         -0.036
+   fast   shift      10.959        0.000     -0.036       -0.167          27.815         -0.036
+
+Setup now passes flat. The hold misses are paths from the partitions' outputs into the top's
+registers, such as ``u_partition2/rd_data[8]`` to ``u_group_reader.capture[8]``: +0.091 ns in
+sign-off's top timing, where the partition is its timing view, and -0.036 ns flat. The view's
+arc from ``core_clk`` to ``rd_data[8]`` held 0.085 ns that the partition does not have: the
+view session read the partition's SDC, whose ``set_driving_cell`` gives the clock port a
+``sg13g2_buf_4``, and ``set_drive 0`` after it did not take that cell away, so
+``write_timing_model`` counted it into every arc (1.186 ns at the fastest input slew; 1.101 ns
+from the same session with the driving cells skipped). The top's hold repair therefore saw
+0.085 ns more hold on every partition output than the layout has. The other 0.042 ns of the
+difference is not explained yet (the fast view comes from the flow's nominal extraction, and
+sign-off's fast corner from 0.88 times its capacitance). The view script now skips
+the SDC's driving cells (commit 6dbd2dd); the partition's views and the top are built again
+with it in record 31.
+
+31. Partition views and top built again with the fixes of record 30
+===================================================================
+
+Flow of commit bd1b9c4: the partition's timing views written with the SDC's driving cells
+skipped (the partition's own layout unchanged), and the top built again from its floorplan with
+its rows 2.40 um from the partitions' west and east edges. Built in a second checkout with its
+own build folder, beside the sign-off run of record 30.
+
+- Partition: the whole sign-off run on the new views passes (SIGNOFF PASS, 27 checks, setup
+  +1.716 ns, hold +0.018 ns as before; lock was not applicable in that checkout and passed in a
+  run of its own, ``--only lock``).
+- Clock tree: the partitions' registers within +0.055 ns (slow) and +0.083 ns (fast) of the
+  top's mean after repair, 62 hold buffers; setup +0.62 ns, hold +0.09 ns on placement
+  parasitics. hclk's tree came out with four loads on its root, so nothing was split.
+- Global route: overflow 0, 3,888,360 um; setup -0.18 ns before repair and +0.21 ns after,
+  hold +0.04 ns, 51 hold buffers (global-route parasitics); 56 diodes and 332 jumpers.
+- Detailed route: 25,734 violations after the first iteration and 0 after the sixth; three
+  antenna rounds (87, 16 and 16 nets; 115, 30 and 27 diodes) each routed again to 0, and 10
+  nets over the antenna ratio left for the ECO; 3,098,220 um and 327,894 vias.
+- ECO: extracted apart, setup +0.39 ns and hold +0.05 ns at nominal RC, -0.49 ns (TNS
+  -2.64 ns) at 1.2 times; 17 driver pins mended (the output buffer's ``A_DOUT[10]``, ``[13]``
+  and ``[44]`` buffered), 13 buffers for fanout, 9 setup endpoints repaired (3 resized, 1 pin
+  swap), 9 hold buffers; 42 cells added or resized and 98 nets routed again, 0 router
+  violations (no short this time); the check on the routed result mended 4 more cells (6 nets
+  routed again); one antenna round took the 13 nets left to 0. Flow extraction after it:
+  setup +0.86 ns, hold +0.09 ns at nominal RC.
+
+Whole sign-off run of this database (``signoff run signoff/imarx.toml --record -j 10``, in the
+second checkout): lock, design, bench, coverage, gatesim, size, equivalence, structure,
+crossings, placement, macros, grid, antenna, power, RTL, IR, corners, slack (setup +0.364 ns,
+hold +0.025 ns), clocks, electrical, SDC, constrained, exceptions and mutants pass. Routing,
+parasitics and LVS fail on one open: ``ANTENNA_130/A`` on Metal1 does not reach ``net11914``
+(LVS: the net in two pieces). The diode came from the route stage's antenna rounds, which
+legalise every diode, the routed ones too; one of them moved off its wire. The top's ECO now
+routes every net with a diode again (commit 6dec0e9). The run's DRC had not ended at this
+landing (it started its deck parts 26 minutes after the run, and the longest part of record
+30's took 109 minutes).
+
+Own checks on it (``scripts/signoff.sh --own`` in the second checkout): flat timing setup
++0.364 ns; hold +0.241 ns (slow) and +0.016 ns (fast) on paths across the partitions'
+boundary, where record 30 had -0.036 ns; hold -0.063 ns (fast) on ``scan_in[17]`` into the
+top's first chain flop, an input-port path, whose budget counts from the flat mean clock
+arrival, which the partitions' registers (up to 0.083 ns after the top's at the fast corner)
+move later than in the top's own timing; the open net is partly unannotated, which the check
+counts as a failure.

@@ -19,23 +19,29 @@ the register bank.
 ![Top level after detailed routing, the partitions' clock branches highlighted](runs/top_route.png)
 
 The design is **not signed off**. The partition (`imarx_partition`) is routed to GDS with its
-hand-off views and passes the whole sign-off run (SIGNOFF PASS). The top is routed with no
-router violation and streamed to GDS; sign-off on it, before its ECO and without DRC, leaves
-setup (-0.204 ns), slew and capacitance, one short and 8 antenna nets open (section "Status").
+hand-off views and passes the whole sign-off run (SIGNOFF PASS), on the views of the current
+flow too. The top is routed, repaired by an ECO of its own and streamed to GDS with the
+partitions in it. In its whole sign-off run (record 30) every check that ended passes but
+DRC, which finds the top's n-wells too close to the partitions' (NW.b1) and one small Metal4
+shape inside a partition; DRC's latch-up part had not ended after two hours at this landing.
+The rows now stand further off, and the top built with that and with rewritten partition
+views is judged in records 31 and 32 (section "Status").
 
 ## Targets and results
 
 The targets of the specification are listed against the measured figures below. Each figure
-names the run that made it: runs 1 to 20 are in `runs/README.rst`, records 18 to 27 in
+names the run that made it: runs 1 to 23 are in `runs/README.rst`, records 18 to 32 in
 `runs/pnr_route.rst`, and sign-off runs are under `build/signoff/`. Partition figures come from
-commit bbcd68f (flow) and its sign-off run recorded in `runs/signoff.csv`. Top figures come
-from the routed database of record 26 (flow of commit a3c3b2e) judged in record 27.
+commit bbcd68f (flow; its layout is unchanged since) and its sign-off runs, the last on the
+views of commit bd1b9c4. Top figures come from the whole sign-off run of record 30 (flow of
+commit 378850f), unless a row names record 31 or 32; that run had not recorded its figures
+in `runs/signoff.csv` at this landing.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.716 ns, hold +0.018 ns, both modes, every corner (sign-off, extracted) | record 24, `signoff run` |
-| Core clock, top | as above | routed, before its ECO: setup -0.204 ns (7 endpoints), hold +0.035 ns (sign-off, extracted, partitions by their timing views); flat across both levels the same setup, hold +0.096 ns at the slow corner | records 26, 27, `scripts/flat_timing.sh` |
-| Clock balance, top | registers at ports within 0.5 ns of the mean | partitions' registers within +0.06 ns (slow) and +0.09 ns (fast) of the top's mean after the tree (estimate); sign-off port skew 0.105 ns, clock pin slew 76 ps | records 25, 27 |
+| Core clock, top | as above | setup +0.318 ns, hold +0.073 ns (sign-off, extracted, partitions by their timing views); flat across both levels setup +0.318 ns, hold -0.036 ns on partition outputs into the top, since the views held 0.085 ns too much; record 32: see there | records 30, 32, `scripts/flat_timing.sh` |
+| Clock balance, top | registers at ports within 0.5 ns of the mean | partitions' registers within +0.043 ns (slow) and +0.078 ns (fast) of the top's mean after the tree (estimate); sign-off clocks check passes (port skew and clock pin slew within their limits) | records 28, 30 |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
 | Reader latency | at most 7 cycles | 6 for all 25,424 data reads of two runs | `tests/latency/run.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
@@ -43,10 +49,10 @@ from the routed database of record 26 (flow of commit a3c3b2e) judged in record 
 | Top's own cells | about 12,000 | 30,483 (5,052 flops) | `make synth-top` |
 | Partition utilisation | 52% at RTL freeze | 46.2% of the usable area after scan, port buffers and repair at placement | `make check-floorplan` |
 | Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `runs/pnr_floorplan.rst` |
-| Routing | no overflow, no violation | partition: overflow 0, router violations 0, antenna 0; top: overflow 0, router violations 0, but sign-off finds 1 short and 8 antenna nets | records 22, 26, 27 |
-| Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check at 49.1 mW (workload); top 0.20% at 241.5 mW | `signoff run` |
-| Manufacturability report | three zeros | trunk wire off Metal4/Metal5: partition 2,678.55 um, top 2,223.07 um (not met); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl` |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks passed; top: 17 checks pass, slack, electrical, routing, antenna and LVS (the same one short) open, DRC not run | `signoff run --record`, record 27 |
+| Routing | no overflow, no violation | partition: overflow 0, router violations 0, antenna 0; top: overflow 0, router violations 1 (a TopMetal1 short that sign-off's routing check does not find), sign-off routing and antenna checks pass | records 22, 28 to 30 |
+| Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check at 49.1 mW (workload); top passes it in record 30 (its figure not recorded yet; record 27: 0.20% at 241.5 mW) | `signoff run`, records 27, 30 |
+| Manufacturability report | three zeros | trunk wire off Metal4/Metal5: partition 2,678.55 um, top 3,337.62 um (not met); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl`, record 30 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: every check that ended passes but DRC (1,980 NW.b1 markers, fixed in the floorplan since, and one M4.d marker inside a partition; the latch-up part of DRC, levels and record not ended) | `signoff run --record`, records 30 to 32 |
 
 ## Status
 
@@ -63,11 +69,15 @@ Closed in this state of the repository:
 - the partition signed off: SIGNOFF PASS with every check of the command, DRC and LVS
   included, on its routed database and GDS; no padding violation and no shape on a reserved
   Metal5 track;
-- the top placed, clocked and routed: each partition fed by a branch of its own, balanced to the
-  top's registers at both corners (27 to 46 hold buffers after the tree, where there were
-  1,535), global route overflow 0, detailed route 0 router violations, GDS with the partitions'
-  layouts; sign-off passes equivalence, RTL, structure, crossings, placement, macros, grid,
-  power, IR, corners, parasitics, clocks, SDC, constraints, exceptions and levels on it;
+- the top placed, clocked, routed and repaired: each partition fed by a clock branch of its own,
+  balanced to the top's registers at both corners, global route overflow 0, detailed route 0
+  router violations, an ECO of its own that keeps the routed wires of the nets it leaves
+  (`flow/imarx/eco.tcl`), GDS with the partitions' layouts; in the whole sign-off run of
+  record 30 every check that ended passed but DRC: lock, design, bench, coverage, mutants,
+  gate-level simulation, equivalence, RTL, structure, crossings, placement, macros, grid,
+  routing, antenna, power, IR, LVS, corners, parasitics, slack, clocks, electrical, SDC,
+  constraints and exceptions (DRC's latch-up part, and the levels and record checks after
+  it, had not ended at this landing);
 - own checks: manufacturability report, flat timing, scan shift simulation, reader latency
   check, each seen to fail on a bad input; their results are in `runs/own_checks.csv`;
 - CI: lock, design, bench, mutants and coverage at both levels, four-state check, the partition
@@ -75,25 +85,31 @@ Closed in this state of the repository:
   minutes in a clean clone).
 
 Open:
-- the top's ECO: its full reroute stalled on one thread after eight iterations (69 violations)
-  and was stopped, so the top's figures come from the routed database before it (record 27),
-  written out and streamed by hand with the flow's own final script and stream command;
-  setup -0.204 ns on 7 endpoints, slew and capacitance on 16 pins, one short on TopMetal1 and
-  8 antenna nets stay open, and the top's DRC was not run;
-- the ECO buffers only the first over-loaded pin of an SRAM (it skips a driver it has handled),
-  so five more ``A_DOUT`` pins of the output buffer stay over 64 fF at 1.2 x RC;
-- the three fixes of record 27 (branch nets named apart from their buffers, the partition LEF
-  given whole to the GDS merge) are committed but the top has not been built with them yet;
-  sign-off ran on the database with its nets renamed by a one-off script;
-- ``core_clk`` and ``hclk`` entered 0.48 um apart on the north edge in the routed top of record
-  26, since the fabric pins moved to the notch; the floorplan now sets them 19.2 um apart,
-  which no routed top has yet;
-- the top's detailed routing is limited to 20 iterations (``flow/imarx/setup.tcl``); the route of
-  record 26 ended in 5;
+- the top's DRC: 1,980 NW.b1 markers in record 30, where the top's rows stood four sites from
+  the partitions' west and east edges (1.44 um of p-well between n-wells, 1.8 wanted); the
+  rows now stand five sites off (commit 1f218e4), and the whole run of the top built so
+  (record 31) had not ended its DRC at this landing; one M4.d marker, a 0.2 x 0.57 um Metal4
+  rectangle inside ``u_partition3`` near its west edge, is not understood;
+- flat timing of both levels: hold -0.036 ns (fast) on paths from the partitions' outputs into
+  the top's registers in record 30, since the partitions' timing views counted the clock
+  port's driving cell (0.085 ns) into every arc; the views are now written without it (commit
+  6dbd2dd) and those paths keep +0.016 ns flat in record 31; input ports such as
+  ``scan_in[17]`` keep -0.063 ns flat there, because the flat mean clock arrival that the port
+  budgets count from includes the partitions' registers, up to 0.083 ns after the top's at the
+  fast corner;
+- the route stage's antenna rounds legalise every diode, routed ones too, and one moved off its
+  wire in record 31 (an open that sign-off's routing check and LVS found); the top's ECO now
+  routes every net with a diode again (commit 6dec0e9), and the partition keeps the flaw in
+  `flow/common/droute.tcl` (its own layout has no open);
+- the partition's ECO (`flow/common/eco.tcl`) buffers only the first over-loaded pin of an SRAM
+  and takes up every wire when it adds a cell, which stalled at the top; the partition's
+  sign-off passes with it, and the top has an ECO of its own;
+- the top's detailed router leaves one TopMetal1 short over the output buffer in record 29
+  that sign-off's routing check and LVS do not find; the TopMetal1 tracks are made at 2.28 um,
+  under the layer's pitch of 3.28 um;
+- the top's detailed routing is limited to 20 iterations (``flow/imarx/setup.tcl``);
 - clock trunk wire off Metal4 and Metal5, drawn by the detailed router for pin access and
-  short jogs: partition 2,678.55 um, top 2,223.07 um;
-- the flow's own antenna loop after detailed routing can move diodes that are already routed
-  (`flow/common/droute.tcl`); the ECO stage has the fix, and this build has no open;
+  short jogs: partition 2,678.55 um, top 3,337.62 um (record 30);
 - ENGINES below 8 is not built, and the parameter has no effect;
 - both levels are larger than the plan because the synthesised area is 44% above the plan's
   estimate, and the top's own logic is 2.5 times its planned cell count;
