@@ -48,6 +48,7 @@ Run  Level            Netlist and floorplan                           Stage     
 20   imarx            run 19 before its ECO, sign-off (no DRC)        sign-off     -0.20     -0.79     +0.04  0         1    504,640      27
 21   imarx            clocks apart, ECO of its own                    sign-off     +0.32     0.00      +0.07  0         1    504,640      28-30
 22   imarx            views without driving cells, rows 2.40 um off   sign-off     +0.36     0.00      +0.02  0         0    504,640      31
+23   imarx            ECO routes diode nets again, mends at 1.3 x RC  sign-off     +0.34     0.00      +0.02  0         0    504,640      32
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts

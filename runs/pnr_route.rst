@@ -548,3 +548,34 @@ top's first chain flop, an input-port path, whose budget counts from the flat me
 arrival, which the partitions' registers (up to 0.083 ns after the top's at the fast corner)
 move later than in the top's own timing; the open net is partly unannotated, which the check
 counts as a failure.
+
+32. Top ECO with diode nets routed again
+========================================
+
+Flow of commit 33768ee, from record 31's routed database (a third checkout): the ECO first
+takes up and routes again every net with a diode (136), and mends slew and capacitance at 1.3
+times the extracted RC. An intermediate build of commit 3ba1461, whose partial sign-off run
+found ``place12934/X`` at 610.3 fF of 600 (slow corner), showed why 1.3 was needed; its 1.3
+times SPEF came out at 1.08 times, since ``adjust_rc`` scales the extracted values and not the
+last scaled ones, and that build was stopped and made again.
+
+ECO (37 minutes on 8 threads, beside two sign-off runs): 26 driver pins mended at 1.3 times
+RC (the output buffer's ``A_DOUT[10]``, ``[13]``, ``[14]`` and ``[44]`` buffered), 13 buffers for
+fanout, 9 setup endpoints repaired at 1.2 times RC (3 resized, 1 pin swap), 9 hold buffers; 51
+cells added or resized and 118 nets routed again with 0 router violations; the checks of the
+routed result mended 6, 2 and 1 more cells; the 136 rerouted diode nets needed four antenna
+rounds (20, 6, 2 and 1 nets; 31, 11, 3 and 1 diodes) to reach 0. Flow extraction after it:
+setup +0.85 ns, hold +0.09 ns at nominal RC; 0 router violations.
+
+Sign-off of this database without DRC (``signoff run signoff/imarx.toml --only
+logic,layout,timing,levels,lvs -j 8``, in the third checkout): size, equivalence, structure,
+crossings, placement, grid, antenna, parasitics, electrical (``place12934/X`` now within its
+limit), slack (setup +0.345 ns, hold +0.024 ns), corners, macros, constrained, clocks,
+exceptions, SDC and power pass; ROUTING32. DRC was not run on it.
+
+Own checks on it (``scripts/signoff.sh --own`` in the third checkout): flat timing setup
++0.345 ns; hold +0.064 ns at the slow corner and +0.018 ns (fast) across the partitions'
+boundary, and -0.061 ns at the fast corner on ``scan_in[17]`` into the top's first chain flop
+(the input-port offset of record 31); the manufacturability report reads 3,511.47 um of clock
+trunk wire off Metal4 and Metal5 on the top (328 segments), no padding violation and no shape
+on a reserved Metal5 track; OWN32.
