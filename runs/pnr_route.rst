@@ -461,7 +461,7 @@ LVS, DRC and record rows went with them for this run to judge. The router's TopM
 of record 29 is not a short in sign-off's routing check, nor in LVS.
 
 DRC: of the deck's nine parts, eight ended (the longest in 6,563 s); the latch-up part (LU.c,
-LU.c1) was still running after two hours at this landing, so the DRC check, and levels and
+LU.c1) was still running after three hours at this landing, so the DRC check, and levels and
 record after it, had not ended. A DRC run of the database before it (the ECO's first
 version, ``--only drc``, stopped once six of its parts had ended) found the same two kinds of
 marker as the whole run:
@@ -571,11 +571,15 @@ Sign-off of this database without DRC (``signoff run signoff/imarx.toml --only
 logic,layout,timing,levels,lvs -j 8``, in the third checkout): size, equivalence, structure,
 crossings, placement, grid, antenna, parasitics, electrical (``place12934/X`` now within its
 limit), slack (setup +0.345 ns, hold +0.024 ns), corners, macros, constrained, clocks,
-exceptions, SDC and power pass; ROUTING32. DRC was not run on it.
+exceptions, SDC and power pass, and routing (6 of 6 items: the open of record 31 is gone, and
+no short), RTL and IR (drop 0.229% on VSS, 0.136% on VDD, at most 1%) after them, then LVS
+(12 of 12 items) and levels: 22 checks passed, the run PARTIAL since it left out the function
+group and DRC. Power 241.47 mW (workload, typical). DRC was not run on it.
 
 Own checks on it (``scripts/signoff.sh --own`` in the third checkout): flat timing setup
 +0.345 ns; hold +0.064 ns at the slow corner and +0.018 ns (fast) across the partitions'
 boundary, and -0.061 ns at the fast corner on ``scan_in[17]`` into the top's first chain flop
 (the input-port offset of record 31); the manufacturability report reads 3,511.47 um of clock
 trunk wire off Metal4 and Metal5 on the top (328 segments), no padding violation and no shape
-on a reserved Metal5 track; OWN32.
+on a reserved Metal5 track; scan shift through all 21 chains, four-state and reader latency
+pass.

@@ -23,9 +23,11 @@ hand-off views and passes the whole sign-off run (SIGNOFF PASS), on the views of
 flow too. The top is routed, repaired by an ECO of its own and streamed to GDS with the
 partitions in it. In its whole sign-off run (record 30) every check that ended passes but
 DRC, which finds the top's n-wells too close to the partitions' (NW.b1) and one small Metal4
-shape inside a partition; DRC's latch-up part had not ended after two hours at this landing.
+shape inside a partition; DRC's latch-up part had not ended after three hours at this landing.
 The rows now stand further off, and the top built with that and with rewritten partition
-views is judged in records 31 and 32 (section "Status").
+views is judged in records 31 and 32: with the top's ECO as it now stands, every check that
+record 32's run left in passes, LVS and routing included; DRC was not run on it (section
+"Status").
 
 ## Targets and results
 
@@ -40,7 +42,7 @@ in `runs/signoff.csv` at this landing.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.716 ns, hold +0.018 ns, both modes, every corner (sign-off, extracted) | record 24, `signoff run` |
-| Core clock, top | as above | setup +0.318 ns, hold +0.073 ns (sign-off, extracted, partitions by their timing views); flat across both levels setup +0.318 ns, hold -0.036 ns on partition outputs into the top, since the views held 0.085 ns too much; record 32: see there | records 30, 32, `scripts/flat_timing.sh` |
+| Core clock, top | as above | setup +0.318 ns, hold +0.073 ns (sign-off, extracted, partitions by their timing views); flat across both levels setup +0.318 ns, hold -0.036 ns on partition outputs into the top, since the views held 0.085 ns too much; record 32 (current flow): setup +0.345 ns, hold +0.024 ns, flat hold +0.018 ns across the boundary and -0.061 ns on the input port `scan_in[17]` (fast) | records 30, 32, `scripts/flat_timing.sh` |
 | Clock balance, top | registers at ports within 0.5 ns of the mean | partitions' registers within +0.043 ns (slow) and +0.078 ns (fast) of the top's mean after the tree (estimate); sign-off clocks check passes (port skew and clock pin slew within their limits) | records 28, 30 |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
 | Reader latency | at most 7 cycles | 6 for all 25,424 data reads of two runs | `tests/latency/run.sh` |
@@ -50,9 +52,9 @@ in `runs/signoff.csv` at this landing.
 | Partition utilisation | 52% at RTL freeze | 46.2% of the usable area after scan, port buffers and repair at placement | `make check-floorplan` |
 | Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `runs/pnr_floorplan.rst` |
 | Routing | no overflow, no violation | partition: overflow 0, router violations 0, antenna 0; top: overflow 0, router violations 1 (a TopMetal1 short that sign-off's routing check does not find), sign-off routing and antenna checks pass | records 22, 28 to 30 |
-| Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check at 49.1 mW (workload); top passes it in record 30 (its figure not recorded yet; record 27: 0.20% at 241.5 mW) | `signoff run`, records 27, 30 |
-| Manufacturability report | three zeros | trunk wire off Metal4/Metal5: partition 2,678.55 um, top 3,337.62 um (not met); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl`, record 30 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: every check that ended passes but DRC (1,980 NW.b1 markers, fixed in the floorplan since, and one M4.d marker inside a partition; the latch-up part of DRC, levels and record not ended) | `signoff run --record`, records 30 to 32 |
+| Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check at 49.1 mW (workload); top 0.229% (VSS) at 241.47 mW | `signoff run`, record 32 |
+| Manufacturability report | three zeros | trunk wire off Metal4/Metal5: partition 2,678.55 um, top 3,511.47 um (not met); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl`, record 32 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top, record 30: every check that ended passes but DRC (1,980 NW.b1 markers, fixed in the floorplan since, and one M4.d marker inside a partition; the latch-up part of DRC, levels and record not ended); top, record 32 (current flow, run without DRC and the function group): all 22 checks run pass, LVS and routing included | `signoff run --record`, records 30 to 32 |
 
 ## Status
 
@@ -77,7 +79,9 @@ Closed in this state of the repository:
   gate-level simulation, equivalence, RTL, structure, crossings, placement, macros, grid,
   routing, antenna, power, IR, LVS, corners, parasitics, slack, clocks, electrical, SDC,
   constraints and exceptions (DRC's latch-up part, and the levels and record checks after
-  it, had not ended at this landing);
+  it, had not ended at this landing); the top of the current flow (record 32) passes all 22
+  checks of a run without DRC and the function group, LVS, routing, IR (0.229%) and timing
+  (setup +0.345 ns, hold +0.024 ns) among them;
 - own checks: manufacturability report, flat timing, scan shift simulation, reader latency
   check, each seen to fail on a bad input; their results are in `runs/own_checks.csv`;
 - CI: lock, design, bench, mutants and coverage at both levels, four-state check, the partition
@@ -93,14 +97,14 @@ Open:
 - flat timing of both levels: hold -0.036 ns (fast) on paths from the partitions' outputs into
   the top's registers in record 30, since the partitions' timing views counted the clock
   port's driving cell (0.085 ns) into every arc; the views are now written without it (commit
-  6dbd2dd) and those paths keep +0.016 ns flat in record 31; input ports such as
-  ``scan_in[17]`` keep -0.063 ns flat there, because the flat mean clock arrival that the port
+  6dbd2dd) and those paths keep +0.016 ns flat in record 31 and +0.018 ns in record 32;
+  input ports such as ``scan_in[17]`` keep -0.063 and -0.061 ns flat there, because the flat mean clock arrival that the port
   budgets count from includes the partitions' registers, up to 0.083 ns after the top's at the
   fast corner;
 - the route stage's antenna rounds legalise every diode, routed ones too, and one moved off its
   wire in record 31 (an open that sign-off's routing check and LVS found); the top's ECO now
-  routes every net with a diode again (commit 6dec0e9), and the partition keeps the flaw in
-  `flow/common/droute.tcl` (its own layout has no open);
+  routes every net with a diode again (commit 6dec0e9; record 32's routing check passes), and
+  the partition keeps the flaw in `flow/common/droute.tcl` (its own layout has no open);
 - the partition's ECO (`flow/common/eco.tcl`) buffers only the first over-loaded pin of an SRAM
   and takes up every wire when it adds a cell, which stalled at the top; the partition's
   sign-off passes with it, and the top has an ECO of its own;
@@ -109,7 +113,7 @@ Open:
   under the layer's pitch of 3.28 um;
 - the top's detailed routing is limited to 20 iterations (``flow/imarx/setup.tcl``);
 - clock trunk wire off Metal4 and Metal5, drawn by the detailed router for pin access and
-  short jogs: partition 2,678.55 um, top 3,337.62 um (record 30);
+  short jogs: partition 2,678.55 um, top 3,511.47 um (record 32);
 - ENGINES below 8 is not built, and the parameter has no effect;
 - both levels are larger than the plan because the synthesised area is 44% above the plan's
   estimate, and the top's own logic is 2.5 times its planned cell count;
