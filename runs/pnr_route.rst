@@ -436,10 +436,10 @@ fixes, each in the stage:
   capacitance are mended again after setup repair and on the routed result, extracted apart.
 
 The ECO of commit 378850f (16 minutes on 8 threads): 19 driver pins mended at
-1.2 times RC (14 resized, the output buffer's ``A_DOUT[0]``, ``[9]``, ``[14]``, ``[17]`` and ``[45]``
-buffered one by one), the hclk root split in two groups of 8, 6 buffers for fanout, 45 setup
-endpoints repaired at 1.2 times RC (8 resized, 3 pin swaps), 6 hold buffers at a margin of
-0.08 ns; 41 cells added or resized and 105 nets routed again. The detailed router left one
+1.2 times RC (14 resized, the output buffer's ``A_DOUT[0]``, ``[9]``, ``[14]``, ``[17]`` and
+``[45]`` buffered one by one), the hclk root split in two groups of 8, 6 buffers for fanout,
+45 setup endpoints repaired at 1.2 times RC (8 resized, 3 pin swaps), 6 hold buffers at a
+margin of 0.08 ns; 41 cells added or resized and 105 nets routed again. The detailed router left one
 short on TopMetal1 (``u_group_reader.capture[28]`` with ``u_output_buffer.sram_read_data[17]``
 at 2,030.02, 2,164.70 um, over the output buffer) after 20 iterations, and again after each of
 two rounds that took both nets up and routed them with router seeds 2 and 3. The same two nets
@@ -461,10 +461,10 @@ LVS, DRC and record rows went with them for this run to judge. The router's TopM
 of record 29 is not a short in sign-off's routing check, nor in LVS.
 
 DRC: of the deck's nine parts, eight ended (the longest in 6,563 s); the latch-up part (LU.c,
-LU.c1) was still running after three hours at this landing, so the DRC check, and levels and
-record after it, had not ended. A DRC run of the database before it (the ECO's first
-version, ``--only drc``, stopped once six of its parts had ended) found the same two kinds of
-marker as the whole run:
+LU.c1) was still running after three hours, and the run was stopped for this landing, so the
+DRC check, and levels and record after it, did not end. A DRC run of the database before it
+(the ECO's first version, ``--only drc``, stopped once six of its parts had ended) found the
+same two kinds of marker as the whole run:
 
 - NW.b1, 1,980 markers: 1.44 um of p-well between the top's n-wells and the partitions' along
   the partitions' west and east edges (x = 1,752, 2,009 and 3,760 um), where the deck wants
@@ -537,9 +537,8 @@ hold +0.025 ns), clocks, electrical, SDC, constrained, exceptions and mutants pa
 parasitics and LVS fail on one open: ``ANTENNA_130/A`` on Metal1 does not reach ``net11914``
 (LVS: the net in two pieces). The diode came from the route stage's antenna rounds, which
 legalise every diode, the routed ones too; one of them moved off its wire. The top's ECO now
-routes every net with a diode again (commit 6dec0e9). The run's DRC had not ended at this
-landing (it started its deck parts 26 minutes after the run, and the longest part of record
-30's took 109 minutes).
+routes every net with a diode again (commit 6dec0e9). The run was stopped in its DRC for this
+landing, 86 minutes into its deck parts (record 30's latch-up part ran over three hours).
 
 Own checks on it (``scripts/signoff.sh --own`` in the second checkout): flat timing setup
 +0.364 ns; hold +0.241 ns (slow) and +0.016 ns (fast) on paths across the partitions'

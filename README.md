@@ -23,7 +23,8 @@ hand-off views and passes the whole sign-off run (SIGNOFF PASS), on the views of
 flow too. The top is routed, repaired by an ECO of its own and streamed to GDS with the
 partitions in it. In its whole sign-off run (record 30) every check that ended passes but
 DRC, which finds the top's n-wells too close to the partitions' (NW.b1) and one small Metal4
-shape inside a partition; DRC's latch-up part had not ended after three hours at this landing.
+shape inside a partition; DRC's latch-up part was still running after three hours and was
+stopped for this landing.
 The rows now stand further off, and the top built with that and with rewritten partition
 views is judged in records 31 and 32: with the top's ECO as it now stands, every check that
 record 32's run left in passes, LVS and routing included; DRC was not run on it (section
@@ -54,7 +55,7 @@ in `runs/signoff.csv` at this landing.
 | Routing | no overflow, no violation | partition: overflow 0, router violations 0, antenna 0; top: overflow 0, router violations 1 (a TopMetal1 short that sign-off's routing check does not find), sign-off routing and antenna checks pass | records 22, 28 to 30 |
 | Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check at 49.1 mW (workload); top 0.229% (VSS) at 241.47 mW | `signoff run`, record 32 |
 | Manufacturability report | three zeros | trunk wire off Metal4/Metal5: partition 2,678.55 um, top 3,511.47 um (not met); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl`, record 32 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top, record 30: every check that ended passes but DRC (1,980 NW.b1 markers, fixed in the floorplan since, and one M4.d marker inside a partition; the latch-up part of DRC, levels and record not ended); top, record 32 (current flow, run without DRC and the function group): all 22 checks run pass, LVS and routing included | `signoff run --record`, records 30 to 32 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top, record 30: every check that ended passes but DRC (1,980 NW.b1 markers, fixed in the floorplan since, and one M4.d marker inside a partition; the run stopped for this landing in DRC's latch-up part, before levels and record); top, record 32 (current flow, run without DRC and the function group): all 22 checks run pass, LVS and routing included | `signoff run --record`, records 30 to 32 |
 
 ## Status
 
@@ -79,9 +80,9 @@ Closed in this state of the repository:
   gate-level simulation, equivalence, RTL, structure, crossings, placement, macros, grid,
   routing, antenna, power, IR, LVS, corners, parasitics, slack, clocks, electrical, SDC,
   constraints and exceptions (DRC's latch-up part, and the levels and record checks after
-  it, had not ended at this landing); the top of the current flow (record 32) passes all 22
-  checks of a run without DRC and the function group, LVS, routing, IR (0.229%) and timing
-  (setup +0.345 ns, hold +0.024 ns) among them;
+  it, did not end: the run was stopped for this landing); the top of the current flow
+  (record 32) passes all 22 checks of a run without DRC and the function group, LVS,
+  routing, IR (0.229%) and timing (setup +0.345 ns, hold +0.024 ns) among them;
 - own checks: manufacturability report, flat timing, scan shift simulation, reader latency
   check, each seen to fail on a bad input; their results are in `runs/own_checks.csv`;
 - CI: lock, design, bench, mutants and coverage at both levels, four-state check, the partition
@@ -92,15 +93,15 @@ Open:
 - the top's DRC: 1,980 NW.b1 markers in record 30, where the top's rows stood four sites from
   the partitions' west and east edges (1.44 um of p-well between n-wells, 1.8 wanted); the
   rows now stand five sites off (commit 1f218e4), and the whole run of the top built so
-  (record 31) had not ended its DRC at this landing; one M4.d marker, a 0.2 x 0.57 um Metal4
+  (record 31) was stopped in its DRC for this landing; one M4.d marker, a 0.2 x 0.57 um Metal4
   rectangle inside ``u_partition3`` near its west edge, is not understood;
 - flat timing of both levels: hold -0.036 ns (fast) on paths from the partitions' outputs into
   the top's registers in record 30, since the partitions' timing views counted the clock
   port's driving cell (0.085 ns) into every arc; the views are now written without it (commit
   6dbd2dd) and those paths keep +0.016 ns flat in record 31 and +0.018 ns in record 32;
-  input ports such as ``scan_in[17]`` keep -0.063 and -0.061 ns flat there, because the flat mean clock arrival that the port
-  budgets count from includes the partitions' registers, up to 0.083 ns after the top's at the
-  fast corner;
+  input ports such as ``scan_in[17]`` keep -0.063 and -0.061 ns flat there, because the flat
+  mean clock arrival that the port budgets count from includes the partitions' registers, up
+  to 0.083 ns after the top's at the fast corner;
 - the route stage's antenna rounds legalise every diode, routed ones too, and one moved off its
   wire in record 31 (an open that sign-off's routing check and LVS found); the top's ECO now
   routes every net with a diode again (commit 6dec0e9; record 32's routing check passes), and
