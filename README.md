@@ -37,8 +37,8 @@ names the run that made it: runs 1 to 23 are in `runs/README.rst`, records 18 to
 `runs/pnr_route.rst`, and sign-off runs are under `build/signoff/`. Partition figures come from
 commit bbcd68f (flow; its layout is unchanged since) and its sign-off runs, the last on the
 views of commit bd1b9c4. Top figures come from the whole sign-off run of record 30 (flow of
-commit 378850f), unless a row names record 31 or 32; that run had not recorded its figures
-in `runs/signoff.csv` at this landing.
+commit 378850f), unless a row names record 31 or 32; that run was stopped for this landing
+before it recorded its figures in `runs/signoff.csv`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
