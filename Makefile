@@ -326,7 +326,7 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route | $(TOP)/5_groute.odb
 
 # The top's ECO keeps the routed wires of the nets that it leaves
 # (flow/imarx/eco.tcl says why)
-$(TOP)/stamps/eco: $(TOP)/stamps/route $(SDC_TOP) $(TOP_SETUP) flow/imarx/eco.tcl FORCE
+$(TOP)/stamps/eco: $(TOP)/stamps/route $(SDC_TOP) $(TOP_SETUP) flow/imarx/eco.tcl flow/imarx/trunk.tcl FORCE
 	$(call stamp,$(TOP)/5_eco.odb)
 
 $(TOP)/5_eco.odb: $(TOP)/stamps/eco | $(TOP)/5_route.odb

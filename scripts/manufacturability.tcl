@@ -134,6 +134,7 @@ proc clock_trunk_wire {ports {skip_unrouted 0}} {
     set stub_length 0
     set unrouted 0
     set shown 0
+    set ::trunk_off_by_layer [dict create]
     dict for {net trunk} [clock_network $ports] {
         if {!$trunk} {
             continue
@@ -183,6 +184,7 @@ proc clock_trunk_wire {ports {skip_unrouted 0}} {
             } else {
                 incr off_count
                 incr off_length $length
+                dict incr ::trunk_off_by_layer $name $length
                 if {[incr shown] <= $::report_limit} {
                     puts [format "trunk wire off layer: %s %s (%.2f %.2f) (%.2f %.2f)" [$net getName] \
                         $name [um $xl] [um $yl] [um $xh] [um $yh]]
@@ -453,6 +455,9 @@ proc check_manufacturability {design} {
     puts [format "%-40s %d" "wide cells examined" $wide_cells]
     puts [format "%-40s %d" "reserved tracks examined" $tracks]
     puts [format "%-40s %d" "Metal5 shapes examined" $metal5_shapes]
+    foreach layer [lsort [dict keys $::trunk_off_by_layer]] {
+        puts [format "%-40s %.2f um" "  of it on $layer" [um [dict get $::trunk_off_by_layer $layer]]]
+    }
     puts [format "%-40s %.2f um (%d segments)" "clock trunk wire off Metal4 and Metal5" $off_length $off_count]
     puts [format "%-40s %d" "padding violations" $padding]
     puts [format "%-40s %d" "shapes on reserved Metal5 tracks" [expr {$reserved + $misplaced}]]

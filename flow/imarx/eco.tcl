@@ -11,6 +11,7 @@
 # resized cells move in legalisation.
 
 source flow/imarx/setup.tcl
+source flow/imarx/trunk.tcl
 
 read_db $out/5_route.odb
 read_level_corners
@@ -37,6 +38,36 @@ set block [ord::get_db_block]
 # sign-off, so it keeps none.
 set eco_hold_margin  0.08
 set eco_setup_margin 0.0
+
+# The core clock's inputs are repaired for hold as if they changed
+# 0.25 ns before the mean clock arrival, not at it.  Flat timing of both
+# levels counts the port budgets from a mean arrival that includes the
+# partitions' registers, 0.085 ns before the top's own at the fast corner
+# (1.749 against 1.834 ns in record 32), and this ECO's extraction and
+# nominal RC read hold more kindly than sign-off's fast corner (worst hold
+# +0.09 ns here against +0.024 ns there in record 32).  Record 32 (no
+# budget of its own): scan_in[17] -0.061 ns flat; record 33 (0.15 ns):
+# scan_in[16] into cfg_rdata_q[1][6] -0.003 ns flat.  The SDC's budget of
+# 0.0 ns is set again once hold is repaired.
+set eco_input_hold_budget -0.25
+
+# Clock trunk nets from these ports are routed again on Metal4 and Metal5
+# once, with the repair's first changes
+set trunk_clock_ports {core_clk hclk}
+set trunk_guides_done 0
+
+proc hold_inputs_early {budget} {
+    if {![info exists ::core_outside]} {
+        utl::error FLW 12 "the SDC left no core_outside for the input ports' budget"
+    }
+    set names {link_data[*] link_valid[*] cell_ready}
+    for {set chain 0} {$chain < 20} {incr chain} {
+        lappend names "scan_in\[$chain\]"
+    }
+    set ports [get_ports $names]
+    set_input_delay {*}$::core_outside -min $budget $ports
+    puts "core_clk inputs' hold budget: $budget ns on [llength $ports] ports"
+}
 
 # ----------------------------------------------------------------------------
 # Extraction in a session of its own
@@ -146,6 +177,12 @@ proc route_changes {masters before} {
     }
     puts "nets routed again: $cut"
     global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
+    # The clock trunk nets are taken onto Metal4 and Metal5 with the first
+    # changes (flow/imarx/trunk.tcl)
+    if {!$::trunk_guides_done} {
+        trunk_guides_on_layers $::trunk_clock_ports
+        set ::trunk_guides_done 1
+    }
     detailed_route -output_drc $out/5_eco_drc.rpt -or_seed 1 -verbose 1
     set round 1
     while {[report_route_result $out/5_eco_drc.rpt] > 0 && $round <= 2} {
@@ -421,7 +458,9 @@ while {[mend_slew_and_capacitance] > 0 && $round < 3} {
 }
 read_spef $out/5_eco_route_nominal.spef
 unset_case_analysis [get_ports $scan_enable]
+hold_inputs_early $eco_input_hold_budget
 repair_timing -hold -hold_margin $eco_hold_margin
+hold_inputs_early 0.0
 set_case_analysis 0 [get_ports $scan_enable]
 
 route_changes $masters $before
