@@ -582,3 +582,66 @@ boundary, and -0.061 ns at the fast corner on ``scan_in[17]`` into the top's fir
 trunk wire off Metal4 and Metal5 on the top (328 segments), no padding violation and no shape
 on a reserved Metal5 track; scan shift through all 21 chains, four-state and reader latency
 pass.
+
+33. Top ECO with an input hold budget of its own
+=================================================
+
+Flow of record 32 with one change in ``flow/imarx/eco.tcl``: the hold repair reads the core
+clock's inputs (``link_data``, ``link_valid``, ``cell_ready`` and ``scan_in[0]`` to ``[19]``)
+as changing 0.15 ns before the mean clock arrival, and sets the SDC's budget of 0.0 ns again
+after it. In record 32 the flat timing of both levels failed hold by 0.061 ns on ``scan_in[17]``,
+an input-port path whose budget counts from the flat mean arrival: that mean includes the
+partitions' registers and stood at 1.749 ns at the fast corner, 0.085 ns before the top's own
+(1.834 ns, the reference pin ``cfg_addr_q[1]`` of sign-off's fast report). ECO from record 31's
+routed database (a fourth checkout, 8 threads, 23 minutes): 69 hold buffers (9 before), 111
+cells added or resized, 238 nets routed again, 0 router violations, 39 diodes in the antenna
+rounds; flow extraction after it: setup +0.88 ns, hold +0.08 ns at nominal RC.
+
+Sign-off of this database without DRC and the function group (``signoff run signoff/imarx.toml
+--only logic,layout,timing,levels,lvs -j 6``): 21 checks pass, setup +0.376 ns, hold +0.083 ns
+(+0.024 ns in record 32), LVS 12 of 12, routing, antenna, IR. Levels failed in that run because
+the partition's run had not yet been copied into the checkout's ``build/signoff``; it passed in
+a run of its own (``--only levels``) once it was there.
+
+Flat timing (``scripts/flat_timing.sh`` on that run): setup +0.376 ns; hold +0.071 ns (slow)
+and -0.003 ns (fast), the fast miss on ``scan_in[16]`` into ``cfg_rdata_q[1][6]``, whose input
+buffer ``input13305`` (``sg13g2_buf_4``) drives 253 fF; across the partitions' boundary +0.302 ns
+(slow) and +0.086 ns (fast). The budget went to 0.25 ns for record 34.
+
+The clock trunk wire of this database, read per net (a probe outside the flow on its final
+database): 3,520 um off Metal4 and Metal5 on 167 of 353 trunk nets, 765 um on Metal2, 1,813 um
+on Metal3 and 942 um on TopMetal1. Its guides held boxes off Metal4 and Metal5 outside the
+gcells of their pins on 14 nets (93 boxes). The two of them read in a fresh global route of the
+tree's placement (``clknet_6_0_0`` and ``clknet_7_32_0`` of ``core_clk_regs``) came out on
+Metal4 and Metal5 there. Trials on this database outside the flow: guides of those 14 nets
+moved to Metal4 and Metal5 and the nets routed again, 0 router violations, 2,336 um left; with
+every trunk net whose wire left those layers outside its cells routed again too (167 nets), 0
+router violations and 2,061 um left: 858 um on TopMetal1, where four nets of the register tree
+(``clknet_7_8_0``, ``clknet_6_5_0``, ``clknet_6_16_0``, ``clknet_7_32_0``) cross the output
+buffer's SRAM (784 um wide, Metal4 blocked over it) from buffers on its two sides, and 1,203 um
+on Metal2 and Metal3 next to pins. That step is ``flow/imarx/trunk.tcl``, which the ECO now
+runs with its first changes.
+
+34. Top ECO with the trunk step and a hold budget of 0.25 ns
+=============================================================
+
+Flow of commit 43009f5, from record 31's routed database (fourth checkout, 8 threads, 37
+minutes): 26 driver pins mended at 1.3 times RC, 13 buffers for fanout, 9 setup endpoints
+repaired at 1.2 times RC, 159 hold buffers with the core clock's inputs read 0.25 ns early
+(69 at 0.15 ns in record 33, 9 without a budget of their own in record 32); 201 cells added or
+resized and 418 nets routed again. With them, the trunk step gave 14 nets guides on Metal4 and
+Metal5 (93 boxes moved) and routed 167 trunk nets again; 0 router violations. The checks of
+the routed result mended 6 and 2 more cells; four antenna rounds (16, 2, 2 and 1 nets; 34, 3,
+2 and 2 diodes) reached 0. Flow extraction after it: setup +0.85 ns, hold +0.05 ns at nominal
+RC.
+
+The manufacturability report on its final database: 2,034.90 um of clock trunk wire off Metal4
+and Metal5 in 257 segments (3,511.47 um in record 32), 319.14 um of it on Metal2, 857.28 um on
+Metal3 and 858.48 um on TopMetal1; pin access inside cell boxes 538.76 um in 270 segments, not
+counted; padding violations 0; shapes on reserved Metal5 tracks 0. The TopMetal1 wire is that
+of the four register-tree nets over the output buffer's SRAM (record 33).
+
+Flat timing (``scripts/flat_timing.sh``, on the parasitics of a first sign-off run of this
+database that was stopped to leave the extra DRC rules out): PASS in all four runs, setup
++0.346 ns; hold +0.206 ns (slow) and +0.045 ns (fast); across the partitions' boundary
++0.282 ns (slow) and +0.066 ns (fast). The input-port miss of records 32 and 33 is gone.
