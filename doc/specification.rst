@@ -1351,28 +1351,40 @@ memory in 15 ways and checks that each count moves by the expected amount.
   database. At the top, a partition placed off the 1.68 um period, or with a height off it,
   counts once.
 
-The figures of the routed partition (``runs/pnr_route.rst``, record 24), as given by the
-manufacturability report on its final database, are listed below.
+The figures of the routed partition (``runs/pnr_route.rst``, record 24) and of the routed top
+(record 34), as given by the manufacturability report on their final databases, are listed
+below.
 
-==================================================  ===============================  ======
-Figure                                              Value                            Result
-==================================================  ===============================  ======
-trunk nets examined                                 488                              .
-pin access of trunk nets, not counted               756.65 um in 416 segments        .
-clock trunk wire off Metal4 and Metal5              2,678.55 um in 652 segments      fail
-padding violations                                  0                                pass
-shapes on reserved Metal5 tracks                    0                                pass
-==================================================  ===============================  ======
+==================================================  ============================  ============================  ======
+Figure                                              Partition                     Top                           Result
+==================================================  ============================  ============================  ======
+trunk nets examined                                 488                           353                           .
+pin access of trunk nets, not counted               756.65 um in 416 segments     538.76 um in 270 segments     .
+clock trunk wire off Metal4 and Metal5              2,678.55 um in 652 segments   2,034.90 um in 257 segments   fail
+padding violations                                  0                             0                             pass
+shapes on reserved Metal5 tracks                    0                             0                             pass
+==================================================  ============================  ============================  ======
 
-The trunk wire figure is not met. The global route keeps trunk nets on Metal4 and Metal5 except
-in the 7.2 um routing cells that hold their pins, and the detailed router then draws Metal2 and
-Metal3 pin access and short jogs across those cells. Of the 652 segments, 476 (1,360.84 um) lie
-within one row height of a cell on the net. The 25 clock nets that drive both flops and
-buffers count as leaf nets, so they are not in the figure. Meeting the rule needs trunk pin
-access that stays inside the cell boxes, or a rule that admits pin access across the pin's
-routing cell. The report applies the rule as stated. The top is not routed (record 23), so
-its figures are not available. On its database after clock tree synthesis the report finds no
-padding violation and no shape on a reserved track.
+The trunk wire figure is not met at either level. The global route keeps trunk nets on Metal4
+and Metal5 except in the 7.2 um routing cells that hold their pins, where its guides reach down
+to Metal1, and the detailed router then draws Metal2 and Metal3 pin access and short jogs across
+those cells. In the partition all of the figure is of that kind: 1,117.90 um on Metal2 and
+1,560.66 um on Metal3 over 313 nets, none over 56 um on one net. The 25 clock nets that drive
+both flops and buffers count as leaf nets, so they are not in the figure.
+
+At the top, the ECO (``flow/imarx/eco.tcl``) also runs ``flow/imarx/trunk.tcl`` with its first
+changes. Trunk nets whose guides leave Metal4 and Metal5 outside their pins' cells get those
+boxes moved to Metal4 (vertical) or Metal5 (horizontal). Those nets, and every trunk net whose
+wire leaves the two layers outside its cells' boxes, are then routed again. Without that step
+the top had 3,520 um off the two layers (record 33: 765 um on Metal2, 1,813 um on Metal3,
+942 um on TopMetal1). With it, record 34 has 2,034.90 um: 319.14 um on Metal2, 857.28 um on
+Metal3 and 858.48 um on TopMetal1. The TopMetal1 wire belongs to four nets of the register tree
+that cross the output buffer's SRAM, which blocks Metal4 over its 784 um width, from buffers on
+its two sides. They need a tree whose branches stay on one side of that SRAM.
+
+Meeting the rule needs trunk pin access that stays inside the cell boxes, or a rule that admits
+pin access across the pin's routing cell, and at the top that tree. The report applies the rule
+as stated.
 
 11. Verification
 ================
@@ -1525,18 +1537,27 @@ queue, so it does not verify the RTL cycle by cycle.
 11.5 Project checks
 -------------------
 
-Beside the sign-off, the project runs the checks listed below. Each of the four scripts fails
-on a missing tool, file or report section, and each has been seen to fail on a faulty input.
+Beside the sign-off, the project runs the checks listed below (``scripts/signoff.sh``, results in
+``runs/own_checks.csv``). Each script fails on a missing tool, file or report section, and each
+has been seen to fail on a faulty input.
 
-=================================  ============================================  ==========================
-Check                              Scope                                         Result so far
-=================================  ============================================  ==========================
-coverage (sign-off)                lines and branches over the twelve runs       100% at both levels
-``tests/latency/run.sh``           reader latency, issue to output-buffer write  6 cycles, limit 7
-``tests/scan/run.sh``              scan shift through every chain                partition passes
-``scripts/flat_timing.sh``         flat timing of both levels                    fails on development views
-``scripts/manufacturability.tcl``  the three counts of section 10                partition trunk wire fails
-=================================  ============================================  ==========================
+==================================  ============================================  ===============================
+Check                               Scope                                         Result so far
+==================================  ============================================  ===============================
+coverage (sign-off)                 lines and branches over the twelve runs       100% at both levels
+``tests/latency/run.sh``            reader latency, issue to output-buffer write  6 cycles, limit 7
+``tests/xcheck/run.sh``             four-state reset check (Icarus)               passes
+``tests/scan/run.sh``               scan shift through every chain                passes, 21 chains of the top
+``scripts/flat_timing.sh``          flat timing of both levels                    passes (record 34)
+``scripts/manufacturability.tcl``   the three counts of section 10                trunk wire fails, both levels
+``scripts/drc_macro_markers.py``    minimum-area DRC markers inside partitions    see the run records
+==================================  ============================================  ===============================
+
+The top's DRC checks each partition as a black box that has passed its own run, and reads some
+of its metal without the partition's via cells, so a short wire piece whose area the via pads
+complete can read under the minimum area there. ``scripts/drc_macro_markers.py`` measures every
+such marker again on the whole GDS and fails on any other marker; its self-test builds a layout
+with and without the via pad and expects a failure and a pass.
 
 Coverage is measured by the sign-off over the twelve runs of the testbench. The first
 measurement gave 99.63% of lines (1,359 of 1,364) and 99.06% of branches (631 of 637) in the top,
