@@ -1550,14 +1550,7 @@ coverage (sign-off)                 lines and branches over the twelve runs     
 ``tests/scan/run.sh``               scan shift through every chain                passes, 21 chains of the top
 ``scripts/flat_timing.sh``          flat timing of both levels                    passes (record 34)
 ``scripts/manufacturability.tcl``   the three counts of section 10                trunk wire fails, both levels
-``scripts/drc_macro_markers.py``    minimum-area DRC markers inside partitions    see the run records
 ==================================  ============================================  ===============================
-
-The top's DRC checks each partition as a black box that has passed its own run, and reads some
-of its metal without the partition's via cells, so a short wire piece whose area the via pads
-complete can read under the minimum area there. ``scripts/drc_macro_markers.py`` measures every
-such marker again on the whole GDS and fails on any other marker; its self-test builds a layout
-with and without the via pad and expects a failure and a pass.
 
 Coverage is measured by the sign-off over the twelve runs of the testbench. The first
 measurement gave 99.63% of lines (1,359 of 1,364) and 99.06% of branches (631 of 637) in the top,

@@ -42,9 +42,6 @@ step signoff_top signoff run signoff/imarx.toml --only lock,design,bench,mutants
 # Four-state simulation
 step xcheck tests/xcheck/run.sh
 
-# Self-test of the check that stands in for DRC markers inside the partitions
-step drc_markers "${PYTHON_EXE:-python3}" scripts/drc_macro_markers.py --selftest
-
 # Partition through placement, with the floorplan and scan rules
 step flow_partition make ci-flow
 

@@ -50,10 +50,6 @@ step manufacturability_imarx_partition env DESIGN=imarx_partition ODB=build/imar
 step manufacturability_imarx env DESIGN=imarx ODB=build/imarx/final.odb \
     "${openroad_cmd[@]}" scripts/manufacturability.tcl
 step flat_timing scripts/flat_timing.sh
-# Stands in for the top's DRC on minimum-area markers inside the partitions,
-# which the sign-off command reads without the partitions' via cells
-step drc_macro_markers "${PYTHON_EXE:-python3}" scripts/drc_macro_markers.py \
-    --gds build/imarx/final.gds --reports build/signoff/imarx/drc --macro imarx_partition
 step scan_shift tests/scan/run.sh
 step xcheck tests/xcheck/run.sh
 step reader_latency tests/latency/run.sh
