@@ -355,7 +355,25 @@ $(TOP)/final.gds: $(TOP)/stamps/gds | $(TOP)/final.odb $(PART)/final.gds
 		$(call logged,$(TOP)/logs/6_gds.log)
 	$(built)
 
-views-top: $(TOP)/final.gds
+# Block LEF and timing views of the top, one corner a session
+$(TOP)/stamps/view_%: $(TOP)/stamps/final $(FINAL_VIEW_STAMPS) $(SDC_TOP) $(TOP_SETUP) flow/imarx/abstract.tcl FORCE
+	$(call stamp,$(TOP)/views/imarx$(if $(filter lef,$*),.lef,_$*.lib),ABSTRACT_VIEW=$*)
+
+$(TOP)/views/imarx.lef: $(TOP)/stamps/view_lef | $(TOP)/final.odb
+	DESIGN=imarx ABSTRACT_VIEW=lef $(OPENROAD) flow/imarx/abstract.tcl $(call logged,$(TOP)/logs/view_lef.log)
+	$(built)
+
+$(TOP)/views/imarx_%.lib: $(TOP)/stamps/view_% | $(TOP)/final.odb $(PART_VIEWS)
+	DESIGN=imarx SDC=$(SDC_TOP) ABSTRACT_VIEW=$* $(OPENROAD) flow/imarx/abstract.tcl $(call logged,$(TOP)/logs/view_$*.log)
+	$(built)
+
+TOP_VIEWS      := $(TOP)/views/imarx.lef $(foreach c,$(CORNERS),$(TOP)/views/imarx_$(c).lib)
+
+# The corners' stamps are kept, so that make does not take them for
+# intermediate files and remove them
+.SECONDARY: $(foreach c,$(CORNERS),$(TOP)/stamps/view_$(c))
+
+views-top: $(TOP)/final.gds $(TOP_VIEWS)
 	mkdir -p $(TOP)/views
 	cp $(TOP)/final.gds $(TOP)/views/imarx.gds
 	cp $(TOP)/final.v $(TOP)/views/imarx.v

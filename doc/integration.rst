@@ -25,38 +25,48 @@ grid over the block on it.
 ========
 
 The views and the ``make`` targets that build them are listed below. Every file is written under
-``build/``, which is not part of the repository. A view marked "not built" has no target yet.
+``build/``, which is not part of the repository.
 
 ==========================  ==========================================  ========================  ===========
 View                        File in ``build/``                          Target                    Status
 ==========================  ==========================================  ========================  ===========
 top netlist, synthesised    ``imarx/synth.v``                           ``synth-top``             built
 partition netlist           ``imarx_partition/synth.v``                 ``synth-partition``       built
-partition LEF               ``imarx_partition/imarx_partition.lef``     ``abstract-partition``    placed only
-partition Liberty           ``imarx_partition/imarx_partition_``        ``abstract-partition``    placed only
+partition LEF               ``imarx_partition/views/``                  ``views-partition``       built
+                            ``imarx_partition.lef``
+partition Liberty           ``imarx_partition/views/imarx_partition_``  ``views-partition``       built
                             ``slow.lib``, ``typ.lib``, ``fast.lib``
-placed databases            ``imarx_partition/3_dplace.odb``,           ``place-partition``,      built
-                            ``imarx/3_dplace.odb``                      ``place-top``
-block LEF                   .                                           .                         not built
-block Liberty per corner    .                                           .                         not built
-routed netlist              .                                           .                         not built
-GDS                         .                                           .                         not built
-SPEF                        .                                           .                         not built
+partition GDS, netlist,     ``imarx_partition/views/``                  ``views-partition``       built
+SPEF, SDC                   ``imarx_partition.gds``, ``.v``, ``.spef``
+block LEF                   ``imarx/views/imarx.lef``                   ``views-top``             built
+block Liberty per corner    ``imarx/views/imarx_slow.lib``,             ``views-top``             built
+                            ``imarx_typ.lib``, ``imarx_fast.lib``
+routed netlist              ``imarx/views/imarx.v``                     ``views-top``             built
+GDS                         ``imarx/views/imarx.gds``                   ``views-top``             built
+SPEF                        ``imarx/views/imarx.spef``                  ``views-top``             built
+SDC                         ``imarx/views/imarx_func.sdc``,             ``views-top``             built
+                            ``imarx_shift.sdc``
 ==========================  ==========================================  ========================  ===========
 
 The constraints are ``constraints/imarx_func.sdc`` and ``constraints/imarx_shift.sdc`` in the
 repository, and those of the partition are ``constraints/imarx_partition_func.sdc`` and
 ``constraints/imarx_partition_shift.sdc``.
 
-The partition's LEF and Liberty come from the placed partition, without routing, with a full
-obstruction on Metal1 to Metal5. Its Liberty views take ``core_clk`` as ideal and carry no clock
-tree path arcs, so they serve the top's placement only. A view with the partition's insertion
-delay needs the partition's clock tree. The top has been placed on its RTL, with its own scan
-chains, and both levels have been placed at the slow corner with ideal clocks. The estimates
-from placement parasitics are a worst setup slack of +0.65 ns in the top and +1.47 ns in the
-partition, with no overflow in the trial global route of either level. The clock tree, detailed
-routing, parasitic extraction and sign-off have not been run at either level, so no timing figure
-of the block is final. The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the kit
+Both levels are routed and pass their sign-off runs; the top's DRC runs the kit's main rules,
+and leaves the extra rules out as a release does (the partition's runs include them). The GDS
+holds the partitions' own layouts. The LEFs are
+abstracts of the routed databases; the partition's carries the gate and diffusion area of the
+net behind each signal pin, and has no obstruction on TopMetal1, so the top's straps run over
+its strap pins. Each Liberty view is written in a session of its own with one corner loaded,
+from the routed database with its extracted parasitics and built tree, and without the SDC's
+driving cells, which the timing model would otherwise count into every arc. The SPEF is the
+flow's extraction at nominal RC; the sign-off reads its own extraction at each corner. In the
+top's whole sign-off run (record 34 of the route records) the worst setup slack is +0.346 ns
+at the slow corner and the worst hold slack +0.054 ns at the fast corner, and flat timing of
+both levels gives +0.346 ns and +0.045 ns. The partition's own run gives +1.716 ns and
++0.018 ns.
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the kit
 has no SRAM model at -40 C, so its fast SRAM model (1.32 V, -55 C) stands in at the fast corner.
 
 3. Pins
