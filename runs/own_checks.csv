@@ -1,8 +1,8 @@
 # own_checks.csv, written by scripts/signoff.sh: check, result, seconds
 check,result,seconds
-manufacturability_imarx_partition,fail,7
-manufacturability_imarx,fail,13
-flat_timing,fail,249
-scan_shift,pass,92
-xcheck,pass,4
-reader_latency,pass,74
+manufacturability_imarx_partition,fail,5
+manufacturability_imarx,fail,12
+flat_timing,pass,240
+scan_shift,pass,87
+xcheck,pass,5
+reader_latency,pass,79

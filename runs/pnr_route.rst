@@ -583,6 +583,24 @@ trunk wire off Metal4 and Metal5 on the top (328 segments), no padding violation
 on a reserved Metal5 track; scan shift through all 21 chains, four-state and reader latency
 pass.
 
+Whole sign-off run of record 32 (``signoff run signoff/imarx.toml --record -j 10``, in the third
+checkout, with the kit's extra DRC rules, started first in this session; 3 h 54 min): lock,
+design, size, structure, equivalence, crossings, placement, bench, grid, antenna, coverage,
+parasitics, electrical, slack (setup +0.345 ns, hold +0.024 ns), corners, clocks, constrained,
+exceptions, SDC, power, gate-level simulation, macros, routing, IR, RTL, LVS (12 of 12),
+mutants, levels and goals pass. DRC ran all 862 rules and counted no marker: the main rules'
+front end, back end and wells found nothing, so the rows five sites off the partitions' edges
+(commit 1f218e4) cleared the 1,980 NW.b1 markers of record 30; the front-end extra rules took
+1 h 48 min and the latch-up rules (LU.c, LU.c1) 3 h 27 min. The check failed only on the
+pending row ``imarx:drc`` ("nothing fails under the pending row imarx:drc: remove the row"),
+so the run ended SIGNOFF FAIL with 29 checks passed. The metal part of the extra rules wrote
+one marker to its report, M3.d on a Metal3 piece of 0.57 x 0.2 um inside ``u_partition1``
+(1,749.12, 151.52), which the check does not count: the partition is a black box that has
+passed its own run, not checked inside. On the whole GDS the piece and the pads of its Via2
+and Via3 make one polygon of 0.1459 um2, over the rule's 0.144 (read with KLayout's Python
+module outside the flow). Record 30's M4.d marker inside ``u_partition3`` was of the same
+kind, and that run did not reach the check's count.
+
 33. Top ECO with an input hold budget of its own
 =================================================
 
@@ -645,3 +663,24 @@ Flat timing (``scripts/flat_timing.sh``, on the parasitics of a first sign-off r
 database that was stopped to leave the extra DRC rules out): PASS in all four runs, setup
 +0.346 ns; hold +0.206 ns (slow) and +0.045 ns (fast); across the partitions' boundary
 +0.282 ns (slow) and +0.066 ns (fast). The input-port miss of records 32 and 33 is gone.
+
+Whole sign-off runs of this database, with the kit's extra DRC rules left out (commit f7d1806).
+The first (``signoff run signoff/imarx.toml --record -j 10``) passed 29 checks; its DRC check
+failed only on the pending row ``imarx:drc``, under which nothing failed any more
+("nothing fails under the pending row imarx:drc: remove the row"): its deck ran 590 rules and
+found no marker. The row left ``signoff/pending`` (commit 139c5cb), and the second run
+(``-j 12``, 40 minutes) ended SIGNOFF PASS with 30 checks passed (``runs/top_signoff_excerpt.txt``,
+figures in ``runs/signoff.csv``): setup +0.346 ns (slow, ``u_group_reader.g_link[20].unread[9]``),
+hold +0.054 ns (fast), LVS 12 of 12, IR 0.233% on VSS and 0.135% on VDD at 241.6 mW
+(workload), port skew 0.129 ns of 0.5, clock pin slew 53.7 ps of 150 (typical), DRC 0 markers.
+
+Own checks on it (``scripts/signoff.sh --own``, ``runs/own_checks.csv``): flat timing passes in
+all four runs (setup +0.346 ns, hold +0.206 ns slow and +0.045 ns fast, across the boundary
++0.282 and +0.066 ns); scan shift through all 21 chains, four-state check and reader latency
+pass; the manufacturability report
+fails at both levels on the trunk wire alone (top 2,034.90 um, partition 2,678.55 um).
+
+Hand-off views of this database (``make views-top``, commit d289027): the block LEF (492 pins)
+and one Liberty view per corner, each written in a session of its own (``cell_valid``
+clock-to-output 5.10 ns at the slow corner and 2.34 ns at the fast corner for the smallest load
+of its table), beside the GDS, routed netlist, SPEF and SDC.

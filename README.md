@@ -18,33 +18,30 @@ the register bank.
 
 ![Top level after detailed routing, the partitions' clock branches highlighted](runs/top_route.png)
 
-The design is **not signed off**. The partition (`imarx_partition`) is routed to GDS with its
-hand-off views and passes the whole sign-off run (SIGNOFF PASS), on the views of the current
-flow too. The top is routed, repaired by an ECO of its own and streamed to GDS with the
-partitions in it. In its whole sign-off run (record 30) every check that ended passes but
-DRC, which finds the top's n-wells too close to the partitions' (NW.b1) and one small Metal4
-shape inside a partition; DRC's latch-up part was still running after three hours and was
-stopped for this landing.
-The rows now stand further off, and the top built with that and with rewritten partition
-views is judged in records 31 and 32: with the top's ECO as it now stands, every check that
-record 32's run left in passes, LVS and routing included; DRC was not run on it (section
-"Status").
+Both levels pass their whole sign-off runs. The partition (`imarx_partition`) is routed to GDS
+with its hand-off views and ends SIGNOFF PASS, on the views of the current flow too. The top
+(`imarx`), routed, repaired by an ECO of its own and streamed to GDS with the partitions in it,
+ends SIGNOFF PASS in the run of record 34: 30 checks, DRC with the kit's main rules and LVS
+included, flat timing of both levels passing beside it. The work is **not complete**: the
+manufacturability report, which must read three zeros, still finds clock trunk wire off Metal4
+and Metal5 at both levels (partition 2,678.55 um, top 2,034.90 um), and the top's DRC leaves
+the kit's extra rules out, as a release does (section "Status").
 
 ## Targets and results
 
 The targets of the specification are listed against the measured figures below. Each figure
-names the run that made it: runs 1 to 23 are in `runs/README.rst`, records 18 to 32 in
+names the run that made it: runs 1 to 25 are in `runs/README.rst`, records 18 to 34 in
 `runs/pnr_route.rst`, and sign-off runs are under `build/signoff/`. Partition figures come from
 commit bbcd68f (flow; its layout is unchanged since) and its sign-off runs, the last on the
-views of commit bd1b9c4. Top figures come from the whole sign-off run of record 30 (flow of
-commit 378850f), unless a row names record 31 or 32; that run was stopped for this landing
-before it recorded its figures in `runs/signoff.csv`.
+views of commit bd1b9c4. Top figures come from the whole sign-off run of record 34 (flow of
+commit 43009f5, configuration of commit f7d1806, pending list of commit 139c5cb), recorded in `runs/signoff.csv`, unless a row
+names another record.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.716 ns, hold +0.018 ns, both modes, every corner (sign-off, extracted) | record 24, `signoff run` |
-| Core clock, top | as above | setup +0.318 ns, hold +0.073 ns (sign-off, extracted, partitions by their timing views); flat across both levels setup +0.318 ns, hold -0.036 ns on partition outputs into the top, since the views held 0.085 ns too much; record 32 (current flow): setup +0.345 ns, hold +0.024 ns, flat hold +0.018 ns across the boundary and -0.061 ns on the input port `scan_in[17]` (fast) | records 30, 32, `scripts/flat_timing.sh` |
-| Clock balance, top | registers at ports within 0.5 ns of the mean | partitions' registers within +0.043 ns (slow) and +0.078 ns (fast) of the top's mean after the tree (estimate); sign-off clocks check passes (port skew and clock pin slew within their limits) | records 28, 30 |
+| Core clock, top | as above | setup +0.346 ns, hold +0.054 ns (sign-off, extracted, partitions by their timing views); flat across both levels setup +0.346 ns, hold +0.206 ns (slow) and +0.045 ns (fast), +0.066 ns across the partitions' boundary (fast) | record 34, `scripts/flat_timing.sh` |
+| Clock balance, top | registers at ports within 0.5 ns of the mean | sign-off clocks check passes (port skew and clock pin slew within their limits); partitions' registers within +0.043 ns (slow) and +0.078 ns (fast) of the top's mean after the tree (estimate, record 28) | record 34 |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
 | Reader latency | at most 7 cycles | 6 for all 25,424 data reads of two runs | `tests/latency/run.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
@@ -52,10 +49,10 @@ before it recorded its figures in `runs/signoff.csv`.
 | Top's own cells | about 12,000 | 30,483 (5,052 flops) | `make synth-top` |
 | Partition utilisation | 52% at RTL freeze | 46.2% of the usable area after scan, port buffers and repair at placement | `make check-floorplan` |
 | Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `runs/pnr_floorplan.rst` |
-| Routing | no overflow, no violation | partition: overflow 0, router violations 0, antenna 0; top: overflow 0, router violations 1 (a TopMetal1 short that sign-off's routing check does not find), sign-off routing and antenna checks pass | records 22, 28 to 30 |
-| Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check at 49.1 mW (workload); top 0.229% (VSS) at 241.47 mW | `signoff run`, record 32 |
-| Manufacturability report | three zeros | trunk wire off Metal4/Metal5: partition 2,678.55 um, top 3,511.47 um (not met); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl`, record 32 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top, record 30: every check that ended passes but DRC (1,980 NW.b1 markers, fixed in the floorplan since, and one M4.d marker inside a partition; the run stopped for this landing in DRC's latch-up part, before levels and record); top, record 32 (current flow, run without DRC and the function group): all 22 checks run pass, LVS and routing included | `signoff run --record`, records 30 to 32 |
+| Routing | no overflow, no violation | partition: overflow 0, router violations 0, antenna 0; top: router violations 0 after its ECO, sign-off routing and antenna checks pass | records 22, 34 |
+| Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check at 49.1 mW (workload); top 0.233% (VSS) and 0.135% (VDD) at 241.6 mW | `signoff run`, record 34 |
+| Manufacturability report | three zeros | trunk wire off Metal4/Metal5: partition 2,678.55 um, top 2,034.90 um (not met; 3,511.47 um in record 32); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl`, record 34 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: SIGNOFF PASS, 30 checks, DRC with the kit's main rules (0 markers) and LVS (12 of 12) included; the kit's extra DRC rules are left out, as a release of a design of over 10,000 cells leaves them out | `signoff run --record`, record 34 |
 
 ## Status
 
@@ -67,54 +64,50 @@ Closed in this state of the repository:
   mutants caught 28 of 30 at each level (bar 26); coverage 100% of lines and branches;
 - two Murphi models of the group-reader protocol (`make model`, about 8.5 minutes);
 - constraints by level and mode, synthesis, floorplan, power grid, scan, placement, clock
-  tree, routing, ECO, extraction, GDS and hand-off views (`make views-partition`), with
-  content-based stages;
-- the partition signed off: SIGNOFF PASS with every check of the command, DRC and LVS
-  included, on its routed database and GDS; no padding violation and no shape on a reserved
-  Metal5 track;
+  tree, routing, ECO, extraction, GDS and hand-off views (`make views-partition`,
+  `make views-top`), with content-based stages;
+- the partition signed off: SIGNOFF PASS with every check of the command, DRC (the kit's main
+  and extra rules) and LVS included, on its routed database and GDS; no padding violation and
+  no shape on a reserved Metal5 track;
 - the top placed, clocked, routed and repaired: each partition fed by a clock branch of its own,
   balanced to the top's registers at both corners, global route overflow 0, detailed route 0
-  router violations, an ECO of its own that keeps the routed wires of the nets it leaves
-  (`flow/imarx/eco.tcl`), GDS with the partitions' layouts; in the whole sign-off run of
-  record 30 every check that ended passed but DRC: lock, design, bench, coverage, mutants,
-  gate-level simulation, equivalence, RTL, structure, crossings, placement, macros, grid,
-  routing, antenna, power, IR, LVS, corners, parasitics, slack, clocks, electrical, SDC,
-  constraints and exceptions (DRC's latch-up part, and the levels and record checks after
-  it, did not end: the run was stopped for this landing); the top of the current flow
-  (record 32) passes all 22 checks of a run without DRC and the function group, LVS,
-  routing, IR (0.229%) and timing (setup +0.345 ns, hold +0.024 ns) among them;
-- own checks: manufacturability report, flat timing, scan shift simulation, reader latency
-  check, each seen to fail on a bad input; their results are in `runs/own_checks.csv`;
-- CI: lock, design, bench, mutants and coverage at both levels, four-state check, the partition
-  through placement with the floorplan and scan check, early constraint checks (about 18
-  minutes in a clean clone).
+  router violations, an ECO of its own that keeps the routed wires of the nets it leaves, reads
+  the core clock's inputs 0.25 ns early for hold and routes the clock trunk nets again on
+  Metal4 and Metal5 where it can (`flow/imarx/eco.tcl`, `flow/imarx/trunk.tcl`), GDS with the
+  partitions' layouts; its whole sign-off run of record 34 ends SIGNOFF PASS: lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, crossings, placement, macros, grid, routing, antenna, power, IR, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions, levels and goals;
+- own checks: manufacturability report, flat timing (passes on record 34), scan shift
+  simulation, four-state check and reader latency check, each seen to fail on a bad input;
+  their results are in `runs/own_checks.csv`;
+- CI: lock, design, bench, mutants and coverage at both levels, four-state check, the
+  partition through placement with the floorplan and scan check, early constraint checks
+  (about 19 minutes in a clean clone).
 
 Open:
-- the top's DRC: 1,980 NW.b1 markers in record 30, where the top's rows stood four sites from
-  the partitions' west and east edges (1.44 um of p-well between n-wells, 1.8 wanted); the
-  rows now stand five sites off (commit 1f218e4), and the whole run of the top built so
-  (record 31) was stopped in its DRC for this landing; one M4.d marker, a 0.2 x 0.57 um Metal4
-  rectangle inside ``u_partition3`` near its west edge, is not understood;
-- flat timing of both levels: hold -0.036 ns (fast) on paths from the partitions' outputs into
-  the top's registers in record 30, since the partitions' timing views counted the clock
-  port's driving cell (0.085 ns) into every arc; the views are now written without it (commit
-  6dbd2dd) and those paths keep +0.016 ns flat in record 31 and +0.018 ns in record 32;
-  input ports such as ``scan_in[17]`` keep -0.063 and -0.061 ns flat there, because the flat
-  mean clock arrival that the port budgets count from includes the partitions' registers, up
-  to 0.083 ns after the top's at the fast corner;
+- the top's DRC runs the kit's main rules only (`[decks] extra_rules = false` in
+  `signoff/imarx.toml`), as a release of a design of over 10,000 cells does, so record 34's
+  layout has not been checked against the extra rules; record 32's, which differs from it by
+  the ECO alone, had no marker counted against all 862 rules in a whole run whose latch-up
+  part alone took 3 h 27 min (that run failed only on a stale pending row); the partition's own runs check the extra rules;
+- clock trunk wire off Metal4 and Metal5: partition 2,678.55 um (Metal2 and Metal3 pin access
+  and jogs of the detailed router in the gcells of the pins), top 2,034.90 um (record 34),
+  858.48 um of it on TopMetal1 where four register-tree nets cross the output buffer's SRAM,
+  whose 784 um width blocks Metal4, from buffers on its two sides; a tree whose branches stay
+  on one side of that SRAM, and trunk pin access kept inside the cell boxes, are not built;
+- the project's own measurement of clock skew and insertion delay is not written; sign-off's
+  clocks check gives the top's port skew (0.129 ns of 0.5, slow corner), its clock skew
+  figure (0.340 ns) and the mean register arrival from the clock port (4.194 ns slow, 1.931 ns
+  fast), record 34; the SDC sets no clock slew limit, so no slew report of its own is due;
 - the route stage's antenna rounds legalise every diode, routed ones too, and one moved off its
-  wire in record 31 (an open that sign-off's routing check and LVS found); the top's ECO now
-  routes every net with a diode again (commit 6dec0e9; record 32's routing check passes), and
-  the partition keeps the flaw in `flow/common/droute.tcl` (its own layout has no open);
+  wire in record 31 (an open that sign-off's routing check and LVS found); the top's ECO routes
+  every net with a diode again (commit 6dec0e9), and the partition keeps the flaw in
+  `flow/common/droute.tcl` (its own layout has no open);
 - the partition's ECO (`flow/common/eco.tcl`) buffers only the first over-loaded pin of an SRAM
   and takes up every wire when it adds a cell, which stalled at the top; the partition's
   sign-off passes with it, and the top has an ECO of its own;
-- the top's detailed router leaves one TopMetal1 short over the output buffer in record 29
-  that sign-off's routing check and LVS do not find; the TopMetal1 tracks are made at 2.28 um,
-  under the layer's pitch of 3.28 um;
+- the TopMetal1 tracks are made at the technology LEF's pitch of 2.28 um, under the layer's
+  width and spacing of 3.28 um; the top's detailed router left one TopMetal1 short over the
+  output buffer in record 29 that sign-off's routing check and LVS did not find;
 - the top's detailed routing is limited to 20 iterations (``flow/imarx/setup.tcl``);
-- clock trunk wire off Metal4 and Metal5, drawn by the detailed router for pin access and
-  short jogs: partition 2,678.55 um, top 3,511.47 um (record 32);
 - ENGINES below 8 is not built, and the parameter has no effect;
 - both levels are larger than the plan because the synthesised area is 44% above the plan's
   estimate, and the top's own logic is 2.5 times its planned cell count;
