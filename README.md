@@ -34,8 +34,8 @@ names the run that made it: runs 1 to 25 are in `runs/README.rst`, records 18 to
 `runs/pnr_route.rst`, and sign-off runs are under `build/signoff/`. Partition figures come from
 commit bbcd68f (flow; its layout is unchanged since) and its sign-off runs, the last on the
 views of commit bd1b9c4. Top figures come from the whole sign-off run of record 34 (flow of
-commit 43009f5, configuration of commit f7d1806, pending list of commit 139c5cb), recorded in `runs/signoff.csv`, unless a row
-names another record.
+commit 43009f5, configuration of commit f7d1806, pending list of commit 139c5cb), recorded in
+`runs/signoff.csv`, unless a row names another record.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
