@@ -50,6 +50,11 @@ step manufacturability_imarx_partition env DESIGN=imarx_partition ODB=build/imar
 step manufacturability_imarx env DESIGN=imarx ODB=build/imarx/final.odb \
     "${openroad_cmd[@]}" scripts/manufacturability.tcl
 step flat_timing scripts/flat_timing.sh
+step clock_tree scripts/clock_tree.sh
+step floorplan_measures_imarx_partition env DESIGN=imarx_partition \
+    ODB=build/signoff/imarx_partition/layout/final.odb "${openroad_cmd[@]}" scripts/floorplan_measures.tcl
+step floorplan_measures_imarx env DESIGN=imarx ODB=build/signoff/imarx/layout/final.odb \
+    "${openroad_cmd[@]}" scripts/floorplan_measures.tcl
 step scan_shift tests/scan/run.sh
 step xcheck tests/xcheck/run.sh
 step reader_latency tests/latency/run.sh
