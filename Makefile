@@ -53,7 +53,7 @@ stamp          = +$(shell scripts/content_stamp.sh $@ $(1) $(filter-out FORCE,$^
 built          = @scripts/content_stamp.sh --built $<
 
 .PHONY: all ci signoff synth-partition synth-top floorplan-partition pdn-partition place-partition \
-        route-trial-partition cts-partition groute-partition route-partition eco-partition final-partition gds-partition views-partition floorplan-top pdn-top place-top route-trial-top cts-top groute-top route-top eco-top final-top gds-top views-top \
+        route-trial-partition cts-partition groute-partition route-partition eco-partition trunk-partition final-partition gds-partition views-partition floorplan-top pdn-top place-top route-trial-top cts-top groute-top route-top eco-top trunk-top final-top gds-top views-top \
         check-floorplan check-chains-top ci-flow model bench clean-partition clean-top FORCE
 
 all: place-partition place-top
@@ -92,6 +92,7 @@ cts-partition: $(PART)/4_cts.odb
 groute-partition: $(PART)/5_groute.odb
 route-partition: $(PART)/5_route.odb
 eco-partition: $(PART)/5_eco.odb
+trunk-partition: $(PART)/5_trunk.odb
 route-trial-partition: $(PART)/route_trial_congestion.rpt
 final-partition: $(PART)/final.odb
 gds-partition: $(PART)/final.gds
@@ -169,10 +170,18 @@ $(PART)/5_eco.odb: $(PART)/stamps/eco | $(PART)/5_route.odb
 	DESIGN=imarx_partition SDC=$(SDC_PARTITION) $(OPENROAD) flow/common/eco.tcl $(call logged,$(PART)/logs/5_eco.log)
 	$(built)
 
-$(PART)/stamps/final: $(PART)/stamps/eco $(SDC_PARTITION) $(PART_SETUP) flow/common/final.tcl FORCE
+# Clock trunk nets routed again on Metal4 and Metal5 (flow/common/trunk_stage.tcl)
+$(PART)/stamps/trunk: $(PART)/stamps/eco $(SDC_PARTITION) $(PART_SETUP) flow/common/trunk_stage.tcl flow/common/trunk.tcl FORCE
+	$(call stamp,$(PART)/5_trunk.odb)
+
+$(PART)/5_trunk.odb: $(PART)/stamps/trunk | $(PART)/5_eco.odb
+	DESIGN=imarx_partition SDC=$(SDC_PARTITION) $(OPENROAD) flow/common/trunk_stage.tcl $(call logged,$(PART)/logs/5_trunk.log)
+	$(built)
+
+$(PART)/stamps/final: $(PART)/stamps/trunk $(SDC_PARTITION) $(PART_SETUP) flow/common/final.tcl FORCE
 	$(call stamp,$(PART)/final.odb)
 
-$(PART)/final.odb: $(PART)/stamps/final | $(PART)/5_eco.odb
+$(PART)/final.odb: $(PART)/stamps/final | $(PART)/5_trunk.odb
 	DESIGN=imarx_partition SDC=$(SDC_PARTITION) $(OPENROAD) flow/common/final.tcl $(call logged,$(PART)/logs/6_final.log)
 	$(built)
 
@@ -255,6 +264,7 @@ cts-top: $(TOP)/4_cts.odb
 groute-top: $(TOP)/5_groute.odb
 route-top: $(TOP)/5_route.odb
 eco-top: $(TOP)/5_eco.odb
+trunk-top: $(TOP)/5_trunk.odb
 final-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 
@@ -326,17 +336,24 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route | $(TOP)/5_groute.odb
 
 # The top's ECO keeps the routed wires of the nets that it leaves
 # (flow/imarx/eco.tcl says why)
-$(TOP)/stamps/eco: $(TOP)/stamps/route $(SDC_TOP) $(TOP_SETUP) flow/imarx/eco.tcl flow/imarx/trunk.tcl FORCE
+$(TOP)/stamps/eco: $(TOP)/stamps/route $(SDC_TOP) $(TOP_SETUP) flow/imarx/eco.tcl flow/common/trunk.tcl FORCE
 	$(call stamp,$(TOP)/5_eco.odb)
 
 $(TOP)/5_eco.odb: $(TOP)/stamps/eco | $(TOP)/5_route.odb
 	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/imarx/eco.tcl $(call logged,$(TOP)/logs/5_eco.log)
 	$(built)
 
-$(TOP)/stamps/final: $(TOP)/stamps/eco $(SDC_TOP) $(TOP_SETUP) flow/common/final.tcl FORCE
+$(TOP)/stamps/trunk: $(TOP)/stamps/eco $(SDC_TOP) $(TOP_SETUP) flow/common/trunk_stage.tcl flow/common/trunk.tcl FORCE
+	$(call stamp,$(TOP)/5_trunk.odb)
+
+$(TOP)/5_trunk.odb: $(TOP)/stamps/trunk | $(TOP)/5_eco.odb
+	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/trunk_stage.tcl $(call logged,$(TOP)/logs/5_trunk.log)
+	$(built)
+
+$(TOP)/stamps/final: $(TOP)/stamps/trunk $(SDC_TOP) $(TOP_SETUP) flow/common/final.tcl FORCE
 	$(call stamp,$(TOP)/final.odb)
 
-$(TOP)/final.odb: $(TOP)/stamps/final | $(TOP)/5_eco.odb
+$(TOP)/final.odb: $(TOP)/stamps/final | $(TOP)/5_trunk.odb
 	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/final.tcl $(call logged,$(TOP)/logs/6_final.log)
 	$(built)
 

@@ -5,7 +5,7 @@
 
 source flow/$::env(DESIGN)/setup.tcl
 
-read_db $out/5_eco.odb
+read_db $out/5_trunk.odb
 read_level_corners
 set ::clock_tree_built 1
 read_checked_sdc $sdc

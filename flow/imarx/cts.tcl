@@ -359,24 +359,69 @@ proc build_partition_branches {port} {
 }
 
 # Buffers in series behind the driver of a net, all of whose loads move to
-# the last buffer's output
-proc insert_series_buffers {driver_inst count prefix} {
+# the last buffer's output.  They stand 8 um apart, or evenly up to an end
+# point where one is given.
+proc insert_series_buffers {driver_inst count prefix {end {}}} {
     global branch_cell
     set output [$driver_inst findITerm X]
     set net [$output getNet]
     lassign [box_microns [$driver_inst getBBox]] x0 y0 x1 y1
+    set step_x 8.0
+    set step_y 0.0
+    if {$end ne {}} {
+        lassign $end end_x end_y
+        set step_x [expr {($end_x - $x1) / $count}]
+        set step_y [expr {($end_y - $y0) / $count}]
+    }
     set base [llength [lsearch -all -glob [lmap i [[ord::get_db_block] getInsts] {$i getName}] ${prefix}_*]]
     $output disconnect
     set previous $output
     for {set k 0} {$k < $count} {incr k} {
         set index [expr {$base + $k}]
-        set buffer [new_clock_buffer ${prefix}_$index $branch_cell [expr {$x1 + 8.0 * ($k + 1)}] $y0]
+        set buffer [new_clock_buffer ${prefix}_$index $branch_cell [expr {$x1 + $step_x * ($k + 1)}] \
+            [expr {$y0 + $step_y * ($k + 1)}]]
         set between [new_clock_net ${prefix}_$index]
         $previous connect $between
         [$buffer findITerm A] connect $between
         set previous [$buffer findITerm X]
     }
     $previous connect $net
+}
+
+# Where the register root's first chain of delay buffers ends: past the
+# nearer end of a macro that stands between the root and the centre of its
+# loads, at the root's height, so that the root net runs down beside the
+# macro.  The core clock's port stands north of the context table, and a
+# chain at the port left the root net 74 um on TopMetal1 over the table
+# (record 34), where Metal4 is blocked.  Empty where no macro is between.
+proc root_chain_end {root} {
+    set block [ord::get_db_block]
+    lassign [box_microns [$root getBBox]] x0 y0 x1 y1
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [[[$root findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        return {}
+    }
+    set load_y [expr {$sum_y / $loads}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [box_microns [$inst getBBox]] bxl byl bxh byh
+        if {$bxl <= $x1 && $bxh >= $x1 && $byl < max($y0, $load_y) && $byh > min($y0, $load_y)} {
+            set end_x [expr {$x1 - $bxl < $bxh - $x1 ? $bxl - 20.0 : $bxh + 20.0}]
+            puts [format "register root chain ends at %.1f um, past %s" $end_x [$inst getName]]
+            return [list $end_x $y0]
+        }
+    }
+    return {}
 }
 
 # The register tree's root: loads of the port buffer's net that are no
@@ -486,7 +531,12 @@ proc balance_partition_branches {port {rounds 8}} {
         }
         if {$latest > $branch_tolerance} {
             set count [expr {max(1, int(round($latest / $stage)))}]
-            insert_series_buffers $root $count register_root_delay
+            # The first chain sets the root net's path, later ones stand by the root
+            set end {}
+            if {[llength [lsearch -all -glob [lmap i [[ord::get_db_block] getInsts] {$i getName}] register_root_delay_*]] == 0} {
+                set end [root_chain_end $root]
+            }
+            insert_series_buffers $root $count register_root_delay $end
             puts "  register root delayed by $count buffers"
             dict for {name corners} $offsets {
                 dict set added $name $count

@@ -11,7 +11,7 @@
 # resized cells move in legalisation.
 
 source flow/imarx/setup.tcl
-source flow/imarx/trunk.tcl
+source flow/common/trunk.tcl
 
 read_db $out/5_route.odb
 read_level_corners
@@ -51,10 +51,6 @@ set eco_setup_margin 0.0
 # 0.0 ns is set again once hold is repaired.
 set eco_input_hold_budget -0.25
 
-# Clock trunk nets from these ports are routed again on Metal4 and Metal5
-# once, with the repair's first changes
-set trunk_clock_ports {core_clk hclk}
-set trunk_guides_done 0
 
 proc hold_inputs_early {budget} {
     if {![info exists ::core_outside]} {
@@ -177,12 +173,6 @@ proc route_changes {masters before} {
     }
     puts "nets routed again: $cut"
     global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
-    # The clock trunk nets are taken onto Metal4 and Metal5 with the first
-    # changes (flow/imarx/trunk.tcl)
-    if {!$::trunk_guides_done} {
-        trunk_guides_on_layers $::trunk_clock_ports
-        set ::trunk_guides_done 1
-    }
     detailed_route -output_drc $out/5_eco_drc.rpt -or_seed 1 -verbose 1
     set round 1
     while {[report_route_result $out/5_eco_drc.rpt] > 0 && $round <= 2} {
@@ -389,15 +379,6 @@ proc split_clock_fanout {limit} {
     return $split
 }
 
-# ----------------------------------------------------------------------------
-# Repair on the extracted routed wires
-# ----------------------------------------------------------------------------
-extract_apart $out/5_route.odb 5_eco_route
-read_spef $out/5_eco_route_nominal.spef
-report_slack_by_corner
-read_spef $out/5_eco_route_max.spef
-report_slack_by_corner
-
 # Every net with a diode of the route stage loses its wires and is routed
 # globally and in detail again: the route stage's antenna rounds legalise
 # every diode, the routed ones too, and one moved off its wire (record 31:
@@ -428,13 +409,37 @@ proc reroute_diode_nets {} {
     puts "nets with diodes routed again: [dict size $nets]"
 }
 
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+# Ahead of the repair, so that it times the new tree: loads that an SRAM
+# separates from their driver move to a net on their side
+# (flow/common/trunk.tcl), and hclk's fanout is split.  The trunk stage
+# after the ECO routes the trunk nets again on Metal4 and Metal5.
 remove_fillers
 set masters [instance_masters]
 set before [net_pins]
 global_route -start_incremental
 reroute_diode_nets
-
+trunk_reparent {core_clk hclk} 8
 split_clock_fanout 8
+route_changes $masters $before
+place_fill
+write_db $out/5_eco_tree.odb
+
+# ----------------------------------------------------------------------------
+# Repair on the extracted routed wires
+# ----------------------------------------------------------------------------
+extract_apart $out/5_eco_tree.odb 5_eco_route
+read_spef $out/5_eco_route_nominal.spef
+report_slack_by_corner
+read_spef $out/5_eco_route_max.spef
+report_slack_by_corner
+
+remove_fillers
+set masters [instance_masters]
+set before [net_pins]
+global_route -start_incremental
 
 # Slew and capacitance are mended on wires at 1.3 times their extracted
 # RC: at 1.2 times, place12934/X stayed under its 600 fF, and sign-off read

@@ -1,0 +1,457 @@
+# ============================================================================
+# trunk.tcl
+# Clock trunk nets routed on Metal4 and Metal5
+# ============================================================================
+# The product's rules route every clock net above the leaf buffers on
+# Metal4 and Metal5.  The global router keeps them there (set_routing_layers
+# -clock) except in the gcells of their pins, where its guides reach down to
+# Metal1, and the detailed router then runs Metal2 and Metal3 across those
+# gcells, since a via costs it more than the same length on a lower layer.
+# Later rounds that route nets again after repair, diodes and legalisation
+# also left guides off the two layers (record 33: 93 boxes on 14 nets).
+#
+# The trunk stage (flow/common/trunk_stage.tcl) routes the trunk nets again,
+# apart from every other net:
+# - their guide boxes off Metal4 and Metal5 outside their pins' gcells move
+#   to the layer of their direction (Metal2 and TopMetal1 to Metal4, Metal1
+#   and Metal3 to Metal5), and each pin's gcell gets a box on every layer
+#   from Metal2 to Metal5;
+# - every trunk wire is taken up, and the detailed router routes the trunk
+#   nets with Metal4 as its lowest routing layer, so that it reaches each
+#   pin by a stack of vias and has no Metal2 or Metal3 wire to draw;
+# - the other nets that those stacks now short or crowd lose their wires
+#   and are routed again with every layer, around the trunk wires.
+#
+# At the top, loads of a trunk net that an SRAM separates from their driver
+# are first moved to a net of the same depth on their own side (record 34:
+# four register-tree nets crossed the output buffer's SRAM on TopMetal1,
+# 858 um in all, since Metal4 over it is blocked).
+
+set trunk_layers {Metal4 Metal5}
+set trunk_layer_of [dict create Metal1 Metal5 Metal2 Metal4 Metal3 Metal5 TopMetal1 Metal4]
+set trunk_clock_gates   {sg13g2_lgcp_1 sg13g2_slgcp_1}
+set trunk_clock_drivers {sg13g2_buf_* sg13g2_inv_*}
+
+proc trunk_matches {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Clock nets traced from the ports through buffers, inverters and clock
+# gates; a trunk net has no flop, latch, clock gate or macro among its loads
+proc trunk_nets {ports} {
+    global trunk_clock_gates trunk_clock_drivers
+    set block [ord::get_db_block]
+    set seen [dict create]
+    set trunks {}
+    set pending {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            utl::error FLW 14 "clock port $port not found"
+        }
+        lappend pending [$bterm getNet]
+    }
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            set kind   [$master getName]
+            if {[$master isBlock] || [$master isSequential] || $kind in $trunk_clock_gates} {
+                set leaf 1
+            }
+            if {$kind in $trunk_clock_gates || [trunk_matches $kind $trunk_clock_drivers]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+        if {!$leaf} {
+            lappend trunks $net
+        }
+    }
+    return $trunks
+}
+
+# The gcell of a point, as {xl yl xh yh}, from the block's gcell grid
+proc gcell_of {grid x y} {
+    lassign $grid xs ys die
+    set i [lsearch -sorted -integer -bisect $xs $x]
+    set j [lsearch -sorted -integer -bisect $ys $y]
+    set xl [lindex $xs $i]
+    set yl [lindex $ys $j]
+    set xh [expr {$i + 1 < [llength $xs] ? [lindex $xs [expr {$i + 1}]] : [$die xMax]}]
+    set yh [expr {$j + 1 < [llength $ys] ? [lindex $ys [expr {$j + 1}]] : [$die yMax]}]
+    return [list $xl $yl $xh $yh]
+}
+
+# New guides of one net; returns the number of boxes moved
+proc trunk_guides {net grid} {
+    global trunk_layers trunk_layer_of
+    set tech [ord::get_db_tech]
+    set boxes {}
+    set moved 0
+    foreach guide [$net getGuides] {
+        set box   [$guide getBox]
+        set layer [[$guide getLayer] getName]
+        set via   [[$guide getViaLayer] getName]
+        lappend boxes [list $layer $via [$guide isConnectedToTerm] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    # Gcells that hold a pin of the net, ports included
+    set pin_cells [dict create]
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+        }
+        dict set pin_cells [gcell_of $grid $x $y] 1
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            dict set pin_cells [gcell_of $grid [$box xCenter] [$box yCenter]] 1
+        }
+    }
+    # and the single gcells that the router marks as reaching a pin
+    foreach entry $boxes {
+        lassign $entry layer via term xl yl xh yh
+        if {$term && [gcell_of $grid $xl $yl] eq [list $xl $yl $xh $yh]} {
+            dict set pin_cells [list $xl $yl $xh $yh] 1
+        }
+    }
+    set new {}
+    foreach entry $boxes {
+        lassign $entry layer via term xl yl xh yh
+        set in_pin_cell [dict exists $pin_cells [list $xl $yl $xh $yh]]
+        if {$layer in $trunk_layers || ($in_pin_cell && $layer ne "TopMetal1")} {
+            lappend new $entry
+            continue
+        }
+        set target [dict get $trunk_layer_of $layer]
+        if {[dict exists $trunk_layer_of $via]} {
+            set via [dict get $trunk_layer_of $via]
+        }
+        lappend new [list $target $via 0 $xl $yl $xh $yh]
+        incr moved
+    }
+    dict for {cell flag} $pin_cells {
+        lappend new [list Metal2 Metal3 0 {*}$cell]
+        lappend new [list Metal3 Metal4 0 {*}$cell]
+        lappend new [list Metal4 Metal5 0 {*}$cell]
+        lappend new [list Metal5 Metal5 0 {*}$cell]
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    set made [dict create]
+    foreach entry $new {
+        if {[dict exists $made $entry]} {
+            continue
+        }
+        dict set made $entry 1
+        lassign $entry layer via term xl yl xh yh
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+            [odb::new_Rect $xl $yl $xh $yh] 0]
+        if {$term} {
+            $guide setIsConnectedToTerm 1
+        }
+    }
+    return $moved
+}
+
+# Whether a routed net has a wire segment off Metal4 and Metal5 that leaves
+# the boxes of its cells (pin access inside a cell's box is allowed)
+proc trunk_wire_off_layers {net} {
+    global trunk_layers
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set bbox [[$iterm getInst] getBBox]
+            lappend cells [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        }
+    }
+    set iterator   [odb::dbWirePathItr]
+    set path       [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia] || [[$shape getTechLayer] getName] in $trunk_layers} {
+                continue
+            }
+            set box [$shape getBox]
+            set inside 0
+            foreach cell $cells {
+                lassign $cell xl yl xh yh
+                if {[$box xMin] >= $xl && [$box yMin] >= $yl && [$box xMax] <= $xh && [$box yMax] <= $yh} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# ----------------------------------------------------------------------------
+# Loads moved off nets that cross a macro
+# ----------------------------------------------------------------------------
+# Clock buffers, inverters and gates by depth below the clock ports, as
+# name -> {depth inversions}
+proc trunk_stage_depths {ports} {
+    global trunk_clock_gates trunk_clock_drivers
+    set block [ord::get_db_block]
+    set depths [dict create]
+    set pending {}
+    foreach port $ports {
+        lappend pending [list [[$block findBTerm $port] getNet] 0 0]
+    }
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending item]
+        lassign $item net depth inversions
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set kind [[$inst getMaster] getName]
+            if {!($kind in $trunk_clock_gates || [trunk_matches $kind $trunk_clock_drivers])} {
+                continue
+            }
+            if {[dict exists $depths [$inst getName]]} {
+                continue
+            }
+            set parity [expr {($inversions + [string match sg13g2_inv_* $kind]) % 2}]
+            dict set depths [$inst getName] [list [expr {$depth + 1}] $parity]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$depth + 1}] $parity]
+                }
+            }
+        }
+    }
+    return $depths
+}
+
+# Whether a box stands across every monotone path between two points
+proc trunk_across {box x1 y1 x2 y2} {
+    lassign $box bxl byl bxh byh
+    set xl [expr {min($x1, $x2)}]
+    set xh [expr {max($x1, $x2)}]
+    set yl [expr {min($y1, $y2)}]
+    set yh [expr {max($y1, $y2)}]
+    if {$bxl <= $xl && $bxh >= $xh && $byl > $yl && $byh < $yh} {
+        return 1
+    }
+    if {$byl <= $yl && $byh >= $yh && $bxl > $xl && $bxh < $xh} {
+        return 1
+    }
+    return 0
+}
+
+proc trunk_pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        return [list [$box xCenter] [$box yCenter]]
+    }
+    return [list $x $y]
+}
+
+# A load that a macro separates from its driver moves to the nearest trunk
+# net of the same depth and polarity that no macro separates from it, with
+# fewer than the fanout limit of loads, if that net's driver is nearer than
+# its own.  Its clock then passes as many buffers as before.  A net's only
+# load stays.  Returns the number of loads moved.
+proc trunk_reparent {ports limit} {
+    set block [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set depths [trunk_stage_depths $ports]
+    set nets [trunk_nets $ports]
+    set fanout [dict create]
+    set driver_of [dict create]
+    set drivers [dict create]
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [dict exists $depths [[$iterm getInst] getName]]} {
+                set stage [dict get $depths [[$iterm getInst] getName]]
+                dict set driver_of [$net getName] [list $stage {*}[trunk_pin_xy $iterm]]
+                dict lappend drivers $stage [list $net {*}[trunk_pin_xy $iterm]]
+                dict set fanout [$net getName] [expr {[llength [$net getITerms]] - 1}]
+            }
+        }
+    }
+    set moved 0
+    foreach net $nets {
+        if {![dict exists $driver_of [$net getName]]} {
+            continue
+        }
+        lassign [dict get $driver_of [$net getName]] stage dx dy
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [trunk_pin_xy $iterm] lx ly
+            set across 0
+            foreach box $macros {
+                incr across [trunk_across $box $dx $dy $lx $ly]
+            }
+            if {$across == 0} {
+                continue
+            }
+            set load [[$iterm getInst] getName]
+            if {[dict get $fanout [$net getName]] <= 1} {
+                puts "trunk: $load stays on [$net getName], its only load"
+                continue
+            }
+            set best ""
+            set best_distance [expr {abs($dx - $lx) + abs($dy - $ly)}]
+            foreach candidate [dict get $drivers $stage] {
+                lassign $candidate other cx cy
+                if {$other eq $net || [dict get $fanout [$other getName]] >= $limit} {
+                    continue
+                }
+                set blocked 0
+                foreach box $macros {
+                    incr blocked [trunk_across $box $cx $cy $lx $ly]
+                }
+                set distance [expr {abs($cx - $lx) + abs($cy - $ly)}]
+                if {$blocked == 0 && $distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                puts "trunk: $load stays on [$net getName], no nearer net on its side"
+                continue
+            }
+            puts [format "trunk: %s moved from %s (%.1f um) to %s (%.1f um)" $load [$net getName] \
+                [expr {(abs($dx - $lx) + abs($dy - $ly)) / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
+            $iterm disconnect
+            $iterm connect $best
+            dict incr fanout [$net getName] -1
+            dict incr fanout [$best getName]
+            incr moved
+        }
+    }
+    puts "trunk: $moved loads moved to nets on their side of a macro"
+    return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Trunk routing
+# ----------------------------------------------------------------------------
+# The trunk nets (all of them, or with off_only those whose wire leaves
+# Metal4 and Metal5 outside their cells) lose their wires and are routed
+# from Metal4 up to top_layer, for three iterations: the stacks left in
+# the report mostly short the leaf nets at the same buffers' outputs.
+# Returns the number of nets routed.
+proc trunk_route_stacks {ports top_layer drc_file off_only} {
+    set block [ord::get_db_block]
+    set gcells [$block getGCellGrid]
+    if {$gcells eq "NULL"} {
+        utl::error FLW 15 "the block has no gcell grid"
+    }
+    set grid [list [$gcells getGridX] [$gcells getGridY] [$block getDieArea]]
+    set nets [trunk_nets $ports]
+    set moved 0
+    set routed 0
+    foreach net $nets {
+        if {$off_only && ![trunk_wire_off_layers $net]} {
+            continue
+        }
+        incr moved [trunk_guides $net $grid]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr routed
+    }
+    puts "trunk nets: [llength $nets], routed on Metal4 and up: $routed, guide boxes moved: $moved"
+    if {$routed > 0} {
+        # No cell has moved since the last route, so the pins keep their
+        # access points
+        set_routing_layers -signal Metal4-$top_layer -clock Metal4-Metal5
+        detailed_route -output_drc $drc_file -or_seed 1 -verbose 1 -droute_end_iter 2 -no_pin_access
+    } else {
+        close [open $drc_file w]
+    }
+    return $routed
+}
+
+# The nets other than trunk nets in the stack route's violations lose their
+# wires, and the router routes them and mends the rest with the stage's
+# layers.  Returns the violations left.
+proc trunk_route_others {ports drc_file} {
+    set block [ord::get_db_block]
+    set trunks [dict create]
+    foreach net [trunk_nets $ports] {
+        dict set trunks [$net getName] 1
+    }
+    set channel [open $drc_file]
+    set text [read $channel]
+    close $channel
+    set others [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {"\\" ""} $name]]
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 16 "net $name of $drc_file not found"
+        }
+        if {![dict exists $trunks [$net getName]] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            dict set others [$net getName] 1
+        }
+    }
+    puts "trunk: other nets in the stack route's violations routed again: [dict size $others]"
+    # The router keeps the last end iteration that it was given, so the
+    # level's limit (64, the router's most, where the level sets none) is
+    # given again here and holds for the stage's later routes
+    set limit 64
+    if {[info exists ::droute_end_iter]} {
+        set limit $::droute_end_iter
+    }
+    detailed_route -output_drc $drc_file -or_seed 1 -verbose 1 -no_pin_access -droute_end_iter $limit
+    return [report_route_result $drc_file]
+}
+
+# Trunk nets whose wire leaves Metal4 and Metal5 outside their cells
+proc trunk_nets_off_layers {ports} {
+    set count 0
+    foreach net [trunk_nets $ports] {
+        incr count [trunk_wire_off_layers $net]
+    }
+    return $count
+}
