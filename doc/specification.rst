@@ -1351,40 +1351,53 @@ memory in 15 ways and checks that each count moves by the expected amount.
   database. At the top, a partition placed off the 1.68 um period, or with a height off it,
   counts once.
 
-The figures of the routed partition (``runs/pnr_route.rst``, record 24) and of the routed top
-(record 34), as given by the manufacturability report on their final databases, are listed
-below.
+The trunk nets are routed apart from the other nets in a trunk stage after each level's ECO
+(``flow/common/trunk_stage.tcl``, with the procedures of ``flow/common/trunk.tcl``). The global
+router keeps trunk nets on Metal4 and Metal5 except in the routing cells that hold their pins,
+where its guides reach down to Metal1. In those cells the detailed router draws Metal2 and
+Metal3, because a via costs it more than the same length on a lower layer. A round of the stage
+runs two routes, each in an OpenROAD session of its own. Run in the session of the first, the
+second route behaved as if still held to Metal4 and up (record 35).
+
+- Stacks. Guide boxes of trunk nets off Metal4 and Metal5 outside their pins' cells move to
+  the layer of their direction, and each pin's cell gets a box on every layer from Metal2 to
+  Metal5. The trunk nets lose their wires and are routed with Metal4 as the lowest routing
+  layer, for three iterations, so that every pin is reached by a stack of vias.
+- Others. The other nets in that route's violations, mostly signal and leaf nets whose Metal2
+  and Metal3 wires pass over the stacks, lose their wires, and the router routes them and mends
+  the rest with every layer.
+
+The stacks route alone leaves no trunk wire off the two layers. On the partition it left 0.00 um
+but 569 router violations, which the second route clears. In mending them the router takes
+some trunk nets back onto Metal2 and Metal3, so later rounds route only the trunk nets whose wire
+leaves the two layers, up to three rounds. At the top, the ECO first moves each load that an
+SRAM separates from its driver to the nearest net of the same depth and polarity on its own
+side (13 loads in record 35). The clock tree ends the register root's chain of delay buffers
+past the west end of the context table, so that the root net runs down beside the table
+rather than across it.
+
+The figures of the routed partition and of the routed top (``runs/pnr_route.rst``, record 35),
+as given by the manufacturability report on their final databases, are listed below.
 
 ==================================================  ============================  ============================  ======
 Figure                                              Partition                     Top                           Result
 ==================================================  ============================  ============================  ======
 trunk nets examined                                 488                           353                           .
-pin access of trunk nets, not counted               756.65 um in 416 segments     538.76 um in 270 segments     .
-clock trunk wire off Metal4 and Metal5              2,678.55 um in 652 segments   2,034.90 um in 257 segments   fail
+pin access of trunk nets, not counted               125.88 um in 61 segments      41.64 um in 22 segments       .
+clock trunk wire off Metal4 and Metal5              943.80 um in 107 segments     273.84 um in 22 segments      fail
 padding violations                                  0                             0                             pass
 shapes on reserved Metal5 tracks                    0                             0                             pass
 ==================================================  ============================  ============================  ======
 
-The trunk wire figure is not met at either level. The global route keeps trunk nets on Metal4
-and Metal5 except in the 7.2 um routing cells that hold their pins, where its guides reach down
-to Metal1, and the detailed router then draws Metal2 and Metal3 pin access and short jogs across
-those cells. In the partition all of the figure is of that kind: 1,117.90 um on Metal2 and
-1,560.66 um on Metal3 over 313 nets, none over 56 um on one net. The 25 clock nets that drive
-both flops and buffers count as leaf nets, so they are not in the figure.
-
-At the top, the ECO (``flow/imarx/eco.tcl``) also runs ``flow/imarx/trunk.tcl`` with its first
-changes. Trunk nets whose guides leave Metal4 and Metal5 outside their pins' cells get those
-boxes moved to Metal4 (vertical) or Metal5 (horizontal). Those nets, and every trunk net whose
-wire leaves the two layers outside its cells' boxes, are then routed again. Without that step
-the top had 3,520 um off the two layers (record 33: 765 um on Metal2, 1,813 um on Metal3,
-942 um on TopMetal1). With it, record 34 has 2,034.90 um: 319.14 um on Metal2, 857.28 um on
-Metal3 and 858.48 um on TopMetal1. The TopMetal1 wire belongs to four nets of the register tree
-that cross the output buffer's SRAM, which blocks Metal4 over its 784 um width, from buffers on
-its two sides. They need a tree whose branches stay on one side of that SRAM.
-
-Meeting the rule needs trunk pin access that stays inside the cell boxes, or a rule that admits
-pin access across the pin's routing cell, and at the top that tree. The report applies the rule
-as stated.
+The trunk wire figure is not met at either level. In the partition, 42 of 488 trunk nets keep
+wire off the two layers after three rounds (342.48 um on Metal2 and 601.32 um on Metal3, against
+2,678.55 um before the stage in record 24). Their stacks meet other trunk nets, supply stripes or
+pins that the stacks route could not clear in three iterations, and the second route clears them
+by routing the trunk net again on every layer. At the top, 15 of 353 trunk nets keep
+273.84 um (19.02 um on Metal2 and 254.82 um on Metal3), against 2,034.90 um in record 34, whose
+858.48 um on TopMetal1 over the output buffer and the context table is gone. Meeting the rule
+needs those last trunk nets held fixed while the second route mends around them. The report
+applies the rule as stated.
 
 11. Verification
 ================
@@ -1548,8 +1561,10 @@ coverage (sign-off)                 lines and branches over the twelve runs     
 ``tests/latency/run.sh``            reader latency, issue to output-buffer write  6 cycles, limit 7
 ``tests/xcheck/run.sh``             four-state reset check (Icarus)               passes
 ``tests/scan/run.sh``               scan shift through every chain                passes, 21 chains of the top
-``scripts/flat_timing.sh``          flat timing of both levels                    passes (record 34)
+``scripts/flat_timing.sh``          flat timing of both levels                    passes (record 35)
 ``scripts/manufacturability.tcl``   the three counts of section 10                trunk wire fails, both levels
+``scripts/clock_tree.sh``           sinks, insertion delay, skew, SRAM margins    passes (record 35)
+``scripts/floorplan_measures.tcl``  utilisation and channel widths                passes (record 35)
 ==================================  ============================================  ===============================
 
 Coverage is measured by the sign-off over the twelve runs of the testbench. The first
@@ -1583,8 +1598,8 @@ longest chain plus 64. Every chain therefore compares at least 65 bits. Verilato
 so unknown values are approximated. Flops and latches start at random values, the run is
 repeated with seeds 1 and 2, and a bit that would be unknown shows as a mismatch. Cell models
 are made from the slow standard-cell Liberty, and a cell type without a model fails the run.
-The four chains of the routed partition's final netlist pass with both seeds. The top with four
-partitions (21 chains) passes on placed development netlists only. The check fails as it must
+The four chains of the routed partition's final netlist pass with both seeds, and so do the
+21 chains of the routed top with four partitions (records 34 and 35). The check fails as it must
 on netlists with a scan input tied low or high and with the scan inputs of two neighbouring
 flops swapped.
 
@@ -1595,11 +1610,181 @@ worst paths, the worst setup and hold endpoints through any partition pin, and W
 run fails on a missing or unreadable file, a module or cell missing at link, a partition with
 fewer than 1,000 cells, any SPEF warning, an SDC warning for an absent object, an unannotated or
 partially annotated driver, no path across the partition boundary, or negative worst setup or
-hold slack, and the script fails unless all four runs pass. It has run only on placed
-development views of both levels before the clock tree, where all four runs fail on negative
-slack, and on faulty inputs, each of which fails. The first routed partition named each tie net
-after its tie instance, so OpenSTA read the SPEF nodes of its 1,043 tie nets as instance pins;
-the flow now names them apart.
+hold slack, and the script fails unless all four runs pass. On the final netlists and
+sign-off parasitics of record 35, all four runs pass (setup +0.164 ns, hold +0.202 ns at the
+slow corner and +0.028 ns at the fast corner). On placed development views before the clock
+tree all four runs failed on negative slack, and each faulty input fails. The first routed
+partition named each tie net after its tie instance, so OpenSTA read the SPEF nodes of its
+1,043 tie nets as instance pins; the flow now names them apart.
 
-The top is not routed yet, so flat timing on the final netlists of both levels, the top's scan
-run on its final netlist and the top's manufacturability figures are not yet available.
+11.6 Clock tree and floorplan measures
+---------------------------------------
+
+The clock tree report (``scripts/clock_tree.sh``, which runs ``scripts/clock_tree.tcl`` in OpenSTA)
+measures both levels at the slow and fast corners in ``func`` and ``shift``. It runs one session
+for each level, corner and mode, two sessions at a time with two threads each. The partition is
+read alone with the partition's SDC. The top is read flat with the top's SDC: the top's netlist
+with the partition's netlist for each of ``u_partition0`` to ``u_partition3``, the top's SPEF,
+and the partition's SPEF once under each instance's path. The floorplan report
+(``scripts/floorplan_measures.tcl``, run in OpenROAD) reads one level's final database. The
+measures are defined below.
+
+- Sink. A sink is the clock pin of a flop or latch, or a pin that an SRAM's Liberty marks as a
+  clock, where a clock arrives. Clock gates are part of the tree and are not sinks. At the top,
+  the partitions' registers and SRAMs are sinks too. An SRAM's ``A_BIST_CLK`` is driven by a tie
+  cell, so it is listed as tied off and is not a sink.
+- Arrival. The arrival at a sink is the time at which the clock's rising source edge reaches it,
+  with propagated clocks and the mode's SDC. It is taken midway between the early and the late
+  arrival. The SDC's derates are symmetric (0.95 and 1.05), so this is the delay without derate.
+  It includes the clock port's input transition from the SDC's driving cell, and the source
+  latency is zero.
+- Insertion delay and skew. For each clock, the minimum, maximum and mean arrival are taken
+  over its sinks, and the skew is the maximum less the minimum. The figures are given over all
+  sinks and over the registers alone, because the SRAMs are clocked early on purpose.
+- Capture registers. The capture registers of an SRAM are the registers whose data pins its
+  output pins reach through combinational logic. Every arc is traced, whatever the mode's case
+  analysis.
+- Margin. The margin is the arrival at the earliest capture register less the arrival at the
+  SRAM's clock pin. A negative margin fails (section 7.3).
+- Derated margin. The derated margin compares the late arrival at the SRAM with the early
+  arrival at each capture register. As in a setup check, the early-to-late spread at the last
+  pin that both clock paths share is given back. The smallest value over the capture registers
+  is reported, and a negative value also fails. For ``u_partition0/u_sram3`` at the slow corner,
+  the credit (0.285 ns) equals OpenSTA's clock reconvergence pessimism on the setup path to the
+  same register.
+- Partition balance. At the top, the mean core_clk arrival of each partition's registers is
+  compared with the mean of the top's own core_clk registers. SRAMs are left out of both means.
+- Utilisation. Utilisation is the standard-cell area over the area that can hold cells. The
+  area that can hold cells is the core, less the notch at the top and less every macro grown by
+  its halo: 10.08 um round each SRAM, and at the top 2.40 um beside and 1.92 um above and below
+  each partition. Fill cells are not counted. Antenna diodes and tie cells are counted, and the
+  area of each is given apart. The share of the rows that the cells fill is given as well.
+- Channel. Two macros face each other across a channel when their spans overlap and no other
+  macro, and not the notch, enters the box between them. The channel width is the gap between
+  their boxes. A macro's gap to the outline is reported for each side within 100 um of the die
+  outline or the core outline, where nothing stands between. The notch counts as outline. No
+  limit is applied to channel widths, and each width is reported beside its planned figure
+  where sections 8.2 and 8.3 give one.
+
+A run fails on a missing file or SPEF, an unreadable netlist, library, SPEF or SDC, an
+unannotated or partially annotated driver, an SDC warning for an absent object, a clock with no
+sinks, a clock pin that no clock reaches and no tie cell drives, an ideal clock at a sink, a
+path tag or annotation report that it cannot parse, an SRAM without a capture register, a
+negative margin, and a time-out (1,800 s a session). The floorplan report fails on a missing
+database, a database of another level, a top without its notch, an unplaced cell, and a planned
+pair or side that the layout does not show. Its self-test (``scripts/clock_tree_selftest.sh``)
+runs seven faulty inputs, and each fails with the expected reason: a partition folder without
+parasitics, an SDC without a clock, an extraction of one net, a 3 ns wire read from SDF onto
+``u_sram0``'s clock pin (margin -2.170 ns), a 2 s time-out, a database path that does not
+exist, and the top's database read as the partition.
+
+The figures below were measured on the sign-off layouts of record 34 (``final.v`` and
+``final.odb`` of each level and the sign-off extraction at each corner), flow of commit 892d1ba. The corner SPEFs are one extraction whose capacitance unit is 1.12 pF at the slow corner
+and 0.88 pF at the fast corner. Times are in ns. ``func`` and ``shift`` give the same figures
+to the picosecond, so each row stands for both modes.
+
+===================  ======  ========  =========  ======  =====  =====  =====  =====
+Level                Corner  Clock     Sinks      Count   Min    Max    Mean   Skew
+===================  ======  ========  =========  ======  =====  =====  =====  =====
+``imarx_partition``  slow    core_clk  all        5,430   1.301  2.428  2.256  1.128
+``imarx_partition``  slow    core_clk  registers  5,426   2.095  2.428  2.257  0.333
+``imarx_partition``  fast    core_clk  all        5,430   0.568  1.126  1.002  0.558
+``imarx_partition``  fast    core_clk  registers  5,426   0.925  1.126  1.002  0.201
+``imarx``            slow    core_clk  all        26,670  2.872  4.408  3.957  1.537
+``imarx``            slow    core_clk  registers  26,652  3.672  4.408  3.957  0.736
+``imarx``            slow    hclk      all        104     0.577  0.585  0.581  0.008
+``imarx``            fast    core_clk  all        26,670  1.351  2.070  1.839  0.719
+``imarx``            fast    core_clk  registers  26,652  1.708  2.070  1.839  0.362
+``imarx``            fast    hclk      all        104     0.265  0.274  0.270  0.009
+===================  ======  ========  =========  ======  =====  =====  =====  =====
+
+No clock is inverted at any sink, and the top has no generated clock. The SRAM margins are listed
+below. A bank of the flat top has the same margin as in the partition alone, to the picosecond,
+in all four partitions. The earliest capture register of each bank is a ``capture`` register of
+its bank port, and that of the top's SRAMs is ``u_context_table.sram_data_q[9]`` (24 capture
+registers) and ``u_output_buffer.raw_data[19]`` (64).
+
+====================================  =========  =========  ===========  =========  ===========
+SRAM                                  Slow       Slow       Fast         Fast       Result
+                                      margin     derated    margin       derated
+====================================  =========  =========  ===========  =========  ===========
+bank ``u_sram0``                      0.830      0.788      0.368        0.349      pass
+bank ``u_sram1``                      0.837      0.794      0.368        0.349      pass
+bank ``u_sram2``                      0.806      0.765      0.358        0.340      pass
+bank ``u_sram3``                      0.335      0.258      0.152        0.117      pass
+``u_context_table`` (top)             0.486      0.459      0.216        0.203      pass
+``u_output_buffer`` (top)             0.450      0.382      0.203        0.179      pass
+====================================  =========  =========  ===========  =========  ===========
+
+The partition balance is listed below, as each partition's mean less the top's mean, which is
+4.194 ns at the slow corner and 1.931 ns at the fast corner.
+
+================  ===========  ===========
+Partition         Slow         Fast
+================  ===========  ===========
+``u_partition0``  -0.320       -0.128
+``u_partition1``  -0.363       -0.147
+``u_partition2``  -0.218       -0.083
+``u_partition3``  -0.260       -0.095
+================  ===========  ===========
+
+The floorplan figures are listed below, areas in um2.
+
+=============================================  ====================  ====================
+Figure                                         ``imarx_partition``   ``imarx``
+=============================================  ====================  ====================
+outline                                        3,208,295             15,948,814 (the L)
+area that can hold cells                       1,096,022             2,809,545
+rows                                           1,088,752             2,775,607
+standard-cell area                             580,004               677,007
+of it antenna diodes                           1,715                 1,464
+of it tie cells                                7,584                 6,604
+utilisation                                    52.9%                 24.1%
+utilisation without antenna diodes             52.8%                 24.0%
+share of the rows filled                       53.3%                 24.4%
+=============================================  ====================  ====================
+
+The partition's area that can hold cells and its rows are those of section 8.2, and its
+utilisation is 0.9 points above the 52% of the sizing, because the cells take 580,004 um2
+against the estimated 564,238 um2. The channels and edge gaps are listed below in um. Every
+planned figure is met to the manufacturing grid.
+
+============================================  ========  =======  =========================================
+Channel or side                               Measured  Planned  Planned as
+============================================  ========  =======  =========================================
+``u_sram0`` / ``u_sram1``                     20.16     20.16    space between the banks of a row
+``u_sram2`` / ``u_sram3``                     20.16     20.16    space between the banks of a row
+``u_sram2`` / ``u_sram0``                     621.48    621.48   band
+``u_sram3`` / ``u_sram1``                     621.48    621.48   band
+``u_sram0`` and ``u_sram2`` west, to the die  40.32     40.32    west column
+``u_sram1`` and ``u_sram3`` east              81.76     81.76    halo and east column
+banks north and south                         0.00      0.00     flush with the edges
+``u_partition1`` / ``u_partition0``           38.64     38.64    P0/P1 channel
+``u_partition1`` / ``u_partition2``           258.72    258.72   lower column of T
+``u_partition2`` / ``u_partition3``           39.84     39.84    P2/P3 channel
+``u_partition0`` / output buffer              48.72     48.72    P0 to T channel and SRAM halo
+``u_partition0`` / context table              94.40     94.40    beside ``u_partition0`` for its interface
+``u_partition2`` / output buffer              141.12    141.12   strip and capture zone
+output buffer / context table                 1,516.70  .        .
+partitions to the die edges                   40.32     40.32    margins
+``u_partition2`` and ``u_partition3`` north   80.64     80.64    strip
+context table north, to the die               40.32     40.32    flush with ``u_partition0``'s north edge
+context table east                            10.08     10.08    one halo from the notch
+output buffer east                            55.76     .        .
+============================================  ========  =======  =========================================
+
+The top's core ends 2.10 um below the die's north edge, so ``u_partition0`` and the context
+table stand 38.22 um from the core's north edge. The partitions' registers are clocked 0.22 to
+0.36 ns ahead of the top's registers at the slow corner and 0.08 to 0.15 ns ahead at the fast
+corner, against the balance within 0.06 and 0.09 ns after the tree (section 5.1). Compared late
+against early without the credit for the shared path, as the flow compares them while it raises
+the top's SRAM clocks, ``u_sram3`` of each partition arrives 0.022 to 0.037 ns after its capture
+register in the flat top at the slow corner, and 0.135 ns before it in the partition alone.
+
+On the sign-off layouts of record 35 (flow of commit 53ff42d) both reports pass again. The
+core_clk registers spread by 0.333 ns (slow) and 0.197 ns (fast) in the partition and by
+0.607 ns and 0.278 ns in the flat top, whose mean register arrival is 4.014 ns (slow) and
+1.879 ns (fast) over all sinks. The worst SRAM margin is 0.153 ns (fast, ``u_sram3`` of each
+partition, derated 0.118 ns). The partitions' registers are clocked 0.158 to 0.306 ns (slow) and
+0.035 to 0.118 ns (fast) ahead of the top's registers. Utilisation is 52.9% in the partition
+(580,009 um2 of cells) and 24.1% in the top (676,710 um2).

@@ -18,41 +18,40 @@ the register bank.
 
 ![Top level after detailed routing, the partitions' clock branches highlighted](runs/top_route.png)
 
-Both levels pass their whole sign-off runs. The partition (`imarx_partition`) is routed to GDS
-with its hand-off views and ends SIGNOFF PASS, on the views of the current flow too. The top
-(`imarx`), routed, repaired by an ECO of its own and streamed to GDS with the partitions in it,
-ends SIGNOFF PASS in the run of record 34: 30 checks, DRC with the kit's main rules and LVS
-included, flat timing of both levels passing beside it. The work is **not complete**: the
-manufacturability report, which must read three zeros, still finds clock trunk wire off Metal4
-and Metal5 at both levels (partition 2,678.55 um, top 2,034.90 um), and the top's DRC leaves
-the kit's extra rules out, as a release does (section "Status").
+Both levels pass their whole sign-off runs on the layouts of record 35. The partition
+(`imarx_partition`), routed to GDS with its hand-off views, ends SIGNOFF PASS with 28 checks,
+the kit's extra DRC rules included. The top (`imarx`), routed, repaired by an ECO of its own
+and streamed to GDS with the partitions in it, ends SIGNOFF PASS with 30 checks, DRC with the
+kit's main rules and LVS included, flat timing of both levels passing beside it. The work is
+**not complete**: the manufacturability report, which must read three zeros, still finds clock
+trunk wire off Metal4 and Metal5 at both levels (partition 943.80 um, top 273.84 um), and the
+top's DRC leaves the kit's extra rules out, as a release does (section "Status").
 
 ## Targets and results
 
 The targets of the specification are listed against the measured figures below. Each figure
-names the run that made it: runs 1 to 25 are in `runs/README.rst`, records 18 to 34 in
-`runs/pnr_route.rst`, and sign-off runs are under `build/signoff/`. Partition figures come from
-commit bbcd68f (flow; its layout is unchanged since) and its sign-off runs, the last on the
-views of commit bd1b9c4. Top figures come from the whole sign-off run of record 34 (flow of
-commit 43009f5, configuration of commit f7d1806, pending list of commit 139c5cb), recorded in
-`runs/signoff.csv`, unless a row names another record.
+names the run that made it: runs 1 to 27 are in `runs/README.rst`, records 18 to 35 in
+`runs/pnr_route.rst`, and sign-off runs are under `build/signoff/`. Figures of both levels come
+from the whole sign-off runs of record 35 (flow of commit 53ff42d), recorded in
+`runs/signoff.csv`, and from the own checks on those layouts (`runs/own_checks.csv`), unless a
+row names another record.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.716 ns, hold +0.018 ns, both modes, every corner (sign-off, extracted) | record 24, `signoff run` |
-| Core clock, top | as above | setup +0.346 ns, hold +0.054 ns (sign-off, extracted, partitions by their timing views); flat across both levels setup +0.346 ns, hold +0.206 ns (slow) and +0.045 ns (fast), +0.066 ns across the partitions' boundary (fast) | record 34, `scripts/flat_timing.sh` |
-| Clock balance, top | registers at ports within 0.5 ns of the mean | sign-off clocks check passes (port skew and clock pin slew within their limits); partitions' registers within +0.043 ns (slow) and +0.078 ns (fast) of the top's mean after the tree (estimate, record 28) | record 34 |
+| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.716 ns, hold +0.021 ns, both modes, every corner (sign-off, extracted) | record 35, `signoff run` |
+| Core clock, top | as above | setup +0.164 ns, hold +0.062 ns (sign-off, extracted, partitions by their timing views); flat across both levels setup +0.164 ns, hold +0.202 ns (slow) and +0.028 ns (fast), +0.028 ns across the partitions' boundary (fast) | record 35, `scripts/flat_timing.sh` |
+| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.113 ns (slow), clock pin slew 63.5 ps of 150 (typical), sign-off clocks check; own measures: core_clk registers of the flat top spread by 0.607 ns (slow) and 0.278 ns (fast), partitions' register means 0.158 to 0.306 ns (slow) ahead of the top's; every SRAM clocked at least 0.153 ns before its capture registers | record 35, `scripts/clock_tree.sh` |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
 | Reader latency | at most 7 cycles | 6 for all 25,424 data reads of two runs | `tests/latency/run.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | Partition cells | about 16,000 | 17,124 at synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
 | Top's own cells | about 12,000 | 30,483 (5,052 flops) | `make synth-top` |
-| Partition utilisation | 52% at RTL freeze | 46.2% of the usable area after scan, port buffers and repair at placement | `make check-floorplan` |
-| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `runs/pnr_floorplan.rst` |
-| Routing | no overflow, no violation | partition: overflow 0, router violations 0, antenna 0; top: router violations 0 after its ECO, sign-off routing and antenna checks pass | records 22, 34 |
-| Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check at 49.1 mW (workload); top 0.233% (VSS) and 0.135% (VDD) at 241.6 mW | `signoff run`, record 34 |
-| Manufacturability report | three zeros | trunk wire off Metal4/Metal5: partition 2,678.55 um, top 2,034.90 um (not met; 3,511.47 um in record 32); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl`, record 34 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: SIGNOFF PASS, 30 checks, DRC with the kit's main rules (0 markers) and LVS (12 of 12) included; the kit's extra DRC rules are left out, as a release of a design of over 10,000 cells leaves them out | `signoff run --record`, record 34 |
+| Partition utilisation | 52% at RTL freeze | 52.9% of the area that can hold cells on the final layout (580,009 um2 of cells); 46.2% at placement | `scripts/floorplan_measures.tcl`, record 35; `make check-floorplan` |
+| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um, measured on the final top | `scripts/floorplan_measures.tcl`, record 35 |
+| Routing | no overflow, no violation | partition and top: router violations 0 after their trunk stages, antenna 0, sign-off routing and antenna checks pass | record 35 |
+| Static IR drop | 2.0% partition, 1.0% top | partition passes sign-off's ir check at 49.1 mW (workload); top 0.229% (VSS) and 0.135% (VDD) at 241.5 mW | `signoff run`, record 35 |
+| Manufacturability report | three zeros | trunk wire off Metal4/Metal5: partition 943.80 um on 42 nets, top 273.84 um on 15 nets (not met; 2,678.55 um in record 24, 2,034.90 um in record 34); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl`, record 35 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks, the kit's extra DRC rules included; top: SIGNOFF PASS, 30 checks, DRC with the kit's main rules (0 markers) and LVS (12 of 12) included; the top leaves the kit's extra DRC rules out, as a release of a design of over 10,000 cells leaves them out | `signoff run --record`, record 35 |
 
 ## Status
 
@@ -72,31 +71,37 @@ Closed in this state of the repository:
 - the top placed, clocked, routed and repaired: each partition fed by a clock branch of its own,
   balanced to the top's registers at both corners, global route overflow 0, detailed route 0
   router violations, an ECO of its own that keeps the routed wires of the nets it leaves, reads
-  the core clock's inputs 0.25 ns early for hold and routes the clock trunk nets again on
-  Metal4 and Metal5 where it can (`flow/imarx/eco.tcl`, `flow/imarx/trunk.tcl`), GDS with the
-  partitions' layouts; its whole sign-off run of record 34 ends SIGNOFF PASS: lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, crossings, placement, macros, grid, routing, antenna, power, IR, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions, levels and goals;
-- own checks: manufacturability report, flat timing (passes on record 34), scan shift
-  simulation, four-state check and reader latency check, each seen to fail on a bad input;
-  their results are in `runs/own_checks.csv`;
+  the core clock's inputs 0.25 ns early for hold and moves loads that an SRAM separates from
+  their driver to a net on their side (`flow/imarx/eco.tcl`), a trunk stage at both levels that
+  routes the clock trunk nets again on Metal4 and Metal5 (`flow/common/trunk_stage.tcl`), GDS
+  with the partitions' layouts; its whole sign-off run of record 35 ends SIGNOFF PASS: lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, crossings, placement, macros, grid, routing, antenna, power, IR, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions, levels and goals;
+- own checks: manufacturability report, flat timing, clock tree measures (sinks, insertion
+  delay, skew, SRAM clock margins, partition balance), floorplan measures (utilisation, channel
+  widths), scan shift simulation, four-state check and reader latency check, each seen to fail
+  on a bad input; all but the manufacturability report pass on record 35, and their results are
+  in `runs/own_checks.csv`;
 - CI: lock, design, bench, mutants and coverage at both levels, four-state check, the
   partition through placement with the floorplan and scan check, early constraint checks
   (about 19 minutes in a clean clone).
 
 Open:
 - the top's DRC runs the kit's main rules only (`[decks] extra_rules = false` in
-  `signoff/imarx.toml`), as a release of a design of over 10,000 cells does, so record 34's
-  layout has not been checked against the extra rules; record 32's, which differs from it by
-  the ECO alone, had no marker counted against all 862 rules in a whole run whose latch-up
+  `signoff/imarx.toml`), as a release of a design of over 10,000 cells does, so the layouts of
+  records 34 and 35 have not been checked against the extra rules; record 32's had no marker
+  counted against all 862 rules in a whole run whose latch-up
   part alone took 3 h 27 min (that run failed only on a stale pending row); the partition's own runs check the extra rules;
-- clock trunk wire off Metal4 and Metal5: partition 2,678.55 um (Metal2 and Metal3 pin access
-  and jogs of the detailed router in the gcells of the pins), top 2,034.90 um (record 34),
-  858.48 um of it on TopMetal1 where four register-tree nets cross the output buffer's SRAM,
-  whose 784 um width blocks Metal4, from buffers on its two sides; a tree whose branches stay
-  on one side of that SRAM, and trunk pin access kept inside the cell boxes, are not built;
-- the project's own measurement of clock skew and insertion delay is not written; sign-off's
-  clocks check gives the top's port skew (0.129 ns of 0.5, slow corner), its clock skew
-  figure (0.340 ns) and the mean register arrival from the clock port (4.194 ns slow, 1.931 ns
-  fast), record 34; the SDC sets no clock slew limit, so no slew report of its own is due;
+- clock trunk wire off Metal4 and Metal5 (record 35): partition 943.80 um on 42 of 488 trunk
+  nets, top 273.84 um on 15 of 353, all on Metal2 and Metal3; the trunk stage's first route
+  leaves none, but its second route, which mends the violations that the trunk nets' via stacks
+  leave with other nets, trunk nets and supply stripes, takes those nets off the two layers
+  again; holding the trunk nets fixed during that route is not built (special nets stop the
+  router, record 35);
+- the partitions' registers are clocked 0.158 to 0.306 ns (slow) ahead of the top's registers
+  on the final layouts, against a balance within 0.06 ns after the tree on placement
+  parasitics; sign-off's port skew and flat timing pass with it; the SDC sets no clock slew
+  limit, so no slew report of its own is due;
+- the trunk stage's comment says the router keeps a session's lowest routing layer; that
+  rests on the violation counts of record 35, not on the router's source;
 - the route stage's antenna rounds legalise every diode, routed ones too, and one moved off its
   wire in record 31 (an open that sign-off's routing check and LVS found); the top's ECO routes
   every net with a diode again (commit 6dec0e9), and the partition keeps the flaw in
