@@ -220,11 +220,17 @@ proc reroute_violating_nets {drc_file} {
 # ----------------------------------------------------------------------------
 # Sign-off reads the slow corner with about 12% more wire capacitance than
 # this extraction, so the extracted wires are scaled by 1.3 (see below) and each
-# violation there is mended: the driver takes the next drive strength of its
-# cell; where there is none (an SRAM, a partition, the largest buffer), an
-# over-loaded output pin gets a buffer beside it that drives its loads, and
-# an input pin with too much slew a buffer beside it from the old net.
-# Each driver pin is mended once, each pin of a macro on its own.
+# violation there is mended at the net's driver: the driver takes the next
+# drive strength of its cell; a net that a port drives gets a buffer beside
+# the port; where the driver has no larger size (an SRAM, a partition, the
+# largest buffer), an over-loaded output pin gets a buffer beside it that
+# drives its loads, and a net with too much slew at an input a repeater
+# halfway to that input, which takes over the loads nearer to it than to
+# the driver.  Each net is mended once a round, each pin of a macro on its
+# own.  Record 36's ECO put a buffer beside each input that read too much
+# slew, driven from the old net, which left the slew where it was: three
+# rounds stacked four buffers before each of three diodes on test_mode,
+# and sign-off read 2.528 ns against 2.507 on the last of them.
 proc next_drive {master} {
     if {![regexp {^(.*_)([0-9]+)$} $master -> stem strength]} {
         return ""
@@ -237,33 +243,77 @@ proc next_drive {master} {
     return ""
 }
 
-# A buffer beside iterm.  For an output pin, the pin drives the buffer on a
-# new net and the buffer drives the old net; for an input pin, the old net
-# drives the buffer and the buffer drives the pin.
 set eco_buffers 0
-proc buffer_pin {iterm} {
+proc eco_buffer {x y} {
     global eco_buffers
     set block [ord::get_db_block]
-    set net [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_slew_$eco_buffers]
     set new_net [odb::dbNet_create $block eco_slew_${eco_buffers}_net]
     incr eco_buffers
-    $iterm disconnect
-    $iterm connect $new_net
-    if {[$iterm isOutputSignal]} {
-        [$buffer findITerm A] connect $new_net
-        [$buffer findITerm X] connect $net
-    } else {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $new_net
-    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    return [list $buffer $new_net]
+}
+
+# A buffer beside an over-loaded output pin: the pin drives the buffer on a
+# new net and the buffer drives the old net
+proc buffer_output {iterm} {
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    lassign [eco_buffer $x $y] buffer new_net
+    $iterm disconnect
+    $iterm connect $new_net
+    [$buffer findITerm A] connect $new_net
+    [$buffer findITerm X] connect $net
+}
+
+# A buffer 10 um inside the core from the port's pin, which the port drives
+# on a new net; the buffer drives the old net
+proc buffer_port {bterm} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set inset [ord::microns_to_dbu 10.0]
+    set net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    lassign [eco_buffer $x $y] buffer new_net
+    $bterm disconnect
+    $bterm connect $new_net
+    [$buffer findITerm A] connect $new_net
+    [$buffer findITerm X] connect $net
+}
+
+# A repeater halfway from the driver to the input pin: the loads nearer to
+# it than to the driver move to the repeater's net
+proc repeat_toward {driver iterm} {
+    set net [$iterm getNet]
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {($dx + $px) / 2}]
+    set y [expr {($dy + $py) / 2}]
+    set moving {}
+    foreach load [$net getITerms] {
+        if {$load eq $driver} {
+            continue
+        }
+        lassign [$load getAvgXY] found lx ly
+        if {abs($lx - $x) + abs($ly - $y) < abs($lx - $dx) + abs($ly - $dy)} {
+            lappend moving $load
+        }
+    }
+    lassign [eco_buffer $x $y] buffer new_net
+    foreach load $moving {
+        $load disconnect
+        $load connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    return [llength $moving]
 }
 
 # One round over the slew and capacitance violations that the timer reads
-# now; returns the number of driver pins resized or buffered
+# now; returns the number of nets mended
 proc mend_slew_and_capacitance {} {
     utl::redirectStringBegin
     report_check_types -max_slew -max_capacitance -violators
@@ -280,38 +330,51 @@ proc mend_slew_and_capacitance {} {
                 set driver $candidate
             }
         }
-        if {$driver eq "NULL"} {
-            # Driven by a port: the pin gets a buffer
+        # A pin of a macro is mended on its own, any other pin once a net
+        if {[[[$iterm getInst] getMaster] isBlock]} {
             set key $pin
         } else {
-            set key "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+            set key net:[$net getName]
         }
         if {[dict exists $done $key]} {
             continue
         }
         dict set done $key 1
-        set larger ""
-        if {$driver ne "NULL"} {
-            set larger [next_drive [[[$driver getInst] getMaster] getName]]
-        }
-        if {$larger ne ""} {
-            set name [[$driver getInst] getName]
-            if {[dict exists $done inst:$name]} {
+        if {$driver eq "NULL"} {
+            if {[dict exists $done port:[$net getName]]} {
                 continue
             }
+            dict set done port:[$net getName] 1
+            set bterms [$net getBTerms]
+            if {[llength $bterms] != 1} {
+                utl::error FLW 21 "$pin: net [$net getName] has no driver"
+            }
+            buffer_port [lindex $bterms 0]
+            puts "buffered port [[lindex $bterms 0] getName] driving $pin"
+            incr mended
+            continue
+        }
+        set name [[$driver getInst] getName]
+        set larger [next_drive [[[$driver getInst] getMaster] getName]]
+        if {$larger ne "" && ![dict exists $done inst:$name]} {
             dict set done inst:$name 1
             puts "resized $name from [[[$driver getInst] getMaster] getName] to $larger"
             replace_cell $name $larger
-        } elseif {$driver ne "NULL" && [$iterm isOutputSignal]} {
-            buffer_pin $iterm
+        } elseif {$larger ne ""} {
+            continue
+        } elseif {[$iterm isOutputSignal]} {
+            buffer_output $iterm
             puts "buffered output $pin"
+        } elseif {[dict exists $done repeat:[$net getName]]} {
+            continue
         } else {
-            buffer_pin $iterm
-            puts "buffered input $pin"
+            dict set done repeat:[$net getName] 1
+            set moved [repeat_toward $driver $iterm]
+            puts "repeater from $name/[[$driver getMTerm] getName] toward $pin: $moved loads"
         }
         incr mended
     }
-    puts "driver pins resized or buffered: $mended"
+    puts "nets mended: $mended"
     return $mended
 }
 

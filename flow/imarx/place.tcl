@@ -86,6 +86,39 @@ proc ties_beside_macro_pins {} {
     puts "ties moved beside their macro's pins: $moved"
 }
 
+# buffer_ports leaves out inputs under case analysis, so test_mode, held
+# by both modes' SDC, kept the port's driving cell on 6.7 mm of wire to the
+# four partitions: record 36's sign-off read 2.528 ns of slew against
+# 2.507 at the slow corner on that net.  Each such port gets a buffer of its
+# own 10 um inside the core from its pin; repair at placement then sizes it
+# and buffers the long wire behind it with the port's case analysis lifted.
+proc buffer_held_inputs {ports cell} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set inset [ord::microns_to_dbu 10.0]
+    set buffered 0
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            utl::error FLW 20 "no port $port"
+        }
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq [[ord::get_db] findMaster $cell]} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+        set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+        insert_buffer -buffer_cell $cell -net $port \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${port}_port_buffer -net_name ${port}_port
+        incr buffered
+    }
+    puts "held input ports buffered: $buffered"
+}
+
 switch $step {
     global {
         # ------------------------------------------------------------------
@@ -113,8 +146,11 @@ switch $step {
         split_tie_nets 6
         ties_beside_macro_pins
         buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+        buffer_held_inputs {test_mode} sg13g2_buf_2
         estimate_parasitics -placement
+        unset_case_analysis [get_ports test_mode]
         repair_with_scan_enable $scan_enable
+        set_case_analysis 0 [get_ports test_mode]
         detailed_placement
         optimize_mirroring
         check_placement -verbose
