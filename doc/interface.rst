@@ -477,10 +477,11 @@ Local link l uses bank l >> 1. Slot s (0 to 145), word w (0 to 6) is at row
 --------
 
 A read presented with ``rd_valid`` in cycle t returns the addressed word on ``rd_data`` in
-cycle t + 4, for that cycle only. Reads are accepted in every cycle and never wait. The writer
-of a bank must still get at least four cycles in every 14, one in each quarter of the window,
-because its write queue holds two words a link. The top keeps this by sending no look-ahead to
-the bank of its data reads in cycles 1, 5, 9 and 13 of its 14-cycle window.
+cycle t + 4, and ``rd_data`` keeps it until the next read returns. Reads are accepted in every
+cycle and never wait. The writer of a bank must still get at least four cycles in every 14,
+one in each quarter of the window, because its write queue holds two words a link. The top
+keeps this by sending no look-ahead to the bank of its data reads in cycles 1, 5, 9 and 13 of
+its 14-cycle window.
 
 9.4 Configuration
 -----------------

@@ -148,6 +148,22 @@ names  = ["htrans[0]"]
 reason = "the register bank treats SEQ as NONSEQ and BUSY as IDLE, which htrans[1] alone tells apart"
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# Two links of one bank drained at the writer's minimum share, from phases
+# that the design bench does not reach
+[[extra_bench]]
+top       = "imarx_tb"
+files     = ["tb/imarx_tb_pkg.sv", "tb/imarx_tb_transmitter.sv", "tb/imarx_tb_scoreboard.sv",
+             "tb/imarx_tb_ahb_master.sv", "tb/imarx_tb_model_replay.sv", "tb/imarx_tb_control.sv",
+             "tb/imarx_tb_traffic_tests.sv", "tb/imarx_tb_failure_tests.sv",
+             "tb/imarx_tb_reset_tests.sv", "tb/imarx_tb_link_tests.sv",
+             "tb/imarx_tb_reader_tests.sv", "tb/imarx_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=contention +seed=13", "+test=contention +seed=15"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -88,6 +88,19 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# The partition on its own: ring contents against the links, the read
+# latency and hold of rd_data, and the write queues under the top's busiest
+# read window
+[[extra_bench]]
+top       = "imarx_partition_tb"
+files     = ["tb/imarx_tb_pkg.sv", "tb/imarx_partition_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=2", "+seed=3", "+seed=9"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -295,6 +295,7 @@ module imarx_tb;
             "resets":   u_reset.run_resets();
             "minreset": u_reset.run_minimum_resets();
             "links":    u_links.run_links();
+            "contention": u_reader.run_contention();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();

@@ -363,4 +363,57 @@ module imarx_tb_reader_tests;
         u_traffic.check_cells_register();
     endtask
 
+    // ========================================================================
+    // Two links of one bank drained at the writer's minimum share
+    // ========================================================================
+
+    // Links 2 and 3 share bank 1 of partition 0. With the cell bus held both
+    // rings fill, and once it is released the reader moves a cell of that
+    // bank in every window and sends its look-aheads there in cycles 3, 7
+    // and 11, so the bank's writer gets only cycles 1, 5, 9 and 13.
+    task automatic run_contention();
+        int pair [$] = '{2, 3};
+        int lag      = 0;
+        int phase;
+        int slipping;
+        int state;
+        int reason;
+        int unread;
+        int member;
+
+        u_traffic.start_up();
+        u_traffic.start_lines(0, pair, 0, 33, 0, 40, 2);
+        u_traffic.join_group(0, pair, 0);
+        u_ctl.enable_reader();
+        u_traffic.wait_active(pair, 400);
+
+        for (int round = 0; round < 24 && imarx_tb.failures == 0; round++) begin
+            // One link slips behind the other, so each drain meets the two
+            // links at another phase, never more than a cell apart
+            phase = random_below(u_traffic.test_random, 53);
+            slipping = (phase > lag) ? 3 : 2;
+            u_tx.byte_gap[slipping] = 1;
+            imarx_tb.core_wait(2 * ((phase > lag) ? phase - lag : lag - phase));
+            u_tx.byte_gap[slipping] = 0;
+            lag = phase;
+
+            u_score.set_ready(READY_LOW, 0);
+            u_ctl.wait_unread(2, 50, 400);
+            u_score.set_ready(READY_HIGH, 0);
+            do
+                u_ctl.read_link(2, state, reason, unread, member);
+            while (unread >= 4 && state == STATE_ACTIVE);
+            foreach (pair[i]) begin
+                u_ctl.read_link(pair[i], state, reason, unread, member);
+                if (state != STATE_ACTIVE)
+                    imarx_tb.fail($sformatf("link %0d in state %0d reason %0d after drain %0d",
+                                            pair[i], state, reason, round));
+            end
+            $display("drain %0d, link 3 %0d cycles behind, done at %0t", round, lag, $realtime);
+        end
+
+        imarx_tb.drain_and_check(6000);
+        u_traffic.check_cells_register();
+    endtask
+
 endmodule
