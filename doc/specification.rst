@@ -1507,10 +1507,39 @@ A four-state run under Icarus (``tests/xcheck``) checks that ``cell_valid``, ``c
 ``groups`` and ``minreset`` run with two seeds each, so the bench has twelve runs. All pass on
 the RTL of this revision, together in 36 to 45 s of wall-clock time depending on the load of
 the machine, of which the 257 frames of the stopped-link test take about 10 s. ``failure``
-provokes a TAG failure with a member whose ``LINK_CONFIG.M`` differs from its group's M. The
-mutant analysis of the top's configuration catches 28 of 30 mutants over all modules and 19 of
-20 in control logic, and that of the partition's configuration 28 of 30 and all 20 judged in
-control logic (bars 26 and 14).
+provokes a TAG failure with a member whose ``LINK_CONFIG.M`` differs from its group's M.
+
+Two extra benches serve the mutant and coverage checks only, since a release counts the design
+bench alone. The partition's bench (``imarx_partition_tb``, three seeds) drives the partition
+on its own with eight scrambled links and checks the ring's words against the links, the
+events, the read latency and that ``rd_data`` holds between reads while ``rd_addr`` moves, with
+the top's busiest read window on each bank in turn and a cell cut after word 1 and
+re-synchronised. The top's extra bench has three runs. ``contention`` (seeds 13 and 15) drains
+links 2 and 3, which share a bank of ``u_partition0``, at the writer's least share of the window
+from changing phases. Its seeds were chosen among those whose phases overflow a write queue
+under strict priority. ``correction`` (seed 14) sends single-bit and double-bit header errors
+in both HEC modes on links 0, 8, 16 and 24 at the full byte rate, where headers are 53 cycles
+apart, and compares ``HEC_CORRECTED`` and ``HEC_DISCARDED`` with what was sent. The ``links``
+run keeps partitions 1 to 3 at half rate, 106 cycles between headers, where a mode bit that
+toggles every cycle reads the same at each header.
+
+The mutant analysis with the extra benches is listed below (whole sign-off runs of record 37).
+The bars are 26 of 30 and 14 of 20.
+
+=========================  ==============  ==============  ==========================================
+Configuration              All modules     Control logic   Survivors
+=========================  ==============  ==============  ==========================================
+partition                  30 of 30        20 of 20        none
+top                        29 of 30        20 of 20        test enable of ``u_partition2``'s
+                                                           ``rd_data`` clock gate inverted
+=========================  ==============  ==============  ==========================================
+
+The design bench alone catches 28 of 30 at each level, and 19 of 20 in the top's control logic.
+With the test enable of the ``rd_data`` clock gate inverted, the register loads every cycle,
+and the top captures it every cycle but uses it only when a read of that partition returns,
+when both registers hold the same word. No top output can show that mutant. It breaks the hold
+of the partition's ``rd_data``, which the partition's bench checks, but that bench has not been
+run on it.
 
 11.4 Reference model and protocol model
 ---------------------------------------

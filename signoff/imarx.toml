@@ -152,7 +152,8 @@ reason = "the register bank treats SEQ as NONSEQ and BUSY as IDLE, which htrans[
 # ----------------------------------------------------------------------------
 
 # Two links of one bank drained at the writer's minimum share, from phases
-# that the design bench does not reach
+# that the design bench does not reach, and header correction and detection
+# mode at the full byte rate in every partition
 [[extra_bench]]
 top       = "imarx_tb"
 files     = ["tb/imarx_tb_pkg.sv", "tb/imarx_tb_transmitter.sv", "tb/imarx_tb_scoreboard.sv",
@@ -161,7 +162,8 @@ files     = ["tb/imarx_tb_pkg.sv", "tb/imarx_tb_transmitter.sv", "tb/imarx_tb_sc
              "tb/imarx_tb_reset_tests.sv", "tb/imarx_tb_link_tests.sv",
              "tb/imarx_tb_reader_tests.sv", "tb/imarx_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=contention +seed=13", "+test=contention +seed=15"]
+plusargs  = ["+test=contention +seed=13", "+test=contention +seed=15",
+             "+test=correction +seed=14"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -296,6 +296,7 @@ module imarx_tb;
             "minreset": u_reset.run_minimum_resets();
             "links":    u_links.run_links();
             "contention": u_reader.run_contention();
+            "correction": u_links.run_correction();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();

@@ -431,4 +431,70 @@ module imarx_tb_link_tests;
         u_traffic.check_cells_register();
     endtask
 
+    // ========================================================================
+    // Correction and detection mode at the full byte rate in every partition
+    // ========================================================================
+
+    // Every link runs at the full byte rate, so its headers are 53 cycles
+    // apart. The links test runs partitions 1 to 3 at half rate, 106 cycles
+    // apart, where a mode bit that toggled between headers would read the
+    // same at each one.
+    task automatic run_correction();
+        int links [$] = '{0, 8, 16, 24};
+        int frame [32];
+        int base;
+        int read_before [32][4];
+        int sent_before [32][4];
+        int sent_now [4];
+
+        u_traffic.start_up();
+        foreach (links[i]) begin
+            u_traffic.start_lines(i, '{links[i]}, 0, 50, 0, 30 + 10 * i, 4);
+            u_ctl.join_link(links[i], i, 0);
+        end
+        u_ctl.enable_reader();
+        u_traffic.wait_active(links, 400);
+
+        foreach (links[i]) begin
+            u_ctl.read_counters(links[i], read_before[links[i]]);
+            u_ctl.sent_counters(links[i], sent_before[links[i]]);
+        end
+
+        // Header errors from the second cell after the ICP of the frame after
+        // next: three singles, a clean header, a HEC octet single, a double, a
+        // clean header, a double, a single, then two singles each after a
+        // clean header
+        $display("%0t: header errors planned", $realtime);
+        foreach (links[i]) begin
+            frame[i] = u_tx.current_frame(links[i]) + 2;
+            base     = frame[i] * 32 + u_tx.icp_offset[links[i]] + 2;
+            u_tx.plan_header(links[i], base, one_bit(links[i] + 5));
+            u_tx.plan_header(links[i], base + 1, one_bit(links[i] + 17));
+            u_tx.plan_header(links[i], base + 2, one_bit(links[i] + 30));
+            u_tx.plan_header(links[i], base + 4, one_bit(links[i] / 8 + 2));
+            u_tx.plan_header(links[i], base + 5, one_bit(links[i] + 11) | one_bit(links[i] + 23));
+            u_tx.plan_header(links[i], base + 7, one_bit(links[i] + 3) | one_bit(links[i] + 36));
+            u_tx.plan_header(links[i], base + 8, one_bit(links[i] + 26));
+            u_tx.plan_header(links[i], base + 10, one_bit(39 - links[i] / 8));
+            u_tx.plan_header(links[i], base + 12, one_bit(links[i] + 34));
+        end
+        foreach (links[i])
+            u_tx.wait_position(links[i], frame[i], u_tx.icp_offset[links[i]] + 16);
+        imarx_tb.core_wait(200);
+
+        // Four corrected and five discarded on each link
+        foreach (links[i]) begin
+            u_ctl.sent_counters(links[i], sent_now);
+            if (sent_now[0] - sent_before[links[i]][0] != 4 || sent_now[1] - sent_before[links[i]][1] != 5)
+                imarx_tb.fail($sformatf("link %0d sent %0d correctable and %0d uncorrectable headers, expected 4 and 5",
+                                        links[i], sent_now[0] - sent_before[links[i]][0],
+                                        sent_now[1] - sent_before[links[i]][1]));
+            u_ctl.compare_counters(links[i], read_before[links[i]], sent_before[links[i]]);
+        end
+
+        imarx_tb.drain_and_check(3000);
+        u_traffic.check_line_sync(links);
+        u_traffic.check_cells_register();
+    endtask
+
 endmodule
