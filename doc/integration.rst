@@ -61,9 +61,9 @@ its strap pins. Each Liberty view is written in a session of its own with one co
 from the routed database with its extracted parasitics and built tree, and without the SDC's
 driving cells, which the timing model would otherwise count into every arc. The SPEF is the
 flow's extraction at nominal RC; the sign-off reads its own extraction at each corner. In the
-top's whole sign-off run (record 36 of the route records) the worst setup slack is +0.373 ns
-at the slow corner and the worst hold slack +0.084 ns at the fast corner, and flat timing of
-both levels gives +0.373 ns and +0.046 ns. The partition's own run gives +1.721 ns and
+top's whole sign-off run (record 37 of the route records) the worst setup slack is +0.324 ns
+at the slow corner and the worst hold slack +0.050 ns at the fast corner, and flat timing of
+both levels gives +0.324 ns and +0.020 ns. The partition's own run gives +1.721 ns and
 +0.021 ns.
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, and the kit

@@ -1289,7 +1289,9 @@ line (53.04 + 22 x 72.96 = W - 53.04). The partitions are placed on the strap pi
 TopMetal1 straps run through on the same tracks in every orientation. The top has 75 VDD straps
 from x = 20.40 um and 75 VSS straps from x = 56.88 um at the same pitch, which are the top's
 supply pins for the chip's TopMetal2. Each top strap stops short of a partition's strap pin and
-is bridged over it on the same track.
+is bridged over it on the same track. The top's TopMetal1 routing tracks stand at 3.28 um from
+1.64 um, the technology LEF's pitch, since the kit's 2.28 um is under the layer's width and
+spacing.
 
 Partitions route signals on Metal1 to Metal5. The top routes up to TopMetal1 and has no TopMetal2
 shapes, so the kit's TopMetal2 spacing rule for wide parallel lines does not arise.
@@ -1398,13 +1400,14 @@ depth and polarity on its own side (13 loads in record 35). The clock tree ends 
 root's chain of delay buffers past the west end of the context table, so that the root net
 runs down beside the table rather than across it.
 
-The figures of the routed partition and of the routed top (``runs/pnr_route.rst``, record 36),
-as given by the manufacturability report on their final databases, are listed below.
+The figures of the routed partition (record 36) and of the routed top (record 37), as given by
+the manufacturability report on their final databases (``runs/pnr_route.rst``), are listed
+below.
 
 ==================================================  ============================  ============================  ======
 Figure                                              Partition                     Top                           Result
 ==================================================  ============================  ============================  ======
-trunk nets examined                                 488                           354                           .
+trunk nets examined                                 488                           358                           .
 pin access of trunk nets, not counted               0.00 um                       0.00 um                       .
 clock trunk wire off Metal4 and Metal5              0.00 um                       0.00 um                       pass
 padding violations                                  0                             0                             pass
@@ -1412,8 +1415,9 @@ shapes on reserved Metal5 tracks                    0                           
 ==================================================  ============================  ============================  ======
 
 All three counts are zero at both levels. The stripe step moved 73 partition cells (59 with
-trunk pins under a stripe, the rest neighbours that the legaliser moved) and 25 top cells (24
-and one neighbour), and each level's stage ended after its second round with no violation. The
+trunk pins under a stripe, the rest neighbours that the legaliser moved) and 36 top cells (35
+and one neighbour). The partition's stage ended after its second round with no violation, and
+the top's after its first. The
 trunk wire off the two layers was 943.80 um (partition) and 273.84 um (top) in record 35, and
 2,678.55 um and 2,034.90 um before the trunk stage.
 
@@ -1608,10 +1612,10 @@ coverage (sign-off)                 lines and branches over the twelve runs     
 ``tests/latency/run.sh``            reader latency, issue to output-buffer write  6 cycles, limit 7
 ``tests/xcheck/run.sh``             four-state reset check (Icarus)               passes
 ``tests/scan/run.sh``               scan shift through every chain                passes, 21 chains of the top
-``scripts/flat_timing.sh``          flat timing of both levels                    passes (record 36)
-``scripts/manufacturability.tcl``   the three counts of section 10                passes, both levels (record 36)
-``scripts/clock_tree.sh``           sinks, insertion delay, skew, SRAM margins    passes (record 36)
-``scripts/floorplan_measures.tcl``  utilisation and channel widths                passes (record 36)
+``scripts/flat_timing.sh``          flat timing of both levels                    passes (record 37)
+``scripts/manufacturability.tcl``   the three counts of section 10                passes, both levels (record 37)
+``scripts/clock_tree.sh``           sinks, insertion delay, skew, SRAM margins    passes (record 37)
+``scripts/floorplan_measures.tcl``  utilisation and channel widths                passes (record 37)
 ==================================  ============================================  ===============================
 
 Coverage is measured by the sign-off over the twelve runs of the testbench. The first
@@ -1658,8 +1662,8 @@ run fails on a missing or unreadable file, a module or cell missing at link, a p
 fewer than 1,000 cells, any SPEF warning, an SDC warning for an absent object, an unannotated or
 partially annotated driver, no path across the partition boundary, or negative worst setup or
 hold slack, and the script fails unless all four runs pass. On the final netlists and
-sign-off parasitics of record 36, all four runs pass (setup +0.373 ns, hold +0.205 ns at the
-slow corner and +0.046 ns at the fast corner; +0.164 ns, +0.202 ns and +0.028 ns in record 35). On placed development views before the clock
+sign-off parasitics of record 37, all four runs pass (setup +0.324 ns, hold +0.168 ns at the
+slow corner and +0.020 ns at the fast corner; +0.373 ns, +0.205 ns and +0.046 ns in record 36). On placed development views before the clock
 tree all four runs failed on negative slack, and each faulty input fails. The first routed
 partition named each tie net after its tie instance, so OpenSTA read the SPEF nodes of its
 1,043 tie nets as instance pins; the flow now names them apart.
@@ -1836,10 +1840,11 @@ partition, derated 0.118 ns). The partitions' registers are clocked 0.158 to 0.3
 0.035 to 0.118 ns (fast) ahead of the top's registers. Utilisation is 52.9% in the partition
 (580,009 um2 of cells) and 24.1% in the top (676,710 um2).
 
-On the sign-off layouts of record 36 (flow of commit 7bbb1db) both reports pass. The core_clk
-registers spread by 0.329 ns (slow) and 0.157 ns (fast) in the partition and by 0.569 ns and
-0.244 ns in the flat top. The worst SRAM margin is 0.156 ns (fast, ``u_sram3`` of each
-partition, derated 0.121 ns). The partitions' registers are clocked 0.172 to 0.305 ns (slow) and
-0.046 to 0.109 ns (fast) ahead of the top's registers. Utilisation is 52.9% in the partition
-(580,004 um2 of cells) and 24.4% in the top (685,083 um2, of which 8,508 um2 are antenna
-diodes, most of them the 1,458 at the partitions' edges; 24.1% without the diodes).
+On the sign-off layouts of record 37 (the partition's of record 36, flow of commit 7bbb1db, and
+the top's of flow 11009de) both reports pass. The core_clk registers spread by 0.329 ns (slow)
+and 0.157 ns (fast) in the partition and by 0.625 ns and 0.278 ns in the flat top. The worst
+SRAM margin is 0.156 ns (fast, ``u_sram3`` of each partition, derated 0.121 ns). The
+partitions' registers are clocked 0.204 to 0.347 ns (slow) and 0.077 to 0.134 ns (fast) ahead
+of the top's registers. Utilisation is 52.9% in the partition (580,004 um2 of cells) and 24.4%
+in the top (684,270 um2, of which 8,535 um2 are antenna diodes, most of them the 1,458 at the
+partitions' edges; 24.1% without the diodes).

@@ -18,10 +18,11 @@ and 14 from placement parasitics with the built tree, runs 12, 13 and 16 from th
 extraction (nominal RC), and runs 17 and 18 from global-route parasitics after repair, so none
 is a sign-off figure. Run 19 is from the flow's extraction after detailed routing, and run 20
 is sign-off's own (extracted, every corner), with the short that sign-off found as its DRC;
-runs 21 to 30 are sign-off's own too, with the router's count as their DRC. The overflow is the total of a global
+runs 21 to 30 and 32 are sign-off's own too, with the router's count as their DRC. Run 31
+was stopped in its route stage, its DRC the router's count when it stalled. The overflow is the total of a global
 route, and DRC the router's own count. Area is the standard-cell area of the netlist before
 scan, from ``synth_stat.txt``. The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and
-those of runs 11 to 30 in ``pnr_route.rst``, under the section given.
+those of runs 11 to 32 in ``pnr_route.rst``, under the section given.
 
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 Run  Level            Netlist and floorplan                           Stage        WNS (ns)  TNS (ns)  Hold   Overflow  DRC  Cells (um2)  Record
@@ -56,6 +57,8 @@ Run  Level            Netlist and floorplan                           Stage     
 28   imarx_partition  stripe step, held routes, mend (one open)       sign-off     +1.72     0.00      +0.02  0         0    395,585      36
 29   imarx_partition  as 28, nets short of a pin routed whole         sign-off     +1.72     0.00      +0.02  0         0    395,585      36
 30   imarx            diodes at partition edges, trunk stage of 29    sign-off     +0.37     0.00      +0.08  0         0    504,640      36
+31   imarx            test_mode port buffer, ECO mends at the driver  detailed rt  .         .         .      0         12   504,640      37
+32   imarx            as 31, TopMetal1 tracks at 3.28 um              sign-off     +0.32     0.00      +0.05  0         0    504,640      37
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts

@@ -18,41 +18,41 @@ the register bank.
 
 ![Top level after detailed routing, the partitions' clock branches highlighted](runs/top_route.png)
 
-Record 36 (flow of commit 7bbb1db) closes the manufacturability report at both levels: clock
-trunk wire off Metal4 and Metal5, padding violations and shapes on reserved Metal5 tracks are
-all zero on the final databases of the partition and the top. The partition (`imarx_partition`),
-routed to GDS with its hand-off views, ends its whole sign-off run SIGNOFF PASS with 28 checks,
-the kit's extra DRC rules included. The top (`imarx`), routed, repaired by an ECO of its own and
-streamed to GDS with the partitions in it, passes every check of its whole run but one: a slew
-of 2.528 ns against 2.507 at one buffer input on the `test_mode` port net, listed in
-`signoff/pending`, so its verdict is SIGNOFF OPEN, not PASS (record 35 passed). The work is
-**not complete** (section "Status").
+Record 37 (flow of commit 11009de) signs off both levels. The partition (`imarx_partition`,
+layout of record 36), routed to GDS with its hand-off views, ends its whole sign-off run SIGNOFF
+PASS with 28 checks, the kit's extra DRC rules included. The top (`imarx`), built again from its
+floorplan on those views, routed, repaired by an ECO of its own and streamed to GDS with the
+partitions in it, ends its whole sign-off run SIGNOFF PASS with 30 checks and an empty
+pending list; record 36's slew miss on the `test_mode` port net is gone. Clock trunk wire off
+Metal4 and Metal5, padding violations and shapes on reserved Metal5 tracks are all zero on the
+final databases of both levels. Items still open are listed under "Status".
 
 ## Targets and results
 
 The targets of the specification are listed against the measured figures below. Each figure
-names the run that made it: runs 1 to 30 are in `runs/README.rst`, records 18 to 36 in
+names the run that made it: runs 1 to 32 are in `runs/README.rst`, records 18 to 37 in
 `runs/pnr_route.rst`, and sign-off runs are under `build/signoff/`. Figures of both levels come
-from the whole sign-off runs of record 36 (flow of commit 7bbb1db), recorded in
+from the whole sign-off runs of record 37 (top flow of commit 11009de, the partition's layout
+of record 36 from flow 7bbb1db, benches of commit b8f62b6), recorded in
 `runs/signoff.csv`, and from the own checks on those layouts (`runs/own_checks.csv`), unless a
 row names another record.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.721 ns, hold +0.021 ns, both modes, every corner (sign-off, extracted) | record 36, `signoff run` |
-| Core clock, top | as above | setup +0.373 ns, hold +0.084 ns (sign-off, extracted, partitions by their timing views); flat across both levels setup +0.373 ns, hold +0.205 ns (slow) and +0.046 ns (fast), +0.064 ns across the partitions' boundary (fast) | record 36, `scripts/flat_timing.sh` |
-| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.084 ns (slow), clock pin slew 53.8 ps of 150 (typical), sign-off clocks check; own measures: core_clk registers of the flat top spread by 0.569 ns (slow) and 0.244 ns (fast), partitions' register means 0.172 to 0.305 ns (slow) ahead of the top's; every SRAM clocked at least 0.156 ns before its capture registers | record 36, `scripts/clock_tree.sh` |
+| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.721 ns, hold +0.021 ns, both modes, every corner (sign-off, extracted) | record 37 (layout of record 36), `signoff run` |
+| Core clock, top | as above | setup +0.324 ns, hold +0.050 ns (sign-off, extracted, partitions by their timing views); flat across both levels setup +0.324 ns, hold +0.168 ns (slow) and +0.020 ns (fast), +0.020 ns across the partitions' boundary (fast) | record 37, `scripts/flat_timing.sh` |
+| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.086 ns (slow), clock pin slew 29.6 ps of 150 (typical), sign-off clocks check; own measures: core_clk registers of the flat top spread by 0.625 ns (slow) and 0.278 ns (fast), partitions' register means 0.204 to 0.347 ns (slow) ahead of the top's; every SRAM clocked at least 0.156 ns before its capture registers | record 37, `scripts/clock_tree.sh` |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
 | Reader latency | at most 7 cycles | 6 for all 25,424 data reads of two runs | `tests/latency/run.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | Partition cells | about 16,000 | 17,124 at synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
 | Top's own cells | about 12,000 | 30,483 (5,052 flops) | `make synth-top` |
-| Partition utilisation | 52% at RTL freeze | 52.9% of the area that can hold cells on the final layout (580,004 um2 of cells); 46.2% at placement | `scripts/floorplan_measures.tcl`, record 36; `make check-floorplan` |
-| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um, measured on the final top | `scripts/floorplan_measures.tcl`, record 36 |
-| Routing | no overflow, no violation | partition and top: router violations 0 after their trunk stages, antenna 0, sign-off routing and antenna checks pass; top global route overflow 0 | record 36 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.106% (VSS) and 0.080% (VDD) at 49.1 mW; top 0.222% (VSS) and 0.133% (VDD) at 241.5 mW (the partitions' power included) | `signoff run`, record 36 |
-| Manufacturability report | three zeros | trunk wire off Metal4/Metal5 0.00 um at both levels (943.80 um and 273.84 um in record 35); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl`, record 36 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks, the kit's extra DRC rules included; top: not met, SIGNOFF OPEN with 29 checks passed and the electrical check open on one slew pin (`signoff/pending`), DRC with the kit's main rules (0 markers) and LVS (12 of 12) included; the top leaves the kit's extra DRC rules out, as a release of a design of over 10,000 cells leaves them out | `signoff run --record`, record 36 |
+| Partition utilisation | 52% at RTL freeze | 52.9% of the area that can hold cells on the final layout (580,004 um2 of cells); 46.2% at placement | `scripts/floorplan_measures.tcl`, record 37; `make check-floorplan` |
+| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um, measured on the final top | `scripts/floorplan_measures.tcl`, record 37 |
+| Routing | no overflow, no violation | partition and top: router violations 0 after their trunk stages, antenna 0, sign-off routing and antenna checks pass; top global route overflow 0 | record 37 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.106% (VSS) and 0.080% (VDD) at 49.1 mW; top 0.230% (VSS) and 0.137% (VDD) at 241.4 mW (the partitions' power included) | `signoff run`, record 37 |
+| Manufacturability report | three zeros | trunk wire off Metal4/Metal5 0.00 um at both levels (943.80 um and 273.84 um in record 35); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl`, record 37 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks, the kit's extra DRC rules included; top: SIGNOFF PASS, 30 checks, pending list empty, DRC with the kit's main rules (0 markers) and LVS (12 of 12) included; the top's run leaves the kit's extra DRC rules out, as a release of a design of over 10,000 cells leaves them out (record 36's top layout passed them in a run of its own, 862 rules, 0 markers) | `signoff run --record`, record 37 |
 
 ## Status
 
@@ -60,71 +60,71 @@ Closed in this state of the repository:
 - specification, interface datasheet, design-review table and integration notes (`doc/`);
 - Python reference model with 31 self-tests and committed vectors (`model/`, `tests/cases/`);
 - full RTL of both levels (`rtl/`), ENGINES = 8;
-- self-checking top-level bench of twelve runs that pass on the RTL, with the four-state check;
-  mutants caught 28 of 30 at each level (bar 26); coverage 100% of lines and branches;
+- self-checking top-level bench of twelve runs that pass on the RTL, with the four-state check,
+  and two extra benches for the mutant and coverage checks (the partition on its own, and the
+  top's contention and header-correction runs); mutants caught 30 of 30 and 20 of 20 in control
+  logic at the partition, 29 of 30 and 20 of 20 at the top (bars 26 and 14; the design bench
+  alone 28 of 30 at each level); coverage 100% of lines and branches;
 - two Murphi models of the group-reader protocol (`make model`, about 8.5 minutes);
 - constraints by level and mode, synthesis, floorplan, power grid, scan, placement, clock
   tree, routing, ECO, extraction, GDS and hand-off views (`make views-partition`,
   `make views-top`), with content-based stages;
 - the partition signed off: SIGNOFF PASS with every check of the command, DRC (the kit's main
-  and extra rules) and LVS included, on its routed database and GDS of record 36; no clock
+  and extra rules) and LVS included, on its routed database and GDS of record 36, run again in
+  record 37 with its extra bench; no clock
   trunk wire off Metal4 and Metal5, no padding violation and no shape on a reserved Metal5
   track;
 - the top placed, clocked, routed and repaired: each partition fed by a clock branch of its own,
   balanced to the top's registers at both corners, global route overflow 0, detailed route 0
   router violations, an ECO of its own that keeps the routed wires of the nets it leaves, reads
-  the core clock's inputs 0.25 ns early for hold and moves loads that an SRAM separates from
-  their driver to a net on their side (`flow/imarx/eco.tcl`), antenna diodes at the partitions'
+  the core clock's inputs 0.25 ns early for hold, moves loads that an SRAM separates from
+  their driver to a net on their side and mends slew at each net's driver
+  (`flow/imarx/eco.tcl`), a buffer at the `test_mode` port, antenna diodes at the partitions'
   edges before global routing (`flow/imarx/boundary_diodes.tcl`), a trunk stage at both levels
   that moves cells whose trunk pins lie under a Metal4 stripe, routes the clock trunk nets on
   Metal4 and Metal5 with the other nets held, then the other nets with the trunk nets held,
   then mends with every net free (`flow/common/trunk_stage.tcl`), GDS with the partitions'
-  layouts, no clock trunk wire off Metal4 and Metal5; its whole sign-off run of record 36
-  passes lock, design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL,
-  structure, crossings, placement, macros, grid, routing, antenna, power, IR, DRC, LVS,
-  corners, parasitics, slack, clocks, SDC, constraints, exceptions and goals, and fails the
-  electrical check on one slew pin (pending);
+  layouts, no clock trunk wire off Metal4 and Metal5;
+- the top signed off: SIGNOFF PASS with 30 checks and an empty pending list on its routed
+  database and GDS of record 37, DRC with the kit's main rules (590, 0 markers) and LVS (12 of
+  12) included;
 - own checks: manufacturability report, flat timing, clock tree measures (sinks, insertion
   delay, skew, SRAM clock margins, partition balance), floorplan measures (utilisation, channel
   widths), scan shift simulation, four-state check and reader latency check, each seen to fail
-  on a bad input; all pass on record 36, and their results are in `runs/own_checks.csv`;
+  on a bad input; all pass on record 37, and their results are in `runs/own_checks.csv`;
 - CI: lock, design, bench, mutants and coverage at both levels, four-state check, the
   partition through placement with the floorplan and scan check, early constraint checks
   (about 19 minutes in a clean clone).
 
 Open:
-- the top's sign-off run of record 36 misses one slew: `eco_slew_22/A` on the `test_mode` port
-  net, which reaches all four partitions over 6,730.5 um of wire, reads 2.528 ns against 2.507
-  at the slow corner in both modes (`signoff/pending`); the top's ECO mends slew at 1.3 times
-  the flow's RC before the trunk stage, and record 35, which passed, had none of the diodes at
-  the partitions' edges; a scripted ECO after the trunk stage, or a larger margin on port nets
-  in the top's ECO, is not built;
-- the top's DRC runs the kit's main rules only (`[decks] extra_rules = false` in
-  `signoff/imarx.toml`), as a release of a design of over 10,000 cells does, so the layouts of
-  records 34 to 36 have not been checked against the extra rules; record 32's had no marker
-  counted against all 862 rules in a whole run whose latch-up
-  part alone took 3 h 27 min (that run failed only on a stale pending row); the partition's own runs check the extra rules;
+- the top's sign-off runs the kit's main DRC rules only (`[decks] extra_rules = false` in
+  `signoff/imarx.toml`), as a release of a design of over 10,000 cells does; record 36's top
+  layout passed all 862 rules, extra ones included, in a run of the DRC check alone with a
+  configuration outside the repository (3 h 46 min), and record 37's layout has not been run
+  against the extra rules; the partition's own runs check them;
 - a stricter copy of the kit's antenna deck (only a diode on the gate's own net protects it),
   run outside the repository, found 170 gates over the ratio of 200 in record 35's top GDS, 146
   of them top gates on nets that a partition pin joins; the top now puts diodes at the
   partitions' edges before global routing (record 36), after which the same deck on record 36's
   top GDS finds only the 2 gates inside the partition (247.1 and 207.5, on Metal2, the first
   over the 220 that may stand) that it also finds in the partition's own GDS, and which neither
-  sign-off's antenna check nor OpenROAD's sees; the strict deck is no check of the project;
-- the top of record 36 was built from its floorplan to its ECO on the partition's views of the
-  first build of this flow (commit 06d7d3e); the partition was then built again from its ECO
-  database to mend one open net (commits b4cf10c and 7bbb1db), which changed the route of
-  `scan_en` in its trunk stage's second round; the top's trunk stage, final stage, GDS and
-  sign-off read the second build's views, GDS and netlist, and a `make` now builds the top again
-  from its floorplan;
-- the mutants check passes with 2 survivors at each level that no test has been written to
-  catch yet (record 36's runs): at the partition `rd_valid_sram` stuck at 1 and
-  `u_bank_port2.sram_enable` stuck at 1, at the top `u_bank_port1.prefer_second` stuck at 1
-  and a clock gate's `test_enable` inverted;
-- the partitions' registers are clocked 0.172 to 0.305 ns (slow) ahead of the top's registers
-  on the final layouts of record 36, against a balance within 0.06 ns after the tree on placement
-  parasitics; sign-off's port skew and flat timing pass with it; the SDC sets no clock slew
-  limit, so no slew report of its own is due;
+  sign-off's antenna check nor OpenROAD's sees; the strict deck is no check of the project,
+  and it has not been run on record 37's top GDS;
+- the first top build of record 37 (run 31) stalled in its route stage, one router worker
+  searching for over 30 minutes in an antenna round whose 12 violations were all on TopMetal1;
+  the TopMetal1 track pitch was changed for that reason, judged from the violations' layer and
+  not read from the router, and the second build routed without a stall;
+- one mutant survives at the top, the test enable of `u_partition2`'s `rd_data` clock gate
+  inverted, which no top output can show (specification, section 11.3); the extra benches'
+  catches count only outside a release, where the design bench alone catches 28 of 30 at each
+  level and 19 of 20 in the top's control logic; the contention runs' seeds were chosen among
+  those whose phases overflow a write queue under strict priority, and only some phases do;
+- the partitions' registers are clocked 0.204 to 0.347 ns (slow) and 0.077 to 0.134 ns (fast)
+  ahead of the top's registers on the final layouts of record 37 (0.172 to 0.305 ns slow in
+  record 36), against a balance within 0.06 ns after the tree on placement parasitics; flat
+  timing's hold across the partitions' boundary is +0.020 ns at the fast corner (+0.064 ns in
+  record 36) and sign-off's port skew passes; the SDC sets no clock slew limit, so no slew
+  report of its own is due;
 - the trunk stage runs each route in a session of its own because a route after one held to
   Metal4 behaved as if still so held (record 35); that cause is inferred from violation counts,
   not read from the router;
@@ -135,14 +135,15 @@ Open:
 - the partition's ECO (`flow/common/eco.tcl`) buffers only the first over-loaded pin of an SRAM
   and takes up every wire when it adds a cell, which stalled at the top; the partition's
   sign-off passes with it, and the top has an ECO of its own;
-- the TopMetal1 tracks are made at the technology LEF's pitch of 2.28 um, under the layer's
-  width and spacing of 3.28 um; the top's detailed router left one TopMetal1 short over the
-  output buffer in record 29 that sign-off's routing check and LVS did not find;
+- the kit's TopMetal1 tracks stand at 2.28 um, under the layer's width and spacing (3.28 um);
+  the top makes its own at 3.28 um since record 37, and the partition, which routes no signal
+  on TopMetal1, keeps the kit's;
 - the top's detailed routing is limited to 20 iterations (``flow/imarx/setup.tcl``);
 - ENGINES below 8 is not built, and the parameter has no effect;
 - both levels are larger than the plan because the synthesised area is 44% above the plan's
   estimate, and the top's own logic is 2.5 times its planned cell count;
-- the bench's runs take 36 to 45 s together, over the 40 s aim.
+- the bench's runs take 36 to 54 s together by the load of the machine (41 s in record 37's
+  top run), over the 40 s aim.
 
 ## RTL freeze
 
