@@ -94,7 +94,7 @@ Closed in this state of the repository:
   on a bad input; all pass on record 37, and their results are in `runs/own_checks.csv`;
 - CI: lock, design, bench, mutants and coverage at both levels, four-state check, the
   partition through placement with the floorplan and scan check, early constraint checks
-  (about 19 minutes in a clean clone).
+  (about 22 minutes in a clean clone).
 
 Open:
 - the top's sign-off runs the kit's main DRC rules only (`[decks] extra_rules = false` in
@@ -108,8 +108,8 @@ Open:
   partitions' edges before global routing (record 36), after which the same deck on record 36's
   top GDS finds only the 2 gates inside the partition (247.1 and 207.5, on Metal2, the first
   over the 220 that may stand) that it also finds in the partition's own GDS, and which neither
-  sign-off's antenna check nor OpenROAD's sees; the strict deck is no check of the project,
-  and it has not been run on record 37's top GDS;
+  sign-off's antenna check nor OpenROAD's sees; on record 37's top GDS the same deck finds
+  those 2 gates and no other; the strict deck is no check of the project;
 - the first top build of record 37 (run 31) stalled in its route stage, one router worker
   searching for over 30 minutes in an antenna round whose 12 violations were all on TopMetal1;
   the TopMetal1 track pitch was changed for that reason, judged from the violations' layer and
