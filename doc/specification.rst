@@ -131,9 +131,14 @@ File (``rtl/``)                 Level      Function                             
 
 The floorplan finds the macros by these instance names and by their master names. The bank
 SRAMs ``u_sram0`` to ``u_sram3`` are instantiated one by one without a generate loop. The top
-instantiates the partition without a parameter override. The partition's ``ENGINES`` parameter
-(default 8) is present but not used, so every value gives the eight-engine partition. Sharing an
-engine between links by time slot is not built.
+instantiates the partition without a parameter override. One delineation engine a link is the
+only form that is built, so ``ENGINES`` must be 8, and elaboration stops with an error for any
+other value rather than build eight engines under another count. The statement of work accepts
+4 to 8 engines, with links sharing an engine by time slot below 8. Eight is the value because
+it is the built one, and its first synthesis gave 17,124 cells a partition against the
+estimate of 16,000, near enough to need no sharing, which would halve each link port's byte
+rate and put a time-slot selector ahead of every engine. ``tests/engines/run.sh`` elaborates
+the partition at 8 and at 4, 6 and 7.
 
 2.3 Ring and differential delay
 -------------------------------

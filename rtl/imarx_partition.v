@@ -75,8 +75,15 @@ module imarx_partition #(
     wire [7:0]   icp_error;
     wire [7:0]   stuff_event;
 
-    // ENGINES below 8 (two links sharing an engine) is not built, so the
-    // partition always has one engine a link.
+    // Engine count
+    // Only one engine a link is built, so elaboration stops on any other
+    // ENGINES rather than give an eight-engine partition under its name.
+    generate
+        if (ENGINES != 8) begin : g_engines_unsupported
+            $error("imarx_partition: ENGINES must be 8, one delineation engine a link");
+        end
+    endgenerate
+
     genvar engine;
     generate
         for (engine = 0; engine < 8; engine = engine + 1) begin : g_engine

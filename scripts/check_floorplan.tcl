@@ -149,10 +149,10 @@ puts [format "      usable %.0f um2, cells %.0f um2, utilisation %.1f%%" $usable
 puts [format "      sized for %.0f um2 (%s), %.1f%% of the usable area" $sizing $source [expr {100 * $sized}]]
 if {abs($sized - $target_utilisation) > 0.01} {
     fail [format "band sized for %.1f%%, not %.0f%%" [expr {100 * $sized}] [expr {100 * $target_utilisation}]]
-} elseif {$utilisation > $target_utilisation + 0.01} {
-    fail [format "utilisation %.1f%% is over %.0f%%" [expr {100 * $utilisation}] [expr {100 * $target_utilisation}]]
+} elseif {abs($utilisation - $target_utilisation) > 0.01} {
+    fail [format "utilisation %.1f%% is more than one point from %.0f%%" [expr {100 * $utilisation}] [expr {100 * $target_utilisation}]]
 } else {
-    pass "utilisation within the sized band"
+    pass "utilisation within one point of the target"
 }
 if {$source eq "planned"} {
     puts "note  the netlist is a port stub, so the band was sized from the planned cell area"

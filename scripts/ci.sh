@@ -42,6 +42,9 @@ step signoff_top signoff run signoff/imarx.toml --only lock,design,bench,mutants
 # Four-state simulation
 step xcheck tests/xcheck/run.sh
 
+# Partition elaboration by engine count
+step engines tests/engines/run.sh
+
 # Partition through placement, with the floorplan and scan rules
 step flow_partition make ci-flow
 

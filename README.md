@@ -59,7 +59,8 @@ row names another record.
 Closed in this state of the repository:
 - specification, interface datasheet, design-review table and integration notes (`doc/`);
 - Python reference model with 31 self-tests and committed vectors (`model/`, `tests/cases/`);
-- full RTL of both levels (`rtl/`), ENGINES = 8;
+- full RTL of both levels (`rtl/`); one delineation engine a link (`ENGINES` = 8) is the only
+  built form, and elaboration stops for any other value (specification, section 2.2);
 - self-checking top-level bench of twelve runs that pass on the RTL, with the four-state check,
   and two extra benches for the mutant and coverage checks (the partition on its own, and the
   top's contention and header-correction runs); mutants caught 30 of 30 and 20 of 20 in control
@@ -139,7 +140,6 @@ Open:
   the top makes its own at 3.28 um since record 37, and the partition, which routes no signal
   on TopMetal1, keeps the kit's;
 - the top's detailed routing is limited to 20 iterations (``flow/imarx/setup.tcl``);
-- ENGINES below 8 is not built, and the parameter has no effect;
 - both levels are larger than the plan because the synthesised area is 44% above the plan's
   estimate, and the top's own logic is 2.5 times its planned cell count;
 - the bench's runs take 36 to 54 s together by the load of the machine (41 s in record 37's
@@ -147,10 +147,11 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at commit 82d1fb1, its last change. The routed partition and the routed top
-are built from it, and the sign-off runs, the coverage and the review table have called
-for no further change. A later RTL change needs a reason from a report, a review or a failing
-test.
+The RTL is frozen at the commit that makes `imarx_partition` stop at elaboration for any
+`ENGINES` but 8. A review of the landed design found that a parameter which silently does
+nothing is a defect, and that is the change's reason; it adds no logic, and the RTL is
+otherwise that of commit 82d1fb1, from which records 36 and 37 were built. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 At freeze the partition's standard cells take 503,302 um2 after scan, port buffers and
 placement repair, 46.2% of the 1,088,752 um2 that can hold cells by the specification's
