@@ -162,8 +162,9 @@ $(PART)/5_route.odb: $(PART)/stamps/route | $(PART)/5_groute.odb
 	DESIGN=imarx_partition SDC=$(SDC_PARTITION) $(OPENROAD) flow/common/droute.tcl $(call logged,$(PART)/logs/5_route.log)
 	$(built)
 
-# Extraction, final timing, database, DEF, netlist and SPEF
-$(PART)/stamps/eco: $(PART)/stamps/route $(SDC_PARTITION) $(PART_SETUP) flow/common/eco.tcl FORCE
+# Slew, capacitance, setup, hold and antenna repair on the routed wires,
+# which keeps the wires of every net that it leaves (both levels)
+$(PART)/stamps/eco: $(PART)/stamps/route $(SDC_PARTITION) $(PART_SETUP) flow/common/eco.tcl flow/common/trunk.tcl FORCE
 	$(call stamp,$(PART)/5_eco.odb)
 
 $(PART)/5_eco.odb: $(PART)/stamps/eco | $(PART)/5_route.odb
@@ -334,13 +335,11 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route | $(TOP)/5_groute.odb
 	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/droute.tcl $(call logged,$(TOP)/logs/5_route.log)
 	$(built)
 
-# The top's ECO keeps the routed wires of the nets that it leaves
-# (flow/imarx/eco.tcl says why)
-$(TOP)/stamps/eco: $(TOP)/stamps/route $(SDC_TOP) $(TOP_SETUP) flow/imarx/eco.tcl flow/common/trunk.tcl FORCE
+$(TOP)/stamps/eco: $(TOP)/stamps/route $(SDC_TOP) $(TOP_SETUP) flow/common/eco.tcl flow/common/trunk.tcl FORCE
 	$(call stamp,$(TOP)/5_eco.odb)
 
 $(TOP)/5_eco.odb: $(TOP)/stamps/eco | $(TOP)/5_route.odb
-	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/imarx/eco.tcl $(call logged,$(TOP)/logs/5_eco.log)
+	DESIGN=imarx SDC=$(SDC_TOP) $(OPENROAD) flow/common/eco.tcl $(call logged,$(TOP)/logs/5_eco.log)
 	$(built)
 
 $(TOP)/stamps/trunk: $(TOP)/stamps/eco $(SDC_TOP) $(TOP_SETUP) flow/common/trunk_stage.tcl flow/common/trunk.tcl flow/common/trunk_hold.tcl FORCE

@@ -48,6 +48,9 @@ unset_case_analysis [get_ports $scan_enable]
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
+
+# Diodes on long SRAM input nets (flow/lib/diodes.tcl)
+long_macro_input_diodes $diode_master {A_CLK} 100.0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

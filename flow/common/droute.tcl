@@ -19,12 +19,22 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 pad_wide_cells
 
-# Only the cells named by pattern move: the others are locked around the
-# legalisation, so that their routed wires stay valid
-proc legalise_new_cells {pattern} {
+# Only the cells that a repair adds move: every cell that was there before
+# is locked around the legalisation, so that routed diodes stay on their
+# wires.  Legalising by name moved diodes of earlier rounds too, and one
+# left its routed wire open (record 31: ANTENNA_130/A).
+proc instance_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc legalise_new_cells {existing} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match $pattern [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -45,8 +55,9 @@ detailed_route -output_drc $out/5_route_drc.rpt -drc_report_iter_step 10 \
 set round 1
 while {[check_antennas] && $round <= 3} {
     remove_fillers
+    set existing [instance_names]
     repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin
-    legalise_new_cells ANTENNA_*
+    legalise_new_cells $existing
     detailed_route -output_drc $out/5_route_drc.rpt -or_seed 1 -verbose 1
     place_fill
     incr round

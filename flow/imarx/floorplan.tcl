@@ -56,14 +56,6 @@ puts [format "die %.2f x %.2f um, notch %.2f x %.2f um from (%.2f, %.2f)" $die_w
 initialize_floorplan -site CoreSite -die_area $outline -core_area $outline
 make_kit_tracks
 
-# TopMetal1 tracks at the technology LEF's pitch of 3.28 um.  The kit
-# tracks' 2.28 um is under the layer's width and spacing (1.64 + 1.64 um),
-# so wires on neighbouring tracks short or break spacing: record 37's
-# first route ended its antenna round's sixth iteration with 12
-# violations, all on TopMetal1, and one worker then searched for over 30
-# minutes without end.  Only the top routes signals on TopMetal1.
-odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer TopMetal1]]
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 odb::dbDoubleProperty_create $block imarx_notch_x $notch_x
 odb::dbDoubleProperty_create $block imarx_notch_y $notch_y
 

@@ -18,6 +18,7 @@ source flow/lib/stage.tcl
 source flow/lib/grid.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
+source flow/lib/diodes.tcl
 source flow/scan/scan.tcl
 
 set threads 8
@@ -127,17 +128,36 @@ set hold_margin            0.10
 # wires pushed onto the SRAMs' Metal4 (record 26).
 set route_layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.40 TopMetal1 0.50}
 
-# The top's detailed routing stops after droute_end_iter iterations, and its
-# report counts what is left.  Past its tenth iteration the first route of
-# the top removed about five violations an iteration at 2.5 minutes each
-# (record 26), and the stage would have run past the session.  Only the top
-# is limited: each call of detailed_route in its stages gets the limit.
-set droute_end_iter 20
-if {[info commands ::detailed_route_unlimited] eq ""} {
-    rename ::detailed_route ::detailed_route_unlimited
-    proc ::detailed_route {args} {
-        ::detailed_route_unlimited -droute_end_iter $::droute_end_iter {*}$args
-    }
-}
+# Detailed routing has no iteration limit.  Record 37's main route reached
+# no violation at its fifth iteration (27,032, 13,435, 12,603, 338, 7, 0).
 set diode_master           sg13g2_antennanp
 set antenna_margin         20
+
+# ============================================================================
+# ECO
+# ============================================================================
+# Flat timing of both levels reads the input ports' hold up to 0.07 ns
+# worse than the top alone (record 27: the flat mean clock arrival that the
+# port budgets count from includes the partitions' registers, up to 0.09 ns
+# after the top's at the fast corner), so the top keeps 0.08 ns.  Setup is
+# repaired on wires at 1.2 times their extracted RC, which read the worst
+# path of record 27 0.40 ns below sign-off, so it keeps none.
+set eco_hold_margin  0.08
+set eco_setup_margin 0.0
+set eco_clock_ports  {core_clk hclk}
+
+# The core clock's inputs are repaired for hold as if they changed 0.25 ns
+# before the mean clock arrival, not at it.  Flat timing of both levels
+# counts the port budgets from a mean arrival that includes the partitions'
+# registers, 0.085 ns before the top's own at the fast corner (1.749
+# against 1.834 ns in record 32), and the ECO's extraction at nominal RC
+# reads hold more kindly than sign-off's fast corner (worst hold +0.09 ns
+# there against +0.024 ns at sign-off in record 32).  Record 32 (no budget
+# of its own): scan_in[17] -0.061 ns flat; record 33 (0.15 ns): scan_in[16]
+# into cfg_rdata_q[1][6] -0.003 ns flat.  The SDC's budget of 0.0 ns is set
+# again once hold is repaired.
+set eco_input_hold_budget -0.25
+set eco_early_inputs      {link_data[*] link_valid[*] cell_ready}
+for {set chain 0} {$chain < 20} {incr chain} {
+    lappend eco_early_inputs "scan_in\[$chain\]"
+}

@@ -31,8 +31,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Scan swaps every flop for its scan twin (about 15 um2 more), and the tree
-# and repairs add about 18%.
+# Scan swaps every flop for its scan twin (about 15 um2 more), and placement
+# repair and port buffers add about 5%.
 set final_area [expr {($cell_area + $scan_growth_per_flop * $flops) * $repair_growth}]
 set sizing_area $final_area
 set sizing_source netlist
@@ -66,7 +66,7 @@ set height [expr {($usable_area + 2 * $blocked_width * ($bank_height + $macro_ha
 set die_height [expr {round($height / $height_step) * $height_step}]
 set band_height [expr {$die_height - 2 * $bank_height}]
 
-puts [format "cell area %.0f um2, %d flops, estimate after scan and repair %.0f um2" \
+puts [format "cell area %.0f um2, %d flops, estimate at placement %.0f um2" \
     $cell_area $flops $final_area]
 puts [format "sized from the %s area %.0f um2: die %.2f x %.2f um, band %.2f um" \
     $sizing_source $sizing_area $die_width $die_height $band_height]

@@ -17,6 +17,7 @@ source flow/lib/stage.tcl
 source flow/lib/grid.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
+source flow/lib/diodes.tcl
 source flow/scan/scan.tcl
 
 set threads 8
@@ -45,15 +46,18 @@ set macro_halo    10.08
 set east_column   71.68
 set die_width     1711.20
 
-# Band height: planned cells at 52% of the area that can hold cells.  The
-# planned figure stands in only while the netlist is a port stub.  The die
+# Band height: cells at placement at 52% of the area that can hold cells.
+# The netlist's area with scan twins grew by 5.3% in placement repair and
+# port buffers (record 36: 503,302 um2 placed against 478,168 um2), and the
+# tree and hold repair that come later are not counted.  The planned figure
+# stands in only while the netlist is a port stub.  The die
 # height is a multiple of 15.12, the least common multiple of the 1.68 um
 # reserved-track period and the 3.78 um row, so that the banks stand flush
 # with both edges of the core and the reserved tracks align in R0 and MX.
 set target_utilisation  0.52
 set planned_cell_area   393100
 set scan_growth_per_flop 15.0
-set repair_growth        1.18
+set repair_growth        1.053
 set height_step          15.12
 
 # Pins, all at the partition's corners.  Links 0 to 3 stand on the south
@@ -151,3 +155,14 @@ set hold_margin            0.10
 set route_layer_adjustments {Metal2 0.45 Metal3 0.30 Metal4 0.10 Metal5 0.10}
 set diode_master           sg13g2_antennanp
 set antenna_margin         20
+
+# ============================================================================
+# ECO
+# ============================================================================
+# The partition's ports are registered on both sides, and its hold keeps a
+# small margin on the extracted wires.
+set eco_hold_margin       0.02
+set eco_setup_margin      0.0
+set eco_clock_ports       {core_clk}
+set eco_input_hold_budget 0.0
+set eco_early_inputs      {}

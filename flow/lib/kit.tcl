@@ -62,7 +62,13 @@ proc make_kit_tracks {} {
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
         make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
     }
-    make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+
+    # TopMetal1 at the technology LEF's pitch of 3.28 um.  The platform's
+    # 2.28 um is under the layer's width and spacing (1.64 + 1.64 um), so
+    # wires on neighbouring tracks short or break spacing: record 37's first
+    # top route ended an antenna round with 12 violations, all on TopMetal1,
+    # and one worker then searched for over 30 minutes without end.
+    make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 }
 
 # ----------------------------------------------------------------------------
