@@ -789,10 +789,12 @@ the ``core_clk`` port's buffer: ``sg13g2_buf_16`` at most 450 um apart along the
 the rows between P0 and the SRAMs, and for ``u_partition3`` the strip and the P2/P3 channel
 (section 8.3). The branches are padded, and the root of the top's register tree delayed, until
 each partition's registers, at their mean arrival from the pin measured on the routed
-partition, meet the mean of the top's registers at the slow corner. The branches are built of
-buffers with short wires like the rest of the tree, so the balance holds at the fast corner
-(record 25 of the route records: within 0.06 ns at the slow and 0.09 ns at the fast corner
-after the tree).
+partition, meet the mean of the top's registers at the slow corner. That mean is measured with
+no driving cell on the partition's clock pin, since the top counts its branch buffer's delay
+into the pin itself, and with the capacitance that sign-off reads at each corner. The branches
+are built of buffers with short wires like the rest of the tree, so the balance holds at the
+fast corner (record 25 of the route records: within 0.06 ns at the slow and 0.09 ns at the fast
+corner after the tree).
 
 Each tree has leaves of eight sinks at most, the kit's fanout limit, buffers about every
 100 um and ``sg13g2_buf_16`` at its root. Clock nets above the leaf buffers are routed on
