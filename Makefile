@@ -214,35 +214,58 @@ $(PART)/imarx_partition_ideal_%.lib: $(PART)/stamps/ideal_% | $(PART)/3_dplace.o
 	SDC=$(SDC_PARTITION) ABSTRACT_SOURCE=ideal ABSTRACT_VIEW=$* $(OPENROAD) flow/imarx_partition/abstract.tcl $(call logged,$(PART)/logs/ideal_$*.log)
 	$(built)
 
-$(PART)/stamps/view_%: $(PART)/stamps/final $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/abstract.tcl FORCE
+# Parasitics at the three corners that sign-off times: one extraction,
+# written as extracted and with every capacitance scaled up and down
+# (flow/common/views.tcl)
+$(PART)/stamps/spef: $(PART)/stamps/final $(PART_SETUP) flow/common/views.tcl FORCE
+	$(call stamp,$(PART)/views/imarx_partition_typ.spef,VIEWS_STEP=spef)
+
+$(PART)/views/imarx_partition_typ.spef: $(PART)/stamps/spef | $(PART)/final.odb
+	DESIGN=imarx_partition VIEWS_STEP=spef $(OPENROAD) flow/common/views.tcl $(call logged,$(PART)/logs/views_spef.log)
+	$(built)
+
+$(PART)/views/imarx_partition_slow.spef $(PART)/views/imarx_partition_fast.spef: $(PART)/views/imarx_partition_typ.spef ;
+
+$(PART)/stamps/view_%: $(PART)/stamps/final $(PART)/stamps/spef $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/abstract.tcl flow/common/antenna.tcl FORCE
 	$(call stamp,$(PART)/views/imarx_partition$(if $(filter lef,$*),.lef,_$*.lib),ABSTRACT_VIEW=$*)
 
 $(PART)/views/imarx_partition.lef: $(PART)/stamps/view_lef | $(PART)/final.odb
 	ABSTRACT_SOURCE=final ABSTRACT_VIEW=lef $(OPENROAD) flow/imarx_partition/abstract.tcl $(call logged,$(PART)/logs/view_lef.log)
 	$(built)
 
-$(PART)/views/imarx_partition_%.lib: $(PART)/stamps/view_% | $(PART)/final.odb
+$(PART)/views/imarx_partition_%.lib: $(PART)/stamps/view_% | $(PART)/final.odb $(PART)/views/imarx_partition_typ.spef
 	SDC=$(SDC_PARTITION) ABSTRACT_SOURCE=final ABSTRACT_VIEW=$* $(OPENROAD) flow/imarx_partition/abstract.tcl $(call logged,$(PART)/logs/view_$*.log)
 	$(built)
 
 # The routed partition's mean register clock arrival at each corner, for
 # the top's clock tree, one corner a session
-$(PART)/stamps/latency_%: $(PART)/stamps/final $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/latency.tcl FORCE
+$(PART)/stamps/latency_%: $(PART)/stamps/final $(PART)/stamps/spef $(SDC_PARTITION) $(PART_SETUP) flow/imarx_partition/latency.tcl FORCE
 	$(call stamp,$(PART)/views/imarx_partition_latency_$*.txt,LATENCY_CORNER=$*)
 
-$(PART)/views/imarx_partition_latency_%.txt: $(PART)/stamps/latency_% | $(PART)/final.odb
+$(PART)/views/imarx_partition_latency_%.txt: $(PART)/stamps/latency_% | $(PART)/final.odb $(PART)/views/imarx_partition_typ.spef
 	LATENCY_CORNER=$* $(OPENROAD) flow/imarx_partition/latency.tcl $(call logged,$(PART)/logs/latency_$*.log)
 	$(built)
 
-# Hand-off set: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+# Each mode's SDC with the sign-off helper's references resolved on the
+# final layout, then read back alone (scripts/check_handoff_sdc.tcl)
+$(PART)/stamps/sdc_%: $(PART)/stamps/spef constraints/imarx_partition_%.sdc $(PART_SETUP) flow/common/views.tcl scripts/check_handoff_sdc.tcl FORCE
+	$(call stamp,$(PART)/views/imarx_partition_$*.sdc,VIEWS_MODE=$*)
+
+$(PART)/views/imarx_partition_%.sdc: $(PART)/stamps/sdc_% | $(PART)/final.odb $(PART)/views/imarx_partition_typ.spef
+	DESIGN=imarx_partition VIEWS_STEP=sdc VIEWS_MODE=$* $(OPENROAD) flow/common/views.tcl $(call logged,$(PART)/logs/views_sdc_$*.log)
+	DESIGN=imarx_partition HANDOFF_SDC=$@ $(OPENROAD) scripts/check_handoff_sdc.tcl $(call logged,$(PART)/logs/views_sdc_$*_check.log)
+	$(built)
+
+# Hand-off set: GDS, LEF, Liberty, SPEF and clock arrival per corner,
+# netlist and SDC per mode
 PART_VIEWS     := $(PART)/views/imarx_partition.lef $(foreach c,$(CORNERS),$(PART)/views/imarx_partition_$(c).lib)
+PART_HANDOFF   := $(foreach c,$(CORNERS),$(PART)/views/imarx_partition_$(c).spef $(PART)/views/imarx_partition_latency_$(c).txt) \
+		$(foreach m,func shift,$(PART)/views/imarx_partition_$(m).sdc)
 IDEAL_VIEWS    := $(foreach c,$(CORNERS),$(PART)/imarx_partition_ideal_$(c).lib)
 
-views-partition: $(PART_VIEWS) $(PART)/final.gds
+views-partition: $(PART_VIEWS) $(PART_HANDOFF) $(PART)/final.gds
 	cp $(PART)/final.gds $(PART)/views/imarx_partition.gds
 	cp $(PART)/final.v $(PART)/views/imarx_partition.v
-	cp $(PART)/final.spef $(PART)/views/imarx_partition.spef
-	cp constraints/imarx_partition_func.sdc constraints/imarx_partition_shift.sdc $(PART)/views/
 
 check-floorplan: $(PART)/3_dplace.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(PART)/logs/check_floorplan.log
@@ -372,30 +395,65 @@ $(TOP)/final.gds: $(TOP)/stamps/gds | $(TOP)/final.odb $(PART)/final.gds
 		$(call logged,$(TOP)/logs/6_gds.log)
 	$(built)
 
+# Parasitics at the three extraction corners, as for the partition
+$(TOP)/stamps/spef: $(TOP)/stamps/final $(TOP_SETUP) flow/common/views.tcl FORCE
+	$(call stamp,$(TOP)/views/imarx_typ.spef,VIEWS_STEP=spef)
+
+$(TOP)/views/imarx_typ.spef: $(TOP)/stamps/spef | $(TOP)/final.odb
+	DESIGN=imarx VIEWS_STEP=spef $(OPENROAD) flow/common/views.tcl $(call logged,$(TOP)/logs/views_spef.log)
+	$(built)
+
+$(TOP)/views/imarx_slow.spef $(TOP)/views/imarx_fast.spef: $(TOP)/views/imarx_typ.spef ;
+
 # Block LEF and timing views of the top, one corner a session
-$(TOP)/stamps/view_%: $(TOP)/stamps/final $(FINAL_VIEW_STAMPS) $(SDC_TOP) $(TOP_SETUP) flow/imarx/abstract.tcl FORCE
+$(TOP)/stamps/view_%: $(TOP)/stamps/final $(TOP)/stamps/spef $(FINAL_VIEW_STAMPS) $(SDC_TOP) $(TOP_SETUP) flow/imarx/abstract.tcl flow/common/antenna.tcl FORCE
 	$(call stamp,$(TOP)/views/imarx$(if $(filter lef,$*),.lef,_$*.lib),ABSTRACT_VIEW=$*)
 
-$(TOP)/views/imarx.lef: $(TOP)/stamps/view_lef | $(TOP)/final.odb
+$(TOP)/views/imarx.lef: $(TOP)/stamps/view_lef | $(TOP)/final.odb $(PART_VIEWS)
 	DESIGN=imarx ABSTRACT_VIEW=lef $(OPENROAD) flow/imarx/abstract.tcl $(call logged,$(TOP)/logs/view_lef.log)
 	$(built)
 
-$(TOP)/views/imarx_%.lib: $(TOP)/stamps/view_% | $(TOP)/final.odb $(PART_VIEWS)
+$(TOP)/views/imarx_%.lib: $(TOP)/stamps/view_% | $(TOP)/final.odb $(PART_VIEWS) $(TOP)/views/imarx_typ.spef
 	DESIGN=imarx SDC=$(SDC_TOP) ABSTRACT_VIEW=$* $(OPENROAD) flow/imarx/abstract.tcl $(call logged,$(TOP)/logs/view_$*.log)
 	$(built)
 
+# Stand-alone SDC of each mode, as for the partition
+$(TOP)/stamps/sdc_%: $(TOP)/stamps/spef $(FINAL_VIEW_STAMPS) constraints/imarx_%.sdc $(TOP_SETUP) flow/common/views.tcl scripts/check_handoff_sdc.tcl FORCE
+	$(call stamp,$(TOP)/views/imarx_$*.sdc,VIEWS_MODE=$*)
+
+$(TOP)/views/imarx_%.sdc: $(TOP)/stamps/sdc_% | $(TOP)/final.odb $(PART_VIEWS) $(TOP)/views/imarx_typ.spef
+	DESIGN=imarx VIEWS_STEP=sdc VIEWS_MODE=$* $(OPENROAD) flow/common/views.tcl $(call logged,$(TOP)/logs/views_sdc_$*.log)
+	DESIGN=imarx HANDOFF_SDC=$@ $(OPENROAD) scripts/check_handoff_sdc.tcl $(call logged,$(TOP)/logs/views_sdc_$*_check.log)
+	$(built)
+
+# Clock arrival from each clock port at each corner
+$(TOP)/stamps/arrival_%: $(TOP)/stamps/spef $(FINAL_VIEW_STAMPS) $(SDC_TOP) $(TOP_SETUP) flow/common/views.tcl FORCE
+	$(call stamp,$(TOP)/views/imarx_latency_$*.txt,VIEWS_CORNER=$*)
+
+$(TOP)/views/imarx_latency_%.txt: $(TOP)/stamps/arrival_% | $(TOP)/final.odb $(PART_VIEWS) $(TOP)/views/imarx_typ.spef
+	DESIGN=imarx SDC=$(SDC_TOP) VIEWS_STEP=latency VIEWS_CORNER=$* $(OPENROAD) flow/common/views.tcl $(call logged,$(TOP)/logs/views_latency_$*.log)
+	$(built)
+
 TOP_VIEWS      := $(TOP)/views/imarx.lef $(foreach c,$(CORNERS),$(TOP)/views/imarx_$(c).lib)
+TOP_HANDOFF    := $(foreach c,$(CORNERS),$(TOP)/views/imarx_$(c).spef $(TOP)/views/imarx_latency_$(c).txt) \
+		$(foreach m,func shift,$(TOP)/views/imarx_$(m).sdc)
+
+# Outline, pins, straps, reserved tracks and clock arrival as tables for
+# the integration sheet, generated from the views above.  RUN names the
+# run that built the layout (for example RUN="record 38"), since every
+# figure must name it.
+$(TOP)/views/imarx_integration.rst: $(TOP_VIEWS) $(TOP_HANDOFF) $(PART_HANDOFF) $(TOP)/scan_chains.txt $(PART)/scan_chains.txt scripts/integration_tables.py
+	$(if $(RUN),,$(error RUN must name the run that built the layout, for example RUN="record 38"))
+	python3 scripts/integration_tables.py --top $(TOP)/views --partition $(PART)/views --run "$(RUN)" --out $@
 
 # The corners' stamps are kept, so that make does not take them for
 # intermediate files and remove them
-.SECONDARY: $(foreach c,$(CORNERS),$(TOP)/stamps/view_$(c))
+.SECONDARY: $(foreach c,$(CORNERS),$(TOP)/stamps/view_$(c) $(TOP)/stamps/arrival_$(c) $(PART)/stamps/latency_$(c)) \
+	$(foreach m,func shift,$(TOP)/stamps/sdc_$(m) $(PART)/stamps/sdc_$(m))
 
-views-top: $(TOP)/final.gds $(TOP_VIEWS)
-	mkdir -p $(TOP)/views
+views-top: $(TOP)/final.gds $(TOP_VIEWS) $(TOP_HANDOFF) $(TOP)/views/imarx_integration.rst
 	cp $(TOP)/final.gds $(TOP)/views/imarx.gds
 	cp $(TOP)/final.v $(TOP)/views/imarx.v
-	cp $(TOP)/final.spef $(TOP)/views/imarx.spef
-	cp constraints/imarx_func.sdc constraints/imarx_shift.sdc $(TOP)/views/
 
 # The top's chains, by the partition's chain check.  Not part of ci-flow,
 # because the top's placement takes about six minutes more.

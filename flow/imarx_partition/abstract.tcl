@@ -6,63 +6,22 @@
 source flow/imarx_partition/setup.tcl
 
 # ideal: placed partition, ideal clock, for the top's placement
-# final: routed partition with its extracted parasitics and built tree
+# final: routed partition with its built tree and the parasitics of the
+# corner's extraction (flow/common/views.tcl), as sign-off times it
 set view   $::env(ABSTRACT_VIEW)
 set source $::env(ABSTRACT_SOURCE)
 set views  $out/views
 file mkdir $views
 
-# ----------------------------------------------------------------------------
-# Antenna values of the standard cells' pins
-# ----------------------------------------------------------------------------
-proc read_cell_antennas {lef} {
-    set channel [open $lef]
-    set areas [dict create]
-    set macro ""
-    set pin ""
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^MACRO (\S+)} $line -> macro]} {
-            set pin ""
-        } elseif {[regexp {^\s*PIN (\S+)} $line -> pin]} {
-        } elseif {$pin ne "" && [regexp {ANTENNA(GATE|DIFF)AREA ([0-9.]+)} $line -> kind area]} {
-            dict set areas $macro/$pin $kind $area
-        }
-    }
-    close $channel
-    return $areas
-}
-
-# Gate area of every input and diffusion area of every driver and diode on
-# each port's net, as the level above needs them for its antenna check
-proc port_antennas {areas} {
-    set found [dict create]
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set net [$bterm getNet]
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set gate 0.0
-        set diff 0.0
-        foreach iterm [$net getITerms] {
-            set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-            if {[dict exists $areas $key GATE]} {
-                set gate [expr {$gate + [dict get $areas $key GATE]}]
-            }
-            if {[dict exists $areas $key DIFF]} {
-                set diff [expr {$diff + [dict get $areas $key DIFF]}]
-            }
-        }
-        dict set found [$bterm getName] [list $gate $diff]
-    }
-    return $found
-}
+source flow/common/antenna.tcl
 
 # ----------------------------------------------------------------------------
 # LEF
 # ----------------------------------------------------------------------------
 # The partition holds no shape on TopMetal1 but its straps, so the LEF's
 # obstruction on that layer is dropped and the top's straps run through over
-# the strap pins.  Each signal pin gets its antenna values.
+# the strap pins.  Each signal pin gets its antenna values
+# (flow/common/antenna.tcl).
 if {$view eq "lef"} {
     read_db $out/final.odb
     set lef $views/imarx_partition.lef
@@ -77,31 +36,11 @@ if {$view eq "lef"} {
     }
     set text "[string range $text 0 [expr {$start - 1}]]$obstructions"
 
-    set antennas [port_antennas [read_cell_antennas $kit_dir/lef/sg13g2_stdcell.lef]]
-    set annotated 0
-    dict for {pin areas} $antennas {
-        lassign $areas gate diff
-        set lines ""
-        if {$gate > 0} {
-            append lines [format "\n    ANTENNAGATEAREA %.4f LAYER Metal1 ;" $gate]
-        }
-        if {$diff > 0} {
-            append lines [format "\n    ANTENNADIFFAREA %.4f LAYER Metal1 ;" $diff]
-        }
-        if {$lines eq ""} {
-            puts "pin $pin has no gate or diffusion on its net"
-            continue
-        }
-        set pattern "(\n  PIN [string map {[ \\[ ] \\]} $pin]\n    DIRECTION \[A-Z\]+ ;)"
-        if {![regsub $pattern $text "\\1$lines" text]} {
-            utl::error FLW 9 "pin $pin not found in $lef"
-        }
-        incr annotated
-    }
+    set antennas [port_antennas [read_pin_antennas [list $kit_dir/lef/sg13g2_stdcell.lef]]]
+    set text [annotate_pin_antennas $text $antennas]
     set channel [open $lef w]
     puts -nonewline $channel $text
     close $channel
-    puts "pins with antenna values: $annotated"
     exit
 }
 
@@ -146,7 +85,7 @@ if {$source eq "ideal"} {
     set ::clock_tree_built 1
     read_sdc_without_drivers $sdc
     set_propagated_clock [all_clocks]
-    read_spef $out/final.spef
+    read_spef $views/imarx_partition_$view.spef
     set lib $views/imarx_partition_$view.lib
     set name imarx_partition_$view
 }

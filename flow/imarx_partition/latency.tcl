@@ -7,7 +7,8 @@
 # view gives only the earliest and latest clock tree path, and its earliest
 # is an SRAM, which is clocked ahead of its capture registers, so the mean
 # of the registers is measured here, one corner a session as for the views,
-# on the extracted partition with its clock propagated from the clock pin.
+# on the partition with its clock propagated from the clock pin and the
+# corner's extraction (flow/common/views.tcl), as sign-off times it.
 
 source flow/imarx_partition/setup.tcl
 
@@ -17,7 +18,7 @@ read_db $out/final.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $out/final.spef
+read_spef $out/views/imarx_partition_$corner.spef
 
 lassign [::clock_arrival::measure core_clk] name pins means
 if {[dict size $pins] == 0 || [dict size $means] != 1} {
