@@ -266,6 +266,7 @@ IDEAL_VIEWS    := $(foreach c,$(CORNERS),$(PART)/imarx_partition_ideal_$(c).lib)
 views-partition: $(PART_VIEWS) $(PART_HANDOFF) $(PART)/final.gds
 	cp $(PART)/final.gds $(PART)/views/imarx_partition.gds
 	cp $(PART)/final.v $(PART)/views/imarx_partition.v
+	rm -f $(PART)/views/imarx_partition.spef
 
 check-floorplan: $(PART)/3_dplace.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(PART)/logs/check_floorplan.log
@@ -454,6 +455,7 @@ $(TOP)/views/imarx_integration.rst: $(TOP_VIEWS) $(TOP_HANDOFF) $(PART_HANDOFF) 
 views-top: $(TOP)/final.gds $(TOP_VIEWS) $(TOP_HANDOFF) $(TOP)/views/imarx_integration.rst
 	cp $(TOP)/final.gds $(TOP)/views/imarx.gds
 	cp $(TOP)/final.v $(TOP)/views/imarx.v
+	rm -f $(TOP)/views/imarx.spef
 
 # The top's chains, by the partition's chain check.  Not part of ci-flow,
 # because the top's placement takes about six minutes more.

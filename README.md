@@ -178,7 +178,7 @@ Python 3 with pytest, and rumur from Debian's packages for `make model`.
 | `make ci` | the test command: model tests, lock, design, bench, mutant and coverage checks at both levels, four-state check, partition through placement with the floorplan check, early constraint checks |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make place-partition`, `make place-top` | synthesis, floorplan, grid, scan and placement of one level |
-| `make views-partition`, `make views-top` | a level through clock tree, routing, ECO and extraction to its GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make views-partition`, `make views-top RUN="record N"` | a level through clock tree, routing, ECO and extraction to its GDS and hand-off views (LEF; Liberty, SPEF and clock insertion delay per corner; netlist; stand-alone SDC per mode), and for the top the integration sheet's tables, named after the run `RUN` |
 | `make signoff` | every level from its sources, then `signoff run --record` on each level (figures in `runs/signoff.csv`) and the own checks (results in `runs/own_checks.csv`); hours, outside CI |
 | `make model` | the Murphi models of the group-reader protocol (outside CI) |
 
