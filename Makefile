@@ -440,11 +440,12 @@ TOP_HANDOFF    := $(foreach c,$(CORNERS),$(TOP)/views/imarx_$(c).spef $(TOP)/vie
 		$(foreach m,func shift,$(TOP)/views/imarx_$(m).sdc)
 
 # Outline, pins, straps, reserved tracks and clock arrival as tables for
-# the integration sheet, generated from the views above.  RUN names the
-# run that built the layout (for example RUN="record 38"), since every
-# figure must name it.
+# the integration sheet, generated from the views above.  Every figure
+# names the run that built the layout: RUN="record 38" names a route
+# record, and the commit checked out is named otherwise.
+RUN            ?= the build of commit $(shell git rev-parse --short HEAD)
+
 $(TOP)/views/imarx_integration.rst: $(TOP_VIEWS) $(TOP_HANDOFF) $(PART_HANDOFF) $(TOP)/scan_chains.txt $(PART)/scan_chains.txt scripts/integration_tables.py
-	$(if $(RUN),,$(error RUN must name the run that built the layout, for example RUN="record 38"))
 	python3 scripts/integration_tables.py --top $(TOP)/views --partition $(PART)/views --run "$(RUN)" --out $@
 
 # The corners' stamps are kept, so that make does not take them for
