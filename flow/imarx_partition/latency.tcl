@@ -7,7 +7,8 @@
 # view gives only the earliest and latest clock tree path, and its earliest
 # is an SRAM, which is clocked ahead of its capture registers, so the mean
 # of the registers is measured here, one corner a session as for the views,
-# on the extracted partition with its clock propagated from the clock pin.
+# on the partition with its clock propagated from the clock pin and the
+# corner's extraction (flow/common/views.tcl), as sign-off times it.
 
 source flow/imarx_partition/setup.tcl
 
@@ -29,25 +30,10 @@ rename ::set_driving_cell {}
 rename ::set_driving_cell_kept ::set_driving_cell
 set_propagated_clock [all_clocks]
 
-# Sign-off reads each corner from this nominal extraction with its
-# capacitance unit scaled, 1.12 pF at the slow and 0.88 pF at the fast
-# corner, and the top is measured on those, so the extraction is read here
-# as sign-off reads it.  Nominal capacitance left the slow latency about
-# 0.035 ns short and the fast 0.02 ns long.
-set capacitance_unit [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-set channel [open $out/final.spef]
-set text [read $channel]
-close $channel
-if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $capacitance_unit PF" text]} {
-    utl::error FLW 22 "no capacitance unit of 1 PF in $out/final.spef"
-}
-set spef $out/latency_$corner.spef
-set channel [open $spef w]
-puts -nonewline $channel $text
-close $channel
-unset text
-read_spef $spef
-file delete $spef
+# The corner's extraction, which sign-off reads with 1.12 (slow) and 0.88
+# (fast) times the nominal capacitance: nominal capacitance left the slow
+# latency about 0.035 ns short and the fast 0.02 ns long (record 37)
+read_spef $out/views/imarx_partition_$corner.spef
 
 lassign [::clock_arrival::measure core_clk] name pins means
 if {[dict size $pins] == 0 || [dict size $means] != 1} {
