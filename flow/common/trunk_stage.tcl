@@ -2,12 +2,15 @@
 # trunk_stage.tcl
 # Clock trunk nets routed again after the ECO
 # ============================================================================
-# Routed in the same session after the stack route, the other nets left
-# 7,462 violations (top) where a session of their own left none, as if the
-# router kept the lowest routing layer of its first call for the rest of
-# the session (inferred from these counts, not read from the router's
-# source).  Each route therefore runs in a session of its own, started from
-# this one, which reads the result last.
+# The detailed router takes its bottom and top routing layers from the
+# block (set_routing_layers) only when it first builds its design in a
+# session (io::Parser::readTechAndLibs); a later detailed_route only updates
+# that design (TritonRoute::initDesign, Parser::updateDesign), so the layers
+# of the first call hold for the session.  Routed in the same session after
+# the stack route on Metal4 and up, the other nets left 7,462 violations at
+# the top, where a session of their own left none.  Each route therefore
+# runs in a session of its own, started from this one, which reads the
+# result last.
 
 source flow/$::env(DESIGN)/setup.tcl
 source flow/common/trunk.tcl
