@@ -31,6 +31,13 @@ switch $step {
         constrain_partition_pins
         place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 0 \
             -min_distance 1 -min_distance_in_tracks
+
+        # Every switching port gets a buffer of its own ahead of the second
+        # pass, so that the placer spreads the buffers with the rest.  Added
+        # after it, the buffers of the read-data and interface pins filled
+        # the top 100 um of the port column to 89%, and global routing at
+        # 52% overflowed there after antenna repair (GRT-0232).
+        buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
         global_placement -timing_driven -routability_driven -density $place_density
 
         # Scan chains by location; detailed placement legalises the buffers
@@ -44,9 +51,7 @@ switch $step {
         # Repair and legalisation
         # ------------------------------------------------------------------
         # Six loads a tie keep the SRAM pins on a tie within their 0.6 ns slew
-        # Every switching port gets a buffer of its own
         split_tie_nets 6
-        buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
         estimate_parasitics -placement
         repair_with_scan_enable $scan_enable
         detailed_placement
