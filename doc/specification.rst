@@ -47,7 +47,7 @@ ring per link                     146 cells of 7 words
 cells at synthesis                17,124 per partition (5,426 flops, 77 clock gates), 30,483 in
                                   the top's own logic (5,052 flops), against a plan of 16,000
                                   and 12,000
-partition                         1,711.20 x 1,874.88 um
+partition                         1,711.20 x 1,799.28 um
 top outline                       L of 5,512.80 x 3,869.04 um (about 5.51 x 3.87 mm), northeast
                                   2,872.32 x 1,873.20 um notched
 reader latency                    6 cycles from issue to output-buffer write (limit 7)
@@ -1043,12 +1043,14 @@ The plan sized the partition for 393,100 um2 of standard cells, about 24.6 um2 f
 16,000 planned cells, which gave a partition of about 1.70 x 1.65 mm and a top of about 5.46 x
 3.38 mm. The synthesised netlist needs more. Its standard cells take 395,623 um2 before scan, and
 the sizing adds 15 um2 for the scan version of each of its 5,503 sequential cells (5,426 flops
-and 77 clock gates) and then 18% for the clock tree and placement repair:
+and 77 clock gates) and then 5.3% for placement repair and the port buffers, the growth measured
+at placement in record 36 (503,302 um2 placed against 478,168 um2 of netlist and scan cells):
 
-    C = (395,623 + 15 x 5,503) x 1.18 = 564,238 um2
+    C = (395,623 + 15 x 5,503) x 1.053 = 503,511 um2
 
-This is 44% above the plan, so the partition and the top's outline are taller than planned. The
-figures are from synthesis and are estimates until the design is routed.
+This is 28% above the plan, so the partition and the top's outline are taller than planned. The
+clock tree and hold repair come after placement and are not counted, as the definition of
+utilisation in section 8.2 counts cells at placement.
 
 8.2 Partition
 -------------
@@ -1089,12 +1091,12 @@ west column, 1,670.88 um wide) less two strips of banks with their halos. Each s
 wide (two banks, the space between them and the east halo) and 636.78 um high (a bank and its
 halo on the band side). For the cell area C of section 8.1 the height is
 
-    H = (C / 0.52 + 2 x 1,599.20 x 636.78) / 1,670.88 = 1,868.33 um, rounded up to 1,874.88 um
+    H = (C / 0.52 + 2 x 1,599.20 x 636.78) / 1,670.88 = 1,798.43 um, rounded to 1,799.28 um
 
-which is 124 x 15.12 um, with a band of 621.48 um. The partition is therefore 1,711.20 x
-1,874.88 um. The rows that can hold cells cover 1,088,752 um2. After placement with scan the
-cells fill 46.1% of them (an estimate without parasitics). The clock tree, which the sizing allows
-for, is not built yet.
+which is 119 x 15.12 um, with a band of 545.88 um. The partition is therefore 1,711.20 x
+1,799.28 um, the outline at RTL freeze. The rows that can hold cells cover 962,434 um2. After
+placement with scan the cells fill 52.2% of them (502,279 um2, ``make check-floorplan``, an
+estimate without parasitics); the clock tree and hold repair add to that on the final layout.
 
 The interface has 132 nets, and the partition's pins are placed at two of its corners as listed
 below. Positions are measured along the edge from the corner named.

@@ -197,24 +197,6 @@ while {[check_antennas] && $round <= 3} {
         dict set placed [$inst getName] 1
     }
     repair_antennas $diode_master -iterations 1 -ratio_margin $antenna_margin
-    # Trunk nets that gained no diode are held while the router joins the
-    # diodes
-    set diode_nets [dict create]
-    foreach inst [$block getInsts] {
-        if {![dict exists $placed [$inst getName]]} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL"} {
-                    dict set diode_nets [[$iterm getNet] getName] 1
-                }
-            }
-        }
-    }
-    set hold_nets {}
-    foreach net [trunk_nets $trunk_ports] {
-        if {![dict exists $diode_nets [$net getName]]} {
-            lappend hold_nets $net
-        }
-    }
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed [$inst getName]]} {
@@ -226,9 +208,13 @@ while {[check_antennas] && $round <= 3} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set held [trunk_hold $hold_nets]
+    # Nothing is held while the router joins the diodes: with the trunk
+    # nets held, the route of record 38's one diode ended in a segmentation
+    # fault as the router wrote its pin access points
+    # (odb::dbITerm::setAccessPoint from drt::io::Writer::updateDbAccessPoints).
+    # The router moves only the wires in its violations, and the count of
+    # trunk wire off Metal4 and Metal5 below stops the stage if it moved one.
     detailed_route -output_drc $drc_file -or_seed 1 -verbose 1
-    trunk_release $held
     incr round
 }
 place_fill
@@ -240,7 +226,11 @@ if {[llength $unreached] > 0} {
 }
 global_connect
 check_supplies {VDD VSS}
-puts "trunk nets with wire off Metal4 and Metal5: [trunk_nets_off_layers $trunk_ports]"
+set off [trunk_nets_off_layers $trunk_ports]
+puts "trunk nets with wire off Metal4 and Metal5: $off"
+if {$off > 0} {
+    utl::error FLW 23 "$off trunk nets with wire off Metal4 and Metal5 after the antenna rounds"
+}
 
 # ----------------------------------------------------------------------------
 # Report
