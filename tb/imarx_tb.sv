@@ -240,10 +240,22 @@ module imarx_tb;
         repeat (cycles) @(posedge hclk);
     endtask
 
-    // Fillers only from here on, then every expected cell must have left
+    // Fillers only from here on, then every expected cell must have left.
+    // The wait ends early once no fully checked link has a cell on its way
+    // and cell_valid has been low for DRAIN_QUIET cycles, so that the cells
+    // of partly checked links and the CELLS count have settled too.
+    localparam int DRAIN_QUIET = 1000;
+    localparam int DRAIN_STEP  = 50;
+
     task automatic drain_and_check(input int cycles);
+        int waited;
         u_tx.stop_user_cells();
-        core_wait(cycles);
+        waited = 0;
+        while (waited < cycles
+               && (u_score.pending_full() != 0 || u_score.quiet_cycles() < DRAIN_QUIET)) begin
+            core_wait(DRAIN_STEP);
+            waited += DRAIN_STEP;
+        end
         u_score.final_check();
     endtask
 
@@ -282,10 +294,21 @@ module imarx_tb;
             "model":    u_traffic.run_model();
             "order":    u_traffic.run_order();
             "groups":   u_traffic.run_groups();
+            // The other failure tests run beside the 257 frames of the stopped
+            // link, which starts once they have enabled the reader
             "failure": begin
-                u_failure.run_failure();
-                u_reader.run_lockstep_join();
-                u_reader.run_stale_record();
+                u_traffic.start_up();
+                fork
+                    begin
+                        wait (u_ctl.reader_enabled);
+                        u_reader.run_stale_record();
+                    end
+                    begin
+                        u_failure.run_failure();
+                        u_reader.run_lockstep_join();
+                        u_reader.quiet_beside_stale_record();
+                    end
+                join
             end
             "overflow": begin
                 u_failure.run_overflow();

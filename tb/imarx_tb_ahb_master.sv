@@ -38,6 +38,8 @@ module imarx_tb_ahb_master (
 
     bit     armed           = 1'b0;
     bit     busy            = 1'b0;
+    int     next_ticket     = 0;
+    int     serving         = 0;
     bit     data_phase      = 1'b0;
     bit     error_first     = 1'b0;
     int     transfers       = 0;
@@ -97,16 +99,22 @@ module imarx_tb_ahb_master (
     endfunction
 
     // With now set, the address phase is driven in the current time step, which
-    // must be just after a falling edge
+    // must be just after a falling edge. Other callers are served in the order
+    // they asked, so that a thread that polls cannot hold the bus from another.
     task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input logic [2:0] size, input bit now, output logic [31:0] rdata,
                             output int status);
-        if (!now)
-            while (busy)
+        int ticket;
+        if (!now) begin
+            ticket = next_ticket++;
+            while (busy || ticket != serving)
                 @(negedge hclk);
+        end
         busy = 1'b1;
         transfer_body(write, address, wdata, size, now, rdata, status);
         busy = 1'b0;
+        if (!now)
+            serving++;
     endtask
 
     task automatic transfer_body(input bit write, input logic [11:0] address,

@@ -14,6 +14,8 @@ module imarx_tb_control;
     // RW fields of the configuration registers, in snapshot order
     localparam int CONFIG_COUNT = 82;
 
+    bit reader_enabled = 1'b0;
+
     // ========================================================================
     // Single accesses
     // ========================================================================
@@ -159,6 +161,7 @@ module imarx_tb_control;
 
     task automatic enable_reader();
         write_ok(ADDR_CONTROL, 32'd1);
+        reader_enabled = 1'b1;
     endtask
 
     // Line, group and membership, with the scoreboard told to expect every cell

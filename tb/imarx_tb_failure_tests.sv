@@ -55,6 +55,22 @@ module imarx_tb_failure_tests;
         u_ctl.read_link(l, state, reason, unread, member);
     endtask
 
+    // Until every link holds at most limit unread slots, or cycles have passed
+    task automatic wait_drained(input int links [$], input int limit, input int cycles);
+        longint start;
+        int     unread;
+        bit     full;
+        start = u_score.cycle;
+        do begin
+            full = 1'b0;
+            foreach (links[i]) begin
+                unread_of(links[i], unread);
+                if (unread > limit)
+                    full = 1'b1;
+            end
+        end while (full && u_score.cycle - start < cycles);
+    endtask
+
     // ========================================================================
     // Failure of a member mid-frame, frame loss of a one-link group, a
     // stopped member removed as STARVED, and a drop and re-add mid-frame
@@ -67,7 +83,6 @@ module imarx_tb_failure_tests;
         int          framed [$] = '{30};
         logic [31:0] status;
 
-        u_traffic.start_up();
         u_traffic.start_lines(4, pair, 2, 50, 0, 60, 10);
         u_traffic.start_lines(5, single, 0, 50, 0, 10, 0);
         u_traffic.start_lines(6, triple, 0, 40, 0, 200, 6);
@@ -201,7 +216,7 @@ module imarx_tb_failure_tests;
         u_ctl.wait_unread(0, 100, 600);
         u_ctl.wait_unread(1, 95, 100);
         u_score.set_ready(READY_HIGH, 0);
-        imarx_tb.core_wait(5000);
+        wait_drained(shared, 12, 5000);
         foreach (shared[i]) begin
             unread_of(shared[i], unread);
             if (unread > 12)
@@ -222,7 +237,7 @@ module imarx_tb_failure_tests;
         wait_failed(13, REASON_STARVED, 900);
         wait_removed(13, REASON_STARVED, 300);
         u_tx.set_stuffing(13, 0, 0, 0);
-        imarx_tb.core_wait(3000);
+        wait_drained(leading, 12, 3000);
 
         // Link 6 joins group 3 at 130 cells ahead and overflows first
         u_ctl.join_link(5, 3, 0);
@@ -236,7 +251,7 @@ module imarx_tb_failure_tests;
         wait_failed(6, REASON_OVERFLOW, 300);
         u_score.set_ready(READY_HIGH, 0);
         wait_removed(6, REASON_OVERFLOW, 300);
-        imarx_tb.core_wait(3000);
+        wait_drained('{0, 1, 14, 5}, 12, 3000);
 
         // Held long enough for every ring to overflow, so every group empties
         u_score.set_check(0, CHECK_PREFIX);

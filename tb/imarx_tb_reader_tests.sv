@@ -15,6 +15,12 @@ module imarx_tb_reader_tests;
     localparam int READY_HIGH = 0;
     localparam int READY_LOW  = 1;
 
+    // Stopped-link test
+    localparam int STALE_RUNNING = 11;
+    localparam int STALE_STOPPED = 13;
+    localparam int STALE_GROUP   = 9;
+    localparam int STALE_PERCENT = 10;
+
     // ========================================================================
     // Shared steps
     // ========================================================================
@@ -299,9 +305,9 @@ module imarx_tb_reader_tests;
     // Link 13 stops in IMA SYNC and is added three frames later; its last
     // frame start must not match the group again when the FSN wraps
     task automatic run_stale_record();
-        int          running = 11;
-        int          stopped = 13;
-        int          group   = 9;
+        int          running = STALE_RUNNING;
+        int          stopped = STALE_STOPPED;
+        int          group   = STALE_GROUP;
         int          last_frame;
         int          state;
         int          reason;
@@ -313,18 +319,12 @@ module imarx_tb_reader_tests;
         $display("%0t: frame record of a stopped link", $realtime);
         imarx_tb.extend_watchdog(6000);
 
-        // Earlier groups leave and every other line goes quiet for the long wait
-        retire_links('{4, 9}, 4);
-        retire_links('{14}, 6);
-        for (int l = 0; l < 32; l++)
-            if (l != running && l != stopped)
-                u_tx.set_mode(l, TX_OFF);
         u_ctl.enable_line(running, 0);
         u_ctl.enable_line(stopped, 0);
         u_ctl.set_group(group, 0);
         u_score.expect_link(running, CHECK_FULL, group);
         u_ctl.add_member(running, group);
-        u_tx.start_link(running, group, 0, 6, 600 * 32, 0, 10, 0);
+        u_tx.start_link(running, group, 0, 6, 600 * 32, 0, STALE_PERCENT, 0);
         u_tx.start_link(stopped, group, 0, 17, 600 * 32 + 3, 0, 60, 0);
         u_score.expect_link(stopped, CHECK_NONE, group);
         u_ctl.wait_link_state(running, STATE_ACTIVE, 300);
@@ -361,6 +361,19 @@ module imarx_tb_reader_tests;
         u_ctl.read_check(addr_link(stopped), 32'(group), 32'h0000_771F);
         imarx_tb.drain_and_check(3000);
         u_traffic.check_cells_register();
+    endtask
+
+    // Earlier groups leave and every other line goes quiet for the rest of the
+    // long wait. The drains of the earlier tests stopped the user cells of the
+    // running link too, so they start again.
+    task automatic quiet_beside_stale_record();
+        retire_links('{4, 9}, 4);
+        retire_links('{14}, 6);
+        for (int l = 0; l < 32; l++)
+            if (l != STALE_RUNNING && l != STALE_STOPPED)
+                u_tx.set_mode(l, TX_OFF);
+        u_tx.user_percent[STALE_RUNNING] = STALE_PERCENT;
+        $display("%0t: only the links of the stopped-link test left", $realtime);
     endtask
 
     // ========================================================================

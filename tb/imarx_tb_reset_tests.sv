@@ -273,13 +273,17 @@ module imarx_tb_reset_tests;
     // A member that joins at the boundary into F' delivers nothing before
     // (F', 0), so two more frames pass before the caller moves on.
     task automatic rejoin(input int first [$], input int second [$]);
+        int first_frame;
+        int second_frame;
         u_traffic.join_group(0, first, 0);
         u_traffic.join_group(1, second, 0);
         u_ctl.enable_reader();
         u_traffic.wait_active(first, 300);
         u_traffic.wait_active(second, 300);
-        u_tx.wait_frame(first[0], u_tx.current_frame(first[0]) + 2);
-        u_tx.wait_frame(second[0], u_tx.current_frame(second[0]) + 2);
+        first_frame  = u_tx.current_frame(first[0]) + 2;
+        second_frame = u_tx.current_frame(second[0]) + 2;
+        u_tx.wait_frame(first[0], first_frame);
+        u_tx.wait_frame(second[0], second_frame);
     endtask
 
     task automatic run_minimum_resets();

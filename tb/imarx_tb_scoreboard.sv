@@ -48,6 +48,7 @@ module imarx_tb_scoreboard (
     bit          armed         = 1'b0;
     int          reset_edges   = 0;
     longint      cycle         = 0;
+    longint      last_valid    = 0;
     int          cells_total   = 0;
     int          cells_since_reset = 0;
     int          words_total   = 0;
@@ -155,6 +156,20 @@ module imarx_tb_scoreboard (
             if (sent[l][i].outcome != EXPECT_DISCARD)
                 count++;
         return count;
+    endfunction
+
+    function automatic int pending_full();
+        int count;
+        count = 0;
+        for (int l = 0; l < 32; l++)
+            if (check_mode[l] == CHECK_FULL)
+                count += pending(l);
+        return count;
+    endfunction
+
+    // Cycles since cell_valid was last seen high
+    function automatic longint quiet_cycles();
+        return cycle - last_valid;
     endfunction
 
     // Drops every expectation, as a core reset does
@@ -363,6 +378,8 @@ module imarx_tb_scoreboard (
             flush();
         end else begin
             reset_edges = 0;
+            if (cell_valid)
+                last_valid = cycle;
             if (armed)
                 monitor();
         end

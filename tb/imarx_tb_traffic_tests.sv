@@ -41,9 +41,12 @@ module imarx_tb_traffic_tests;
     // Members join at a boundary and deliver nothing before it, so each link
     // must send user cells after its next frame start before a test drains
     task automatic wait_user_cells(input int links [$], input int count);
+        int frame [32];
         int base [32];
         foreach (links[i])
-            u_tx.wait_frame(links[i], u_tx.current_frame(links[i]) + 1);
+            frame[links[i]] = u_tx.current_frame(links[i]) + 1;
+        foreach (links[i])
+            u_tx.wait_frame(links[i], frame[links[i]]);
         foreach (links[i])
             base[links[i]] = u_tx.count_user[links[i]];
         foreach (links[i])
