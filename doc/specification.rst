@@ -1514,9 +1514,12 @@ A four-state run under Icarus (``tests/xcheck``) checks that ``cell_valid``, ``c
 ``hreadyout``, ``hresp`` and ``irq`` are never unknown from 3 cycles after reset.
 
 ``groups`` and ``minreset`` run with two seeds each, so the bench has twelve runs. All pass on
-the RTL of this revision, together in 36 to 45 s of wall-clock time depending on the load of
-the machine, of which the 257 frames of the stopped-link test take about 10 s. ``failure``
-provokes a TAG failure with a member whose ``LINK_CONFIG.M`` differs from its group's M.
+the RTL of this revision. Together they simulate 12.5 ms of core time, whose wall-clock time
+follows the load of the machine. The 257 frames of the stopped-link test take 5.1 ms, and the
+other ``failure`` tests run beside them. A drain ends once no fully checked link has a cell on
+its way and ``cell_valid`` has been low for 1,000 cycles, and a wait for frames or for unread
+slots ends at that event. Each keeps its former length as its limit. ``failure`` provokes a TAG
+failure with a member whose ``LINK_CONFIG.M`` differs from its group's M.
 
 Two extra benches serve the mutant and coverage checks only, since a release counts the design
 bench alone. The partition's bench (``imarx_partition_tb``, three seeds) drives the partition

@@ -142,8 +142,10 @@ Open:
 - the top's detailed routing is limited to 20 iterations (``flow/imarx/setup.tcl``);
 - both levels are larger than the plan because the synthesised area is 44% above the plan's
   estimate, and the top's own logic is 2.5 times its planned cell count;
-- the bench's runs take 36 to 54 s together by the load of the machine (41 s in record 37's
-  top run), over the 40 s aim.
+- the bench's runs simulate 12.5 ms together, against 15.8 ms before their waits ended at
+  their events. They took 46 to 50 s of wall-clock time on a machine loaded by other jobs, still
+  over the 40 s aim. At the speed of record 37's top run (41 s for 15.8 ms) they would take
+  about 33 s.
 
 ## RTL freeze
 
