@@ -1504,7 +1504,8 @@ Run             Checks
                 group; ICP offsets wrong and beyond M; a frame wrap at M = 256; the exact PRESYNC
                 length; both links of one bank at full rate under reads
 ``bridge``      core reset and fabric reset in each cycle of a core-register write and read, and
-                both together
+                both together; wait states of partition-register accesses with the handshake
+                idle
 ``resets``      each reset alone in traffic, accesses in the first cycle after each; a core
                 reset with ``test_mode`` high
 ``minreset``    random start state, both resets at their minimum lengths, alone and together
@@ -1552,6 +1553,14 @@ and the top captures it every cycle but uses it only when a read of that partiti
 when both registers hold the same word. No top output can show that mutant. It breaks the hold
 of the partition's ``rd_data``, which the partition's bench checks, but that bench has not been
 run on it.
+
+Sign-off run cov2 (design, bench, mutants and coverage on the bench of this revision) gives the
+same figures for the top. Its ``bridge`` run catches the crossing's ``poll_due`` stuck at 1,
+which starts a status poll whenever the handshake is idle, so that a core access waits behind
+one. The run makes 16 partition-register accesses, each 5 to 17 ``hclk`` cycles after the last
+one ended, when the handshake is idle and no poll has started. ``hreadyout`` may stay low for at
+most 10 cycles in each, 5 Th + 10 Tc (section 4.11, D = 6) in whole ``hclk`` cycles, and the RTL
+takes 10 in every access of cov2.
 
 11.4 Reference model and protocol model
 ---------------------------------------

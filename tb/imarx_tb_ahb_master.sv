@@ -45,6 +45,7 @@ module imarx_tb_ahb_master (
     int     transfers       = 0;
     int     errors_seen     = 0;
     int     longest_wait    = 0;
+    int     wait_states     = 0;
 
     initial begin
         hsel   = 1'b0;
@@ -160,6 +161,7 @@ module imarx_tb_ahb_master (
         end
         if (waited > longest_wait)
             longest_wait = waited;
+        wait_states = waited - 1;
         rdata  = seen_data;
         status = seen_resp ? RESP_ERROR : RESP_OKAY;
         transfers++;

@@ -132,6 +132,62 @@ module imarx_tb_reset_tests;
     endtask
 
     // ========================================================================
+    // Core access latency with the handshake idle
+    // ========================================================================
+
+    // A partition register answers 6 core cycles after the core request. An idle
+    // handshake adds at most 5 Th (request raised in 2, acknowledge seen in 3) and
+    // 4 Tc (request seen in 3, response held in 1), so hreadyout is low for at
+    // most (5 Th + 10 Tc) / Th cycles, 10 at 20 and 11.625 ns.
+    task automatic idle_access(input bit write, input logic [11:0] address,
+                               input logic [31:0] wdata, input int gap, input int limit,
+                               inout int shortest, inout int longest);
+        logic [31:0] rdata;
+        int          status;
+        imarx_tb.fabric_wait(gap);
+        u_ctl.access(write, address, wdata, rdata, status);
+        if (status != RESP_OKAY)
+            imarx_tb.fail($sformatf("%s of %h with the handshake idle: response %0d",
+                                    write ? "write" : "read", address, status));
+        else if (!write && rdata != wdata)
+            imarx_tb.fail($sformatf("read of %h with the handshake idle returned %h, expected %h",
+                                    address, rdata, wdata));
+        if (u_ahb.wait_states > limit)
+            imarx_tb.fail($sformatf("%s of %h after %0d idle cycles: %0d wait states, at most %0d",
+                                    write ? "write" : "read", address, gap, u_ahb.wait_states, limit));
+        if (u_ahb.wait_states < shortest)
+            shortest = u_ahb.wait_states;
+        if (u_ahb.wait_states > longest)
+            longest = u_ahb.wait_states;
+    endtask
+
+    // Each address phase comes 5 to 17 hclk cycles after the last hreadyout
+    // rise. The handshake is idle again within 3 Tc + 3 Th of it, and no
+    // status poll starts before 15 idle cycles.
+    task automatic check_idle_latency();
+        int          gaps [5] = '{3, 6, 9, 12, 15};
+        int          limit;
+        int          shortest;
+        int          longest;
+        logic [11:0] address;
+        logic [31:0] value;
+
+        limit = int'($floor((5.0 * imarx_tb.fabric_period + 10.0 * imarx_tb.core_period)
+                            / imarx_tb.fabric_period));
+        shortest = 1 << 30;
+        longest  = 0;
+
+        // Write and read back each partition's LINK_CONFIG, then restore it
+        for (int i = 0; i < 16; i++) begin
+            address = addr_part(8 * (i / 4) + 3, PART_LINK_CONFIG);
+            value   = (i % 4 < 2) ? 32'h6 : 32'h8;
+            idle_access(i % 2 == 0, address, value, gaps[i % 5], limit, shortest, longest);
+        end
+        $display("16 partition accesses with the handshake idle: %0d to %0d wait states, at most %0d",
+                 shortest, longest, limit);
+    endtask
+
+    // ========================================================================
     // Crossing test: each reset in each cycle of a transfer
     // ========================================================================
 
@@ -149,6 +205,7 @@ module imarx_tb_reset_tests;
         fabric_span = int'(($realtime - start) / imarx_tb.fabric_period) + 2;
         $display("core write took %0.1f ns, swept over %0d core and %0d fabric cycles",
                  $realtime - start, core_span, fabric_span);
+        check_idle_latency();
 
         for (int i = 0; i < core_span; i++)
             core_cut_write(i);

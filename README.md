@@ -143,9 +143,10 @@ Open:
 - both levels are larger than the plan because the synthesised area is 44% above the plan's
   estimate, and the top's own logic is 2.5 times its planned cell count;
 - the bench's runs simulate 12.5 ms together, against 15.8 ms before their waits ended at
-  their events. They took 46 to 50 s of wall-clock time on a machine loaded by other jobs, still
-  over the 40 s aim. At the speed of record 37's top run (41 s for 15.8 ms) they would take
-  about 33 s.
+  their events. They took 37 s of wall-clock time in sign-off run cov2, under the 40 s aim, and
+  46 to 50 s in runs bench1, cov1 and pcov1, all on a machine loaded by other jobs, so the aim
+  is not met in every run. At the speed of record 37's top run (41 s for 15.8 ms) they would
+  take about 33 s.
 
 ## RTL freeze
 
