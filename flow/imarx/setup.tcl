@@ -146,17 +146,17 @@ set eco_hold_margin  0.08
 set eco_setup_margin 0.0
 set eco_clock_ports  {core_clk hclk}
 
-# The core clock's inputs are repaired for hold as if they changed 0.25 ns
-# before the mean clock arrival, not at it.  Flat timing of both levels
-# counts the port budgets from a mean arrival that includes the partitions'
-# registers, 0.085 ns before the top's own at the fast corner (1.749
-# against 1.834 ns in record 32), and the ECO's extraction at nominal RC
-# reads hold more kindly than sign-off's fast corner (worst hold +0.09 ns
-# there against +0.024 ns at sign-off in record 32).  Record 32 (no budget
-# of its own): scan_in[17] -0.061 ns flat; record 33 (0.15 ns): scan_in[16]
-# into cfg_rdata_q[1][6] -0.003 ns flat.  The SDC's budget of 0.0 ns is set
-# again once hold is repaired.
-set eco_input_hold_budget -0.25
+# The core clock's inputs are repaired for hold as if they changed 0.10 ns
+# before the mean clock arrival, not at it: the ECO's extraction at nominal
+# RC reads hold more kindly than sign-off's fast corner (worst hold +0.09 ns
+# there against +0.024 ns at sign-off in record 32).  Records 33 to 37 took
+# 0.25 ns, because the flat mean arrival that the port budgets count from
+# also held the partitions' registers, up to 0.13 ns ahead of the top's at
+# the fast corner; with the partitions balanced (record 38) that budget put
+# 373 hold buffers on the link inputs, and the ECO's global route then
+# overflowed (GRT-0232).  The SDC's budget of 0.0 ns is set again once hold
+# is repaired.
+set eco_input_hold_budget -0.10
 set eco_early_inputs      {link_data[*] link_valid[*] cell_ready}
 for {set chain 0} {$chain < 20} {incr chain} {
     lappend eco_early_inputs "scan_in\[$chain\]"
