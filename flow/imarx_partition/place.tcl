@@ -50,6 +50,34 @@ switch $step {
         # ------------------------------------------------------------------
         # Repair and legalisation
         # ------------------------------------------------------------------
+        # The scan inputs join their chains only after the port buffers are
+        # placed, so each gets a buffer of its own 10 um inside the core from
+        # its pin.  Without it sign-off found scan_in[1] and scan_in[2]
+        # meeting a flop with no buffer between (record 38).
+        set block  [ord::get_db_block]
+        set core   [$block getCoreArea]
+        set inset  [ord::microns_to_dbu 10.0]
+        set master [[ord::get_db] findMaster sg13g2_buf_2]
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {![string match scan_in* $name]} {
+                continue
+            }
+            set net [$bterm getNet]
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+            set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+            set index [string map {scan_in {} \[ {} \] {}} $name]
+            set buffer [odb::dbInst_create $block $master scan_in_buffer_$index]
+            set port_net [odb::dbNet_create $block scan_in_port_$index]
+            $bterm disconnect
+            $bterm connect $port_net
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm X] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+
         # Six loads a tie keep the SRAM pins on a tie within their 0.6 ns slew
         split_tie_nets 6
         estimate_parasitics -placement
