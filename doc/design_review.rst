@@ -106,7 +106,7 @@ specification, section 11.3) and the flow's ``make`` targets. The findings are l
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
 | R10  | The outline had no room for the   | medium   | The outline is restated with   | ``make floorplan-top``,      |
 |      | 20 um margins (1.65 + 0.04 + 0.20 |          | margins of 40.32 um on every   | which stops on a channel     |
-|      | + 0.04 + 1.65 + 0.04 + 1.65 =     |          | edge (now 5,512.80 x 3,869.04  | wider than 40 um, and ``make |
+|      | + 0.04 + 1.65 + 0.04 + 1.65 =     |          | edge (now 5,512.80 x 3,717.84  | wider than 40 um, and ``make |
 |      | 5.27 mm exactly), and P1 and P2   |          | um). The lower column between  | route-trial-top`` on the     |
 |      | stood 0.28 mm apart. Link pins    |          | P1 and P2 is the top's own     | top's RTL (no overflow at    |
 |      | could enter only at the 40 um     |          | placement region, and facing   | the mouth or in the          |

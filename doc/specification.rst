@@ -48,8 +48,8 @@ cells at synthesis                17,124 per partition (5,426 flops, 77 clock ga
                                   the top's own logic (5,052 flops), against a plan of 16,000
                                   and 12,000
 partition                         1,711.20 x 1,799.28 um
-top outline                       L of 5,512.80 x 3,869.04 um (about 5.51 x 3.87 mm), northeast
-                                  2,872.32 x 1,873.20 um notched
+top outline                       L of 5,512.80 x 3,717.84 um (about 5.51 x 3.72 mm), northeast
+                                  2,872.32 x 1,797.60 um notched
 reader latency                    6 cycles from issue to output-buffer write (limit 7)
 cell bus throughput               one cell per 14 ``core_clk`` cycles
 static IR drop                    2.0% in a partition plus 1.0% in the top, 3% (36 mV of 1.2 V)
@@ -1133,16 +1133,17 @@ trial route. The outline is made up as listed below, for the partition of sectio
 | width: margin, P1, lower column of T, P2, channel, P3, margin  | 5,512.80   |
 | (40.32 + W + 258.72 + W + 39.84 + W + 40.32)                   |            |
 +----------------------------------------------------------------+------------+
-| height: margin, P1, channel, P0, margin (40.32 + H + 38.64 + H | 3,869.04   |
+| height: margin, P1, channel, P0, margin (40.32 + H + 38.64 + H | 3,717.84   |
 | + 40.32)                                                       |            |
 +----------------------------------------------------------------+------------+
 | notch width, east of the 850.32 um upper part of T             | 2,872.32   |
 +----------------------------------------------------------------+------------+
-| notch height, north of the 80.64 um strip                      | 1,873.20   |
+| notch height, north of the 80.64 um strip                      | 1,797.60   |
 +----------------------------------------------------------------+------------+
 
-The notch starts at (2,640.48, 1,995.84) and is 25.2% of the bounding box, and the L covers
-15,948,814 um2. The outline is about 5.51 x 3.87 mm, against the plan's 5.46 x 3.38 mm, because H
+The notch starts at (2,640.48, 1,920.24) and is 25.2% of the bounding box. The bounding box,
+which sign-off counts as ``die_area_um2``, is 20,495,708 um2, and the L itself covers
+15,332,426 um2. The outline is about 5.51 x 3.72 mm, against the plan's 5.46 x 3.38 mm, because H
 grew with the cell area and the margins are 40.32 um rather than 20 um. The vertical margins and
 the P0/P1 channel are multiples of 1.68 um, so the reserved tracks stay aligned (section 8.4).
 The x origins of the partitions differ by whole strap pitches of 72.96 um (section 9). P1 and P2

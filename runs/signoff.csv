@@ -21,7 +21,7 @@ imarx_partition,excepted_endpoints,0
 imarx_partition,exceptions,4
 imarx_partition,hold_slack_ns,0.031243
 imarx_partition,period_ns,11.625
-imarx_partition,power_mw,48.183
+imarx_partition,power_mw,48.4787
 imarx_partition,setup_slack_ns,1.74155
 imarx_partition,synth_cells,17120
 imarx_partition,timed_endpoints,22664
