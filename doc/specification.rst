@@ -1410,26 +1410,26 @@ depth and polarity on its own side (13 loads in record 35). The clock tree ends 
 root's chain of delay buffers past the west end of the context table, so that the root net
 runs down beside the table rather than across it.
 
-The figures of the routed partition (record 36) and of the routed top (record 37), as given by
-the manufacturability report on their final databases (``runs/pnr_route.rst``), are listed
-below.
+The figures of the routed partition and the routed top of record 38, as given by the
+manufacturability report on their final databases (``runs/pnr_route.rst``), are listed below.
 
 ==================================================  ============================  ============================  ======
 Figure                                              Partition                     Top                           Result
 ==================================================  ============================  ============================  ======
-trunk nets examined                                 488                           358                           .
-pin access of trunk nets, not counted               0.00 um                       0.00 um                       .
-clock trunk wire off Metal4 and Metal5              0.00 um                       0.00 um                       pass
+trunk nets examined                                 475                           344                           .
+pin access of trunk nets, not counted               10.92 um                      0.48 um                       .
+clock trunk wire off Metal4 and Metal5              0.00 um                       398.16 um                     fail
 padding violations                                  0                             0                             pass
 shapes on reserved Metal5 tracks                    0                             0                             pass
 ==================================================  ============================  ============================  ======
 
-All three counts are zero at both levels. The stripe step moved 73 partition cells (59 with
-trunk pins under a stripe, the rest neighbours that the legaliser moved) and 36 top cells (35
-and one neighbour). The partition's stage ended after its second round with no violation, and
-the top's after its first. The
-trunk wire off the two layers was 943.80 um (partition) and 273.84 um (top) in record 35, and
-2,678.55 um and 2,034.90 um before the trunk stage.
+The top's trunk wire off the two layers is on TopMetal1, in 2 segments on the register tree's
+fifth-level nets ``clknet_5_0_0_core_clk_regs`` and ``clknet_5_2_0_core_clk_regs``, whose drivers
+stand north of the output buffer's SRAM and whose loads stand south of it, so no net on the
+loads' side took them over in the ECO. The stripe step moved 79 partition cells and 34 top
+cells. The partition's stage ended after its first round with no violation; the top's three
+rounds each ended with the same two nets off the two layers. The trunk wire off the two layers
+was 0.00 um at both levels in record 37.
 
 11. Verification
 ================
@@ -1634,10 +1634,10 @@ coverage (sign-off)                 lines and branches over the twelve runs     
 ``tests/latency/run.sh``            reader latency, issue to output-buffer write  6 cycles, limit 7
 ``tests/xcheck/run.sh``             four-state reset check (Icarus)               passes
 ``tests/scan/run.sh``               scan shift through every chain                passes, 21 chains of the top
-``scripts/flat_timing.sh``          flat timing of both levels                    passes (record 37)
-``scripts/manufacturability.tcl``   the three counts of section 10                passes, both levels (record 37)
-``scripts/clock_tree.sh``           sinks, insertion delay, skew, SRAM margins    passes (record 37)
-``scripts/floorplan_measures.tcl``  utilisation and channel widths                passes (record 37)
+``scripts/flat_timing.sh``          flat timing of both levels                    passes (record 38)
+``scripts/manufacturability.tcl``   the three counts of section 10                partition passes, top fails (record 38)
+``scripts/clock_tree.sh``           sinks, insertion delay, skew, SRAM margins    passes (record 38)
+``scripts/floorplan_measures.tcl``  utilisation and channel widths                passes (record 38)
 ==================================  ============================================  ===============================
 
 Coverage is measured by the sign-off over the twelve runs of the testbench. The first
@@ -1684,8 +1684,9 @@ run fails on a missing or unreadable file, a module or cell missing at link, a p
 fewer than 1,000 cells, any SPEF warning, an SDC warning for an absent object, an unannotated or
 partially annotated driver, no path across the partition boundary, or negative worst setup or
 hold slack, and the script fails unless all four runs pass. On the final netlists and
-sign-off parasitics of record 37, all four runs pass (setup +0.324 ns, hold +0.168 ns at the
-slow corner and +0.020 ns at the fast corner; +0.373 ns, +0.205 ns and +0.046 ns in record 36). On placed development views before the clock
+sign-off parasitics of record 38, all four runs pass (setup +0.344 ns, hold +0.223 ns at the
+slow corner and +0.065 ns at the fast corner, +0.160 ns across the partitions' boundary at the
+fast corner; +0.324 ns, +0.168 ns, +0.020 ns and +0.020 ns in record 37). On placed development views before the clock
 tree all four runs failed on negative slack, and each faulty input fails. The first routed
 partition named each tie net after its tie instance, so OpenSTA read the SPEF nodes of its
 1,043 tie nets as instance pins; the flow now names them apart.
@@ -1751,54 +1752,51 @@ parasitics, an SDC without a clock, an extraction of one net, a 3 ns wire read f
 ``u_sram0``'s clock pin (margin -2.170 ns), a 2 s time-out, a database path that does not
 exist, and the top's database read as the partition.
 
-The figures below were measured on the sign-off layouts of record 34 (``final.v`` and
-``final.odb`` of each level and the sign-off extraction at each corner), flow of commit 892d1ba. The corner SPEFs are one extraction whose capacitance unit is 1.12 pF at the slow corner
-and 0.88 pF at the fast corner. Times are in ns. ``func`` and ``shift`` give the same figures
-to the picosecond, so each row stands for both modes.
+The figures below were measured on the sign-off layouts of record 38 (``final.v`` and
+``final.odb`` of each level and the sign-off extraction at each corner). The corner SPEFs are
+one extraction whose capacitance unit is 1.12 pF at the slow corner and 0.88 pF at the fast
+corner. Times are in ns. ``func`` and ``shift`` give the same figures to the picosecond, so each
+row stands for both modes.
 
 ===================  ======  ========  =========  ======  =====  =====  =====  =====
 Level                Corner  Clock     Sinks      Count   Min    Max    Mean   Skew
 ===================  ======  ========  =========  ======  =====  =====  =====  =====
-``imarx_partition``  slow    core_clk  all        5,430   1.301  2.428  2.256  1.128
-``imarx_partition``  slow    core_clk  registers  5,426   2.095  2.428  2.257  0.333
-``imarx_partition``  fast    core_clk  all        5,430   0.568  1.126  1.002  0.558
-``imarx_partition``  fast    core_clk  registers  5,426   0.925  1.126  1.002  0.201
-``imarx``            slow    core_clk  all        26,670  2.872  4.408  3.957  1.537
-``imarx``            slow    core_clk  registers  26,652  3.672  4.408  3.957  0.736
-``imarx``            slow    hclk      all        104     0.577  0.585  0.581  0.008
-``imarx``            fast    core_clk  all        26,670  1.351  2.070  1.839  0.719
-``imarx``            fast    core_clk  registers  26,652  1.708  2.070  1.839  0.362
-``imarx``            fast    hclk      all        104     0.265  0.274  0.270  0.009
+``imarx_partition``  slow    core_clk  all        5,430   1.235  2.245  2.117  1.010
+``imarx_partition``  slow    core_clk  registers  5,426   1.972  2.245  2.117  0.274
+``imarx_partition``  fast    core_clk  all        5,430   0.533  1.014  0.927  0.481
+``imarx_partition``  fast    core_clk  registers  5,426   0.859  1.014  0.928  0.155
+``imarx``            slow    core_clk  all        26,670  2.830  3.945  3.747  1.115
+``imarx``            slow    core_clk  registers  26,652  3.537  3.945  3.748  0.408
+``imarx``            slow    hclk      all        104     0.586  0.605  0.596  0.020
+``imarx``            fast    core_clk  all        26,670  1.348  1.882  1.753  0.534
+``imarx``            fast    core_clk  registers  26,652  1.641  1.882  1.754  0.241
+``imarx``            fast    hclk      all        104     0.267  0.289  0.279  0.022
 ===================  ======  ========  =========  ======  =====  =====  =====  =====
 
-No clock is inverted at any sink, and the top has no generated clock. The SRAM margins are listed
-below. A bank of the flat top has the same margin as in the partition alone, to the picosecond,
-in all four partitions. The earliest capture register of each bank is a ``capture`` register of
-its bank port, and that of the top's SRAMs is ``u_context_table.sram_data_q[9]`` (24 capture
-registers) and ``u_output_buffer.raw_data[19]`` (64).
+No clock is inverted at any sink, and the top has no generated clock. The SRAM margins are
+summarised below, over the four banks of the partition alone and the 18 SRAMs of the flat top.
+The smallest margin is that of bank ``u_sram3`` to ``u_bank_port3.capture[42]`` at both levels,
+to the picosecond.
 
-====================================  =========  =========  ===========  =========  ===========
-SRAM                                  Slow       Slow       Fast         Fast       Result
-                                      margin     derated    margin       derated
-====================================  =========  =========  ===========  =========  ===========
-bank ``u_sram0``                      0.830      0.788      0.368        0.349      pass
-bank ``u_sram1``                      0.837      0.794      0.368        0.349      pass
-bank ``u_sram2``                      0.806      0.765      0.358        0.340      pass
-bank ``u_sram3``                      0.335      0.258      0.152        0.117      pass
-``u_context_table`` (top)             0.486      0.459      0.216        0.203      pass
-``u_output_buffer`` (top)             0.450      0.382      0.203        0.179      pass
-====================================  =========  =========  ===========  =========  ===========
+===================  ======  ======  ========  =======  =======
+Level                Corner  SRAMs   Smallest  Largest  Derated
+===================  ======  ======  ========  =======  =======
+``imarx_partition``  slow    4       0.360     0.867    0.282
+``imarx_partition``  fast    4       0.162     0.377    0.126
+``imarx``            slow    18      0.360     0.867    0.282
+``imarx``            fast    18      0.162     0.377    0.126
+===================  ======  ======  ========  =======  =======
 
 The partition balance is listed below, as each partition's mean less the top's mean, which is
-4.194 ns at the slow corner and 1.931 ns at the fast corner.
+3.681 ns at the slow corner and 1.703 ns at the fast corner.
 
 ================  ===========  ===========
 Partition         Slow         Fast
 ================  ===========  ===========
-``u_partition0``  -0.320       -0.128
-``u_partition1``  -0.363       -0.147
-``u_partition2``  -0.218       -0.083
-``u_partition3``  -0.260       -0.095
+``u_partition0``  +0.114       +0.068
+``u_partition1``  +0.048       +0.048
+``u_partition2``  +0.136       +0.093
+``u_partition3``  +0.032       +0.040
 ================  ===========  ===========
 
 The floorplan figures are listed below, areas in um2.
@@ -1806,20 +1804,20 @@ The floorplan figures are listed below, areas in um2.
 =============================================  ====================  ====================
 Figure                                         ``imarx_partition``   ``imarx``
 =============================================  ====================  ====================
-outline                                        3,208,295             15,948,814 (the L)
-area that can hold cells                       1,096,022             2,809,545
-rows                                           1,088,752             2,775,607
-standard-cell area                             580,004               677,007
-of it antenna diodes                           1,715                 1,464
+outline                                        3,078,928             15,332,426 (the L)
+area that can hold cells                       969,704               2,712,076
+rows                                           962,434               2,678,138
+standard-cell area                             576,807               685,127
+of it antenna diodes                           2,771                 8,415
 of it tie cells                                7,584                 6,604
-utilisation                                    52.9%                 24.1%
-utilisation without antenna diodes             52.8%                 24.0%
-share of the rows filled                       53.3%                 24.4%
+utilisation                                    59.5%                 25.3%
+utilisation without antenna diodes             59.2%                 25.0%
+share of the rows filled                       59.9%                 25.6%
 =============================================  ====================  ====================
 
-The partition's area that can hold cells and its rows are those of section 8.2, and its
-utilisation is 0.9 points above the 52% of the sizing, because the cells take 580,004 um2
-against the estimated 564,238 um2. The channels and edge gaps are listed below in um. Every
+The partition's area that can hold cells and its rows are those of section 8.2. Its
+utilisation is 52.2% at placement and 59.5% on the final layout, where the clock tree, hold
+repair and the diodes on long SRAM inputs have joined the cells. The channels and edge gaps are listed below in um. Every
 planned figure is met to the manufacturing grid.
 
 ============================================  ========  =======  =========================================
@@ -1827,8 +1825,8 @@ Channel or side                               Measured  Planned  Planned as
 ============================================  ========  =======  =========================================
 ``u_sram0`` / ``u_sram1``                     20.16     20.16    space between the banks of a row
 ``u_sram2`` / ``u_sram3``                     20.16     20.16    space between the banks of a row
-``u_sram2`` / ``u_sram0``                     621.48    621.48   band
-``u_sram3`` / ``u_sram1``                     621.48    621.48   band
+``u_sram2`` / ``u_sram0``                     545.88    545.88   band
+``u_sram3`` / ``u_sram1``                     545.88    545.88   band
 ``u_sram0`` and ``u_sram2`` west, to the die  40.32     40.32    west column
 ``u_sram1`` and ``u_sram3`` east              81.76     81.76    halo and east column
 banks north and south                         0.00      0.00     flush with the edges
@@ -1862,11 +1860,10 @@ partition, derated 0.118 ns). The partitions' registers are clocked 0.158 to 0.3
 0.035 to 0.118 ns (fast) ahead of the top's registers. Utilisation is 52.9% in the partition
 (580,009 um2 of cells) and 24.1% in the top (676,710 um2).
 
-On the sign-off layouts of record 37 (the partition's of record 36, flow of commit 7bbb1db, and
-the top's of flow 11009de) both reports pass. The core_clk registers spread by 0.329 ns (slow)
-and 0.157 ns (fast) in the partition and by 0.625 ns and 0.278 ns in the flat top. The worst
-SRAM margin is 0.156 ns (fast, ``u_sram3`` of each partition, derated 0.121 ns). The
-partitions' registers are clocked 0.204 to 0.347 ns (slow) and 0.077 to 0.134 ns (fast) ahead
-of the top's registers. Utilisation is 52.9% in the partition (580,004 um2 of cells) and 24.4%
-in the top (684,270 um2, of which 8,535 um2 are antenna diodes, most of them the 1,458 at the
-partitions' edges; 24.1% without the diodes).
+On the sign-off layouts of record 38 both reports pass. The core_clk registers spread by
+0.274 ns (slow) and 0.155 ns (fast) in the partition and by 0.408 ns and 0.241 ns in the flat
+top. The worst SRAM margin is 0.162 ns (fast, ``u_sram3`` of each partition, derated 0.126 ns).
+The partitions' registers are clocked 0.032 to 0.136 ns (slow) and 0.040 to 0.093 ns (fast)
+after the top's registers (0.204 to 0.347 ns and 0.077 to 0.134 ns ahead in record 37).
+Utilisation is 59.5% in the partition (576,807 um2 of cells) and 25.3% in the top (685,127 um2,
+of which 8,415 um2 are antenna diodes; 25.0% without them).

@@ -22,9 +22,9 @@ runs 21 to 30 and 32 are sign-off's own too, with the router's count as their DR
 was stopped in its route stage, its DRC the router's count when it stalled. Run 33 stopped in
 its global route stage (GRT-0232, congestion after antenna repair) and gives global-route
 parasitics, run 34 the flow's extraction after its ECO (its trunk stage ended in a router crash),
-and run 35 is sign-off's own. The overflow is the total of a global route, and DRC the router's
+and runs 35 and 36 are sign-off's own. The overflow is the total of a global route, and DRC the router's
 own count. Area is the standard-cell area of the netlist before scan, from ``synth_stat.txt``.
-The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and those of runs 11 to 35 in
+The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and those of runs 11 to 36 in
 ``pnr_route.rst``, under the section given.
 
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
@@ -62,9 +62,10 @@ Run  Level            Netlist and floorplan                           Stage     
 30   imarx            diodes at partition edges, trunk stage of 29    sign-off     +0.37     0.00      +0.08  0         0    504,640      36
 31   imarx            test_mode port buffer, ECO mends at the driver  detailed rt  .         .         .      0         12   504,640      37
 32   imarx            as 31, TopMetal1 tracks at 3.28 um              sign-off     +0.32     0.00      +0.05  0         0    504,640      37
-33   imarx_partition  52% outline, port buffers after placement      global rt    +1.72     0.00      +0.10  GRT-0232  n/r  395,585      38
-34   imarx_partition  port buffers in the second placement pass      trunk        +1.74     0.00      +0.02  0         0    395,585      38
-35   imarx_partition  as 34, antenna rounds of the trunk stage free  sign-off     +1.74     0.00      +0.03  0         0    395,585      38
+33   imarx_partition  52% outline, port buffers after placement       global rt    +1.72     0.00      +0.10  GRT-0232  n/r  395,585      38
+34   imarx_partition  port buffers in the second placement pass       trunk        +1.74     0.00      +0.02  0         0    395,585      38
+35   imarx_partition  as 34, antenna rounds of the trunk stage free   sign-off     +1.74     0.00      +0.03  0         0    395,585      38
+36   imarx            on run 35's views, input hold budget 0.10 ns    sign-off     +0.34     0.00      +0.09  0         0    504,640      38
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts

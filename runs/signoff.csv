@@ -1,18 +1,18 @@
 name,figure,value
 imarx,bench_cycles_per_cell,14
-imarx,cell_area_um2,684270
-imarx,core_area_um2,2.13177e+07
-imarx,die_area_um2,2.13292e+07
+imarx,cell_area_um2,685127
+imarx,core_area_um2,2.04841e+07
+imarx,die_area_um2,2.04957e+07
 imarx,excepted_endpoints,362
 imarx,exceptions,28
-imarx,hold_slack_ns,0.050198
+imarx,hold_slack_ns,0.09427
 imarx,max_delays_ns,31.625
 imarx,period_ns,11.625
-imarx,power_mw,241.446
-imarx,setup_slack_ns,0.323752
+imarx,power_mw,239.913
+imarx,setup_slack_ns,0.344276
 imarx,synth_cells,30477
 imarx,timed_endpoints,21611
-imarx,wire_length_um,3.12042e+06
+imarx,wire_length_um,3.11339e+06
 imarx_partition,bench_cycles_per_cell,14
 imarx_partition,cell_area_um2,576807
 imarx_partition,core_area_um2,3.00638e+06

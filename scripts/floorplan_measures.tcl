@@ -30,8 +30,8 @@ set plans [dict create \
     imarx_partition [list \
         {u_sram0.u_macro u_sram1.u_macro}   20.16  "space between the banks of a row" \
         {u_sram2.u_macro u_sram3.u_macro}   20.16  "space between the banks of a row" \
-        {u_sram2.u_macro u_sram0.u_macro}   621.48 "band" \
-        {u_sram3.u_macro u_sram1.u_macro}   621.48 "band" \
+        {u_sram2.u_macro u_sram0.u_macro}   545.88 "band" \
+        {u_sram3.u_macro u_sram1.u_macro}   545.88 "band" \
         {u_sram0.u_macro west die}          40.32  "west column" \
         {u_sram2.u_macro west die}          40.32  "west column" \
         {u_sram1.u_macro east die}          81.76  "halo and east column" \
@@ -297,13 +297,13 @@ set figures [list \
     "share of the rows filled"                   %   $filled]
 set planned_figures [dict create \
     imarx_partition [dict create \
-        "outline"                  {3208295 "1,711.20 x 1,874.88"} \
-        "area that can hold cells" {1096022 "core 1,670.88 wide less two strips of 1,599.20 x 636.78"} \
-        "rows"                     {1088752 "rows that can hold cells"} \
-        "standard-cell area"       {564238 "C, sized from synthesis (an estimate)"} \
+        "outline"                  {3078928 "1,711.20 x 1,799.28"} \
+        "area that can hold cells" {969704 "core 1,670.88 wide less two strips of 1,599.20 x 636.78"} \
+        "rows"                     {962434 "rows that can hold cells"} \
+        "standard-cell area"       {503511 "C, sized at placement (an estimate)"} \
         "utilisation"              {52.0 "the band's sizing at C"}] \
     imarx [dict create \
-        "outline"                  {15948814 "the L"}]]
+        "outline"                  {15332426 "the L"}]]
 
 puts ""
 puts [format "%-44s %14s %14s  %s" "Utilisation" measured planned "planned as"]

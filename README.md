@@ -16,43 +16,44 @@ partitions (`imarx_partition`, eight links and four 2048x64 SRAMs each) stand in
 top (`imarx`) that holds the group reader, a 64x64 context table, a 512x64 output buffer and
 the register bank.
 
-![Top level after detailed routing, the partitions' clock branches highlighted](runs/top_route.png)
+![Top level after detailed routing, record 38](runs/top_route.png)
 
-Record 37 (flow of commit 11009de) signs off both levels. The partition (`imarx_partition`,
-layout of record 36), routed to GDS with its hand-off views, ends its whole sign-off run SIGNOFF
-PASS with 28 checks, the kit's extra DRC rules included. The top (`imarx`), built again from its
-floorplan on those views, routed, repaired by an ECO of its own and streamed to GDS with the
-partitions in it, ends its whole sign-off run SIGNOFF PASS with 30 checks and an empty
-pending list; record 36's slew miss on the `test_mode` port net is gone. Clock trunk wire off
-Metal4 and Metal5, padding violations and shapes on reserved Metal5 tracks are all zero on the
-final databases of both levels. Items still open are listed under "Status".
+Record 38 builds both levels at the outline of RTL freeze, the partition at 52% utilisation
+(1,711.20 x 1,799.28 um) and the top on its views (bounding box 5,512.80 x 3,717.84 um), from
+synthesis in an empty build folder at 8 threads. Both outline goals of the specification are
+met. Neither level is signed off yet. The partition's whole sign-off run ends SIGNOFF OPEN with
+28 checks passed and one item open, two scan inputs without a port buffer, whose flow fix is
+committed but not built. The top's run ends SIGNOFF OPEN with 29 checks passed and only `levels` open, because the partition's run is open. The top's clock trunk has 398.16 um
+of wire on TopMetal1 over the output buffer's SRAM, against a manufacturability figure that
+must be zero. The open items are listed under "Status", each with its figure in
+`signoff/pending`. The design has not yet had its one `make signoff` from a clean checkout.
 
 ## Targets and results
 
-The targets of the specification are listed against the measured figures below. Each figure
-names the run that made it: runs 1 to 32 are in `runs/README.rst`, records 18 to 37 in
-`runs/pnr_route.rst`, and sign-off runs are under `build/signoff/`. Figures of both levels come
-from the whole sign-off runs of record 37 (top flow of commit 11009de, the partition's layout
-of record 36 from flow 7bbb1db, benches of commit b8f62b6), recorded in
-`runs/signoff.csv`, and from the own checks on those layouts (`runs/own_checks.csv`), unless a
-row names another record.
+The targets of the specification are listed against the measured figures below. Figures come
+from the whole sign-off runs of record 38 (`runs/signoff.csv`, `runs/partition_signoff_excerpt.txt`,
+`runs/top_signoff_excerpt.txt`) and the own checks on those layouts (`runs/own_checks.csv`),
+unless a row names another run. Runs are listed in `runs/README.rst` and recorded in
+`runs/pnr_route.rst`. The layouts were built by the flow of commit 3cf7000 (partition) and b1adc77 (top) with the RTL of
+the freeze commit 6548c2c.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.721 ns, hold +0.021 ns, both modes, every corner (sign-off, extracted) | record 37 (layout of record 36), `signoff run` |
-| Core clock, top | as above | setup +0.324 ns, hold +0.050 ns (sign-off, extracted, partitions by their timing views); flat across both levels setup +0.324 ns, hold +0.168 ns (slow) and +0.020 ns (fast), +0.020 ns across the partitions' boundary (fast) | record 37, `scripts/flat_timing.sh` |
-| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.086 ns (slow), clock pin slew 29.6 ps of 150 (typical), sign-off clocks check; own measures: core_clk registers of the flat top spread by 0.625 ns (slow) and 0.278 ns (fast), partitions' register means 0.204 to 0.347 ns (slow) ahead of the top's; every SRAM clocked at least 0.156 ns before its capture registers | record 37, `scripts/clock_tree.sh` |
+| Outline at RTL freeze | `die_area_um2` at most 3,079,000 (partition) and 20,496,000 (top, bounding box) | partition 1,711.20 x 1,799.28 um, 3,078,928 um2; top bounding box 5,512.80 x 3,717.84 um, 20,495,708 um2 (the L itself covers 15,332,426 um2) | sign-off goals, record 38 |
+| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.742 ns, hold +0.031 ns, both modes, every corner (sign-off, extracted) | record 38, `signoff run` |
+| Core clock, top | as above | setup +0.344 ns, hold +0.094 ns (sign-off, partitions by their timing views); flat across both levels setup +0.344 ns, hold +0.223 ns (slow) and +0.065 ns (fast), +0.160 ns across the partitions' boundary at the fast corner (+0.020 ns in record 37) | record 38, `signoff run`, `scripts/flat_timing.sh` |
+| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.067 ns (slow), clock pin slew 45.4 ps of 150 (typical); the partitions' register means stand +0.032 to +0.136 ns (slow) and +0.040 to +0.093 ns (fast) after the top's registers (record 37: 0.204 to 0.347 ns and 0.077 to 0.134 ns ahead), against an aim of 0.1 ns; every SRAM clocked at least 0.126 ns (fast) before its capture registers | record 38, `scripts/clock_tree.sh` |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
-| Reader latency | at most 7 cycles | 6 for all 25,424 data reads of two runs | `tests/latency/run.sh` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
-| Partition cells | about 16,000 | 17,124 at synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
-| Top's own cells | about 12,000 | 30,483 (5,052 flops) | `make synth-top` |
-| Partition utilisation | 52% at RTL freeze | 52.9% of the area that can hold cells on the final layout (580,004 um2 of cells); 46.2% at placement | `scripts/floorplan_measures.tcl`, record 37; `make check-floorplan` |
-| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um, measured on the final top | `scripts/floorplan_measures.tcl`, record 37 |
-| Routing | no overflow, no violation | partition and top: router violations 0 after their trunk stages, antenna 0, sign-off routing and antenna checks pass; top global route overflow 0 | record 37 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.106% (VSS) and 0.080% (VDD) at 49.1 mW; top 0.230% (VSS) and 0.137% (VDD) at 241.4 mW (the partitions' power included) | `signoff run`, record 37 |
-| Manufacturability report | three zeros | trunk wire off Metal4/Metal5 0.00 um at both levels (943.80 um and 273.84 um in record 35); padding 0 and reserved tracks 0 at both levels | `scripts/manufacturability.tcl`, record 37 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 28 checks, the kit's extra DRC rules included; top: SIGNOFF PASS, 30 checks, pending list empty, DRC with the kit's main rules (0 markers) and LVS (12 of 12) included; the top's run leaves the kit's extra DRC rules out, as a release of a design of over 10,000 cells leaves them out (record 36's top layout passed them in a run of its own, 862 rules, 0 markers) | `signoff run --record`, record 37 |
+| Reader latency | at most 7 cycles | 6 for all 16,135 data reads of two runs | `tests/latency/run.sh` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, record 38 |
+| Partition cells | about 16,000 | 17,124 at the first synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
+| Top's own cells | about 12,000 | 30,483 at the first synthesis (5,052 flops) | `make synth-top` |
+| Partition utilisation | 52% at RTL freeze | 52.2% at placement (502,279 um2 on 962,434 um2 of rows that can hold cells); 59.5% on the final layout (576,807 um2 of cells on 969,704 um2 that can hold them, tree, hold repair and diodes included) | `make check-floorplan`; `scripts/floorplan_measures.tcl`, record 38 |
+| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `scripts/floorplan_measures.tcl`, record 38 |
+| Routing | no overflow, no violation | partition: global route overflow 0, router violations 0 after its trunk stage; top: global route overflow 0, detailed route 0 violations after eight iterations, 0 after the trunk stage; sign-off routing and antenna checks pass at both levels | record 38 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.086% (VSS) and 0.076% (VDD) at 48.5 mW; top 0.144% (VSS) and 0.127% (VDD) at 239.9 mW, the partitions' power included | `signoff run`, record 38 |
+| Manufacturability report | three zeros | partition: trunk wire off Metal4/Metal5 0.00 um, padding 0, reserved tracks 0; top: trunk wire off Metal4/Metal5 398.16 um in 2 segments on TopMetal1 (miss), padding 0, reserved tracks 0 | `scripts/manufacturability.tcl`, record 38 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF OPEN, 28 checks pass (the kit's extra DRC rules included), `electrical` open on its port-buffer item; top: SIGNOFF OPEN, 29 checks pass, DRC with the kit's main rules (590, 0 markers), LVS (12 of 12) and both goals among them, `levels` open on the partition's run | `signoff run --record`, record 38 |
 
 ## Status
 
@@ -62,113 +63,92 @@ Closed in this state of the repository:
 - full RTL of both levels (`rtl/`); one delineation engine a link (`ENGINES` = 8) is the only
   built form, and elaboration stops for any other value (specification, section 2.2);
 - self-checking top-level bench of twelve runs that pass on the RTL, with the four-state check,
-  and two extra benches for the mutant and coverage checks (the partition on its own, and the
-  top's contention and header-correction runs); mutants caught 30 of 30 and 20 of 20 in control
-  logic at the partition, 29 of 30 and 20 of 20 at the top (bars 26 and 14; the design bench
-  alone 28 of 30 at each level); coverage 100% of lines and branches;
+  and two extra benches for the mutant and coverage checks; mutants caught 30 of 30 and 20 of 20
+  in control logic at the partition, 29 of 30 and 20 of 20 at the top (bars 26 and 14; the
+  design bench alone 28 of 30 at each level and 19 of 20 in the top's control logic); coverage
+  100% of lines and branches (record 38);
 - two Murphi models of the group-reader protocol (`make model`, about 8.5 minutes);
 - constraints by level and mode, synthesis, floorplan, power grid, scan, placement, clock
-  tree, routing, ECO, extraction, GDS and hand-off views (`make views-partition`,
-  `make views-top`), with content-based stages;
-- the partition signed off: SIGNOFF PASS with every check of the command, DRC (the kit's main
-  and extra rules) and LVS included, on its routed database and GDS of record 36, run again in
-  record 37 with its extra bench; no clock
-  trunk wire off Metal4 and Metal5, no padding violation and no shape on a reserved Metal5
-  track;
-- the top placed, clocked, routed and repaired: each partition fed by a clock branch of its own,
-  balanced to the top's registers at both corners, global route overflow 0, detailed route 0
-  router violations, an ECO of its own that keeps the routed wires of the nets it leaves, reads
-  the core clock's inputs 0.25 ns early for hold, moves loads that an SRAM separates from
-  their driver to a net on their side and mends slew at each net's driver
-  (`flow/imarx/eco.tcl`), a buffer at the `test_mode` port, antenna diodes at the partitions'
-  edges before global routing (`flow/imarx/boundary_diodes.tcl`), a trunk stage at both levels
-  that moves cells whose trunk pins lie under a Metal4 stripe, routes the clock trunk nets on
-  Metal4 and Metal5 with the other nets held, then the other nets with the trunk nets held,
-  then mends with every net free (`flow/common/trunk_stage.tcl`), GDS with the partitions'
-  layouts, no clock trunk wire off Metal4 and Metal5;
-- the top signed off: SIGNOFF PASS with 30 checks and an empty pending list on its routed
-  database and GDS of record 37, DRC with the kit's main rules (590, 0 markers) and LVS (12 of
-  12) included;
-- own checks: manufacturability report, flat timing, clock tree measures (sinks, insertion
-  delay, skew, SRAM clock margins, partition balance), floorplan measures (utilisation, channel
-  widths), scan shift simulation, four-state check and reader latency check, each seen to fail
-  on a bad input; all pass on record 37, and their results are in `runs/own_checks.csv`;
-- CI: lock, design, bench, mutants and coverage at both levels, four-state check, the
-  partition through placement with the floorplan and scan check, early constraint checks
-  (about 22 minutes in a clean clone).
+  tree, routing, one ECO for both levels, extraction, GDS and hand-off views (`make
+  views-partition`, `make views-top`: GDS, LEF with antenna values, Liberty and SPEF at three
+  corners, clock arrival, stand-alone SDC per mode, integration tables), with content-based
+  stages;
+- both levels built at the outline of RTL freeze (record 38), both outline goals met;
+- the flow defects listed by the last review, each fixed at its cause (record 38): the route
+  stage's antenna rounds no longer move routed diodes, one ECO serves both levels and mends at
+  each net's driver, TopMetal1 tracks stand at 3.28 um at both levels, the top's detailed route
+  has no iteration limit (record 38's converged at its eighth iteration), the trunk stage's
+  session a route rests on the router's own behaviour read from its source (the layer range is
+  read once a session), and the two partition SRAM gates that a stricter antenna reading found
+  now have diodes (that reading finds no gate in record 38's partition GDS);
+- the partitions' clock latency, which the top's tree balances to, is measured without the
+  SDC's driving cell and on each corner's own extraction (record 38);
+- own checks: manufacturability report, flat timing, clock tree measures, floorplan measures,
+  scan shift simulation, four-state check and reader latency check, each seen to fail on a bad
+  input; results of record 38 in `runs/own_checks.csv`;
+- CI: lock, design, bench, mutants and coverage at both levels, four-state check, partition
+  elaboration by `ENGINES`, the partition through placement with the floorplan and scan check,
+  early constraint checks (20 minutes in a clean clone, 9 of 9 passed).
 
-Open:
-- the top's sign-off runs the kit's main DRC rules only (`[decks] extra_rules = false` in
-  `signoff/imarx.toml`), as a release of a design of over 10,000 cells does; record 36's top
-  layout passed all 862 rules, extra ones included, in a run of the DRC check alone with a
-  configuration outside the repository (3 h 46 min), and record 37's layout has not been run
-  against the extra rules; the partition's own runs check them;
-- a stricter copy of the kit's antenna deck (only a diode on the gate's own net protects it),
-  run outside the repository, found 170 gates over the ratio of 200 in record 35's top GDS, 146
-  of them top gates on nets that a partition pin joins; the top now puts diodes at the
-  partitions' edges before global routing (record 36), after which the same deck on record 36's
-  top GDS finds only the 2 gates inside the partition (247.1 and 207.5, on Metal2, the first
-  over the 220 that may stand) that it also finds in the partition's own GDS, and which neither
-  sign-off's antenna check nor OpenROAD's sees; on record 37's top GDS the same deck finds
-  those 2 gates and no other; the strict deck is no check of the project;
-- the first top build of record 37 (run 31) stalled in its route stage, one router worker
-  searching for over 30 minutes in an antenna round whose 12 violations were all on TopMetal1;
-  the TopMetal1 track pitch was changed for that reason, judged from the violations' layer and
-  not read from the router, and the second build routed without a stall;
+Open (each with its figure in `signoff/pending` where sign-off or an own check reads it):
+- neither level is signed off; one `make signoff` from a clean checkout has not been run;
+- the top's stages from its ECO on were run by their make recipes by hand, after the ECO's input
+  hold budget changed in `flow/imarx/setup.tcl`, which every top stage hashes, so `make` would
+  build the top again from its floorplan; record 38's top is therefore not yet the build of one
+  commit (`runs/pnr_route.rst`, record 38);
+- partition, `electrical` port buffers: `scan_in[1]` and `scan_in[2]` meet their chains' first
+  flops with no buffer, because the port buffers are now placed ahead of the second placement
+  pass, before the chains are stitched; the flow buffers each scan input after stitching since
+  commit 06be6bb, which has not been built, and the layouts of record 38 predate it;
+- top, manufacturability: 398.16 um of clock trunk wire on TopMetal1 in 2 segments, on the
+  register tree's level-5 nets `clknet_5_0_0_core_clk_regs` and `clknet_5_2_0_core_clk_regs`,
+  whose drivers stand north of the output buffer's SRAM and whose loads stand south of it; the
+  ECO's re-parenting found no trunk net on the loads' side, so the tree's placement over the
+  SRAM must change;
+- top, clock balance: `u_partition0` and `u_partition2` stand 0.114 and 0.136 ns after the top's
+  registers at the slow corner, over the aim of 0.1 ns (the other two and every fast-corner
+  figure are within it); the latency file takes an ideal edge at the partition's clock pin,
+  while the top's branch delivers a slower one, and the branches grew by up to 0.09 ns from
+  the tree to the final layout in record 37;
+- the top's DRC with the kit's extra rules has not been run on record 38 (configuration
+  `signoff/imarx_extra_drc.toml`, about four hours); a start on record 37's GDS was stopped
+  after 1 h 45 min without a result, to free its cores; the partition's runs check them;
+- the strict antenna deck (only a diode on the gate's own net protects it, outside the
+  repository) has been run on record 38's partition GDS (no gate over 200) and on its top GDS, where it finds two gate markers inside `u_partition2` at
+  (2,031.09, 1,757.03) and (2,031.09, 1,758.99) um, near its interface pins, at a ratio of 280.6
+  up to Metal4 with no diode on the net, not traced yet; it is no check of the project;
 - one mutant survives at the top, the test enable of `u_partition2`'s `rd_data` clock gate
-  inverted, which no top output can show (specification, section 11.3); the extra benches'
-  catches count only outside a release, where the design bench alone catches 28 of 30 at each
-  level and 19 of 20 in the top's control logic; the contention runs' seeds were chosen among
-  those whose phases overflow a write queue under strict priority, and only some phases do;
-- the partitions' registers are clocked 0.204 to 0.347 ns (slow) and 0.077 to 0.134 ns (fast)
-  ahead of the top's registers on the final layouts of record 37 (0.172 to 0.305 ns slow in
-  record 36), against a balance within 0.06 ns after the tree on placement parasitics; flat
-  timing's hold across the partitions' boundary is +0.020 ns at the fast corner (+0.064 ns in
-  record 36) and sign-off's port skew passes; the SDC sets no clock slew limit, so no slew
-  report of its own is due;
-- the trunk stage runs each route in a session of its own because a route after one held to
-  Metal4 behaved as if still so held (record 35); that cause is inferred from violation counts,
-  not read from the router;
-- the route stage's antenna rounds legalise every diode, routed ones too, and one moved off its
-  wire in record 31 (an open that sign-off's routing check and LVS found); the top's ECO routes
-  every net with a diode again (commit 6dec0e9), and the partition keeps the flaw in
-  `flow/common/droute.tcl` (its own layout has no open);
-- the partition's ECO (`flow/common/eco.tcl`) buffers only the first over-loaded pin of an SRAM
-  and takes up every wire when it adds a cell, which stalled at the top; the partition's
-  sign-off passes with it, and the top has an ECO of its own;
-- the kit's TopMetal1 tracks stand at 2.28 um, under the layer's width and spacing (3.28 um);
-  the top makes its own at 3.28 um since record 37, and the partition, which routes no signal
-  on TopMetal1, keeps the kit's;
-- the top's detailed routing is limited to 20 iterations (``flow/imarx/setup.tcl``);
-- both levels are larger than the plan because the synthesised area is 44% above the plan's
-  estimate, and the top's own logic is 2.5 times its planned cell count;
-- the bench's runs simulate 12.5 ms together, against 15.8 ms before their waits ended at
-  their events. They took 37 s of wall-clock time in sign-off run cov2, under the 40 s aim, and
-  46 to 50 s in runs bench1, cov1 and pcov1, all on a machine loaded by other jobs, so the aim
-  is not met in every run. At the speed of record 37's top run (41 s for 15.8 ms) they would
-  take about 33 s.
+  inverted, which no top output can show (specification, section 11.3); five top mutants are
+  counted as caught by a time-out of the workload run, not by a failing check; the extra
+  benches' catches count only outside a release; the contention runs' seeds were chosen among
+  those whose phases overflow a write queue under strict priority;
+- the trunk stage's antenna rounds route with nothing held, because the router crashed
+  (segmentation fault writing pin access points) when it joined a diode with the trunk nets
+  held (record 38);
+- both levels are larger than the plan because the synthesised area is 28% above the plan's
+  estimate at placement, and the top's own logic is 2.5 times its planned cell count;
+- the bench's twelve runs simulate 12.5 ms together (15.8 ms in record 37); their wall time
+  follows the machine's load: 37 s in one sign-off run and 46 to 50 s in others, against the
+  40 s aim.
 
 ## RTL freeze
 
-The RTL is frozen at the commit that makes `imarx_partition` stop at elaboration for any
+The RTL is frozen at commit 6548c2c, which makes `imarx_partition` stop at elaboration for any
 `ENGINES` but 8. A review of the landed design found that a parameter which silently does
 nothing is a defect, and that is the change's reason; it adds no logic, and the RTL is
-otherwise that of commit 82d1fb1, from which records 36 and 37 were built. A later RTL change
-needs a reason from a report, a review or a failing test.
+otherwise that of commit 82d1fb1. A later RTL change needs a reason from a report, a review or a
+failing test.
 
-At freeze the partition's standard cells take 503,302 um2 after scan, port buffers and
-placement repair, 46.2% of the 1,088,752 um2 that can hold cells by the specification's
-definition (`make check-floorplan`). 52% needs 967,888 um2 that can hold cells, which a die
-height of 1,799.28 um comes nearest on its 15.12 um step (52.3%; the next step gives 51.5%). The outlines that follow are
-derived, not built:
+At freeze the partition's standard cells take 502,279 um2 after scan, port buffers and
+placement repair, 52.2% of the 962,434 um2 of rows that can hold cells by the specification's
+definition (`make check-floorplan`, record 38). The outlines of record 37 and record 38 are
+listed below. `die_area_um2` is the bounding box, which sign-off counts and the goals bound;
+the top's L covers less.
 
-| Level | Outline now | die_area_um2 now | Outline at 52% | die_area_um2 at 52% |
-|---|---|---|---|---|
-| partition | 1,711.20 x 1,874.88 um | 3,208,295 | 1,711.20 x 1,799.28 um | 3,078,928 |
-| top | 5,512.80 x 3,869.04 um, notch 2,872.32 x 1,873.20 um | 15,948,706 | 5,512.80 x 3,717.84 um, notch 2,872.32 x 1,797.60 um | 15,332,345 |
-
-The top's figures at 52% assume that both partition rows and the notch shrink by the
-partition's 75.60 um, with margins and channels unchanged.
+| Level | Outline, record 37 | die_area_um2, record 37 | Outline, record 38 | die_area_um2, record 38 | Goal |
+|---|---|---|---|---|---|
+| partition | 1,711.20 x 1,874.88 um | 3,208,295 | 1,711.20 x 1,799.28 um | 3,078,928 | at most 3,079,000 |
+| top | 5,512.80 x 3,869.04 um, notch 2,872.32 x 1,873.20 um; the L 15,948,814 um2 | 21,329,244 | 5,512.80 x 3,717.84 um, notch 2,872.32 x 1,797.60 um; the L 15,332,426 um2 | 20,495,708 | at most 20,496,000 |
 
 ## Use
 
@@ -184,6 +164,8 @@ Python 3 with pytest, and rumur from Debian's packages for `make model`.
 | `make views-partition`, `make views-top RUN="record N"` | a level through clock tree, routing, ECO and extraction to its GDS and hand-off views (LEF; Liberty, SPEF and clock insertion delay per corner; netlist; stand-alone SDC per mode), and for the top the integration sheet's tables, named after the run `RUN` |
 | `make signoff` | every level from its sources, then `signoff run --record` on each level (figures in `runs/signoff.csv`) and the own checks (results in `runs/own_checks.csv`); hours, outside CI |
 | `make model` | the Murphi models of the group-reader protocol (outside CI) |
+| `signoff run signoff/imarx_extra_drc.toml --only drc -j 8 --out build/signoff/imarx_extra_drc` | the top's DRC with the kit's extra rules, after `make views-top` (about four hours) |
+| `python3 scripts/timing_excerpt.py` | the worst setup and hold paths of both levels and of flat timing, after the sign-off runs (`runs/timing_paths_excerpt.txt`) |
 
 Every stage keeps its database in `build/<design>/` and is redone only when the content of its
 inputs changes.
