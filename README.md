@@ -42,7 +42,7 @@ the freeze commit 6548c2c.
 | Outline at RTL freeze | `die_area_um2` at most 3,079,000 (partition) and 20,496,000 (top, bounding box) | partition 1,711.20 x 1,799.28 um, 3,078,928 um2; top bounding box 5,512.80 x 3,717.84 um, 20,495,708 um2 (the L itself covers 15,332,426 um2) | sign-off goals, record 38 |
 | Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.742 ns, hold +0.031 ns, both modes, every corner (sign-off, extracted) | record 38, `signoff run` |
 | Core clock, top | as above | setup +0.344 ns, hold +0.094 ns (sign-off, partitions by their timing views); flat across both levels setup +0.344 ns, hold +0.223 ns (slow) and +0.065 ns (fast), +0.160 ns across the partitions' boundary at the fast corner (+0.020 ns in record 37) | record 38, `signoff run`, `scripts/flat_timing.sh` |
-| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.067 ns (slow), clock pin slew 45.4 ps of 150 (typical); the partitions' register means stand +0.032 to +0.136 ns (slow) and +0.040 to +0.093 ns (fast) after the top's registers (record 37: 0.204 to 0.347 ns and 0.077 to 0.134 ns ahead), against an aim of 0.1 ns; every SRAM clocked at least 0.126 ns (fast) before its capture registers | record 38, `scripts/clock_tree.sh` |
+| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.067 ns (slow), clock pin slew 45.4 ps of 150 (typical); the partitions' register means stand +0.032 to +0.136 ns (slow) and +0.040 to +0.093 ns (fast) after the top's registers (record 37: 0.204 to 0.347 ns and 0.077 to 0.134 ns ahead), against an aim of 0.1 ns; every SRAM clocked at least 0.162 ns (fast; 0.126 ns derated) before its capture registers | record 38, `scripts/clock_tree.sh` |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
 | Reader latency | at most 7 cycles | 6 for all 16,135 data reads of two runs | `tests/latency/run.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, record 38 |
