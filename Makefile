@@ -52,7 +52,7 @@ ROAD_VERSION   := OPENROAD=$(shell openroad -version | tr -c 'A-Za-z0-9.+\n' _)
 stamp          = +$(shell scripts/content_stamp.sh $@ $(1) $(filter-out FORCE,$^) $(2) || echo false)
 built          = @scripts/content_stamp.sh --built $<
 
-.PHONY: all ci signoff synth-partition synth-top floorplan-partition pdn-partition place-partition \
+.PHONY: all ci signoff signoff-partition signoff-top synth-partition synth-top floorplan-partition pdn-partition place-partition \
         route-trial-partition cts-partition groute-partition route-partition eco-partition trunk-partition final-partition gds-partition views-partition floorplan-top pdn-top place-top route-trial-top cts-top groute-top route-top eco-top trunk-top final-top gds-top views-top \
         check-floorplan check-chains-top ci-flow model bench clean-partition clean-top FORCE
 
@@ -470,8 +470,17 @@ check-chains-top: $(TOP)/3_dplace.odb
 # own checks, all of them run, with their results in runs/own_checks.csv.
 # Outside CI: it takes hours.
 
-signoff: views-partition views-top
-	scripts/signoff.sh
+# The partition's sign-off run needs only its own views, so that under
+# make -j 2 it runs beside the top's build; the top's run reads the
+# partition's (its levels check) and comes after it.
+signoff-partition: views-partition
+	scripts/signoff.sh --level imarx_partition
+
+signoff-top: views-top signoff-partition
+	scripts/signoff.sh --level imarx
+
+signoff: signoff-partition signoff-top
+	scripts/signoff.sh --finish
 
 # ============================================================================
 # Models and bench

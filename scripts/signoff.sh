@@ -6,12 +6,29 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# --own: the own checks alone, recorded beside the sign-off reports that
-# build/signoff already holds
-own_only=0
-if [ "${1:-}" = "--own" ]; then
-    own_only=1
-fi
+# Modes:
+#   (none)        both levels' sign-off runs, partition first, then the own
+#                 checks
+#   --level NAME  one level's sign-off run alone; its result is kept in
+#                 build/signoff/own/signoff_NAME.result, so that make can run
+#                 the partition's run beside the top's build (make -j 2)
+#   --finish      the own checks, then the verdict over the level results
+#                 that --level left
+#   --own         the own checks alone, recorded beside the sign-off reports
+#                 that build/signoff already holds
+mode=all
+level=""
+case "${1:-}" in
+    "") ;;
+    --own) mode=own ;;
+    --finish) mode=finish ;;
+    --level)
+        mode=level
+        level=${2:?--level needs a design name}
+        [ -f "signoff/$level.toml" ] || { echo "signoff.sh: no signoff/$level.toml" >&2; exit 2; }
+        ;;
+    *) echo "signoff.sh: unknown argument $1" >&2; exit 2 ;;
+esac
 jobs=${SIGNOFF_JOBS:-8}
 openroad_cmd=(openroad -exit -no_init -no_splash)
 mkdir -p build/signoff/own
@@ -33,13 +50,40 @@ step() {
     fi
 }
 
+# One level's sign-off run; its result line goes to a file of its own.  A
+# failing run stops nothing here: the verdict over every step comes at the
+# end (--finish or the whole run).
+level_run() {
+    local name=$1
+    rm -f "build/signoff/own/signoff_$name.result"
+    step "signoff_$name" signoff run "signoff/$name.toml" --record -j "$jobs" --out "build/signoff/$name"
+    printf '%s\n' "${results[-1]}" > "build/signoff/own/signoff_$name.result"
+}
+
+if [ "$mode" = level ]; then
+    level_run "$level"
+    exit 0
+fi
+
 # ----------------------------------------------------------------------------
 # Sign-off command, partition first, since the top's levels check reads its run
 # ----------------------------------------------------------------------------
-if [ "$own_only" -eq 0 ]; then
-    step signoff_imarx_partition signoff run signoff/imarx_partition.toml --record -j "$jobs" \
-        --out build/signoff/imarx_partition
-    step signoff_imarx signoff run signoff/imarx.toml --record -j "$jobs" --out build/signoff/imarx
+if [ "$mode" = all ]; then
+    level_run imarx_partition
+    level_run imarx
+    results=()
+fi
+if [ "$mode" = all ] || [ "$mode" = finish ]; then
+    for name in imarx_partition imarx; do
+        file=build/signoff/own/signoff_$name.result
+        if [ -f "$file" ]; then
+            results+=("$(cat "$file")")
+        else
+            # A level whose run left no result counts as failed
+            echo "---- signoff_$name: FAIL, no result in $file"
+            results+=("signoff_$name,fail,0")
+        fi
+    done
 fi
 
 # ----------------------------------------------------------------------------

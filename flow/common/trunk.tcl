@@ -25,7 +25,8 @@
 # At the top, loads of a trunk net that an SRAM separates from their driver
 # are first moved to a net of the same depth on their own side (record 34:
 # four register-tree nets crossed the output buffer's SRAM on TopMetal1,
-# 858 um in all, since Metal4 over it is blocked).
+# 858 um in all, since Metal4 over it is blocked).  A net that still has no
+# load on its side gets a detour round the macro in its guides (below).
 
 set trunk_layers {Metal4 Metal5}
 # End iteration of the stack route (the router counts from 0)
@@ -105,6 +106,160 @@ proc gcell_of {grid x y} {
     return [list $xl $yl $xh $yh]
 }
 
+# ----------------------------------------------------------------------------
+# Detours round macros
+# ----------------------------------------------------------------------------
+# A macro's own obstructions cover Metal1 to Metal4 (the SRAMs) or every
+# layer (the partitions), so a guide box that runs upright across one has
+# only TopMetal1 there.  The global router gives such boxes to trunk nets in
+# spite of their Metal4 and Metal5 layer range, since it finds its paths on
+# the summed capacity of every layer first: on record 38 two register-tree
+# nets crossed the output buffer's SRAM on TopMetal1 (398.16 um), from
+# level-5 buffers north of it to the leaf buffers of the strip south of it.
+# Moved to Metal4 as it stands, the box lies on the SRAM's obstruction, and
+# the detailed router took TopMetal1 again.  Such a box is replaced by a
+# detour through the nearer channel beside the macros: Metal5 along the
+# first gcell row clear of them at each end, and Metal4 up a gcell column
+# that no macro covers between those rows.  Returns the new boxes, as
+# {layer via term xl yl xh yh}, or none when the box crosses no macro or no
+# clear column lies inside the core.
+
+# Block instances' boxes, read once a session
+proc trunk_macro_boxes {} {
+    global trunk_macro_box_list
+    if {![info exists trunk_macro_box_list]} {
+        set trunk_macro_box_list {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend trunk_macro_box_list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $trunk_macro_box_list
+}
+
+proc trunk_boxes_meet {a b} {
+    lassign $a axl ayl axh ayh
+    lassign $b bxl byl bxh byh
+    expr {$axl < $bxh && $axh > $bxl && $ayl < $byh && $ayh > $byl}
+}
+
+proc trunk_detour {grid xl yl xh yh} {
+    lassign $grid xs ys die
+    set core [[ord::get_db_block] getCoreArea]
+    set crossed {}
+    foreach macro [trunk_macro_boxes] {
+        if {[trunk_boxes_meet $macro [list $xl $yl $xh $yh]]} {
+            lappend crossed $macro
+        }
+    }
+    # Only an upright box, whose ends both lie beyond the macros it meets
+    if {[llength $crossed] == 0 || $yh - $yl <= $xh - $xl} {
+        return {}
+    }
+    set my0 [tcl::mathfunc::min {*}[lmap m $crossed {lindex $m 1}]]
+    set my1 [tcl::mathfunc::max {*}[lmap m $crossed {lindex $m 3}]]
+    set mx0 [tcl::mathfunc::min {*}[lmap m $crossed {lindex $m 0}]]
+    set mx1 [tcl::mathfunc::max {*}[lmap m $crossed {lindex $m 2}]]
+    if {$yl >= $my0 || $yh <= $my1} {
+        return {}
+    }
+    set rows [llength $ys]
+    set cols [llength $xs]
+    # The first gcell row clear of the macros at each end
+    # (two rows each, and a column up to seven gcells wide where the macros
+    # leave room, since the wires that pass the macro fill most of a
+    # gcell's Metal4 tracks there: with one and then two gcells, the router
+    # still took TopMetal1 for 22 and 20 um at the channel's mouth)
+    set north ""
+    for {set j 0} {$j + 2 < $rows} {incr j} {
+        if {[lindex $ys $j] >= $my1} {
+            set north [list [lindex $ys $j] [lindex $ys [expr {$j + 2}]]]
+            break
+        }
+    }
+    set south ""
+    for {set j [expr {$rows - 1}]} {$j >= 2} {incr j -1} {
+        if {[lindex $ys $j] <= $my0} {
+            set south [list [lindex $ys [expr {$j - 2}]] [lindex $ys $j]]
+            break
+        }
+    }
+    if {$north eq "" || $south eq ""} {
+        return {}
+    }
+    set span_yl [lindex $south 0]
+    set span_yh [lindex $north 1]
+    # The nearest clear column on each side
+    set best ""
+    foreach step {-1 1} {
+        for {set i 0} {$i < $cols} {incr i} {
+            set cxl [lindex $xs $i]
+            set cxh [expr {$i + 1 < $cols ? [lindex $xs [expr {$i + 1}]] : [$die xMax]}]
+            if {($step < 0 && $cxh > $mx0) || ($step > 0 && $cxl < $mx1)} {
+                continue
+            }
+            if {$cxl < [$core xMin] || $cxh > [$core xMax]} {
+                continue
+            }
+            set clear 1
+            foreach macro [trunk_macro_boxes] {
+                if {[trunk_boxes_meet $macro [list $cxl $span_yl $cxh $span_yh]]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} {
+                continue
+            }
+            set cost [expr {abs(($cxl + $cxh) / 2 - ($xl + $xh) / 2)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $i]
+            }
+        }
+    }
+    if {$best eq ""} {
+        return {}
+    }
+    set i [lindex $best 1]
+    set cxl [lindex $xs $i]
+    set cxh [expr {$i + 1 < $cols ? [lindex $xs [expr {$i + 1}]] : [$die xMax]}]
+    foreach side {-1 1} {
+        for {set k [expr {$i + $side}]} {abs($k - $i) <= 3} {incr k $side} {
+            if {$k < 0 || $k + 1 >= $cols} {
+                break
+            }
+            set kxl [lindex $xs $k]
+            set kxh [lindex $xs [expr {$k + 1}]]
+            if {$kxl < [$core xMin] || $kxh > [$core xMax]} {
+                break
+            }
+            set clear 1
+            foreach macro [trunk_macro_boxes] {
+                if {[trunk_boxes_meet $macro [list $kxl $span_yl $kxh $span_yh]]} {
+                    set clear 0
+                }
+            }
+            if {!$clear} {
+                break
+            }
+            set cxl [expr {min($cxl, $kxl)}]
+            set cxh [expr {max($cxh, $kxh)}]
+        }
+    }
+    set rxl [expr {min($cxl, $xl)}]
+    set rxh [expr {max($cxh, $xh)}]
+    lassign $north nyl nyh
+    lassign $south syl syh
+    return [list \
+        [list Metal4 Metal5 0 $xl [expr {min($nyl, $yh - ($nyh - $nyl))}] $xh [expr {max($nyh, $yh)}]] \
+        [list Metal5 Metal4 0 $rxl $nyl $rxh $nyh] \
+        [list Metal4 Metal5 0 $cxl $syl $cxh $nyh] \
+        [list Metal5 Metal4 0 $rxl $syl $rxh $syh] \
+        [list Metal4 Metal5 0 $xl [expr {min($syl, $yl)}] $xh [expr {max($syh, $yl + ($syh - $syl))}]]]
+}
+
 # New guides of one net; returns the number of boxes moved
 proc trunk_guides {net grid} {
     global trunk_layers trunk_layer_of
@@ -152,6 +307,14 @@ proc trunk_guides {net grid} {
         set target [dict get $trunk_layer_of $layer]
         if {[dict exists $trunk_layer_of $via]} {
             set via [dict get $trunk_layer_of $via]
+        }
+        if {$target eq "Metal4"} {
+            set detour [trunk_detour $grid $xl $yl $xh $yh]
+            if {[llength $detour] > 0} {
+                lappend new {*}$detour
+                incr moved
+                continue
+            }
         }
         lappend new [list $target $via 0 $xl $yl $xh $yh]
         incr moved

@@ -162,7 +162,7 @@ Python 3 with pytest, and rumur from Debian's packages for `make model`.
 | `make bench` | the bench on the RTL through `signoff` |
 | `make place-partition`, `make place-top` | synthesis, floorplan, grid, scan and placement of one level |
 | `make views-partition`, `make views-top RUN="record N"` | a level through clock tree, routing, ECO and extraction to its GDS and hand-off views (LEF; Liberty, SPEF and clock insertion delay per corner; netlist; stand-alone SDC per mode), and for the top the integration sheet's tables, named after the run `RUN` |
-| `make signoff` | every level from its sources, then `signoff run --record` on each level (figures in `runs/signoff.csv`) and the own checks (results in `runs/own_checks.csv`); hours, outside CI |
+| `make -j 2 signoff` | every level from its sources, then `signoff run --record` on each level (figures in `runs/signoff.csv`) and the own checks (results in `runs/own_checks.csv`); the partition's sign-off run goes beside the top's build under `-j 2`; hours, outside CI |
 | `make model` | the Murphi models of the group-reader protocol (outside CI) |
 | `signoff run signoff/imarx_extra_drc.toml --only drc -j 8 --out build/signoff/imarx_extra_drc` | the top's DRC with the kit's extra rules, after `make views-top` (about four hours) |
 | `python3 scripts/timing_excerpt.py` | the worst setup and hold paths of both levels and of flat timing, after the sign-off runs (`runs/timing_paths_excerpt.txt`) |
