@@ -152,14 +152,15 @@ below.
 |      | cycle, while two links at one     |          |                                |                              |
 |      | byte per cycle need 3.7 of 14.    |          |                                |                              |
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
-| R14  | A fabric reset during a           | high     | The held address, write-data   | ``bridge`` (fabric reset in  |
-|      | configuration write clears the    |          | and read-data registers have   | each ``hclk`` cycle of a     |
-|      | held address and write data while |          | no reset and are loaded only   | core-register write and of a |
-|      | the core is still taking them.    |          | while the handshake is idle.   | read).                       |
-|      | The core writes zero, or writes   |          | After its reset the core       |                              |
-|      | another register. A request still |          | accepts a request only once it |                              |
-|      | high when the core leaves its own |          | has seen it low.               |                              |
-|      | reset is taken as new.            |          |                                |                              |
+| R14  | A fabric reset during a           | high     | The held address and           | ``bridge`` (fabric reset in  |
+|      | configuration write clears the    |          | write-data registers have no   | each ``hclk`` cycle of a     |
+|      | held address and write data while |          | reset and are loaded only      | core-register write and of a |
+|      | the core is still taking them.    |          | while the handshake is idle,   | read).                       |
+|      | The core writes zero, or writes   |          | and the held read data only as |                              |
+|      | another register. A request still |          | the acknowledge rises. After   |                              |
+|      | high when the core leaves its own |          | its reset the core accepts a   |                              |
+|      | reset is taken as new.            |          | request only once it has seen  |                              |
+|      |                                   |          | it low.                        |                              |
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
 | R15  | With configuration copies in both | medium   | Configuration lives only in    | ``resets`` (each reset alone |
 |      | domains, a reset of one domain    |          | the core and is read back from | in traffic, configuration    |

@@ -51,10 +51,12 @@ Port                           Dir    Clock      Function
 ``hresp``                      out    hclk       AHB-Lite response, 1 is ERROR
 ``hrdata[31:0]``               out    hclk       AHB-Lite read data
 ``irq``                        out    hclk       interrupt, active high level
-``scan_en``                    in     .          scan shift enable, 0 in functional mode
-``test_mode``                  in     .          test mode, 0 in functional mode
-``scan_in[20:0]``              in     .          scan chain inputs
-``scan_out[20:0]``             out    .          scan chain outputs
+``scan_en``                    in     core_clk   scan shift enable, 0 in functional mode
+``test_mode``                  in     core_clk   test mode, 0 in functional mode
+``scan_in[19:0]``              in     core_clk   scan chain inputs, core domain
+``scan_in[20]``                in     hclk       scan chain input, fabric domain
+``scan_out[19:0]``             out    core_clk   scan chain outputs, core domain
+``scan_out[20]``               out    hclk       scan chain output, fabric domain
 =============================  =====  =========  ==================================================
 
 2.2 Scan chains
@@ -120,7 +122,6 @@ Octet   Bits          Content
 ======  ============  ===========================================================
 1       7:0           OAM label, 0x03
 2       7             cell ID, 1 for ICP and 0 for filler
-2       4:0           IMA link ID
 3       7:0           IMA frame sequence number (FSN), 0 to 255
 4       7:0           ICP cell offset, 0 to M - 1
 5       2:0           link stuff indication (LSI); 0 marks a stuff event
@@ -316,8 +317,10 @@ unused addresses return zero and writes to them are ignored. Bits not listed rea
 
 Fabric registers (0x000 to 0x0FF) answer with no wait state. Every other register is held in
 the core, and an access to it crosses to ``core_clk`` and back, with wait states. While
-``BRIDGE_STATUS.CORE_READY`` is 0, an access to a core register gets an ERROR response and has
-no effect. The response is a two-cycle ERROR as AMBA AHB-Lite requires.
+``BRIDGE.CORE_READY`` is 0, an access to a core register gets an ERROR response and has no
+effect. The exception is the first two ``hclk`` cycles after ``hresetn`` rises, in which
+CORE_READY reads 0 while the bridge learns the core's state, and a core access waits instead
+(section 7.2). The response is a two-cycle ERROR as AMBA AHB-Lite requires.
 
 6.2 Map
 -------
@@ -340,17 +343,18 @@ Address                     Name     Domain      Type   Fields
 0x140 + 4g                  GROUP    core        RW     1:0 M (0: 32, 1: 64, 2: 128, 3: 256);
 (g = 0..15)                                             RO: 15:8 FSN, 23:16 POSITION, 31 ACTIVE
 0x180 + 4L                  LINK     core        RW     3:0 GROUP, 4 MEMBER;
-(L = 0..31)                                             RO: 10:8 STATE, 14:12 REASON,
+(L = 0..31)                                             RO: 9:8 STATE, 14:12 REASON,
                                                         23:16 unread slots
 0x800 + 0x200p + 4a         PART     partition   .      7:0 partition register a (section 6.3)
 (p = 0..3, a = 0..127)
 ==========================  =======  ==========  =====  ===========================================
 
-All core registers reset to zero. ``IRQ_PENDING`` and ``irq`` are the OR of ``IRQ_STATUS`` and
-``IRQ_ENABLE`` bit by bit, as last reported by the core. The core reports it with every
-response and with an idle-time status poll, so ``irq`` follows a change in the core within 40
-``hclk`` cycles while the bus is idle. The unread field of ``LINK`` reads 0 unless the link is
-ACTIVE, and 0 while a link that joined behind its group has no unread slot.
+All core registers reset to zero. ``IRQ_PENDING`` and ``irq`` are 1 when any bit of
+``IRQ_STATUS`` is set with the same bit of ``IRQ_ENABLE``, as last reported by the core. The
+core reports it with every response and with an idle-time status poll, so ``irq`` follows a
+change in the core within 40 ``hclk`` cycles while the bus is idle. The unread field of ``LINK``
+reads 0 unless the link is ACTIVE, and 0 while a link that joined behind its group has no unread
+slot.
 
 6.3 Partition registers
 -----------------------
@@ -428,8 +432,8 @@ two AHB transfers                                  served one at a time in bus o
 reader and queue writer on one bank                the reader wins; the writer waits a cycle
 reader and group state machine on the context      the reader goes first; the state machine waits
 table
-output buffer write and read                       writes take even cycles and reads odd ones; they
-                                                   never meet
+output buffer write and read                       writes take odd cycles of the window and reads
+                                                   even ones; they never meet
 =================================================  ==================================================
 
 9. Partition ports
@@ -439,7 +443,9 @@ output buffer write and read                       writes take even cycles and r
 -------------
 
 The ports of ``imarx_partition`` are listed below. All are on ``core_clk``, and every input and
-output is registered inside the partition.
+output is registered inside the partition. The partition's one parameter, ``ENGINES``, must be
+8, one delineation engine a link, because that is the only form built. Elaboration stops with an
+error for any other value (IMARX specification, section 2.2).
 
 ======================  =====  ==========================================================
 Port                    Dir    Function

@@ -25,8 +25,8 @@ every link in four SRAM banks. The top (``imarx``) reads the rings group by grou
 filler cells, and holds the link context table, the group state machine, the output buffer and
 the AHB-Lite register bank.
 
-The main figures are listed below. Cell counts come from the first synthesis and areas from
-placement without parasitics, so both are estimates.
+The main figures are listed below. The cell counts are those of the first synthesis of each
+level's present RTL and are the design's size.
 
 ================================  ==============================================================
 Item                              Value
@@ -44,7 +44,7 @@ engines per partition             8, one for each link
 SRAM macros                       16 x 2048x64 in the partitions, 1 x 512x64 and 1 x 64x64 in
                                   the top
 ring per link                     146 cells of 7 words
-cells at synthesis                17,124 per partition (5,426 flops, 77 clock gates), 30,483 in
+cells at first synthesis          17,124 per partition (5,426 flops, 77 clock gates), 30,483 in
                                   the top's own logic (5,052 flops), against a plan of 16,000
                                   and 12,000
 partition                         1,711.20 x 1,799.28 um
@@ -58,11 +58,15 @@ static IR drop                    2.0% in a partition plus 1.0% in the top, 3% (
 The kit has no SRAM model at -40 C. Its fast SRAM model (1.32 V, -55 C) is used at the fast
 corner.
 
-At synthesis the top's own logic has 2.5 times its planned cell count and the partition 7% more
-than planned, which is a deviation from the plan. Most of the top's excess is the per-link state of the
-reader (two 10-bit up and down counters, two saturating counters and their comparators for each
-of 32 links) and the 32-to-1 multiplexers of the group state machine. The partition's outline
-and the top's outline follow the synthesised area (section 8.1).
+At its first synthesis the top's own logic has 2.5 times its planned 12,000 cells and the
+partition 7% more than its planned 16,000. Synthesis flattens the design and gives no count by
+unit, so the cause of the top's excess is a reading of the RTL and not a measurement. In the RTL
+the group reader keeps 66 register bits for each of the 32 links, 2,112 in all against the top's
+5,052 flops, with two 10-bit up and down counters, two saturating counters and their comparators
+for each link. The group state machine adds 11 bits of link record for each link, and the link
+selects of the join snapshot, the ``LINK`` read-back and the record write-back are 32-to-1
+multiplexers. The partition's outline and the top's outline follow the synthesised area (section
+8.1).
 
 2. Data flow and units
 ======================
@@ -131,14 +135,16 @@ File (``rtl/``)                 Level      Function                             
 
 The floorplan finds the macros by these instance names and by their master names. The bank
 SRAMs ``u_sram0`` to ``u_sram3`` are instantiated one by one without a generate loop. The top
-instantiates the partition without a parameter override. One delineation engine a link is the
-only form that is built, so ``ENGINES`` must be 8, and elaboration stops with an error for any
-other value rather than build eight engines under another count. The statement of work accepts
-4 to 8 engines, with links sharing an engine by time slot below 8. Eight is the value because
-it is the built one, and its first synthesis gave 17,124 cells a partition against the
-estimate of 16,000, near enough to need no sharing, which would halve each link port's byte
-rate and put a time-slot selector ahead of every engine. ``tests/engines/run.sh`` elaborates
-the partition at 8 and at 4, 6 and 7.
+instantiates the partition without a parameter override.
+
+One delineation engine a link is the only form that is built, so ``ENGINES`` must be 8, and
+elaboration stops with an error for any other value rather than build eight engines under
+another count. The requirements accept 4 to 8 engines, with links sharing an engine by time
+slot below 8. Sharing would halve each link port's byte rate and put a time-slot selector ahead
+of every engine, and it is not built. Eight is the value because it is the built one. Its first
+synthesis gave 17,124 cells a partition, 7% above the planned 16,000, which makes it the nearest
+to the plan of the values from 4 to 8 that are built. ``tests/engines/run.sh`` elaborates the
+partition at 8 and checks that 4, 6 and 7 stop with the partition's message.
 
 2.3 Ring and differential delay
 -------------------------------
@@ -664,8 +670,8 @@ registers. ``cell_valid`` is held until the word is transferred and is then low 
 so ``cell_ready`` is used only as the hold term of the ``cell_valid`` register. The transfer is
 registered before any other use, and ``CELLS`` counts the transfers of word 0.
 
-``cell_valid`` and ``core_ready`` take the reset synchroniser's output as an asynchronous reset,
-so ``cell_valid`` falls at the assertion of ``core_rst_n``.
+``cell_valid``, ``cell_first`` and ``core_ready`` take the reset synchroniser's output as an
+asynchronous reset, so ``cell_valid`` falls at the assertion of ``core_rst_n``.
 
 4.10 Core registers
 -------------------
@@ -691,13 +697,14 @@ BRIDGE with no wait state, refuses a transfer with ``hsize`` other than 0b010 or
 not zero with a two-cycle ERROR, reads other addresses below 0x100 as zero, and hands every
 address from 0x100 up to ``u_config_cdc``, holding ``hreadyout`` low until the crossing answers.
 
-An access to a core register crosses with a four-phase request and acknowledge. The fabric's held
-address and write-data registers and the core's held read-data and interrupt registers have no
-reset and are loaded only while their handshake is idle. The core side copies the held address
-and write data into its own registers in the cycle in which it accepts a request, and it raises
-the acknowledge only while it still sees the request high. Three ``imarx_sync`` instances carry
-the only synchronised bits: the request into ``core_clk``, and the acknowledge and
-``core_ready`` into ``hclk``.
+An access to a core register crosses with a four-phase request and acknowledge. The fabric's
+held address and write-data registers have no reset and are loaded only while the handshake is
+idle, one cycle before the request rises. The core's held read-data and interrupt registers have
+no reset either and are loaded only in the cycle in which the acknowledge rises, so they are
+steady while it is high. The core side copies the held address and write data into its own
+registers in the cycle in which it accepts a request, and it raises the acknowledge only while
+it still sees the request high. Three ``imarx_sync`` instances carry the only synchronised bits:
+the request into ``core_clk``, and the acknowledge and ``core_ready`` into ``hclk``.
 
 The steps of an access with an idle handshake are listed below, with Th = 20 ns, Tc = 11.625 ns
 and a core response D core cycles after the core request (D of 1 or more).
@@ -746,8 +753,9 @@ to 1, and no request starts until both synchronisers hold valid values, two cycl
 ``hresetn`` rises. A transfer in the first cycle after ``hresetn`` rises is accepted and its
 core access waits those two cycles. ``BRIDGE.CORE_READY`` reads 0 in them.
 
-The acknowledge carries the core's interrupt state, the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``
-taken bit by bit, so ``irq`` follows the core within 40 ``hclk`` cycles while the bus is idle.
+The acknowledge carries the core's interrupt state, which is 1 when any bit of ``IRQ_STATUS`` is
+set with the same bit of ``IRQ_ENABLE``, so ``irq`` follows the core within 40 ``hclk`` cycles
+while the bus is idle.
 
 5. Clocks, resets and test
 ==========================
@@ -776,7 +784,7 @@ acknowledge                    to fabric      ``imarx_sync``
 ``core_ready``                 to fabric      ``imarx_sync``
 interrupt state                to fabric      held, stable while the acknowledge is high
 address, write data            to core        held, no reset, loaded only while idle
-read data                      to fabric      held, no reset, loaded only while idle
+read data                      to fabric      held, no reset, loaded as the acknowledge rises
 =============================  =============  =================================================
 
 Every path between the domains is bounded by a datapath-only maximum delay of 11.625 ns, one
@@ -817,8 +825,8 @@ pipeline in the top, which the synchroniser's output clears asynchronously. The 
 drives the ``core_rst_n`` pin of every partition, and each partition registers it once more
 before it uses it as a synchronous reset (section 3.10). The top's own core logic takes one more
 register stage of its own, so that all core logic leaves reset in the same cycle.
-``cell_valid`` and ``core_ready`` take the synchroniser's output directly as an asynchronous
-reset.
+``cell_valid``, ``cell_first`` and ``core_ready`` take the synchroniser's output directly as an
+asynchronous reset.
 
 The release is listed below, with the edges counted from the first ``core_clk`` edge after
 ``core_rst_n`` rises.
