@@ -444,6 +444,10 @@ TOP_HANDOFF    := $(foreach c,$(CORNERS),$(TOP)/views/imarx_$(c).spef $(TOP)/vie
 # record, and the commit checked out is named otherwise.
 RUN            ?= the build of commit $(shell git rev-parse --short HEAD)
 
+# Each level's scan chain list comes from its global placement
+$(PART)/scan_chains.txt: $(PART)/3_gplace.odb ;
+$(TOP)/scan_chains.txt: $(TOP)/3_gplace.odb ;
+
 $(TOP)/views/imarx_integration.rst: $(TOP_VIEWS) $(TOP_HANDOFF) $(PART_HANDOFF) $(TOP)/scan_chains.txt $(PART)/scan_chains.txt scripts/integration_tables.py
 	python3 scripts/integration_tables.py --top $(TOP)/views --partition $(PART)/views --run "$(RUN)" --out $@
 
