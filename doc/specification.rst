@@ -1280,8 +1280,8 @@ The top's worst path runs from the reader's window counter into a link's unread 
 worst partition input had 4.91 ns of slack before the reader's in-order finish was added.
 
 Every switching port of both levels has a buffer of its own, inserted at placement. The
-routed partition and the top's clock tree are described in the run records
-(``runs/pnr_route.rst``).
+routed partition and the top's clock tree are described in the run records (Clock tree,
+routing and ECO runs).
 
 9. Power grid and IR drop
 =========================
@@ -1316,7 +1316,7 @@ shapes, so the kit's TopMetal2 spacing rule for wide parallel lines does not ari
 
 Static IR drop is computed at typ_1p20V_25C with the activity of the sustained workload. The
 limit is shared between the levels, because their drops add. The shares are listed below, each
-for VDD and VSS alike. No IR-drop analysis has been run yet.
+for VDD and VSS alike. The figures of each sign-off run are given in the README's targets table.
 
 ===============  ===========  ===========
 Level            Share        mV at 1.2 V
@@ -1419,7 +1419,8 @@ root's chain of delay buffers past the west end of the context table, so that th
 runs down beside the table rather than across it.
 
 The figures of the routed partition and the routed top of record 38, as given by the
-manufacturability report on their final databases (``runs/pnr_route.rst``), are listed below.
+manufacturability report on their final databases (Clock tree, routing and ECO runs, record
+38), are listed below.
 
 ==================================================  ============================  ============================  ======
 Figure                                              Partition                     Top                           Result
@@ -1665,8 +1666,8 @@ into the testbench follows every read from the issue register to the output buff
 counts ``core_clk`` edges and compares the written word with a copy of the bank's contents. It
 also follows every look-ahead to its tag check. ICP, filler, errored and stuff-marked slots are
 dropped there, and every queued user cell must come back as the data read of its word 0. In the
-``workload`` run and in ``groups`` with seed 4, all 25,424 data reads take 6 cycles against the
-limit of 7. Two slowed copies of the RTL fail as they must. With one register added on
+``workload`` run and in ``groups`` with seed 4, all 16,135 data reads (10,010 and 6,125) take
+6 cycles against the limit of 7 (own checks of record 38). Two slowed copies of the RTL fail as they must. With one register added on
 ``rd_data``, user cells with the expected (F, k) are dropped, and with two registers in front of
 the output buffer's write, words are written after 8 cycles.
 
@@ -1851,14 +1852,6 @@ context table north, to the die               40.32     40.32    flush with ``u_
 context table east                            10.08     10.08    one halo from the notch
 output buffer east                            55.76     .        .
 ============================================  ========  =======  =========================================
-
-The top's core ends 2.10 um below the die's north edge, so ``u_partition0`` and the context
-table stand 38.22 um from the core's north edge. The partitions' registers are clocked 0.22 to
-0.36 ns ahead of the top's registers at the slow corner and 0.08 to 0.15 ns ahead at the fast
-corner, against the balance within 0.06 and 0.09 ns after the tree (section 5.1). Compared late
-against early without the credit for the shared path, as the flow compares them while it raises
-the top's SRAM clocks, ``u_sram3`` of each partition arrives 0.022 to 0.037 ns after its capture
-register in the flat top at the slow corner, and 0.135 ns before it in the partition alone.
 
 On the sign-off layouts of record 35 (flow of commit 53ff42d) both reports pass again. The
 core_clk registers spread by 0.333 ns (slow) and 0.197 ns (fast) in the partition and by

@@ -85,5 +85,5 @@ imarx (own)       30,483     5,052    12,000      2.54
 ENGINES is 8, the plan's value and the one nearest 16,000 cells. Values below 8 are not built,
 so no smaller count could be taken. The second top row is after the reader was made to
 finish each link's slots in order. The top's own logic is 2.5 times its plan, mostly per-link
-state of the group reader (64 flops a link) and 32-way selects. It stays under the size
+state of the group reader (66 register bits a link, read from its RTL) and 32-way selects. It stays under the size
 check's limit of 1.5 times the 24,000 cells of the locked limits.
