@@ -67,13 +67,18 @@ switch $step {
             set box [[lindex [$bterm getBPins] 0] getBBox]
             set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
             set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+            # The port keeps its net, whose name the netlist writer gives
+            # the port: with the port moved to a new net, final.v drove
+            # scan_in[i] from the buffer and left its input undriven
             set index [string map {scan_in {} \[ {} \] {}} $name]
             set buffer [odb::dbInst_create $block $master scan_in_buffer_$index]
-            set port_net [odb::dbNet_create $block scan_in_port_$index]
-            $bterm disconnect
-            $bterm connect $port_net
-            [$buffer findITerm A] connect $port_net
-            [$buffer findITerm X] connect $net
+            set buffered [odb::dbNet_create $block scan_in_buffered_$index]
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $buffered
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $buffered
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
         }
