@@ -561,6 +561,59 @@ proc balance_partition_branches {port {rounds 8}} {
 }
 
 # ----------------------------------------------------------------------------
+# The strip's own tree
+# ----------------------------------------------------------------------------
+# The output buffer's SRAM covers the centre of the strip's registers and
+# of the T's above them, so the tree builder put branch points on it and
+# the legaliser moved their buffers to whichever edge was nearer.  Ten
+# register-tree nets then ran from one side of the SRAM to the other in the
+# clean build of 8ee4776, over TopMetal1 since the SRAM's obstruction covers
+# Metal4 (record 38: 398.16 um on two nets), and the trunk stage's detour
+# round it, after the ECO, made their leaves 0.11 ns later (shift hold into
+# the strip's registers -0.01 ns).  Every sink south of the SRAM therefore
+# hangs on a root of its own in the west channel's mouth before the tree is
+# built; the builder gives that net a tree of its own and balances it with
+# the rest (CTS-0033).  Built so from the same placement at four threads, no
+# register-tree net crossed an SRAM.
+proc split_strip_sinks {port} {
+    global branch_cell macro_halo
+    set block [ord::get_db_block]
+    set source_net [[$block findBTerm $port] getNet]
+    set sram ""
+    foreach inst [$block getInsts] {
+        if {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]]} {
+            set sram [box_microns [$inst getBBox]]
+        }
+    }
+    if {$sram eq ""} {
+        utl::error FLW 43 "no output buffer SRAM found"
+    }
+    lassign $sram sram_x0 sram_y0 sram_x1 sram_y1
+    set strip {}
+    foreach iterm [$source_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+        if {($y0 + $y1) / 2 < $sram_y0} {
+            lappend strip $iterm
+        }
+    }
+    set root [new_clock_buffer strip_root_0 $branch_cell [expr {$sram_x0 - $macro_halo - 10.0}] \
+        [expr {$sram_y0 - $macro_halo - 5.0}]]
+    [$root findITerm A] connect $source_net
+    set net [new_clock_net strip_root_0]
+    [$root findITerm X] connect $net
+    foreach iterm $strip {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "strip sinks behind strip_root_0: [llength $strip]"
+    return [llength $strip]
+}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The tree builder's obstruction-aware mode moved 495 of 655 leaf buffers
@@ -570,6 +623,7 @@ proc balance_partition_branches {port {rounds 8}} {
 # stood 14 um off.  T holds no macro but the two SRAMs, whose halos are
 # placement blockages that legalisation respects.
 detach_partition_clocks
+split_strip_sinks core_clk
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
