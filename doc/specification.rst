@@ -1418,27 +1418,26 @@ depth and polarity on its own side (13 loads in record 35). The clock tree ends 
 root's chain of delay buffers past the west end of the context table, so that the root net
 runs down beside the table rather than across it.
 
-The figures of the routed partition and the routed top of record 38, as given by the
+The figures of the routed partition and the routed top of record 39, as given by the
 manufacturability report on their final databases (Clock tree, routing and ECO runs, record
-38), are listed below.
+39), are listed below. Record 38's top had 398.16 um of trunk wire on TopMetal1.
 
 ==================================================  ============================  ============================  ======
 Figure                                              Partition                     Top                           Result
 ==================================================  ============================  ============================  ======
-trunk nets examined                                 475                           344                           .
-pin access of trunk nets, not counted               10.92 um                      0.48 um                       .
-clock trunk wire off Metal4 and Metal5              0.00 um                       398.16 um                     fail
+trunk nets examined                                 475                           343                           .
+pin access of trunk nets, not counted               0.00 um                       5.70 um                       .
+clock trunk wire off Metal4 and Metal5              0.00 um                       0.00 um                       pass
 padding violations                                  0                             0                             pass
 shapes on reserved Metal5 tracks                    0                             0                             pass
 ==================================================  ============================  ============================  ======
 
-The top's trunk wire off the two layers is on TopMetal1, in 2 segments on the register tree's
-fifth-level nets ``clknet_5_0_0_core_clk_regs`` and ``clknet_5_2_0_core_clk_regs``, whose drivers
-stand north of the output buffer's SRAM and whose loads stand south of it, so no net on the
-loads' side took them over in the ECO. The stripe step moved 79 partition cells and 34 top
-cells. The partition's stage ended after its first round with no violation; the top's three
-rounds each ended with the same two nets off the two layers. The trunk wire off the two layers
-was 0.00 um at both levels in record 37.
+In record 38 the top's trunk wire off the two layers lay on TopMetal1, on two register-tree
+nets whose drivers stood north of the output buffer's SRAM and whose loads stood south of it.
+The trunk stage now replaces a guide box that crosses a macro by a detour through the nearer
+channel, so the trunk wire stays on Metal4 and Metal5. The detour comes after the ECO, so the
+sinks south of the SRAM are to get a tree of their own ahead of the tree's repair, which has
+not yet been built into a signed-off layout.
 
 11. Verification
 ================
@@ -1642,12 +1641,17 @@ Check                               Scope                                       
 coverage (sign-off)                 lines and branches over the twelve runs       100% at both levels
 ``tests/latency/run.sh``            reader latency, issue to output-buffer write  6 cycles, limit 7
 ``tests/xcheck/run.sh``             four-state reset check (Icarus)               passes
-``tests/scan/run.sh``               scan shift through every chain                passes, 21 chains of the top
-``scripts/flat_timing.sh``          flat timing of both levels                    passes (record 38)
-``scripts/manufacturability.tcl``   the three counts of section 10                partition passes, top fails (record 38)
-``scripts/clock_tree.sh``           sinks, insertion delay, skew, SRAM margins    passes (record 38)
-``scripts/floorplan_measures.tcl``  utilisation and channel widths                passes (record 38)
+``tests/scan/run.sh``               scan shift through every chain                fails (record 39)
+``scripts/flat_timing.sh``          flat timing of both levels                    fails (record 39)
+``scripts/manufacturability.tcl``   the three counts of section 10                passes (record 39)
+``scripts/clock_tree.sh``           sinks, insertion delay, skew, SRAM margins    fails (record 39)
+``scripts/floorplan_measures.tcl``  utilisation and channel widths                passes (record 39)
 ==================================  ============================================  ===============================
+
+In record 39 the flat timing, clock tree and scan shift checks fail on one fault of the
+partition's netlist, whose scan inputs are driven by their own buffers. Flat timing then reads
+partially annotated drivers and a hold miss on a path that bypasses a scan buffer, the clock
+tree check reads parasitic warnings, and the scan shift simulation does not build.
 
 Coverage is measured by the sign-off over the twelve runs of the testbench. The first
 measurement gave 99.63% of lines (1,359 of 1,364) and 99.06% of branches (631 of 637) in the top,
