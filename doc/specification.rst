@@ -1420,7 +1420,7 @@ runs down beside the table rather than across it.
 
 The figures of the routed partition and the routed top of record 39, as given by the
 manufacturability report on their final databases (Clock tree, routing and ECO runs, record
-39), are listed below. Record 38's top had 398.16 um of trunk wire on TopMetal1.
+39), are listed below. Record 40 gives the same three zeros. Record 38's top had 398.16 um of trunk wire on TopMetal1.
 
 ==================================================  ============================  ============================  ======
 Figure                                              Partition                     Top                           Result
@@ -1436,8 +1436,8 @@ In record 38 the top's trunk wire off the two layers lay on TopMetal1, on two re
 nets whose drivers stood north of the output buffer's SRAM and whose loads stood south of it.
 The trunk stage now replaces a guide box that crosses a macro by a detour through the nearer
 channel, so the trunk wire stays on Metal4 and Metal5. The detour comes after the ECO, so the
-sinks south of the SRAM are to get a tree of their own ahead of the tree's repair, which has
-not yet been built into a signed-off layout.
+sinks south of the SRAM also get a tree of their own ahead of the tree's repair; record 40,
+built so, has no trunk net across an SRAM before its ECO and passes sign-off.
 
 11. Verification
 ================
@@ -1641,17 +1641,18 @@ Check                               Scope                                       
 coverage (sign-off)                 lines and branches over the twelve runs       100% at both levels
 ``tests/latency/run.sh``            reader latency, issue to output-buffer write  6 cycles, limit 7
 ``tests/xcheck/run.sh``             four-state reset check (Icarus)               passes
-``tests/scan/run.sh``               scan shift through every chain                fails (record 39)
-``scripts/flat_timing.sh``          flat timing of both levels                    fails (record 39)
-``scripts/manufacturability.tcl``   the three counts of section 10                passes (record 39)
-``scripts/clock_tree.sh``           sinks, insertion delay, skew, SRAM margins    fails (record 39)
-``scripts/floorplan_measures.tcl``  utilisation and channel widths                passes (record 39)
+``tests/scan/run.sh``               scan shift through every chain                passes (record 40)
+``scripts/flat_timing.sh``          flat timing of both levels                    passes (record 40)
+``scripts/manufacturability.tcl``   the three counts of section 10                passes (record 40)
+``scripts/clock_tree.sh``           sinks, insertion delay, skew, SRAM margins    passes (record 40)
+``scripts/floorplan_measures.tcl``  utilisation and channel widths                passes (record 40)
 ==================================  ============================================  ===============================
 
 In record 39 the flat timing, clock tree and scan shift checks fail on one fault of the
 partition's netlist, whose scan inputs are driven by their own buffers. Flat timing then reads
 partially annotated drivers and a hold miss on a path that bypasses a scan buffer, the clock
-tree check reads parasitic warnings, and the scan shift simulation does not build.
+tree check reads parasitic warnings, and the scan shift simulation does not build. All of them
+pass in record 40, whose partition keeps each scan port on its own net.
 
 Coverage is measured by the sign-off over the twelve runs of the testbench. The first
 measurement gave 99.63% of lines (1,359 of 1,364) and 99.06% of branches (631 of 637) in the top,

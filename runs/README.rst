@@ -22,9 +22,9 @@ runs 21 to 30 and 32 are sign-off's own too, with the router's count as their DR
 was stopped in its route stage, its DRC the router's count when it stalled. Run 33 stopped in
 its global route stage (GRT-0232, congestion after antenna repair) and gives global-route
 parasitics, run 34 the flow's extraction after its ECO (its trunk stage ended in a router crash),
-and runs 35 to 38 are sign-off's own, runs 37 and 38 from one ``make -j 2 signoff`` in a
-clean checkout. The overflow is the total of a global route, and DRC the router's own count. Area is the standard-cell area of the netlist before scan, from ``synth_stat.txt``.
-The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and those of runs 11 to 38 in
+and runs 35 to 40 are sign-off's own, runs 37 and 38 from one ``make -j 2 signoff`` in a
+clean checkout and runs 39 and 40 from the same steps run one by one in another. The overflow is the total of a global route, and DRC the router's own count. Area is the standard-cell area of the netlist before scan, from ``synth_stat.txt``.
+The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and those of runs 11 to 40 in
 ``pnr_route.rst``, under the section given.
 
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
@@ -68,6 +68,8 @@ Run  Level            Netlist and floorplan                           Stage     
 36   imarx            on run 35's views, input hold budget 0.10 ns    sign-off     +0.34     0.00      +0.09  0         0    504,640      38
 37   imarx_partition  scan inputs buffered, clean checkout 8ee4776    sign-off     +1.75     0.00      +0.02  0         0    395,585      39
 38   imarx            trunk detour round the SRAM, on run 37's views  sign-off     +0.33     0.00      +0.07  0         0    504,640      39
+39   imarx_partition  scan buffers on the load side, 8f67c98          sign-off     +1.74     0.00      +0.02  0         0    395,585      40
+40   imarx            strip tree of its own, on run 39's views        sign-off     +0.42     0.00      +0.09  0         0    504,640      40
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts

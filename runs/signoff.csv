@@ -1,28 +1,28 @@
 name,figure,value
 imarx,bench_cycles_per_cell,14
-imarx,cell_area_um2,684758
+imarx,cell_area_um2,685798
 imarx,core_area_um2,2.04841e+07
 imarx,die_area_um2,2.04957e+07
 imarx,excepted_endpoints,362
 imarx,exceptions,28
-imarx,hold_slack_ns,0.069188
+imarx,hold_slack_ns,0.085924
 imarx,max_delays_ns,31.625
 imarx,period_ns,11.625
-imarx,power_mw,239.818
-imarx,setup_slack_ns,0.332096
+imarx,power_mw,240.181
+imarx,setup_slack_ns,0.416841
 imarx,synth_cells,30477
 imarx,timed_endpoints,21611
-imarx,wire_length_um,3.11437e+06
+imarx,wire_length_um,3.11365e+06
 imarx_partition,bench_cycles_per_cell,14
-imarx_partition,cell_area_um2,576665
+imarx_partition,cell_area_um2,576645
 imarx_partition,core_area_um2,3.00638e+06
 imarx_partition,die_area_um2,3.07893e+06
 imarx_partition,excepted_endpoints,0
 imarx_partition,exceptions,4
-imarx_partition,hold_slack_ns,0.020477
+imarx_partition,hold_slack_ns,0.018726
 imarx_partition,period_ns,11.625
-imarx_partition,power_mw,48.4719
-imarx_partition,setup_slack_ns,1.74835
+imarx_partition,power_mw,48.4772
+imarx_partition,setup_slack_ns,1.74324
 imarx_partition,synth_cells,17120
 imarx_partition,timed_endpoints,22664
-imarx_partition,wire_length_um,1.68131e+06
+imarx_partition,wire_length_um,1.68163e+06

@@ -16,45 +16,43 @@ partitions (`imarx_partition`, eight links and four 2048x64 SRAMs each) stand in
 top (`imarx`) that holds the group reader, a 64x64 context table, a 512x64 output buffer and
 the register bank.
 
-![Top level after detailed routing, record 39](runs/top_route.png)
+![Top level after detailed routing, record 40](runs/top_route.png)
 
-Record 39 is the design's one `make -j 2 signoff` from a clean checkout, in an empty build
-folder at 8 threads, finished at commit 8ee4776 with the RTL of the freeze commit 6548c2c.
-Both levels stand at the outline of RTL freeze and meet both outline goals. Neither level is
-signed off. The partition's sign-off run ends SIGNOFF FAIL with 28 checks passed and its
-structure check failed, because the netlist written from its database drives the four scan
-inputs from their own buffers (a naming fault of the scan-input buffers, fixed in commit
-4ffa075 and not yet built). The top's run ends SIGNOFF FAIL with 28 checks passed, `levels`
-failed on the partition's run and `electrical` failed on the slew at two antenna diodes of one
-5 mm net (3.144 ns against 2.507 at the slow corner). The manufacturability report reads zero on
-all three figures at both levels. The open items are listed under "Status", each with its
-figure in `signoff/pending`.
+Record 40 builds both levels from a clean checkout of commit 8f67c98 in an empty build folder
+at 8 threads, with the RTL of the freeze commit 6548c2c, at the outline of RTL freeze. Both
+levels end their whole sign-off runs SIGNOFF PASS, the partition with 29 checks passed and the
+top with 30, and every own check passes. The steps of `make signoff` were run one by one
+(`make views-top`, `make gds-partition`, then `scripts/signoff.sh --level imarx_partition`,
+`--level imarx` and `--own`); the one `make -j 2 signoff` of record 39, at commit 8ee4776,
+ended SIGNOFF FAIL at both levels on two faults that 8f67c98 fixes. The open items are listed
+under "Status".
 
 ## Targets and results
 
 The targets of the specification are listed against the measured figures below. Figures come
-from the whole sign-off runs of record 39 (`runs/signoff.csv`, `runs/partition_signoff_excerpt.txt`,
-`runs/top_signoff_excerpt.txt`) and the own checks of the same run (`runs/own_checks.csv`,
+from the whole sign-off runs of record 40 (`runs/signoff.csv`, `runs/partition_signoff_excerpt.txt`,
+`runs/top_signoff_excerpt.txt`) and the own checks of the same build (`runs/own_checks.csv`,
 `runs/manufacturability_excerpt.txt`), unless a row names another run. Runs are listed in
 `runs/README.rst` and recorded in `runs/pnr_route.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Outline at RTL freeze | `die_area_um2` at most 3,079,000 (partition) and 20,496,000 (top, bounding box) | partition 1,711.20 x 1,799.28 um, 3,078,928 um2; top bounding box 5,512.80 x 3,717.84 um, 20,495,708 um2 (the L itself covers 15,332,426 um2) | sign-off goals, record 39 |
-| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.748 ns, hold +0.020 ns, both modes, every corner (sign-off, extracted) | record 39, `signoff run` |
-| Core clock, top | as above | setup +0.332 ns, hold +0.069 ns (sign-off, partitions by their timing views); flat across both levels setup +0.332 ns, hold +0.111 ns (slow) and -0.060 ns (fast), the miss on a path from `scan_in[15]` that bypasses its scan buffer in the partition's faulty netlist | record 39, `signoff run`, `scripts/flat_timing.sh` |
-| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.107 ns (slow), clock pin slew 52.2 ps of 150 (typical); the partitions' register means stand +0.031 to +0.138 ns (slow) and +0.048 to +0.099 ns (fast) after the top's registers, against an aim of 0.1 ns | record 39, `signoff run`, `scripts/clock_tree.sh` (its tables; the check failed on the partition netlist's parasitic warnings) |
+| Outline at RTL freeze | `die_area_um2` at most 3,079,000 (partition) and 20,496,000 (top, bounding box) | partition 1,711.20 x 1,799.28 um, 3,078,928 um2; top bounding box 5,512.80 x 3,717.84 um, 20,495,708 um2 (the L itself covers 15,332,426 um2) | sign-off goals, record 40 |
+| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.743 ns, hold +0.019 ns, both modes, every corner (sign-off, extracted) | record 40, `signoff run` |
+| Core clock, top | as above | setup +0.417 ns, hold +0.086 ns (sign-off, partitions by their timing views); flat across both levels setup +0.417 ns, hold +0.245 ns (slow) and +0.071 ns (fast), +0.105 ns across the partitions' boundary at the fast corner | record 40, `signoff run`, `scripts/flat_timing.sh` |
+| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.152 ns (slow), clock pin slew 47.0 ps of 150 (typical); the partitions' register means stand -0.044 to +0.078 ns (slow) and +0.009 to +0.066 ns (fast) from the top's registers, within the aim of 0.1 ns; every SRAM clocked at least 0.163 ns (fast; 0.127 ns derated) before its capture registers | record 40, `signoff run`, `scripts/clock_tree.sh` |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
-| Reader latency | at most 7 cycles | 6 for all 16,135 data reads of two runs | `tests/latency/run.sh`, record 39 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, record 39 |
+| Reader latency | at most 7 cycles | 6 for all 16,135 data reads of two runs | `tests/latency/run.sh`, record 40 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, record 40 |
 | Partition cells | about 16,000 | 17,124 at the first synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
 | Top's own cells | about 12,000 | 30,483 at the first synthesis (5,052 flops) | `make synth-top` |
-| Partition utilisation | 52% at RTL freeze | 52.2% at placement (502,279 um2 on 962,434 um2 of rows that can hold cells, record 38); 59.5% on the final layout (576,665 um2 of cells on 962,434 um2 of rows, tree, hold repair and diodes included) | `make check-floorplan`; `scripts/floorplan_measures.tcl`, record 39 |
-| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `scripts/floorplan_measures.tcl`, record 39 |
-| Routing | no overflow, no violation | partition: overflow 0, router violations 0 after its trunk stage; top: overflow 0, detailed route 0 violations after six iterations, 0 after the trunk stage; sign-off routing and antenna checks pass at both levels | record 39 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.090% (VSS) and 0.077% (VDD) at 48.5 mW; top 0.169% (VSS) and 0.122% (VDD) at 239.8 mW, the partitions' power included | `signoff run`, record 39 |
-| Manufacturability report | three zeros | partition: trunk wire off Metal4/Metal5 0.00 um, padding 0, reserved tracks 0; top: trunk wire off Metal4/Metal5 0.00 um (398.16 um in record 38), padding 0, reserved tracks 0 | `scripts/manufacturability.tcl`, record 39 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF FAIL, 28 checks pass (the kit's extra DRC rules included), `structure` fails on the scan inputs' netlist; top: SIGNOFF FAIL, 28 checks pass, DRC with the kit's main rules, LVS (12 of 12) and both goals among them, `electrical` (slew at two diodes) and `levels` fail | `signoff run --record`, record 39 |
+| Partition utilisation | 52% at RTL freeze | 52.2% at placement (502,279 um2 on 962,434 um2 of rows that can hold cells, record 38); 59.5% (576,645 um2 of cells on 962,434 um2 of rows) on the final layout (tree, hold repair and diodes included) | `make check-floorplan`; `scripts/floorplan_measures.tcl`, record 40 |
+| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `scripts/floorplan_measures.tcl`, record 40 |
+| Routing | no overflow, no violation | partition: overflow 0, router violations 0 after its trunk stage; top: overflow 0, detailed route 0 violations after five iterations, 0 after the trunk stage; sign-off routing and antenna checks pass at both levels | record 40 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.092% (VSS) and 0.076% (VDD) at 48.5 mW; top 0.154% (VSS) and 0.117% (VDD) at 240.2 mW, the partitions' power included | `signoff run`, record 40 |
+| Manufacturability report | three zeros | 0.00 um of clock trunk wire off Metal4 and Metal5, 0 padding violations and 0 shapes on reserved Metal5 tracks at both levels | `scripts/manufacturability.tcl`, record 40 |
+| Top DRC with the kit's extra rules | no marker | 0 markers of 862 rules on record 38's top GDS (270 minutes); not run on record 40's | `signoff/imarx_extra_drc.toml`, record 39 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks (the kit's extra DRC rules included); top: SIGNOFF PASS, 30 checks, DRC with the kit's main rules, LVS (12 of 12), `levels` and both goals among them | `signoff run --record`, record 40 |
 
 ## Status
 
@@ -68,59 +66,43 @@ Closed in this state of the repository:
   and two extra benches for the mutant and coverage checks; mutants caught 30 of 30 and 20 of 20
   in control logic at the partition, 29 of 30 and 20 of 20 at the top (bars 26 and 14; the
   design bench alone 28 of 30 at each level, 20 of 20 in the partition's control logic and
-  19 of 20 in the top's); coverage 100% of lines and branches (record 39);
+  19 of 20 in the top's); coverage 100% of lines and branches (record 40);
 - two Murphi models of the group-reader protocol (`make model`, about 8.5 minutes);
 - constraints by level and mode, synthesis, floorplan, power grid, scan, placement, clock
   tree, routing, one ECO for both levels, extraction, GDS and hand-off views (`make
   views-partition`, `make views-top`: GDS, LEF with antenna values, Liberty and SPEF at three
   corners, clock arrival, stand-alone SDC per mode, integration tables), with content-based
   stages;
-- one `make -j 2 signoff` from a clean checkout (record 39), both outline goals met;
+- both levels signed off, SIGNOFF PASS, on the build of commit 8f67c98 from a clean checkout
+  (record 40), both outline goals met and every own check passing;
 - the flow defects listed by the last review, each fixed at its cause (record 38); the top's
-  clock trunk wire off Metal4 and Metal5 is zero since the trunk stage detours round the SRAMs
-  (record 39);
+  clock trunk wire off Metal4 and Metal5 is zero, since the sinks south of the output buffer's
+  SRAM have a tree of their own and the trunk stage detours any trunk net that still crosses a
+  macro (records 39 and 40);
 - the partitions' clock latency, which the top's tree balances to, is measured without the
   SDC's driving cell and on each corner's own extraction (record 38);
 - own checks: manufacturability report, flat timing, clock tree measures, floorplan measures,
   scan shift simulation, four-state check and reader latency check, each seen to fail on a bad
-  input; results of record 39 in `runs/own_checks.csv`;
+  input; results of record 40 in `runs/own_checks.csv`;
 - CI: lock, design, bench, mutants and coverage at both levels, four-state check, partition
   elaboration by `ENGINES`, the partition through placement with the floorplan and scan check,
   early constraint checks.
 
-Open (each with its figure in `signoff/pending` where sign-off reads it):
-- neither level is signed off;
-- partition, `structure`: the scan-input buffers of commit 06be6bb moved each port to a new net
-  and left the old net, named `scan_in[i]`, on the buffer's output; the netlist writer names a
-  port's net by the port, so the netlist drives `scan_in[0]` to `scan_in[3]` from the buffers
-  and leaves their inputs undriven. The same netlist fails three own checks of record 39: flat
-  timing (32 partially annotated drivers, and -0.060 ns of hold from `scan_in[15]`), the clock
-  tree check (parasitic warnings) and the scan shift simulation (Verilator stops on the
-  assignment to an input). Commit 4ffa075 keeps each port on its net; it has not been built
-  into a signed-off layout;
-- top, `electrical`: `boundary_diode_856/A` 3.144 ns and `boundary_diode_1260/A` 3.025 ns
-  against 2.507 ns at the slow corner, on `net12831` (`cfg_addr[4]` to three partitions,
-  5.0 mm from one `sg13g2_buf_4`); the ECO's extraction read it within limits, and the trunk
-  stage, which routes nets again after the ECO, repairs nothing;
-- top, `levels`: the partition's run fails;
-- top, clock tree: before the ECO, ten register-tree nets ran from one side of the output
-  buffer's SRAM to the other, because the tree builder put branch points on it; the ECO moved
-  twelve of their loads, and the trunk stage detours the rest round the SRAM after the ECO,
-  which made the strip's leaves later than the ECO's hold repair had seen (on record 38's
-  database, shift hold into the strip fell from +0.10 to -0.01 ns; in record 39 the worst hold
-  is +0.069 ns). Commit 8f67c98 gives the sinks south of the SRAM a tree of their own; from record
-  39's placement no register-tree net then crosses an SRAM, but it has not been routed into a
-  signed-off layout;
-- top, clock balance: `u_partition2` stands 0.138 ns after the top's registers at the slow
-  corner, over the aim of 0.1 ns (the other three and every fast-corner figure are within it);
-- the top's DRC with the kit's extra rules (`signoff/imarx_extra_drc.toml`) was started on
-  record 38's GDS, not on record 39's (`runs/pnr_route.rst`, record 39);
+Open:
+- the one `make signoff` of the issue's definition has run only at commit 8ee4776 (record 39,
+  SIGNOFF FAIL at both levels); the passing build of commit 8f67c98 ran the same steps one by
+  one, and a single `make -j 2 signoff` at that commit has not been run;
+- the top's DRC with the kit's extra rules ran on record 38's GDS (0 markers), not on record
+  40's;
 - the strict antenna deck (only a diode on the gate's own net protects it, outside the
   repository) found, on record 38's top GDS, two gate markers inside `u_partition2` at a ratio
   of 280.6 up to Metal4; the gate is a hold buffer on the partition's input `cfg_addr[7]`
   (`hold5718`). Hold repair puts such buffers next to the input pins, so 62 of the partition's
-  112 input pins have no diode on their own net; it is not run on record 39 and no check of the
-  project;
+  112 input pins have no diode on their own net in record 38; the deck has not been run on
+  record 40 and is no check of the project;
+- the trunk stage routes nets again after the ECO and repairs nothing: in record 39 it left the
+  slew at two antenna diodes of one 5 mm net over its limit (3.144 ns against 2.507 ns), which
+  record 40 does not show, but no step catches it before sign-off;
 - one mutant survives at the top, the test enable of `u_partition2`'s `rd_data` clock gate
   inverted, which no top output can show (specification, section 11.3); five top mutants are
   counted as caught by a time-out of the workload run, not by a failing check; the extra
@@ -133,7 +115,8 @@ Open (each with its figure in `signoff/pending` where sign-off reads it):
 - both levels are larger than the plan because the synthesised area is 28% above the plan's
   estimate at placement, and the top's own logic is 2.5 times its planned cell count;
 - the bench's twelve runs simulate 12.5 ms together; their wall time follows the machine's
-  load: 40 s in record 39's top run and 47 s in its partition run, against the 40 s aim.
+  load: 27 s (partition) and 33 s (top) of simulation in record 40's sign-off runs, 40 to 47 s in record 39's, against the 40 s aim;
+- release 1.0 (`signoff run --release` at both levels) has not been made.
 
 ## RTL freeze
 
@@ -169,7 +152,7 @@ Python 3 with pytest, and rumur from Debian's packages for `make model`.
 | `make -j 2 signoff` | every level from its sources, then `signoff run --record` on each level (figures in `runs/signoff.csv`) and the own checks (results in `runs/own_checks.csv`); the partition's sign-off run goes beside the top's build under `-j 2`; hours, outside CI |
 | `make model` | the Murphi models of the group-reader protocol (outside CI) |
 | `signoff run signoff/imarx_extra_drc.toml --only drc -j 8 --out build/signoff/imarx_extra_drc` | the top's DRC with the kit's extra rules, after `make views-top` (about four hours) |
-| `python3 scripts/timing_excerpt.py` | the worst setup and hold paths of both levels and of flat timing, after the sign-off runs (`runs/timing_paths_excerpt.txt`) |
+| `python3 scripts/timing_excerpt.py N` | the worst setup and hold paths of record N, of both levels and of flat timing, after the sign-off runs (`runs/timing_paths_excerpt.txt`) |
 
 Every stage keeps its database in `build/<design>/` and is redone only when the content of its
 inputs changes.
