@@ -89,7 +89,7 @@ Closed in this state of the repository:
   early constraint checks.
 
 Open:
-- the one `make signoff` of the issue's definition has run only at commit 8ee4776 (record 39,
+- a single `make signoff` has run only at commit 8ee4776 (record 39,
   SIGNOFF FAIL at both levels); the passing build of commit 8f67c98 ran the same steps one by
   one, and a single `make -j 2 signoff` at that commit has not been run;
 - the top's DRC with the kit's extra rules ran on record 38's GDS (0 markers), not on record
