@@ -52,7 +52,7 @@ ROAD_VERSION   := OPENROAD=$(shell openroad -version | tr -c 'A-Za-z0-9.+\n' _)
 stamp          = +$(shell scripts/content_stamp.sh $@ $(1) $(filter-out FORCE,$^) $(2) || echo false)
 built          = @scripts/content_stamp.sh --built $<
 
-.PHONY: all ci signoff signoff-partition signoff-top synth-partition synth-top floorplan-partition pdn-partition place-partition \
+.PHONY: all ci release signoff signoff-partition signoff-top synth-partition synth-top floorplan-partition pdn-partition place-partition \
         route-trial-partition cts-partition groute-partition route-partition eco-partition trunk-partition final-partition gds-partition views-partition floorplan-top pdn-top place-top route-trial-top cts-top groute-top route-top eco-top trunk-top final-top gds-top views-top \
         check-floorplan check-chains-top ci-flow model bench clean-partition clean-top FORCE
 
@@ -485,6 +485,10 @@ signoff-top: views-top signoff-partition
 
 signoff: signoff-partition signoff-top
 	scripts/signoff.sh --finish
+
+# The same with the release bars on both levels (signoff run --release)
+release:
+	$(MAKE) signoff SIGNOFF_RELEASE=1
 
 # ============================================================================
 # Models and bench

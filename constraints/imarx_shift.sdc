@@ -24,10 +24,11 @@ set_timing_derate -late  1.05 -net_delay
 # Test controls
 # ----------------------------------------------------------------------------
 
-# Scan shift is on for the whole mode
+# Scan shift is on for the whole mode; scan_en also opens every clock gate's
+# test input (SCE), so the gated registers shift on every edge
 set_case_analysis 1 [get_ports scan_en]
 
-# Test mode bypasses the core reset synchroniser and opens every clock gate's test input
+# Test mode bypasses the core reset synchroniser
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

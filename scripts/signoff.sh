@@ -30,6 +30,14 @@ case "${1:-}" in
     *) echo "signoff.sh: unknown argument $1" >&2; exit 2 ;;
 esac
 jobs=${SIGNOFF_JOBS:-8}
+# SIGNOFF_RELEASE=1 runs each level with the release bars (signoff run
+# --release): every check, nothing open, extra benches not counted
+release=()
+case "${SIGNOFF_RELEASE:-0}" in
+    0) ;;
+    1) release=(--release) ;;
+    *) echo "signoff.sh: SIGNOFF_RELEASE is 0 or 1, not ${SIGNOFF_RELEASE}" >&2; exit 2 ;;
+esac
 openroad_cmd=(openroad -exit -no_init -no_splash)
 mkdir -p build/signoff/own
 results=()
@@ -56,7 +64,7 @@ step() {
 level_run() {
     local name=$1
     rm -f "build/signoff/own/signoff_$name.result"
-    step "signoff_$name" signoff run "signoff/$name.toml" --record -j "$jobs" --out "build/signoff/$name"
+    step "signoff_$name" signoff run "signoff/$name.toml" "${release[@]}" --record -j "$jobs" --out "build/signoff/$name"
     printf '%s\n' "${results[-1]}" > "build/signoff/own/signoff_$name.result"
 }
 
