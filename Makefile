@@ -486,9 +486,11 @@ signoff-top: views-top signoff-partition
 signoff: signoff-partition signoff-top
 	scripts/signoff.sh --finish
 
-# The same with the release bars on both levels (signoff run --release)
-release:
-	$(MAKE) signoff SIGNOFF_RELEASE=1
+# The release bars on both levels (signoff run --release), which compare
+# the figures with the committed runs/signoff.csv: after make signoff and a
+# commit of its record
+release: views-top
+	scripts/signoff.sh --release
 
 # ============================================================================
 # Models and bench

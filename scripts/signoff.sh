@@ -16,12 +16,17 @@ cd "$(dirname "$0")/.."
 #                 that --level left
 #   --own         the own checks alone, recorded beside the sign-off reports
 #                 that build/signoff already holds
+#   --release     both levels' sign-off runs with the release bars (signoff
+#                 run --release: every check, nothing open, the extra benches
+#                 not counted, figures compared with runs/signoff.csv), after
+#                 the recorded runs have been committed; nothing is recorded
 mode=all
 level=""
 case "${1:-}" in
     "") ;;
     --own) mode=own ;;
     --finish) mode=finish ;;
+    --release) mode=release ;;
     --level)
         mode=level
         level=${2:?--level needs a design name}
@@ -30,14 +35,6 @@ case "${1:-}" in
     *) echo "signoff.sh: unknown argument $1" >&2; exit 2 ;;
 esac
 jobs=${SIGNOFF_JOBS:-8}
-# SIGNOFF_RELEASE=1 runs each level with the release bars (signoff run
-# --release): every check, nothing open, extra benches not counted
-release=()
-case "${SIGNOFF_RELEASE:-0}" in
-    0) ;;
-    1) release=(--release) ;;
-    *) echo "signoff.sh: SIGNOFF_RELEASE is 0 or 1, not ${SIGNOFF_RELEASE}" >&2; exit 2 ;;
-esac
 openroad_cmd=(openroad -exit -no_init -no_splash)
 mkdir -p build/signoff/own
 results=()
@@ -64,13 +61,25 @@ step() {
 level_run() {
     local name=$1
     rm -f "build/signoff/own/signoff_$name.result"
-    step "signoff_$name" signoff run "signoff/$name.toml" "${release[@]}" --record -j "$jobs" --out "build/signoff/$name"
+    step "signoff_$name" signoff run "signoff/$name.toml" --record -j "$jobs" --out "build/signoff/$name"
     printf '%s\n' "${results[-1]}" > "build/signoff/own/signoff_$name.result"
 }
 
 if [ "$mode" = level ]; then
     level_run "$level"
     exit 0
+fi
+
+# A release compares its figures with the committed record, so it writes none
+if [ "$mode" = release ]; then
+    for name in imarx_partition imarx; do
+        step "release_$name" signoff run "signoff/$name.toml" --release -j "$jobs" --out "build/signoff/$name"
+    done
+    printf '%s\n' "${results[@]}"
+    failed=$(printf '%s\n' "${results[@]}" | grep -c ',fail,')
+    echo "release: ${#results[@]} levels, $failed failed"
+    [ "$failed" -eq 0 ]
+    exit
 fi
 
 # ----------------------------------------------------------------------------
