@@ -19,7 +19,8 @@ cd "$(dirname "$0")/.."
 #   --release     both levels' sign-off runs with the release bars (signoff
 #                 run --release: every check, nothing open, the extra benches
 #                 not counted, figures compared with runs/signoff.csv), after
-#                 the recorded runs have been committed; nothing is recorded
+#                 the recorded runs have been committed; nothing is recorded,
+#                 and the reports go to build/signoff/release/NAME
 mode=all
 level=""
 case "${1:-}" in
@@ -70,10 +71,29 @@ if [ "$mode" = level ]; then
     exit 0
 fi
 
-# A release compares its figures with the committed record, so it writes none
+# A release compares its figures with the committed record, so it writes
+# none.  Both levels run side by side, each into a folder of its own, so that
+# the recorded runs' reports stay; the top's levels check reads the
+# partition's recorded run in build/signoff/imarx_partition.
 if [ "$mode" = release ]; then
+    mkdir -p build/signoff/release
     for name in imarx_partition imarx; do
-        step "release_$name" signoff run "signoff/$name.toml" --release -j "$jobs" --out "build/signoff/$name"
+        rm -f "build/signoff/own/release_$name.result"
+        (
+            step "release_$name" signoff run "signoff/$name.toml" --release -j "$jobs" \
+                --out "build/signoff/release/$name"
+            printf '%s\n' "${results[-1]}" > "build/signoff/own/release_$name.result"
+        ) &
+    done
+    wait
+    for name in imarx_partition imarx; do
+        file=build/signoff/own/release_$name.result
+        if [ -f "$file" ]; then
+            results+=("$(cat "$file")")
+        else
+            echo "---- release_$name: FAIL, no result in $file"
+            results+=("release_$name,fail,0")
+        fi
     done
     printf '%s\n' "${results[@]}"
     failed=$(printf '%s\n' "${results[@]}" | grep -c ',fail,')

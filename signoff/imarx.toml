@@ -107,11 +107,14 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # Hardened partition. An early run may take its timing views from elsewhere
-# (-D partition_views=FOLDER).
+# (-D partition_views=FOLDER).  The levels check reads the partition's
+# recorded run, also when a release run of the partition goes beside the
+# top's (scripts/signoff.sh --release).
 [[macro]]
-name = "imarx_partition"
-lef  = "build/imarx_partition/views/imarx_partition.lef"
-gds  = "build/imarx_partition/final.gds"
+name   = "imarx_partition"
+lef    = "build/imarx_partition/views/imarx_partition.lef"
+gds    = "build/imarx_partition/final.gds"
+report = "build/signoff/imarx_partition/report.json"
 lib  = { slow = "$partition_views/imarx_partition_slow.lib", typical = "$partition_views/imarx_partition_typ.lib", fast = "$partition_views/imarx_partition_fast.lib" }
 
 # ----------------------------------------------------------------------------
