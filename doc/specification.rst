@@ -1436,8 +1436,8 @@ In record 38 the top's trunk wire off the two layers lay on TopMetal1, on two re
 nets whose drivers stood north of the output buffer's SRAM and whose loads stood south of it.
 The trunk stage now replaces a guide box that crosses a macro by a detour through the nearer
 channel, so the trunk wire stays on Metal4 and Metal5. The detour comes after the ECO, so the
-sinks south of the SRAM also get a tree of their own ahead of the tree's repair; record 40,
-built so, has no trunk net across an SRAM before its ECO and passes sign-off.
+sinks south of the SRAM also get a tree of their own ahead of the tree's repair; records 40 and
+41 (release 1.0), built so, have no trunk net across an SRAM before their ECO and pass sign-off.
 
 11. Verification
 ================
@@ -1560,8 +1560,9 @@ top                        29 of 30        20 of 20        test enable of ``u_pa
                                                            ``rd_data`` clock gate inverted
 =========================  ==============  ==============  ==========================================
 
-The design bench alone catches 28 of 30 at each level, and 19 of 20 in the top's control logic.
-With the test enable of the ``rd_data`` clock gate inverted, the register loads every cycle,
+The design bench alone catches 28 of 30 at each level, 20 of 20 in the partition's control
+logic and 19 of 20 in the top's; the release runs of release 1.0 (record 41) count these, and
+pass the bars. With the test enable of the ``rd_data`` clock gate inverted, the register loads every cycle,
 and the top captures it every cycle but uses it only when a read of that partition returns,
 when both registers hold the same word. No top output can show that mutant. It breaks the hold
 of the partition's ``rd_data``, which the partition's bench checks, but that bench has not been
@@ -1641,18 +1642,18 @@ Check                               Scope                                       
 coverage (sign-off)                 lines and branches over the twelve runs       100% at both levels
 ``tests/latency/run.sh``            reader latency, issue to output-buffer write  6 cycles, limit 7
 ``tests/xcheck/run.sh``             four-state reset check (Icarus)               passes
-``tests/scan/run.sh``               scan shift through every chain                passes (record 40)
-``scripts/flat_timing.sh``          flat timing of both levels                    passes (record 40)
-``scripts/manufacturability.tcl``   the three counts of section 10                passes (record 40)
-``scripts/clock_tree.sh``           sinks, insertion delay, skew, SRAM margins    passes (record 40)
-``scripts/floorplan_measures.tcl``  utilisation and channel widths                passes (record 40)
+``tests/scan/run.sh``               scan shift through every chain                passes (record 41)
+``scripts/flat_timing.sh``          flat timing of both levels                    passes (record 41)
+``scripts/manufacturability.tcl``   the three counts of section 10                passes (record 41)
+``scripts/clock_tree.sh``           sinks, insertion delay, skew, SRAM margins    passes (record 41)
+``scripts/floorplan_measures.tcl``  utilisation and channel widths                passes (record 41)
 ==================================  ============================================  ===============================
 
 In record 39 the flat timing, clock tree and scan shift checks fail on one fault of the
 partition's netlist, whose scan inputs are driven by their own buffers. Flat timing then reads
 partially annotated drivers and a hold miss on a path that bypasses a scan buffer, the clock
 tree check reads parasitic warnings, and the scan shift simulation does not build. All of them
-pass in record 40, whose partition keeps each scan port on its own net.
+pass in records 40 and 41, whose partition keeps each scan port on its own net.
 
 Coverage is measured by the sign-off over the twelve runs of the testbench. The first
 measurement gave 99.63% of lines (1,359 of 1,364) and 99.06% of branches (631 of 637) in the top,

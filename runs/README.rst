@@ -23,8 +23,10 @@ was stopped in its route stage, its DRC the router's count when it stalled. Run 
 its global route stage (GRT-0232, congestion after antenna repair) and gives global-route
 parasitics, run 34 the flow's extraction after its ECO (its trunk stage ended in a router crash),
 and runs 35 to 40 are sign-off's own, runs 37 and 38 from one ``make -j 2 signoff`` in a
-clean checkout and runs 39 and 40 from the same steps run one by one in another. The overflow is the total of a global route, and DRC the router's own count. Area is the standard-cell area of the netlist before scan, from ``synth_stat.txt``.
-The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and those of runs 11 to 40 in
+clean checkout and runs 39 and 40 from the same steps run one by one in another, runs 41 and
+42 from one ``make -j 2 signoff`` in a clean checkout with an empty build folder, and runs 43
+and 44 from ``make release`` on that build (release 1.0). The overflow is the total of a global route, and DRC the router's own count. Area is the standard-cell area of the netlist before scan, from ``synth_stat.txt``.
+The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and those of runs 11 to 44 in
 ``pnr_route.rst``, under the section given.
 
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
@@ -70,6 +72,10 @@ Run  Level            Netlist and floorplan                           Stage     
 38   imarx            trunk detour round the SRAM, on run 37's views  sign-off     +0.33     0.00      +0.07  0         0    504,640      39
 39   imarx_partition  scan buffers on the load side, 8f67c98          sign-off     +1.74     0.00      +0.02  0         0    395,585      40
 40   imarx            strip tree of its own, on run 39's views        sign-off     +0.42     0.00      +0.09  0         0    504,640      40
+41   imarx_partition  one make -j 2 signoff, empty build, abe5302     sign-off     +1.74     0.00      +0.02  0         0    395,585      41
+42   imarx            the same make run, on run 41's views            sign-off     +0.42     0.00      +0.09  0         0    504,640      41
+43   imarx_partition  run 41's layout, release bars, 3a393ca          release      +1.74     0.00      +0.02  0         0    395,585      41
+44   imarx            run 42's layout, release bars, 3a393ca          release      +0.42     0.00      +0.09  0         0    504,640      41
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts

@@ -16,43 +16,53 @@ partitions (`imarx_partition`, eight links and four 2048x64 SRAMs each) stand in
 top (`imarx`) that holds the group reader, a 64x64 context table, a 512x64 output buffer and
 the register bank.
 
-![Top level after detailed routing, record 40](runs/top_route.png)
+![Top level after detailed routing: the picture of record 40, whose layout release 1.0 (record 41) repeats](runs/top_route.png)
 
-Record 40 builds both levels from a clean checkout of commit 8f67c98 in an empty build folder
-at 8 threads, with the RTL of the freeze commit 6548c2c, at the outline of RTL freeze. Both
-levels end their whole sign-off runs SIGNOFF PASS, the partition with 29 checks passed and the
-top with 30, and every own check passes. The steps of `make signoff` were run one by one
-(`make views-top`, `make gds-partition`, then `scripts/signoff.sh --level imarx_partition`,
-`--level imarx` and `--own`); the one `make -j 2 signoff` of record 39, at commit 8ee4776,
-ended SIGNOFF FAIL at both levels on two faults that 8f67c98 fixes. The open items are listed
-under "Status".
+## Release 1.0
+
+Release 1.0 is commit 3a393ca. Its layout is record 41: one `make -j 2 THREADS=8
+SIGNOFF_JOBS=6 signoff` from a clean checkout of commit abe5302 in an empty build folder, which
+built both levels from their sources (1 hour 30 minutes to the top's views), ran both levels'
+whole sign-off with `--record` and every own check. Both levels ended SIGNOFF PASS, the
+partition with 29 checks passed and the top with 30, and all 9 own checks passed. `make
+release` on a clean checkout of 3a393ca, on the same build, then ran `signoff run --release` at
+both levels: both SIGNOFF PASS, the partition with 30 checks and the top with 31, nothing open.
+Commits after 3a393ca change records and documents only.
+
+Record 41 gives the same final DEF at both levels as record 40 (the build of 8f67c98), byte
+for byte, and the same GDS geometry, so the top's DRC with the kit's extra rules, run on record
+40's GDS, holds for the release: 862 rules, 0 markers. The open items are listed under
+"Status".
 
 ## Targets and results
 
 The targets of the specification are listed against the measured figures below. Figures come
-from the whole sign-off runs of record 40 (`runs/signoff.csv`, `runs/partition_signoff_excerpt.txt`,
-`runs/top_signoff_excerpt.txt`) and the own checks of the same build (`runs/own_checks.csv`,
-`runs/manufacturability_excerpt.txt`), unless a row names another run. Runs are listed in
+from the whole sign-off runs of record 41, the build of release 1.0 (`runs/signoff.csv`,
+`runs/partition_signoff_excerpt.txt`, `runs/top_signoff_excerpt.txt`), and the own checks of
+the same run (`runs/own_checks.csv`, `runs/manufacturability_excerpt.txt`), unless a row names
+another run. The release runs (`runs/release_partition_excerpt.txt`,
+`runs/release_top_excerpt.txt`) found every figure within 2% of that record. Runs are listed in
 `runs/README.rst` and recorded in `runs/pnr_route.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Outline at RTL freeze | `die_area_um2` at most 3,079,000 (partition) and 20,496,000 (top, bounding box) | partition 1,711.20 x 1,799.28 um, 3,078,928 um2; top bounding box 5,512.80 x 3,717.84 um, 20,495,708 um2 (the L itself covers 15,332,426 um2) | sign-off goals, record 40 |
-| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.743 ns, hold +0.019 ns, both modes, every corner (sign-off, extracted) | record 40, `signoff run` |
-| Core clock, top | as above | setup +0.417 ns, hold +0.086 ns (sign-off, partitions by their timing views); flat across both levels setup +0.417 ns, hold +0.245 ns (slow) and +0.071 ns (fast), +0.105 ns across the partitions' boundary at the fast corner | record 40, `signoff run`, `scripts/flat_timing.sh` |
-| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.152 ns (slow), clock pin slew 47.0 ps of 150 (typical); the partitions' register means stand -0.044 to +0.078 ns (slow) and +0.009 to +0.066 ns (fast) from the top's registers, within the aim of 0.1 ns; every SRAM clocked at least 0.163 ns (fast; 0.127 ns derated) before its capture registers | record 40, `signoff run`, `scripts/clock_tree.sh` |
+| Outline at RTL freeze | `die_area_um2` at most 3,079,000 (partition) and 20,496,000 (top, bounding box) | partition 1,711.20 x 1,799.28 um, 3,078,928 um2; top bounding box 5,512.80 x 3,717.84 um, 20,495,708 um2 (the L itself covers 15,332,426 um2) | sign-off goals, record 41 |
+| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.743 ns, hold +0.019 ns, both modes, every corner (sign-off, extracted) | record 41, `signoff run` |
+| Core clock, top | as above | setup +0.417 ns, hold +0.086 ns (sign-off, partitions by their timing views); flat across both levels setup +0.417 ns, hold +0.245 ns (slow) and +0.071 ns (fast), +0.105 ns across the partitions' boundary at the fast corner | record 41, `signoff run`, `scripts/flat_timing.sh` |
+| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.152 ns (slow), clock pin slew 47.0 ps of 150 (typical); the partitions' register means stand -0.044 to +0.078 ns (slow) and +0.009 to +0.066 ns (fast) from the top's registers, within the aim of 0.1 ns; every SRAM clocked at least 0.163 ns (fast; 0.127 ns derated) before its capture registers | record 41, `signoff run`, `scripts/clock_tree.sh` |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
-| Reader latency | at most 7 cycles | 6 for all 16,135 data reads of two runs | `tests/latency/run.sh`, record 40 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, record 40 |
+| Reader latency | at most 7 cycles | 6 for all 16,135 data reads of two runs | `tests/latency/run.sh`, record 41 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, record 41 |
 | Partition cells | about 16,000 | 17,124 at the first synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
 | Top's own cells | about 12,000 | 30,483 at the first synthesis (5,052 flops) | `make synth-top` |
-| Partition utilisation | 52% at RTL freeze | 52.2% at placement (502,279 um2 on 962,434 um2 of rows that can hold cells, record 38); 59.5% (576,645 um2 of cells on 962,434 um2 of rows) on the final layout (tree, hold repair and diodes included) | `make check-floorplan`; `scripts/floorplan_measures.tcl`, record 40 |
-| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `scripts/floorplan_measures.tcl`, record 40 |
-| Routing | no overflow, no violation | partition: overflow 0, router violations 0 after its trunk stage; top: overflow 0, detailed route 0 violations after five iterations, 0 after the trunk stage; sign-off routing and antenna checks pass at both levels | record 40 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.092% (VSS) and 0.076% (VDD) at 48.5 mW; top 0.154% (VSS) and 0.117% (VDD) at 240.2 mW, the partitions' power included | `signoff run`, record 40 |
-| Manufacturability report | three zeros | 0.00 um of clock trunk wire off Metal4 and Metal5, 0 padding violations and 0 shapes on reserved Metal5 tracks at both levels | `scripts/manufacturability.tcl`, record 40 |
-| Top DRC with the kit's extra rules | no marker | 0 markers of 862 rules on record 38's top GDS (270 minutes); not run on record 40's | `signoff/imarx_extra_drc.toml`, record 39 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks (the kit's extra DRC rules included); top: SIGNOFF PASS, 30 checks, DRC with the kit's main rules, LVS (12 of 12), `levels` and both goals among them | `signoff run --record`, record 40 |
+| Partition utilisation | 52% at RTL freeze | 52.2% at placement (502,279 um2 on 962,434 um2 of rows that can hold cells, record 38); 59.5% (576,645 um2 of cells on 962,434 um2 of rows) on the final layout (tree, hold repair and diodes included) | `make check-floorplan`; `scripts/floorplan_measures.tcl`, record 41 |
+| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `scripts/floorplan_measures.tcl`, record 41 |
+| Routing | no overflow, no violation | partition: overflow 0, router violations 0 after its trunk stage; top: overflow 0, detailed route 0 violations after five iterations, 0 after the trunk stage; sign-off routing and antenna checks pass at both levels | record 41 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.092% (VSS) and 0.076% (VDD) at 48.5 mW; top 0.154% (VSS) and 0.117% (VDD) at 240.2 mW, the partitions' power included | `signoff run`, record 41 |
+| Manufacturability report | three zeros | 0.00 um of clock trunk wire off Metal4 and Metal5, 0 padding violations and 0 shapes on reserved Metal5 tracks at both levels | `scripts/manufacturability.tcl`, record 41 |
+| Top DRC with the kit's extra rules | no marker | 0 markers of 862 rules on record 40's top GDS, whose geometry equals record 41's (178 minutes at `-j 6`, `runs/top_extra_drc_excerpt.txt`) | `signoff/imarx_extra_drc.toml`, record 41 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks (the kit's extra DRC rules included); top: SIGNOFF PASS, 30 checks, DRC with the kit's main rules, LVS (12 of 12), `levels` and both goals among them | `signoff run --record`, record 41 |
+| Release | `signoff run --release` SIGNOFF PASS at both levels, nothing open | partition: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks, `record` among them; mutants by the design bench alone 28 of 30 and 20 of 20 (partition), 28 of 30 and 19 of 20 (top) | `make release` at 3a393ca on record 41's build |
 
 ## Status
 
@@ -64,45 +74,46 @@ Closed in this state of the repository:
   built form, and elaboration stops for any other value (specification, section 2.2);
 - self-checking top-level bench of twelve runs that pass on the RTL, with the four-state check,
   and two extra benches for the mutant and coverage checks; mutants caught 30 of 30 and 20 of 20
-  in control logic at the partition, 29 of 30 and 20 of 20 at the top (bars 26 and 14; the
-  design bench alone 28 of 30 at each level, 20 of 20 in the partition's control logic and
-  19 of 20 in the top's); coverage 100% of lines and branches (record 40);
+  in control logic at the partition, 29 of 30 and 20 of 20 at the top (bars 26 and 14); the
+  design bench alone, which is what a release counts, 28 of 30 and 20 of 20 at the partition,
+  28 of 30 and 19 of 20 at the top; coverage 100% of lines and branches, with and without the
+  extra benches (record 41);
 - two Murphi models of the group-reader protocol (`make model`, about 8.5 minutes);
 - constraints by level and mode, synthesis, floorplan, power grid, scan, placement, clock
   tree, routing, one ECO for both levels, extraction, GDS and hand-off views (`make
   views-partition`, `make views-top`: GDS, LEF with antenna values, Liberty and SPEF at three
   corners, clock arrival, stand-alone SDC per mode, integration tables), with content-based
   stages;
-- both levels signed off, SIGNOFF PASS, on the build of commit 8f67c98 from a clean checkout
-  (record 40), both outline goals met and every own check passing;
+- one `make -j 2 signoff` from a clean checkout with an empty build folder (record 41, commit
+  abe5302, 131 minutes): both levels SIGNOFF PASS, both outline goals met, every own check
+  passing; the build repeats record 40's layouts exactly;
+- release 1.0: `make release` at commit 3a393ca, both levels SIGNOFF PASS under the release
+  bars, nothing pending;
+- the top's DRC with the kit's extra rules: 862 rules, 0 markers on the release's geometry;
 - the flow defects listed by the last review, each fixed at its cause (record 38); the top's
   clock trunk wire off Metal4 and Metal5 is zero, since the sinks south of the output buffer's
   SRAM have a tree of their own and the trunk stage detours any trunk net that still crosses a
   macro (records 39 and 40);
 - the partitions' clock latency, which the top's tree balances to, is measured without the
-  SDC's driving cell and on each corner's own extraction (record 38);
+  SDC's driving cell and on each corner's own extraction, each corner's views written in a
+  session of their own (record 38);
 - own checks: manufacturability report, flat timing, clock tree measures, floorplan measures,
   scan shift simulation, four-state check and reader latency check, each seen to fail on a bad
-  input; results of record 40 in `runs/own_checks.csv`;
+  input; results of record 41 in `runs/own_checks.csv`;
 - CI: lock, design, bench, mutants and coverage at both levels, four-state check, partition
   elaboration by `ENGINES`, the partition through placement with the floorplan and scan check,
   early constraint checks.
 
 Open:
-- a single `make signoff` has run only at commit 8ee4776 (record 39,
-  SIGNOFF FAIL at both levels); the passing build of commit 8f67c98 ran the same steps one by
-  one, and a single `make -j 2 signoff` at that commit has not been run;
-- the top's DRC with the kit's extra rules ran on record 38's GDS (0 markers), not on record
-  40's;
-- the strict antenna deck (only a diode on the gate's own net protects it, outside the
-  repository) found, on record 38's top GDS, two gate markers inside `u_partition2` at a ratio
-  of 280.6 up to Metal4; the gate is a hold buffer on the partition's input `cfg_addr[7]`
-  (`hold5718`). Hold repair puts such buffers next to the input pins, so 62 of the partition's
-  112 input pins have no diode on their own net in record 38; the deck has not been run on
-  record 40 and is no check of the project;
+- no step of the flow puts a diode on a partition input's own net: hold repair puts its buffers
+  next to the input pins. The strict antenna deck (only a diode on the gate's own net protects
+  it; outside the repository, `runs/top_strict_antenna_excerpt.txt`) found no gate over the
+  ratio of 200 on record 40's top GDS, which is the release's geometry, but found two at 280.6
+  on `hold5718` (`cfg_addr[7]` of `u_partition2`) in record 38's. It is no check of the
+  project, and a rebuild may bring such a gate back;
 - the trunk stage routes nets again after the ECO and repairs nothing: in record 39 it left the
   slew at two antenna diodes of one 5 mm net over its limit (3.144 ns against 2.507 ns), which
-  record 40 does not show, but no step catches it before sign-off;
+  records 40 and 41 do not show, but no step catches it before sign-off;
 - one mutant survives at the top, the test enable of `u_partition2`'s `rd_data` clock gate
   inverted, which no top output can show (specification, section 11.3); five top mutants are
   counted as caught by a time-out of the workload run, not by a failing check; the extra
@@ -115,8 +126,10 @@ Open:
 - both levels are larger than the plan because the synthesised area is 28% above the plan's
   estimate at placement, and the top's own logic is 2.5 times its planned cell count;
 - the bench's twelve runs simulate 12.5 ms together; their wall time follows the machine's
-  load: 27 s (partition) and 33 s (top) of simulation in record 40's sign-off runs, 40 to 47 s in record 39's, against the 40 s aim;
-- release 1.0 (`signoff run --release` at both levels) has not been made.
+  load: 25.6 s (partition) and 24.5 s (top) of simulation in record 41's sign-off runs, 40 to
+  47 s in record 39's, against the 40 s aim;
+- the release's top DRC with the extra rules ran on record 40's GDS, shown equal to record 41's
+  by KLayout's `LayoutDiff`, not on record 41's file itself.
 
 ## RTL freeze
 
@@ -149,9 +162,10 @@ Python 3 with pytest, and rumur from Debian's packages for `make model`.
 | `make bench` | the bench on the RTL through `signoff` |
 | `make place-partition`, `make place-top` | synthesis, floorplan, grid, scan and placement of one level |
 | `make views-partition`, `make views-top RUN="record N"` | a level through clock tree, routing, ECO and extraction to its GDS and hand-off views (LEF; Liberty, SPEF and clock insertion delay per corner; netlist; stand-alone SDC per mode), and for the top the integration sheet's tables, named after the run `RUN` |
-| `make -j 2 signoff` | every level from its sources, then `signoff run --record` on each level (figures in `runs/signoff.csv`) and the own checks (results in `runs/own_checks.csv`); the partition's sign-off run goes beside the top's build under `-j 2`; hours, outside CI |
+| `make -j 2 signoff` | every level from its sources, then `signoff run --record` on each level (figures in `runs/signoff.csv`) and the own checks (results in `runs/own_checks.csv`); the partition's sign-off run goes beside the top's build under `-j 2`; 131 minutes in record 41 (`THREADS=8 SIGNOFF_JOBS=6`), outside CI |
+| `make release` | after `make signoff` and a commit of its record: `signoff run --release` at both levels side by side, which compares every figure with `runs/signoff.csv` and allows nothing open; reports in `build/signoff/release/` (35 minutes in record 41) |
 | `make model` | the Murphi models of the group-reader protocol (outside CI) |
-| `signoff run signoff/imarx_extra_drc.toml --only drc -j 8 --out build/signoff/imarx_extra_drc` | the top's DRC with the kit's extra rules, after `make views-top` (about four hours) |
+| `signoff run signoff/imarx_extra_drc.toml --only drc -j 6 --out build/signoff/imarx_extra_drc` | the top's DRC with the kit's extra rules, after `make views-top` (3 to 4.5 hours) |
 | `python3 scripts/timing_excerpt.py N` | the worst setup and hold paths of record N, of both levels and of flat timing, after the sign-off runs (`runs/timing_paths_excerpt.txt`) |
 
 Every stage keeps its database in `build/<design>/` and is redone only when the content of its
