@@ -31,9 +31,9 @@ set wires_file $out/5_trunk_eco_wires.txt
 # 1.6 um wide stripe beside a parallel run of more than 1 um
 set trunk_stripe_clearance 0.40
 
-proc route_session {pass input output left_only} {
+proc route_session {pass input output left_only {seed 1}} {
     exec env TRUNK_PASS=$pass TRUNK_IN=$input TRUNK_OUT=$output TRUNK_LEFT_ONLY=$left_only \
-        openroad -exit -no_init -no_splash flow/common/trunk_stage.tcl >@ stdout 2>@ stderr
+        TRUNK_SEED=$seed openroad -exit -no_init -no_splash flow/common/trunk_stage.tcl >@ stdout 2>@ stderr
 }
 
 # ----------------------------------------------------------------------------
@@ -62,11 +62,101 @@ proc other_routed_nets {ports} {
     return $nets
 }
 
+# Drivers whose nets the last read SPEF leaves partly annotated (OpenSTA's
+# report_parasitic_annotation), as nets of the block.  Record 42's top had
+# one, spare_g38_tie1_net: two of its wire paths end at one point
+# (2638.56, 2652.72 um) and none starts there, so the extraction joined its
+# tie cell to none of its loads, although the shapes touch.
+proc partly_extracted_nets {} {
+    utl::redirectStringBegin
+    report_parasitic_annotation -report_unannotated
+    set text [utl::redirectStringEnd]
+    if {![regexp {Found (\d+) partially unannotated drivers\.\n?(.*)$} $text -> count rest]} {
+        utl::error FLW 53 "no count of partly annotated drivers in report_parasitic_annotation"
+    }
+    set block [ord::get_db_block]
+    set nets {}
+    foreach line [split $rest \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^ (\S+)$} $line -> driver]} {
+            if {[string first / $driver] >= 0} {
+                set pin [get_pins -quiet $driver]
+                if {[llength $pin] != 1} {
+                    utl::error FLW 53 "partly annotated driver $driver not found"
+                }
+                set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            } else {
+                set bterm [$block findBTerm $driver]
+                if {$bterm eq "NULL"} {
+                    utl::error FLW 53 "partly annotated driver $driver not found"
+                }
+                set net [$bterm getNet]
+            }
+            lappend nets $net
+        } elseif {![regexp {^  \S+$} $line]} {
+            utl::error FLW 53 "unparsed line of report_parasitic_annotation: $line"
+        }
+    }
+    if {[llength $nets] != $count} {
+        utl::error FLW 53 "report_parasitic_annotation counts $count partly annotated drivers and lists [llength $nets]"
+    }
+    return $nets
+}
+
 if {[info exists ::env(TRUNK_PASS)]} {
     read_db $::env(TRUNK_IN)
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set violations 0
+    if {$::env(TRUNK_PASS) eq "extract"} {
+        # Extraction in a session of its own: OpenRCX orders the wires of the
+        # block it extracts, and the detailed router then read non-orthogonal
+        # wires in them (DRT-1010)
+        read_level_corners
+        set ::clock_tree_built 1
+        read_checked_sdc $sdc
+        set_propagated_clock [all_clocks]
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $kit_dir/IHP_rcx_patterns.rules
+        write_spef $out/5_trunk.spef
+        read_spef $out/5_trunk.spef
+        set channel [open $out/5_trunk_partial.txt w]
+        foreach net [partly_extracted_nets] {
+            puts $channel [$net getName]
+        }
+        close $channel
+        exit
+    }
     switch -- $::env(TRUNK_PASS) {
+        partial {
+            # Nets that the extraction left partly annotated lose their wires
+            # and are routed again whole, on the guides that they have
+            set channel [open $out/5_trunk_partial.txt]
+            set names [split [string trim [read $channel]] \n]
+            close $channel
+            set block [ord::get_db_block]
+            foreach name $names {
+                set net [$block findNet $name]
+                if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+                    utl::error FLW 54 "partly extracted net $name not found with a wire"
+                }
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "trunk: [llength $names] partly extracted nets routed again: $names"
+            set limit 64
+            if {[info exists ::droute_end_iter]} {
+                set limit $::droute_end_iter
+            }
+            detailed_route -output_drc $drc_file -or_seed $::env(TRUNK_SEED) -verbose 1 -no_pin_access \
+                -droute_end_iter $limit
+            set violations [report_route_result $drc_file]
+            set unreached [trunk_unreached_nets]
+            incr violations [llength $unreached]
+            set antennas [check_antennas]
+            puts "trunk: after the route of partly extracted nets, [llength $unreached] nets short of a pin, $antennas antenna violations"
+            incr violations $antennas
+        }
         clear {
             write_wire_signatures $wires_file
             foreach {layer adjustment} $route_layer_adjustments {
@@ -273,9 +363,36 @@ if {$off > 0} {
 # ----------------------------------------------------------------------------
 write_db $out/5_trunk.odb
 file delete $stacks_odb $round_odb $clear_odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/IHP_rcx_patterns.rules
-write_spef $out/5_trunk.spef
+
+# Extraction runs in a session of its own, which lists the nets that it
+# leaves partly annotated.  Those are routed again, up to twice with other
+# seeds, and the stage stops with their names if any is left.
+proc extract_session {} {
+    global out
+    file delete $out/5_trunk_partial.txt
+    route_session extract $out/5_trunk.odb {} 0
+    if {![file exists $out/5_trunk_partial.txt]} {
+        utl::error FLW 53 "the extraction session left no list of partly extracted nets"
+    }
+    set channel [open $out/5_trunk_partial.txt]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    return [lsearch -all -inline -not -exact $names {}]
+}
+set partial [extract_session]
+puts "trunk: nets partly extracted: [llength $partial] $partial"
+for {set round 1} {[llength $partial] > 0 && $round <= 2} {incr round} {
+    route_session partial $out/5_trunk.odb $out/5_trunk.odb 0 [expr {$round + 1}]
+    lassign [session_result] off violations
+    if {$violations > 0} {
+        utl::error FLW 54 "the route of partly extracted nets left $violations violations"
+    }
+    set partial [extract_session]
+    puts "trunk: nets partly extracted after round $round of their routes: [llength $partial] $partial"
+}
+if {[llength $partial] > 0} {
+    utl::error FLW 55 "nets partly extracted after the trunk stage: $partial"
+}
 read_spef $out/5_trunk.spef
 report_slack_by_corner
 report_check_types -max_slew -max_capacitance -violators
