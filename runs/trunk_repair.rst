@@ -171,3 +171,37 @@ stops the stage. The top's trunk stage, run on the top's dev build with spare gr
 438 nets again since the ECO and found none over slew, capacitance or fanout, worst hold
 +0.053 ns on the flow's extraction: 0 repairs. Record 42 (``pnr_route.rst``) is the first
 build with every part.
+
+8. Nets that the extraction leaves partly annotated
+===================================================
+
+Record 42's top failed sign-off's ``parasitics`` check on one net, ``spare_g38_tie1_net``,
+whose tie cell the extraction joined to none of its eight loads (``pnr_route.rst``, record
+42). The trunk stage now extracts in a session of its own, lists the drivers that OpenSTA's
+``report_parasitic_annotation -report_unannotated`` finds partly annotated, and routes their
+nets again whole in another session (``-no_pin_access``, seed 2, then 3), up to twice; the
+route must leave no router violation, no net short of a pin and no antenna violation
+(FLW-0054), and a net still partly annotated after the second round stops the stage
+(FLW-0055). A report without the count line, an unparsed line or a listed driver that is not
+found stops it too (FLW-0053). The extraction moved out of the stage's main session because a
+detailed route after ``extract_parasitics`` in one session read non-orthogonal wires
+(DRT-1010) on nets that the extraction had reordered, in a scratch run on record 42's top.
+
+The bad input is record 42's own top: the stage was run again (``flow/common/trunk_stage.tcl``
+at commit 31ea805, eight threads) on a copy of record 42's build folder, then the final stage
+and the GDS, on 2026-12-28 from 05:56 to 06:19 UTC. Its log::
+
+   trunk: nets partly extracted: 1 spare_g38_tie1_net
+   trunk: 1 partly extracted nets routed again: spare_g38_tie1_net
+   [INFO DRT-0199]   Number of violations = 0.
+   trunk: after the route of partly extracted nets, 0 nets short of a pin, 0 antenna violations
+   trunk: nets partly extracted after round 1 of their routes: 0
+
+The route took 71 s at eight threads. The net's shapes came out as before; its wire now
+starts with the Metal2 run up from the loads, so that the tie cell's stub starts at that run's
+end. Sign-off's parasitics check on that layout (``signoff run signoff/imarx.toml --only
+parasitics -j 4``, 96 s) found every loaded net extracted at its three corners and failed
+only on the pending row itself ("nothing fails under the pending row imarx:parasitics: remove
+the row"), which was then removed. The stage's final timing report on its own extraction read
+setup +0.82 ns and hold +0.10 ns, as in record 42. The stop after two rounds (FLW-0055) was
+not seen.
