@@ -176,7 +176,7 @@ $(PART)/5_eco.odb: $(PART)/stamps/eco | $(PART)/5_route.odb
 # fanout and hold repair on the nets routed again and the input diodes
 # (flow/common/trunk_stage.tcl, flow/imarx_partition/input_protection.tcl)
 $(PART)/stamps/trunk: $(PART)/stamps/eco $(SDC_PARTITION) $(PART_SETUP) flow/common/trunk_stage.tcl flow/common/trunk.tcl flow/common/trunk_hold.tcl \
-		flow/common/repair.tcl flow/imarx_partition/input_protection.tcl flow/common/antenna.tcl FORCE
+		flow/common/repair.tcl flow/common/wire_trace.tcl flow/imarx_partition/input_protection.tcl flow/common/antenna.tcl FORCE
 	$(call stamp,$(PART)/5_trunk.odb)
 
 $(PART)/5_trunk.odb: $(PART)/stamps/trunk | $(PART)/5_eco.odb
@@ -372,7 +372,7 @@ $(TOP)/5_eco.odb: $(TOP)/stamps/eco | $(TOP)/5_route.odb
 	$(built)
 
 $(TOP)/stamps/trunk: $(TOP)/stamps/eco $(SDC_TOP) $(TOP_SETUP) flow/common/trunk_stage.tcl flow/common/trunk.tcl flow/common/trunk_hold.tcl \
-		flow/common/repair.tcl FORCE
+		flow/common/repair.tcl flow/common/wire_trace.tcl FORCE
 	$(call stamp,$(TOP)/5_trunk.odb)
 
 $(TOP)/5_trunk.odb: $(TOP)/stamps/trunk | $(TOP)/5_eco.odb

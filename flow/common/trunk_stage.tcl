@@ -16,6 +16,7 @@ source flow/$::env(DESIGN)/setup.tcl
 source flow/common/trunk.tcl
 source flow/common/trunk_hold.tcl
 source flow/common/repair.tcl
+source flow/common/wire_trace.tcl
 
 set trunk_ports [dict get {imarx_partition {core_clk} imarx {core_clk hclk}} $design]
 set trunk_top_layer [dict get {imarx_partition Metal5 imarx TopMetal1} $design]
@@ -130,31 +131,43 @@ if {[info exists ::env(TRUNK_PASS)]} {
     }
     switch -- $::env(TRUNK_PASS) {
         partial {
-            # Nets that the extraction left partly annotated lose their wires
-            # and are routed again whole, on the guides that they have
+            # Nets that the extraction left partly annotated: in the first
+            # round their wires are written again as one tree from the
+            # driver, shape for shape (flow/common/wire_trace.tcl); in the
+            # second they are also routed again whole, on the guides that
+            # they have, before that
             set channel [open $out/5_trunk_partial.txt]
             set names [split [string trim [read $channel]] \n]
             close $channel
             set block [ord::get_db_block]
+            set nets {}
             foreach name $names {
                 set net [$block findNet $name]
                 if {$net eq "NULL" || [$net getWire] eq "NULL"} {
                     utl::error FLW 54 "partly extracted net $name not found with a wire"
                 }
-                odb::dbWire_destroy [$net getWire]
+                lappend nets $net
             }
-            puts "trunk: [llength $names] partly extracted nets routed again: $names"
-            set limit 64
-            if {[info exists ::droute_end_iter]} {
-                set limit $::droute_end_iter
+            if {$::env(TRUNK_SEED) > 1} {
+                foreach net $nets {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                puts "trunk: [llength $names] partly extracted nets routed again: $names"
+                set limit 64
+                if {[info exists ::droute_end_iter]} {
+                    set limit $::droute_end_iter
+                }
+                detailed_route -output_drc $drc_file -or_seed $::env(TRUNK_SEED) -verbose 1 -no_pin_access \
+                    -droute_end_iter $limit
+                set violations [report_route_result $drc_file]
             }
-            detailed_route -output_drc $drc_file -or_seed $::env(TRUNK_SEED) -verbose 1 -no_pin_access \
-                -droute_end_iter $limit
-            set violations [report_route_result $drc_file]
+            foreach net $nets {
+                retrace_wire $net
+            }
             set unreached [trunk_unreached_nets]
             incr violations [llength $unreached]
             set antennas [check_antennas]
-            puts "trunk: after the route of partly extracted nets, [llength $unreached] nets short of a pin, $antennas antenna violations"
+            puts "trunk: after the partly extracted nets, [llength $unreached] nets short of a pin, $antennas antenna violations"
             incr violations $antennas
         }
         clear {
@@ -365,8 +378,9 @@ write_db $out/5_trunk.odb
 file delete $stacks_odb $round_odb $clear_odb
 
 # Extraction runs in a session of its own, which lists the nets that it
-# leaves partly annotated.  Those are routed again, up to twice with other
-# seeds, and the stage stops with their names if any is left.
+# leaves partly annotated.  Their wires are written again from the driver,
+# then, if any is left, routed again and written again, and the stage stops
+# with their names if any is still left.
 proc extract_session {} {
     global out
     file delete $out/5_trunk_partial.txt
@@ -382,13 +396,13 @@ proc extract_session {} {
 set partial [extract_session]
 puts "trunk: nets partly extracted: [llength $partial] $partial"
 for {set round 1} {[llength $partial] > 0 && $round <= 2} {incr round} {
-    route_session partial $out/5_trunk.odb $out/5_trunk.odb 0 [expr {$round + 1}]
+    route_session partial $out/5_trunk.odb $out/5_trunk.odb 0 $round
     lassign [session_result] off violations
     if {$violations > 0} {
-        utl::error FLW 54 "the route of partly extracted nets left $violations violations"
+        utl::error FLW 54 "round $round on the partly extracted nets left $violations violations"
     }
     set partial [extract_session]
-    puts "trunk: nets partly extracted after round $round of their routes: [llength $partial] $partial"
+    puts "trunk: nets partly extracted after round $round on them: [llength $partial] $partial"
 }
 if {[llength $partial] > 0} {
     utl::error FLW 55 "nets partly extracted after the trunk stage: $partial"
