@@ -134,8 +134,11 @@ if {[info exists ::env(TRUNK_PASS)]} {
             # Nets that the extraction left partly annotated: in the first
             # round their wires are written again as one tree from the
             # driver, shape for shape (flow/common/wire_trace.tcl); in the
-            # second they are also routed again whole, on the guides that
-            # they have, before that
+            # second they are routed again whole, on the guides that they
+            # have; in the third routed again and then written again.  On
+            # record 43's top the first round mended spare_g64_tie1_net,
+            # which two routes had not; on record 42's top a route mended
+            # spare_g38_tie1_net, which the tree alone did not.
             set channel [open $out/5_trunk_partial.txt]
             set names [split [string trim [read $channel]] \n]
             close $channel
@@ -161,8 +164,10 @@ if {[info exists ::env(TRUNK_PASS)]} {
                     -droute_end_iter $limit
                 set violations [report_route_result $drc_file]
             }
-            foreach net $nets {
-                retrace_wire $net
+            if {$::env(TRUNK_SEED) != 2} {
+                foreach net $nets {
+                    retrace_wire $net
+                }
             }
             set unreached [trunk_unreached_nets]
             incr violations [llength $unreached]
@@ -378,9 +383,9 @@ write_db $out/5_trunk.odb
 file delete $stacks_odb $round_odb $clear_odb
 
 # Extraction runs in a session of its own, which lists the nets that it
-# leaves partly annotated.  Their wires are written again from the driver,
-# then, if any is left, routed again and written again, and the stage stops
-# with their names if any is still left.
+# leaves partly annotated.  Their wires are written again from the driver;
+# those still partly annotated are routed again, and then routed again and
+# written again; the stage stops with their names if any is still left.
 proc extract_session {} {
     global out
     file delete $out/5_trunk_partial.txt
@@ -395,7 +400,7 @@ proc extract_session {} {
 }
 set partial [extract_session]
 puts "trunk: nets partly extracted: [llength $partial] $partial"
-for {set round 1} {[llength $partial] > 0 && $round <= 2} {incr round} {
+for {set round 1} {[llength $partial] > 0 && $round <= 3} {incr round} {
     route_session partial $out/5_trunk.odb $out/5_trunk.odb 0 $round
     lassign [session_result] off violations
     if {$violations > 0} {

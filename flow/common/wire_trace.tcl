@@ -13,7 +13,10 @@
 # retrace_wire writes the same segments, vias and patches again as one tree
 # that starts at the driver pin, each branch starting at a junction of the
 # wire, and each segment split where a via or another segment of its layer
-# meets it inside; the extraction then keeps the net whole.  The step checks
+# meets it inside.  On record 43's top the extraction then kept
+# spare_g64_tie1_net whole; on record 42's top spare_g38_tie1_net stayed
+# split (two OAI21 inputs hung on a third one's pin), and a route of the net
+# mended it (flow/common/trunk_stage.tcl takes both in turn).  The step checks
 # that the shapes did not change and stops where the wire holds anything
 # that it does not handle (FLW-0056).
 
