@@ -30,8 +30,13 @@ run 41's partition with decap cells put into every free site after routing
 (``decap_fill.rst``), run 46 a first try of run 47 that stopped at the partition's placement,
 runs 47 and 48 one ``make -j 2 signoff`` in a clean checkout with an empty build folder, and
 run 49 the partition's release bars on that build. Run 48 failed one check (``parasitics``,
-one net), so the top's release bars were not run. The overflow is the total of a global route, and DRC the router's own count. Area is the standard-cell area of the netlist before scan, from ``synth_stat.txt``.
-The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and those of runs 11 to 49 in
+one net), so the top's release bars were not run. Run 50 is record 42's top trunk stage run
+again on a copy of its build with the route of partly extracted nets, from the flow's own
+extraction. Runs 51 and 52 come from a ``make -j 2 signoff`` in a clean checkout with an empty
+build folder that stopped at the top's trunk stage (FLW-0055, run 52 from the flow's own
+extraction), and run 53 from the top built again on that build from its trunk stage after the
+fix, so that runs 51 and 53 are sign-off's own but not one clean build. The overflow is the total of a global route, and DRC the router's own count. Area is the standard-cell area of the netlist before scan, from ``synth_stat.txt``.
+The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and those of runs 11 to 53 in
 ``pnr_route.rst``, under the section given, but for run 45, whose record is ``decap_fill.rst``.
 
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
@@ -86,6 +91,10 @@ Run  Level            Netlist and floorplan                           Stage     
 47   imarx_partition  spares, decaps, input diodes, trunk repair      sign-off     +1.74     0.00      +0.02  0         0    395,585      42
 48   imarx            the same make run, on run 47's views            sign-off     +0.41     0.00      +0.09  0         0    504,640      42
 49   imarx_partition  run 47's layout, release bars, 7511327          release      +1.74     0.00      +0.02  0         0    395,585      42
+50   imarx            run 48's top, trunk stage again, 31ea805        trunk stage  +0.82     0.00      +0.10  .         0    504,640      43
+51   imarx_partition  clean make run, 31ea805 (9cfbf3d at sign-off)   sign-off     +1.74     0.00      +0.04  0         0    395,585      43
+52   imarx            the same make run, stopped at the trunk stage   trunk stage  .         .         n/r    0         0    504,640      43
+53   imarx            run 52's build, top from trunk stage, 7367252   sign-off     +0.00     0.00      +0.09  0         0    504,640      43
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts

@@ -177,31 +177,70 @@ build with every part.
 
 Record 42's top failed sign-off's ``parasitics`` check on one net, ``spare_g38_tie1_net``,
 whose tie cell the extraction joined to none of its eight loads (``pnr_route.rst``, record
-42). The trunk stage now extracts in a session of its own, lists the drivers that OpenSTA's
-``report_parasitic_annotation -report_unannotated`` finds partly annotated, and routes their
-nets again whole in another session (``-no_pin_access``, seed 2, then 3), up to twice; the
-route must leave no router violation, no net short of a pin and no antenna violation
-(FLW-0054), and a net still partly annotated after the second round stops the stage
-(FLW-0055). A report without the count line, an unparsed line or a listed driver that is not
-found stops it too (FLW-0053). The extraction moved out of the stage's main session because a
-detailed route after ``extract_parasitics`` in one session read non-orthogonal wires
+42). LVS found the net whole. The trunk stage now extracts in a session of its own and lists
+the drivers that OpenSTA's ``report_parasitic_annotation -report_unannotated`` finds partly
+annotated; a report without its count line, an unparsed line or a listed driver that is not
+found stops the stage (FLW-0053). The extraction moved out of the stage's main session because
+a detailed route after ``extract_parasitics`` in one session read non-orthogonal wires
 (DRT-1010) on nets that the extraction had reordered, in a scratch run on record 42's top.
 
-The bad input is record 42's own top: the stage was run again (``flow/common/trunk_stage.tcl``
-at commit 31ea805, eight threads) on a copy of record 42's build folder, then the final stage
-and the GDS, on 2026-12-28 from 05:56 to 06:19 UTC. Its log::
+Such nets then get up to three rounds, each checked by a new extraction in its own session:
+the wire written again as one tree from the driver, shape for shape
+(``flow/common/wire_trace.tcl``); the net routed again whole on its guides (``-no_pin_access``,
+seed 2); routed again (seed 3) and written again. A round that leaves a router violation, a
+net short of a pin or an antenna violation stops the stage (FLW-0054), and so does a net still
+partly annotated after the third (FLW-0055). The tree keeps every segment, via and patch of
+the wire: it splits each segment where a via or another segment of its layer meets it inside,
+writes the pieces depth first from the Metal1 node on the driver pin, each branch from a
+junction, puts the patches back, and stops if the split shapes or the patches differ from
+those before, or if the wire holds what it does not handle: a non-default rule, a block via,
+a segment without the default width and extension, a net without a driving instance pin
+(FLW-0056).
 
-   trunk: nets partly extracted: 1 spare_g38_tie1_net
-   trunk: 1 partly extracted nets routed again: spare_g38_tie1_net
-   [INFO DRT-0199]   Number of violations = 0.
-   trunk: after the route of partly extracted nets, 0 nets short of a pin, 0 antenna violations
-   trunk: nets partly extracted after round 1 of their routes: 0
+The cause, as far as it was read: the extraction (OpenRCX) orders each wire into a tree from
+its shapes. On the failing nets it hung one branch on a load pin instead of on the wire that
+the branch meets, and the extracted network then joined that pin to one side only, so the net
+fell into two parts. In record 43's ``spare_g64_tie1_net`` the run down to the OAI21 and AOI21
+inputs reached the rest only through ``spare_g64_oai21/A2``; the wire as the extraction
+ordered it (written out after ``extract_parasitics``) starts a path on Metal1 at that pin. The
+defect was not traced inside the extraction; every such net seen so far is a spare tie net
+(one tie cell, eight spare inputs in one group) at the T's east edge.
 
-The route took 71 s at eight threads. The net's shapes came out as before; its wire now
-starts with the Metal2 run up from the loads, so that the tie cell's stub starts at that run's
-end. Sign-off's parasitics check on that layout (``signoff run signoff/imarx.toml --only
-parasitics -j 4``, 96 s) found every loaded net extracted at its three corners and failed
-only on the pending row itself ("nothing fails under the pending row imarx:parasitics: remove
-the row"), which was then removed. The stage's final timing report on its own extraction read
-setup +0.82 ns and hold +0.10 ns, as in record 42. The stop after two rounds (FLW-0055) was
-not seen.
+Runs, all at eight threads:
+
+==================================================  ==============================================
+Run                                                 Result
+==================================================  ==============================================
+record 42's top trunk stage again (31ea805, routes  1 net partly extracted, ``spare_g38_tie1_net``;
+only), copy of record 42's build, 05:56 to 06:12    routed again (71 s, 0 violations): the same
+                                                    shapes, its first path now the run up from the
+                                                    loads; 0 nets partly extracted. Sign-off's
+                                                    ``parasitics`` on that layout: 3 corners pass
+record 43's make run, top trunk stage (31ea805,     ``spare_g64_tie1_net`` partly extracted, routed
+routes only)                                        again twice (seeds 2 and 3) with the same
+                                                    shapes each time, still partly extracted: the
+                                                    stage stopped, FLW-0055
+the same stage run again by hand, same commit       the same net, the same two routes, the same stop
+scratch: that net's wire written again as one       0 drivers partly annotated
+tree (record 43's trunk database)
+scratch: each segment only split at the vias and    still partly annotated (the same two parts)
+ends inside it, one path a piece as the router
+writes them
+scratch: net routed again with new guides (one      the same shapes, still partly annotated
+load taken off and put back between
+``global_route -start_incremental`` and
+``-end_incremental``)
+scratch: record 42's net written again as one tree  still partly annotated (two OAI21 inputs hung
+(record 42's trunk database)                        on the third one's pin)
+scratch: ``retrace_wire`` on ``cell_ready``,        stopped, FLW-0056: "a segment on Metal3 without
+a net that a top input port drives                  the default width and extension"
+record 43's top trunk stage by make (7367252,       ``spare_g64_tie1_net`` partly extracted; round 1
+three rounds)                                       wrote it again (28 pieces, 7 patches); 0 nets
+                                                    partly extracted, 0 short of a pin, 0 antenna
+                                                    violations
+==================================================  ==============================================
+
+The second round (a route alone) is what mended record 42's net; the tree alone did not. It
+has not been seen in a run of the stage, nor the third round. The stage's final timing report
+on its own extraction read setup +0.82 ns and hold +0.10 ns in record 42's rerun, as in record
+42.

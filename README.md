@@ -22,36 +22,31 @@ the register bank.
 
 Release 1.1 is to add to release 1.0, with the same RTL, spare cell groups at both levels for
 later changes in metal only, decap cells, a diode on the own net of every gate on a partition
-input, and a trunk stage that repairs the nets it routes again. Its build is record 42: one
-`make -j 2 THREADS=8 SIGNOFF_JOBS=6 signoff` from a clean checkout of commit 1de13e2 in an
-empty build folder, which built both levels from their sources, ran both levels' whole
-sign-off with `--record` and every own check. The partition ended SIGNOFF PASS with 29 checks passed (setup +1.743 ns, hold +0.025 ns,
-the kit's extra DRC rules included), and its release bars (`signoff run --release`, the
-command that `make release` runs for it) ended SIGNOFF PASS with 30 checks. The top ended
-SIGNOFF FAIL: 29 checks passed (setup +0.407 ns, hold +0.087 ns, DRC, LVS 12 of 12, `levels`
-and both goals among them) and one failed, `parasitics`, on one net of a spare group
-(`spare_g38_tie1_net`), whose tie cell the extraction joins to none of its loads. LVS finds the
-net whole. In the DEF two of the net's wire paths end at one point and none starts there, which
-the extraction does not take as a junction; the trunk stage is to route such nets again. The
-miss stands in `signoff/pending`, so the top's release bars were not run. Flat timing and the
-clock tree measures fail on the same net; the other 7 own checks pass. Flat timing reads setup
-+0.407 ns and hold +0.279 ns (slow) and +0.073 ns (fast), +0.132 ns across the partitions'
-boundary.
-
-Release 1.0 therefore stays the block's release. The additions of record 42 are listed below.
+input, and a trunk stage that repairs the nets it routes again and mends the nets that the
+extraction leaves partly annotated. Its latest build is record 43: a `make -j 2 THREADS=8
+SIGNOFF_JOBS=6 signoff` from a clean checkout of commit 31ea805 in an empty build folder
+stopped at the top's trunk stage (FLW-0055: `spare_g64_tie1_net`, a spare tie net that the
+extraction split in two, was routed again twice with the same shapes). The trunk stage now
+writes such a wire again as one tree from its driver, shape for shape
+(`flow/common/wire_trace.tcl`), and the top was built again on the same build from its trunk
+stage at commit 7367252, the partition's stamps held (`-o`). Both levels then ended SIGNOFF
+PASS: the partition with 29 checks (setup +1.738 ns, hold +0.035 ns, the kit's extra DRC rules
+included), the top with 30 (setup +0.004 ns, hold +0.087 ns, DRC, LVS 12 of 12, `levels`,
+`parasitics` and both goals among them), and all 9 own checks passed. Because the record is not
+one clean build, and because the top's DRC with the kit's extra rules has not run on its GDS,
+no release was made from it and release 1.0 stays the block's release. The run's record is
+`runs/pnr_route.rst` (record 43).
 
 | Addition | Partition (each) | Top |
 |---|---|---|
 | spare groups of 12 cells (specification, section 8.6) | 37 groups, 444 cells (1.9% of the other standard cells), 148 tie cells | 72 groups (69 at placement, 3 after the clock tree), 864 cells (2.2%), 288 tie cells |
 | farthest standard cell from a complete group (at most 200 um) | 194.9 um | 191.4 um |
-| decap cells (`sg13g2_decap_8`, `sg13g2_decap_4`) | 6,279 cells, 77,332 um2 | 58,793 cells, 742,315 um2 |
-| input gates with a diode on their own net | 108 of 108 gates on the 112 inputs; 51 diodes placed by the ECO's step, 20 of them beyond the near distance (farthest 177.4 um), none by the trunk stage | . |
-| repairs by the trunk stage after its routes | 0 (no rerouted net over slew, capacitance or fanout, hold not negative) | 0 (422 nets routed again, none over slew, capacitance or fanout, hold not negative) |
+| decap cells (`sg13g2_decap_8`, `sg13g2_decap_4`) | 6,274 cells, 77,268 um2 | 58,828 cells, 742,743 um2 |
+| input gates with a diode on their own net | 108 of 108 gates on the 112 inputs; 51 diodes placed by the ECO's step, 14 of them beyond the near distance (farthest 172.5 um), none by the trunk stage | . |
+| repairs by the trunk stage after its routes | 0 (688 nets routed again, none over slew, capacitance or fanout, hold not negative) | 0 (423 nets routed again, the same) |
+| nets that the extraction left partly annotated after the trunk stage's routes | 0 | 1 (`spare_g64_tie1_net`), written again from its driver, then 0 |
 
-The partition's utilisation at placement is 52.2% without the spare cells and 53.3% with them (502,315 and 512,989 um2 on 962,434 um2 of rows that can hold cells, `make check-floorplan`); on the final layout 59.5% and 60.6%.
-
-The top's DRC with the kit's extra rules has not run on record 42's top GDS (three to four and a
-half hours).
+The partition's utilisation at placement is 52.2% without the spare cells and 53.3% with them (502,315 and 512,989 um2 on 962,434 um2 of rows that can hold cells, `make check-floorplan`, record 42, whose placement record 43 repeats); on the final layout 59.5% and 60.6% (record 43).
 
 ## Release 1.0
 
@@ -79,8 +74,9 @@ committed figures. In record 41, `make signoff` took 131 minutes and `make relea
 ## Targets and results
 
 The targets of the specification are listed against the measured figures below, for release
-1.0. Record 42's figures, of the build with spare and decap cells, are in `runs/pnr_route.rst`
-(record 42). Figures come from the whole sign-off runs of record 41, the build of release 1.0 (`runs/signoff.csv`,
+1.0. Record 43's figures, of the build with spare and decap cells that passed sign-off but is
+not a release, are in `runs/pnr_route.rst` (record 43) and in the section above; its top's
+setup margin is +0.004 ns against release 1.0's +0.417 ns. Figures come from the whole sign-off runs of record 41, the build of release 1.0 (`runs/signoff.csv` at tag v1.0,
 `runs/partition_signoff_excerpt.txt`, `runs/top_signoff_excerpt.txt`), and the own checks of
 the same run (`runs/own_checks.csv`, `runs/manufacturability_excerpt.txt`), unless a row names
 another run. The release runs (`runs/release_partition_excerpt.txt`,
@@ -142,7 +138,13 @@ Closed in this state of the repository:
   (`scripts/signoff_inputs.py`), as every stage does;
 - one `make -j 2 signoff` from a clean checkout with an empty build folder with all of the
   above (record 42, commit 1de13e2): the partition SIGNOFF PASS and its release bars SIGNOFF
-  PASS, the top SIGNOFF FAIL on one net (see "Open");
+  PASS, the top SIGNOFF FAIL on one net; in record 43 the same run stopped at the top's trunk
+  stage on a net of that kind, and with the wire written again from its driver the top built
+  again from that stage ended SIGNOFF PASS, all 9 own checks passing (`runs/signoff.csv` and
+  `runs/own_checks.csv` hold record 43's figures);
+- the trunk stage's check of nets that the extraction leaves partly annotated, with its rounds
+  (tree written again, route, both) and its stops, seen to catch record 42's and record 43's
+  nets and to stop on a bad input (`runs/trunk_repair.rst`, section 8);
 - the top's DRC with the kit's extra rules: 862 rules, 0 markers on the release's geometry;
 - the flow defects listed by the last review, each fixed at its cause (record 38); the top's
   clock trunk wire off Metal4 and Metal5 is zero, since the sinks south of the output buffer's
@@ -153,27 +155,36 @@ Closed in this state of the repository:
   session of their own (record 38);
 - own checks: manufacturability report, flat timing, clock tree measures, floorplan measures,
   scan shift simulation, four-state check and reader latency check, each seen to fail on a bad
-  input; results of record 42 in `runs/own_checks.csv` (record 41: 9 of 9 passed);
+  input; results of record 43 in `runs/own_checks.csv` (9 of 9 passed; record 42: 7 of 9);
 - CI: lock, design, bench, mutants and coverage at both levels, four-state check, partition
   elaboration by `ENGINES`, the partition through placement with the floorplan and scan check,
   early constraint checks.
 
 Open:
-- the top of record 42 fails sign-off's `parasitics` check on one net, `spare_g38_tie1_net`,
-  whose tie cell the extraction joins to none of its loads while LVS finds the net whole; the
-  trunk stage is to route again every net that its last extraction leaves partly annotated.
-  Two own checks fail on the same net, flat timing and the clock tree measures, which read it
-  as a partly annotated driver; the other 7 own checks pass (`runs/own_checks.csv`).
-  Until then release 1.0 stays the block's release, and release 1.1 (the top's release bars and
-  the tag v1.1) waits for that fix;
-- the top's DRC with the kit's extra rules has not run on release 1.1's own top GDS (record
-  42); it ran on release 1.0's geometry (0 markers in 862 rules) and takes three to four and a
-  half hours;
+- release 1.1 is not made: it needs one `make -j 2 signoff` from a clean checkout of the
+  current flow with an empty build folder (record 43 is the top built again from its trunk
+  stage on a build that stopped there), `make release` at both levels and the tag v1.1; until
+  then release 1.0 stays the block's release;
+- the top's DRC with the kit's extra rules has not run on a release 1.1 top GDS (record 43's
+  included); it ran on release 1.0's geometry (0 markers in 862 rules) and takes three to four
+  and a half hours;
+- record 43's top meets setup by +0.004 ns only (release 1.0: +0.417 ns); its worst path, in
+  `u_group_fsm`, ends in a string of `sg13g2_buf_1` placement buffers, and why it lost 0.4 ns
+  against record 42 was not read (`runs/pnr_route.rst`, record 43);
+- the build does not repeat itself: two builds of the same flow files differ from the clock
+  tree stage on (record 43 against record 42), for a cause not traced;
+- the extraction splits some routed nets in two although LVS finds them whole (a load pin
+  taken as the junction); the trunk stage mends the ones seen by writing the wire again from
+  its driver or by a route, and stops where neither serves (FLW-0055) or where the wire holds
+  what the rewrite does not handle (FLW-0056: a non-default rule, a block via, a segment
+  without the default width and extension, a net driven by a port); the defect inside the
+  extraction was not traced, and the route round and the third round have not been seen in
+  a run of the stage;
 - the partition's input step places diodes only and does not look for layer jumps; where the
   rows beside the east edge's pins are full, the legaliser takes a diode beyond the near
-  distance, 20 of 108 gates in record 42 (farthest 177.4 um against 87.4 um for a hold buffer).
+  distance, 14 of 108 gates in record 43 (farthest 172.5 um against 87.4 um for a hold buffer; 20 in record 42).
   Each such diode stands on the gate's own net, so the kit's deck and the strict deck read it
-  as protection: the strict deck (`runs/top_strict_antenna_excerpt.txt`, outside sign-off) found no gate over the ratio of 200 on record 42's partition GDS (31 rule categories, no item, 7 minutes);
+  as protection: the strict deck (`runs/top_strict_antenna_excerpt.txt`, outside sign-off) found no gate over the ratio of 200 on record 43's partition GDS (31 rule categories, no item, 7 minutes), and two gates of one top cell at 200.96 on its top GDS, within the 220 that the kit notes let stand;
 - the trunk stage repairs hold only where it is negative, not to the ECO's margin: a hold
   repair that added nothing legalised every cell and left the router short of four pins
   (`runs/trunk_repair.rst`); its stop after three rounds without success (FLW-0047) has not
@@ -192,7 +203,7 @@ Open:
 - both levels are larger than the plan because the synthesised area is 28% above the plan's
   estimate at placement, and the top's own logic is 2.5 times its planned cell count;
 - the bench's twelve runs simulate 12.5 ms together; their wall time follows the machine's
-  load, against the 40 s aim: 25.5 s (partition) and 25.8 s (top) of simulation in record 42;
+  load, against the 40 s aim: 25.3 s (partition) and 25.7 s (top) of simulation in record 43;
 - `make signoff` runs the own checks every time, also when neither level's sign-off runs again.
 
 ## RTL freeze
