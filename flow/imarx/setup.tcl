@@ -157,10 +157,14 @@ set antenna_margin         20
 # worse than the top alone (record 27: the flat mean clock arrival that the
 # port budgets count from includes the partitions' registers, up to 0.09 ns
 # after the top's at the fast corner), so the top keeps 0.08 ns.  Setup is
-# repaired on wires at 1.2 times their extracted RC, which read the worst
-# path of record 27 0.40 ns below sign-off, so it keeps none.
+# repaired on wires at 1.2 times their extracted RC.  That read the worst
+# path of record 27 0.40 ns below sign-off, and the ECO kept no margin; but
+# in record 43 the repair ended at +0.037 ns at 1.2 times RC and sign-off's
+# slow corner read +0.004 ns (u_group_fsm.dirty[3] to
+# background_record[3], through a string of placement buffers whose wires
+# sign-off reads heavier), so the top keeps 0.10 ns.
 set eco_hold_margin  0.08
-set eco_setup_margin 0.0
+set eco_setup_margin 0.10
 set eco_clock_ports  {core_clk hclk}
 
 # The core clock's inputs are repaired for hold as if they changed 0.10 ns
