@@ -1,28 +1,28 @@
 name,figure,value
 imarx,bench_cycles_per_cell,14
-imarx,cell_area_um2,706248
+imarx,cell_area_um2,707001
 imarx,core_area_um2,2.04841e+07
 imarx,die_area_um2,2.04957e+07
 imarx,excepted_endpoints,362
 imarx,exceptions,28
-imarx,hold_slack_ns,0.086525
+imarx,hold_slack_ns,0.087455
 imarx,max_delays_ns,31.625
 imarx,period_ns,11.625
-imarx,power_mw,240.569
-imarx,setup_slack_ns,0.003959
+imarx,power_mw,240.704
+imarx,setup_slack_ns,0.398006
 imarx,synth_cells,30477
 imarx,timed_endpoints,21611
-imarx,wire_length_um,3.12818e+06
+imarx,wire_length_um,3.13715e+06
 imarx_partition,bench_cycles_per_cell,14
-imarx_partition,cell_area_um2,587822
+imarx_partition,cell_area_um2,587826
 imarx_partition,core_area_um2,3.00638e+06
 imarx_partition,die_area_um2,3.07893e+06
 imarx_partition,excepted_endpoints,0
 imarx_partition,exceptions,4
-imarx_partition,hold_slack_ns,0.03544
+imarx_partition,hold_slack_ns,0.024533
 imarx_partition,period_ns,11.625
-imarx_partition,power_mw,48.5316
-imarx_partition,setup_slack_ns,1.73839
+imarx_partition,power_mw,48.5324
+imarx_partition,setup_slack_ns,1.74322
 imarx_partition,synth_cells,17120
 imarx_partition,timed_endpoints,22664
-imarx_partition,wire_length_um,1.69804e+06
+imarx_partition,wire_length_um,1.70024e+06
