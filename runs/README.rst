@@ -35,8 +35,10 @@ again on a copy of its build with the route of partly extracted nets, from the f
 extraction. Runs 51 and 52 come from a ``make -j 2 signoff`` in a clean checkout with an empty
 build folder that stopped at the top's trunk stage (FLW-0055, run 52 from the flow's own
 extraction), and run 53 from the top built again on that build from its trunk stage after the
-fix, so that runs 51 and 53 are sign-off's own but not one clean build. The overflow is the total of a global route, and DRC the router's own count. Area is the standard-cell area of the netlist before scan, from ``synth_stat.txt``.
-The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and those of runs 11 to 53 in
+fix, so that runs 51 and 53 are sign-off's own but not one clean build. Runs 54 and 55 come
+from one ``make -j 2 signoff`` in a clean checkout of fedb1d1 with an empty build folder, and
+runs 56 and 57 from ``make release`` on that build at 28f43c7 (release 1.1). The overflow is the total of a global route, and DRC the router's own count. Area is the standard-cell area of the netlist before scan, from ``synth_stat.txt``.
+The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and those of runs 11 to 57 in
 ``pnr_route.rst``, under the section given, but for run 45, whose record is ``decap_fill.rst``.
 
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
@@ -95,6 +97,10 @@ Run  Level            Netlist and floorplan                           Stage     
 51   imarx_partition  clean make run, 31ea805 (9cfbf3d at sign-off)   sign-off     +1.74     0.00      +0.04  0         0    395,585      43
 52   imarx            the same make run, stopped at the trunk stage   trunk stage  .         .         n/r    0         0    504,640      43
 53   imarx            run 52's build, top from trunk stage, 7367252   sign-off     +0.00     0.00      +0.09  0         0    504,640      43
+54   imarx_partition  clean make run, fedb1d1                         sign-off     +1.74     0.00      +0.02  0         0    395,585      44
+55   imarx            the same make run, ECO setup margin 0.10 ns     sign-off     +0.40     0.00      +0.09  0         0    504,640      44
+56   imarx_partition  run 54's layout, release bars, 28f43c7          release      +1.74     0.00      +0.02  0         0    395,585      44
+57   imarx            run 55's layout, release bars, 28f43c7          release      +0.40     0.00      +0.09  0         0    504,640      44
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts

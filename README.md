@@ -16,37 +16,52 @@ partitions (`imarx_partition`, eight links and four 2048x64 SRAMs each) stand in
 top (`imarx`) that holds the group reader, a 64x64 context table, a 512x64 output buffer and
 the register bank.
 
-![Top level after detailed routing: the picture of record 40, whose layout release 1.0 (record 41) repeats](runs/top_route.png)
+![Top level, final layout: the picture of record 44 (build/imarx/final.png), the layout of release 1.1](runs/top_route.png)
 
-## Release 1.1 (not made yet)
+## Release 1.1
 
-Release 1.1 is to add to release 1.0, with the same RTL, spare cell groups at both levels for
-later changes in metal only, decap cells, a diode on the own net of every gate on a partition
-input, and a trunk stage that repairs the nets it routes again and mends the nets that the
-extraction leaves partly annotated. Its latest build is record 43: a `make -j 2 THREADS=8
-SIGNOFF_JOBS=6 signoff` from a clean checkout of commit 31ea805 in an empty build folder
-stopped at the top's trunk stage (FLW-0055: `spare_g64_tie1_net`, a spare tie net that the
-extraction split in two, was routed again twice with the same shapes). The trunk stage now
-writes such a wire again as one tree from its driver, shape for shape
-(`flow/common/wire_trace.tcl`), and the top was built again on the same build from its trunk
-stage at commit 7367252, the partition's stamps held (`-o`). Both levels then ended SIGNOFF
-PASS: the partition with 29 checks (setup +1.738 ns, hold +0.035 ns, the kit's extra DRC rules
-included), the top with 30 (setup +0.004 ns, hold +0.087 ns, DRC, LVS 12 of 12, `levels`,
-`parasitics` and both goals among them), and all 9 own checks passed. Because the record is not
-one clean build, and because the top's DRC with the kit's extra rules has not run on its GDS,
-no release was made from it and release 1.0 stays the block's release. The run's record is
-`runs/pnr_route.rst` (record 43).
+Release 1.1 is commit 28f43c7 (tag v1.1). It adds to release 1.0, with the same RTL, spare
+cell groups at both levels for later changes in metal only, decap cells, a diode on the own
+net of every gate on a partition input, and a trunk stage that repairs the nets it routes
+again and mends the nets that the extraction leaves partly annotated. Its layout is record 44:
+one `make -j 2 THREADS=8 SIGNOFF_JOBS=6 signoff` from a clean checkout of commit fedb1d1 in an
+empty build folder (175 minutes, make's status 0). Both levels ended SIGNOFF PASS: the
+partition with 29 checks (setup +1.743 ns, hold +0.025 ns, the kit's extra DRC rules
+included), the top with 30 (setup +0.398 ns, hold +0.087 ns, DRC, LVS 12 of 12, `levels`,
+`parasitics` and both goals among them), and all 9 own checks passed. Commit 28f43c7 holds
+that run's `runs/signoff.csv` and `runs/own_checks.csv`, and `make release` in a clean checkout
+of it, on the same build, ended SIGNOFF PASS at both levels under the release bars
+(partition 30 checks, top 31, `record` among them, nothing open; 37 minutes). The top's DRC with the kit's extra rules on record
+44's own top GDS passed (862 rules, `drc_violations` 0, 74 minutes at `-j 8`; two M4.d items
+in its report databases stand inside a partition's outline, which that run leaves to the
+partition's own run, `runs/top_extra_drc_excerpt_44.txt`). The run's record is `runs/pnr_route.rst` (record 44).
 
 | Addition | Partition (each) | Top |
 |---|---|---|
 | spare groups of 12 cells (specification, section 8.6) | 37 groups, 444 cells (1.9% of the other standard cells), 148 tie cells | 72 groups (69 at placement, 3 after the clock tree), 864 cells (2.2%), 288 tie cells |
 | farthest standard cell from a complete group (at most 200 um) | 194.9 um | 191.4 um |
-| decap cells (`sg13g2_decap_8`, `sg13g2_decap_4`) | 6,274 cells, 77,268 um2 | 58,828 cells, 742,743 um2 |
-| input gates with a diode on their own net | 108 of 108 gates on the 112 inputs; 51 diodes placed by the ECO's step, 14 of them beyond the near distance (farthest 172.5 um), none by the trunk stage | . |
-| repairs by the trunk stage after its routes | 0 (688 nets routed again, none over slew, capacitance or fanout, hold not negative) | 0 (423 nets routed again, the same) |
-| nets that the extraction left partly annotated after the trunk stage's routes | 0 | 1 (`spare_g64_tie1_net`), written again from its driver, then 0 |
+| decap cells (`sg13g2_decap_8`, `sg13g2_decap_4`) | 6,279 cells, 77,332 um2 | 58,793 cells, 742,315 um2 |
+| input gates with a diode on their own net | 108 of 108 gates on the 112 inputs; 51 diodes placed by the ECO's step, 20 of them beyond the near distance (farthest 177.4 um), none by the trunk stage | . |
+| repairs by the trunk stage after its routes | 0 (735 nets routed again since the ECO, none over slew, capacitance or fanout, worst hold +0.032 ns) | 0 (422 nets routed again, the same, worst hold +0.073 ns) |
+| nets that the extraction left partly annotated after the trunk stage's routes | 0 | 1 (`spare_g38_tie1_net`): still partly annotated after its wire was written again from the driver (round 1), whole after a route (round 2) |
 
-The partition's utilisation at placement is 52.2% without the spare cells and 53.3% with them (502,315 and 512,989 um2 on 962,434 um2 of rows that can hold cells, `make check-floorplan`, record 42, whose placement record 43 repeats); on the final layout 59.5% and 60.6% (record 43).
+The partition's utilisation at placement is 52.2% without the spare cells and 53.3% with them (502,315 and 512,989 um2 on 962,434 um2 of rows that can hold cells, `make check-floorplan`, record 42, whose placement, and whose whole final partition layout, record 44 repeats byte for byte); on the final layout 59.5% and 60.6% (record 44).
+
+One figure of release 1.0 is not kept: at the fast corner `u_partition1`'s registers reach
+their mean clock arrival 0.105 ns after the top's own registers, 0.005 ns beyond the aim of
+0.1 ns (record 44, `scripts/clock_tree.sh`); see Open below.
+
+Release 1.1 is rebuilt from its tag, in an empty build folder, as record 44 was built:
+
+    git checkout v1.1
+    make -j 2 THREADS=8 SIGNOFF_JOBS=6 signoff
+    git checkout -- runs/signoff.csv runs/own_checks.csv
+    make release
+
+`make signoff` writes the new run's figures over `runs/signoff.csv` and `runs/own_checks.csv`;
+restoring them lets `make release` hold the rebuilt layout to the committed figures. The build
+does not repeat itself exactly (records 42 and 43 parted at the partition's clock tree stage,
+`runs/pnr_route.rst`, record 44), so a rebuild may differ from record 44 in small figures.
 
 ## Release 1.0
 
@@ -74,34 +89,32 @@ committed figures. In record 41, `make signoff` took 131 minutes and `make relea
 ## Targets and results
 
 The targets of the specification are listed against the measured figures below, for release
-1.0. Record 43's figures, of the build with spare and decap cells that passed sign-off but is
-not a release, are in `runs/pnr_route.rst` (record 43) and in the section above; its top's
-setup margin is +0.004 ns against release 1.0's +0.417 ns. Figures come from the whole sign-off runs of record 41, the build of release 1.0 (`runs/signoff.csv` at tag v1.0,
-`runs/partition_signoff_excerpt.txt`, `runs/top_signoff_excerpt.txt`), and the own checks of
-the same run (`runs/own_checks.csv`, `runs/manufacturability_excerpt.txt`), unless a row names
-another run. The release runs (`runs/release_partition_excerpt.txt`,
-`runs/release_top_excerpt.txt`) found every figure within 2% of that record. Runs are listed in
-`runs/README.rst` and recorded in `runs/pnr_route.rst`.
+1.1. Figures come from the whole sign-off runs of record 44, the build of release 1.1
+(`runs/signoff.csv` at tag v1.1, `runs/partition_signoff_excerpt_44.txt`,
+`runs/top_signoff_excerpt_44.txt`), and the own checks of the same run (`runs/own_checks.csv`,
+`runs/own_checks_excerpt_44.txt`), unless a row names another run. Release 1.0's figures
+(record 41) are in `runs/pnr_route.rst` and in the excerpts without a number. Runs are listed
+in `runs/README.rst` and recorded in `runs/pnr_route.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Outline at RTL freeze | `die_area_um2` at most 3,079,000 (partition) and 20,496,000 (top, bounding box) | partition 1,711.20 x 1,799.28 um, 3,078,928 um2; top bounding box 5,512.80 x 3,717.84 um, 20,495,708 um2 (the L itself covers 15,332,426 um2) | sign-off goals, record 41 |
-| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.743 ns, hold +0.019 ns, both modes, every corner (sign-off, extracted) | record 41, `signoff run` |
-| Core clock, top | as above | setup +0.417 ns, hold +0.086 ns (sign-off, partitions by their timing views); flat across both levels setup +0.417 ns, hold +0.245 ns (slow) and +0.071 ns (fast), +0.105 ns across the partitions' boundary at the fast corner | record 41, `signoff run`, `scripts/flat_timing.sh` |
-| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.152 ns (slow), clock pin slew 47.0 ps of 150 (typical); the partitions' register means stand -0.044 to +0.078 ns (slow) and +0.009 to +0.066 ns (fast) from the top's registers, within the aim of 0.1 ns; every SRAM clocked at least 0.163 ns (fast; 0.127 ns derated) before its capture registers | record 41, `signoff run`, `scripts/clock_tree.sh` |
-| Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run --only design,bench` |
-| Reader latency | at most 7 cycles | 6 for all 16,135 data reads of two runs | `tests/latency/run.sh`, record 41 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, record 41 |
+| Outline at RTL freeze | `die_area_um2` at most 3,079,000 (partition) and 20,496,000 (top, bounding box) | partition 1,711.20 x 1,799.28 um, 3,078,928 um2; top bounding box 5,512.80 x 3,717.84 um, 20,495,708 um2 (the L itself covers 15,332,426 um2) | sign-off goals, record 44 |
+| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.743 ns, hold +0.025 ns, both modes, every corner (sign-off, extracted) | record 44, `signoff run` |
+| Core clock, top | as above | setup +0.398 ns, hold +0.087 ns (sign-off, partitions by their timing views); flat across both levels setup +0.398 ns, hold +0.279 ns (slow) and +0.073 ns (fast), +0.130 ns across the partitions' boundary at the fast corner | record 44, `signoff run`, `scripts/flat_timing.sh` |
+| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.122 ns, clock pin slew 47.5 ps of 150 (typical); the partitions' register means stand -0.065 to +0.046 ns (slow) and +0.058 to +0.105 ns (fast) from the top's registers: **`u_partition1` at the fast corner misses the aim of 0.1 ns by 0.005 ns**, the rest within it; every SRAM clocked at least 0.165 ns (fast; 0.129 ns derated) before its capture registers | record 44, `signoff run`, `scripts/clock_tree.sh` |
+| Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run`, record 44 |
+| Reader latency | at most 7 cycles | 6 for all 10,010 data reads | `tests/latency/run.sh`, record 44 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, record 44 |
 | Partition cells | about 16,000 | 17,124 at the first synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
 | Top's own cells | about 12,000 | 30,483 at the first synthesis (5,052 flops) | `make synth-top` |
-| Partition utilisation | 52% at RTL freeze | 52.2% at placement (502,279 um2 on 962,434 um2 of rows that can hold cells, record 38); 59.5% (576,645 um2 of cells on 962,434 um2 of rows) on the final layout (tree, hold repair and diodes included) | `make check-floorplan`; `scripts/floorplan_measures.tcl`, record 41 |
-| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `scripts/floorplan_measures.tcl`, record 41 |
-| Routing | no overflow, no violation | partition: overflow 0, router violations 0 after its trunk stage; top: overflow 0, detailed route 0 violations after five iterations, 0 after the trunk stage; sign-off routing and antenna checks pass at both levels | record 41 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.092% (VSS) and 0.076% (VDD) at 48.5 mW; top 0.154% (VSS) and 0.117% (VDD) at 240.2 mW, the partitions' power included | `signoff run`, record 41 |
-| Manufacturability report | three zeros | 0.00 um of clock trunk wire off Metal4 and Metal5, 0 padding violations and 0 shapes on reserved Metal5 tracks at both levels | `scripts/manufacturability.tcl`, record 41 |
-| Top DRC with the kit's extra rules | no marker | 0 markers of 862 rules on record 40's top GDS, whose geometry equals record 41's (178 minutes at `-j 6`, `runs/top_extra_drc_excerpt.txt`) | `signoff/imarx_extra_drc.toml`, record 41 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks (the kit's extra DRC rules included); top: SIGNOFF PASS, 30 checks, DRC with the kit's main rules, LVS (12 of 12), `levels` and both goals among them | `signoff run --record`, record 41 |
-| Release | `signoff run --release` SIGNOFF PASS at both levels, nothing open | partition: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks, `record` among them; mutants by the design bench alone 28 of 30 and 20 of 20 (partition), 28 of 30 and 19 of 20 (top) | `make release` at 3a393ca on record 41's build |
+| Partition utilisation | 52% at RTL freeze | 52.2% at placement without the spare cells, 53.3% with them (502,315 and 512,989 um2 on 962,434 um2 of rows that can hold cells, record 42, whose placement record 44 repeats); 60.6% on the final layout, 59.5% without the spare cells (tree, hold repair and diodes included) | `make check-floorplan`; `scripts/floorplan_measures.tcl`, record 44 |
+| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `scripts/floorplan_measures.tcl`, record 44 |
+| Routing | no overflow, no violation | partition: overflow 0, router violations 0 after its trunk stage; top: overflow 0, detailed route 0 violations after six iterations, 0 after the ECO and the trunk stage; sign-off routing and antenna checks pass at both levels | record 44 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.091% (VSS) and 0.091% (VDD) at 48.5 mW; top 0.139% (VDD) and 0.109% (VSS) at 240.7 mW, the partitions' power included | `signoff run`, record 44 |
+| Manufacturability report | three zeros | 0.00 um of clock trunk wire off Metal4 and Metal5, 0 padding violations and 0 shapes on reserved Metal5 tracks at both levels | `scripts/manufacturability.tcl`, record 44 |
+| Top DRC with the kit's extra rules | no marker | PASS, 862 rules, `drc_violations` 0, on record 44's own top GDS (74 minutes at `-j 8`); its report databases hold two M4.d items inside `u_partition3`'s outline, which the run takes as a black box, not counted by sign-off (`runs/top_extra_drc_excerpt_44.txt`) | `signoff/imarx_extra_drc.toml`, record 44 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks (the kit's extra DRC rules included); top: SIGNOFF PASS, 30 checks, DRC with the kit's main rules, LVS (12 of 12), `levels` and both goals among them | `signoff run --record`, record 44 |
+| Release | `signoff run --release` SIGNOFF PASS at both levels, nothing open | partition: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks, `record` among them; mutants by the design bench alone 28 of 30 and 20 of 20 (partition), 28 of 30 and 19 of 20 (top) (`runs/release_partition_excerpt_44.txt`, `runs/release_top_excerpt_44.txt`) | `make release` at 28f43c7 on record 44's build |
 
 ## Status
 
@@ -140,12 +153,19 @@ Closed in this state of the repository:
   above (record 42, commit 1de13e2): the partition SIGNOFF PASS and its release bars SIGNOFF
   PASS, the top SIGNOFF FAIL on one net; in record 43 the same run stopped at the top's trunk
   stage on a net of that kind, and with the wire written again from its driver the top built
-  again from that stage ended SIGNOFF PASS, all 9 own checks passing (`runs/signoff.csv` and
-  `runs/own_checks.csv` hold record 43's figures);
+  again from that stage ended SIGNOFF PASS, all 9 own checks passing;
+- one `make -j 2 signoff` from a clean checkout with an empty build folder with all of the
+  above and the top's ECO setup margin (record 44, commit fedb1d1, 175 minutes): both levels
+  SIGNOFF PASS, both outline goals met, all 9 own checks passing (`runs/signoff.csv` and
+  `runs/own_checks.csv` hold record 44's figures);
+- release 1.1: `make release` at commit 28f43c7 on record 44's build, both levels SIGNOFF PASS
+  under the release bars, nothing pending; tag v1.1;
 - the trunk stage's check of nets that the extraction leaves partly annotated, with its rounds
   (tree written again, route, both) and its stops, seen to catch record 42's and record 43's
-  nets and to stop on a bad input (`runs/trunk_repair.rst`, section 8);
-- the top's DRC with the kit's extra rules: 862 rules, 0 markers on the release's geometry;
+  nets and to stop on a bad input (`runs/trunk_repair.rst`, section 8); in record 44 the route
+  round mended `spare_g38_tie1_net` after the rewrite had not;
+- the top's DRC with the kit's extra rules on release 1.1's own top GDS: PASS, 862 rules,
+  `drc_violations` 0 (record 44);
 - the flow defects listed by the last review, each fixed at its cause (record 38); the top's
   clock trunk wire off Metal4 and Metal5 is zero, since the sinks south of the output buffer's
   SRAM have a tree of their own and the trunk stage detours any trunk net that still crosses a
@@ -155,34 +175,44 @@ Closed in this state of the repository:
   session of their own (record 38);
 - own checks: manufacturability report, flat timing, clock tree measures, floorplan measures,
   scan shift simulation, four-state check and reader latency check, each seen to fail on a bad
-  input; results of record 43 in `runs/own_checks.csv` (9 of 9 passed; record 42: 7 of 9);
+  input; results of record 44 in `runs/own_checks.csv` (9 of 9 passed);
 - CI: lock, design, bench, mutants and coverage at both levels, four-state check, partition
   elaboration by `ENGINES`, the partition through placement with the floorplan and scan check,
   early constraint checks.
 
 Open:
-- release 1.1 is not made: it needs one `make -j 2 signoff` from a clean checkout of the
-  current flow with an empty build folder (record 43 is the top built again from its trunk
-  stage on a build that stopped there), `make release` at both levels and the tag v1.1; until
-  then release 1.0 stays the block's release;
-- the top's DRC with the kit's extra rules has not run on a release 1.1 top GDS (record 43's
-  included); it ran on release 1.0's geometry (0 markers in 862 rules) and takes three to four
-  and a half hours;
-- record 43's top meets setup by +0.004 ns only (release 1.0: +0.417 ns); its worst path, in
-  `u_group_fsm`, ends in a string of `sg13g2_buf_1` placement buffers, and why it lost 0.4 ns
-  against record 42 was not read (`runs/pnr_route.rst`, record 43);
-- the build does not repeat itself: two builds of the same flow files differ from the clock
-  tree stage on (record 43 against record 42), for a cause not traced;
+- release 1.1 misses one figure of release 1.0: at the fast corner `u_partition1`'s registers
+  reach their mean clock arrival 0.105 ns after the top's own registers, against the aim of
+  0.1 ns (the other partitions +0.058 to +0.083 ns; all four within 0.065 ns at the slow
+  corner). The top balances the partitions' clock pins at the slow corner alone, and its own
+  tree is relatively faster at the fast corner. A fix (a balance target between the corners, or
+  `u_partition1`'s branch 0.005 to 0.02 ns earlier) needs the top built again from its clock
+  tree stage and was not made (`runs/pnr_route.rst`, record 44);
+- the top's DRC with the kit's extra rules passed on record 44's GDS, but its report databases
+  hold two M4.d items (Metal4 pieces of 0.135 and 0.114 um2 at x 3,763.58 um, y 1,777.3 and
+  1,791.6 um) inside `u_partition3`'s outline, which that run leaves to the partition's own
+  run; the partition's own run with the extra rules found no item on the same partition GDS.
+  They are the partition's Metal4 patches on the via stacks of the pins `cfg_rdata[1]` and
+  `rd_addr[12]`, about 0.146 and 0.147 um2 with their via landings by the shapes'
+  coordinates; that the top run left the landings out is a reading, not confirmed
+  (`runs/top_extra_drc_excerpt_44.txt`);
+- the build does not repeat itself exactly: records 42 and 43 part at the partition's clock
+  tree stage, where `optimize_mirroring` oriented two registers differently with every cell at
+  the same place; three runs of the command on one database in separate processes agreed, so
+  what makes it choose differently was not found, and the flow still runs it (record 44 repeats
+  record 42's partition byte for byte);
+- record 43's top met setup by +0.004 ns; the top's ECO now keeps 0.10 ns at 1.2 times RC,
+  and record 44 met it by +0.398 ns, but that ECO margin has been seen on one build only;
 - the extraction splits some routed nets in two although LVS finds them whole (a load pin
   taken as the junction); the trunk stage mends the ones seen by writing the wire again from
   its driver or by a route, and stops where neither serves (FLW-0055) or where the wire holds
   what the rewrite does not handle (FLW-0056: a non-default rule, a block via, a segment
   without the default width and extension, a net driven by a port); the defect inside the
-  extraction was not traced, and the route round and the third round have not been seen in
-  a run of the stage;
+  extraction was not traced, and the third round has not been seen in a run of the stage;
 - the partition's input step places diodes only and does not look for layer jumps; where the
   rows beside the east edge's pins are full, the legaliser takes a diode beyond the near
-  distance, 14 of 108 gates in record 43 (farthest 172.5 um against 87.4 um for a hold buffer; 20 in record 42).
+  distance, 20 of 108 gates in record 44, as in record 42 (farthest 177.4 um against 87.4 um
+  for a hold buffer; 14 in record 43).
   Each such diode stands on the gate's own net, so the kit's deck and the strict deck read it
   as protection: the strict deck (`runs/top_strict_antenna_excerpt.txt`, outside sign-off) found no gate over the ratio of 200 on record 43's partition GDS (31 rule categories, no item, 7 minutes), and two gates of one top cell at 200.96 on its top GDS, within the 220 that the kit notes let stand;
 - the trunk stage repairs hold only where it is negative, not to the ECO's margin: a hold
@@ -237,10 +267,10 @@ Python 3 with pytest, and rumur from Debian's packages for `make model`.
 | `make bench` | the bench on the RTL through `signoff` |
 | `make place-partition`, `make place-top` | synthesis, floorplan, grid, scan and placement of one level |
 | `make views-partition`, `make views-top RUN="record N"` | a level through clock tree, routing, ECO and extraction to its GDS and hand-off views (LEF; Liberty, SPEF and clock insertion delay per corner; netlist; stand-alone SDC per mode), and for the top the integration sheet's tables, named after the run `RUN` |
-| `make -j 2 signoff` | every level from its sources, then `signoff run --record` on each level whose inputs changed (figures in `runs/signoff.csv`) and the own checks (results in `runs/own_checks.csv`); the partition's sign-off run goes beside the top's build under `-j 2`; 131 minutes in record 41 and 172 in record 42 (`THREADS=8 SIGNOFF_JOBS=6`), outside CI |
+| `make -j 2 signoff` | every level from its sources, then `signoff run --record` on each level whose inputs changed (figures in `runs/signoff.csv`) and the own checks (results in `runs/own_checks.csv`); the partition's sign-off run goes beside the top's build under `-j 2`; 131 minutes in record 41, 172 in record 42 and 175 in record 44 (`THREADS=8 SIGNOFF_JOBS=6`), outside CI |
 | `make release` | after `make signoff` and a commit of its record: `signoff run --release` at both levels side by side, which compares every figure with `runs/signoff.csv` and allows nothing open; reports in `build/signoff/release/` (35 minutes in record 41) |
 | `make model` | the Murphi models of the group-reader protocol (outside CI) |
-| `signoff run signoff/imarx_extra_drc.toml --only drc -j 6 --out build/signoff/imarx_extra_drc` | the top's DRC with the kit's extra rules, after `make views-top` (3 to 4.5 hours) |
+| `signoff run signoff/imarx_extra_drc.toml --only drc -j 8 --out build/signoff/imarx_extra_drc` | the top's DRC with the kit's extra rules, after `make views-top` (74 minutes at `-j 8` in record 44; 3 to 4.5 hours at `-j 6` before) |
 | `python3 scripts/timing_excerpt.py N` | the worst setup and hold paths of record N, of both levels and of flat timing, after the sign-off runs (`runs/timing_paths_excerpt.txt`) |
 
 Every stage keeps its database in `build/<design>/` and is redone only when the content of its
