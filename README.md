@@ -214,7 +214,12 @@ Open:
   distance, 20 of 108 gates in record 44, as in record 42 (farthest 177.4 um against 87.4 um
   for a hold buffer; 14 in record 43).
   Each such diode stands on the gate's own net, so the kit's deck and the strict deck read it
-  as protection: the strict deck (`runs/top_strict_antenna_excerpt.txt`, outside sign-off) found no gate over the ratio of 200 on record 43's partition GDS (31 rule categories, no item, 7 minutes), and two gates of one top cell at 200.96 on its top GDS, within the 220 that the kit notes let stand;
+  as protection: the strict deck (recipe in `runs/top_strict_antenna_excerpt.txt`, outside
+  sign-off) found no gate over the ratio of 200 on record 44's partition GDS (31 rule
+  categories, no item, 8 minutes), and on its top GDS two gates of one top cell,
+  `place10912` (`sg13g2_buf_1`, input net `_04523_`), at 200.06, mostly Metal4, without a
+  diode (8 items on Ant.b_Metal4 to Ant.b_TopMetal2, 25 minutes), within the 220 that the
+  kit notes let stand (record 43: one other cell at 200.96);
 - the trunk stage repairs hold only where it is negative, not to the ECO's margin: a hold
   repair that added nothing legalised every cell and left the router short of four pins
   (`runs/trunk_repair.rst`); its stop after three rounds without success (FLW-0047) has not
