@@ -499,15 +499,21 @@ proc report_partition_offsets {label} {
     return $offsets
 }
 
-# The delay of one buffer of the branch cell at the slow corner starts from
-# an estimate and is then taken from each round's change.  A branch is
-# padded by the number of buffers nearest its shortfall, so a branch stays
-# within half a buffer of the mean; the register tree's root is delayed only
-# when a partition is later than branch_tolerance.
+# The delay of one buffer of the branch cell at each corner starts from an
+# estimate and is then taken from each round's change.  A branch is padded
+# by the number of buffers, from none up to its shortfall at the slow corner
+# rounded up, that leaves the smaller of its two offsets, the worse of the
+# slow and fast corners: a buffer adds about half as much at the fast corner
+# as at the slow one, and padding by the slow corner alone put u_partition1
+# from -0.060 ns (slow) and +0.082 ns (fast) to +0.034 ns and +0.123 ns, and
+# sign-off then read its registers 0.105 ns after the top's at the fast
+# corner (record 44).  The register tree's root is delayed only when a
+# partition is later than branch_tolerance at the slow corner.
 proc balance_partition_branches {port {rounds 8}} {
     global branch_tolerance
     set root [split_register_root $port]
     set stage 0.09
+    set stage_fast 0.045
     set previous {}
     set added {}
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -515,13 +521,18 @@ proc balance_partition_branches {port {rounds 8}} {
         set offsets [report_partition_offsets "balance round $round"]
         if {$previous ne {}} {
             set steps {}
+            set steps_fast {}
             dict for {name count} $added {
                 set change [expr {abs([dict get $offsets $name slow] - [dict get $previous $name slow])}]
                 lappend steps [expr {$change / $count}]
+                set change [expr {abs([dict get $offsets $name fast] - [dict get $previous $name fast])}]
+                lappend steps_fast [expr {$change / $count}]
             }
             if {[llength $steps] > 0} {
                 set stage [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
-                puts [format "  one buffer: %.3f ns at the slow corner" $stage]
+                set stage_fast [expr {max(0.005, [tcl::mathop::+ {*}$steps_fast] / [llength $steps_fast])}]
+                puts [format "  one buffer: %.3f ns at the slow corner, %.3f ns at the fast corner" \
+                    $stage $stage_fast]
             }
         }
         set previous $offsets
@@ -545,7 +556,18 @@ proc balance_partition_branches {port {rounds 8}} {
             continue
         }
         dict for {name corners} $offsets {
-            set count [expr {int(round(-[dict get $corners slow] / $stage))}]
+            set slow [dict get $corners slow]
+            set fast [dict get $corners fast]
+            set most [expr {int(ceil(-$slow / $stage))}]
+            set count 0
+            set best [expr {max(abs($slow), abs($fast))}]
+            for {set k 1} {$k <= $most} {incr k} {
+                set worse [expr {max(abs($slow + $k * $stage), abs($fast + $k * $stage_fast))}]
+                if {$worse < $best} {
+                    set best $worse
+                    set count $k
+                }
+            }
             if {$count <= 0} {
                 continue
             }

@@ -185,9 +185,12 @@ Open:
   reach their mean clock arrival 0.105 ns after the top's own registers, against the aim of
   0.1 ns (the other partitions +0.058 to +0.083 ns; all four within 0.065 ns at the slow
   corner). The top balances the partitions' clock pins at the slow corner alone, and its own
-  tree is relatively faster at the fast corner. A fix (a balance target between the corners, or
-  `u_partition1`'s branch 0.005 to 0.02 ns earlier) needs the top built again from its clock
-  tree stage and was not made (`runs/pnr_route.rst`, record 44);
+  tree is relatively faster at the fast corner; in record 44 the padding by the slow corner
+  alone gave `u_partition1` one buffer more. The flow after release 1.1 weighs both corners in
+  that padding (`flow/imarx/cts.tcl`); the top's clock tree stage alone, run with it on record
+  44's placement, leaves that buffer out and estimates `u_partition1` at +0.096 ns (fast)
+  instead of +0.139 ns before routing, but no build has taken it through routing and sign-off
+  (`runs/pnr_route.rst`, record 44);
 - the top's DRC with the kit's extra rules passed on record 44's GDS, but its report databases
   hold two M4.d items (Metal4 pieces of 0.135 and 0.114 um2 at x 3,763.58 um, y 1,777.3 and
   1,791.6 um) inside `u_partition3`'s outline, which that run leaves to the partition's own
