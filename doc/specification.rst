@@ -797,7 +797,10 @@ the ``core_clk`` port's buffer: ``sg13g2_buf_16`` at most 450 um apart along the
 the rows between P0 and the SRAMs, and for ``u_partition3`` the strip and the P2/P3 channel
 (section 8.3). The branches are padded, and the root of the top's register tree delayed, until
 each partition's registers, at their mean arrival from the pin measured on the routed
-partition, meet the mean of the top's registers at the slow corner. That mean is measured with
+partition, meet the mean of the top's registers at the slow corner; each branch takes the
+number of buffers that leaves the smaller offset at the worse of the slow and fast corners,
+since a buffer adds about half as much at the fast corner (release 1.1 was built with the
+slow corner alone). That mean is measured with
 no driving cell on the partition's clock pin, since the top counts its branch buffer's delay
 into the pin itself, and with the capacitance that sign-off reads at each corner. The branches
 are built of buffers with short wires like the rest of the tree, so the balance holds at the
