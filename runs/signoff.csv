@@ -1,18 +1,18 @@
 name,figure,value
 imarx,bench_cycles_per_cell,14
-imarx,cell_area_um2,707001
+imarx,cell_area_um2,706825
 imarx,core_area_um2,2.04841e+07
 imarx,die_area_um2,2.04957e+07
 imarx,excepted_endpoints,362
 imarx,exceptions,28
-imarx,hold_slack_ns,0.087455
+imarx,hold_slack_ns,0.088827
 imarx,max_delays_ns,31.625
 imarx,period_ns,11.625
-imarx,power_mw,240.704
-imarx,setup_slack_ns,0.398006
+imarx,power_mw,240.697
+imarx,setup_slack_ns,0.175971
 imarx,synth_cells,30477
 imarx,timed_endpoints,21611
-imarx,wire_length_um,3.13715e+06
+imarx,wire_length_um,3.13283e+06
 imarx_partition,bench_cycles_per_cell,14
 imarx_partition,cell_area_um2,587826
 imarx_partition,core_area_um2,3.00638e+06
