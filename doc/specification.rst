@@ -1497,6 +1497,9 @@ moves it.
 
 The first round routes every trunk net; a later round, up to three, routes on Metal4 and up
 again the trunk nets that the mend took off the two layers or that stand in its report. The
+first round may use TopMetal1 at the top, as the level's global route does; a later round
+routes on Metal4 and Metal5 alone, since in record 45 the router, given TopMetal1, drew the same
+13.44 um jog of ``register_root_0_net`` on it in each of three rounds without a violation. The
 stage ends at the first round whose mend leaves neither a violation nor trunk wire off the two
 layers. Antenna repair follows, with the trunk nets that gained no diode held. At the top, the
 ECO first moves each load that an SRAM separates from its driver to the nearest net of the same

@@ -209,8 +209,18 @@ if {[info exists ::env(TRUNK_PASS)]} {
             }
         }
         stacks {
+            # Later rounds route only the trunk nets that the round before
+            # left off the two layers or in a violation, and route them on
+            # Metal4 and Metal5 alone: with TopMetal1 open, record 45's
+            # register_root_0_net took a 13.44 um jog on TopMetal1 in each of
+            # the three rounds, without a violation, at the top's east edge.
+            # The first round keeps the level's top layer.
+            set top_layer $trunk_top_layer
+            if {$::env(TRUNK_LEFT_ONLY)} {
+                set top_layer Metal5
+            }
             set held [trunk_hold [other_routed_nets $trunk_ports]]
-            trunk_route_stacks $trunk_ports $trunk_top_layer $drc_file $::env(TRUNK_LEFT_ONLY)
+            trunk_route_stacks $trunk_ports $top_layer $drc_file $::env(TRUNK_LEFT_ONLY)
             trunk_release $held
             set violations [report_route_result $drc_file]
         }
