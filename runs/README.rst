@@ -37,8 +37,8 @@ build folder that stopped at the top's trunk stage (FLW-0055, run 52 from the fl
 extraction), and run 53 from the top built again on that build from its trunk stage after the
 fix, so that runs 51 and 53 are sign-off's own but not one clean build. Runs 54 and 55 come
 from one ``make -j 2 signoff`` in a clean checkout of fedb1d1 with an empty build folder, and
-runs 56 and 57 from ``make release`` on that build at 28f43c7 (release 1.1). The overflow is the total of a global route, and DRC the router's own count. Area is the standard-cell area of the netlist before scan, from ``synth_stat.txt``.
-The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and those of runs 11 to 57 in
+runs 56 and 57 from ``make release`` on that build at 28f43c7 (release 1.1). Runs 58 and 59 come from one ``make -j 2 signoff`` in a clean checkout of c615c80 with an empty build folder, and run 60 from the top's trunk stage run again on a copy of that build with the change of c67ffe2, with sign-off's run on the result. The overflow is the total of a global route, and DRC the router's own count. Area is the standard-cell area of the netlist before scan, from ``synth_stat.txt``.
+The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and those of runs 11 to 60 in
 ``pnr_route.rst``, under the section given, but for run 45, whose record is ``decap_fill.rst``.
 
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
@@ -101,6 +101,9 @@ Run  Level            Netlist and floorplan                           Stage     
 55   imarx            the same make run, ECO setup margin 0.10 ns     sign-off     +0.40     0.00      +0.09  0         0    504,640      44
 56   imarx_partition  run 54's layout, release bars, 28f43c7          release      +1.74     0.00      +0.02  0         0    395,585      44
 57   imarx            run 55's layout, release bars, 28f43c7          release      +0.40     0.00      +0.09  0         0    504,640      44
+58   imarx_partition  clean make run, c615c80                         sign-off     +1.74     0.00      +0.02  0         0    395,585      45
+59   imarx            the same make run, padding by both corners      sign-off     +0.18     0.00      +0.09  0         0    504,640      45
+60   imarx            run 59's top, trunk stage again, c67ffe2        trunk stage  .         .         n/r    0         0    504,640      45
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts

@@ -156,10 +156,21 @@ Closed in this state of the repository:
   again from that stage ended SIGNOFF PASS, all 9 own checks passing;
 - one `make -j 2 signoff` from a clean checkout with an empty build folder with all of the
   above and the top's ECO setup margin (record 44, commit fedb1d1, 175 minutes): both levels
-  SIGNOFF PASS, both outline goals met, all 9 own checks passing (`runs/signoff.csv` and
-  `runs/own_checks.csv` hold record 44's figures);
+  SIGNOFF PASS, both outline goals met, all 9 own checks passing (tag v1.1 holds record 44's
+  `runs/signoff.csv` and `runs/own_checks.csv`);
 - release 1.1: `make release` at commit 28f43c7 on record 44's build, both levels SIGNOFF PASS
   under the release bars, nothing pending; tag v1.1;
+- one `make -j 2 signoff` from a clean checkout with an empty build folder with the
+  partition branches padded by both corners (record 45, commit c615c80, 170 minutes): both
+  levels SIGNOFF PASS (top setup +0.176 ns, hold +0.089 ns), all four partitions' register
+  means within 0.1 ns of the top's at both corners (-0.070 to +0.042 ns slow, +0.042 to
+  +0.100 ns fast), the top's DRC with the kit's extra rules PASS with no item in its report
+  databases; 8 of 9 own checks passed, the top's manufacturability report failing on 13.44 um
+  of `register_root_0_net` on TopMetal1 (`runs/signoff.csv` and `runs/own_checks.csv` hold
+  record 45's figures; no release was made on it);
+- the trunk stage's later rounds route on Metal4 and Metal5 alone (commit c67ffe2): run again
+  so on a copy of record 45's build, the top's trunk stage left no trunk wire off the two
+  layers and the manufacturability report passed (run 60, `runs/pnr_route.rst`, record 45);
 - the trunk stage's check of nets that the extraction leaves partly annotated, with its rounds
   (tree written again, route, both) and its stops, seen to catch record 42's and record 43's
   nets and to stop on a bad input (`runs/trunk_repair.rst`, section 8); in record 44 the route
@@ -183,14 +194,16 @@ Closed in this state of the repository:
 Open:
 - release 1.1 misses one figure of release 1.0: at the fast corner `u_partition1`'s registers
   reach their mean clock arrival 0.105 ns after the top's own registers, against the aim of
-  0.1 ns (the other partitions +0.058 to +0.083 ns; all four within 0.065 ns at the slow
-  corner). The top balances the partitions' clock pins at the slow corner alone, and its own
-  tree is relatively faster at the fast corner; in record 44 the padding by the slow corner
-  alone gave `u_partition1` one buffer more. The flow after release 1.1 weighs both corners in
-  that padding (`flow/imarx/cts.tcl`); the top's clock tree stage alone, run with it on record
-  44's placement, leaves that buffer out and estimates `u_partition1` at +0.096 ns (fast)
-  instead of +0.139 ns before routing, but no build has taken it through routing and sign-off
-  (`runs/pnr_route.rst`, record 44);
+  0.1 ns (record 44). Record 45, a clean build with the branches padded by both corners, meets
+  the aim for all four partitions, `u_partition2` by 0.06 ps at the fast corner (+0.09994 ns),
+  but it failed the manufacturability report on a trunk net that the trunk stage now keeps on
+  Metal4 and Metal5 (c67ffe2), so no release was made on it, and no clean build holds both
+  changes yet. Whole padding buffers leave a partition about 0.05 ns from the top at best (a
+  buffer moves it 0.098 ns slow and 0.045 ns fast, and the fast offset stands 0.06 to 0.11 ns
+  above the slow one), and the offsets move by up to 0.07 ns after the tree stage and by up to
+  0.05 ns after the ECO's first extraction, so the margin to 0.1 ns rests on chance. A trim
+  finer than a buffer, measured on per-corner parasitics once the clock wires are final, is
+  not built (`runs/pnr_route.rst`, record 45);
 - the top's DRC with the kit's extra rules passed on record 44's GDS, but its report databases
   hold two M4.d items (Metal4 pieces of 0.135 and 0.114 um2 at x 3,763.58 um, y 1,777.3 and
   1,791.6 um) inside `u_partition3`'s outline, which that run leaves to the partition's own
@@ -198,7 +211,8 @@ Open:
   They are the partition's Metal4 patches on the via stacks of the pins `cfg_rdata[1]` and
   `rd_addr[12]`, about 0.146 and 0.147 um2 with their via landings by the shapes'
   coordinates; that the top run left the landings out is a reading, not confirmed
-  (`runs/top_extra_drc_excerpt_44.txt`);
+  (`runs/top_extra_drc_excerpt_44.txt`). The same run on record 45's GDS, from the same
+  partition DEF, held no item (`runs/top_extra_drc_excerpt_45.txt`); why was not traced;
 - the build does not repeat itself exactly: records 42 and 43 part at the partition's clock
   tree stage, where `optimize_mirroring` oriented two registers differently with every cell at
   the same place; three runs of the command on one database in separate processes agreed, so
@@ -275,7 +289,7 @@ Python 3 with pytest, and rumur from Debian's packages for `make model`.
 | `make bench` | the bench on the RTL through `signoff` |
 | `make place-partition`, `make place-top` | synthesis, floorplan, grid, scan and placement of one level |
 | `make views-partition`, `make views-top RUN="record N"` | a level through clock tree, routing, ECO and extraction to its GDS and hand-off views (LEF; Liberty, SPEF and clock insertion delay per corner; netlist; stand-alone SDC per mode), and for the top the integration sheet's tables, named after the run `RUN` |
-| `make -j 2 signoff` | every level from its sources, then `signoff run --record` on each level whose inputs changed (figures in `runs/signoff.csv`) and the own checks (results in `runs/own_checks.csv`); the partition's sign-off run goes beside the top's build under `-j 2`; 131 minutes in record 41, 172 in record 42 and 175 in record 44 (`THREADS=8 SIGNOFF_JOBS=6`), outside CI |
+| `make -j 2 signoff` | every level from its sources, then `signoff run --record` on each level whose inputs changed (figures in `runs/signoff.csv`) and the own checks (results in `runs/own_checks.csv`); the partition's sign-off run goes beside the top's build under `-j 2`; 131 minutes in record 41, 172 in record 42, 175 in record 44 and 170 in record 45 (`THREADS=8 SIGNOFF_JOBS=6`), outside CI |
 | `make release` | after `make signoff` and a commit of its record: `signoff run --release` at both levels side by side, which compares every figure with `runs/signoff.csv` and allows nothing open; reports in `build/signoff/release/` (35 minutes in record 41) |
 | `make model` | the Murphi models of the group-reader protocol (outside CI) |
 | `signoff run signoff/imarx_extra_drc.toml --only drc -j 8 --out build/signoff/imarx_extra_drc` | the top's DRC with the kit's extra rules, after `make views-top` (74 minutes at `-j 8` in record 44; 3 to 4.5 hours at `-j 6` before) |
