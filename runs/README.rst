@@ -103,7 +103,7 @@ Run  Level            Netlist and floorplan                           Stage     
 57   imarx            run 55's layout, release bars, 28f43c7          release      +0.40     0.00      +0.09  0         0    504,640      44
 58   imarx_partition  clean make run, c615c80                         sign-off     +1.74     0.00      +0.02  0         0    395,585      45
 59   imarx            the same make run, padding by both corners      sign-off     +0.18     0.00      +0.09  0         0    504,640      45
-60   imarx            run 59's top, trunk stage again, c67ffe2        trunk stage  .         .         n/r    0         0    504,640      45
+60   imarx            run 59's top, trunk stage again, c67ffe2        sign-off     +0.18     0.00      +0.09  0         0    504,640      45
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts

@@ -170,7 +170,8 @@ Closed in this state of the repository:
   record 45's figures; no release was made on it);
 - the trunk stage's later rounds route on Metal4 and Metal5 alone (commit c67ffe2): run again
   so on a copy of record 45's build, the top's trunk stage left no trunk wire off the two
-  layers and the manufacturability report passed (run 60, `runs/pnr_route.rst`, record 45);
+  layers, the manufacturability report passed and sign-off's run on the result ended SIGNOFF
+  PASS with 31 checks, `record` among them (run 60, `runs/pnr_route.rst`, record 45);
 - the trunk stage's check of nets that the extraction leaves partly annotated, with its rounds
   (tree written again, route, both) and its stops, seen to catch record 42's and record 43's
   nets and to stop on a bad input (`runs/trunk_repair.rst`, section 8); in record 44 the route
@@ -202,8 +203,9 @@ Open:
   buffer moves it 0.098 ns slow and 0.045 ns fast, and the fast offset stands 0.06 to 0.11 ns
   above the slow one), and the offsets move by up to 0.07 ns after the tree stage and by up to
   0.05 ns after the ECO's first extraction, so the margin to 0.1 ns rests on chance. A trim
-  finer than a buffer, measured on per-corner parasitics once the clock wires are final, is
-  not built (`runs/pnr_route.rst`, record 45);
+  measured on per-corner parasitics once the clock wires are final is not built; with the
+  trunk stage's change on a copy of record 45's build (run 60) the means stand -0.080 to
+  +0.032 ns (slow) and +0.035 to +0.093 ns (fast) (`runs/pnr_route.rst`, record 45);
 - the top's DRC with the kit's extra rules passed on record 44's GDS, but its report databases
   hold two M4.d items (Metal4 pieces of 0.135 and 0.114 um2 at x 3,763.58 um, y 1,777.3 and
   1,791.6 um) inside `u_partition3`'s outline, which that run leaves to the partition's own
@@ -236,7 +238,12 @@ Open:
   categories, no item, 8 minutes), and on its top GDS two gates of one top cell,
   `place10912` (`sg13g2_buf_1`, input net `_04523_`), at 200.06, mostly Metal4, without a
   diode (8 items on Ant.b_Metal4 to Ant.b_TopMetal2, 25 minutes), within the 220 that the
-  kit notes let stand (record 43: one other cell at 200.96);
+  kit notes let stand (record 43: one other cell at 200.96). On record 45's top GDS the same
+  deck found two gates at 286.71, above that allowance, without a diode at the Metal4 step: the
+  hold buffer `hold5685` inside `u_partition3`, on its input `cfg_addr[3]`, whose top net
+  (`net14529`, 2.86 mm, a boundary diode 56 um from the pin) differs from record 44's. Sign-off's
+  antenna check passed; why neither the partition's input diode nor the top's boundary diode
+  counts at that step was not traced (`runs/pnr_route.rst`, record 45);
 - the trunk stage repairs hold only where it is negative, not to the ECO's margin: a hold
   repair that added nothing legalised every cell and left the router short of four pins
   (`runs/trunk_repair.rst`); its stop after three rounds without success (FLW-0047) has not
