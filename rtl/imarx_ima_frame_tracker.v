@@ -72,6 +72,7 @@ module imarx_ima_frame_tracker (
     reg [7:0]  position;
     reg [7:0]  frame_number;
     reg [7:0]  icp_position;
+    reg [1:0]  wrap_length;
     reg        icp_missed;
     reg        stuff_pending;
 
@@ -129,6 +130,8 @@ module imarx_ima_frame_tracker (
     wire       icp_good;
     wire [7:0] cell_fsn;
     wire [7:0] cell_position;
+    wire       reduced;
+    wire [1:0] wrap_code;
     wire       frame_wrap;
     wire [1:0] state_next;
     wire       stuff_next;
@@ -146,13 +149,20 @@ module imarx_ima_frame_tracker (
     assign cell_fsn      = hunting ? received_fsn : frame_number;
     assign cell_position = hunting ? received_offset : position;
 
+    // A reduced M leaves k counting to its old wrap until the next expected
+    // ICP position, where the link hunts again. The old offset may lie at or
+    // above the new M, where no expected position would ever come.
+    assign reduced   = ~hunting & (frame_length < wrap_length);
+    assign wrap_code = reduced ? wrap_length : frame_length;
+
     assign frame_wrap = (cell_position[4:0] == 5'd31)
-                      & (cell_position[5] | (frame_length < 2'd1))
-                      & (cell_position[6] | (frame_length < 2'd2))
-                      & (cell_position[7] | (frame_length < 2'd3));
+                      & (cell_position[5] | (wrap_code < 2'd1))
+                      & (cell_position[6] | (wrap_code < 2'd2))
+                      & (cell_position[7] | (wrap_code < 2'd3));
 
     assign state_next = hunting                 ? (valid_icp ? PRESYNC : HUNT)
                       : !at_icp                 ? frame_state
+                      : reduced                 ? HUNT
                       : icp_good                ? SYNC
                       : (frame_state == SYNC) & !icp_missed ? SYNC
                       : HUNT;
@@ -182,6 +192,7 @@ module imarx_ima_frame_tracker (
                 stuff_pending <= stuff_next;
                 position      <= frame_wrap ? 8'd0 : cell_position + 8'd1;
                 frame_number  <= frame_wrap ? cell_fsn + 8'd1 : cell_fsn;
+                wrap_length   <= wrap_code;
                 if (hunting) begin
                     icp_position <= received_offset;
                 end
