@@ -203,7 +203,6 @@ module imarx (
     wire [31:0]  link_active;
     wire [127:0] link_group;
     wire [31:0]  link_starved;
-    wire [31:0]  link_overflowed;
     wire [15:0]  group_active;
     wire [31:0]  group_m;
     wire [31:0]  fail_delineation;
@@ -215,6 +214,8 @@ module imarx (
     wire [4:0]   fail_starved_link;
     wire [31:0]  link_fresh;
     wire [31:0]  link_sync;
+    wire [31:0]  link_busy;
+    wire [31:0]  link_stopped;
     wire         snapshot;
     wire [4:0]   snapshot_link;
     wire [8:0]   snapshot_since;
@@ -234,6 +235,7 @@ module imarx (
     wire [15:0]  boundary_ready;
     wire [127:0] group_fsn;
     wire [127:0] group_position;
+    wire [15:0]  group_passed;
     wire [4:0]   register_link;
     wire [7:0]   register_unread;
     wire         core_request_valid;
@@ -269,7 +271,6 @@ module imarx (
         .link_active         (link_active),
         .link_group          (link_group),
         .link_starved        (link_starved),
-        .link_overflowed     (link_overflowed),
         .group_active        (group_active),
         .group_m             (group_m),
         .fail_delineation    (fail_delineation),
@@ -281,6 +282,8 @@ module imarx (
         .fail_starved_link   (fail_starved_link),
         .link_fresh          (link_fresh),
         .link_sync           (link_sync),
+        .link_busy           (link_busy),
+        .link_stopped        (link_stopped),
         .snapshot            (snapshot),
         .snapshot_link       (snapshot_link),
         .snapshot_since      (snapshot_since),
@@ -300,6 +303,7 @@ module imarx (
         .boundary_ready      (boundary_ready),
         .group_fsn           (group_fsn),
         .group_position      (group_position),
+        .group_passed        (group_passed),
         .register_link       (register_link),
         .register_unread     (register_unread)
     );
@@ -337,7 +341,6 @@ module imarx (
         .link_active         (link_active),
         .link_group          (link_group),
         .link_starved        (link_starved),
-        .link_overflowed     (link_overflowed),
         .group_active        (group_active),
         .group_m             (group_m),
         .fail_delineation    (fail_delineation),
@@ -349,6 +352,8 @@ module imarx (
         .fail_starved_link   (fail_starved_link),
         .link_fresh          (link_fresh),
         .link_sync           (link_sync),
+        .link_busy           (link_busy),
+        .link_stopped        (link_stopped),
         .snapshot            (snapshot),
         .snapshot_link       (snapshot_link),
         .snapshot_since      (snapshot_since),
@@ -368,6 +373,7 @@ module imarx (
         .boundary_ready      (boundary_ready),
         .group_fsn           (group_fsn),
         .group_position      (group_position),
+        .group_passed        (group_passed),
         .register_link       (register_link),
         .register_unread     (register_unread),
         .table_request       (table_request),

@@ -23,7 +23,6 @@ module imarx_group_fsm (
     output wire [31:0]  link_active,
     output wire [127:0] link_group,
     output wire [31:0]  link_starved,
-    output wire [31:0]  link_overflowed,
     output reg  [15:0]  group_active,
     output wire [31:0]  group_m,
 
@@ -39,6 +38,8 @@ module imarx_group_fsm (
     // Joining
     input  wire [31:0]  link_fresh,
     input  wire [31:0]  link_sync,
+    input  wire [31:0]  link_busy,
+    input  wire [31:0]  link_stopped,
     output wire         snapshot,
     output wire [4:0]   snapshot_link,
     input  wire [8:0]   snapshot_since,
@@ -60,6 +61,7 @@ module imarx_group_fsm (
     input  wire [15:0]  boundary_ready,
     input  wire [127:0] group_fsn,
     input  wire [127:0] group_position,
+    input  wire [15:0]  group_passed,
 
     // Register read-back
     output wire [4:0]   register_link,
@@ -78,6 +80,10 @@ module imarx_group_fsm (
     localparam [1:0] ADDING  = 2'd1;
     localparam [1:0] ACTIVE  = 2'd2;
     localparam [1:0] FAILED  = 2'd3;
+
+    // Four slots below the STARVED threshold of 136, for the slots that a
+    // member's count holds in the move queue and the move stages
+    localparam [10:0] JOIN_LIMIT = 11'd132;
 
     localparam [2:0] REASON_DELINEATION = 3'd1;
     localparam [2:0] REASON_FRAME       = 3'd2;
@@ -297,8 +303,11 @@ module imarx_group_fsm (
                 leaving_next = leaving;
                 irq_next     = 1'b0;
 
-                if (remove_now & in_task[link]
-                    & ((state_failed == FAILED) | ((state_failed == ACTIVE) & leaving))) begin
+                // A leaving member that has stopped writing leaves at once,
+                // since its group may never reach the boundary
+                if ((remove_now & in_task[link]
+                     & ((state_failed == FAILED) | ((state_failed == ACTIVE) & leaving)))
+                    | ((state_failed == ACTIVE) & leaving & link_stopped[link])) begin
                     state_next   = IDLE;
                     member_next  = 1'b0;
                     leaving_next = 1'b0;
@@ -349,7 +358,6 @@ module imarx_group_fsm (
             assign adding[link]             = (state == ADDING);
             assign link_active[link]        = (state == ACTIVE);
             assign link_starved[link]       = (reason == REASON_STARVED);
-            assign link_overflowed[link]    = (reason == REASON_OVERFLOW);
             assign link_group[4*link +: 4]  = group;
             assign state_flat[2*link +: 2]  = state;
             assign reason_flat[3*link +: 3] = reason;
@@ -599,9 +607,9 @@ module imarx_group_fsm (
         end
         if (task_state == TASK_EVALUATE) begin
             join_fsn <= task_start ? snapshot_fsn : target_fsn;
-            join_ok <= snapshot_sync & (snapshot_since != 9'd0)
+            join_ok <= snapshot_sync & (snapshot_since != 9'd0) & ~link_busy[task_link]
                      & (task_start ? ~group_active[task_group]
-                                   : (behind | (ahead & (ahead_count <= 11'd136)
+                                   : (behind | (ahead & (ahead_count <= JOIN_LIMIT)
                                                       & (ahead_count <= {3'b000, snapshot_run}))));
             join_count <= (task_start | ~behind) ? ahead_count[9:0] : {1'b0, snapshot_since} - frame_length;
         end
@@ -693,6 +701,29 @@ module imarx_group_fsm (
         end
     endgenerate
 
+    // Group position as read: once the last member of k has been looked at,
+    // the slot read next is at k + 1, or at (F + 1, 0) after position M - 1
+    wire [3:0] shown_group;
+    wire [7:0] stored_fsn;
+    wire [7:0] stored_k;
+    wire [1:0] shown_m;
+    wire       frame_end;
+    wire [7:0] shown_fsn;
+    wire [7:0] shown_k;
+
+    assign shown_group = request_word[3:0];
+    assign stored_fsn  = group_fsn[8*shown_group +: 8];
+    assign stored_k    = group_position[8*shown_group +: 8];
+    assign shown_m     = m_code[shown_group];
+    assign frame_end   = (stored_k[4:0] == 5'd31)
+                       & (stored_k[5] | (shown_m < 2'd1))
+                       & (stored_k[6] | (shown_m < 2'd2))
+                       & (stored_k[7] | (shown_m < 2'd3));
+    assign shown_fsn   = (group_passed[shown_group] & frame_end) ? stored_fsn + 8'd1 : stored_fsn;
+    assign shown_k     = ~group_passed[shown_group] ? stored_k
+                       : frame_end ? 8'd0
+                       : stored_k + 8'd1;
+
     // Responses
     reg [31:0] read_value;
 
@@ -706,10 +737,7 @@ module imarx_group_fsm (
             default:         read_value = 32'd0;
         endcase
         if (request_word[5:4] == 2'b01) begin
-            read_value = {group_active[request_word[3:0]], 7'd0,
-                          group_position[8*request_word[3:0] +: 8],
-                          group_fsn[8*request_word[3:0] +: 8],
-                          6'd0, m_code[request_word[3:0]]};
+            read_value = {group_active[shown_group], 7'd0, shown_k, shown_fsn, 6'd0, shown_m};
         end
     end
 
