@@ -290,7 +290,10 @@ module imarx_tb;
         $display("test %s, seed %0d, core_clk %0.3f ns, hclk %0.3f ns", test_name, seed, core_period,
                  fabric_period);
         case (test_name)
-            "workload": u_traffic.run_workload();
+            "workload": begin
+                u_traffic.run_workload();
+                u_reader.run_reader_turns();
+            end
             "model":    u_traffic.run_model();
             "order":    u_traffic.run_order();
             "groups":   u_traffic.run_groups();
@@ -307,12 +310,14 @@ module imarx_tb;
                         u_failure.run_failure();
                         u_reader.run_lockstep_join();
                         u_reader.quiet_beside_stale_record();
+                        u_reader.run_beside_stale_record();
                     end
                 join
             end
             "overflow": begin
                 u_failure.run_overflow();
                 u_reader.run_in_order_finish();
+                u_failure.run_ring_reuse();
             end
             "bridge":   u_reset.run_bridge();
             "resets":   u_reset.run_resets();
@@ -320,6 +325,10 @@ module imarx_tb;
             "links":    u_links.run_links();
             "contention": u_reader.run_contention();
             "correction": u_links.run_correction();
+            "rate": begin
+                u_traffic.start_up();
+                u_reader.run_seventh_slot_rate();
+            end
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();

@@ -147,6 +147,12 @@ module imarx_tb_control;
         write_ok(addr_part(l, PART_LINK_CONFIG), link_config_value(code));
     endtask
 
+    // ENABLE 0 first, so that delineation hunts afresh on the new stream
+    task automatic restart_line(input int l, input int code);
+        write_ok(addr_part(l, PART_LINK_CONFIG), link_config_value(code) & ~32'h1);
+        enable_line(l, code);
+    endtask
+
     task automatic set_group(input int group, input int code);
         write_ok(addr_group(group), 32'(code));
     endtask

@@ -9,6 +9,7 @@ module imarx_tb_failure_tests;
 
     import imarx_tb_pkg::*;
 
+    localparam int TX_OFF    = 0;
     localparam int TX_RUN    = 1;
     localparam int TX_SILENT = 2;
     localparam int TX_JAM    = 3;
@@ -270,6 +271,283 @@ module imarx_tb_failure_tests;
         u_score.set_ready(READY_HIGH, 0);
         imarx_tb.drain_and_check(3000);
         u_traffic.check_cells_register();
+    endtask
+
+    // ========================================================================
+    // Queued cells of a link whose writer goes on after it left ACTIVE
+    // ========================================================================
+
+    task automatic fresh_core();
+        for (int l = 0; l < 32; l++)
+            u_tx.set_mode(l, TX_OFF);
+        imarx_tb.core_reset(8);
+        u_ctl.wait_core_ready(50);
+        u_ctl.enable_reader();
+    endtask
+
+    task automatic wait_not_active(input int l, input int limit_us, output int state,
+                                   output int reason);
+        int      unread;
+        int      member;
+        realtime start;
+        start = $realtime;
+        do begin
+            u_ctl.read_link(l, state, reason, unread, member);
+            if ($realtime - start > limit_us * 1000.0) begin
+                imarx_tb.fail($sformatf("link %0d still ACTIVE after %0d us", l, limit_us));
+                break;
+            end
+        end while (state == STATE_ACTIVE);
+    endtask
+
+    task automatic expect_no_withheld(input int l, input int from_frame, input string when);
+        sent_cell_t entry;
+        foreach (u_score.withheld_seen[l][i]) begin
+            entry = u_score.withheld_seen[l][i];
+            if (entry.fabs < from_frame)
+                imarx_tb.fail($sformatf("%s: link %0d delivered (%0d, %0d), written after it left its group",
+                                        when, l, entry.fabs & 255, entry.position));
+        end
+    endtask
+
+    // Link 29 alone in group 3 overflows behind the stalled bus and is added
+    // again as soon as it is removed. The writer then reuses the slots of the
+    // cells still queued for the bus, at one octet every 3 cycles so that it
+    // meets the reads of those cells.
+    task automatic overflow_then_add_again();
+        int      link  = 29;
+        int      group = 3;
+        int      state;
+        int      reason;
+        int      unread;
+        int      member;
+        int      restart;
+        realtime start;
+
+        $display("%0t: cells queued when link %0d overflows and is added again", $realtime, link);
+        u_ctl.restart_line(link, 1);
+        u_ctl.set_group(group, 1);
+        u_tx.start_link(link, group, 1, 0, 40 * 64 - 8, 0, 90, 0);
+        u_score.expect_link(link, CHECK_INTACT, group);
+        u_ctl.add_member(link, group);
+        u_ctl.wait_link_state(link, STATE_ACTIVE, 400);
+
+        u_score.set_ready(READY_LOW, 0);
+        u_ctl.wait_unread(link, 130, 900);
+        u_tx.byte_gap[link] = 2;
+        wait_not_active(link, 300, state, reason);
+        u_score.withhold(link);
+        if (reason != REASON_OVERFLOW)
+            imarx_tb.fail($sformatf("link %0d left ACTIVE with reason %0d, expected OVERFLOW", link,
+                                    reason));
+        if (state != STATE_IDLE)
+            u_ctl.wait_link_state(link, STATE_IDLE, 50);
+        u_ctl.add_member(link, group);
+        u_ctl.read_link(link, state, reason, unread, member);
+        if (state != STATE_ADDING || reason != 0)
+            imarx_tb.fail($sformatf("link %0d in state %0d reason %0d after MEMBER 1, expected ADDING, 0",
+                                    link, state, reason));
+        u_ctl.read_check(ADDR_IRQ_STATUS, 32'd1 << link, 32'd1 << link);
+        imarx_tb.core_wait(300);
+        u_score.set_ready(READY_HIGH, 0);
+
+        // The group starts again in the frame of the last slot written. A cell
+        // lasts 159 cycles, far longer than a poll, so that slot holds the
+        // cell two before the next one to be sent.
+        start = $realtime;
+        do begin
+            u_ctl.read_link(link, state, reason, unread, member);
+            if ($realtime - start > 400000.0) begin
+                imarx_tb.fail($sformatf("link %0d not ACTIVE again within 400 us", link));
+                break;
+            end
+        end while (state != STATE_ACTIVE);
+        restart = (u_tx.next_index[link] - 2) / 64;
+        u_score.release_from(link, restart);
+        u_score.require_from(link, restart);
+        u_tx.byte_gap[link] = 0;
+        $display("link %0d: group %0d started again at FSN %0d, %0d cells written meanwhile delivered",
+                 link, group, restart & 255, u_score.withheld_seen[link].size());
+        u_tx.wait_position(link, restart, 12);
+        expect_no_withheld(link, restart, "overflow and add");
+        u_ctl.write_ok(ADDR_IRQ_STATUS, 32'd1 << link);
+    endtask
+
+    // Link 13 alone in group 2 loses delineation with the bus stalled. Its
+    // ring is written on past the slots still queued for the bus, and the
+    // link stays IDLE, so none of its later cells may leave.
+    task automatic lost_delineation_behind_stall();
+        int      link  = 13;
+        int      group = 2;
+        int      state;
+        int      reason;
+        int      unread;
+        int      member;
+        int      offset;
+        int      written_before;
+        int      written_now;
+        int      needed;
+        realtime start;
+
+        $display("%0t: cells queued when link %0d loses delineation", $realtime, link);
+        u_ctl.restart_line(link, 0);
+        u_ctl.set_group(group, 0);
+        offset = random_below(u_traffic.test_random, 32);
+        u_tx.start_link(link, group, 0, offset, 90 * 32 + offset - 8, 0, 90, 0);
+        u_score.expect_link(link, CHECK_INTACT, group);
+        u_ctl.add_member(link, group);
+        u_ctl.wait_link_state(link, STATE_ACTIVE, 300);
+
+        u_score.set_ready(READY_LOW, 0);
+        u_ctl.wait_unread(link, 120, 900);
+        u_ctl.read_link(link, state, reason, unread, member);
+        u_score.withhold(link);
+        u_ctl.write_ok(addr_part(link, PART_LINK_CONFIG), link_config_value(0) & ~32'h1);
+        u_ctl.enable_line(link, 0);
+        wait_removed(link, REASON_DELINEATION, 100);
+        u_ctl.read_check(ADDR_IRQ_STATUS, 32'd1 << link, 32'd1 << link);
+
+        // New slots reach those of the queued cells
+        needed = 146 - unread + 12;
+        start  = $realtime;
+        u_reader.written_slots(link, written_before);
+        do begin
+            imarx_tb.core_wait(200);
+            u_reader.written_slots(link, written_now);
+            if ($realtime - start > 300000.0) begin
+                imarx_tb.fail($sformatf("link %0d wrote %0d slots in 300 us after its removal, %0d needed",
+                                        link, (written_now - written_before) & 255, needed));
+                break;
+            end
+        end while (((written_now - written_before) & 255) < needed);
+        $display("link %0d: %0d unread at the failure, %0d slots written after it with cell_ready low",
+                 link, unread, (written_now - written_before) & 255);
+        u_score.set_ready(READY_HIGH, 0);
+        imarx_tb.core_wait(2500);
+        u_score.set_check(link, CHECK_PREFIX);
+        expect_no_withheld(link, 1 << 30, "lost delineation");
+        u_ctl.write_ok(ADDR_IRQ_STATUS, 32'd1 << link);
+    endtask
+
+    task automatic run_ring_reuse();
+        fresh_core();
+        lost_delineation_behind_stall();
+        overflow_then_add_again();
+        imarx_tb.drain_and_check(3000);
+        u_traffic.check_cells_register();
+    endtask
+
+    // ========================================================================
+    // A member fails while its group waits for it
+    // ========================================================================
+
+    // The first link stops at a cell boundary, the others write a few slots
+    // more, then the first link loses delineation
+    task automatic awaited_member_fails(input int group, input int links [3]);
+        int offset;
+        int last;
+        int state;
+        int reason;
+        int unread;
+        int member;
+        int frame;
+        sent_cell_t entry;
+
+        offset = random_below(u_traffic.test_random, 32);
+        u_ctl.set_group(group, 0);
+        foreach (links[i]) begin
+            u_ctl.restart_line(links[i], 0);
+            u_tx.start_link(links[i], group, 0, offset, 140 * 32, 0, 100, 0);
+            u_score.expect_link(links[i], CHECK_FULL, group);
+            u_ctl.add_member(links[i], group);
+        end
+        foreach (links[i])
+            u_ctl.wait_link_state(links[i], STATE_ACTIVE, 400);
+
+        frame = u_tx.current_frame(links[0]) + 1;
+        u_tx.wait_position(links[0], frame, 12);
+        u_score.set_check(links[0], CHECK_PREFIX);
+        u_tx.set_mode(links[0], TX_SILENT);
+        u_links.wait_line_idle(links[0]);
+        last = u_tx.next_index[links[0]] - 1;
+        fork
+            u_links.stop_after(links[1], last + 3);
+            u_links.stop_after(links[2], last + 6);
+        join
+        imarx_tb.core_wait(300);
+
+        u_ctl.write_ok(addr_part(links[0], PART_LINK_CONFIG), link_config_value(0) & ~32'h1);
+        imarx_tb.core_wait(1000);
+        u_ctl.read_link(links[0], state, reason, unread, member);
+        if (state == STATE_ACTIVE || reason != REASON_DELINEATION)
+            imarx_tb.fail($sformatf("link %0d in state %0d reason %0d after ENABLE 0", links[0],
+                                    state, reason));
+        if (u_score.pending(links[1]) != 0)
+            imarx_tb.fail($sformatf("group %0d: %0d cells of link %0d not read after link %0d failed",
+                                    group, u_score.pending(links[1]), links[1], links[0]));
+        foreach (u_score.sent[links[2]][i]) begin
+            entry = u_score.sent[links[2]][i];
+            if (entry.fabs * 32 + entry.position <= last + 3 && entry.outcome != EXPECT_DISCARD) begin
+                imarx_tb.fail($sformatf("group %0d: link %0d cell (%0d, %0d) not read after link %0d failed",
+                                        group, links[2], entry.fabs & 255, entry.position, links[0]));
+                break;
+            end
+        end
+
+        // The group reaches its boundary once the others run again
+        u_tx.set_mode(links[1], TX_RUN);
+        u_tx.set_mode(links[2], TX_RUN);
+        wait_removed(links[0], REASON_DELINEATION, 300);
+        u_ctl.read_check(ADDR_IRQ_STATUS, 32'd1 << links[0], 32'd1 << links[0]);
+        u_ctl.write_ok(ADDR_IRQ_STATUS, 32'd1 << links[0]);
+        u_tx.set_mode(links[0], TX_OFF);
+        u_tx.wait_frame(links[1], u_tx.current_frame(links[1]) + 1);
+        u_reader.retire_links('{links[1], links[2]}, group);
+    endtask
+
+    // ========================================================================
+    // A link that joins far ahead must not starve a healthy member
+    // ========================================================================
+
+    // The healthy link starts the group and the other joins lead slots ahead,
+    // once it has run long enough in PRESYNC or SYNC to be admitted
+    task automatic join_far_ahead(input int group, input int healthy, input int ahead,
+                                  input int lead, input bit admitted);
+        int offset;
+        int state;
+        int reason;
+        int unread;
+        int member;
+        logic [31:0] irq_status;
+
+        offset = random_below(u_traffic.test_random, 32);
+        u_ctl.set_group(group, 0);
+        u_ctl.restart_line(healthy, 0);
+        u_ctl.restart_line(ahead, 0);
+        u_tx.start_link(healthy, group, 0, offset, 60 * 32, 0, 30, 0);
+        u_tx.start_link(ahead, group, 0, offset, 60 * 32 + lead, 0, 30, 0);
+        u_score.expect_link(healthy, CHECK_FULL, group);
+        u_ctl.add_member(healthy, group);
+        u_ctl.wait_link_state(healthy, STATE_ACTIVE, 400);
+        u_tx.wait_frame(ahead, 66 + lead / 32);
+        u_score.expect_link(ahead, CHECK_PREFIX, group);
+        u_ctl.add_member(ahead, group);
+
+        u_tx.wait_frame(healthy, u_tx.current_frame(healthy) + 4);
+        u_ctl.read_link(ahead, state, reason, unread, member);
+        $display("link %0d, %0d slots ahead: state %0d, %0d unread", ahead, lead, state, unread);
+        if (admitted ? state != STATE_ACTIVE : state != STATE_ACTIVE && state != STATE_ADDING)
+            imarx_tb.fail($sformatf("link %0d, %0d slots ahead, in state %0d reason %0d", ahead, lead,
+                                    state, reason));
+        u_ctl.read_link(healthy, state, reason, unread, member);
+        u_ctl.read_ok(ADDR_IRQ_STATUS, irq_status);
+        if (state != STATE_ACTIVE || reason != 0 || irq_status[healthy])
+            imarx_tb.fail($sformatf("healthy link %0d in state %0d reason %0d after link %0d joined %0d slots ahead",
+                                    healthy, state, reason, ahead, lead));
+
+        u_score.set_check(healthy, CHECK_PREFIX);
+        u_ctl.write_ok(ADDR_IRQ_STATUS, 32'd1 << healthy);
+        u_reader.retire_links('{healthy, ahead}, group);
     endtask
 
 endmodule

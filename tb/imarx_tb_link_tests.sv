@@ -9,6 +9,7 @@ module imarx_tb_link_tests;
 
     import imarx_tb_pkg::*;
 
+    localparam int TX_OFF    = 0;
     localparam int TX_RUN    = 1;
     localparam int TX_SILENT = 2;
 
@@ -495,6 +496,81 @@ module imarx_tb_link_tests;
         imarx_tb.drain_and_check(3000);
         u_traffic.check_line_sync(links);
         u_traffic.check_cells_register();
+    endtask
+
+    // ========================================================================
+    // LINK_CONFIG.M reduced from 64 to 32 in IMA SYNC
+    // ========================================================================
+
+    // The line is held at the cell boundary before position hold, M is written
+    // to 32, and the far end either keeps M = 64 or moves to M = 32 with its ICP
+    // at new_offset. The tracker must be out of SYNC right after the next
+    // expected ICP position, which stays at old_offset in a frame of 64, and
+    // a far end at M = 32 must be followed into SYNC again.
+    task automatic reduce_frame_length(input int l, input int old_offset, input int hold,
+                                       input bit far_follows, input int new_offset);
+        int          held;
+        int          distance;
+        logic [31:0] status;
+
+        u_ctl.restart_line(l, 1);
+        u_tx.start_link(l, 0, 1, old_offset, 30 * 64, 0, 20, 0);
+        u_reader.wait_line_sync(l, 400);
+        u_tx.wait_position(l, u_tx.current_frame(l) + 1, hold);
+        u_tx.set_mode(l, TX_SILENT);
+        wait_line_idle(l);
+        held = u_tx.next_index[l];
+        u_ctl.read_check(addr_part(l, PART_LINK_STATUS), 32'hA, '1);
+
+        u_ctl.enable_line(l, 0);
+        if (far_follows) begin
+            u_tx.m_code[l]     = 0;
+            u_tx.icp_offset[l] = new_offset;
+        end
+        distance = (old_offset - held % 64 + 64) % 64;
+        u_tx.set_mode(l, TX_RUN);
+
+        // One cell after the one at the expected position
+        while (u_tx.next_index[l] <= held + distance + 2)
+            @(posedge imarx_tb.core_clk);
+        u_ctl.read_ok(addr_part(l, PART_LINK_STATUS), status);
+        if (status[1:0] != 2'd2 || status[3:2] == 2'd2)
+            imarx_tb.fail($sformatf("link %0d LINK_STATUS %h one cell after the expected ICP position (k %0d, %0d cells after M was reduced), expected IMA HUNT or PRESYNC",
+                                    l, status[3:0], old_offset, distance));
+        if (far_follows) begin
+            while (u_tx.next_index[l] <= held + distance + 3 * 32 + 2)
+                @(posedge imarx_tb.core_clk);
+            u_ctl.read_check(addr_part(l, PART_LINK_STATUS), 32'hA, '1);
+        end
+        u_tx.set_mode(l, TX_OFF);
+        u_ctl.write_ok(addr_part(l, PART_LINK_CONFIG), 32'h8);
+    endtask
+
+    // Links 1, 9, 17 and 25 anywhere in the frame, the far end of 17 and 25
+    // at M = 32 too. Links 6, 14, 21 and 30 with the ICP at 32 or above,
+    // held before position 1 to 27, so that k never meets that position
+    // again if it wraps at 32, with the far end at M = 32.
+    task automatic run_reduced_frames();
+        int links [8]       = '{1, 9, 17, 25, 6, 14, 21, 30};
+        int old_offset [8];
+        int hold [8];
+        int new_offset [8];
+
+        $display("%0t: LINK_CONFIG.M reduced in IMA SYNC", $realtime);
+        for (int i = 0; i < 8; i++) begin
+            old_offset[i] = (i < 4) ? random_below(u_traffic.test_random, 64)
+                                    : 32 + random_below(u_traffic.test_random, 32);
+            hold[i]       = (i < 4) ? random_below(u_traffic.test_random, 64)
+                                    : 1 + random_below(u_traffic.test_random, 27);
+            new_offset[i] = random_below(u_traffic.test_random, 32);
+        end
+        for (int i = 0; i < 8; i++) begin
+            automatic int n = i;
+            fork
+                reduce_frame_length(links[n], old_offset[n], hold[n], n >= 2, new_offset[n]);
+            join_none
+        end
+        wait fork;
     endtask
 
 endmodule

@@ -23,6 +23,7 @@ package imarx_tb_pkg;
     localparam int CHECK_NONE   = 0;
     localparam int CHECK_FULL   = 1;
     localparam int CHECK_PREFIX = 2;
+    localparam int CHECK_INTACT = 3;
 
     localparam int STATE_IDLE   = 0;
     localparam int STATE_ADDING = 1;
@@ -47,6 +48,7 @@ package imarx_tb_pkg;
         int           position;
         int           outcome;
         int           serial;
+        bit           withheld;
     } sent_cell_t;
 
     // ========================================================================

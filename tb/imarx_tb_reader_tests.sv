@@ -10,6 +10,7 @@ module imarx_tb_reader_tests;
     import imarx_tb_pkg::*;
 
     localparam int TX_OFF    = 0;
+    localparam int TX_RUN    = 1;
     localparam int TX_SILENT = 2;
 
     localparam int READY_HIGH = 0;
@@ -20,6 +21,13 @@ module imarx_tb_reader_tests;
     localparam int STALE_STOPPED = 13;
     localparam int STALE_GROUP   = 9;
     localparam int STALE_PERCENT = 10;
+
+    // Start phases for each spacing of the one-slot trials
+    localparam int ONE_SLOT_PHASES = 2;
+
+    // Cell times without reading, and cells timed, in the turns tests
+    localparam int TURNS_BACKLOG = 100;
+    localparam int TURNS_CELLS   = 80;
 
     // ========================================================================
     // Shared steps
@@ -427,6 +435,339 @@ module imarx_tb_reader_tests;
 
         imarx_tb.drain_and_check(6000);
         u_traffic.check_cells_register();
+    endtask
+
+    // ========================================================================
+    // Two members that write one slot each, a few cycles apart
+    // ========================================================================
+
+    // Both lines stop at one cell boundary. In each trial the first sends one
+    // cell and the second one cell delay cycles later, starting at a chosen
+    // phase of a 14-cycle count, and both cells must be read.
+    task automatic one_slot_each(input int group, input int first, input int second);
+        int offset;
+        int index;
+        int phase;
+        int missed;
+
+        $display("%0t: one slot each on links %0d and %0d", $realtime, first, second);
+        offset = random_below(u_traffic.test_random, 32);
+        u_ctl.set_group(group, 0);
+        u_ctl.restart_line(first, 0);
+        u_ctl.restart_line(second, 0);
+        u_tx.start_link(first, group, 0, offset, 100 * 32, 0, 100, 0);
+        u_tx.start_link(second, group, 0, offset, 100 * 32, 0, 100, 0);
+        u_score.expect_link(first, CHECK_FULL, group);
+        u_score.expect_link(second, CHECK_FULL, group);
+        u_ctl.add_member(first, group);
+        u_ctl.add_member(second, group);
+        u_ctl.wait_link_state(first, STATE_ACTIVE, 400);
+        u_ctl.wait_link_state(second, STATE_ACTIVE, 400);
+        u_tx.wait_frame(first, u_tx.current_frame(first) + 1);
+        @(negedge imarx_tb.core_clk);
+        u_tx.set_mode(first, TX_SILENT);
+        u_tx.set_mode(second, TX_SILENT);
+        u_links.wait_line_idle(first);
+
+        missed = 0;
+        for (int delay = 0; delay < 16; delay++) begin
+            for (int step = 0; step < ONE_SLOT_PHASES; step++) begin
+                imarx_tb.core_wait(200);
+                phase = (step * 14) / ONE_SLOT_PHASES;
+                do
+                    @(negedge imarx_tb.core_clk);
+                while (u_score.cycle % 14 != phase);
+                index = u_tx.next_index[first];
+                fork
+                    send_one(first);
+                    begin
+                        repeat (delay) @(negedge imarx_tb.core_clk);
+                        send_one(second);
+                    end
+                join
+                u_links.wait_line_idle(second);
+                imarx_tb.core_wait(150);
+                if (u_score.pending(first) != 0 || u_score.pending(second) != 0) begin
+                    missed++;
+                    if (missed <= 4)
+                        imarx_tb.fail($sformatf("group %0d: cell (%0d, %0d) of link %0d %0d cycles after link %0d, phase %0d, not read",
+                                                group, (index / 32) & 255, index % 32,
+                                                (u_score.pending(second) != 0) ? second : first,
+                                                delay, first, phase));
+                end
+            end
+        end
+        $display("one slot each: %0d of %0d trials left a cell unread", missed, 16 * ONE_SLOT_PHASES);
+        u_tx.set_mode(first, TX_RUN);
+        u_tx.set_mode(second, TX_RUN);
+        u_tx.wait_frame(first, u_tx.current_frame(first) + 1);
+        retire_links('{first, second}, group);
+    endtask
+
+    // Must start just after a falling edge
+    task automatic send_one(input int l);
+        u_tx.set_mode(l, TX_RUN);
+        @(negedge imarx_tb.core_clk);
+        u_tx.set_mode(l, TX_SILENT);
+    endtask
+
+    // ========================================================================
+    // A leaving member whose line has stopped
+    // ========================================================================
+
+    // The line of the only member stops, so the group never reaches its
+    // boundary. MEMBER 0 must still take the link out, with no interrupt,
+    // within 131,072 cycles of its last slot and not before 65,537.
+    task automatic silent_leaver(input int l, input int group);
+        longint      quiet;
+        int          state;
+        int          reason;
+        int          unread;
+        int          member;
+        logic [31:0] rdata;
+
+        $display("%0t: MEMBER 0 on link %0d, whose line has stopped", $realtime, l);
+        u_ctl.restart_line(l, 0);
+        u_ctl.set_group(group, 0);
+        u_tx.start_link(l, group, 0, random_below(u_traffic.test_random, 32), 180 * 32, 0, 50, 0);
+        u_score.expect_link(l, CHECK_FULL, group);
+        u_ctl.add_member(l, group);
+        u_ctl.wait_link_state(l, STATE_ACTIVE, 400);
+        u_tx.wait_frame(l, u_tx.current_frame(l) + 1);
+        u_tx.set_mode(l, TX_SILENT);
+        u_links.wait_line_idle(l);
+        quiet = u_score.cycle;
+        u_ctl.remove_member(l, group);
+
+        while (u_score.cycle < quiet + 60000)
+            imarx_tb.core_wait(1000);
+        u_ctl.read_link(l, state, reason, unread, member);
+        if (state != STATE_ACTIVE || member != 0)
+            imarx_tb.fail($sformatf("link %0d in state %0d member %0d 60,000 cycles after its last slot, expected ACTIVE, 0",
+                                    l, state, member));
+        while (u_score.cycle < quiet + 131072 + 200)
+            imarx_tb.core_wait(1000);
+        u_ctl.read_ok(addr_link(l), rdata);
+        if (rdata[10:8] != STATE_IDLE || rdata[4] || rdata[14:12] != 0)
+            imarx_tb.fail($sformatf("link %0d reads %h 131,072 cycles after its last slot, expected IDLE, MEMBER 0, REASON 0",
+                                    l, rdata));
+        u_ctl.read_check(addr_group(group), 32'h0, 32'h8000_0000);
+        u_ctl.read_check(ADDR_IRQ_STATUS, 32'h0, 32'd1 << l);
+        u_tx.set_mode(l, TX_OFF);
+    endtask
+
+    // ========================================================================
+    // GROUP position while the group waits
+    // ========================================================================
+
+    // The only member stops right after a user cell at position k, so the
+    // group waits at (F, k + 1), or at (F + 1, 0) after the last position
+    task automatic position_while_waiting(input int l, input int group);
+        int          positions [2];
+        int          frame;
+        int          next_frame;
+        int          next_position;
+        logic [31:0] rdata;
+
+        $display("%0t: GROUP position while group %0d waits", $realtime, group);
+        positions[0] = 3 + random_below(u_traffic.test_random, 18);
+        positions[1] = 31;
+        u_ctl.restart_line(l, 0);
+        u_ctl.set_group(group, 0);
+        u_tx.start_link(l, group, 0, 21 + random_below(u_traffic.test_random, 10), 150 * 32, 0, 100, 0);
+        u_score.expect_link(l, CHECK_FULL, group);
+        u_ctl.add_member(l, group);
+        u_ctl.wait_link_state(l, STATE_ACTIVE, 400);
+        foreach (positions[i]) begin
+            frame = u_tx.current_frame(l) + 1;
+            u_links.stop_after(l, frame * 32 + positions[i]);
+            imarx_tb.core_wait(300);
+            if (u_score.pending(l) != 0)
+                imarx_tb.fail($sformatf("link %0d cell (%0d, %0d) not delivered", l, frame & 255,
+                                        positions[i]));
+            next_frame    = (positions[i] == 31) ? frame + 1 : frame;
+            next_position = (positions[i] + 1) % 32;
+            u_ctl.read_ok(addr_group(group), rdata);
+            if (rdata != (32'h8000_0000 | (32'(next_position) << 16) | (32'(next_frame & 255) << 8)))
+                imarx_tb.fail($sformatf("group %0d reads %h after (%0d, %0d), expected (%0d, %0d)",
+                                        group, rdata, frame & 255, positions[i], next_frame & 255,
+                                        next_position));
+            u_tx.set_mode(l, TX_RUN);
+        end
+        u_tx.wait_frame(l, u_tx.current_frame(l) + 1);
+        retire_links('{l}, group);
+    endtask
+
+    // ========================================================================
+    // Turns and rate of seven one-link groups with a backlog
+    // ========================================================================
+
+    localparam int SEVEN_LINKS [7] = '{1, 5, 9, 13, 17, 21, 25};
+
+    // Waits for the end of a cell, then counts the cycles to the end of the
+    // count cells that follow, and the tags of the first and the last
+    task automatic time_cells(input int count, output longint cycles, output logic [31:0] first_tag,
+                              output logic [31:0] last_tag);
+        int     first;
+        longint start;
+        first = u_score.cells_total;
+        while (u_score.cells_total == first)
+            @(posedge imarx_tb.core_clk);
+        first     = u_score.cells_total;
+        start     = u_score.cycle;
+        first_tag = u_score.words[0][31:0];
+        while (u_score.cells_total < first + count)
+            @(posedge imarx_tb.core_clk);
+        cycles   = u_score.cycle - start;
+        last_tag = u_score.words[0][31:0];
+    endtask
+
+    // Unread and written slots of each link, read with the reader stopped
+    task automatic slot_counts(output int unread [7], output int written [7]);
+        int state;
+        int reason;
+        int member;
+        foreach (SEVEN_LINKS[i]) begin
+            u_ctl.read_link(SEVEN_LINKS[i], state, reason, unread[i], member);
+            written_slots(SEVEN_LINKS[i], written[i]);
+        end
+    endtask
+
+    // Seven one-link groups, each link in a bank of its own, M = 64. The
+    // first ICP comes a few cells after delineation has locked.
+    task automatic start_seven_groups(input int user_percent);
+        int offset;
+        u_failure.fresh_core();
+        foreach (SEVEN_LINKS[i]) begin
+            offset = random_below(u_traffic.test_random, 64);
+            u_ctl.restart_line(SEVEN_LINKS[i], 1);
+            u_ctl.set_group(i + 1, 1);
+            u_tx.start_link(SEVEN_LINKS[i], i + 1, 1, offset, 21 * 64 + offset - 8, 0,
+                            (i == 0) ? user_percent : 0, 0);
+            u_score.expect_link(SEVEN_LINKS[i], (i == 0) ? CHECK_FULL : CHECK_NONE, i + 1);
+            u_ctl.add_member(SEVEN_LINKS[i], i + 1);
+        end
+        foreach (SEVEN_LINKS[i])
+            u_ctl.wait_link_state(SEVEN_LINKS[i], STATE_ACTIVE, 600);
+    endtask
+
+    // Only the first link sends user cells. With every ring holding a backlog
+    // the groups must get equal turns, and each turn of the first group must
+    // carry a cell to the bus in its window, except the turns that find its
+    // ICP slot or pass its frame boundary.
+    task automatic run_reader_turns();
+        int          unread_before [7];
+        int          written_before [7];
+        int          unread_after [7];
+        int          written_after [7];
+        int          slots_read [7];
+        int          others;
+        longint      cycles;
+        logic [31:0] first_tag;
+        logic [31:0] last_tag;
+        int          frames;
+        int          slots;
+        int          icp_slots;
+        int          windows;
+
+        $display("%0t: turns of seven groups with a backlog", $realtime);
+        start_seven_groups(100);
+        u_ctl.write_ok(ADDR_CONTROL, 32'd0);
+        imarx_tb.core_wait(TURNS_BACKLOG * 53);
+        slot_counts(unread_before, written_before);
+        u_ctl.write_ok(ADDR_CONTROL, 32'd1);
+        time_cells(TURNS_CELLS, cycles, first_tag, last_tag);
+        u_ctl.write_ok(ADDR_CONTROL, 32'd0);
+        imarx_tb.core_wait(300);
+        slot_counts(unread_after, written_after);
+        u_ctl.write_ok(ADDR_CONTROL, 32'd1);
+
+        others = 0;
+        foreach (SEVEN_LINKS[i]) begin
+            slots_read[i] = unread_before[i] + ((written_after[i] - written_before[i]) & 255)
+                            - unread_after[i];
+            if (i > 0)
+                others += slots_read[i];
+        end
+        frames    = int'((last_tag[15:8] - first_tag[15:8]) & 8'hFF);
+        slots     = 64 * frames + int'(last_tag[7:0]) - int'(first_tag[7:0]);
+        icp_slots = 0;
+        for (int k = int'(first_tag[7:0]) + 1; k <= int'(first_tag[7:0]) + slots; k++)
+            if (k % 64 == u_tx.icp_offset[SEVEN_LINKS[0]])
+                icp_slots++;
+        windows = TURNS_CELLS + icp_slots + frames;
+        $display("turns: %0d cells in %0d cycles (%0.2f a cell), %0d windows allowed for %0d ICP slots and %0d boundaries, slots read %p",
+                 TURNS_CELLS, cycles, real'(cycles) / TURNS_CELLS, windows, icp_slots, frames,
+                 slots_read);
+        if (cycles > 14 * windows)
+            imarx_tb.fail($sformatf("one group with a backlog: %0d cells took %0d cycles, %0d allowed",
+                                    TURNS_CELLS, cycles, 14 * windows));
+        if (slots_read[0] * 6 * 10 < others * 9)
+            imarx_tb.fail($sformatf("link %0d had %0d slots read while the six other groups had %0d",
+                                    SEVEN_LINKS[0], slots_read[0], others));
+        imarx_tb.drain_and_check(4000);
+        u_traffic.check_cells_register();
+    endtask
+
+    // All seven links send a user cell at every seventh slot. Each group
+    // spends one turn more at its ICP slot and one at its boundary in every
+    // 64 slots, so a cell takes 14 x 66 / 64 cycles.
+    task automatic run_seventh_slot_rate();
+        longint      cycles;
+        logic [31:0] first_tag;
+        logic [31:0] last_tag;
+        real         cycles_per_cell;
+        int          first;
+
+        $display("%0t: seven groups with a user cell in every seventh slot", $realtime);
+        start_seven_groups(0);
+        foreach (SEVEN_LINKS[i]) begin
+            first = u_tx.next_index[SEVEN_LINKS[i]] + 2;
+            for (int index = first; index < first + 2 * TURNS_BACKLOG; index++)
+                if (index % 7 == 0 && index % 64 != u_tx.icp_offset[SEVEN_LINKS[i]])
+                    u_tx.plan_header(SEVEN_LINKS[i], index, 40'd0);
+            u_score.expect_link(SEVEN_LINKS[i], CHECK_FULL, i + 1);
+        end
+        imarx_tb.core_wait(200);
+        u_ctl.write_ok(ADDR_CONTROL, 32'd0);
+        imarx_tb.core_wait(TURNS_BACKLOG * 53);
+        u_ctl.write_ok(ADDR_CONTROL, 32'd1);
+        time_cells(8, cycles, first_tag, last_tag);
+        time_cells(TURNS_CELLS, cycles, first_tag, last_tag);
+        cycles_per_cell = real'(cycles) / TURNS_CELLS;
+        $display("FIGURE seventh_slot_cycles_per_cell %0.2f", cycles_per_cell);
+        if (cycles_per_cell > 14.0 * 66.0 / 64.0)
+            imarx_tb.fail($sformatf("user cell in every seventh slot: %0.2f cycles per cell, limit %0.2f",
+                                    cycles_per_cell, 14.0 * 66.0 / 64.0));
+        imarx_tb.drain_and_check(4000);
+        u_traffic.check_cells_register();
+    endtask
+
+    // ========================================================================
+    // Tests beside the stopped-link test
+    // ========================================================================
+
+    // Run while only the links of the stopped-link test are left, in groups
+    // and on links of their own
+    task automatic run_beside_stale_record();
+        fork
+            silent_leaver(18, 13);
+            begin
+                one_slot_each(1, 4, 5);
+                fork
+                    begin
+                        u_failure.awaited_member_fails(10, '{7, 15, 22});
+                        position_while_waiting(26, 14);
+                    end
+                    u_failure.join_far_ahead(2, 3, 12, 135, 1'b0);
+                    u_failure.join_far_ahead(3, 16, 24, 134, 1'b0);
+                    u_failure.join_far_ahead(11, 19, 29, 133, 1'b0);
+                    u_failure.join_far_ahead(15, 20, 31, 113, 1'b1);
+                    u_links.run_reduced_frames();
+                join
+            end
+        join
+        $display("%0t: tests beside the stopped-link test done", $realtime);
     endtask
 
 endmodule

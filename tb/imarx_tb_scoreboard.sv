@@ -36,6 +36,8 @@ module imarx_tb_scoreboard (
     int          delivered    [32];
     int          discarded    [32];
     int          required_from[32];
+    bit          withholding  [32];
+    sent_cell_t  withheld_seen[32][$];
     bit          group_seen   [16];
     int          last_frame   [16];
     int          last_position[16];
@@ -77,6 +79,7 @@ module imarx_tb_scoreboard (
             delivered[l]  = 0;
             discarded[l]  = 0;
             required_from[l] = NEVER;
+            withholding[l]   = 1'b0;
         end
         for (int g = 0; g < 16; g++) begin
             group_seen[g]    = 1'b0;
@@ -97,6 +100,8 @@ module imarx_tb_scoreboard (
         link_group[l]    = group;
         started[l]       = 1'b0;
         required_from[l] = NEVER;
+        withholding[l]   = 1'b0;
+        withheld_seen[l].delete();
     endfunction
 
     // Cells of this frame and later may not be passed over, even before the
@@ -113,6 +118,21 @@ module imarx_tb_scoreboard (
 
     function automatic void set_check(input int l, input int mode);
         check_mode[l] = mode;
+    endfunction
+
+    // Cells put on the line from now on are marked withheld. A withheld cell
+    // that arrives is kept in withheld_seen for the test to judge, because
+    // only the test learns later where its link started again.
+    function automatic void withhold(input int l);
+        withholding[l] = 1'b1;
+    endfunction
+
+    // Withheld cells of this frame and later are owed again
+    function automatic void release_from(input int l, input int frame);
+        withholding[l] = 1'b0;
+        foreach (sent[l][i])
+            if (sent[l][i].fabs >= frame)
+                sent[l][i].withheld = 1'b0;
     endfunction
 
     function automatic void set_ready(input int mode, input int percent);
@@ -136,14 +156,26 @@ module imarx_tb_scoreboard (
             group_seen[g] = 1'b0;
     endfunction
 
+    // A cell that must still arrive. CHECK_INTACT owes only the cells of
+    // required_from and later.
+    function automatic bit owed(input int l, input sent_cell_t entry);
+        if (entry.outcome == EXPECT_DISCARD || entry.withheld)
+            return 1'b0;
+        return check_mode[l] != CHECK_INTACT || entry.fabs >= required_from[l];
+    endfunction
+
+    function automatic bit checked_whole(input int l);
+        return check_mode[l] == CHECK_FULL || check_mode[l] == CHECK_INTACT;
+    endfunction
+
     // Called by the transmitter for every user cell put on a line
     function automatic void record(input int l, input sent_cell_t entry);
         sent_cell_t oldest;
+        entry.withheld = withholding[l];
         sent[l].push_back(entry);
         while (sent[l].size() > 0 && entry.serial - sent[l][0].serial > LOG_DEPTH) begin
             oldest = sent[l].pop_front();
-            if (check_mode[l] == CHECK_FULL && (started[l] || oldest.fabs >= required_from[l])
-                && oldest.outcome != EXPECT_DISCARD)
+            if (checked_whole(l) && (started[l] || oldest.fabs >= required_from[l]) && owed(l, oldest))
                 imarx_tb.fail($sformatf("link %0d cell (%0d, %0d) never delivered", l,
                                         oldest.fabs & 255, oldest.position));
         end
@@ -153,7 +185,7 @@ module imarx_tb_scoreboard (
         int count;
         count = 0;
         foreach (sent[l][i])
-            if (sent[l][i].outcome != EXPECT_DISCARD)
+            if (owed(l, sent[l][i]))
                 count++;
         return count;
     endfunction
@@ -162,7 +194,7 @@ module imarx_tb_scoreboard (
         int count;
         count = 0;
         for (int l = 0; l < 32; l++)
-            if (check_mode[l] == CHECK_FULL)
+            if (checked_whole(l))
                 count += pending(l);
         return count;
     endfunction
@@ -179,6 +211,8 @@ module imarx_tb_scoreboard (
             started[l]       = 1'b0;
             check_mode[l]    = CHECK_NONE;
             required_from[l] = NEVER;
+            withholding[l]   = 1'b0;
+            withheld_seen[l].delete();
         end
         forget_order();
         word_count        = 0;
@@ -266,11 +300,14 @@ module imarx_tb_scoreboard (
         end
         entry = sent[l][found];
 
-        // Every cell passed over must be one that delineation discards
+        // Every cell passed over must be one that delineation discards, or
+        // one that is not owed
         for (int i = 0; i < found; i++) begin
             skipped = sent[l].pop_front();
             if (skipped.outcome == EXPECT_DISCARD)
                 discarded[l]++;
+            else if (!owed(l, skipped))
+                continue;
             else if (!started[l] && skipped.fabs < entry.fabs && skipped.fabs < required_from[l])
                 continue;
             else
@@ -278,6 +315,8 @@ module imarx_tb_scoreboard (
                                         skipped.fabs & 255, skipped.position, fsn, position));
         end
         void'(sent[l].pop_front());
+        if (entry.withheld)
+            withheld_seen[l].push_back(entry);
 
         if (entry.outcome == EXPECT_DISCARD)
             imarx_tb.fail($sformatf("link %0d delivered (%0d, %0d), whose header is uncorrectable",
@@ -307,18 +346,24 @@ module imarx_tb_scoreboard (
 
     function automatic void final_check();
         int missing;
+        int first;
         for (int l = 0; l < 32; l++) begin
-            if (check_mode[l] != CHECK_FULL)
+            if (!checked_whole(l))
                 continue;
-            if (!started[l])
+            if (check_mode[l] == CHECK_FULL && !started[l])
                 imarx_tb.fail($sformatf("link %0d delivered no cell", l));
             missing = 0;
-            foreach (sent[l][i])
-                if (sent[l][i].outcome != EXPECT_DISCARD)
+            first   = -1;
+            foreach (sent[l][i]) begin
+                if (owed(l, sent[l][i])) begin
+                    if (first < 0)
+                        first = i;
                     missing++;
+                end
+            end
             if (missing > 0)
                 imarx_tb.fail($sformatf("link %0d: %0d cells never delivered, first (%0d, %0d)", l,
-                                        missing, sent[l][0].fabs & 255, sent[l][0].position));
+                                        missing, sent[l][first].fabs & 255, sent[l][first].position));
         end
         if (model_mode)
             for (int g = 0; g < 16; g++)
