@@ -54,7 +54,7 @@ built          = @scripts/content_stamp.sh --built $<
 
 .PHONY: all ci release signoff signoff-partition signoff-top synth-partition synth-top floorplan-partition pdn-partition place-partition \
         route-trial-partition cts-partition groute-partition route-partition eco-partition trunk-partition final-partition gds-partition views-partition floorplan-top pdn-top place-top route-trial-top cts-top groute-top route-top eco-top trunk-top final-top gds-top views-top \
-        check-floorplan check-chains-top ci-flow model bench clean-partition clean-top FORCE
+        check-floorplan check-chains-top check-pin-sides-top ci-flow model bench clean-partition clean-top FORCE
 
 all: place-partition place-top
 
@@ -478,6 +478,10 @@ views-top: $(TOP)/final.gds $(TOP_VIEWS) $(TOP_HANDOFF) $(TOP)/views/imarx_integ
 # because the top's placement takes about six minutes more.
 check-chains-top: $(TOP)/3_dplace.odb
 	DESIGN=imarx $(OPENROAD) scripts/check_chains.tcl 2>&1 | tee $(TOP)/logs/check_chains.log
+
+# The top's ports against the sides of the pin table, on the placed top
+check-pin-sides-top: $(TOP)/3_dplace.odb
+	ODB=$(TOP)/3_dplace.odb $(OPENROAD) scripts/pin_sides.tcl 2>&1 | tee $(TOP)/logs/check_pin_sides.log
 
 # ============================================================================
 # Sign-off
