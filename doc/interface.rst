@@ -130,8 +130,9 @@ Octet   Bits          Content
 
 The CRC-10 uses the generator x^10 + x^9 + x^5 + x^4 + x + 1 over all 384 payload bits, register
 starting at zero, and a correct cell leaves a remainder of zero. A valid ICP cell has a correct
-CRC-10, the OAM label 0x03, cell ID 1 and an offset below M. A filler cell has the ICP header, the OAM label 0x03
-and cell ID 0. Every other cell is a user cell.
+CRC-10, the OAM label 0x03, cell ID 1 and an offset below M. A filler cell has the ICP header, the
+OAM label 0x03 and cell ID 0. A cell with the ICP header, the OAM label 0x03 and cell ID 1 that is
+not a valid ICP is still tagged ICP, and the reader drops it. Every other cell is a user cell.
 
 The tracker sees only cells in delineation SYNC. It keeps the position k (0 to M - 1) and the
 frame sequence number F of each cell. The frame length M is set in ``LINK_CONFIG.M``.
@@ -152,6 +153,11 @@ valid ICP cell in SYNC or PRESYNC with LSI 0 is followed by a stuff cell, a repe
 The stuff cell is discarded, does not advance k and takes no ring slot, and the ICP cell's tag
 carries the stuff flag. This holds for the ICP cell that ends HUNT too. The cell that sends the
 tracker back to HUNT keeps its slot.
+
+A new ``LINK_CONFIG.M`` is taken at the next cell. A larger M applies from that cell, and the rule
+for expected ICP positions decides whether the link stays in SYNC. After a smaller M in PRESYNC or
+SYNC, k counts on to the old M - 1 before it wraps, and the tracker returns to HUNT at the next
+expected ICP position, whatever cell is there.
 
 3.3 Ring slots
 --------------
@@ -248,10 +254,17 @@ A link in ADDING becomes ACTIVE only while its IMA frame state is SYNC.
   0 is written into its ring. The group then starts at that cell's (F, 0).
 - Otherwise the link becomes ACTIVE at the group's next frame boundary into frame F'. Its read
   slot is then the slot of (F', 0), known from the link's latest cell at position 0. When the
-  link is ahead, that slot must still be unread with at most 136 unread slots from there. When
-  the link is behind by less than one frame, the slot is not written yet, and the group waits
-  for it as for any member without an unread slot. A link that is further behind, or too far
-  ahead, stays ADDING and is tried again at the following boundary.
+  link is ahead, that slot must still be unread with at most 132 unread slots from there, 4
+  below the STARVED threshold (section 5.4). When the link is behind by less than one frame,
+  the slot is not written yet, and the group waits for it as for any member without an unread
+  slot. A link that is further behind, or too far ahead, stays ADDING and is tried again at the
+  following boundary.
+
+A link is neither started nor joined while a slot that the reader took from it before it last
+left ACTIVE is still in the reader, looked at and not yet delivered or dropped. A start refused
+for this reason is made later from the same cell at position 0 while that cell is still the
+link's latest one, and otherwise from its next cell at position 0. A join refused for this
+reason is tried again at the group's next boundary.
 
 The record of a link's latest cell at position 0 is cleared when the link writes no slot for
 between 196,608 and 262,144 ``core_clk`` cycles. Such a link can then neither start nor join a
@@ -268,8 +281,10 @@ to k + 1, and after k = M - 1 to (F + 1, 0), which is the group's frame boundary
 tag must show (F, k). A user cell is delivered. ICP, filler, errored and stuff-marked slots are
 dropped.
 
-When the next member's ring holds no unread slot, the group waits and the reader serves the
-other groups.
+When the next ACTIVE member's ring holds no unread slot, the group waits and the reader serves
+the other groups. A waiting group is looked at again after every slot written by a link whose
+GROUP is that group, and after any link leaves ACTIVE, so a member that fails while its group
+waits for it is passed over.
 
 5.4 Failure and removal
 -----------------------
@@ -292,18 +307,32 @@ Code   Reason       Condition
 At the group's next frame boundary, every FAILED link goes to IDLE, its MEMBER bit is cleared
 and ``IRQ_STATUS`` bit L is set. A group with no ACTIVE member left applies this at once.
 
+A user cell that is already in the reader's move queue when its link leaves ACTIVE, for any
+reason, is still delivered as long as the writer cannot have reached its slot. When the cell is
+taken from the queue for the bus, the link must hold at most 144 unread slots, and its writer
+must not have filled a slot with 145 or more unread since the link left ACTIVE. Otherwise the
+cell is dropped, so a delivered cell is always whole and carries the F and k of its tag.
+
 An ACTIVE link whose ``LINK_CONFIG.M`` differs from its group's ``GROUP.M`` fails with TAG at the
 first slot where its frame and the group's disagree. It is then removed like any failed link,
 with REASON 4 and ``IRQ_STATUS`` bit L set.
 
 Writing MEMBER 0 to an ACTIVE link makes it leave at the next frame boundary, without an
-interrupt. Writing MEMBER 0 in ADDING returns the link to IDLE at once.
+interrupt. A leaving member that has written no slot for 65,537 to 131,072 ``core_clk`` cycles
+leaves at once instead, wherever its group waits. A member whose line has stopped therefore
+goes to IDLE with MEMBER 0 and no interrupt within 131,072 cycles (1.52 ms) of its last slot, or
+at the write if that comes later. Its group goes on with its other members, or becomes inactive
+when none is left. A link that runs writes a slot at least every 23,700 cycles and never leaves
+this way. A later MEMBER 1 does not clear a leave already marked. Writing MEMBER 0 in ADDING
+returns the link to IDLE at once.
 
 5.5 Group state
 ---------------
 
 ``GROUP[g].ACTIVE`` is 1 while group g has an ACTIVE member. ``GROUP[g].FSN`` and
-``GROUP[g].POSITION`` give (F, k) of the slot that the group reads next.
+``GROUP[g].POSITION`` give (F, k) of the slot that the group reads next, also while it waits.
+Once the last member of position k has been looked at, they read (F, k + 1), or (F + 1, 0) after
+k = M - 1.
 
 6. Register map
 ===============
@@ -318,7 +347,8 @@ unused addresses return zero and writes to them are ignored. Bits not listed rea
 Fabric registers (0x000 to 0x0FF) answer with no wait state. Every other register is held in
 the core, and an access to it crosses to ``core_clk`` and back, with wait states. While
 ``BRIDGE.CORE_READY`` is 0, an access to a core register gets an ERROR response and has no
-effect. The exception is the first two ``hclk`` cycles after ``hresetn`` rises, in which
+effect. The exception is the first two ``hclk`` cycles after ``hresetn`` rises (transfers whose
+address phase is sampled at the first or second ``hclk`` edge after the release), in which
 CORE_READY reads 0 while the bridge learns the core's state, and a core access waits instead
 (section 7.2). The response is a two-cycle ERROR as AMBA AHB-Lite requires.
 
@@ -356,6 +386,12 @@ change in the core within 40 ``hclk`` cycles while the bus is idle. The unread f
 reads 0 unless the link is ACTIVE, and 0 while a link that joined behind its group has no unread
 slot.
 
+With ``CONTROL.ENABLE`` 0 the reader issues no look-ahead and no group starts. Cells already
+taken into the move queue are still delivered under the rule of section 5.4. The links keep
+writing and can fail (OVERFLOW at 145 unread slots). A failed link is removed at once when its
+group has no ACTIVE member left, and otherwise at the group's next boundary, which the reader
+reaches only with ENABLE 1.
+
 6.3 Partition registers
 -----------------------
 
@@ -391,7 +427,9 @@ Event                         Effect
 ``core_rst_n`` low            partitions, reader, group state machine and output buffer
                               return to reset; core registers return to their reset
                               values; link bytes are ignored; ``cell_valid`` falls within
-                              3 ``core_clk`` cycles, and a cell in progress is abandoned
+                              3 ``core_clk`` cycles, and a cell in progress is abandoned;
+                              ``irq`` and ``BRIDGE.IRQ_PENDING`` fall within 4 ``hclk``
+                              cycles
 after ``core_rst_n`` rises    the core writes all 64 words of the context table, then sets
                               CORE_READY; core accesses before that get ERROR
 ``hresetn`` low               AHB slave and bridge return to reset; ``hreadyout`` is high,

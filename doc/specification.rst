@@ -61,7 +61,7 @@ corner.
 At its first synthesis the top's own logic has 2.5 times its planned 12,000 cells and the
 partition 7% more than its planned 16,000. Synthesis flattens the design and gives no count by
 unit, so the cause of the top's excess is a reading of the RTL and not a measurement. In the RTL
-the group reader keeps 66 register bits for each of the 32 links, 2,112 in all against the top's
+the group reader keeps 69 register bits for each of the 32 links, 2,208 in all against the top's
 5,052 flops, with two 10-bit up and down counters, two saturating counters and their comparators
 for each link. The group state machine adds 11 bits of link record for each link, and the link
 selects of the join snapshot, the ``LINK`` read-back and the record write-back are 32-to-1
@@ -155,21 +155,23 @@ the interface datasheet (Ring address).
 
 The ring absorbs the differential delay between the members of a group, because the reader holds
 the cells of the earliest link until the latest link delivers the same position. The usable depth
-is 136 slots. It is the most that an added link may hold unread when it joins its group, and it
-is the threshold of the STARVED rule (section 4.4). The 9 slots between 136 and the OVERFLOW
-threshold of 145 are the reaction margin of that rule. A cell is 424 bits. The time that the
-ring covers at each rate is listed below.
+is 136 slots, the threshold of the STARVED rule (section 4.4). An added link may hold at most 132
+unread slots when it joins its group, 4 below that threshold, because a member's unread count
+also holds the slots that the reader has looked at and not yet delivered (section 4.6). The 9
+slots between 136 and the OVERFLOW threshold of 145 are the reaction margin of the STARVED rule.
+A cell is 424 bits. The time that the ring covers at each rate is listed below.
 
 ================================================  ===========  ===========  ===========
-Rate                                              Cell period  136 cells    146 cells
+Rate                                              Cell period  132 cells    146 cells
 ================================================  ===========  ===========  ===========
-E1 payload, 30 timeslots of 64 kb/s, 1.920 Mb/s   220.8 us     30.0 ms      32.2 ms
-E1 line, 2.048 Mb/s                               207.0 us     28.2 ms      30.2 ms
-T1 payload, 24 timeslots of 64 kb/s, 1.536 Mb/s   276.0 us     37.5 ms      40.3 ms
+E1 payload, 30 timeslots of 64 kb/s, 1.920 Mb/s   220.8 us     29.1 ms      32.2 ms
+E1 line, 2.048 Mb/s                               207.0 us     27.3 ms      30.2 ms
+T1 payload, 24 timeslots of 64 kb/s, 1.536 Mb/s   276.0 us     36.4 ms      40.3 ms
 ================================================  ===========  ===========  ===========
 
 Every case covers more than 25 ms of differential delay, even when the whole line rate is
-counted as cells.
+counted as cells. A delay of 25 ms is 113.2 cell periods at the E1 payload rate and 120.8 at
+the E1 line rate.
 
 3. Partition
 ============
@@ -260,8 +262,12 @@ reference model and the RTL follow them, and the committed vectors depend on the
 +------------------+-------------------------------------------------------------------------------+
 | DESCRAMBLE 0     | Only the XOR is bypassed. The descrambler history still shifts.               |
 +------------------+-------------------------------------------------------------------------------+
-| M reduced in     | k counts on to its old wrap, and the link hunts again at the next expected    |
-| traffic          | ICP position.                                                                 |
+| M reduced in     | k counts on to the old M - 1 before it wraps. At the next expected ICP        |
+| traffic          | position the tracker returns to HUNT whatever the cell holds, and the cell    |
+|                  | keeps its slot. Whether that cell is a valid ICP is judged with the new M.    |
++------------------+-------------------------------------------------------------------------------+
+| M increased in   | The larger M applies from the next cell, and the rule for expected ICP        |
+| traffic          | positions decides whether the link stays in SYNC.                             |
 +------------------+-------------------------------------------------------------------------------+
 
 3.3 Serial header correction
@@ -369,7 +375,10 @@ The counters are 8 bits wide, wrap at 256 and reset to 0. They count the events 
 +-------------------+---------------------------------------------------------------------------+
 | ``ICP_ERRORS``    | cells in PRESYNC or SYNC at the expected ICP position that are not a      |
 |                   | valid ICP with the expected F and k, including the one that returns the   |
-|                   | tracker to HUNT                                                           |
+|                   | tracker to HUNT. The cell whose header is the seventh incorrect HEC is    |
+|                   | not seen by the tracker and is not counted. The cell at which a reduced M |
+|                   | makes the link hunt again counts only when it is not a valid ICP with the |
+|                   | expected F and k.                                                         |
 +-------------------+---------------------------------------------------------------------------+
 | ``STUFF_EVENTS``  | cells discarded as the stuff cell after a valid ICP with LSI 0            |
 +-------------------+---------------------------------------------------------------------------+
@@ -445,8 +454,9 @@ The reader moves at most one user cell per window, so the bus rate is one cell p
 cell is moved as follows.
 
 - Cycle 10. The head of the move queue is taken for the next window if the output buffer has
-  room, and 7 words of the buffer are reserved. The entry is dropped if its link has left ACTIVE
-  with reason OVERFLOW, because its words may have been overwritten.
+  room. It is delivered, and 7 words of the buffer are reserved, when its link is not overrun
+  and held 144 or fewer unread slots in cycle 9 (section 4.4). Otherwise it is dropped and
+  finished at once, because the writer may reach its slot before its data reads end.
 - Cycle 11. The row of the slot's word 0 is computed.
 - Cycle 13. Word 0 is prepared and then issued in cycle 0. Word w is prepared in cycle 2w - 1 and
   issued in cycle 2w.
@@ -467,12 +477,13 @@ issued in cycle c, which is odd.
 ==============  ============================================================================
 Cycle           Action
 ==============  ============================================================================
-c - 5, step A   For the group being served, find the first ACTIVE member at or above the
-                cursor, and the first member overall for position k + 1. Choose the next
-                group round robin among the ready groups (active, not at a boundary and not
+c - 5, step A   For the group being served and for the upcoming group, when that is another
+                group, find the first ACTIVE member at or above the cursor, and the first
+                member overall for position k + 1. Choose the group after the upcoming one
+                round robin among the ready groups (active, not at a boundary and not
                 waiting).
 c - 4, step B   Act on the candidate (listed below), update the group's (F, k) and cursor,
-                and load the next group.
+                and load the groups of the next step.
 c - 3           The context table reads word L.
 c - 2           SRAM access (5.2 ns at the slow corner).
 c - 1           The slot comes from the table's register or bypass. The row is
@@ -484,21 +495,30 @@ c + 5           The top's capture register holds the word, and the tag is compar
 c + 6           The result is registered and acted on (section 4.5).
 ==============  ============================================================================
 
-Step B has four outcomes.
+Step B has five outcomes.
 
 - Boundary. When k = M - 1 and no member is left, the group moves to (F + 1, 0) and is held at
   its boundary until the group state machine has done the boundary (section 4.7).
 - Skip. A member that is no longer ACTIVE is passed over.
 - Issue. The member has an unissued slot, fewer than 8 look-aheads and queued moves are
   outstanding, and the bank limit does not apply.
-- Wait. The member has no unissued slot. The group waits until the next WRITTEN event of any of
-  its links, unless another member holds 136 or more unread slots, in which case the member
-  fails with STARVED.
+- Hold. The member has an unissued slot, but 8 look-aheads and queued moves are outstanding or
+  the bank limit applies. The group being served stays the group of the next step. With seven
+  ready groups, a held group that lost its turn would come back at the same window cycle every
+  time and be held every time. When the bank limit alone holds it, the candidate of the upcoming
+  group takes the step in its place unless the bank limit holds that one too, so that the issue
+  cycle is not lost, and the group after it becomes the upcoming one. Otherwise nothing is
+  issued, and the upcoming group stays upcoming.
+- Wait. The member has no unissued slot. The group waits (section 4.4), unless another member
+  holds 136 or more unread slots, in which case the member fails with STARVED.
 
-A dropped slot costs its look-ahead only. With seven look-aheads per window the bus keeps its
-rate while one slot in seven is a user cell, and one in three when every slot that follows is in
-the bank of the data reads. The look-ahead hides the reader's own stalls (context table, group
-change).
+A dropped slot costs its look-ahead only. A window holds seven look-aheads, so at best the bus
+keeps its rate while one slot in seven is a user cell, and one in three when every slot that
+follows is in the bank of the data reads. The look-ahead hides the reader's own stalls (context
+table, group change). The best case is not always reached. With seven one-link groups in banks
+of their own, M = 64 and a user cell in every seventh slot of each, the bench's rate test (not
+one of its twelve runs) takes 14.35 and 15.22 cycles a cell on the present RTL with seeds 2 and
+1.
 
 The look-ahead limit keeps the writer's share of the bank (section 3.5). A step B in window cycle
 11, 1, 5 or 9, which issues in cycle 1, 5, 9 or 13, never issues to the bank (link bits 4:1) of
@@ -520,26 +540,53 @@ frame, next         8, 1      F from the last FRAME event, and whether the next 
 since               9         slots since the latest frame start, that slot included,
                               saturating
 fresh               1         the last WRITTEN slot was at position 0
-run                 8         slots written since the link last entered frame PRESYNC,
-                              saturating
+run                 8         slots written since the link last entered frame PRESYNC, the slot
+                              of the ICP cell that entered it included, saturating
+idle ticks          2         ticks of a 65,536-cycle counter since the last WRITTEN event,
+                              saturating at 3
 states              4         delineation and IMA frame state from STATE events
 unread              10        slots written and not yet finished by the reader
 unissued            10        slots written and not yet looked at
+overrun             1         the writer has written a slot with 145 or more unread while the
+                              link was not ACTIVE
 ==================  ========  =================================================================
 
-The unread and unissued counts move only while the link is ACTIVE. At a join they are loaded
-with the join count (section 4.6), plus the WRITTEN event of that cycle. Three flags are
-registered from them: a slot is available (unissued above 0), the link is full (unread of 136
-or more) and the link overflows (unread of 145 or more). For every group the reader keeps F, k,
-the cursor (0 to 32), the boundary flag and the waiting flag, which any WRITTEN event of one of
-the group's links clears.
+The unread and unissued counts follow WRITTEN events in every state of the link, so that they
+still show where the writer stands after the link has left ACTIVE. A WRITTEN event while the link
+is not ACTIVE and its unread count is 145 or more sets the overrun flag, and from then on the
+counts no longer follow WRITTEN events. Their difference then stays the number of the link's
+slots inside the reader (looked at and not finished). At a join or start the counts are loaded
+with the join count (section 4.6), plus the WRITTEN event of that cycle, and the overrun flag is
+cleared. Five flags are registered from the counts: a slot is available (unissued above 0), the
+link is full (unread of 136 or more), the link overflows (unread of 145 or more while ACTIVE),
+a move of the link may be read (not overrun and unread of 144 or less) and the link is busy
+(unread and unissued differ).
+
+For every group the reader keeps F, k, the cursor (0 to 32), the boundary flag, the waiting flag
+and the passed flag. The waiting flag is set by a wait (section 4.3) and cleared as listed below.
+
+- A WRITTEN event of any link whose GROUP is the group, in the cycle in which the top captures
+  the event and again in the cycle after. The available flag is registered from the unissued
+  count one cycle after the count moves, so a step B in the cycle after the capture can still
+  see no slot and wait, and the second clear undoes that wait.
+- Any link leaving ACTIVE, in every group, so that a group waiting for a member that has
+  failed passes over it.
+- A start of the group and the end of its boundary.
+
+The passed flag is set when a step B issues to or skips the last ACTIVE member of position k,
+and cleared at every other issue or skip, at a boundary step and at a start. ``GROUP`` reads
+(F, k + 1), or (F + 1, 0) after k = M - 1, while it is set.
 
 A link is failed with OVERFLOW when its unread count reaches 145. The writer always fills the
 slot after its last committed one. With 145 unread this is the last free slot. One more commit
 would make the oldest unread slot the next one filled, and its words 1 to 6 would change while
 its word 0 still showed the old tag, so a mixed cell would pass the tag check. The reader skips
-the link from 145 on, before that can happen. A ring that is not read (a link in IDLE or
-ADDING) wraps without effect.
+the link from 145 on, before that can happen. The ring of a link that is not ACTIVE wraps
+without effect on the reader, except for the slots that the reader took before the link left
+ACTIVE. A move of such a slot is read only while the link holds 144 or fewer unread slots and
+is not overrun (section 4.2), which keeps the writer at least two slots short of it. A link
+commits a slot at most every 53 cycles, and the data reads of a move end 18 cycles after it is
+taken in cycle 10, so at most one more slot is committed while they run.
 
 A link is failed with STARVED when its group waits for that link's next slot while another member
 of the group holds 136 or more unread slots. Without the rule, a member that stops delivering
@@ -553,16 +600,22 @@ most 16 steps of 2 cycles). A healthy member therefore never reaches OVERFLOW fi
 -------------
 
 A slot is read only after its WRITTEN event has reached the top, and WRITTEN is sent only when
-word 0 is in the bank, so a read never meets a slot that is still being written. The ring tag
-must show the group's (F, k). The result of a look-ahead is handled in one of three ways.
+word 0 is in the bank, so a read never meets a slot that is still being written. The data reads
+of a move start only while the writer is at least two slots short of the slot (section 4.4), so
+they never meet a slot that is being written again. The ring tag must show the group's (F, k).
+The result of a look-ahead is handled in one of three ways.
 
 - A matching tag of a user cell (TYPE 0 and STUFF 0) puts the slot into the move queue of 8
-  entries, and the cell is delivered.
+  entries, and the cell is delivered unless the check of cycle 10 drops it (section 4.2).
 - A tag that does not match on an ACTIVE link fails the link with TAG.
 - Every other result is dropped, and the slot is finished.
 
 A result whose link has left ACTIVE since its look-ahead is dropped, except after STARVED, which
-only fails a link that has nothing left to read, so its earlier slots are still delivered.
+only fails a link that has nothing left to read, so its earlier slots are still delivered. Moves
+that are already queued when their link leaves ACTIVE, for a failure or a leave, stay in the
+queue and pass the check of cycle 10 like any other, so they are delivered while their slots are
+intact. A delivered cell is therefore always the seven words of one slot, with the F and k of its
+tag.
 
 4.6 Joins
 ---------
@@ -577,15 +630,26 @@ link's latest frame start. The cases are listed below, with M the group's frame 
 d                           Unread count at the join     Condition
 ==========================  ===========================  ===================================
 -1 (link behind)            since - M, zero or below     none
-0 to 4 (link ahead)         since + d x M                at most 136, and at most run
+0 to 4 (link ahead)         since + d x M                at most 132, and at most run
 other                       .                            the link stays ADDING
 ==========================  ===========================  ===================================
 
-The link must be in IMA SYNC with since above 0. The read slot is (last slot + 1 - unread)
-modulo 146, which is the frame start's slot less d x M for a link ahead and the frame start's
-slot plus M for a link behind. The condition on run is the PRESYNC condition. The slot of
-(F', 0) must have been written since the link last entered frame PRESYNC, because only from
-there does every position take exactly one slot. A d of 5 or more always exceeds 136 at M = 32.
+The link must be in IMA SYNC with since above 0, and it must not be busy, which means that no
+slot of it is inside the reader (section 4.4). A link can be busy only after it has left
+ACTIVE, until its look-aheads and moves still in the reader are finished, and a join before
+then would load counts that lose those slots. The read slot is (last slot + 1 - unread) modulo
+146, which is the frame start's slot less d x M for a link ahead and the frame start's slot
+plus M for a link behind. The condition on run is the PRESYNC condition. The slot of (F', 0)
+must have been written since the link last entered frame PRESYNC, because only from there does
+every position take exactly one slot. A d of 5 or more always exceeds 132 at M = 32.
+
+The limit of 132 lies 4 slots below the STARVED threshold of 136, because a member's unread
+count also holds the slots that the reader has looked at and not yet delivered. While the group
+waits for a member behind, a member ahead can have up to 8 queued moves and 2 in the move stages.
+They leave at one a window, which takes 10 x 14 = 140 cycles, about 3 slot times at one octet a
+cycle, so the member can write 3 slots before they are finished. The phase between the two
+links' cells adds one more. A member that joins with 132 unread slots therefore stays below 136
+while a healthy member is awaited, and 132 slots still cover 25 ms at every rate of section 2.3.
 
 A link behind starts with a count of zero or below. The group waits for it as for any member
 with no unread slot, and the STARVED rule applies. ``LINK.unread`` reads 0 while the count is
@@ -600,7 +664,9 @@ start for a link in ADDING, in IMA SYNC and fresh, whose group is not active, wh
 ``CONTROL.ENABLE`` is 1. The start uses d = 0 at the link's own latest frame start and sets the
 group to (F, 0) and active. It therefore takes the link's latest frame start when the start task
 runs, which is the first position-0 cell after the request unless the state machine is busy for
-more than about one cell.
+more than about one cell. A start is refused while the link is busy. The scan latches it again
+at its next visit to the link, within 32 cycles, while the link is still fresh, and otherwise at
+the link's next cell at position 0.
 
 4.7 Failure, removal and link writes
 ------------------------------------
@@ -609,12 +675,35 @@ Failures are applied to all links in parallel, only in ACTIVE, with the priority
 FRAME, OVERFLOW, TAG, STARVED. A removal or register write in the same cycle acts on the state
 after the failure. The group state machine does one task at a time, in the priority order empty
 group (a scan over the 16 groups, one per cycle), boundary (flag set and no look-ahead of the
-group between step B and its result), start, register access.
+group between step B and its result), start, register access. The length of each task is listed
+below in core cycles, from the idle cycle that takes it up to the next idle cycle.
+
+=======================  =========================================================================
+Task                     Cycles
+=======================  =========================================================================
+empty group              3
+boundary                 4, and for each link of the group in ADDING 4 more when it stays ADDING
+                         or 6 more and the wait for the context table when it joins
+start                    6 and the wait for the context table, or 4 when refused
+register access          2, with the response registered at the end (D = 3, section 4.11)
+``LINK`` read            6 and the waits for a clean record and for the context table (D = 7
+                         without them)
+=======================  =========================================================================
+
+A join or start that is repeated because an event of the link arrived adds 5 cycles and another
+wait for the table. The table serves the reader first (section 4.8).
 
 At a boundary, or at once for a group with no ACTIVE member, a FAILED link goes to IDLE with
 MEMBER 0 and its ``IRQ_STATUS`` bit set. An ACTIVE link that is leaving goes to IDLE with MEMBER
 0 and no interrupt. When no ACTIVE member is left, ``GROUP.ACTIVE`` goes to 0. An empty group is
 found within 16 cycles, and its removal follows as the next task.
+
+An ACTIVE link that is leaving and whose idle ticks (section 4.4) have reached 2, which means no
+WRITTEN event for 65,537 to 131,072 cycles, goes to IDLE with MEMBER 0 and no interrupt at once,
+in any cycle and outside the tasks, because its group may be waiting for that link's next slot
+and would then never reach its boundary. A running link writes a slot at least every 23,700
+cycles (T1) and never leaves this way. A group left with no ACTIVE member is then removed as an
+empty group.
 
 A ``LINK`` write is applied as listed below. MEMBER is always stored.
 
@@ -623,7 +712,8 @@ State               Write
 ==================  ======================================================================
 IDLE                GROUP is taken. MEMBER 1 takes the link to ADDING and clears REASON.
 ADDING              MEMBER 0 returns the link to IDLE.
-ACTIVE, FAILED      MEMBER 0 marks the link as leaving at the next boundary.
+ACTIVE, FAILED      MEMBER 0 marks the link as leaving at the next boundary. A later MEMBER 1
+                    does not clear the mark.
 ==================  ======================================================================
 
 REASON keeps its value in IDLE after a removal until the link is added again.
@@ -736,11 +826,38 @@ data phase of a core access, D = 1              7 to 8 ``hclk`` cycles
 data phase, larger D                            about 19 + 0.58 x (D - 1) ``hclk`` cycles at most
 extra wait behind a poll already started        up to 10.5 ``hclk`` cycles (7 Th + 6 Tc)
 D of a partition register                       6
+D of a core register, state machine idle        3, a ``LINK`` read 7
+data phase of a core-register access,           9 to 10 ``hclk`` cycles, a ``LINK`` read 11 to 12
+handshake and state machine idle
+the same behind a status poll                   up to 18 ``hclk`` cycles, a ``LINK`` read 20
+longest wait behind the state machine's tasks   about 256 core cycles (149 ``hclk`` cycles), and
+                                                the waits for the context table (estimate)
 change of the core's interrupt state to         28.5 ``hclk`` cycles at most (25 Th + 6 Tc), bus
 ``irq``                                         idle
 fall of ``core_ready`` to ERROR at the fabric   3 ``hclk`` cycles
 rise of ``hresetn`` to the first core request   3 ``hclk`` cycles
 ==============================================  ==================================================
+
+The D of the core registers and the data phases were measured in an Icarus simulation of the top
+with no link traffic, which read and wrote every kind of core register at gaps of 0 to 39
+``hclk`` cycles, 80 accesses of each kind. A partition register gave a data phase of 11 cycles
+in the same run, and an unused address (D = 1) one of 8.
+
+A core-register access is the state machine's last task (section 4.7), so it waits for the task
+in progress and for every task of higher priority that is ready when that one ends. A group has
+one boundary a frame, and a link in ADDING starts or joins only once, so the longest burst is a
+boundary in each of the 16 groups with all 32 links joining, 16 x 4 + 32 x 6 = 256 core cycles
+or 2.98 us, before the access's own D. This is an estimate from the task lengths. The waits for
+the context table come on top, and so do 5 cycles for every join repeated after an event of its
+link. The reader takes the table first and can hold it in every cycle while it works off a
+backlog, so these waits depend on the load and not on the state machine. In steady traffic at
+line rates, the 32 links write about one slot every 560 cycles together, and a slot lets its
+group advance by one position at most, which is 32 look-aheads and about 70 cycles of the table
+(an estimate). In the twelve runs of the design bench on the present RTL, counted by a monitor
+that is not part of the bench, the longest ``LINK`` read had D = 195, of which 188 cycles were
+spent behind the starts and joins of 16 groups (``groups``, seed 4), and a data phase of 121
+``hclk`` cycles. The longest wait for the table was 69 cycles (``links``, partition 0 at one
+octet a cycle).
 
 The core's reset state crosses into ``hclk`` as ``core_ready``. It falls at the assertion of
 the core reset and rises when the context table has been written. While the fabric sees
@@ -1165,7 +1282,7 @@ are placed as listed below, with origins in um from the die's southwest corner.
 ================  ======================  ===========
 Instance          Origin                  Orientation
 ================  ======================  ===========
-``u_partition0``  (40.32, 1,953.84)       R0
+``u_partition0``  (40.32, 1,878.24)       R0
 ``u_partition1``  (40.32, 40.32)          MX
 ``u_partition2``  (2,010.24, 40.32)       MY
 ``u_partition3``  (3,761.28, 40.32)       MY
@@ -1190,8 +1307,8 @@ The top region T has three parts.
 - The upper part, from x = 1,790.16 to 2,640.48 um and from the top of ``u_partition1`` up to the
   north edge, holds the output buffer next to the cell bus pins, the context table at the north
   end, and the reader, the group state machine and the AHB logic between them. The output buffer
-  stands in MX (pins up) at (1,800.24, 2,056.32). The context table stands in R0 (pins down) at
-  (1,845.92, 3,764.36), flush with the north edge of ``u_partition0`` and one halo of 10.08 um
+  stands in MX (pins up) at (1,800.24, 1,980.72). The context table stands in R0 (pins down) at
+  (1,845.92, 3,613.16), flush with the north edge of ``u_partition0`` and one halo of 10.08 um
   from the notch, which leaves 94.40 um beside ``u_partition0`` for its interface. A zone of
   60.48 um below the output buffer holds the capture registers and the cell bus stage.
 - The strip, 80.64 um high from the top of ``u_partition3`` to the notch, carries
@@ -1762,10 +1879,9 @@ and 100% of both in the partition. The checks added to ``order``, ``failure`` an
 lines and branches, the top over 1,362 lines and 635 branches and the partition over 387 lines
 and 200 branches. The partition is tested in place through the top's testbench. One line and its
 branch are excluded in the top, which is the saturation of the unread field of ``LINK`` at 0xFF.
-No input reaches it, because a
-link's unread count changes only while the link is ACTIVE, the link fails with OVERFLOW at 145
-unread slots, and a join loads at most 136. CI runs coverage at both levels together with the
-bench and the mutants.
+No input reaches it, because an ACTIVE link fails with OVERFLOW at 145 unread slots, a link that
+is not ACTIVE stops counting at 146 when it is overrun, and a join loads at most 132. CI runs
+coverage at both levels together with the bench and the mutants.
 
 The reader latency is checked outside the sign-off by ``tests/latency/run.sh``. A monitor bound
 into the testbench follows every read from the issue register to the output buffer's SRAM write,
