@@ -1346,9 +1346,14 @@ AHB-Lite, ``irq``, resets, scan             west edge of the notch, every other 
                                             pin each, 19.2 um apart
 ==========================================  ==================================================
 
-On the north edge the fabric pins' buffers stood above the context table, and their wires
-crossed it to the logic below, where the first detailed route of the top left about 110
-violations (record 26 of the route records), so only the clocks stay there. Signal wires keep
+The requirements put the AHB-Lite, reset, interrupt and scan ports on the north edge, and only
+the clocks stand there. With those ports above the context table, their wires crossed it, and the
+first detailed route of the top left about 110 violations there (record 26 of the route records).
+With them above the 94.40 um gap between ``u_partition0`` and the table, the top's global route
+after the clock tree ended with an overflow of 1,528 after 50 extra iterations, at the north-east
+corner of ``u_partition0``, where its interface comes down the same gap (record 46). They
+therefore stand on the notch's west edge. ``scripts/pin_sides.tcl`` holds every top port to the
+side given above. Signal wires keep
 off Metal4 over both SRAMs, between whose supply pins that route had pushed them, and the ties
 of an SRAM's tied pins stand beside those pins.
 

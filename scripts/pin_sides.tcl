@@ -111,8 +111,8 @@ proc rule_of {name} {
     if {$name in {core_clk hclk}} {
         return [list north $p0_x2 $notch_x {Metal4} "clocks on the north edge above T"]
     }
-    return [list north $p0_x2 $table_x1 {Metal2 Metal4} \
-        "AHB-Lite, resets and scan on the north edge between u_partition0 and the context table"]
+    return [list notch $notch_y $die_h {Metal3} \
+        "AHB-Lite, resets and scan on the notch's west edge, above the cell bus"]
 }
 
 set counts [dict create west 0 south 0 notch 0 north 0]

@@ -15,7 +15,7 @@ mkdir -p "$out"
 cases=(
     "clock_layer hclk Metal3 0 0"
     "ahb_over_table hsel Metal2 400 0"
-    "scan_on_notch scan_en Metal3 notch 0"
+    "scan_on_north scan_en Metal2 north 0"
     "link_on_north link_data[0] Metal2 north 0"
 )
 

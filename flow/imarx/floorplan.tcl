@@ -149,12 +149,12 @@ foreach inst [list $buffer $table] {
 # edge, and on alternate Metal2 and Metal4 tracks across the south and north
 # edges.  Links 0 to 15 enter on the west edge at P0 and P1, links 16 to 31
 # on the south edge under the south-east corners of P2 and P3 (in MY).  The
-# cell bus alone stands on the notch's west edge, at the inner corner.  The
-# AHB-Lite bus, resets and scan ports enter on the north edge above the gap
-# between P0 and the context table, where P0's interface comes down too, so
-# that their wires reach T's logic without crossing the table: with these
-# pins above the table, the first detailed route of the top left about 110
-# violations over it (record 26).  The clocks stand above T's middle.
+# cell bus stands on the notch's west edge at the inner corner, and the
+# AHB-Lite bus, resets and scan ports further up that edge, facing T's
+# logic.  Only the two clocks enter on the north edge above T: on the north
+# edge the other ports' buffers stood above the context table, and their
+# wires crossed it to the logic below, where the first detailed route of the
+# top left about 110 violations over the table (record 26).
 proc place_pin_row {names edge start spacing} {
     global die_height notch_x
     set block [ord::get_db_block]
@@ -259,8 +259,7 @@ foreach name $names {
         lappend fabric $name
     }
 }
-set gap_x [expr {($x_p0 + $part_width + $table_x) / 2}]
-place_pin_row $fabric north [row_start $gap_x [llength $fabric] 0.48 0.48] 1
+place_pin_row $fabric notch [row_start $fabric_pins_y [llength $fabric] 0.84 0.42] 2
 # The two clocks stand 19.2 um apart, each on its own Metal4 track
 set clock_x [expr {0.48 * round(($upper_x + $notch_x) / 2 / 0.48)}]
 foreach name $clocks offset {-9.6 9.6} {

@@ -77,6 +77,10 @@ set macro_halo        10.08
 # logic up to the context table at the north end
 set corner_zone       60.48
 
+# Centre of the AHB-Lite, reset and scan pins on the notch's west edge,
+# beside the AHB logic in the north half of T and below the context table
+set fabric_pins_y     3400.0
+
 # ============================================================================
 # Scan
 # ============================================================================
