@@ -137,6 +137,7 @@ step floorplan_measures_imarx_partition env DESIGN=imarx_partition \
 step floorplan_measures_imarx env DESIGN=imarx ODB=build/signoff/imarx/layout/final.odb \
     "${openroad_cmd[@]}" scripts/floorplan_measures.tcl
 step pin_sides_imarx env ODB=build/signoff/imarx/layout/final.odb "${openroad_cmd[@]}" scripts/pin_sides.tcl
+step scan_enable_timing scripts/scan_enable_timing.sh
 step scan_shift tests/scan/run.sh
 step xcheck tests/xcheck/run.sh
 step reader_latency tests/latency/run.sh
