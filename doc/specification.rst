@@ -1869,7 +1869,19 @@ coverage (sign-off)                 lines and branches over the twelve runs     
 ``scripts/manufacturability.tcl``   the three counts of section 10                passes (record 41)
 ``scripts/clock_tree.sh``           sinks, insertion delay, skew, SRAM margins    passes (record 41)
 ``scripts/floorplan_measures.tcl``  utilisation and channel widths                passes (record 41)
+``scripts/pin_sides.tcl``           every top port on its side of section 8.3     record 46
+``scripts/scan_enable_timing.sh``   ``scan_en`` to every scan-enable pin          record 46
 ==================================  ============================================  ===============================
+
+The pin-side check reads the top's final database and holds each port to the side, span and
+layers of the pin table of section 8.3. It fails on a database that is missing or is not the
+top, and ``scripts/pin_sides_selftest.sh`` moves one pin in each of four cases (a clock onto
+Metal3, ``hsel`` 400 um east, ``scan_en`` onto the north edge, ``link_data[0]`` onto the north
+edge), each of which fails on that port alone. The scan-enable check is described in the
+integration notes (Port budgets). With a shift input delay of 39 ns it fails as it must.
+
+``tests/reader_rate/run.sh`` runs the testbench's rate test of section 4.3, which is not one of
+the twelve runs because the design does not meet it, and reports cycles per cell by seed.
 
 In record 39 the flat timing, clock tree and scan shift checks fail on one fault of the
 partition's netlist, whose scan inputs are driven by their own buffers. Flat timing then reads
