@@ -477,13 +477,12 @@ issued in cycle c, which is odd.
 ==============  ============================================================================
 Cycle           Action
 ==============  ============================================================================
-c - 5, step A   For the group being served and for the upcoming group, when that is another
-                group, find the first ACTIVE member at or above the cursor, and the first
-                member overall for position k + 1. Choose the group after the upcoming one
-                round robin among the ready groups (active, not at a boundary and not
+c - 5, step A   For the group being served, find the first ACTIVE member at or above the
+                cursor, and the first member overall for position k + 1. Choose the next
+                group round robin among the ready groups (active, not at a boundary and not
                 waiting).
 c - 4, step B   Act on the candidate (listed below), update the group's (F, k) and cursor,
-                and load the groups of the next step.
+                and load the next group, or the same group after a hold.
 c - 3           The context table reads word L.
 c - 2           SRAM access (5.2 ns at the slow corner).
 c - 1           The slot comes from the table's register or bypass. The row is
@@ -505,10 +504,7 @@ Step B has five outcomes.
 - Hold. The member has an unissued slot, but 8 look-aheads and queued moves are outstanding or
   the bank limit applies. The group being served stays the group of the next step. With seven
   ready groups, a held group that lost its turn would come back at the same window cycle every
-  time and be held every time. When the bank limit alone holds it, the candidate of the upcoming
-  group takes the step in its place unless the bank limit holds that one too, so that the issue
-  cycle is not lost, and the group after it becomes the upcoming one. Otherwise nothing is
-  issued, and the upcoming group stays upcoming.
+  time and be held every time. Nothing is issued in that cycle.
 - Wait. The member has no unissued slot. The group waits (section 4.4), unless another member
   holds 136 or more unread slots, in which case the member fails with STARVED.
 
@@ -517,8 +513,8 @@ keeps its rate while one slot in seven is a user cell, and one in three when eve
 follows is in the bank of the data reads. The look-ahead hides the reader's own stalls (context
 table, group change). The best case is not always reached. With seven one-link groups in banks
 of their own, M = 64 and a user cell in every seventh slot of each, the bench's rate test (not
-one of its twelve runs) takes 14.35 and 15.22 cycles a cell on the present RTL with seeds 2 and
-1.
+one of its twelve runs, ``tests/reader_rate/run.sh``) takes 16.27, 15.40 and 16.27 cycles a
+cell with seeds 1, 2 and 3.
 
 The look-ahead limit keeps the writer's share of the bank (section 3.5). A step B in window cycle
 11, 1, 5 or 9, which issues in cycle 1, 5, 9 or 13, never issues to the bank (link bits 4:1) of

@@ -549,9 +549,7 @@ module imarx_group_reader (
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Selection, step A (even cycles): next member of the current group, and
-    // of the upcoming group, which can take the step when the current one is
-    // held
+    // Selection, step A (even cycles): next member of the current group
     // ------------------------------------------------------------------------
 
     reg         current_valid;
@@ -562,62 +560,41 @@ module imarx_group_reader (
     reg  [7:0]  current_k;
     reg  [1:0]  current_m;
 
-    reg         upcoming_valid;
-    reg  [3:0]  upcoming_group;
-    reg  [31:0] upcoming_members;
-    reg  [31:0] upcoming_from;
-    reg  [7:0]  upcoming_fsn;
-    reg  [7:0]  upcoming_k;
-    reg  [1:0]  upcoming_m;
-
-    reg         first_valid;
-    reg  [3:0]  first_group;
-    reg  [31:0] first_members;
-    reg  [31:0] first_onehot;
-    reg  [31:0] first_above;
-    reg         first_any;
-    reg         first_wrap;
-    reg  [7:0]  first_fsn;
-    reg  [7:0]  first_k;
-    reg  [7:0]  first_k_next;
-    reg         first_last;
-    reg         first_last_next;
-    wire [31:0] first_later;
-    wire [31:0] first_later_prefix;
-    wire [31:0] first_all_prefix;
-    wire [31:0] first_later_onehot;
-    wire [31:0] first_all_onehot;
-    wire [7:0]  first_step_k_next;
-
-    reg         second_valid;
-    reg  [3:0]  second_group;
-    reg  [31:0] second_members;
-    reg  [31:0] second_onehot;
-    reg  [31:0] second_above;
-    reg         second_any;
-    reg         second_wrap;
-    reg  [7:0]  second_fsn;
-    reg  [7:0]  second_k;
-    reg  [7:0]  second_k_next;
-    reg         second_last;
-    reg         second_last_next;
-    wire [31:0] second_later;
-    wire [31:0] second_later_prefix;
-    wire [31:0] second_all_prefix;
-    wire [31:0] second_later_onehot;
-    wire [31:0] second_all_onehot;
-    wire [7:0]  second_step_k_next;
-
+    reg         candidate_valid;
+    reg  [3:0]  candidate_group;
+    reg  [31:0] candidate_members;
+    reg  [31:0] candidate_onehot;
+    reg  [31:0] candidate_above;
+    reg         candidate_any;
+    reg         candidate_wrap;
+    reg  [7:0]  candidate_fsn;
+    reg  [7:0]  candidate_k;
+    reg  [7:0]  candidate_k_next;
+    reg         candidate_last;
+    reg         candidate_last_next;
     reg  [3:0]  next_group;
     reg         next_valid;
 
+    wire [31:0] later_members;
+    wire [31:0] later_prefix;
+    wire [31:0] all_prefix;
+    wire [31:0] later_onehot;
+    wire [31:0] all_onehot;
     wire [15:0] ready_higher;
     wire [15:0] ready_higher_prefix;
     wire [15:0] ready_prefix;
     wire [15:0] ready_onehot;
+    wire [7:0]  k_next;
 
-    // Round robin over the ready groups, starting after the upcoming one
-    assign ready_higher        = ready & ~((16'd2 << upcoming_group) - 16'd1);
+    assign later_members = current_members & current_from;
+    assign later_prefix  = prefix_or(later_members);
+    assign all_prefix    = prefix_or(current_members);
+    assign later_onehot  = later_prefix & ~{later_prefix[30:0], 1'b0};
+    assign all_onehot    = all_prefix & ~{all_prefix[30:0], 1'b0};
+    assign k_next        = current_k + 8'd1;
+
+    // Round robin over the ready groups, starting after the current one
+    assign ready_higher        = ready & ~((16'd2 << current_group) - 16'd1);
     assign ready_higher_prefix = prefix_or16(ready_higher);
     assign ready_prefix        = prefix_or16(ready);
     assign ready_onehot        = (|ready_higher) ? (ready_higher_prefix & ~{ready_higher_prefix[14:0], 1'b0})
@@ -625,81 +602,28 @@ module imarx_group_reader (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            next_valid <= 1'b0;
+            candidate_valid <= 1'b0;
+            next_valid      <= 1'b0;
         end else if (!odd) begin
-            next_valid <= |ready;
+            candidate_valid <= current_valid & enable;
+            next_valid      <= |ready;
         end
     end
 
     always @(posedge clk) begin
         if (!odd) begin
-            next_group <= encode16(ready_onehot);
-        end
-    end
-
-    // Current group
-    assign first_later         = current_members & current_from;
-    assign first_later_prefix  = prefix_or(first_later);
-    assign first_all_prefix    = prefix_or(current_members);
-    assign first_later_onehot  = first_later_prefix & ~{first_later_prefix[30:0], 1'b0};
-    assign first_all_onehot    = first_all_prefix & ~{first_all_prefix[30:0], 1'b0};
-    assign first_step_k_next   = current_k + 8'd1;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            first_valid <= 1'b0;
-        end else if (!odd) begin
-            first_valid <= current_valid & enable;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!odd) begin
-            first_group     <= current_group;
-            first_members   <= current_members;
-            first_any       <= |current_members;
-            first_wrap      <= ~(|first_later);
-            first_onehot    <= (|first_later) ? first_later_onehot : first_all_onehot;
-            first_above     <= (|first_later) ? (first_later_prefix & ~first_later_onehot)
-                                              : (first_all_prefix & ~first_all_onehot);
-            first_fsn       <= current_fsn;
-            first_k         <= current_k;
-            first_k_next    <= first_step_k_next;
-            first_last      <= last_position(current_k, current_m);
-            first_last_next <= last_position(first_step_k_next, current_m);
-        end
-    end
-
-    // Upcoming group, only when it differs from the current one
-    assign second_later         = upcoming_members & upcoming_from;
-    assign second_later_prefix  = prefix_or(second_later);
-    assign second_all_prefix    = prefix_or(upcoming_members);
-    assign second_later_onehot  = second_later_prefix & ~{second_later_prefix[30:0], 1'b0};
-    assign second_all_onehot    = second_all_prefix & ~{second_all_prefix[30:0], 1'b0};
-    assign second_step_k_next   = upcoming_k + 8'd1;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            second_valid <= 1'b0;
-        end else if (!odd) begin
-            second_valid <= upcoming_valid & enable & (upcoming_group != current_group);
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!odd) begin
-            second_group     <= upcoming_group;
-            second_members   <= upcoming_members;
-            second_any       <= |upcoming_members;
-            second_wrap      <= ~(|second_later);
-            second_onehot    <= (|second_later) ? second_later_onehot : second_all_onehot;
-            second_above     <= (|second_later) ? (second_later_prefix & ~second_later_onehot)
-                                              : (second_all_prefix & ~second_all_onehot);
-            second_fsn       <= upcoming_fsn;
-            second_k         <= upcoming_k;
-            second_k_next    <= second_step_k_next;
-            second_last      <= last_position(upcoming_k, upcoming_m);
-            second_last_next <= last_position(second_step_k_next, upcoming_m);
+            candidate_group     <= current_group;
+            candidate_members   <= current_members;
+            candidate_any       <= |current_members;
+            candidate_wrap      <= ~(|later_members);
+            candidate_onehot    <= (|later_members) ? later_onehot : all_onehot;
+            candidate_above     <= (|later_members) ? (later_prefix & ~later_onehot) : (all_prefix & ~all_onehot);
+            candidate_fsn       <= current_fsn;
+            candidate_k         <= current_k;
+            candidate_k_next    <= k_next;
+            candidate_last      <= last_position(current_k, current_m);
+            candidate_last_next <= last_position(k_next, current_m);
+            next_group          <= encode16(ready_onehot);
         end
     end
 
@@ -713,85 +637,53 @@ module imarx_group_reader (
     reg         next_move_valid;
     reg  [4:0]  next_move_link;
 
-    wire        restricted;
-    wire        move_valid;
-    wire [3:0]  move_pair;
-    wire [4:0]  first_link;
-    wire [4:0]  second_link;
-    wire        first_go;
-    wire        second_go;
-    wire        first_held;
-    wire        swap;
-
-    wire [3:0]  candidate_group;
-    wire [31:0] candidate_members;
-    wire [31:0] candidate_onehot;
-    wire [31:0] candidate_above;
-    wire        candidate_wrap;
-    wire [7:0]  candidate_fsn;
-    wire [7:0]  candidate_k;
-    wire [7:0]  candidate_k_next;
-    wire        candidate_last;
-    wire        candidate_last_next;
-    wire [4:0]  candidate_link;
-
     wire        go;
     wire        at_boundary;
     wire [7:0]  k_use;
     wire        last_use;
+    wire [4:0]  candidate_link;
     wire        member_active;
     wire        member_avail;
+    wire        restricted;
+    wire        move_valid;
+    wire [3:0]  move_pair;
     wire        blocked;
     wire        starved_other;
     wire        boundary_step;
     wire        skip_step;
     wire        wait_step;
+    wire        hold_step;
+    wire        same_group;
+    wire [3:0]  step_group;
+
+    assign go             = odd & candidate_valid & candidate_any & enable;
+    assign at_boundary    = candidate_wrap & candidate_last;
+    assign k_use          = candidate_wrap ? candidate_k_next : candidate_k;
+    assign last_use       = candidate_wrap ? candidate_last_next : candidate_last;
+    assign candidate_link = encode32(candidate_onehot);
+    assign member_active  = |(candidate_onehot & link_active);
+    assign member_avail   = |(candidate_onehot & avail);
+    assign starved_other  = |(candidate_members & big & ~candidate_onehot);
 
     // Issue cycles 1, 5, 9 and 13 keep away from the bank of the data reads
     assign restricted = (window == 4'd11) | (window == 4'd1) | (window == 4'd5) | (window == 4'd9);
     assign move_valid = (window == 4'd11) ? next_move_valid : current_move_valid;
     assign move_pair  = (window == 4'd11) ? next_move_link[4:1] : current_move_link[4:1];
-
-    // A current member that the bank limit holds gives the step to the
-    // upcoming group's member when that one is in another bank, so that no
-    // issue cycle is lost, and keeps its group for the next step
-    assign first_link  = encode32(first_onehot);
-    assign second_link = encode32(second_onehot);
-    assign first_go    = odd & first_valid & first_any & enable;
-    assign second_go   = odd & second_valid & second_any & enable;
-    assign first_held  = first_go & ~(first_wrap & first_last) & (|(first_onehot & link_active))
-                       & (|(first_onehot & avail)) & restricted & move_valid & (move_pair == first_link[4:1]);
-    assign swap        = first_held & ~reserved[3] & second_go
-                       & ~(restricted & move_valid & (move_pair == second_link[4:1]));
-
-    assign candidate_group     = swap ? second_group : first_group;
-    assign candidate_members   = swap ? second_members : first_members;
-    assign candidate_onehot    = swap ? second_onehot : first_onehot;
-    assign candidate_above     = swap ? second_above : first_above;
-    assign candidate_wrap      = swap ? second_wrap : first_wrap;
-    assign candidate_fsn       = swap ? second_fsn : first_fsn;
-    assign candidate_k         = swap ? second_k : first_k;
-    assign candidate_k_next    = swap ? second_k_next : first_k_next;
-    assign candidate_last      = swap ? second_last : first_last;
-    assign candidate_last_next = swap ? second_last_next : first_last_next;
-    assign candidate_link      = swap ? second_link : first_link;
-
-    assign go             = swap ? second_go : first_go;
-    assign at_boundary    = candidate_wrap & candidate_last;
-    assign k_use          = candidate_wrap ? candidate_k_next : candidate_k;
-    assign last_use       = candidate_wrap ? candidate_last_next : candidate_last;
-    assign member_active  = |(candidate_onehot & link_active);
-    assign member_avail   = |(candidate_onehot & avail);
-    assign starved_other  = |(candidate_members & big & ~candidate_onehot);
-    assign blocked        = restricted & move_valid & (move_pair == candidate_link[4:1]);
+    assign blocked    = restricted & move_valid & (move_pair == candidate_link[4:1]);
 
     assign boundary_step = go & at_boundary;
     assign skip_step     = go & ~at_boundary & ~member_active;
     assign issue         = go & ~at_boundary & member_active & member_avail & ~reserved[3] & ~blocked;
     assign wait_step     = go & ~at_boundary & member_active & ~member_avail;
+    assign hold_step     = go & ~at_boundary & member_active & member_avail & (reserved[3] | blocked);
     assign fail_starved  = wait_step & starved_other;
     assign fail_starved_link = candidate_link;
     assign issue_onehot  = candidate_onehot;
+
+    // A step held by a limit keeps its group for the next step, which would
+    // otherwise come back at the same window cycle and be held every time
+    assign step_group    = hold_step ? candidate_group : next_group;
+    assign same_group    = (step_group == candidate_group);
 
     // Group positions
     integer index;
@@ -836,79 +728,36 @@ module imarx_group_reader (
         end
     end
 
-    // Next groups. A held current group stays current: after a swap the
-    // upcoming group has taken the step and the next group follows, without a
-    // swap the upcoming group waits. A group loaded again takes this step's
-    // result when the step was its own, and a group that reached its boundary
-    // is not loaded. A group's members are taken in the cycle that its
-    // position is, so a group started meanwhile is not read at an old position.
-    wire        hold_current;
-    wire [3:0]  current_next;
-    wire [3:0]  upcoming_next;
-    wire        acted;
-    wire [31:0] current_next_members;
-    wire [31:0] upcoming_next_members;
-
-    assign hold_current  = first_held | (first_go & ~(first_wrap & first_last)
-                         & (|(first_onehot & link_active)) & (|(first_onehot & avail)) & reserved[3]);
-    assign current_next  = hold_current ? first_group : upcoming_group;
-    assign upcoming_next = (hold_current & ~swap) ? upcoming_group : next_group;
-    assign acted         = issue | skip_step;
+    // Next step's group, with this step's result when it is the same group
+    wire [31:0] next_members;
 
     generate
         for (link = 0; link < 32; link = link + 1) begin : g_member
-            assign current_next_members[link]  = link_active[link] & (link_group[4*link +: 4] == current_next);
-            assign upcoming_next_members[link] = link_active[link] & (link_group[4*link +: 4] == upcoming_next);
+            assign next_members[link] = link_active[link] & (link_group[4*link +: 4] == step_group);
         end
     endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            current_valid  <= 1'b0;
-            upcoming_valid <= 1'b0;
+            current_valid <= 1'b0;
         end else if (odd) begin
-            current_valid  <= hold_current
-                            | (upcoming_valid & ~(boundary_step & (upcoming_group == candidate_group)));
-            if (!(hold_current & ~swap)) begin
-                upcoming_valid <= next_valid & ~(boundary_step & (next_group == candidate_group));
-            end
+            current_valid <= hold_step | (next_valid & ~(boundary_step & same_group));
         end
     end
 
     always @(posedge clk) begin
         if (odd) begin
-            current_group   <= current_next;
-            current_members <= hold_current ? current_next_members : upcoming_members;
-            current_m       <= hold_current ? group_m[2*first_group +: 2] : upcoming_m;
-            if (hold_current) begin
-                current_fsn  <= position_fsn[first_group];
-                current_k    <= position_k[first_group];
-                current_from <= from_cursor(position_cursor[first_group]);
-            end else if (acted & (upcoming_group == candidate_group)) begin
+            current_group   <= step_group;
+            current_members <= next_members;
+            current_m       <= group_m[2*step_group +: 2];
+            if (same_group & (issue | skip_step)) begin
                 current_fsn  <= candidate_fsn;
                 current_k    <= k_use;
                 current_from <= candidate_above;
             end else begin
-                current_fsn  <= upcoming_fsn;
-                current_k    <= upcoming_k;
-                current_from <= upcoming_from;
-            end
-
-            upcoming_group   <= upcoming_next;
-            upcoming_members <= (hold_current & ~swap) ? upcoming_members : upcoming_next_members;
-            upcoming_m       <= group_m[2*upcoming_next +: 2];
-            if (hold_current & ~swap) begin
-                upcoming_fsn  <= upcoming_fsn;
-                upcoming_k    <= upcoming_k;
-                upcoming_from <= upcoming_from;
-            end else if (acted & (next_group == candidate_group)) begin
-                upcoming_fsn  <= candidate_fsn;
-                upcoming_k    <= k_use;
-                upcoming_from <= candidate_above;
-            end else begin
-                upcoming_fsn  <= position_fsn[next_group];
-                upcoming_k    <= position_k[next_group];
-                upcoming_from <= from_cursor(position_cursor[next_group]);
+                current_fsn  <= position_fsn[step_group];
+                current_k    <= position_k[step_group];
+                current_from <= from_cursor(position_cursor[step_group]);
             end
         end
     end
@@ -1291,11 +1140,8 @@ module imarx_group_reader (
 
     always @(*) begin
         in_flight = 16'd0;
-        if (first_valid) begin
-            in_flight[first_group] = 1'b1;
-        end
-        if (second_valid) begin
-            in_flight[second_group] = 1'b1;
+        if (candidate_valid) begin
+            in_flight[candidate_group] = 1'b1;
         end
         for (stage = 1; stage < 4; stage = stage + 1) begin
             if (select_valid[stage]) begin

@@ -218,28 +218,31 @@ module imarx_tb_link_tests;
     endtask
 
     // ========================================================================
-    // One-link group at M = 256 across position 255 and FSN 255
+    // One-link group across position M - 1 and FSN 255
     // ========================================================================
 
-    task automatic run_long_frame(input int l, input int g);
+    task automatic run_long_frame(input int l, input int g, input int code);
         localparam int FRAME = 253;
+        int          m;
         logic [31:0] icp_errors;
+
+        m = m_of_code(code);
         u_tx.set_mode(l, TX_SILENT);
         wait_line_idle(l);
-        u_ctl.write_ok(addr_part(l, PART_LINK_CONFIG), link_config_value(3) & ~32'h1);
-        u_ctl.enable_line(l, 3);
-        u_ctl.set_group(g, 3);
+        u_ctl.write_ok(addr_part(l, PART_LINK_CONFIG), link_config_value(code) & ~32'h1);
+        u_ctl.enable_line(l, code);
+        u_ctl.set_group(g, code);
         u_ctl.read_ok(addr_part(l, PART_ICP_ERRORS), icp_errors);
 
-        // The ICP at 254 is seen, so the link joins at (255, 0)
-        u_tx.start_link(l, g, 3, 254, FRAME * 256 + 240, 0, 100, 0);
+        // The ICP at M - 2 is seen, so the link joins at (255, 0)
+        u_tx.start_link(l, g, code, m - 2, FRAME * m + m - 16, 0, 100, 0);
         u_score.expect_link(l, CHECK_FULL, g);
         u_ctl.add_member(l, g);
         u_ctl.wait_link_state(l, STATE_ACTIVE, 500);
         u_tx.wait_position(l, FRAME + 3, 8);
         u_ctl.read_check(addr_part(l, PART_LINK_STATUS), 32'hA, '1);
         u_ctl.read_check(addr_part(l, PART_ICP_ERRORS), icp_errors, '1);
-        u_ctl.read_check(addr_group(g), 32'h8000_0003, 32'h8000_0003);
+        u_ctl.read_check(addr_group(g), 32'h8000_0000 | 32'(code), 32'h8000_0003);
     endtask
 
     // ========================================================================
@@ -395,7 +398,8 @@ module imarx_tb_link_tests;
         u_traffic.check_cells_register();
 
         // Links 2 and 3 alone, their bank read for every cell of a backlog,
-        // while link 6 runs at M = 256 and links 11, 19 and 27 hunt again
+        // while links 6 and 10 run at M = 256 and 128 and links 11, 19 and 27
+        // hunt again
         for (int l = 0; l < 32; l++) begin
             if (l / 2 != 1) begin
                 u_score.set_check(l, CHECK_PREFIX);
@@ -408,7 +412,8 @@ module imarx_tb_link_tests;
         u_tx.user_percent[2] = 100;
         u_tx.user_percent[3] = 100;
         fork
-            run_long_frame(6, 3);
+            run_long_frame(6, 3, 3);
+            run_long_frame(10, 5, 2);
             begin
                 presync_trial(11, 1'b1);
                 presync_trial(11, 1'b0);
@@ -546,28 +551,38 @@ module imarx_tb_link_tests;
         u_ctl.write_ok(addr_part(l, PART_LINK_CONFIG), 32'h8);
     endtask
 
-    // Links 1, 9, 17 and 25 anywhere in the frame, the far end of 17 and 25
-    // at M = 32 too. Links 6, 14, 21 and 30 with the ICP at 32 or above,
-    // held before position 1 to 27, so that k never meets that position
-    // again if it wraps at 32, with the far end at M = 32.
+    // Links 1, 9 and 17 anywhere in the frame. Links 6, 30, 0 and 2 with the
+    // ICP at 32 or above, held before position 1 to 27, so that k never meets
+    // that position again if it wraps at 32. One link of every local link
+    // index with the ICP at 32 to 62, held after it, so that k must count on
+    // to 63 and wrap before it meets that position. The far end of links 1, 9,
+    // 8 and 10 stays at M = 64, the others move to M = 32.
     task automatic run_reduced_frames();
-        int links [8]       = '{1, 9, 17, 25, 6, 14, 21, 30};
-        int old_offset [8];
-        int hold [8];
-        int new_offset [8];
+        int links [15] = '{1, 9, 17, 6, 30, 0, 2, 8, 25, 10, 27, 28, 21, 14, 23};
+        int old_offset [15];
+        int hold [15];
+        int new_offset [15];
+        bit far_follows [15];
 
         $display("%0t: LINK_CONFIG.M reduced in IMA SYNC", $realtime);
-        for (int i = 0; i < 8; i++) begin
-            old_offset[i] = (i < 4) ? random_below(u_traffic.test_random, 64)
-                                    : 32 + random_below(u_traffic.test_random, 32);
-            hold[i]       = (i < 4) ? random_below(u_traffic.test_random, 64)
-                                    : 1 + random_below(u_traffic.test_random, 27);
-            new_offset[i] = random_below(u_traffic.test_random, 32);
+        for (int i = 0; i < 15; i++) begin
+            if (i < 3) begin
+                old_offset[i] = random_below(u_traffic.test_random, 64);
+                hold[i]       = random_below(u_traffic.test_random, 64);
+            end else if (i < 7) begin
+                old_offset[i] = 32 + random_below(u_traffic.test_random, 32);
+                hold[i]       = 1 + random_below(u_traffic.test_random, 27);
+            end else begin
+                old_offset[i] = 32 + random_below(u_traffic.test_random, 31);
+                hold[i]       = old_offset[i] + 1 + random_below(u_traffic.test_random, 63 - old_offset[i]);
+            end
+            new_offset[i]  = random_below(u_traffic.test_random, 32);
+            far_follows[i] = !(i < 2 || links[i] == 8 || links[i] == 10);
         end
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < 15; i++) begin
             automatic int n = i;
             fork
-                reduce_frame_length(links[n], old_offset[n], hold[n], n >= 2, new_offset[n]);
+                reduce_frame_length(links[n], old_offset[n], hold[n], far_follows[n], new_offset[n]);
             join_none
         end
         wait fork;
