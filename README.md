@@ -18,6 +18,28 @@ the register bank.
 
 ![Top level, final layout: the picture of record 44 (build/imarx/final.png), the layout of release 1.1](runs/top_route.png)
 
+## Main after release 1.1
+
+Main (commit 5e26155 and later) changes the RTL of release 1.1. The reader delivers a queued
+cell of a link that has left ACTIVE only while the writer cannot have reached its slot, and no
+link starts or joins while a slot of it is still in the reader. A waiting group is looked at
+again after every event that can end its wait. A leaving member that has stopped writing leaves
+at once. Joins ahead are admitted up to 132 unread slots. A step held by a limit keeps its
+group. ``GROUP`` shows the next position while the group waits, and a reduced M makes the frame
+tracker hunt again at the next expected ICP position. Each of these has a test in the bench that
+fails on release 1.1's RTL (specification, sections 3.2 and 4.2 to 4.7).
+
+This RTL has no signed-off layout yet. Record 46 is the partial run on it (`runs/pnr_route.rst`):
+
+- the partition was laid out from a clean build folder. Its sign-off run ended SIGNOFF FAIL with
+  28 checks passed and `clocks` failed: one clock pin (`rd_addr_q[3]`) has a slew of 154.93 ps at
+  the typical corner against 150 ps. Setup +1.717 ns, hold +0.024 ns;
+- the top's global route after the clock tree ended with an overflow of 1,528 with the fabric
+  ports on the north edge, and of 166 with them on the notch and a reader that let the upcoming
+  group take a held step. That stand-in step was removed (commit 5e26155), and with it the same
+  flow reached overflow 0 after 10 extra iterations. That top was not routed in detail and
+  nothing of it is signed off.
+
 ## Release 1.1
 
 Release 1.1 is commit 28f43c7 (tag v1.1). It adds to release 1.0, with the same RTL, spare
@@ -103,6 +125,9 @@ in `runs/README.rst` and recorded in `runs/pnr_route.rst`.
 | Core clock, top | as above | setup +0.398 ns, hold +0.087 ns (sign-off, partitions by their timing views); flat across both levels setup +0.398 ns, hold +0.279 ns (slow) and +0.073 ns (fast), +0.130 ns across the partitions' boundary at the fast corner | record 44, `signoff run`, `scripts/flat_timing.sh` |
 | Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.122 ns, clock pin slew 47.5 ps of 150 (typical); the partitions' register means stand -0.065 to +0.046 ns (slow) and +0.058 to +0.105 ns (fast) from the top's registers: **`u_partition1` at the fast corner misses the aim of 0.1 ns by 0.005 ns**, the rest within it; every SRAM clocked at least 0.165 ns (fast; 0.129 ns derated) before its capture registers | record 44, `signoff run`, `scripts/clock_tree.sh` |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run`, record 44 |
+| Cell bus throughput, seven one-link groups with a user cell in every seventh slot | at most 14 cycles per cell (specification, section 4.3) | **miss**: 16.27, 15.40 and 16.27 cycles per cell (seeds 1 to 3) on main's RTL; 15.40 on release 1.1's (seed 1) | `tests/reader_rate/run.sh`, main at 5e26155 |
+| Pin sides | AHB-Lite, clocks and scan on the north edge; only the cell bus on the notch's inner edges | **miss**: only `core_clk` and `hclk` on the north edge; the other 133 fabric ports on the notch's west edge at x = 2,640.48 um, y = 3,344.04 to 3,454.92 um. On the north edge above the gap beside `u_partition0`, the top's global route failed with an overflow of 1,528 (record 46) | `scripts/pin_sides.tcl` holds the ports to the specification's pin table |
+| `scan_en` timing | the port budgets (1.0 ns in `func`, 10 ns in `shift`) | not timed by sign-off (case analysis in both modes). On record 46's partition alone at the partition's own budgets: `func` slow setup **-2.929 ns** (5.95 ns through the fan-out buffers to a clock gate), hold +2.007 ns; `func` fast +1.703 / +0.617 ns; `shift` +12.446 / +2.007 ns (slow). No flat figure yet | `scripts/scan_enable_timing.sh` |
 | Reader latency | at most 7 cycles | 6 for all 10,010 data reads | `tests/latency/run.sh`, record 44 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, record 44 |
 | Partition cells | about 16,000 | 17,124 at the first synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
@@ -193,6 +218,17 @@ Closed in this state of the repository:
   early constraint checks.
 
 Open:
+- main's RTL (commit 5e26155) has no signed-off layout: record 46's partition fails sign-off's
+  `clocks` check by 4.93 ps of clock pin slew at one register, and its top was taken to global
+  route only (overflow 0 without the stand-in step); the own checks `pin_sides_imarx` and
+  `scan_enable_timing` have not run on a final top; the Murphi models were not changed for the
+  reader's repair; CI passed on commit eadfadf, which carried the reader with the stand-in step,
+  and was not run to its end on 5e26155 before this state landed;
+- the rate of seven one-link groups with a user cell in every seventh slot misses 14 cycles per
+  cell (see the targets table); the rate test stays outside the bench's twelve runs;
+- the fabric ports are not on the north edge that the requirements give (targets table);
+- `scan_en` misses the partition's own `func` budget by 2.929 ns at the slow corner; a flat
+  figure at the chip's budget needs a final top;
 - release 1.1 misses one figure of release 1.0: at the fast corner `u_partition1`'s registers
   reach their mean clock arrival 0.105 ns after the top's own registers, against the aim of
   0.1 ns (record 44). Record 45, a clean build with the branches padded by both corners, meets
