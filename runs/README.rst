@@ -104,6 +104,10 @@ Run  Level            Netlist and floorplan                           Stage     
 58   imarx_partition  clean make run, c615c80                         sign-off     +1.74     0.00      +0.02  0         0    395,585      45
 59   imarx            the same make run, padding by both corners      sign-off     +0.18     0.00      +0.09  0         0    504,640      45
 60   imarx            run 59's top, trunk stage again, c67ffe2        sign-off     +0.18     0.00      +0.09  0         0    504,640      45
+61   imarx_partition  clean build, eadfadf (reader repair RTL)        sign-off     +1.72     0.00      +0.02  0         0    .            46
+62   imarx            run 61's partition, fabric ports on the north   groute       .         .         .      1,528     .    .            46
+63   imarx            the same, fabric ports on the notch, d57280f    groute       .         .         .      166       .    .            46
+64   imarx            reader without the stand-in step, 5e26155       groute       .         .         .      0         .    .            46
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts
