@@ -26,6 +26,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance -apply_ndr none -dont_use_dummy_load
 pull_macro_clocks $macros
+buffer_far_sinks $clock_buffer_distance
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose

@@ -72,6 +72,64 @@ proc pull_macro_clocks {masters} {
     puts "macro delay buffers removed: $removed"
 }
 
+# ----------------------------------------------------------------------------
+# Far sinks on branch nets
+# ----------------------------------------------------------------------------
+# The tree builder hangs a cluster of one register straight on the branch
+# net that feeds the leaf buffers, however far that register stands from
+# the branch's buffer.  In record 46 the partition's rd_addr_q[3] stood
+# 930 um (Manhattan) from clkbuf_6_62_0 on such a net, and its clock pin
+# slew was 154.93 ps at the typical corner, over the 150 ps limit.  Each
+# sink (a load that is not a tree buffer or a macro) of a branch net (one
+# that also feeds a tree buffer) that stands farther from the driver than
+# the tree's buffer distance gets a buffer of the branch's leaf master
+# beside it, so that it stands one buffer deep below the branch like its
+# neighbours behind their leaf buffers.
+proc buffer_far_sinks {distance} {
+    set block [ord::get_db_block]
+    set buffered 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+            continue
+        }
+        set driver "NULL"
+        set buffers {}
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[string match clkbuf_* [$inst getName]]} {
+                lappend buffers $inst
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "NULL" || [llength $buffers] == 0 || [llength $sinks] == 0
+            || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set master [[[lindex $buffers 0] getMaster] getName]
+        lassign [[$driver getInst] getLocation] dx dy
+        foreach sink $sinks {
+            set inst [$sink getInst]
+            lassign [$inst getLocation] sx sy
+            set span [ord::dbu_to_microns [expr {abs($sx - $dx) + abs($sy - $dy)}]]
+            if {$span <= $distance} {
+                continue
+            }
+            set pin "[$inst getName]/[[$sink getMTerm] getName]"
+            insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
+                -location [list [ord::dbu_to_microns $sx] [ord::dbu_to_microns $sy]] \
+                -buffer_name clkbuf_far_$buffered -net_name clknet_far_$buffered
+            puts [format "far sink %s: %.1f um from %s on %s, buffered by %s" \
+                $pin $span [[$driver getInst] getName] [$net getName] $master]
+            incr buffered
+        }
+    }
+    puts "far clock sinks buffered: $buffered"
+}
+
 # Each SRAM must be clocked no later than the registers that capture its
 # output.  The paths from each macro to every capture register give both
 # clock arrivals, and the earliest capture register is the one compared.
