@@ -582,7 +582,10 @@ without effect on the reader, except for the slots that the reader took before t
 ACTIVE. A move of such a slot is read only while the link holds 144 or fewer unread slots and
 is not overrun (section 4.2), which keeps the writer at least two slots short of it. A link
 commits a slot at most every 53 cycles, and the data reads of a move end 18 cycles after it is
-taken in cycle 10, so at most one more slot is committed while they run.
+taken in cycle 10, so at most one more slot is committed while they run. The count read in cycle
+9 lags the writer by the latency of the WRITTEN event as well, estimated at up to about 30 cycles
+from sections 3.5 and 3.7 and not measured, so the window from the last counted commit to the
+last data read is about 48 cycles, under one cell time by about 5 cycles.
 
 A link is failed with STARVED when its group waits for that link's next slot while another member
 of the group holds 136 or more unread slots. Without the rule, a member that stops delivering
@@ -931,6 +934,11 @@ top each SRAM's clock pin is moved onto the branch of its first capture register
 the tree, one level at a time, until it is clocked no later than the earliest capture
 register with 30 ps to spare. The tree builder's obstruction-aware mode is off in the top,
 since it moved most leaf buffers out of T, up to 800 um from their registers.
+
+The tree builder can hang a lone register straight on a branch net, far from the branch's
+buffer. In the partition every such register more than 100 um from the branch's buffer gets a
+leaf buffer of its own beside it, so that its clock pin keeps the slew of the other leaves (six
+registers, up to 891 um away, in record 47 of the route records).
 
 5.2 Resets
 ----------
@@ -1810,26 +1818,33 @@ overflow, starvation and frame boundaries), and a message that a state does not 
 error. ``imarx_reader_pipeline.m`` steps the reader with the context table one core cycle at a
 time. Both run at the smallest sizes at which requests collide: two links, one group, a ring
 of 3 to 5 slots, M = 2 and frame numbers modulo 3. They check that no unread slot is
-overwritten, that cells leave in (F, k, link) order, that a slot is owned by one stage at a
-time, and that no state deadlocks.
+overwritten, that no delivered cell is mixed (its slot is not written again between the
+look-ahead and the last data read), that cells leave in (F, k, link) order, that a slot is owned
+by one stage at a time, and that no state deadlocks.
 
-The runs are listed below. The four variants marked "must fail" carry a known fault and show
-that the properties can fail.
+The runs are listed below, with the states that ``make model`` explored on the models of this
+revision. The five variants marked "must fail" carry a known fault and show that the properties
+can fail.
 
 ======================  ==============================================================  ============
 Run                     Configuration                                                   Result
 ======================  ==============================================================  ============
-protocol_base           2 links, ring 4, overflow at 3, M = 2, 5 cells a link           pass, 4.9 M
-protocol_writes         with one MEMBER write                                           pass, 6.2 M
-protocol_dead_link      with a link that stops delivering                               pass, 8.9 M
-protocol_bad_tag        with one ring tag in error                                      pass, 3.5 M
-protocol_sync_loss      with one loss and regain of frame sync                          pass, 21.7 M
-protocol_filler         one link with filler cells, three look-aheads in flight         pass, 0.6 M
+protocol_base           2 links, ring 4, overflow at 3, M = 2, 5 cells a link           pass, 6.6 M
+protocol_writes         with one MEMBER write                                           pass, 8.0 M
+protocol_dead_link      with a link that stops delivering                               pass, 10.8 M
+protocol_bad_tag        with one ring tag in error                                      pass, 4.0 M
+protocol_sync_loss      with one loss and regain of frame sync, one look-ahead in       pass, 13.3 M
+                        flight
+protocol_filler         one link with filler cells, three look-aheads in flight         pass, 1.0 M
 protocol_lockstep       links in step, every member must become ACTIVE                  pass
-pipeline                14-cycle window, every input combination a cycle                pass, 0.5 M
+protocol_departed       one link, two MEMBER writes, 7 cells                            pass, 0.2 M
+protocol_wrap           6 cells a link, one look-ahead in flight                        pass, 4.7 M
+pipeline                14-cycle window, every input combination a cycle                pass, 0.9 M
 bad_add_rule            join only if (F', 0) is already written                         must fail
 bad_finish_order        dropped slots finished ahead of an older queued cell            must fail
 bad_overflow_limit      overflow at the ring size                                       must fail
+bad_move_rule           protocol_departed without MEMBER 0 writes, a move read unless   must fail
+                        its link is outside ACTIVE with REASON OVERFLOW
 bad_select_slots        a look-ahead outside its cycles                                 must fail
 ======================  ==============================================================  ============
 
@@ -1841,11 +1856,25 @@ older queued user cell lets the writer overwrite that cell without OVERFLOW. A f
 record of a link that has stopped must expire, because its frame number matches again after
 256 frames.
 
+The protocol model also settles the moves of a link that leaves ACTIVE. The link's unread count
+must follow its writer in every state, and a queued move may be read only while the link is not
+overrun and holds 144 or fewer unread slots (section 4.4). A move that is dropped only for REASON
+OVERFLOW outside ACTIVE is read after a MEMBER 1 write has cleared REASON, once the writer has
+begun its slot again, and the cell is then mixed. A leave or a STARVED failure sets no OVERFLOW at
+all. The margin of one slot between 144 and 145 holds only while the writer commits at most one
+cell from the last WRITTEN event counted for the pop to the move's last data read.
+
 The models leave out the configuration crossing (it has its own directed test over every reset
 offset), the partition internals, stuff cells, more than one group, changes of M and
-``CONTROL.ENABLE``. The pipeline model follows a planned schedule with look-ahead selection in
-cycles 0, 4 and 8, not the reader as built, which uses a one-word bypass and an 8-entry move
-queue, so it does not verify the RTL cycle by cycle.
+``CONTROL.ENABLE``. With one group, a step held by a limit trivially keeps its group. The protocol
+model has no waiting flag, because a group looks at its current member in every state, so the wake
+of a waiting group and its timing are not checked. A leaving member whose writer has stopped is not
+taken to IDLE at once, and no run has both a stopped link and a MEMBER write. The add limit is the
+starvation threshold, not 4 slots below it. The writer's limit of one commit during a move's reads,
+which follows from the 53-cycle cell, the event latency and the 18 cycles of the reads, is assumed
+and not checked. The pipeline model follows a planned schedule with look-ahead selection in cycles
+0, 4 and 8, not the reader as built, which uses a one-word bypass and an 8-entry move queue, so it
+does not verify the RTL cycle by cycle.
 
 11.5 Project checks
 -------------------

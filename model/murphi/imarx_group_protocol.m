@@ -7,8 +7,10 @@
 -- Sizes
 -- ============================================================================
 -- The ring, frame and thresholds are scaled down from 146 slots, overflow at
--- 145, starvation and add limit at 136. The overflow threshold keeps one free
--- slot for the cell that the writer has begun, as in the design. ADD_LOW is
+-- 145, starvation at 136 and a move read at 144 unread or fewer. The overflow
+-- threshold keeps one free slot for the cell that the writer has begun, as in
+-- the design. HIGH is also the add limit, which the design sets 4 slots lower
+-- than the starvation threshold for its move queue. ADD_LOW is
 -- the lowest unread count a joining link may start with; at M = 2 it allows
 -- a link one frame behind its group. The fault switches are set one at a
 -- time by run.sh, with CELLS (cells written per link) cut to fit the time.
@@ -88,7 +90,10 @@ type
     state     : lstate_t;
     member    : boolean;
     group     : group_t;
+    reason    : reason_t;
     unread    : count_t;
+    overrun   : boolean;
+    since     : count_t;
     pending   : plen_t;
     rslot     : slot_t;
     sync      : boolean;
@@ -109,15 +114,17 @@ type
     resolved   : boolean;
   end;
 
-  stage_t : enum { INFLIGHT, USER, DROP };
+  stage_t : enum { INFLIGHT, USER, DROP, READING };
 
   entry_t : record
-    stage  : stage_t;
-    group  : group_t;
-    link   : link_t;
-    slot   : slot_t;
-    expect : pos_t;
-    tag    : slot_data_t;
+    stage   : stage_t;
+    group   : group_t;
+    link    : link_t;
+    slot    : slot_t;
+    expect  : pos_t;
+    tag     : slot_data_t;
+    reused  : boolean;
+    commits : 0..1;
   end;
 
   pipe_t : record
@@ -224,15 +231,34 @@ begin
   return exists g : group_t do starving(g) end;
 end;
 
--- A failed link is never read again, so only its pending look-aheads are
--- kept.
-procedure fail(l : link_t);
+-- Outside ACTIVE the counts and REASON matter only to the link's slots in
+-- the reader, and a join loads the counts again, so without such slots they
+-- are cleared to keep the state space small.
+procedure settle(l : link_t);
+begin
+  if ltop[l].state != ACTIVE & ltop[l].pending = 0 then
+    ltop[l].unread := 0;
+    ltop[l].overrun := false;
+    ltop[l].reason := R_NONE;
+  end;
+end;
+
+-- A failed link is never read again. Its counts go on following the writer
+-- for the moves that are still in the reader.
+procedure fail(l : link_t; r : reason_t);
 begin
   if ltop[l].state = ACTIVE then
     ltop[l].state := FAILED;
-    ltop[l].unread := 0;
+    ltop[l].reason := r;
     undefine ltop[l].rslot;
+    settle(l);
   end;
+end;
+
+-- A move is read only while the writer is at least two slots short of it
+function intact(l : link_t) : boolean;
+begin
+  return !ltop[l].overrun & ltop[l].unread <= OVERFLOW - 1;
 end;
 
 procedure clear_record(l : link_t);
@@ -251,7 +277,7 @@ procedure check_starving();
 begin
   for g : group_t do
     if starving(g) then
-      fail(gtop[g].cur);
+      fail(gtop[g].cur, R_STARVED);
     end;
   end;
 end;
@@ -281,9 +307,7 @@ var l : link_t;
 begin
   l := pipe.e[i].link;
   ltop[l].pending := ltop[l].pending - 1;
-  if ltop[l].state = ACTIVE then
-    ltop[l].unread := ltop[l].unread - 1;
-  end;
+  ltop[l].unread := ltop[l].unread - 1;
   for j : pidx_t do
     if j >= i & j + 1 < pipe.len then
       pipe.e[j] := pipe.e[j+1];
@@ -291,16 +315,18 @@ begin
   end;
   pipe.len := pipe.len - 1;
   undefine pipe.e[pipe.len];
+  settle(l);
 end;
 
 procedure to_idle(l : link_t);
 begin
   ltop[l].state := IDLE;
   ltop[l].member := false;
-  ltop[l].unread := 0;
+  ltop[l].since := 0;
   clear_record(l);
   ltop[l].start := false;
   undefine ltop[l].rslot;
+  settle(l);
 end;
 
 -- A frame start record expires when its link has written nothing for a long
@@ -419,7 +445,10 @@ begin
     ltop[l].state := ADDING;
     ltop[l].member := true;
     ltop[l].group := 0;
+    ltop[l].reason := R_NONE;
     ltop[l].unread := 0;
+    ltop[l].overrun := false;
+    ltop[l].since := 0;
     ltop[l].pending := 0;
     undefine ltop[l].rslot;
     ltop[l].sync := false;
@@ -472,6 +501,12 @@ begin
              i < pipe.len & pipe.e[i].link = l & pipe.e[i].slot = writer[l].wslot &
              pipe.e[i].stage != DROP & ltop[l].state = ACTIVE
            end) "writer overwrites a slot the reader has still to read";
+  for i : pidx_t do
+    if i < pipe.len & pipe.e[i].link = l & pipe.e[i].slot = writer[l].wslot &
+       pipe.e[i].stage != DROP then
+      pipe.e[i].reused := true;
+    end;
+  end;
   ring[l][writer[l].wslot].valid := false;
   undefine ring[l][writer[l].wslot].cell;
   if !isundefined(bad_link) & bad_link = l & bad_slot = writer[l].wslot then
@@ -486,6 +521,11 @@ end;
 procedure commit_cell(l : link_t; bad : boolean; filler : boolean);
 var e : event_t;
 begin
+  for i : pidx_t do
+    if i < pipe.len & pipe.e[i].link = l & pipe.e[i].stage = READING then
+      pipe.e[i].commits := pipe.e[i].commits - 1;
+    end;
+  end;
   ring[l][writer[l].wslot].valid := true;
   ring[l][writer[l].wslot].cell.filler := filler;
   if bad then
@@ -510,6 +550,18 @@ begin
   writer[l].wpos := (writer[l].wpos + 1) % NPOS;
   writer[l].open := false;
   cells[l] := cells[l] + 1;
+end;
+
+-- Cells are 53 cycles apart, an event reaches the top within about 20 and a
+-- move's data reads end 18 cycles after its pop. So the writer commits at
+-- most one cell from the last WRITTEN that the pop counted up to the last
+-- data read.
+function commit_allowed(l : link_t) : boolean;
+begin
+  return !(exists i : pidx_t do
+             i < pipe.len & pipe.e[i].link = l & pipe.e[i].stage = READING &
+             pipe.e[i].commits = 0
+           end);
 end;
 
 function top_quiet() : boolean;
@@ -552,7 +604,7 @@ ruleset l : link_t do
   -- A bad commit carries a tag with a bit error (at most one per run)
   ruleset bad : boolean; filler : boolean do
     rule "writer commits a cell"
-      !LOCKSTEP & writer[l].open & queue[l].len + 2 <= QLEN &
+      !LOCKSTEP & writer[l].open & queue[l].len + 2 <= QLEN & commit_allowed(l) &
       (!bad | (BAD_TAG & faults = 0)) & (!filler | FILLER)
     ==>
     begin
@@ -650,7 +702,7 @@ ruleset l : link_t do
       if !e.sync then
         clear_record(l);
         ltop[l].start := false;
-        fail(l);
+        fail(l, R_SYNC);
       end;
     case EV_FRAME:
       assert ltop[l].sync "FRAME event outside SYNC";
@@ -669,16 +721,28 @@ ruleset l : link_t do
         ltop[l].age := 0;
       end;
       assert ltop[l].sync "WRITTEN event outside SYNC";
-      if ltop[l].state = FAILED then
-      elsif ltop[l].state = ACTIVE then
+
+      -- Counts in every state, until an overrun outside ACTIVE
+      if ltop[l].state = ACTIVE then
         ltop[l].unread := saturate(ltop[l].unread + 1);
-      elsif ltop[l].fs_armed then
-        ltop[l].unread := 1;
-      elsif ltop[l].fs_valid then
-        ltop[l].unread := saturate_frame(ltop[l].unread + 1);
-      else
-        ltop[l].unread := 0;
+      elsif !ltop[l].overrun then
+        ltop[l].overrun := ltop[l].unread >= OVERFLOW;
+        ltop[l].unread := saturate(ltop[l].unread + 1);
       end;
+      settle(l);
+
+      -- Slots since the latest frame start, for a join
+      if ltop[l].state = IDLE | ltop[l].state = ADDING then
+        if ltop[l].fs_armed then
+          ltop[l].since := 1;
+        elsif ltop[l].fs_valid then
+          ltop[l].since := saturate_frame(ltop[l].since + 1);
+        else
+          ltop[l].since := 0;
+        end;
+      end;
+
+      -- Frame start record
       if ltop[l].fs_armed then
         if ltop[l].fs_valid then
           ltop[l].fs_frame := (ltop[l].fs_frame + 1) % NFRAME;
@@ -697,7 +761,7 @@ ruleset l : link_t do
           is_member(c, g) & avail(c) <= 0
         end;
         assert !waiting "healthy member overflows while the group waits for another";
-        fail(l);
+        fail(l, R_OVERFLOW);
       end;
     endswitch;
     check_starving();
@@ -723,6 +787,7 @@ ruleset g : group_t do
     pipe.e[pipe.len].slot := ltop[l].rslot;
     pipe.e[pipe.len].expect := pos_of(gtop[g].frame, gtop[g].k);
     pipe.e[pipe.len].tag := ring[l][ltop[l].rslot];
+    pipe.e[pipe.len].reused := false;
     pipe.len := pipe.len + 1;
     ltop[l].rslot := (ltop[l].rslot + 1) % RING;
     ltop[l].pending := ltop[l].pending + 1;
@@ -749,12 +814,15 @@ var l : link_t;
 begin
   i := first_inflight();
   l := pipe.e[i].link;
-  if ltop[l].state != ACTIVE then
+
+  -- A link that has left ACTIVE since the look-ahead loses the slot, except
+  -- after STARVED, which fails only a link with nothing left to read
+  if ltop[l].state != ACTIVE & ltop[l].reason != R_STARVED then
     pipe.e[i].stage := DROP;
   elsif pipe.e[i].tag.cell.pos != pipe.e[i].expect then
     assert !isundefined(bad_link) & bad_link = l & bad_slot = pipe.e[i].slot
       "tag mismatch without a fault";
-    fail(l);
+    fail(l, R_TAG);
     pipe.e[i].stage := DROP;
   elsif pipe.e[i].tag.cell.pos % M != 0 & !pipe.e[i].tag.cell.filler then
     pipe.e[i].stage := USER;
@@ -775,14 +843,28 @@ begin
   retire_at(0);
 end;
 
-rule "reader reads a cell into the output buffer"
+-- Pop in cycle 10: a move of an intact link is delivered, any other is
+-- dropped and finished at once
+rule "reader takes a move"
   pipe.len > 0 & pipe.e[0].stage = USER
 ==>
 var l : link_t;
-var g : group_t;
 begin
   l := pipe.e[0].link;
-  g := pipe.e[0].group;
+  if intact(l) then
+    pipe.e[0].stage := READING;
+    pipe.e[0].commits := (written_in_queue(l) = 0) ? 1 : 0;
+  else
+    retire_at(0);
+  end;
+end;
+
+rule "reader ends the data reads of a cell"
+  pipe.len > 0 & pipe.e[0].stage = READING
+==>
+var l : link_t;
+begin
+  l := pipe.e[0].link;
   if ltop[l].state = ACTIVE then
     assert ring[l][pipe.e[0].slot] = pipe.e[0].tag "cell overwritten before its data reads";
     assert pipe.e[0].tag.cell.pos = pipe.e[0].expect "cell delivered at a wrong position";
@@ -824,15 +906,19 @@ ruleset g : group_t do
   var n : -4..RING+4;
   begin
     remove_links(g, true);
+
+    -- Joins, only of links with no slot in the reader
     for l : link_t do
       if ltop[l].group = g & ltop[l].state = ADDING & ltop[l].sync & ltop[l].fs_valid &
          ltop[l].pending = 0 then
         d := frame_delta(ltop[l].fs_frame, gtop[g].frame);
-        n := ltop[l].unread + d * M;
+        n := ltop[l].since + d * M;
         if n >= ADD_LOW & n <= HIGH then
           ltop[l].state := ACTIVE;
           ltop[l].rslot := (ltop[l].fs_slot + 2 * RING - d * M) % RING;
           ltop[l].unread := n;
+          ltop[l].overrun := false;
+          ltop[l].since := 0;
           ltop[l].start := false;
           clear_record(l);
         end;
@@ -850,13 +936,16 @@ ruleset l : link_t do
 
   rule "group starts at a link's frame start"
     ltop[l].start & ltop[l].state = ADDING & ltop[l].sync & ltop[l].fs_valid &
-    !gtop[ltop[l].group].active & ltop[l].unread <= HIGH & ltop[l].pending = 0
+    !gtop[ltop[l].group].active & ltop[l].since <= HIGH & ltop[l].pending = 0
   ==>
   var g : group_t;
   begin
     g := ltop[l].group;
     ltop[l].state := ACTIVE;
     ltop[l].rslot := ltop[l].fs_slot;
+    ltop[l].unread := ltop[l].since;
+    ltop[l].overrun := false;
+    ltop[l].since := 0;
     ltop[l].start := false;
     gtop[g].active := true;
     gtop[g].paused := false;
@@ -869,7 +958,7 @@ ruleset l : link_t do
 
   rule "start request dropped"
     ltop[l].start &
-    (ltop[l].state != ADDING | gtop[ltop[l].group].active | ltop[l].unread > HIGH)
+    (ltop[l].state != ADDING | gtop[ltop[l].group].active | ltop[l].since > HIGH)
   ==>
   begin
     ltop[l].start := false;
@@ -889,6 +978,7 @@ ruleset l : link_t; g : group_t do
     ltop[l].state := ADDING;
     ltop[l].member := true;
     ltop[l].group := g;
+    ltop[l].reason := R_NONE;
     writes := writes + 1;
   end;
 end;
@@ -923,6 +1013,12 @@ invariant "an active group has a defined position"
 
 invariant "unread stays below the ring size on an active link"
   forall l : link_t do ltop[l].state != ACTIVE | ltop[l].unread <= OVERFLOW end;
+
+invariant "a link's unread count covers its slots in the reader"
+  forall l : link_t do ltop[l].pending = 0 | ltop[l].unread >= ltop[l].pending end;
+
+invariant "no delivered cell is mixed"
+  forall i : pidx_t do !(i < pipe.len & pipe.e[i].stage = READING & pipe.e[i].reused) end;
 
 liveness "every member can become active"
   LOCKSTEP -> forall l : link_t do ltop[l].state = ACTIVE end;

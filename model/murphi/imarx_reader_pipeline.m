@@ -22,7 +22,7 @@ type
   link_t    : 0..NLINK-1;
   slot_t    : 0..RING-1;
   cycle_t   : 0..WINDOW-1;
-  count_t   : 0..OVERFLOW;
+  count_t   : 0..OVERFLOW+1;
   plen_t    : 0..PIPE;
   pidx_t    : 0..PIPE-1;
   lstate_t  : enum { IDLE, ACTIVE, FAILED };
@@ -32,6 +32,7 @@ type
   link_s : record
     state    : lstate_t;
     unread   : count_t;
+    overrun  : boolean;
     pending  : plen_t;
     position : slot_t;
   end;
@@ -85,9 +86,15 @@ var
 -- Helpers
 -- ============================================================================
 
-function avail(o : state_s; l : link_t) : -PIPE..OVERFLOW;
+function avail(o : state_s; l : link_t) : -PIPE..OVERFLOW+1;
 begin
   return o.links[l].unread - o.links[l].pending;
+end;
+
+-- A move is read only while the writer is at least two slots short of it
+function intact(o : state_s; l : link_t) : boolean;
+begin
+  return !o.links[l].overrun & o.links[l].unread <= OVERFLOW - 1;
 end;
 
 function rmw_busy(o : state_s) : boolean;
@@ -135,6 +142,7 @@ begin
   for l : link_t do
     s.links[l].state := IDLE;
     s.links[l].unread := 0;
+    s.links[l].overrun := false;
     s.links[l].pending := 0;
     undefine s.links[l].position;
     s.context[l] := 0;
@@ -191,11 +199,19 @@ begin
   -- Next cycle of the window
   s.cycle := (o.cycle + 1) % WINDOW;
 
-  -- WRITTEN events and overflow
+  -- WRITTEN events in every state until an overrun outside ACTIVE, and
+  -- overflow
   for k : link_t do
     if (k = 0 & written0) | (k = 1 & written1) then
-      if o.links[k].state = ACTIVE & o.links[k].unread < OVERFLOW then
-        s.links[k].unread := o.links[k].unread + 1;
+      if o.links[k].state = ACTIVE then
+        if o.links[k].unread < OVERFLOW then
+          s.links[k].unread := o.links[k].unread + 1;
+        end;
+      elsif !o.links[k].overrun then
+        s.links[k].overrun := o.links[k].unread >= OVERFLOW;
+        if o.links[k].unread <= OVERFLOW then
+          s.links[k].unread := o.links[k].unread + 1;
+        end;
       end;
     end;
   end;
@@ -325,6 +341,7 @@ begin
     s.links[o.fsm_link].state := ACTIVE;
     s.links[o.fsm_link].position := 0;
     s.links[o.fsm_link].unread := 0;
+    s.links[o.fsm_link].overrun := false;
     s.fsm_req := false;
     undefine s.fsm_link;
   end;
@@ -360,7 +377,7 @@ begin
     s.window_word := 0;
     for j : pidx_t do
       if !s.window_valid & j < o.fifo_len & o.fifo[j].stage = USER then
-        if o.links[o.fifo[j].link].state = ACTIVE then
+        if intact(o, o.fifo[j].link) then
           s.window_valid := true;
           s.window_link := o.fifo[j].link;
           s.fifo[j].stage := READING;
@@ -387,7 +404,7 @@ begin
   if retire then
     l := o.fifo[0].link;
     s.links[l].pending := s.links[l].pending - 1;
-    if s.links[l].state = ACTIVE & s.links[l].unread > 0 then
+    if s.links[l].unread > 0 then
       s.links[l].unread := s.links[l].unread - 1;
     end;
     for j : pidx_t do
@@ -399,12 +416,14 @@ begin
     undefine s.fifo[s.fifo_len];
   end;
 
-  -- Idle fields
+  -- Idle fields. The counts of a link outside ACTIVE matter only to its
+  -- slots in the reader, and an activation loads them again.
   for k : link_t do
     if s.links[k].state != ACTIVE then
       undefine s.links[k].position;
       if s.links[k].pending = 0 then
         s.links[k].unread := 0;
+        s.links[k].overrun := false;
       end;
     end;
   end;

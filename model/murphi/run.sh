@@ -56,7 +56,7 @@ check protocol_dead_link imarx_group_protocol.m pass \
 check protocol_bad_tag   imarx_group_protocol.m pass \
     's/^  BAD_TAG   : false;/  BAD_TAG   : true;/;s/^  CELLS     : 5;/  CELLS     : 3;/'
 check protocol_sync_loss imarx_group_protocol.m pass \
-    's/^  SYNC_LOSS : false;/  SYNC_LOSS : true;/;s/^  CELLS     : 5;/  CELLS     : 3;/'
+    's/^  SYNC_LOSS : false;/  SYNC_LOSS : true;/;s/^  CELLS     : 5;/  CELLS     : 3;/;s/^  PIPE      : 2;/  PIPE      : 1;/'
 
 # One link with filler cells and three look-aheads in flight, which lets
 # dropped slots overtake a cell that waits for its data reads
@@ -66,6 +66,16 @@ check protocol_filler    imarx_group_protocol.m pass "$single"
 # Links in step with the group; the starvation margin needs a larger ring
 lockstep='s/^  LOCKSTEP  : false;/  LOCKSTEP  : true;/;s/^  CELLS     : 5;/  CELLS     : 8;/;s/^  RING      : 4;/  RING      : 5;/;s/^  OVERFLOW  : 3;/  OVERFLOW  : 4;/;s/^  HIGH      : 1;/  HIGH      : 2;/'
 check protocol_lockstep  imarx_group_protocol.m pass "$lockstep"
+
+# One link that leaves ACTIVE, by a leave or a failure, while moves of it are
+# queued, goes on writing and can be added again
+departed='s/^  NLINK     : 2;/  NLINK     : 1;/;s/^  WRITES    : 0;/  WRITES    : 2;/;s/^  CELLS     : 5;/  CELLS     : 7;/'
+check protocol_departed  imarx_group_protocol.m pass "$departed"
+
+# Two links with enough cells for a failed link's writer to reach the slots of
+# its moves while the group goes on with the other
+check protocol_wrap      imarx_group_protocol.m pass \
+    's/^  CELLS     : 5;/  CELLS     : 6;/;s/^  PIPE      : 2;/  PIPE      : 1;/'
 
 # Pipeline model
 check pipeline           imarx_reader_pipeline.m pass
@@ -77,6 +87,12 @@ check bad_finish_order   imarx_group_protocol.m 'writer overwrites a slot the re
     "$single;s/^  IN_ORDER  : true;/  IN_ORDER  : false;/"
 check bad_overflow_limit imarx_group_protocol.m 'writer overwrites an unread slot' \
     's/^  OVERFLOW  : 3;/  OVERFLOW  : 4;/'
+# A move read unless its link is outside ACTIVE with REASON OVERFLOW, and
+# MEMBER 0 writes off, so that the writer reaches the move's slot only after a
+# MEMBER 1 write has cleared REASON
+old_move='s/^  return !ltop\[l\]\.overrun .*/  return !(ltop[l].reason = R_OVERFLOW \& ltop[l].state != ACTIVE);/;s/^    writes < WRITES \& ltop\[l\]\.member \&$/    false \& ltop[l].member \&/'
+check bad_move_rule      imarx_group_protocol.m 'no delivered cell is mixed' \
+    "$departed;$old_move"
 check bad_select_slots   imarx_reader_pipeline.m 'look-ahead issued outside cycles 3, 7, 11' \
     's/(o.cycle = 0 | o.cycle = 4 | o.cycle = 8) \& o.ready/(o.cycle = 0 | o.cycle = 2 | o.cycle = 4 | o.cycle = 8) \& o.ready/'
 
