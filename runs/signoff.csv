@@ -14,15 +14,15 @@ imarx,synth_cells,30477
 imarx,timed_endpoints,21611
 imarx,wire_length_um,3.13283e+06
 imarx_partition,bench_cycles_per_cell,14
-imarx_partition,cell_area_um2,587826
+imarx_partition,cell_area_um2,592962
 imarx_partition,core_area_um2,3.00638e+06
 imarx_partition,die_area_um2,3.07893e+06
 imarx_partition,excepted_endpoints,0
 imarx_partition,exceptions,4
-imarx_partition,hold_slack_ns,0.024533
+imarx_partition,hold_slack_ns,0.023504
 imarx_partition,period_ns,11.625
-imarx_partition,power_mw,48.5324
-imarx_partition,setup_slack_ns,1.74322
-imarx_partition,synth_cells,17120
-imarx_partition,timed_endpoints,22664
-imarx_partition,wire_length_um,1.70024e+06
+imarx_partition,power_mw,41.8049
+imarx_partition,setup_slack_ns,1.71861
+imarx_partition,synth_cells,17152
+imarx_partition,timed_endpoints,22728
+imarx_partition,wire_length_um,1.73518e+06

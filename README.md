@@ -29,16 +29,14 @@ group. ``GROUP`` shows the next position while the group waits, and a reduced M 
 tracker hunt again at the next expected ICP position. Each of these has a test in the bench that
 fails on release 1.1's RTL (specification, sections 3.2 and 4.2 to 4.7).
 
-This RTL has no signed-off layout yet. Record 46 is the partial run on it (`runs/pnr_route.rst`):
-
-- the partition was laid out from a clean build folder. Its sign-off run ended SIGNOFF FAIL with
-  28 checks passed and `clocks` failed: one clock pin (`rd_addr_q[3]`) has a slew of 154.93 ps at
-  the typical corner against 150 ps. Setup +1.717 ns, hold +0.024 ns;
-- the top's global route after the clock tree ended with an overflow of 1,528 with the fabric
-  ports on the north edge, and of 166 with them on the notch and a reader that let the upcoming
-  group take a held step. That stand-in step was removed (commit 5e26155), and with it the same
-  flow reached overflow 0 after 10 extra iterations. That top was not routed in detail and
-  nothing of it is signed off.
+Record 47 (`runs/pnr_route.rst`) is the layout of this RTL: one `make -j 2 THREADS=8
+SIGNOFF_JOBS=6 signoff` in a clean checkout of commit 04f12a2 with an empty build folder. Its
+partition ended SIGNOFF PASS with 29 checks (setup +1.719 ns, hold +0.0235 ns, clock pin slew
+61.8 ps of 150 at the typical corner, mutants 93.3% by the design bench alone), after the tree
+stage gave a leaf buffer to six registers that the tree builder had hung on branch nets (one of
+them 891 um from its branch buffer, whose slew failed record 46's partition). The top of record
+47 was still being built when this state landed: its global route after the tree ended with
+overflow 0, and nothing of it is signed off.
 
 ## Release 1.1
 
@@ -155,7 +153,8 @@ Closed in this state of the repository:
   design bench alone, which is what a release counts, 28 of 30 and 20 of 20 at the partition,
   28 of 30 and 19 of 20 at the top; coverage 100% of lines and branches, with and without the
   extra benches (record 41);
-- two Murphi models of the group-reader protocol (`make model`, about 8.5 minutes);
+- two Murphi models of the group-reader protocol, with the moves of a link that has left
+  ACTIVE (`make model`, 15 runs, 17 minutes on a shared machine);
 - constraints by level and mode, synthesis, floorplan, power grid, scan, placement, clock
   tree, routing, one ECO for both levels, extraction, GDS and hand-off views (`make
   views-partition`, `make views-top`: GDS, LEF with antenna values, Liberty and SPEF at three
@@ -218,12 +217,13 @@ Closed in this state of the repository:
   early constraint checks.
 
 Open:
-- main's RTL (commit 5e26155) has no signed-off layout: record 46's partition fails sign-off's
-  `clocks` check by 4.93 ps of clock pin slew at one register, and its top was taken to global
-  route only (overflow 0 without the stand-in step); the own checks `pin_sides_imarx` and
-  `scan_enable_timing` have not run on a final top; the Murphi models were not changed for the
-  reader's repair; CI passed on commit eadfadf, which carried the reader with the stand-in step,
-  and was not run to its end on 5e26155 before this state landed;
+- main's RTL (commit 5e26155) has no signed-off top: record 47's partition passed sign-off,
+  and its top was still being built when this state landed; the own checks `pin_sides_imarx`
+  and `scan_enable_timing` have not run on a final top;
+- the margin of one slot that keeps a queued move of a departed link intact (specification,
+  section 4.4) rests on the latency of the WRITTEN event, estimated at up to about 30 cycles
+  and not measured; the Murphi models assume at most one commit during a move's reads and do
+  not check it;
 - the rate of seven one-link groups with a user cell in every seventh slot misses 14 cycles per
   cell (see the targets table); the rate test stays outside the bench's twelve runs;
 - the fabric ports are not on the north edge that the requirements give (targets table);
