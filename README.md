@@ -34,9 +34,10 @@ SIGNOFF_JOBS=6 signoff` in a clean checkout of commit 04f12a2 with an empty buil
 partition ended SIGNOFF PASS with 29 checks (setup +1.719 ns, hold +0.0235 ns, clock pin slew
 61.8 ps of 150 at the typical corner, mutants 93.3% by the design bench alone), after the tree
 stage gave a leaf buffer to six registers that the tree builder had hung on branch nets (one of
-them 891 um from its branch buffer, whose slew failed record 46's partition). The top of record
-47 was still being built when this state landed: its global route after the tree ended with
-overflow 0, and nothing of it is signed off.
+them 891 um from its branch buffer, whose slew failed record 46's partition). The partition's release bars on that build ended SIGNOFF PASS with 30 checks. The top of
+record 47 was in its trunk stage when this state landed (global route overflow 0, detailed route
+0 violations, ECO setup +0.71 ns and hold +0.10 ns by the flow's own timing), and nothing of it
+is signed off.
 
 ## Release 1.1
 
@@ -217,8 +218,8 @@ Closed in this state of the repository:
   early constraint checks.
 
 Open:
-- main's RTL (commit 5e26155) has no signed-off top: record 47's partition passed sign-off,
-  and its top was still being built when this state landed; the own checks `pin_sides_imarx`
+- main's RTL (commit 5e26155) has no signed-off top: record 47's partition passed sign-off
+  and its release bars, and its top was in its trunk stage when this state landed; the own checks `pin_sides_imarx`
   and `scan_enable_timing` have not run on a final top;
 - the margin of one slot that keeps a queued move of a departed link intact (specification,
   section 4.4) rests on the latency of the WRITTEN event, estimated at up to about 30 cycles
