@@ -270,7 +270,8 @@ The record of a link's latest cell at position 0 is cleared when the link writes
 between 196,608 and 262,144 ``core_clk`` cycles. Such a link can then neither start nor join a
 group until it writes its next cell at position 0. The limit lies below the 434,176 cycles of
 256 frames at one byte a cycle, so a stopped link never joins at a slot whose frame number
-has wrapped, and far above the 23,700 cycles between slots of a T1 link.
+has wrapped. It lies far above the slot interval of a running link, because a link at the T1
+payload rate writes a slot every 23,744 cycles, and 47,488 cycles apart across a stuff cell.
 
 5.3 Reading
 -----------
@@ -322,8 +323,8 @@ interrupt. A leaving member that has written no slot for 65,537 to 131,072 ``cor
 leaves at once instead, wherever its group waits. A member whose line has stopped therefore
 goes to IDLE with MEMBER 0 and no interrupt within 131,072 cycles (1.52 ms) of its last slot, or
 at the write if that comes later. Its group goes on with its other members, or becomes inactive
-when none is left. A link that runs writes a slot at least every 23,700 cycles and never leaves
-this way. A later MEMBER 1 does not clear a leave already marked. Writing MEMBER 0 in ADDING
+when none is left. A link at the T1 payload rate writes a slot every 23,744 cycles, and
+47,488 cycles apart across a stuff cell, so a link that runs never leaves this way. A later MEMBER 1 does not clear a leave already marked. Writing MEMBER 0 in ADDING
 returns the link to IDLE at once.
 
 5.5 Group state

@@ -700,8 +700,9 @@ found within 16 cycles, and its removal follows as the next task.
 An ACTIVE link that is leaving and whose idle ticks (section 4.4) have reached 2, which means no
 WRITTEN event for 65,537 to 131,072 cycles, goes to IDLE with MEMBER 0 and no interrupt at once,
 in any cycle and outside the tasks, because its group may be waiting for that link's next slot
-and would then never reach its boundary. A running link writes a slot at least every 23,700
-cycles (T1) and never leaves this way. A group left with no ACTIVE member is then removed as an
+and would then never reach its boundary. A link at the T1 payload rate writes a slot
+every 23,744 cycles, and 47,488 cycles apart across a stuff cell, so a running link never leaves
+this way. A group left with no ACTIVE member is then removed as an
 empty group.
 
 A ``LINK`` write is applied as listed below. MEMBER is always stored.
