@@ -302,7 +302,8 @@ Code   Reason       Condition
 3      OVERFLOW     the ring holds 145 unread slots
 4      TAG          the tag of the slot read does not show the group's (F, k)
 5      STARVED      the group waits for this link's next slot while another member
-                    of the group holds 136 or more unread slots
+                    of the group holds 136 or more slots that the reader has not
+                    yet looked at
 =====  ===========  ===============================================================
 
 At the group's next frame boundary, every FAILED link goes to IDLE, its MEMBER bit is cleared
@@ -385,7 +386,8 @@ All core registers reset to zero. ``IRQ_PENDING`` and ``irq`` are 1 when any bit
 core reports it with every response and with an idle-time status poll, so ``irq`` follows a
 change in the core within 40 ``hclk`` cycles while the bus is idle. The unread field of ``LINK``
 reads 0 unless the link is ACTIVE, and 0 while a link that joined behind its group has no unread
-slot.
+slot. It counts the slots that the reader has looked at and not yet finished, up to 10 queued and
+moving cells with the slots dropped behind them, which the STARVED rule leaves out.
 
 With ``CONTROL.ENABLE`` 0 the reader issues no look-ahead and no group starts. Cells already
 taken into the move queue are still delivered under the rule of section 5.4. The links keep

@@ -155,10 +155,10 @@ the interface datasheet (Ring address).
 
 The ring absorbs the differential delay between the members of a group, because the reader holds
 the cells of the earliest link until the latest link delivers the same position. The usable depth
-is 136 slots, the threshold of the STARVED rule (section 4.4). An added link may hold at most 132
-unread slots when it joins its group, 4 below that threshold, because a member's unread count
-also holds the slots that the reader has looked at and not yet delivered (section 4.6). The 9
-slots between 136 and the OVERFLOW threshold of 145 are the reaction margin of the STARVED rule.
+is 136 slots that the reader has not yet looked at, the threshold of the STARVED rule (section
+4.4). An added link may hold at most 132 unread slots when it joins its group, 4 below that
+threshold (section 4.6). The 9 slots between 136 and the OVERFLOW threshold of 145 are the
+reaction margin of the STARVED rule.
 A cell is 424 bits. The time that the ring covers at each rate is listed below.
 
 ================================================  ===========  ===========  ===========
@@ -506,7 +506,7 @@ Step B has five outcomes.
   ready groups, a held group that lost its turn would come back at the same window cycle every
   time and be held every time. Nothing is issued in that cycle.
 - Wait. The member has no unissued slot. The group waits (section 4.4), unless another member
-  holds 136 or more unread slots, in which case the member fails with STARVED.
+  holds 136 or more unissued slots, in which case the member fails with STARVED.
 
 A dropped slot costs its look-ahead only. A window holds seven look-aheads, so at best the bus
 keeps its rate while one slot in seven is a user cell, and one in three when every slot that
@@ -553,8 +553,7 @@ is not ACTIVE and its unread count is 145 or more sets the overrun flag, and fro
 counts no longer follow WRITTEN events. Their difference then stays the number of the link's
 slots inside the reader (looked at and not finished). At a join or start the counts are loaded
 with the join count (section 4.6), plus the WRITTEN event of that cycle, and the overrun flag is
-cleared. Five flags are registered from the counts: a slot is available (unissued above 0), the
-link is full (unread of 136 or more), the link overflows (unread of 145 or more while ACTIVE),
+cleared. Five flags are registered from the counts: a slot is available (unissued above 0), the link is full (unissued of 136 or more), the link overflows (unread of 145 or more while ACTIVE),
 a move of the link may be read (not overrun and unread of 144 or less) and the link is busy
 (unread and unissued differ).
 
@@ -588,12 +587,21 @@ from sections 3.5 and 3.7 and not measured, so the window from the last counted 
 last data read is about 48 cycles, under one cell time by about 5 cycles.
 
 A link is failed with STARVED when its group waits for that link's next slot while another member
-of the group holds 136 or more unread slots. Without the rule, a member that stops delivering
-bytes would block its group until every healthy member overflowed. The 9 slots between 136 and
-145 take at least 9 x 53 = 477 cycles to fill at full rate. A healthy member writes a slot at
-least every 53 cycles at full rate, and every WRITTEN of the group clears its waiting flag, so
-the waiting member is looked at again within 53 cycles plus one round of the other groups (at
-most 16 steps of 2 cycles). A healthy member therefore never reaches OVERFLOW first.
+of the group holds 136 or more unissued slots. Without the rule, a member that stops delivering
+bytes would block its group until every healthy member overflowed. The rule counts unissued slots,
+not unread ones, because the slots of a member that are inside the reader (looked at and not
+finished) can number 10 or more while the cell bus is stalled, and counted, they would fail the
+member that the group waits for while it still delivers. The 9 slots between 136 and 145 take at
+least 9 x 53 = 477 cycles to fill at full rate. A healthy member writes a slot at least every 53
+cycles at full rate, and every WRITTEN of the group clears its waiting flag, so the waiting member
+is looked at again within 53 cycles plus one round of the other groups (at most 16 steps of 2
+cycles). The margin is counted from the unissued slots, so it is 9 slots less the member's slots
+still inside the reader when the rule acts. A member ahead holds at most 134 unissued slots when
+the wait begins (section 4.6), and needs 2 more slots, at least 106 cycles, to reach 136. While the
+cell bus runs, 7 of the at most 10 moves in the reader leave in that time, so a healthy member
+reaches OVERFLOW first only when the slots that finish with its remaining moves (dropped slots
+included) number 9 or more. While ``cell_ready`` is held low every ring fills, and a healthy member
+can reach OVERFLOW before the STARVED rule acts.
 
 4.5 Tag check
 -------------
@@ -642,13 +650,14 @@ plus M for a link behind. The condition on run is the PRESYNC condition. The slo
 must have been written since the link last entered frame PRESYNC, because only from there does
 every position take exactly one slot. A d of 5 or more always exceeds 132 at M = 32.
 
-The limit of 132 lies 4 slots below the STARVED threshold of 136, because a member's unread
-count also holds the slots that the reader has looked at and not yet delivered. While the group
-waits for a member behind, a member ahead can have up to 8 queued moves and 2 in the move stages.
-They leave at one a window, which takes 10 x 14 = 140 cycles, about 3 slot times at one octet a
-cycle, so the member can write 3 slots before they are finished. The phase between the two
-links' cells adds one more. A member that joins with 132 unread slots therefore stays below 136
-while a healthy member is awaited, and 132 slots still cover 25 ms at every rate of section 2.3.
+The limit of 132 lies 4 slots below the STARVED threshold of 136. The members of a group run at
+one cell rate, so the lead of a member ahead stays the join count. While the group waits at the
+newest slot of a member behind, the unissued slots of the member ahead are that lead, plus one
+for the WRITTEN event of the join cycle and one for the phase between the two links' cells. The
+member's slots inside the reader are not counted (section 4.4), however many the move queue, the
+move stages and a stalled cell bus hold. A member that joins with 132 unread slots therefore
+stays below 136 while a healthy member is awaited, and 132 slots still cover 25 ms at every rate
+of section 2.3.
 
 A link behind starts with a count of zero or below. The group waits for it as for any member
 with no unread slot, and the STARVED rule applies. ``LINK.unread`` reads 0 while the count is

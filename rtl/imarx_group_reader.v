@@ -447,6 +447,9 @@ module imarx_group_reader (
                 end
             end
 
+            // STARVED counts only the slots not yet looked at, because the
+            // slots inside the reader of a member ahead would use up the
+            // margin between the join limit and the threshold
             always @(posedge clk) begin
                 if (!rst_n) begin
                     avail_q <= 1'b0;
@@ -454,7 +457,7 @@ module imarx_group_reader (
                     over_q  <= 1'b0;
                 end else begin
                     avail_q <= ~unissued[9] & (unissued != 10'd0);
-                    big_q   <= ~unread[9] & (unread >= STARVED_LIMIT);
+                    big_q   <= ~unissued[9] & (unissued >= STARVED_LIMIT);
                     over_q  <= ~unread[9] & (unread >= OVERFLOW_LIMIT) & counting;
                 end
             end
