@@ -313,7 +313,9 @@ A user cell that is already in the reader's move queue when its link leaves ACTI
 reason, is still delivered as long as the writer cannot have reached its slot. When the cell is
 taken from the queue for the bus, the link must hold at most 144 unread slots, and its writer
 must not have filled a slot with 145 or more unread since the link left ACTIVE. Otherwise the
-cell is dropped, so a delivered cell is always whole and carries the F and k of its tag.
+cell is dropped, so a delivered cell is always whole and carries the F and k of its tag. Each
+queued cell is judged when it is taken, and a dropped cell is finished at once, so a later cell
+of the same link can still be delivered after an earlier one was dropped.
 
 An ACTIVE link whose ``LINK_CONFIG.M`` differs from its group's ``GROUP.M`` fails with TAG at the
 first slot where its frame and the group's disagree. It is then removed like any failed link,

@@ -621,7 +621,8 @@ A result whose link has left ACTIVE since its look-ahead is dropped, except afte
 only fails a link that has nothing left to read, so its earlier slots are still delivered. Moves
 that are already queued when their link leaves ACTIVE, for a failure or a leave, stay in the
 queue and pass the check of cycle 10 like any other, so they are delivered while their slots are
-intact. A delivered cell is therefore always the seven words of one slot, with the F and k of its
+intact. Each is judged when it is taken, and a dropped move finishes its slots at once, so a
+later move of the same link can pass after an earlier one was dropped. A delivered cell is therefore always the seven words of one slot, with the F and k of its
 tag.
 
 4.6 Joins
