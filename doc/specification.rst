@@ -595,13 +595,16 @@ member that the group waits for while it still delivers. The 9 slots between 136
 least 9 x 53 = 477 cycles to fill at full rate. A healthy member writes a slot at least every 53
 cycles at full rate, and every WRITTEN of the group clears its waiting flag, so the waiting member
 is looked at again within 53 cycles plus one round of the other groups (at most 16 steps of 2
-cycles). The margin is counted from the unissued slots, so it is 9 slots less the member's slots
-still inside the reader when the rule acts. A member ahead holds at most 134 unissued slots when
-the wait begins (section 4.6), and needs 2 more slots, at least 106 cycles, to reach 136. While the
-cell bus runs, 7 of the at most 10 moves in the reader leave in that time, so a healthy member
-reaches OVERFLOW first only when the slots that finish with its remaining moves (dropped slots
-included) number 9 or more. While ``cell_ready`` is held low every ring fills, and a healthy member
-can reach OVERFLOW before the STARVED rule acts.
+cycles). The margin is counted from the unissued slots, so the member's slots still inside the
+reader come out of it. A member ahead holds at most 134 unissued slots while the group waits at the
+newest slot of a member behind (section 4.6), and the reader holds at most 10 of its user cells (8
+look-aheads and queued moves together, and 2 in the move stages), so a member ahead whose member
+behind keeps delivering stays at 144 unread or below. When the member behind has stopped, the
+member ahead needs 2 more slots, at least 106 cycles, to reach 136, and while the cell bus runs 7
+of the 10 moves leave in that time. A healthy member therefore reaches OVERFLOW first only in two
+cases. Slots dropped behind a queued move of the member finish with that move and are not bounded
+by the reader's capacity, so a run of fillers that the reader passes while older moves of the
+member wait can take it over 144. While ``cell_ready`` is held low, every ring fills.
 
 4.5 Tag check
 -------------
