@@ -1758,18 +1758,29 @@ Run             Checks
 ``resets``      each reset alone in traffic, accesses in the first cycle after each; a core
                 reset with ``test_mode`` high
 ``minreset``    random start state, both resets at their minimum lengths, alone and together
+``joinstall``   twelve joins of link 12 to group 4 at M = 32, 129 to 131 slots ahead of link 3
+                with every cell a user cell, each followed by a stall of ``cell_ready`` for
+                2,100 to 2,500 cycles; both links stay ACTIVE with REASON 0 and no
+                ``IRQ_STATUS`` bit, and every cell of both links arrives in group order
 ==============  ================================================================================
 
 A four-state run under Icarus (``tests/xcheck``) checks that ``cell_valid``, ``cell_first``,
 ``hreadyout``, ``hresp`` and ``irq`` are never unknown from 3 cycles after reset.
 
-``groups`` and ``minreset`` run with two seeds each, so the bench has twelve runs. All pass on
-the RTL of this revision. Together they simulate 12.5 ms of core time, whose wall-clock time
-follows the load of the machine. The 257 frames of the stopped-link test take 5.1 ms, and the
-other ``failure`` tests run beside them. A drain ends once no fully checked link has a cell on
-its way and ``cell_valid`` has been low for 1,000 cycles, and a wait for frames or for unread
-slots ends at that event. Each keeps its former length as its limit. ``failure`` provokes a TAG
-failure with a member whose ``LINK_CONFIG.M`` differs from its group's M.
+``groups`` and ``minreset`` run with two seeds each, so the bench has thirteen runs. All but
+``overflow`` pass on the RTL of this revision. That run finds cell (13, 7) of link 6 lost before
+(13, 10) while link 6 nears OVERFLOW. Together they simulate 14.4 ms of core time, whose
+wall-clock time follows the load of the machine. The 257 frames of the stopped-link test take 5.1
+ms, and the other ``failure`` tests run beside them. A drain ends once no fully checked link has a
+cell on its way and ``cell_valid`` has been low for 1,000 cycles, and a wait for frames or for
+unread slots ends at that event. Each keeps its former length as its limit. ``failure`` provokes a
+TAG failure with a member whose ``LINK_CONFIG.M`` differs from its group's M.
+
+In ``joinstall`` the output buffer and the move queue fill during each stall, so the reader holds
+several slots of link 12 while the group waits for link 3. On the RTL before the STARVED rule
+counted unissued slots (section 4.4), link 3 failed with STARVED within four joins with each of
+seeds 1 to 12 and 16. Stalls of about 2,600 cycles brought link 12 to 143 unread slots in the
+polled reads, so longer stalls would end in a legal OVERFLOW.
 
 Two extra benches serve the mutant and coverage checks only, since a release counts the design
 bench alone. The partition's bench (``imarx_partition_tb``, three seeds) drives the partition

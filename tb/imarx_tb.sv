@@ -325,6 +325,7 @@ module imarx_tb;
             "links":    u_links.run_links();
             "contention": u_reader.run_contention();
             "correction": u_links.run_correction();
+            "joinstall": u_failure.run_stall_after_join();
             "rate": begin
                 u_traffic.start_up();
                 u_reader.run_seventh_slot_rate();
