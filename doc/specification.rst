@@ -1782,6 +1782,23 @@ counted unissued slots (section 4.4), link 3 failed with STARVED within four joi
 seeds 1 to 12 and 16. Stalls of about 2,600 cycles brought link 12 to 143 unread slots in the
 polled reads, so longer stalls would end in a legal OVERFLOW.
 
+The tests listed below are kept out of the runs because the design does not meet them yet.
+``tests/reader_rate/run.sh`` runs each with seeds 1 to 3, and its figures on the RTL of this
+revision are given in the table. Every group has a backlog of about 110 slots a link, built with
+``CONTROL.ENABLE`` 0, and is read with ``cell_ready`` high. A user cell is placed in every seventh
+slot of each group's round robin at M = 64, and 80 cells are timed.
+
+==============  ============================================  =========  ===================
+Test            Groups                                        Limit      Cycles a cell
+==============  ============================================  =========  ===================
+``rate``        seven one-link groups, banks of their own     14.44      16.27, 15.40, 16.27
+``pairrate``    groups 10 to 12 of links 0 and 5, 10 and 15,  14.33      15.05, 14.70, 15.22
+                20 and 25, banks of their own
+==============  ============================================  =========  ===================
+
+Each limit is 14 cycles a cell, raised by the turn that a group spends at each ICP slot and at
+its boundary in every frame (14 x 66 / 64 and 14 x 131 / 128).
+
 Two extra benches serve the mutant and coverage checks only, since a release counts the design
 bench alone. The partition's bench (``imarx_partition_tb``, three seeds) drives the partition
 on its own with eight scrambled links and checks the ring's words against the links, the

@@ -330,6 +330,10 @@ module imarx_tb;
                 u_traffic.start_up();
                 u_reader.run_seventh_slot_rate();
             end
+            "pairrate": begin
+                u_traffic.start_up();
+                u_reader.run_pair_rate();
+            end
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();
