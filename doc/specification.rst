@@ -1769,12 +1769,15 @@ A four-state run under Icarus (``tests/xcheck``) checks that ``cell_valid``, ``c
 
 ``groups`` and ``minreset`` run with two seeds each, so the bench has thirteen runs. All but
 ``overflow`` pass on the RTL of this revision. That run finds cell (13, 7) of link 6 lost before
-(13, 10) while link 6 nears OVERFLOW. Together they simulate 14.4 ms of core time, whose
-wall-clock time follows the load of the machine. The 257 frames of the stopped-link test take 5.1
-ms, and the other ``failure`` tests run beside them. A drain ends once no fully checked link has a
-cell on its way and ``cell_valid`` has been low for 1,000 cycles, and a wait for frames or for
-unread slots ends at that event. Each keeps its former length as its limit. ``failure`` provokes a
-TAG failure with a member whose ``LINK_CONFIG.M`` differs from its group's M.
+(13, 10) when link 6 fails with OVERFLOW. The move of (13, 7) is dropped at the head of the queue
+with 145 unread slots, and the later moves of the link pass the check of cycle 10 with 144 and 143
+(section 4.2), which the bench's check of that link does not allow. Together they simulate 14.4 ms
+of core time, whose wall-clock time follows the load of the machine. The 257 frames of the
+stopped-link test take 5.1 ms, and the other ``failure`` tests run beside them. A drain ends once
+no fully checked link has a cell on its way and ``cell_valid`` has been low for 1,000 cycles, and
+a wait for frames or for unread slots ends at that event. Each keeps its former length as its
+limit. ``failure`` provokes a TAG failure with a member whose ``LINK_CONFIG.M`` differs from its
+group's M.
 
 In ``joinstall`` the output buffer and the move queue fill during each stall, so the reader holds
 several slots of link 12 while the group waits for link 3. On the RTL before the STARVED rule
