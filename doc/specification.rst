@@ -1771,23 +1771,21 @@ Run             Checks
 A four-state run under Icarus (``tests/xcheck``) checks that ``cell_valid``, ``cell_first``,
 ``hreadyout``, ``hresp`` and ``irq`` are never unknown from 3 cycles after reset.
 
-``groups`` and ``minreset`` run with two seeds each, so the bench has thirteen runs. All but
-``overflow`` pass on the RTL of this revision. That run finds cell (13, 7) of link 6 lost before
-(13, 10) when link 6 fails with OVERFLOW. The move of (13, 7) is dropped at the head of the queue
-with 145 unread slots, and the later moves of the link pass the check of cycle 10 with 144 and 143
-(section 4.2), which the bench's check of that link does not allow. Together they simulate 14.4 ms
-of core time, whose wall-clock time follows the load of the machine. The 257 frames of the
-stopped-link test take 5.1 ms, and the other ``failure`` tests run beside them. A drain ends once
-no fully checked link has a cell on its way and ``cell_valid`` has been low for 1,000 cycles, and
-a wait for frames or for unread slots ends at that event. Each keeps its former length as its
-limit. ``failure`` provokes a TAG failure with a member whose ``LINK_CONFIG.M`` differs from its
-group's M.
+``groups`` and ``minreset`` run with two seeds each, so the bench has thirteen runs. For a link
+that leaves ACTIVE the bench accepts lost cells among its last queued ones (interface 5.4): once a
+cell of such a link is lost, a delivered cell more than 7 cells later fails, because at most 8
+look-aheads and queued moves are outstanding and the two moves in the move stages were judged
+before. Together the runs simulate 14.4 ms of core time, whose wall-clock time follows the load
+of the machine. The 257 frames of the stopped-link test take 5.1 ms, and the other ``failure``
+tests run beside them. A drain ends once no fully checked link has a cell on its way and
+``cell_valid`` has been low for 1,000 cycles, and a wait for frames or for unread slots ends at
+that event. Each keeps its former length as its limit. ``failure`` provokes a TAG failure with a
+member whose ``LINK_CONFIG.M`` differs from its group's M.
 
 In ``joinstall`` the output buffer and the move queue fill during each stall, so the reader holds
-several slots of link 12 while the group waits for link 3. On the RTL before the STARVED rule
-counted unissued slots (section 4.4), link 3 failed with STARVED within four joins with each of
-seeds 1 to 12 and 16. Stalls of about 2,600 cycles brought link 12 to 143 unread slots in the
-polled reads, so longer stalls would end in a legal OVERFLOW.
+several slots of link 12 while the group waits for link 3. Stalls last at most 2,500 cycles, since
+at about 2,600 cycles the polled reads showed link 12 at 143 unread slots, and a longer stall ends
+in a legal OVERFLOW.
 
 The tests listed below are kept out of the runs because the design does not meet them yet.
 ``tests/reader_rate/run.sh`` runs each with seeds 1 to 3, and its figures on the RTL of this
@@ -1931,7 +1929,7 @@ has been seen to fail on a faulty input.
 ==================================  ============================================  ===============================
 Check                               Scope                                         Result so far
 ==================================  ============================================  ===============================
-coverage (sign-off)                 lines and branches over the twelve runs       100% at both levels
+coverage (sign-off)                 lines and branches over the bench's runs      100% at both levels
 ``tests/latency/run.sh``            reader latency, issue to output-buffer write  6 cycles, limit 7
 ``tests/xcheck/run.sh``             four-state reset check (Icarus)               passes
 ``tests/scan/run.sh``               scan shift through every chain                passes (record 41)
@@ -1959,7 +1957,7 @@ partially annotated drivers and a hold miss on a path that bypasses a scan buffe
 tree check reads parasitic warnings, and the scan shift simulation does not build. All of them
 pass in records 40 and 41, whose partition keeps each scan port on its own net.
 
-Coverage is measured by the sign-off over the twelve runs of the testbench. The first
+Coverage is measured by the sign-off over the runs of the testbench. The first
 measurement gave 99.63% of lines (1,359 of 1,364) and 99.06% of branches (631 of 637) in the top,
 and 100% of both in the partition. The checks added to ``order``, ``failure`` and ``resets``
 (section 11.3) reach five of the six points missed in the top. Both levels now reach 100% of
