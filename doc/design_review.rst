@@ -174,8 +174,9 @@ below.
 3. Findings of the design work
 ==============================
 
-Two faults were found after the reviews, one by the reference model and one by the trial route
-of the top. They are listed below.
+Three faults were found after the reviews, one by the reference model, one by the trial route
+of the top and one by a bench test of a join followed by a stall of the cell bus. They are listed
+below.
 
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
 | ID   | Failing case                      | Severity | Fix                            | Covered by                   |
@@ -205,6 +206,15 @@ of the top. They are listed below.
 |      |                                   |          | come straight in from the      |                              |
 |      |                                   |          | die's edge.                    |                              |
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
+| R18  | Group {3, 12} at M = 32, link 12  | high     | The STARVED rule counts the    | ``joinstall`` (twelve joins  |
+|      | joins 131 slots ahead of link 3.  |          | slots that the reader has not  | of link 12 at 129 to 131     |
+|      | The cell bus stalls for 2,300     |          | yet looked at, so the join     | slots ahead, each followed   |
+|      | cycles. With the queued moves,    |          | limit of 132 keeps its margin  | by a stall of the cell bus). |
+|      | link 12's unread count reaches    |          | of 4 however many slots the    |                              |
+|      | 136 when the group next waits for |          | reader holds (specification,   |                              |
+|      | link 3, which fails with STARVED  |          | section 4.4).                  |                              |
+|      | although it delivers.             |          |                                |                              |
++------+-----------------------------------+----------+--------------------------------+------------------------------+
 
 The model tests that cover R16 are ``test_lagging_link_joins_in_order`` (a link joins one frame
 behind and every cell from its first frame is delivered in order),
@@ -214,10 +224,10 @@ behind at M = 256 and fails with STARVED before its first slot arrives).
 4. Status of the covering runs
 ==============================
 
-On the RTL described in the specification, all twelve testbench runs of the sign-off pass,
-``workload`` with 14.00 cycles per cell, so the coverage that R2, R6, R13 and R15 take from
-``groups``, ``order``, ``resets`` and ``minreset`` is in place. The trial global routes for R7,
-R10 and R17 now run on the top's RTL and have no overflow at either level, but they follow
-placement with ideal clocks and are estimates until the design is routed. The sign-off grid and
-IR checks for R8 have not been run. The top is not routed yet, so its manufacturability figures
-for R8 are not available.
+On the RTL described in the specification, all thirteen testbench runs of the sign-off pass
+(``signoff run --only bench`` on the present revision), ``workload`` with 14.00 cycles per cell,
+so the coverage that R2, R6, R13, R15 and R18 take from ``groups``, ``order``, ``resets``,
+``minreset`` and ``joinstall`` is in place. The routed layouts of record 44 (release 1.1) cover
+R7, R10 and R17 with no global-route overflow at either level, and R8 with the sign-off grid and
+IR checks and a manufacturability report of three zeros at both levels. Those layouts carry an
+earlier RTL, and the README lists the layout of the present one.
