@@ -206,12 +206,12 @@ below.
 |      |                                   |          | come straight in from the      |                              |
 |      |                                   |          | die's edge.                    |                              |
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
-| R18  | Group {3, 12} at M = 32, link 12  | high     | The STARVED rule counts the    | ``joinstall`` (twelve joins  |
-|      | joins 131 slots ahead of link 3.  |          | slots that the reader has not  | of link 12 at 129 to 131     |
-|      | The cell bus stalls for 2,300     |          | yet looked at, so the join     | slots ahead, each followed   |
-|      | cycles. With the queued moves,    |          | limit of 132 keeps its margin  | by a stall of the cell bus). |
-|      | link 12's unread count reaches    |          | of 4 however many slots the    |                              |
-|      | 136 when the group next waits for |          | reader holds (specification,   |                              |
+| R18  | Group {3, 12} at M = 32, link 12  | high     | The STARVED rule counts the    | ``overflow``, its            |
+|      | joins 131 slots ahead of link 3.  |          | slots that the reader has not  | ``joinstall`` test (twelve   |
+|      | The cell bus stalls for 2,300     |          | yet looked at, so the join     | joins of link 12 at 129 to   |
+|      | cycles. With the queued moves,    |          | limit of 132 keeps its margin  | 131 slots ahead, each        |
+|      | link 12's unread count reaches    |          | of 4 however many slots the    | followed by a stall of the   |
+|      | 136 when the group next waits for |          | reader holds (specification,   | cell bus).                   |
 |      | link 3, which fails with STARVED  |          | section 4.4).                  |                              |
 |      | although it delivers.             |          |                                |                              |
 +------+-----------------------------------+----------+--------------------------------+------------------------------+
@@ -224,10 +224,10 @@ behind at M = 256 and fails with STARVED before its first slot arrives).
 4. Status of the covering runs
 ==============================
 
-On the RTL described in the specification, all thirteen testbench runs of the sign-off pass
+On the RTL described in the specification, all twelve testbench runs of the sign-off pass
 (``signoff run --only bench`` on the present revision), ``workload`` with 14.00 cycles per cell,
 so the coverage that R2, R6, R13, R15 and R18 take from ``groups``, ``order``, ``resets``,
-``minreset`` and ``joinstall`` is in place. The routed layouts of record 44 (release 1.1) cover
+``minreset`` and ``overflow`` is in place. The routed layouts of record 44 (release 1.1) cover
 R7, R10 and R17 with no global-route overflow at either level, and R8 with the sign-off grid and
 IR checks and a manufacturability report of three zeros at both levels. Those layouts carry an
 earlier RTL, and the README lists the layout of the present one.

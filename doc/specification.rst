@@ -1751,7 +1751,11 @@ Run             Checks
                 ``LINK_CONFIG.M`` = 64 in a group at M = 32
 ``overflow``    ``cell_ready`` held low until rings fill; both links of bank 0; STARVED against a
                 leading link; OVERFLOW; every ring overflowing; a stalled bus never lets the
-                writer overwrite a queued cell behind dropped slots
+                writer overwrite a queued cell behind dropped slots; after a core reset, the
+                ``joinstall`` test (twelve joins of link 12 to group 4 at M = 32, 129 to 131 slots
+                ahead of link 3 with every cell a user cell, each followed by a stall of
+                ``cell_ready`` for 2,100 to 2,500 cycles; both links stay ACTIVE with REASON 0
+                and no ``IRQ_STATUS`` bit, and every cell of both links arrives in group order)
 ``links``       every error kind on every link with all counters, ``LINK_STATUS`` and reasons
                 checked exactly; ``GROUP.M`` reset values; every link starting and joining a
                 group; ICP offsets wrong and beyond M; a frame wrap at M = 256; the exact PRESYNC
@@ -1762,16 +1766,12 @@ Run             Checks
 ``resets``      each reset alone in traffic, accesses in the first cycle after each; a core
                 reset with ``test_mode`` high
 ``minreset``    random start state, both resets at their minimum lengths, alone and together
-``joinstall``   twelve joins of link 12 to group 4 at M = 32, 129 to 131 slots ahead of link 3
-                with every cell a user cell, each followed by a stall of ``cell_ready`` for
-                2,100 to 2,500 cycles; both links stay ACTIVE with REASON 0 and no
-                ``IRQ_STATUS`` bit, and every cell of both links arrives in group order
 ==============  ================================================================================
 
 A four-state run under Icarus (``tests/xcheck``) checks that ``cell_valid``, ``cell_first``,
 ``hreadyout``, ``hresp`` and ``irq`` are never unknown from 3 cycles after reset.
 
-``groups`` and ``minreset`` run with two seeds each, so the bench has thirteen runs. For a link
+``groups`` and ``minreset`` run with two seeds each, so the bench has twelve runs. For a link
 that leaves ACTIVE the bench accepts lost cells among its last queued ones (interface 5.4): once a
 cell of such a link is lost, a delivered cell more than 7 cells later fails, because at most 8
 look-aheads and queued moves are outstanding and the two moves in the move stages were judged
@@ -1782,7 +1782,7 @@ tests run beside them. A drain ends once no fully checked link has a cell on its
 that event. Each keeps its former length as its limit. ``failure`` provokes a TAG failure with a
 member whose ``LINK_CONFIG.M`` differs from its group's M.
 
-In ``joinstall`` the output buffer and the move queue fill during each stall, so the reader holds
+In the ``joinstall`` test the output buffer and the move queue fill during each stall, so the reader holds
 several slots of link 12 while the group waits for link 3. Stalls last at most 2,500 cycles, since
 at about 2,600 cycles the polled reads showed link 12 at 143 unread slots, and a longer stall ends
 in a legal OVERFLOW.

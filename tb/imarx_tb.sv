@@ -318,6 +318,7 @@ module imarx_tb;
                 u_failure.run_overflow();
                 u_reader.run_in_order_finish();
                 u_failure.run_ring_reuse();
+                u_failure.run_stall_after_join(1'b1);
             end
             "bridge":   u_reset.run_bridge();
             "resets":   u_reset.run_resets();

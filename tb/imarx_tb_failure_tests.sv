@@ -604,7 +604,7 @@ module imarx_tb_failure_tests;
     // group waits for link 3, and neither link may fail. Stalls are kept
     // below 2,600 cycles, where link 12 already reaches 143 unread and a
     // little more would give it a legal OVERFLOW.
-    task automatic run_stall_after_join();
+    task automatic run_stall_after_join(input bit after_other = 1'b0);
         int          lead;
         int          new_lead;
         int          offset;
@@ -618,7 +618,11 @@ module imarx_tb_failure_tests;
         int          left_frame;
         logic [31:0] irq_status;
 
-        u_traffic.start_up();
+        // Within the overflow run, from a core reset after its other tests
+        if (after_other)
+            fresh_core();
+        else
+            u_traffic.start_up();
         imarx_tb.extend_watchdog(2000);
         lead   = 129 + random_below(u_traffic.test_random, 3);
         offset = random_below(u_traffic.test_random, 32);
