@@ -1879,12 +1879,13 @@ offset), the partition internals, stuff cells, more than one group, changes of M
 ``CONTROL.ENABLE``. With one group, a step held by a limit trivially keeps its group. The protocol
 model has no waiting flag, because a group looks at its current member in every state, so the wake
 of a waiting group and its timing are not checked. A leaving member whose writer has stopped is not
-taken to IDLE at once, and no run has both a stopped link and a MEMBER write. The add limit is the
-starvation threshold, not 4 slots below it. The writer's limit of one commit during a move's reads,
-which follows from the 53-cycle cell, the event latency and the 18 cycles of the reads, is assumed
-and not checked. The pipeline model follows a planned schedule with look-ahead selection in cycles
-0, 4 and 8, not the reader as built, which uses a one-word bypass and an 8-entry move queue, so it
-does not verify the RTL cycle by cycle.
+taken to IDLE at once, and no run has both a stopped link and a MEMBER write. The starvation rule
+counts the slots that no look-ahead has taken, as the design counts its unissued slots, and the
+add limit is the starvation threshold, not 4 slots below it. The writer's limit of one commit
+during a move's reads, which follows from the 53-cycle cell, the event latency and the 18 cycles
+of the reads, is assumed and not checked. The pipeline model follows a planned schedule with
+look-ahead selection in cycles 0, 4 and 8, not the reader as built, which uses a one-word bypass
+and an 8-entry move queue, so it does not verify the RTL cycle by cycle.
 
 11.5 Project checks
 -------------------

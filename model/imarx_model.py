@@ -16,7 +16,7 @@ PRESYNC_CELLS       = 6
 SYNC_LOSS_CELLS     = 7
 RING_SLOTS          = 146
 OVERFLOW_UNREAD     = 145
-STARVED_UNREAD      = 136
+STARVED_UNISSUED    = 136
 JOIN_UNREAD         = 136
 FRAME_LENGTHS       = (32, 64, 128, 256)
 LINKS               = 32
@@ -698,7 +698,8 @@ class Imarx:
             link = self.links[link_number]
             record = self.members[link_number]
             if record.read_index >= link.written:
-                if any(self.links[other].written - self.members[other].read_index >= STARVED_UNREAD
+                if any(self.links[other].written - self.members[other].read_index
+                       >= STARVED_UNISSUED
                        for other in self._active_members(group.number) if other != link_number):
                     self._fail(link_number, REASON_STARVED)
                     continue

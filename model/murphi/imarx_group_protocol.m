@@ -9,11 +9,13 @@
 -- The ring, frame and thresholds are scaled down from 146 slots, overflow at
 -- 145, starvation at 136 and a move read at 144 unread or fewer. The overflow
 -- threshold keeps one free slot for the cell that the writer has begun, as in
--- the design. HIGH is also the add limit, which the design sets 4 slots lower
--- than the starvation threshold for its move queue. ADD_LOW is
--- the lowest unread count a joining link may start with; at M = 2 it allows
--- a link one frame behind its group. The fault switches are set one at a
--- time by run.sh, with CELLS (cells written per link) cut to fit the time.
+-- the design. Starvation counts the slots that no look-ahead has taken yet,
+-- as the design counts its unissued slots. HIGH is also the add limit, which
+-- the design sets 4 slots lower than the starvation threshold to cover the
+-- WRITTEN event of the join cycle and the phase between two links' cells.
+-- ADD_LOW is the lowest unread count a joining link may start with; at M = 2
+-- it allows a link one frame behind its group. The fault switches are set one
+-- at a time by run.sh, with CELLS (cells written per link) cut to fit the time.
 
 const
   NLINK     : 2;
@@ -209,8 +211,9 @@ begin
   end;
 end;
 
--- The group waits for its current member, which has nothing unread, while
--- another member holds HIGH or more.
+-- The group waits for its current member, which has no slot left to look at,
+-- while another member holds HIGH or more slots that no look-ahead has taken.
+-- Slots inside the reader are left out, as in the design.
 function starving(g : group_t) : boolean;
 var c : link_t;
 begin
@@ -222,7 +225,7 @@ begin
     return false;
   end;
   return exists l : link_t do
-    l != c & is_member(l, g) & ltop[l].unread >= HIGH
+    l != c & is_member(l, g) & avail(l) >= HIGH
   end;
 end;
 
