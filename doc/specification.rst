@@ -1830,33 +1830,66 @@ time. Both run at the smallest sizes at which requests collide: two links, one g
 of 3 to 5 slots, M = 2 and frame numbers modulo 3. They check that no unread slot is
 overwritten, that no delivered cell is mixed (its slot is not written again between the
 look-ahead and the last data read), that cells leave in (F, k, link) order, that a slot is owned
-by one stage at a time, and that no state deadlocks.
+by one stage at a time, that no healthy member overflows while its group waits for another, and
+that no state deadlocks.
 
-The runs are listed below, with the states that ``make model`` explored on the models of this
-revision. The five variants marked "must fail" carry a known fault and show that the properties
-can fail.
+The ring and thresholds of the protocol model are scaled so that the margin from the add limit to
+OVERFLOW covers the reader as in the design. A member ahead holds at most 134 unissued slots while
+its group waits for another (section 4.6), and the reader holds at most 10 of its cells, so its
+unread count stays at 144 or below, under the threshold of 145. In the model the add limit and
+the starvation threshold are both HIGH, which stands for the 134, and the PIPE entries of the
+reader, which hold its look-aheads, queued moves and dropped slots together, stand for the 10.
+The model therefore needs OVERFLOW of at least HIGH + PIPE + 1 and a ring one slot larger. The
+sizes of the runs are listed below.
 
-======================  ==============================================================  ============
-Run                     Configuration                                                   Result
-======================  ==============================================================  ============
-protocol_base           2 links, ring 4, overflow at 3, M = 2, 5 cells a link           pass, 6.6 M
-protocol_writes         with one MEMBER write                                           pass, 8.0 M
-protocol_dead_link      with a link that stops delivering                               pass, 10.8 M
-protocol_bad_tag        with one ring tag in error                                      pass, 4.0 M
-protocol_sync_loss      with one loss and regain of frame sync, one look-ahead in       pass, 13.3 M
-                        flight
-protocol_filler         one link with filler cells, three look-aheads in flight         pass, 1.0 M
-protocol_lockstep       links in step, every member must become ACTIVE                  pass
-protocol_departed       one link, two MEMBER writes, 7 cells                            pass, 0.2 M
-protocol_wrap           6 cells a link, one look-ahead in flight                        pass, 4.7 M
-pipeline                14-cycle window, every input combination a cycle                pass, 0.9 M
-bad_add_rule            join only if (F', 0) is already written                         must fail
-bad_finish_order        dropped slots finished ahead of an older queued cell            must fail
-bad_overflow_limit      overflow at the ring size                                       must fail
-bad_move_rule           protocol_departed without MEMBER 0 writes, a move read unless   must fail
-                        its link is outside ACTIVE with REASON OVERFLOW
-bad_select_slots        a look-ahead outside its cycles                                 must fail
-======================  ==============================================================  ============
+=======================================  =====  =====  ========  ====  ======
+Runs                                     HIGH   PIPE   OVERFLOW  Ring  Links
+=======================================  =====  =====  ========  ====  ======
+base, writes, dead_link, bad_tag         1      2      4         5     2
+sync_loss, wrap                          1      1      3         4     2
+lockstep                                 2      2      4         5     2
+filler                                   1      3      3         4     1
+departed                                 1      2      3         4     1
+=======================================  =====  =====  ========  ====  ======
+
+The lockstep run does not meet the condition, but its reader is empty at every write. The
+condition has no effect on runs with one link, because no other member can be awaited. The event
+queues between the links and the top (2 events a link) do not enter the condition, because a
+WRITTEN event still in a queue is counted neither as unread nor as available.
+
+The runs are listed below, with the states and the time of each check in ``make model`` on the
+models of this revision (two threads). The five variants whose result is "fails" carry a known
+fault and must fail, which shows that the properties can fail. Their states are those explored
+up to the first error. The figures of bad_overflow_limit come from that check run alone with the
+same commands, after its cells were raised to 6.
+
+======================  ====================================================  ======  ==========  ======
+Run                     Configuration                                         Result  States      Time
+======================  ====================================================  ======  ==========  ======
+protocol_base           2 links, ring 5, overflow at 4, M = 2, 5 cells a      pass    4,681,638   74 s
+                        link, two look-aheads in flight
+protocol_writes         with one MEMBER write, 4 cells                        pass    5,507,706   88 s
+protocol_dead_link      with a link that stops delivering, 4 cells            pass    7,415,052   138 s
+protocol_bad_tag        with one ring tag in error, 3 cells                   pass    3,092,835   51 s
+protocol_sync_loss      ring 4, one loss and regain of frame sync, one        pass    13,068,000  191 s
+                        look-ahead in flight, 3 cells
+protocol_filler         ring 4, one link with filler cells, three             pass    1,046,898   10 s
+                        look-aheads in flight, 8 cells
+protocol_lockstep       links in step, add limit 2, 8 cells, every member     pass    247         0 s
+                        must become ACTIVE
+protocol_departed       ring 4, one link, two MEMBER writes, 7 cells          pass    187,254     1 s
+protocol_wrap           ring 4, 6 cells a link, one look-ahead in flight      pass    4,654,752   65 s
+pipeline                14-cycle window, every input combination a cycle      pass    937,532     124 s
+bad_add_rule            protocol_lockstep, join only if (F', 0) is already    fails   550         0 s
+                        written
+bad_finish_order        protocol_filler, dropped slots finished ahead of an   fails   32,998      1 s
+                        older queued cell
+bad_overflow_limit      protocol_base, overflow at the ring size, 6 cells     fails   66,582      1 s
+bad_move_rule           protocol_departed without MEMBER 0 writes, a move     fails   10,539      0 s
+                        read unless its link is outside ACTIVE with REASON
+                        OVERFLOW
+bad_select_slots        pipeline, a look-ahead outside its cycles             fails   5,658       0 s
+======================  ====================================================  ======  ==========  ======
 
 The models settled four rules. A link in step with its group never joined under a rule that
 waits for (F', 0) to be written, so a link may join up to one frame behind (section 5.2 of the
@@ -1878,14 +1911,21 @@ The models leave out the configuration crossing (it has its own directed test ov
 offset), the partition internals, stuff cells, more than one group, changes of M and
 ``CONTROL.ENABLE``. With one group, a step held by a limit trivially keeps its group. The protocol
 model has no waiting flag, because a group looks at its current member in every state, so the wake
-of a waiting group and its timing are not checked. A leaving member whose writer has stopped is not
-taken to IDLE at once, and no run has both a stopped link and a MEMBER write. The starvation rule
-counts the slots that no look-ahead has taken, as the design counts its unissued slots, and the
-add limit is the starvation threshold, not 4 slots below it. The writer's limit of one commit
-during a move's reads, which follows from the 53-cycle cell, the event latency and the 18 cycles
-of the reads, is assumed and not checked. The pipeline model follows a planned schedule with
-look-ahead selection in cycles 0, 4 and 8, not the reader as built, which uses a one-word bypass
-and an 8-entry move queue, so it does not verify the RTL cycle by cycle.
+of a waiting group and its timing are not checked. A leaving member whose writer has stopped is
+not taken to IDLE at once, and no run has both a stopped link and a MEMBER write. The starvation
+rule counts the slots that no look-ahead has taken, as the design counts its unissued slots, and
+the add limit is the starvation threshold, not 4 slots below it. Slots dropped behind a queued
+move of a member (filler cells) finish with that move in the design and are not bounded by the
+reader's 10 cells (section 4.4). In the model every dropped slot takes a PIPE entry, so the scaled
+reader bounds them, and filler cells run only with one link. On the ring of 5 slots the runs with
+two look-aheads in flight write at most 5 cells a link, so no slot is written twice there. Slots
+written again with two links are checked only with one look-ahead in flight (protocol_wrap), and
+with more look-aheads only on one link (protocol_filler and protocol_departed), because 6 cells on
+the ring of 5 take more than 300 s on one thread. The writer's limit of one commit during a move's
+reads, which follows from the 53-cycle cell, the event latency and the 18 cycles of the reads, is
+assumed and not checked. The pipeline model follows a planned schedule with look-ahead selection
+in cycles 0, 4 and 8, not the reader as built, which uses a one-word bypass and an 8-entry move
+queue, so it does not verify the RTL cycle by cycle.
 
 11.5 Project checks
 -------------------

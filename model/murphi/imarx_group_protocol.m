@@ -10,9 +10,21 @@
 -- 145, starvation at 136 and a move read at 144 unread or fewer. The overflow
 -- threshold keeps one free slot for the cell that the writer has begun, as in
 -- the design. Starvation counts the slots that no look-ahead has taken yet,
--- as the design counts its unissued slots. HIGH is also the add limit, which
--- the design sets 4 slots lower than the starvation threshold to cover the
--- WRITTEN event of the join cycle and the phase between two links' cells.
+-- as the design counts its unissued slots.
+--
+-- In the design a member ahead holds at most 134 unissued slots while its
+-- group waits for another (the join limit of 132, the WRITTEN event of the
+-- join cycle and the phase of two links' cells), and the reader holds at most
+-- 10 of its cells, so its unread count stays at 144 or below. Here HIGH is
+-- both the add limit and the starvation threshold, and it stands for the 134,
+-- because a member ahead holds at most HIGH untaken slots at the WRITTEN
+-- event that could overflow it. PIPE holds every slot in the reader and
+-- stands for the 10. The sizes must therefore keep OVERFLOW >= HIGH + PIPE + 1
+-- on any run with two links, and RING = OVERFLOW + 1. LOCKSTEP empties the
+-- reader before every write, so it needs only OVERFLOW > HIGH. Event queues
+-- (QLEN) hold WRITTEN events that the top has not counted, which neither
+-- count enters.
+--
 -- ADD_LOW is the lowest unread count a joining link may start with; at M = 2
 -- it allows a link one frame behind its group. The fault switches are set one
 -- at a time by run.sh, with CELLS (cells written per link) cut to fit the time.
@@ -20,8 +32,8 @@
 const
   NLINK     : 2;
   NGROUP    : 1;
-  RING      : 4;
-  OVERFLOW  : 3;
+  RING      : 5;
+  OVERFLOW  : 4;
   HIGH      : 1;
   ADD_LOW   : -1;
   M         : 2;

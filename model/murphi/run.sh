@@ -47,7 +47,9 @@ check() {
     fi
 }
 
-# Protocol model, one fault class a run
+# Protocol model, one fault class a run. Runs with one look-ahead in flight or
+# one link keep the margin of HIGH + PIPE below OVERFLOW on the smaller ring.
+small='s/^  RING      : 5;/  RING      : 4;/;s/^  OVERFLOW  : 4;/  OVERFLOW  : 3;/'
 check protocol_base      imarx_group_protocol.m pass
 check protocol_writes    imarx_group_protocol.m pass \
     's/^  WRITES    : 0;/  WRITES    : 1;/;s/^  CELLS     : 5;/  CELLS     : 4;/'
@@ -56,26 +58,27 @@ check protocol_dead_link imarx_group_protocol.m pass \
 check protocol_bad_tag   imarx_group_protocol.m pass \
     's/^  BAD_TAG   : false;/  BAD_TAG   : true;/;s/^  CELLS     : 5;/  CELLS     : 3;/'
 check protocol_sync_loss imarx_group_protocol.m pass \
-    's/^  SYNC_LOSS : false;/  SYNC_LOSS : true;/;s/^  CELLS     : 5;/  CELLS     : 3;/;s/^  PIPE      : 2;/  PIPE      : 1;/'
+    's/^  SYNC_LOSS : false;/  SYNC_LOSS : true;/;s/^  CELLS     : 5;/  CELLS     : 3;/;s/^  PIPE      : 2;/  PIPE      : 1;/;'"$small"
 
 # One link with filler cells and three look-aheads in flight, which lets
 # dropped slots overtake a cell that waits for its data reads
-single='s/^  NLINK     : 2;/  NLINK     : 1;/;s/^  FILLER    : false;/  FILLER    : true;/;s/^  PIPE      : 2;/  PIPE      : 3;/;s/^  CELLS     : 5;/  CELLS     : 8;/'
+single='s/^  NLINK     : 2;/  NLINK     : 1;/;s/^  FILLER    : false;/  FILLER    : true;/;s/^  PIPE      : 2;/  PIPE      : 3;/;s/^  CELLS     : 5;/  CELLS     : 8;/;'"$small"
 check protocol_filler    imarx_group_protocol.m pass "$single"
 
-# Links in step with the group; the starvation margin needs a larger ring
-lockstep='s/^  LOCKSTEP  : false;/  LOCKSTEP  : true;/;s/^  CELLS     : 5;/  CELLS     : 8;/;s/^  RING      : 4;/  RING      : 5;/;s/^  OVERFLOW  : 3;/  OVERFLOW  : 4;/;s/^  HIGH      : 1;/  HIGH      : 2;/'
+# Links in step with the group, which needs an add limit of 2. The reader is
+# empty at every write, so the margin to OVERFLOW holds.
+lockstep='s/^  LOCKSTEP  : false;/  LOCKSTEP  : true;/;s/^  CELLS     : 5;/  CELLS     : 8;/;s/^  HIGH      : 1;/  HIGH      : 2;/'
 check protocol_lockstep  imarx_group_protocol.m pass "$lockstep"
 
 # One link that leaves ACTIVE, by a leave or a failure, while moves of it are
 # queued, goes on writing and can be added again
-departed='s/^  NLINK     : 2;/  NLINK     : 1;/;s/^  WRITES    : 0;/  WRITES    : 2;/;s/^  CELLS     : 5;/  CELLS     : 7;/'
+departed='s/^  NLINK     : 2;/  NLINK     : 1;/;s/^  WRITES    : 0;/  WRITES    : 2;/;s/^  CELLS     : 5;/  CELLS     : 7;/;'"$small"
 check protocol_departed  imarx_group_protocol.m pass "$departed"
 
 # Two links with enough cells for a failed link's writer to reach the slots of
 # its moves while the group goes on with the other
 check protocol_wrap      imarx_group_protocol.m pass \
-    's/^  CELLS     : 5;/  CELLS     : 6;/;s/^  PIPE      : 2;/  PIPE      : 1;/'
+    's/^  CELLS     : 5;/  CELLS     : 6;/;s/^  PIPE      : 2;/  PIPE      : 1;/;'"$small"
 
 # Pipeline model
 check pipeline           imarx_reader_pipeline.m pass
@@ -85,8 +88,9 @@ check bad_add_rule       imarx_group_protocol.m 'liveness property "every member
     "$lockstep;s/^  ADD_LOW   : -1;/  ADD_LOW   : 1;/"
 check bad_finish_order   imarx_group_protocol.m 'writer overwrites a slot the reader has still to read' \
     "$single;s/^  IN_ORDER  : true;/  IN_ORDER  : false;/"
+# Six cells, so that the writer comes round the ring of 5
 check bad_overflow_limit imarx_group_protocol.m 'writer overwrites an unread slot' \
-    's/^  OVERFLOW  : 3;/  OVERFLOW  : 4;/'
+    's/^  OVERFLOW  : 4;/  OVERFLOW  : 5;/;s/^  CELLS     : 5;/  CELLS     : 6;/'
 # A move read unless its link is outside ACTIVE with REASON OVERFLOW, and
 # MEMBER 0 writes off, so that the writer reaches the move's slot only after a
 # MEMBER 1 write has cleared REASON
