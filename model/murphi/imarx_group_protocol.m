@@ -9,17 +9,31 @@
 -- The ring, frame and thresholds are scaled down from 146 slots, overflow at
 -- 145, starvation at 136 and a move read at 144 unread or fewer. The overflow
 -- threshold keeps one free slot for the cell that the writer has begun, as in
--- the design. HIGH is also the add limit, which the design sets 4 slots lower
--- than the starvation threshold for its move queue. ADD_LOW is
--- the lowest unread count a joining link may start with; at M = 2 it allows
--- a link one frame behind its group. The fault switches are set one at a
--- time by run.sh, with CELLS (cells written per link) cut to fit the time.
+-- the design. Starvation counts the slots that no look-ahead has taken yet,
+-- as the design counts its unissued slots.
+--
+-- In the design a member ahead holds at most 134 unissued slots while its
+-- group waits for another (the join limit of 132, the WRITTEN event of the
+-- join cycle and the phase of two links' cells), and the reader holds at most
+-- 10 of its cells, so its unread count stays at 144 or below. Here HIGH is
+-- both the add limit and the starvation threshold, and it stands for the 134,
+-- because a member ahead holds at most HIGH untaken slots at the WRITTEN
+-- event that could overflow it. PIPE holds every slot in the reader and
+-- stands for the 10. The sizes must therefore keep OVERFLOW >= HIGH + PIPE + 1
+-- on any run with two links, and RING = OVERFLOW + 1. LOCKSTEP empties the
+-- reader before every write, so it needs only OVERFLOW > HIGH. Event queues
+-- (QLEN) hold WRITTEN events that the top has not counted, which neither
+-- count enters.
+--
+-- ADD_LOW is the lowest unread count a joining link may start with; at M = 2
+-- it allows a link one frame behind its group. The fault switches are set one
+-- at a time by run.sh, with CELLS (cells written per link) cut to fit the time.
 
 const
   NLINK     : 2;
   NGROUP    : 1;
-  RING      : 4;
-  OVERFLOW  : 3;
+  RING      : 5;
+  OVERFLOW  : 4;
   HIGH      : 1;
   ADD_LOW   : -1;
   M         : 2;
@@ -209,8 +223,9 @@ begin
   end;
 end;
 
--- The group waits for its current member, which has nothing unread, while
--- another member holds HIGH or more.
+-- The group waits for its current member, which has no slot left to look at,
+-- while another member holds HIGH or more slots that no look-ahead has taken.
+-- Slots inside the reader are left out, as in the design.
 function starving(g : group_t) : boolean;
 var c : link_t;
 begin
@@ -222,7 +237,7 @@ begin
     return false;
   end;
   return exists l : link_t do
-    l != c & is_member(l, g) & ltop[l].unread >= HIGH
+    l != c & is_member(l, g) & avail(l) >= HIGH
   end;
 end;
 
