@@ -477,12 +477,14 @@ issued in cycle c, which is odd.
 ==============  ============================================================================
 Cycle           Action
 ==============  ============================================================================
-c - 5, step A   For the group being served, find the first ACTIVE member at or above the
-                cursor, and the first member overall for position k + 1. Choose the next
-                group round robin among the ready groups (active, not at a boundary and not
-                waiting).
+c - 5, step A   For the group being served and for the standby group, whose turn comes
+                next, find the first ACTIVE member at or above the cursor, and the first
+                member overall for position k + 1. Choose the next two groups round robin
+                among the ready groups (active, not at a boundary and not waiting), starting
+                at the standby group.
 c - 4, step B   Act on the candidate (listed below), update the group's (F, k) and cursor,
-                and load the next group, or the same group after a hold.
+                and load the next group, or the same group after a hold, and the next
+                standby group.
 c - 3           The context table reads word L.
 c - 2           SRAM access (5.2 ns at the slow corner).
 c - 1           The slot comes from the table's register or bypass. The row is
@@ -504,17 +506,27 @@ Step B has five outcomes.
 - Hold. The member has an unissued slot, but 8 look-aheads and queued moves are outstanding or
   the bank limit applies. The group being served stays the group of the next step. With seven
   ready groups, a held group that lost its turn would come back at the same window cycle every
-  time and be held every time. Nothing is issued in that cycle.
+  time and be held every time. When only the bank limit applies, the standby group's candidate
+  is issued in that cycle instead, provided that it is ACTIVE, has an unissued slot, is not at
+  its boundary and is outside the bank limit. Its group's (F, k) and cursor are updated, and the
+  standby group has used its turn, so the next standby is the group after it. Otherwise nothing
+  is issued in that cycle.
 - Wait. The member has no unissued slot. The group waits (section 4.4), unless another member
   holds 136 or more unissued slots, in which case the member fails with STARVED.
 
-A dropped slot costs its look-ahead only. A window holds seven look-aheads, so at best the bus
-keeps its rate while one slot in seven is a user cell, and one in three when every slot that
+Every ready group takes one turn in each round. A held group takes its turn late and does not
+lose it. A dropped slot costs its look-ahead only. A window holds seven look-aheads, so the bus
+can keep its rate while one slot in seven is a user cell, and one in three when every slot that
 follows is in the bank of the data reads. The look-ahead hides the reader's own stalls (context
-table, group change). The best case is not always reached. With seven one-link groups in banks
-of their own, M = 64 and a user cell in every seventh slot of each, the bench's rate test (not
-one of its twelve runs, ``tests/reader_rate/run.sh``) takes 16.27, 15.40 and 16.27 cycles a
-cell with seeds 1, 2 and 3.
+table, group change), and the standby group's candidate takes the cycles that the bank limit
+holds back. A step held by the limit of 8 still issues nothing. This happens when the user cells
+of several groups come in the same few windows, so that 3 moves are queued while 5 look-aheads
+are in flight. With one user cell in seven slots, each group also spends a turn at its ICP slot
+and one at its boundary in every M slots, so the rate is 14 x 66 / 64 = 14.44 cycles a cell for
+M = 64. With seven one-link groups in banks of their own, M = 64 and a user cell in every
+seventh slot of each, the bench's rate test (not one of its twelve runs,
+``tests/reader_rate/run.sh``) takes 15.22, 14.18 and 14.70 cycles a cell with seeds 1, 2 and 3,
+so seeds 1 and 3 stay above that rate.
 
 The look-ahead limit keeps the writer's share of the bank (section 3.5). A step B in window cycle
 11, 1, 5 or 9, which issues in cycle 1, 5, 9 or 13, never issues to the bank (link bits 4:1) of

@@ -161,6 +161,17 @@ module imarx_group_reader (
         end
     endfunction
 
+    // Groups at or above a group
+    function [15:0] from_group;
+        input [3:0] group_index;
+        integer     index;
+        begin
+            for (index = 0; index < 16; index = index + 1) begin
+                from_group[index] = (index[3:0] >= group_index);
+            end
+        end
+    endfunction
+
     // Position M - 1 of the frame
     function last_position;
         input [7:0] position;
@@ -552,7 +563,7 @@ module imarx_group_reader (
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Selection, step A (even cycles): next member of the current group
+    // Selection, step A (even cycles): next members of the current and standby groups
     // ------------------------------------------------------------------------
 
     reg         current_valid;
@@ -562,6 +573,15 @@ module imarx_group_reader (
     reg  [7:0]  current_fsn;
     reg  [7:0]  current_k;
     reg  [1:0]  current_m;
+
+    // The group whose turn comes next
+    reg         standby_valid;
+    reg  [3:0]  standby_group;
+    reg  [31:0] standby_members;
+    reg  [31:0] standby_from;
+    reg  [7:0]  standby_fsn;
+    reg  [7:0]  standby_k;
+    reg  [1:0]  standby_m;
 
     reg         candidate_valid;
     reg  [3:0]  candidate_group;
@@ -577,17 +597,37 @@ module imarx_group_reader (
     reg         candidate_last_next;
     reg  [3:0]  next_group;
     reg         next_valid;
+    reg  [3:0]  second_group;
+
+    reg         standby_ready;
+    reg  [31:0] standby_onehot;
+    reg  [31:0] standby_above;
+    reg         standby_wrap;
+    reg  [7:0]  standby_k_next;
+    reg         standby_last;
+    reg         standby_last_next;
 
     wire [31:0] later_members;
     wire [31:0] later_prefix;
     wire [31:0] all_prefix;
     wire [31:0] later_onehot;
     wire [31:0] all_onehot;
-    wire [15:0] ready_higher;
-    wire [15:0] ready_higher_prefix;
+    wire [31:0] standby_later;
+    wire [31:0] standby_later_prefix;
+    wire [31:0] standby_all_prefix;
+    wire [31:0] standby_later_onehot;
+    wire [31:0] standby_all_onehot;
+    wire [15:0] ready_from;
+    wire [15:0] ready_from_prefix;
     wire [15:0] ready_prefix;
-    wire [15:0] ready_onehot;
+    wire [15:0] ready_lowest;
+    wire [15:0] first_onehot;
+    wire [15:0] first_prefix;
+    wire [15:0] ready_after;
+    wire [15:0] ready_after_prefix;
+    wire [15:0] second_onehot;
     wire [7:0]  k_next;
+    wire [7:0]  standby_k_plus;
 
     assign later_members = current_members & current_from;
     assign later_prefix  = prefix_or(later_members);
@@ -596,20 +636,36 @@ module imarx_group_reader (
     assign all_onehot    = all_prefix & ~{all_prefix[30:0], 1'b0};
     assign k_next        = current_k + 8'd1;
 
-    // Round robin over the ready groups, starting after the current one
-    assign ready_higher        = ready & ~((16'd2 << current_group) - 16'd1);
-    assign ready_higher_prefix = prefix_or16(ready_higher);
-    assign ready_prefix        = prefix_or16(ready);
-    assign ready_onehot        = (|ready_higher) ? (ready_higher_prefix & ~{ready_higher_prefix[14:0], 1'b0})
-                                                 : (ready_prefix & ~{ready_prefix[14:0], 1'b0});
+    // Next member of the standby group
+    assign standby_later        = standby_members & standby_from;
+    assign standby_later_prefix = prefix_or(standby_later);
+    assign standby_all_prefix   = prefix_or(standby_members);
+    assign standby_later_onehot = standby_later_prefix & ~{standby_later_prefix[30:0], 1'b0};
+    assign standby_all_onehot   = standby_all_prefix & ~{standby_all_prefix[30:0], 1'b0};
+    assign standby_k_plus       = standby_k + 8'd1;
+
+    // Round robin over the ready groups: the first at or after the standby
+    // group, and the one after that
+    assign ready_from         = ready & from_group(standby_group);
+    assign ready_from_prefix  = prefix_or16(ready_from);
+    assign ready_prefix       = prefix_or16(ready);
+    assign ready_lowest       = ready_prefix & ~{ready_prefix[14:0], 1'b0};
+    assign first_prefix       = ready_from_prefix[15] ? ready_from_prefix : ready_prefix;
+    assign first_onehot       = first_prefix & ~{first_prefix[14:0], 1'b0};
+    assign ready_after        = ready & {first_prefix[14:0], 1'b0};
+    assign ready_after_prefix = prefix_or16(ready_after);
+    assign second_onehot      = ready_after_prefix[15] ? (ready_after_prefix & ~{ready_after_prefix[14:0], 1'b0})
+                                                       : ready_lowest;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             candidate_valid <= 1'b0;
             next_valid      <= 1'b0;
+            standby_ready   <= 1'b0;
         end else if (!odd) begin
             candidate_valid <= current_valid & enable;
             next_valid      <= |ready;
+            standby_ready   <= standby_valid & ready[standby_group] & (standby_group != current_group);
         end
     end
 
@@ -626,7 +682,15 @@ module imarx_group_reader (
             candidate_k_next    <= k_next;
             candidate_last      <= last_position(current_k, current_m);
             candidate_last_next <= last_position(k_next, current_m);
-            next_group          <= encode16(ready_onehot);
+            next_group          <= encode16(first_onehot);
+            second_group        <= encode16(second_onehot);
+            standby_wrap        <= ~(|standby_later);
+            standby_onehot      <= (|standby_later) ? standby_later_onehot : standby_all_onehot;
+            standby_above       <= (|standby_later) ? (standby_later_prefix & ~standby_later_onehot)
+                                                    : (standby_all_prefix & ~standby_all_onehot);
+            standby_k_next      <= standby_k_plus;
+            standby_last        <= last_position(standby_k, standby_m);
+            standby_last_next   <= last_position(standby_k_plus, standby_m);
         end
     end
 
@@ -656,8 +720,20 @@ module imarx_group_reader (
     wire        skip_step;
     wire        wait_step;
     wire        hold_step;
+    wire        lead_issue;
     wire        same_group;
     wire [3:0]  step_group;
+    wire        standby_at_boundary;
+    wire [7:0]  standby_k_use;
+    wire        standby_last_use;
+    wire [4:0]  standby_link;
+    wire        standby_active;
+    wire        standby_avail;
+    wire        standby_blocked;
+    wire        standby_issue;
+    wire        standby_keep;
+    wire        standby_same;
+    wire [3:0]  standby_step_group;
 
     assign go             = odd & candidate_valid & candidate_any & enable;
     assign at_boundary    = candidate_wrap & candidate_last;
@@ -676,17 +752,37 @@ module imarx_group_reader (
 
     assign boundary_step = go & at_boundary;
     assign skip_step     = go & ~at_boundary & ~member_active;
-    assign issue         = go & ~at_boundary & member_active & member_avail & ~reserved[3] & ~blocked;
+    assign lead_issue    = go & ~at_boundary & member_active & member_avail & ~reserved[3] & ~blocked;
     assign wait_step     = go & ~at_boundary & member_active & ~member_avail;
     assign hold_step     = go & ~at_boundary & member_active & member_avail & (reserved[3] | blocked);
     assign fail_starved  = wait_step & starved_other;
     assign fail_starved_link = candidate_link;
-    assign issue_onehot  = candidate_onehot;
+
+    // Standby candidate
+    assign standby_at_boundary = standby_wrap & standby_last;
+    assign standby_k_use       = standby_wrap ? standby_k_next : standby_k;
+    assign standby_last_use    = standby_wrap ? standby_last_next : standby_last;
+    assign standby_link        = encode32(standby_onehot);
+    assign standby_active      = |(standby_onehot & link_active);
+    assign standby_avail       = |(standby_onehot & avail);
+    assign standby_blocked     = restricted & move_valid & (move_pair == standby_link[4:1]);
+
+    // A step held by the bank limit alone issues the standby group's
+    // candidate in its place. That uses the standby group's turn, so the
+    // standby moves on, and never back onto the group it has just issued for,
+    // whose loaded position would be stale.
+    assign standby_issue = hold_step & ~reserved[3] & standby_ready & ~standby_at_boundary & standby_active
+                         & standby_avail & ~standby_blocked & (second_group != standby_group);
+    assign issue         = lead_issue | standby_issue;
+    assign issue_onehot  = standby_issue ? standby_onehot : candidate_onehot;
 
     // A step held by a limit keeps its group for the next step, which would
     // otherwise come back at the same window cycle and be held every time
-    assign step_group    = hold_step ? candidate_group : next_group;
-    assign same_group    = (step_group == candidate_group);
+    assign step_group         = hold_step ? candidate_group : next_group;
+    assign same_group         = (step_group == candidate_group);
+    assign standby_keep       = hold_step & ~standby_issue;
+    assign standby_step_group = standby_keep ? standby_group : second_group;
+    assign standby_same       = ~standby_keep & (second_group == candidate_group) & (lead_issue | skip_step);
 
     // Group positions
     integer index;
@@ -709,10 +805,14 @@ module imarx_group_reader (
                 position_cursor[candidate_group] <= 6'd0;
                 pending[candidate_group]         <= 1'b1;
                 passed[candidate_group]          <= 1'b0;
-            end else if (issue | skip_step) begin
+            end else if (lead_issue | skip_step) begin
                 position_k[candidate_group]      <= k_use;
                 position_cursor[candidate_group] <= {1'b0, candidate_link} + 6'd1;
                 passed[candidate_group]          <= ~(|(candidate_members & candidate_above));
+            end else if (standby_issue) begin
+                position_k[standby_group]        <= standby_k_use;
+                position_cursor[standby_group]   <= {1'b0, standby_link} + 6'd1;
+                passed[standby_group]            <= ~(|(standby_members & standby_above));
             end
             waiting <= (waiting | ((wait_step & ~starved_other) ? (16'd1 << candidate_group) : 16'd0))
                      & ~wake & ~wake_delayed & {16{~member_left}};
@@ -731,12 +831,19 @@ module imarx_group_reader (
         end
     end
 
-    // Next step's group, with this step's result when it is the same group
+    // Next step's groups, with this step's result when it is the same group
     wire [31:0] next_members;
+    wire [31:0] standby_next_members;
+    wire [31:0] next_from;
+    wire [31:0] standby_next_from;
+
+    assign next_from         = from_cursor(position_cursor[step_group]);
+    assign standby_next_from = from_cursor(position_cursor[standby_step_group]);
 
     generate
         for (link = 0; link < 32; link = link + 1) begin : g_member
-            assign next_members[link] = link_active[link] & (link_group[4*link +: 4] == step_group);
+            assign next_members[link]         = link_active[link] & (link_group[4*link +: 4] == step_group);
+            assign standby_next_members[link] = link_active[link] & (link_group[4*link +: 4] == standby_step_group);
         end
     endgenerate
 
@@ -753,14 +860,40 @@ module imarx_group_reader (
             current_group   <= step_group;
             current_members <= next_members;
             current_m       <= group_m[2*step_group +: 2];
-            if (same_group & (issue | skip_step)) begin
+            if (same_group & (lead_issue | skip_step)) begin
                 current_fsn  <= candidate_fsn;
                 current_k    <= k_use;
                 current_from <= candidate_above;
             end else begin
                 current_fsn  <= position_fsn[step_group];
                 current_k    <= position_k[step_group];
-                current_from <= from_cursor(position_cursor[step_group]);
+                current_from <= next_from;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            standby_valid <= 1'b0;
+            standby_group <= 4'd0;
+        end else if (odd) begin
+            standby_valid <= standby_keep ? standby_ready : next_valid;
+            standby_group <= standby_step_group;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (odd) begin
+            standby_members <= standby_next_members;
+            standby_m       <= group_m[2*standby_step_group +: 2];
+            if (standby_same) begin
+                standby_fsn  <= candidate_fsn;
+                standby_k    <= k_use;
+                standby_from <= candidate_above;
+            end else begin
+                standby_fsn  <= position_fsn[standby_step_group];
+                standby_k    <= position_k[standby_step_group];
+                standby_from <= standby_next_from;
             end
         end
     end
@@ -789,11 +922,11 @@ module imarx_group_reader (
     end
 
     always @(posedge clk) begin
-        select_group[1] <= candidate_group;
-        select_link[1]  <= candidate_link;
-        select_fsn[1]   <= candidate_fsn;
-        select_k[1]     <= k_use;
-        select_last[1]  <= last_use;
+        select_group[1] <= standby_issue ? standby_group : candidate_group;
+        select_link[1]  <= standby_issue ? standby_link : candidate_link;
+        select_fsn[1]   <= standby_issue ? standby_fsn : candidate_fsn;
+        select_k[1]     <= standby_issue ? standby_k_use : k_use;
+        select_last[1]  <= standby_issue ? standby_last_use : last_use;
         select_group[2] <= select_group[1];
         select_link[2]  <= select_link[1];
         select_fsn[2]   <= select_fsn[1];
