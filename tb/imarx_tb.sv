@@ -318,6 +318,7 @@ module imarx_tb;
                 u_failure.run_overflow();
                 u_reader.run_in_order_finish();
                 u_failure.run_ring_reuse();
+                u_failure.run_stall_after_join(1'b1);
             end
             "bridge":   u_reset.run_bridge();
             "resets":   u_reset.run_resets();
@@ -325,9 +326,14 @@ module imarx_tb;
             "links":    u_links.run_links();
             "contention": u_reader.run_contention();
             "correction": u_links.run_correction();
+            "joinstall": u_failure.run_stall_after_join();
             "rate": begin
                 u_traffic.start_up();
                 u_reader.run_seventh_slot_rate();
+            end
+            "pairrate": begin
+                u_traffic.start_up();
+                u_reader.run_pair_rate();
             end
             default:    fail($sformatf("unknown test %s", test_name));
         endcase

@@ -550,4 +550,152 @@ module imarx_tb_failure_tests;
         u_reader.retire_links('{healthy, ahead}, group);
     endtask
 
+    // ========================================================================
+    // A stall of the cell bus after a join far ahead
+    // ========================================================================
+
+    localparam int STALL_GROUP   = 4;
+    localparam int STALL_BEHIND  = 3;
+    localparam int STALL_AHEAD   = 12;
+    localparam int STALL_JOINS   = 12;
+    localparam int STALL_WATCH   = 5000;
+
+    // Each stuff cell of the link behind adds a slot to the lead, and each
+    // one of the link ahead takes a slot off
+    task automatic shift_lead(input int l, input int slots);
+        int from;
+        from = u_tx.current_frame(l) + 2;
+        u_tx.set_stuffing(l, 1, from, from + slots);
+        u_tx.wait_frame(l, from + slots);
+        u_tx.set_stuffing(l, 0, 0, 0);
+    endtask
+
+    // Polls both links every few hundred cycles, returning the first one not
+    // ACTIVE and the highest unread count of the link ahead
+    task automatic watch_pair(input int cycles, inout int most_unread, output int left,
+                              output int reason);
+        int     state;
+        int     now_reason;
+        int     unread;
+        int     member;
+        int     pair [2];
+        longint start;
+        pair   = '{STALL_BEHIND, STALL_AHEAD};
+        left   = -1;
+        reason = 0;
+        start  = u_score.cycle;
+        while (u_score.cycle - start < cycles && left < 0) begin
+            foreach (pair[i]) begin
+                u_ctl.read_link(pair[i], state, now_reason, unread, member);
+                if (pair[i] == STALL_AHEAD && unread > most_unread)
+                    most_unread = unread;
+                if (state != STATE_ACTIVE && left < 0) begin
+                    left   = pair[i];
+                    reason = now_reason;
+                end
+            end
+            imarx_tb.core_wait(200);
+        end
+    endtask
+
+    // Link 12 joins group 4 129 to 131 slots ahead of link 3, then the cell
+    // bus stalls for 2,100 to 2,500 cycles. The output buffer and the move
+    // queue fill, so the reader holds several slots of link 12 while the
+    // group waits for link 3, and neither link may fail. Stalls are kept
+    // below 2,600 cycles, where link 12 already reaches 143 unread and a
+    // little more would give it a legal OVERFLOW.
+    task automatic run_stall_after_join(input bit after_other = 1'b0);
+        int          lead;
+        int          new_lead;
+        int          offset;
+        int          state;
+        int          reason;
+        int          unread;
+        int          member;
+        int          most_unread;
+        int          stall;
+        int          left;
+        int          left_frame;
+        logic [31:0] irq_status;
+
+        // Within the overflow run, from a core reset after its other tests
+        if (after_other)
+            fresh_core();
+        else
+            u_traffic.start_up();
+        imarx_tb.extend_watchdog(2000);
+        lead   = 129 + random_below(u_traffic.test_random, 3);
+        offset = random_below(u_traffic.test_random, 32);
+        u_ctl.set_group(STALL_GROUP, 0);
+        u_ctl.enable_line(STALL_BEHIND, 0);
+        u_ctl.enable_line(STALL_AHEAD, 0);
+        u_ctl.enable_reader();
+        u_tx.start_link(STALL_BEHIND, STALL_GROUP, 0, offset, 60 * 32, 0, 100, 0);
+        u_tx.start_link(STALL_AHEAD, STALL_GROUP, 0, offset, 60 * 32 + lead, 0, 100, 0);
+        u_score.expect_link(STALL_BEHIND, CHECK_FULL, STALL_GROUP);
+        u_ctl.add_member(STALL_BEHIND, STALL_GROUP);
+        u_ctl.wait_link_state(STALL_BEHIND, STATE_ACTIVE, 400);
+        u_tx.wait_frame(STALL_AHEAD, 66 + lead / 32);
+
+        for (int attempt = 0; attempt < STALL_JOINS; attempt++) begin
+            // Lead of this join
+            if (attempt > 0) begin
+                new_lead = 129 + random_below(u_traffic.test_random, 3);
+                if (new_lead > lead)
+                    shift_lead(STALL_BEHIND, new_lead - lead);
+                else if (new_lead < lead)
+                    shift_lead(STALL_AHEAD, lead - new_lead);
+                lead = new_lead;
+            end
+
+            // Join ahead
+            u_score.expect_link(STALL_AHEAD, CHECK_FULL, STALL_GROUP);
+            u_ctl.add_member(STALL_AHEAD, STALL_GROUP);
+            u_ctl.wait_link_state(STALL_AHEAD, STATE_ACTIVE, 100);
+            u_ctl.read_link(STALL_AHEAD, state, reason, unread, member);
+            if (unread < 130)
+                imarx_tb.fail($sformatf("join %0d: link %0d joined %0d slots ahead with %0d unread, at least 130 expected",
+                                        attempt, STALL_AHEAD, lead, unread));
+
+            // Stall and release
+            most_unread = unread;
+            stall       = 2100 + random_below(u_traffic.test_random, 401);
+            imarx_tb.core_wait(200 + random_below(u_traffic.test_random, 500));
+            u_score.set_ready(READY_LOW, 0);
+            fork
+                begin
+                    imarx_tb.core_wait(stall);
+                    u_score.set_ready(READY_HIGH, 0);
+                end
+                watch_pair(stall + STALL_WATCH, most_unread, left, reason);
+            join
+            $display("join %0d: lead %0d, %0d unread after the join, cell bus stalled %0d cycles, at most %0d unread",
+                     attempt, lead, unread, stall, most_unread);
+            u_ctl.read_ok(ADDR_IRQ_STATUS, irq_status);
+            if (left >= 0 || irq_status != 0) begin
+                imarx_tb.fail($sformatf("join %0d: link %0d left ACTIVE with reason %0d, IRQ_STATUS %h, after link %0d joined %0d slots ahead with %0d unread and the bus stalled %0d cycles",
+                                        attempt, left, reason, irq_status, STALL_AHEAD, lead, unread,
+                                        stall));
+                return;
+            end
+
+            // Leave at the boundary. The cells of link 12 still on their way
+            // must be out before it is expected again, because its first
+            // delivery marks the start of its next membership.
+            u_score.set_check(STALL_AHEAD, CHECK_PREFIX);
+            u_ctl.remove_member(STALL_AHEAD, STALL_GROUP);
+            u_ctl.wait_link_state(STALL_AHEAD, STATE_IDLE, 100);
+            left_frame = u_tx.current_frame(STALL_BEHIND);
+            while (u_score.last_frame[STALL_GROUP] < left_frame)
+                @(posedge imarx_tb.core_clk);
+        end
+
+        u_ctl.read_link(STALL_BEHIND, state, reason, unread, member);
+        if (state != STATE_ACTIVE || reason != 0)
+            imarx_tb.fail($sformatf("link %0d in state %0d reason %0d at the end", STALL_BEHIND,
+                                    state, reason));
+        imarx_tb.drain_and_check(4000);
+        u_traffic.check_cells_register();
+    endtask
+
 endmodule

@@ -744,6 +744,98 @@ module imarx_tb_reader_tests;
     endtask
 
     // ========================================================================
+    // Rate of three groups of two links with a backlog
+    // ========================================================================
+
+    localparam int PAIR_LINKS [6] = '{0, 5, 10, 15, 20, 25};
+    localparam int PAIR_GROUP     = 10;
+
+    function automatic int pair_group(input int i);
+        return PAIR_GROUP + i / 2;
+    endfunction
+
+    // Groups 10, 11 and 12 of links 0 and 5, 10 and 15, 20 and 25, each link
+    // in a bank of its own, M = 64. Both links of a group start from one cell
+    // index in one cycle, so their slots of one position are written together.
+    task automatic start_pair_groups();
+        int offset [6];
+        int first;
+        u_failure.fresh_core();
+        foreach (PAIR_LINKS[i]) begin
+            offset[i] = random_below(u_traffic.test_random, 64);
+            u_ctl.restart_line(PAIR_LINKS[i], 1);
+        end
+        for (int g = 0; g < 3; g++)
+            u_ctl.set_group(PAIR_GROUP + g, 1);
+        foreach (PAIR_LINKS[i]) begin
+            first = 21 * 64 + offset[i - i % 2] - 8;
+            u_tx.start_link(PAIR_LINKS[i], pair_group(i), 1, offset[i], first, 0, 0, 0);
+            u_score.expect_link(PAIR_LINKS[i], CHECK_NONE, pair_group(i));
+        end
+        foreach (PAIR_LINKS[i])
+            u_ctl.add_member(PAIR_LINKS[i], pair_group(i));
+        foreach (PAIR_LINKS[i])
+            u_ctl.wait_link_state(PAIR_LINKS[i], STATE_ACTIVE, 600);
+    endtask
+
+    // A user cell in every seventh slot of each group's round robin, which
+    // takes position k of the first link and then of the second. Each group
+    // spends one turn more at each of its two ICP slots and one at its
+    // boundary in every 128 slots, so a cell takes 14 x 131 / 128 cycles.
+    task automatic run_pair_rate();
+        longint      cycles;
+        logic [31:0] first_tag;
+        logic [31:0] last_tag;
+        real         cycles_per_cell;
+        real         limit;
+        int          first;
+        int          unread [6];
+        int          state;
+        int          reason;
+        int          member;
+
+        $display("%0t: three groups of two links with a user cell in every seventh slot", $realtime);
+        start_pair_groups();
+        foreach (PAIR_LINKS[i]) begin
+            if (i % 2 == 0)
+                first = u_tx.next_index[PAIR_LINKS[i]] + 2;
+            for (int index = first; index < first + 2 * TURNS_BACKLOG; index++)
+                if ((2 * index + i % 2) % 7 == 0 && index % 64 != u_tx.icp_offset[PAIR_LINKS[i]])
+                    u_tx.plan_header(PAIR_LINKS[i], index, 40'd0);
+            u_score.expect_link(PAIR_LINKS[i], CHECK_FULL, pair_group(i));
+        end
+        imarx_tb.core_wait(200);
+        u_ctl.write_ok(ADDR_CONTROL, 32'd0);
+        imarx_tb.core_wait(TURNS_BACKLOG * 53);
+        u_ctl.write_ok(ADDR_CONTROL, 32'd1);
+        time_cells(8, cycles, first_tag, last_tag);
+        time_cells(TURNS_CELLS, cycles, first_tag, last_tag);
+
+        // The figure holds only while every ring still had a backlog
+        u_ctl.write_ok(ADDR_CONTROL, 32'd0);
+        foreach (PAIR_LINKS[i])
+            u_ctl.read_link(PAIR_LINKS[i], state, reason, unread[i], member);
+        u_ctl.write_ok(ADDR_CONTROL, 32'd1);
+        cycles_per_cell = real'(cycles) / TURNS_CELLS;
+        limit           = 14.0 * 131.0 / 128.0;
+        $display("FIGURE pair_seventh_slot_cycles_per_cell %0.2f", cycles_per_cell);
+        $display("pairs: %0d cells in %0d cycles, then %0d %0d %0d %0d %0d %0d slots unread",
+                 TURNS_CELLS, cycles, unread[0], unread[1], unread[2], unread[3], unread[4],
+                 unread[5]);
+        foreach (PAIR_LINKS[i])
+            if (unread[i] == 0)
+                imarx_tb.fail($sformatf("link %0d ran out of its backlog while the cells were timed",
+                                        PAIR_LINKS[i]));
+        if (cycles_per_cell > limit)
+            imarx_tb.fail($sformatf("three groups of two links, user cell in every seventh slot: %0.2f cycles per cell, limit %0.2f",
+                                    cycles_per_cell, limit));
+        foreach (PAIR_LINKS[i])
+            u_tx.clear_plans(PAIR_LINKS[i]);
+        imarx_tb.drain_and_check(4000);
+        u_traffic.check_cells_register();
+    endtask
+
+    // ========================================================================
     // Tests beside the stopped-link test
     // ========================================================================
 

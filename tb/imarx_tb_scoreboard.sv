@@ -25,6 +25,11 @@ module imarx_tb_scoreboard (
 
     localparam int NEVER = 32'h7FFF_FFFF;
 
+    // Look-aheads and queued moves outstanding at most. Moves already taken
+    // were judged in cycle 10, so a link that leaves ACTIVE has no more than
+    // this many cells still to be judged.
+    localparam int MOVE_QUEUE = 8;
+
     // ========================================================================
     // State
     // ========================================================================
@@ -38,6 +43,9 @@ module imarx_tb_scoreboard (
     int          required_from[32];
     bit          withholding  [32];
     sent_cell_t  withheld_seen[32][$];
+    bit          holed        [32];
+    int          since_hole   [32];
+    sent_cell_t  first_lost   [32];
     bit          group_seen   [16];
     int          last_frame   [16];
     int          last_position[16];
@@ -80,6 +88,8 @@ module imarx_tb_scoreboard (
             discarded[l]  = 0;
             required_from[l] = NEVER;
             withholding[l]   = 1'b0;
+            holed[l]         = 1'b0;
+            since_hole[l]    = 0;
         end
         for (int g = 0; g < 16; g++) begin
             group_seen[g]    = 1'b0;
@@ -102,6 +112,7 @@ module imarx_tb_scoreboard (
         required_from[l] = NEVER;
         withholding[l]   = 1'b0;
         withheld_seen[l].delete();
+        holed[l]         = 1'b0;
     endfunction
 
     // Cells of this frame and later may not be passed over, even before the
@@ -114,6 +125,7 @@ module imarx_tb_scoreboard (
     function automatic void forget_link(input int l);
         sent[l].delete();
         started[l] = 1'b0;
+        holed[l]   = 1'b0;
     endfunction
 
     function automatic void set_check(input int l, input int mode);
@@ -213,6 +225,7 @@ module imarx_tb_scoreboard (
             required_from[l] = NEVER;
             withholding[l]   = 1'b0;
             withheld_seen[l].delete();
+            holed[l]         = 1'b0;
         end
         forget_order();
         word_count        = 0;
@@ -301,20 +314,43 @@ module imarx_tb_scoreboard (
         entry = sent[l][found];
 
         // Every cell passed over must be one that delineation discards, or
-        // one that is not owed
+        // one that is not owed. A CHECK_PREFIX link that has started may also
+        // lose moves queued when it left ACTIVE, because each is judged when
+        // it is taken, so the cells after the first lost one are counted.
         for (int i = 0; i < found; i++) begin
             skipped = sent[l].pop_front();
-            if (skipped.outcome == EXPECT_DISCARD)
+            if (skipped.outcome == EXPECT_DISCARD) begin
                 discarded[l]++;
-            else if (!owed(l, skipped))
+                continue;
+            end
+            if (holed[l])
+                since_hole[l]++;
+            if (!owed(l, skipped))
                 continue;
             else if (!started[l] && skipped.fabs < entry.fabs && skipped.fabs < required_from[l])
                 continue;
-            else
+            else if (check_mode[l] == CHECK_PREFIX && started[l]) begin
+                if (!holed[l]) begin
+                    holed[l]      = 1'b1;
+                    since_hole[l] = 0;
+                    first_lost[l] = skipped;
+                end
+            end else
                 imarx_tb.fail($sformatf("link %0d lost cell (%0d, %0d) before (%0d, %0d)", l,
                                         skipped.fabs & 255, skipped.position, fsn, position));
         end
         void'(sent[l].pop_front());
+
+        // Only the rest of the moves queued with the first lost cell can follow it
+        if (holed[l]) begin
+            since_hole[l]++;
+            if (since_hole[l] >= MOVE_QUEUE) begin
+                imarx_tb.fail($sformatf("link %0d lost cell (%0d, %0d) and delivered (%0d, %0d) %0d cells later, %0d at most",
+                                        l, first_lost[l].fabs & 255, first_lost[l].position, fsn,
+                                        position, since_hole[l], MOVE_QUEUE - 1));
+                holed[l] = 1'b0;
+            end
+        end
         if (entry.withheld)
             withheld_seen[l].push_back(entry);
 

@@ -1,15 +1,16 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run.sh
-# Cell rate of seven groups with sparse user cells
+# Cell rate of sparse user cells in one-link and two-link groups
 # ============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-# The bench's rate test: seven one-link groups in banks of their own, M = 64,
-# a user cell in every seventh slot of each, drained from a backlog. The
-# design does not reach the rate yet, so this run is kept out of the
-# bench's runs, and its result is reported here by seed.
+# The bench's rate tests, each drained from a backlog with a user cell in
+# every seventh slot of each group's round robin at M = 64: rate has seven
+# one-link groups, pairrate three groups of two links. The design does not
+# reach the rate yet, so these runs are kept out of the bench's runs, and
+# their results are reported here by seed.
 work=build/reader_rate
 mkdir -p "$work"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -50,17 +51,23 @@ fi
 # Runs
 # ----------------------------------------------------------------------------
 
-for seed in 1 2 3; do
-    log=$work/rate_$seed.log
-    timeout 120 "$obj/bench" +test=rate +seed=$seed +period_ns=11.625 >"$log" 2>&1
-    figure=$(grep -m 1 "^FIGURE seventh_slot_cycles_per_cell" "$log" | awk '{print $3}')
-    if grep -q "^BENCH PASS" "$log"; then
-        echo "reader rate: seed $seed, ${figure} cycles per cell, pass"
-    else
-        grep -E "^(check failed|watchdog)" "$log" | head -n 5
-        echo "reader rate: seed $seed, ${figure:-no figure} cycles per cell, FAIL, see $log"
-        status=1
-    fi
+for test in rate pairrate; do
+    case $test in
+        rate)     figure_name=seventh_slot_cycles_per_cell ;;
+        pairrate) figure_name=pair_seventh_slot_cycles_per_cell ;;
+    esac
+    for seed in 1 2 3; do
+        log=$work/${test}_$seed.log
+        timeout 120 "$obj/bench" +test=$test +seed=$seed +period_ns=11.625 >"$log" 2>&1
+        figure=$(grep -m 1 "^FIGURE $figure_name " "$log" | awk '{print $3}')
+        if grep -q "^BENCH PASS" "$log"; then
+            echo "reader rate: $test seed $seed, ${figure} cycles per cell, pass"
+        else
+            grep -E "^(check failed|watchdog)" "$log" | head -n 5
+            echo "reader rate: $test seed $seed, ${figure:-no figure} cycles per cell, FAIL, see $log"
+            status=1
+        fi
+    done
 done
 
 if [ "$status" -eq 0 ]; then
