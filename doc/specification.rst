@@ -506,27 +506,45 @@ Step B has five outcomes.
 - Hold. The member has an unissued slot, but 8 look-aheads and queued moves are outstanding or
   the bank limit applies. The group being served stays the group of the next step. With seven
   ready groups, a held group that lost its turn would come back at the same window cycle every
-  time and be held every time. When only the bank limit applies, the standby group's candidate
-  is issued in that cycle instead, provided that it is ACTIVE, has an unissued slot, is not at
-  its boundary and is outside the bank limit. Its group's (F, k) and cursor are updated, and the
-  standby group has used its turn, so the next standby is the group after it. Otherwise nothing
-  is issued in that cycle.
+  time and be held every time.
 - Wait. The member has no unissued slot. The group waits (section 4.4), unless another member
   holds 136 or more unissued slots, in which case the member fails with STARVED.
 
-Every ready group takes one turn in each round. A held group takes its turn late and does not
-lose it. A dropped slot costs its look-ahead only. A window holds seven look-aheads, so the bus
-can keep its rate while one slot in seven is a user cell, and one in three when every slot that
-follows is in the bank of the data reads. The look-ahead hides the reader's own stalls (context
-table, group change), and the standby group's candidate takes the cycles that the bank limit
-holds back. A step held by the limit of 8 still issues nothing. This happens when the user cells
-of several groups come in the same few windows, so that 3 moves are queued while 5 look-aheads
-are in flight. With one user cell in seven slots, each group also spends a turn at its ICP slot
-and one at its boundary in every M slots, so the rate is 14 x 66 / 64 = 14.44 cycles a cell for
-M = 64. With seven one-link groups in banks of their own, M = 64 and a user cell in every
-seventh slot of each, the bench's rate test (not one of its twelve runs,
-``tests/reader_rate/run.sh``) takes 15.22, 14.18 and 14.70 cycles a cell with seeds 1, 2 and 3,
-so seeds 1 and 3 stay above that rate.
+A step that issues nothing for its own group issues the standby group's candidate in the same
+cycle, provided that the candidate is ACTIVE, has an unissued slot, is not at its boundary and
+is outside the bank limit, and that fewer than 8 look-aheads and queued moves are outstanding.
+This applies to a boundary, a skip, a wait and a hold by the bank limit alone. A hold by the
+limit of 8 and a STARVED failure issue nothing. The step's own outcome is applied as listed
+above, and the standby group's (F, k) and cursor are updated. The standby group is never the
+group being served, so the two updates never meet in one group. Its candidate uses the standby
+group's turn in the following way.
+
+- After a hold, the held group takes the next step, and the next standby is the group after the
+  standby.
+- After a boundary, a skip or a wait, the next step goes to the group after the standby. That
+  step has no standby candidate, and the round robin goes on from the group after it.
+- Neither rule goes back onto the standby group in the next step, because its loaded position
+  would be stale. When the standby group is the only ready group, its candidate is not issued.
+
+Every ready group takes one turn in each round. A held group takes its turn late and does not lose
+it. A dropped slot costs its look-ahead only. A window holds seven look-aheads, so the bus can keep
+its rate while one slot in seven is a user cell, and one in three when every slot that follows is
+in the bank of the data reads. The look-ahead hides the reader's own stalls (context table, group
+change), and the standby group's candidate takes the cycles that the bank limit, the boundaries,
+the skips and the waits leave. A step held by the limit of 8 still issues nothing. This happens
+when the user cells of several groups come in the same few windows, so that 3 moves are queued
+while 5 look-aheads are in flight. With one user cell in seven slots, each group also spends a turn
+at its ICP slot and one at its boundary in every M slots, so the rate is 14 x 66 / 64 = 14.44
+cycles a cell for M = 64. A boundary turn mostly shares its cycle with a standby candidate, while
+an ICP slot takes a look-ahead of its own.
+
+With seven one-link groups in banks of their own, M = 64 and a user cell in every seventh slot
+of each, the bench's rate test (not one of its twelve runs, ``tests/reader_rate/run.sh``) takes
+15.22, 14.00 and 14.53 cycles a cell with seeds 1, 2 and 3. Seed 2 meets the rate, and seeds 1
+and 3 stay above it. In these two seeds, 36 of 609 and 9 of 581 steps of the timed cells are
+held by the limit of 8, and they account for the cycles above the rate. With three groups of two
+links (links 0 and 5, 10 and 15, 20 and 25), the bench's ``pairrate`` test takes 14.18 cycles a
+cell with each of the three seeds and meets its rate of 14 x 131 / 128 = 14.33.
 
 The look-ahead limit keeps the writer's share of the bank (section 3.5). A step B in window cycle
 11, 1, 5 or 9, which issues in cycle 1, 5, 9 or 13, never issues to the bank (link bits 4:1) of

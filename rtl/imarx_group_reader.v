@@ -731,6 +731,8 @@ module imarx_group_reader (
     wire        standby_avail;
     wire        standby_blocked;
     wire        standby_issue;
+    wire        standby_spare;
+    wire        standby_done;
     wire        standby_keep;
     wire        standby_same;
     wire [3:0]  standby_step_group;
@@ -767,22 +769,29 @@ module imarx_group_reader (
     assign standby_avail       = |(standby_onehot & avail);
     assign standby_blocked     = restricted & move_valid & (move_pair == standby_link[4:1]);
 
-    // A step held by the bank limit alone issues the standby group's
-    // candidate in its place. That uses the standby group's turn, so the
-    // standby moves on, and never back onto the group it has just issued for,
-    // whose loaded position would be stale.
-    assign standby_issue = hold_step & ~reserved[3] & standby_ready & ~standby_at_boundary & standby_active
+    // A step that issues nothing for its own group, other than by the limit
+    // of 8, issues the standby group's candidate in the same cycle. That uses
+    // the standby group's turn, so neither the step nor the standby goes back
+    // onto that group, whose loaded position would be stale. A STARVED failure
+    // is left to act alone.
+    assign standby_spare = hold_step | boundary_step | skip_step | (wait_step & ~starved_other);
+    assign standby_issue = standby_spare & ~reserved[3] & standby_ready & ~standby_at_boundary & standby_active
                          & standby_avail & ~standby_blocked & (second_group != standby_group);
     assign issue         = lead_issue | standby_issue;
     assign issue_onehot  = standby_issue ? standby_onehot : candidate_onehot;
 
     // A step held by a limit keeps its group for the next step, which would
-    // otherwise come back at the same window cycle and be held every time
-    assign step_group         = hold_step ? candidate_group : next_group;
+    // otherwise come back at the same window cycle and be held every time.
+    // After a finished step whose standby has issued, the next step goes to
+    // the group after the standby, and the standby is left empty for one
+    // step, with the round robin starting after that group.
+    assign standby_done       = standby_issue & ~hold_step;
+    assign step_group         = hold_step ? candidate_group : standby_done ? second_group : next_group;
     assign same_group         = (step_group == candidate_group);
     assign standby_keep       = hold_step & ~standby_issue;
-    assign standby_step_group = standby_keep ? standby_group : second_group;
-    assign standby_same       = ~standby_keep & (second_group == candidate_group) & (lead_issue | skip_step);
+    assign standby_step_group = standby_keep ? standby_group : standby_done ? second_group + 4'd1 : second_group;
+    assign standby_same       = ~standby_keep & ~standby_done & (second_group == candidate_group)
+                              & (lead_issue | skip_step);
 
     // Group positions
     integer index;
@@ -809,7 +818,10 @@ module imarx_group_reader (
                 position_k[candidate_group]      <= k_use;
                 position_cursor[candidate_group] <= {1'b0, candidate_link} + 6'd1;
                 passed[candidate_group]          <= ~(|(candidate_members & candidate_above));
-            end else if (standby_issue) begin
+            end
+
+            // The standby group is never the step's own group
+            if (standby_issue) begin
                 position_k[standby_group]        <= standby_k_use;
                 position_cursor[standby_group]   <= {1'b0, standby_link} + 6'd1;
                 passed[standby_group]            <= ~(|(standby_members & standby_above));
@@ -877,7 +889,7 @@ module imarx_group_reader (
             standby_valid <= 1'b0;
             standby_group <= 4'd0;
         end else if (odd) begin
-            standby_valid <= standby_keep ? standby_ready : next_valid;
+            standby_valid <= standby_keep ? standby_ready : next_valid & ~standby_done;
             standby_group <= standby_step_group;
         end
     end
