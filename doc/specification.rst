@@ -501,23 +501,26 @@ Step B has five outcomes.
 - Boundary. When k = M - 1 and no member is left, the group moves to (F + 1, 0) and is held at
   its boundary until the group state machine has done the boundary (section 4.7).
 - Skip. A member that is no longer ACTIVE is passed over.
-- Issue. The member has an unissued slot, fewer than 8 look-aheads and queued moves are
-  outstanding, and the bank limit does not apply.
-- Hold. The member has an unissued slot, but 8 look-aheads and queued moves are outstanding or
-  the bank limit applies. The group being served stays the group of the next step. With seven
-  ready groups, a held group that lost its turn would come back at the same window cycle every
-  time and be held every time.
+- Issue. The member has an unissued slot, its link has 9 or fewer slots inside the reader
+  (section 4.4), fewer than 12 look-aheads and queued moves are outstanding, and the bank limit
+  does not apply.
+- Hold. The member has an unissued slot, but its link has 10 slots inside the reader (the link
+  limit), 12 look-aheads and queued moves are outstanding (the limit of 12), or the bank limit
+  applies. The group being served stays the group of the next step. With seven ready groups, a
+  held group that lost its turn would come back at the same window cycle every time and be held
+  every time.
 - Wait. The member has no unissued slot. The group waits (section 4.4), unless another member
   holds 136 or more unissued slots, in which case the member fails with STARVED.
 
 A step that issues nothing for its own group issues the standby group's candidate in the same
-cycle, provided that the candidate is ACTIVE, has an unissued slot, is not at its boundary and
-is outside the bank limit, and that fewer than 8 look-aheads and queued moves are outstanding.
-This applies to a boundary, a skip, a wait and a hold by the bank limit alone. A hold by the
-limit of 8 and a STARVED failure issue nothing. The step's own outcome is applied as listed
-above, and the standby group's (F, k) and cursor are updated. The standby group is never the
-group being served, so the two updates never meet in one group. Its candidate uses the standby
-group's turn in the following way.
+cycle, provided that the candidate is ACTIVE, has an unissued slot, is not at its boundary, is
+outside the bank limit and its own link limit, and that fewer than 12 look-aheads and queued moves
+are outstanding. This applies to a boundary, a skip, a wait and a hold by the bank limit or the
+link limit. The standby group is another group, so its candidate is another link. A hold by the
+limit of 12 and a STARVED failure issue nothing. The step's own outcome is applied as listed above,
+and the standby group's (F, k) and cursor are updated. The standby group is never the group being
+served, so the two updates never meet in one group. Its candidate uses the standby group's turn in
+the following way.
 
 - After a hold, the held group takes the next step, and the next standby is the group after the
   standby.
@@ -530,21 +533,20 @@ Every ready group takes one turn in each round. A held group takes its turn late
 it. A dropped slot costs its look-ahead only. A window holds seven look-aheads, so the bus can keep
 its rate while one slot in seven is a user cell, and one in three when every slot that follows is
 in the bank of the data reads. The look-ahead hides the reader's own stalls (context table, group
-change), and the standby group's candidate takes the cycles that the bank limit, the boundaries,
-the skips and the waits leave. A step held by the limit of 8 still issues nothing. This happens
-when the user cells of several groups come in the same few windows, so that 3 moves are queued
-while 5 look-aheads are in flight. With one user cell in seven slots, each group also spends a turn
-at its ICP slot and one at its boundary in every M slots, so the rate is 14 x 66 / 64 = 14.44
-cycles a cell for M = 64. A boundary turn mostly shares its cycle with a standby candidate, while
-an ICP slot takes a look-ahead of its own.
+change), and the standby group's candidate takes the cycles that the bank limit, the link limit,
+the boundaries, the skips and the waits leave. A step held by the limit of 12 still issues nothing.
+The user cells of several groups can come in the same few windows and wait as queued moves, and the
+limit of 12 leaves room beside them for the look-aheads of a window. With one user cell in seven
+slots, each group also spends a turn at its ICP slot and one at its boundary in every M slots, so
+the rate is 14 x 66 / 64 = 14.44 cycles a cell for M = 64. A boundary turn mostly shares its cycle
+with a standby candidate, while an ICP slot takes a look-ahead of its own.
 
-With seven one-link groups in banks of their own, M = 64 and a user cell in every seventh slot
-of each, the bench's rate test (not one of its twelve runs, ``tests/reader_rate/run.sh``) takes
-15.22, 14.00 and 14.53 cycles a cell with seeds 1, 2 and 3. Seed 2 meets the rate, and seeds 1
-and 3 stay above it. In these two seeds, 36 of 609 and 9 of 581 steps of the timed cells are
-held by the limit of 8, and they account for the cycles above the rate. With three groups of two
-links (links 0 and 5, 10 and 15, 20 and 25), the bench's ``pairrate`` test takes 14.18 cycles a
-cell with each of the three seeds and meets its rate of 14 x 131 / 128 = 14.33.
+With seven one-link groups in banks of their own, M = 64 and a user cell in every seventh slot of
+each, the bench's rate test (not one of its twelve runs, ``tests/reader_rate/run.sh``) takes 14.18,
+14.00 and 14.35 cycles a cell with seeds 1, 2 and 3, so it meets the rate with each seed. With
+three groups of two links (links 0 and 5, 10 and 15, 20 and 25), the bench's ``pairrate`` test
+takes 14.18 cycles a cell with each of the three seeds and meets its rate of 14 x 131 / 128 =
+14.33.
 
 The look-ahead limit keeps the writer's share of the bank (section 3.5). A step B in window cycle
 11, 1, 5 or 9, which issues in cycle 1, 5, 9 or 13, never issues to the bank (link bits 4:1) of
@@ -583,9 +585,13 @@ is not ACTIVE and its unread count is 145 or more sets the overrun flag, and fro
 counts no longer follow WRITTEN events. Their difference then stays the number of the link's
 slots inside the reader (looked at and not finished). At a join or start the counts are loaded
 with the join count (section 4.6), plus the WRITTEN event of that cycle, and the overrun flag is
-cleared. Five flags are registered from the counts: a slot is available (unissued above 0), the link is full (unissued of 136 or more), the link overflows (unread of 145 or more while ACTIVE),
-a move of the link may be read (not overrun and unread of 144 or less) and the link is busy
-(unread and unissued differ).
+cleared. Six flags are registered from the counts: a slot is available (unissued above 0), the
+link is full (unissued of 136 or more), the link overflows (unread of 145 or more while ACTIVE), a
+move of the link may be read (not overrun and unread of 144 or less), the link is busy (unread and
+unissued differ) and the link has room for a look-ahead (unread less unissued of 9 or less). The
+room flag is registered two cycles after the issue that it counts, and two steps B of one link are
+at least two cycles apart, so it is exact for the next step. A finish reaches it one cycle late,
+which only delays an issue.
 
 For every group the reader keeps F, k, the cursor (0 to 32), the boundary flag, the waiting flag
 and the passed flag. The waiting flag is set by a wait (section 4.3) and cleared as listed below.
@@ -620,21 +626,20 @@ A link is failed with STARVED when its group waits for that link's next slot whi
 of the group holds 136 or more unissued slots. Without the rule, a member that stops delivering
 bytes would block its group until every healthy member overflowed. The rule counts unissued slots,
 not unread ones, because the slots of a member that are inside the reader (looked at and not
-finished) can number 10 or more while the cell bus is stalled, and counted, they would fail the
+finished) can number up to 10 while the cell bus is stalled, and counted, they would fail the
 member that the group waits for while it still delivers. The 9 slots between 136 and 145 take at
 least 9 x 53 = 477 cycles to fill at full rate. A healthy member writes a slot at least every 53
 cycles at full rate, and every WRITTEN of the group clears its waiting flag, so the waiting member
 is looked at again within 53 cycles plus one round of the other groups (at most 16 steps of 2
 cycles). The margin is counted from the unissued slots, so the member's slots still inside the
 reader come out of it. A member ahead holds at most 134 unissued slots while the group waits at the
-newest slot of a member behind (section 4.6), and the reader holds at most 10 of its user cells (8
-look-aheads and queued moves together, and 2 in the move stages), so a member ahead whose member
-behind keeps delivering stays at 144 unread or below. When the member behind has stopped, the
-member ahead needs 2 more slots, at least 106 cycles, to reach 136, and while the cell bus runs 7
-of the 10 moves leave in that time. A healthy member therefore reaches OVERFLOW first only in two
-cases. Slots dropped behind a queued move of the member finish with that move and are not bounded
-by the reader's capacity, so a run of fillers that the reader passes while older moves of the
-member wait can take it over 144. While ``cell_ready`` is held low, every ring fills.
+newest slot of a member behind (section 4.6). The link limit of section 4.3 keeps at most 10 slots
+of any link inside the reader, whether they are look-aheads, queued moves, moves in the 2 move
+stages or dropped slots that finish with a later move of the link. A member ahead whose member
+behind keeps delivering therefore stays at 144 unread or below. When the member behind has stopped,
+the member ahead needs 2 more slots, at least 106 cycles, to reach 136, and while the cell bus runs
+7 of the 10 slots leave in that time. A healthy member therefore reaches OVERFLOW first only while
+``cell_ready`` is held low, when every ring fills.
 
 4.5 Tag check
 -------------
@@ -645,7 +650,7 @@ of a move start only while the writer is at least two slots short of the slot (s
 they never meet a slot that is being written again. The ring tag must show the group's (F, k).
 The result of a look-ahead is handled in one of three ways.
 
-- A matching tag of a user cell (TYPE 0 and STUFF 0) puts the slot into the move queue of 8
+- A matching tag of a user cell (TYPE 0 and STUFF 0) puts the slot into the move queue of 12
   entries, and the cell is delivered unless the check of cycle 10 drops it (section 4.2).
 - A tag that does not match on an ACTIVE link fails the link with TAG.
 - Every other result is dropped, and the slot is finished.
@@ -1817,7 +1822,7 @@ several slots of link 12 while the group waits for link 3. Stalls last at most 2
 at about 2,600 cycles the polled reads showed link 12 at 143 unread slots, and a longer stall ends
 in a legal OVERFLOW.
 
-The tests listed below are kept out of the runs because the design does not meet them yet.
+The tests listed below are kept out of the runs.
 ``tests/reader_rate/run.sh`` runs each with seeds 1 to 3, and its figures on the RTL of this
 revision are given in the table. Every group has a backlog of about 110 slots a link, built with
 ``CONTROL.ENABLE`` 0, and is read with ``cell_ready`` high. A user cell is placed in every seventh
@@ -1826,8 +1831,8 @@ slot of each group's round robin at M = 64, and 80 cells are timed.
 ==============  ============================================  =========  ===================
 Test            Groups                                        Limit      Cycles a cell
 ==============  ============================================  =========  ===================
-``rate``        seven one-link groups, banks of their own     14.44      16.27, 15.40, 16.27
-``pairrate``    groups 10 to 12 of links 0 and 5, 10 and 15,  14.33      15.05, 14.70, 15.22
+``rate``        seven one-link groups, banks of their own     14.44      14.18, 14.00, 14.35
+``pairrate``    groups 10 to 12 of links 0 and 5, 10 and 15,  14.33      14.18, 14.18, 14.18
                 20 and 25, banks of their own
 ==============  ============================================  =========  ===================
 
@@ -1898,7 +1903,7 @@ that no state deadlocks.
 
 The ring and thresholds of the protocol model are scaled so that the margin from the add limit to
 OVERFLOW covers the reader as in the design. A member ahead holds at most 134 unissued slots while
-its group waits for another (section 4.6), and the reader holds at most 10 of its cells, so its
+its group waits for another (section 4.6), and the reader holds at most 10 of its slots, so its
 unread count stays at 144 or below, under the threshold of 145. In the model the add limit and
 the starvation threshold are both HIGH, which stands for the 134, and the PIPE entries of the
 reader, which hold its look-aheads, queued moves and dropped slots together, stand for the 10.

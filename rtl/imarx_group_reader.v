@@ -91,6 +91,8 @@ module imarx_group_reader (
     localparam [9:0] STARVED_LIMIT = 10'd136;
     localparam [9:0] OVERFLOW_LIMIT = 10'd145;
     localparam [9:0] INTACT_LIMIT  = 10'd144;
+    localparam [9:0] INSIDE_LIMIT  = 10'd9;
+    localparam [3:0] OUTSTANDING_LIMIT = 4'd12;
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -183,6 +185,22 @@ module imarx_group_reader (
                 2'd2:    last_position = &position[6:0];
                 default: last_position = &position[7:0];
             endcase
+        end
+    endfunction
+
+    // Move queue entries run modulo 12
+    function [3:0] queue_after;
+        input [3:0] entry;
+        begin
+            queue_after = (entry == 4'd11) ? 4'd0 : entry + 4'd1;
+        end
+    endfunction
+
+    function [3:0] queue_before;
+        input [3:0] entry;
+        input [3:0] distance;
+        begin
+            queue_before = (entry >= distance) ? entry - distance : entry - distance + 4'd12;
         end
     endfunction
 
@@ -285,6 +303,7 @@ module imarx_group_reader (
     wire [31:0]  big;
     wire [31:0]  over;
     wire [31:0]  intact;
+    wire [31:0]  room;
     wire [319:0] unread_flat;
     wire [287:0] since_flat;
     wire [255:0] fsn_flat;
@@ -345,6 +364,7 @@ module imarx_group_reader (
             reg        over_q;
             reg        intact_q;
             reg        busy_q;
+            reg        room_q;
             reg        overrun;
             reg        lost_delineation;
             reg        lost_frame;
@@ -486,11 +506,24 @@ module imarx_group_reader (
                 end
             end
 
+            // A look-ahead issues only while the link has 9 or fewer slots
+            // inside the reader, dropped slots held by a move included. The
+            // flag lags an issue by two cycles, which is the least spacing of
+            // two steps, and a finish only makes it late to rise.
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    room_q <= 1'b0;
+                end else begin
+                    room_q <= ((unread - unissued) <= INSIDE_LIMIT);
+                end
+            end
+
             assign avail[link]                 = avail_q;
             assign big[link]                   = big_q;
             assign over[link]                  = over_q;
             assign intact[link]                = intact_q;
             assign link_busy[link]             = busy_q;
+            assign room[link]                  = room_q;
             assign link_stopped[link]          = idle_ticks[1];
             assign unread_flat[10*link +: 10]  = unread;
             assign since_flat[9*link +: 9]     = since;
@@ -711,6 +744,8 @@ module imarx_group_reader (
     wire [4:0]  candidate_link;
     wire        member_active;
     wire        member_avail;
+    wire        member_room;
+    wire        full;
     wire        restricted;
     wire        move_valid;
     wire [3:0]  move_pair;
@@ -729,6 +764,7 @@ module imarx_group_reader (
     wire [4:0]  standby_link;
     wire        standby_active;
     wire        standby_avail;
+    wire        standby_room;
     wire        standby_blocked;
     wire        standby_issue;
     wire        standby_spare;
@@ -744,6 +780,8 @@ module imarx_group_reader (
     assign candidate_link = encode32(candidate_onehot);
     assign member_active  = |(candidate_onehot & link_active);
     assign member_avail   = |(candidate_onehot & avail);
+    assign member_room    = |(candidate_onehot & room);
+    assign full           = (reserved >= OUTSTANDING_LIMIT);
     assign starved_other  = |(candidate_members & big & ~candidate_onehot);
 
     // Issue cycles 1, 5, 9 and 13 keep away from the bank of the data reads
@@ -754,9 +792,9 @@ module imarx_group_reader (
 
     assign boundary_step = go & at_boundary;
     assign skip_step     = go & ~at_boundary & ~member_active;
-    assign lead_issue    = go & ~at_boundary & member_active & member_avail & ~reserved[3] & ~blocked;
+    assign lead_issue    = go & ~at_boundary & member_active & member_avail & member_room & ~full & ~blocked;
     assign wait_step     = go & ~at_boundary & member_active & ~member_avail;
-    assign hold_step     = go & ~at_boundary & member_active & member_avail & (reserved[3] | blocked);
+    assign hold_step     = go & ~at_boundary & member_active & member_avail & (~member_room | full | blocked);
     assign fail_starved  = wait_step & starved_other;
     assign fail_starved_link = candidate_link;
 
@@ -767,16 +805,19 @@ module imarx_group_reader (
     assign standby_link        = encode32(standby_onehot);
     assign standby_active      = |(standby_onehot & link_active);
     assign standby_avail       = |(standby_onehot & avail);
+    assign standby_room        = |(standby_onehot & room);
     assign standby_blocked     = restricted & move_valid & (move_pair == standby_link[4:1]);
 
     // A step that issues nothing for its own group, other than by the limit
-    // of 8, issues the standby group's candidate in the same cycle. That uses
+    // of outstanding look-aheads and moves, issues the standby group's
+    // candidate in the same cycle. The standby is another group, so another
+    // link, and it is checked against its own link's limit. That uses
     // the standby group's turn, so neither the step nor the standby goes back
     // onto that group, whose loaded position would be stale. A STARVED failure
     // is left to act alone.
     assign standby_spare = hold_step | boundary_step | skip_step | (wait_step & ~starved_other);
-    assign standby_issue = standby_spare & ~reserved[3] & standby_ready & ~standby_at_boundary & standby_active
-                         & standby_avail & ~standby_blocked & (second_group != standby_group);
+    assign standby_issue = standby_spare & ~full & standby_ready & ~standby_at_boundary & standby_active
+                         & standby_avail & standby_room & ~standby_blocked & (second_group != standby_group);
     assign issue         = lead_issue | standby_issue;
     assign issue_onehot  = standby_issue ? standby_onehot : candidate_onehot;
 
@@ -979,13 +1020,13 @@ module imarx_group_reader (
     // Cell moves
     // ------------------------------------------------------------------------
 
-    reg  [4:0]  queue_link [0:7];
-    reg  [7:0]  queue_slot [0:7];
-    reg  [3:0]  queue_group [0:7];
-    reg  [3:0]  queue_id [0:7];
+    reg  [4:0]  queue_link [0:11];
+    reg  [7:0]  queue_slot [0:11];
+    reg  [3:0]  queue_group [0:11];
+    reg  [3:0]  queue_id [0:11];
     reg  [3:0]  move_next_id;
-    reg  [2:0]  queue_head;
-    reg  [2:0]  queue_tail;
+    reg  [3:0]  queue_head;
+    reg  [3:0]  queue_tail;
     reg  [3:0]  queue_count;
     wire        queue_push;
     wire        pop;
@@ -1166,16 +1207,16 @@ module imarx_group_reader (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            queue_head  <= 3'd0;
-            queue_tail  <= 3'd0;
+            queue_head  <= 4'd0;
+            queue_tail  <= 4'd0;
             queue_count <= 4'd0;
             reserved    <= 4'd0;
         end else begin
             if (queue_push) begin
-                queue_tail <= queue_tail + 3'd1;
+                queue_tail <= queue_after(queue_tail);
             end
             if (pop) begin
-                queue_head <= queue_head + 3'd1;
+                queue_head <= queue_after(queue_head);
             end
             queue_count <= queue_count + {3'd0, queue_push} - {3'd0, pop};
             reserved    <= reserved + {3'd0, issue} - {3'd0, result_drop} - {3'd0, pop};
@@ -1198,11 +1239,11 @@ module imarx_group_reader (
     // A slot stays unread until every older slot of its link has finished. A
     // dropped slot behind a live move of its link is counted in the youngest
     // such move and finishes with it, because the writer must not reuse it
-    // before then. Ids run modulo 16 and at most 10 moves are live (queue,
+    // before then. Ids run modulo 16 and at most 14 moves are live (12 queued,
     // next, current), so an id is never reused while live.
     reg  [7:0]  move_slots [0:15];
-    reg  [7:0]  queue_match;
-    reg  [2:0]  queue_youngest;
+    reg  [11:0] queue_match;
+    reg  [3:0]  queue_youngest;
     reg         result_held;
     reg  [3:0]  result_held_id;
     integer     position;
@@ -1222,15 +1263,15 @@ module imarx_group_reader (
     assign head_leaving = (window == 4'd10) & pop & ~deliver;
 
     always @(*) begin
-        for (position = 0; position < 8; position = position + 1) begin
-            queue_match[position] = ({1'b0, position[2:0] - queue_head} < queue_count)
-                                  & ~(head_leaving & (position[2:0] == queue_head))
+        for (position = 0; position < 12; position = position + 1) begin
+            queue_match[position] = (queue_before(position[3:0], queue_head) < queue_count)
+                                  & ~(head_leaving & (position[3:0] == queue_head))
                                   & (queue_link[position] == pipe_link[5]);
         end
-        queue_youngest = queue_tail - 3'd1;
-        for (position = 8; position >= 1; position = position - 1) begin
-            if (queue_match[queue_tail - position[2:0]]) begin
-                queue_youngest = queue_tail - position[2:0];
+        queue_youngest = queue_before(queue_tail, 4'd1);
+        for (position = 12; position >= 1; position = position - 1) begin
+            if (queue_match[queue_before(queue_tail, position[3:0])]) begin
+                queue_youngest = queue_before(queue_tail, position[3:0]);
             end
         end
     end

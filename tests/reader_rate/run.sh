@@ -8,9 +8,8 @@ cd "$(dirname "$0")/../.."
 
 # The bench's rate tests, each drained from a backlog with a user cell in
 # every seventh slot of each group's round robin at M = 64: rate has seven
-# one-link groups, pairrate three groups of two links. The design does not
-# reach the rate yet, so these runs are kept out of the bench's runs, and
-# their results are reported here by seed.
+# one-link groups, pairrate three groups of two links. These runs are kept
+# out of the bench's runs, and their results are reported here by seed.
 work=build/reader_rate
 mkdir -p "$work"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
