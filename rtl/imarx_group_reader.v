@@ -1243,10 +1243,13 @@ module imarx_group_reader (
     // next, current), so an id is never reused while live.
     reg  [7:0]  move_slots [0:15];
     reg  [11:0] queue_match;
-    reg  [3:0]  queue_youngest;
+    reg  [11:0] queue_younger;
+    reg  [11:0] queue_youngest;
+    reg  [3:0]  youngest_id;
     reg         result_held;
     reg  [3:0]  result_held_id;
     integer     position;
+    integer     other;
 
     wire        head_leaving;
     wire        next_match;
@@ -1268,11 +1271,19 @@ module imarx_group_reader (
                                   & ~(head_leaving & (position[3:0] == queue_head))
                                   & (queue_link[position] == pipe_link[5]);
         end
-        queue_youngest = queue_before(queue_tail, 4'd1);
-        for (position = 12; position >= 1; position = position - 1) begin
-            if (queue_match[queue_before(queue_tail, position[3:0])]) begin
-                queue_youngest = queue_before(queue_tail, position[3:0]);
+
+        // Youngest match: no match between it and the tail. The tail at the
+        // entry itself means a full queue, in which every other entry is younger.
+        youngest_id = 4'd0;
+        for (position = 0; position < 12; position = position + 1) begin
+            for (other = 0; other < 12; other = other + 1) begin
+                queue_younger[other] = (other != position)
+                                     & ((queue_tail == position[3:0])
+                                        | (queue_before(other[3:0], position[3:0])
+                                           < queue_before(queue_tail, position[3:0])));
             end
+            queue_youngest[position] = queue_match[position] & ~(|(queue_match & queue_younger));
+            youngest_id = youngest_id | ({4{queue_youngest[position]}} & queue_id[position]);
         end
     end
 
@@ -1281,7 +1292,7 @@ module imarx_group_reader (
 
     always @(posedge clk) begin
         result_held    <= (|queue_match) | next_match | current_match;
-        result_held_id <= (|queue_match) ? queue_id[queue_youngest]
+        result_held_id <= (|queue_match) ? youngest_id
                         : next_match     ? next_move_id
                         : current_move_id;
     end
