@@ -218,11 +218,11 @@ below.
 | R19  | With the reader's limits of 12    | high     | The upper part of T is 898.80  | The top's global route after |
 |      | look-aheads and queued moves and  |          | um wide, and the notch 48.48   | the clock tree (record 48 of |
 |      | 10 slots a link, 347 nets had     |          | um narrower, with the bounding | the route records, runs 73   |
-|      | pins on both sides of the output  |          | box unchanged. The output      | to 75). Not yet routed in    |
-|      | buffer, which blocks Metal1 to    |          | buffer's pins face down,       | detail or signed off.        |
-|      | Metal4 over 784.44 um of the      |          | towards the read-data          |                              |
-|      | 850.32 um upper part of T. The    |          | multiplexers and the cell bus  |                              |
-|      | trial global route of the top     |          | stage, so that neither data    |                              |
+|      | pins on both sides of the output  |          | box unchanged. The output      | to 75), and record 48's top, |
+|      | buffer, which blocks Metal1 to    |          | buffer's pins face down,       | routed with no violation in  |
+|      | Metal4 over 784.44 um of the      |          | towards the read-data          | the router's check (run 77), |
+|      | 850.32 um upper part of T. The    |          | multiplexers and the cell bus  | whose sign-off failed on one |
+|      | trial global route of the top     |          | stage, so that neither data    | LVS short.                   |
 |      | ended with an overflow of 1,053   |          | path crosses its row           |                              |
 |      | after 30 iterations.              |          | (specification, section 8.3).  |                              |
 |      |                                   |          | With both, the top's global    |                              |
@@ -245,4 +245,7 @@ so the coverage that R2, R6, R13, R15 and R18 take from ``groups``, ``order``, `
 ``minreset`` and ``overflow`` is in place. The routed layouts of record 44 (release 1.1) cover
 R7, R10 and R17 with no global-route overflow at either level, and R8 with the sign-off grid and
 IR checks and a manufacturability report of three zeros at both levels. Those layouts carry an
-earlier RTL, and the README lists the layout of the present one.
+earlier RTL. Record 48, the layout of the present RTL, covers R7, R10, R17 and R19 with no
+global-route overflow at either level and R8 with the same checks at both levels. Its
+partition passed sign-off (run 76); its top failed on one LVS short (run 77), so the present
+RTL has no signed-off layout.

@@ -1,18 +1,18 @@
 name,figure,value
 imarx,bench_cycles_per_cell,14
-imarx,cell_area_um2,706825
+imarx,cell_area_um2,792931
 imarx,core_area_um2,2.04841e+07
 imarx,die_area_um2,2.04957e+07
 imarx,excepted_endpoints,362
 imarx,exceptions,28
-imarx,hold_slack_ns,0.088827
+imarx,hold_slack_ns,0.080532
 imarx,max_delays_ns,31.625
 imarx,period_ns,11.625
-imarx,power_mw,240.697
-imarx,setup_slack_ns,0.175971
-imarx,synth_cells,30477
-imarx,timed_endpoints,21611
-imarx,wire_length_um,3.13283e+06
+imarx,power_mw,215.686
+imarx,setup_slack_ns,0.069503
+imarx,synth_cells,34827
+imarx,timed_endpoints,23535
+imarx,wire_length_um,3.6579e+06
 imarx_partition,bench_cycles_per_cell,14
 imarx_partition,cell_area_um2,592962
 imarx_partition,core_area_um2,3.00638e+06
@@ -21,7 +21,7 @@ imarx_partition,excepted_endpoints,0
 imarx_partition,exceptions,4
 imarx_partition,hold_slack_ns,0.023504
 imarx_partition,period_ns,11.625
-imarx_partition,power_mw,41.8049
+imarx_partition,power_mw,41.8616
 imarx_partition,setup_slack_ns,1.71861
 imarx_partition,synth_cells,17152
 imarx_partition,timed_endpoints,22728

@@ -16,7 +16,7 @@ partitions (`imarx_partition`, eight links and four 2048x64 SRAMs each) stand in
 top (`imarx`) that holds the group reader, a 64x64 context table, a 512x64 output buffer and
 the register bank.
 
-![Top level, final layout: the picture of record 44 (build/imarx/final.png), the layout of release 1.1](runs/top_route.png)
+![Top level, final layout: the picture of record 48 (build/imarx/final.png), the layout of main](runs/top_route.png)
 
 ## Main after release 1.1
 
@@ -48,17 +48,21 @@ read-data multiplexers and the cell bus stage (commit 98c377c). With both, the t
 after the clock tree ended with no overflow; with either alone it overflowed 251 and 54 times
 (record 48, runs 73 to 75; specification, section 8.3; design review R19).
 
-Record 47 (`runs/pnr_route.rst`) is the layout of the RTL of commit 04f12a2, which has the
-changes of the first paragraph up to the held step keeping its group: one `make -j 2 THREADS=8
-SIGNOFF_JOBS=6 signoff` in a clean checkout with an empty build folder, whose top a second run
-of the same command finished from its trunk stage. Both levels ended SIGNOFF PASS: the
-partition with 29 checks (setup +1.719 ns, hold +0.0235 ns) and its release bars with 30, the
-top with 30 (setup +0.134 ns, hold +0.088 ns, IR drop 0.120%, 212.5 mW, LVS 12 of 12). Of the
-own checks, all passed but `scan_enable_timing` (see the targets table). Record 48, the layout
-of main's RTL and floorplan, had reached the top's global route after the tree (overflow 0,
-eight threads, commit 98c377c) when this state landed; its
-partition passed sign-off again with the present bench (3,594 s), and its top is not routed in
-detail or signed off.
+Record 48 (`runs/pnr_route.rst`) is the layout of main's RTL and floorplan: the RTL of commit
+83cf958 with the bench of 28c9065, the floorplan of 98c377c, built by `make -j 2 THREADS=8
+SIGNOFF_JOBS=6 signoff` in clean checkouts of 964f2af, 98c377c and d5f81b8 on one build folder,
+each run going on from the first stage whose inputs had changed. Its partition is record 47's
+layout, whose inputs did not change, and it ended SIGNOFF PASS with 29 checks (setup +1.719 ns,
+hold +0.0235 ns). The top routed with no violation in the router's own check and met timing in
+sign-off (setup +0.070 ns, hold +0.081 ns), but its sign-off failed on LVS: one short
+between `net11543` and `_23766_`, two nets of T's logic in the channel between `u_partition0`
+and the output buffer, which the DRC check does not show (see the targets table). Of the 11 own
+checks, 9 passed. `scan_enable_timing` failed as before, and `floorplan_measures_imarx` failed
+on the spare cells: two cells of the top stand over 200 um from every complete spare group, the
+farthest a repeater in the lower column of T at 248.3 um. Main's layout is therefore not signed
+off, and no release was made on it. Record 49, the same top with the fabric ports on the north
+edge, routed with no violation through its ECO, but is not signed off, and its floorplan change
+is not in this state (`runs/pnr_route.rst`, record 49).
 
 ## Release 1.1
 
@@ -130,36 +134,37 @@ committed figures. In record 41, `make signoff` took 131 minutes and `make relea
 
 ## Targets and results
 
-The targets of the specification are listed against the measured figures below, for release
-1.1. Figures come from the whole sign-off runs of record 44, the build of release 1.1
-(`runs/signoff.csv` at tag v1.1, `runs/partition_signoff_excerpt_44.txt`,
-`runs/top_signoff_excerpt_44.txt`), and the own checks of the same run (`runs/own_checks.csv`,
-`runs/own_checks_excerpt_44.txt`), unless a row names another run. Release 1.0's figures
-(record 41) are in `runs/pnr_route.rst` and in the excerpts without a number. Runs are listed
-in `runs/README.rst` and recorded in `runs/pnr_route.rst`.
+The targets of the specification are listed against the measured figures below, for record
+48, the layout of main. Figures come from the sign-off runs of record 48 (runs 76 and 77,
+`runs/signoff.csv`, `runs/partition_signoff_excerpt_48.txt`, `runs/top_signoff_excerpt_48.txt`)
+and from the own checks of its build (`runs/own_checks.csv`), unless a row names another run.
+The partition of record 48 is record 47's layout. Release 1.1's figures (record 44) are in
+`runs/pnr_route.rst` and in the excerpts numbered 44. Runs are listed in `runs/README.rst` and
+recorded in `runs/pnr_route.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Outline at RTL freeze | `die_area_um2` at most 3,079,000 (partition) and 20,496,000 (top, bounding box) | partition 1,711.20 x 1,799.28 um, 3,078,928 um2; top bounding box 5,512.80 x 3,717.84 um, 20,495,708 um2 (the L itself covers 15,332,426 um2) | sign-off goals, record 44 |
-| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.743 ns, hold +0.025 ns, both modes, every corner (sign-off, extracted) | record 44, `signoff run` |
-| Core clock, top | as above | setup +0.398 ns, hold +0.087 ns (sign-off, partitions by their timing views); flat across both levels setup +0.398 ns, hold +0.279 ns (slow) and +0.073 ns (fast), +0.130 ns across the partitions' boundary at the fast corner | record 44, `signoff run`, `scripts/flat_timing.sh` |
-| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.122 ns, clock pin slew 47.5 ps of 150 (typical); the partitions' register means stand -0.065 to +0.046 ns (slow) and +0.058 to +0.105 ns (fast) from the top's registers: **`u_partition1` at the fast corner misses the aim of 0.1 ns by 0.005 ns**, the rest within it; every SRAM clocked at least 0.165 ns (fast; 0.129 ns derated) before its capture registers | record 44, `signoff run`, `scripts/clock_tree.sh` |
-| Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run`, record 44 |
+| Outline at RTL freeze | `die_area_um2` at most 3,079,000 (partition) and 20,496,000 (top, bounding box) | partition 1,711.20 x 1,799.28 um, 3,078,928 um2; top bounding box 5,512.80 x 3,717.84 um, 20,495,708 um2 (the L itself covers 15,419,574 um2) | sign-off goals, record 48 |
+| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.719 ns, hold +0.0235 ns, both modes, every corner (sign-off, extracted) | record 48, `signoff run` |
+| Core clock, top | as above | setup +0.070 ns, hold +0.081 ns (sign-off, partitions by their timing views); flat across both levels setup +0.070 ns, hold +0.117 ns (slow) and +0.035 ns (fast), +0.178 ns across the partitions' boundary at the fast corner | record 48, `signoff run`, `scripts/flat_timing.sh` |
+| Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.143 ns, clock pin slew 43.6 ps of 150 (typical); the partitions' register means stand +0.034 to +0.102 ns (slow) and +0.044 to +0.071 ns (fast) from the top's registers: **`u_partition1` at the slow corner misses the aim of 0.1 ns by 0.002 ns**, the rest within it; every SRAM clocked at least 0.151 ns (fast; 0.116 ns derated) before its capture registers | record 48, `signoff run`, `scripts/clock_tree.sh` |
+| Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run`, record 48 |
 | Cell bus throughput, seven one-link groups with a user cell in every seventh slot | at most 14 cycles per cell, raised to 14 x 66 / 64 = 14.44 for the ICP and boundary turns (specification, section 4.3) | 14.18, 14.00 and 14.35 (seeds 1 to 3); three groups of two links 14.18 with each seed, against 14.33. Release 1.1's RTL took 15.40 (seed 1) | `tests/reader_rate/run.sh`, main at 83cf958 |
-| Pin sides | AHB-Lite, clocks and scan on the north edge; only the cell bus on the notch's inner edges | **miss**: only `core_clk` and `hclk` on the north edge; the other 133 fabric ports on the notch's west edge at x = 2,640.48 um, y = 3,344.04 to 3,454.92 um. On the north edge above the gap beside `u_partition0`, the top's global route failed with an overflow of 1,528 (record 46) | `scripts/pin_sides.tcl` holds the ports to the specification's pin table |
-| `scan_en` timing | the port budgets (1.0 ns in `func`, 10 ns in `shift`) | not timed by sign-off (case analysis in both modes). **Miss** at the slow corner in `func`: flat across both levels -1.021 ns at `u_partition0`'s capture gate, the partition alone at its own budget -2.551 ns (5.95 ns through the fan-out buffers to a clock gate); `func` fast +6.267 ns, `shift` +18.354 / +25.642 ns (flat, slow / fast) | `scripts/scan_enable_timing.sh`, record 47 |
-| Reader latency | at most 7 cycles | 6 for all 10,010 data reads | `tests/latency/run.sh`, record 44 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, record 44 |
+| Pin sides | AHB-Lite, clocks and scan on the north edge; only the cell bus on the notch's inner edges | **miss**: only `core_clk` and `hclk` on the north edge; the other 133 fabric ports on the notch's west edge at x = 2,640.48 um, y = 3,344.04 to 3,454.92 um. With the ports on the north edge, record 46's top overflowed 1,528 times at global route; record 49's top, on record 48's floorplan, routed with no violation through its ECO, but is not signed off | `scripts/pin_sides.tcl` holds the ports to the specification's pin table; records 46 and 49 |
+| `scan_en` timing | the port budgets (1.0 ns in `func`, 10 ns in `shift`) | not timed by sign-off (case analysis in both modes). **Miss** at the slow corner in `func`: flat across both levels -0.539 ns at `u_partition0`'s capture gate of bank port 1, the partition alone at its own budget -2.551 ns (through the fan-out buffers to a clock gate); `func` fast +6.390 ns, `shift` +18.836 / +25.765 ns (flat, slow / fast) | `scripts/scan_enable_timing.sh`, record 48 |
+| Spare cells | every standard cell within 200 um of a complete spare group (specification, section 8.6) | partition: farthest 193.4 um. Top: **miss**, 2 cells over 200 um, the farthest `wire16176` (a repeater at x = 2,001.6 um, y = 1,281.4 um in the lower column of T) at 248.3 um; 73 complete groups, 876 cells | `scripts/floorplan_measures.tcl`, record 48 |
+| Reader latency | at most 7 cycles | 6 for all 11,242 and 6,125 data reads of the check's two runs | `tests/latency/run.sh`, record 48 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, record 48 |
 | Partition cells | about 16,000 | 17,124 at the first synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
-| Top's own cells | about 12,000 | 30,483 at the first synthesis (5,052 flops) | `make synth-top` |
-| Partition utilisation | 52% at RTL freeze | 52.2% at placement without the spare cells, 53.3% with them (502,315 and 512,989 um2 on 962,434 um2 of rows that can hold cells, record 42, whose placement record 44 repeats); 60.6% on the final layout, 59.5% without the spare cells (tree, hold repair and diodes included) | `make check-floorplan`; `scripts/floorplan_measures.tcl`, record 44 |
-| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `scripts/floorplan_measures.tcl`, record 44 |
-| Routing | no overflow, no violation | partition: overflow 0, router violations 0 after its trunk stage; top: overflow 0, detailed route 0 violations after six iterations, 0 after the ECO and the trunk stage; sign-off routing and antenna checks pass at both levels | record 44 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.091% (VSS) and 0.091% (VDD) at 48.5 mW; top 0.139% (VDD) and 0.109% (VSS) at 240.7 mW, the partitions' power included | `signoff run`, record 44 |
-| Manufacturability report | three zeros | 0.00 um of clock trunk wire off Metal4 and Metal5, 0 padding violations and 0 shapes on reserved Metal5 tracks at both levels | `scripts/manufacturability.tcl`, record 44 |
-| Top DRC with the kit's extra rules | no marker | PASS, 862 rules, `drc_violations` 0, on record 44's own top GDS (74 minutes at `-j 8`); its report databases hold two M4.d items inside `u_partition3`'s outline, which the run takes as a black box, not counted by sign-off (`runs/top_extra_drc_excerpt_44.txt`) | `signoff/imarx_extra_drc.toml`, record 44 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks (the kit's extra DRC rules included); top: SIGNOFF PASS, 30 checks, DRC with the kit's main rules, LVS (12 of 12), `levels` and both goals among them | `signoff run --record`, record 44 |
-| Release | `signoff run --release` SIGNOFF PASS at both levels, nothing open | partition: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks, `record` among them; mutants by the design bench alone 28 of 30 and 20 of 20 (partition), 28 of 30 and 19 of 20 (top) (`runs/release_partition_excerpt_44.txt`, `runs/release_top_excerpt_44.txt`) | `make release` at 28f43c7 on record 44's build |
+| Top's own cells | about 12,000 | 30,483 at the first synthesis (5,052 flops); 34,833 cells and 771,728 um2 with the two SRAMs at the synthesis of record 48 | `make synth-top` |
+| Partition utilisation | 52% at RTL freeze | 52.2% at placement without the spare cells, 53.3% with them (502,315 and 512,989 um2 on 962,434 um2 of rows that can hold cells, record 42); 61.1% on the final layout, 60.0% without the spare cells (tree, hold repair and diodes included) | `make check-floorplan`; `scripts/floorplan_measures.tcl`, record 48 |
+| Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `scripts/floorplan_measures.tcl`, record 48 |
+| Routing | no overflow, no violation | partition: overflow 0, router violations 0 after its trunk stage (record 47); top: overflow 0 after 22 extra iterations, detailed route 0 violations after five iterations, 0 after the ECO and the trunk stage in the router's own check; sign-off routing and antenna checks pass at both levels, but LVS finds one short in the top (see Sign-off) | record 48 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.088% (VSS) and 0.080% (VDD) at 41.9 mW; top 0.119% (VDD) and 0.089% (VSS) at 215.7 mW, the partitions' power included | `signoff run`, record 48 |
+| Manufacturability report | three zeros | 0.00 um of clock trunk wire off Metal4 and Metal5, 0 padding violations and 0 shapes on reserved Metal5 tracks at both levels | `scripts/manufacturability.tcl`, record 48 |
+| Top DRC with the kit's extra rules | no marker | not run on record 48. Release 1.1: PASS, 862 rules, `drc_violations` 0, on record 44's own top GDS (`runs/top_extra_drc_excerpt_44.txt`) | `signoff/imarx_extra_drc.toml`, record 44 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks (the kit's extra DRC rules included); top: **SIGNOFF FAIL**, LVS 11 of 12 items, one short between `net11543` (`_51187_/B1` at x = 1,769.04 um, y = 2,046.87 um) and `_23766_` (`_51189_/Y` at x = 1,777.92 um, y = 2,077.11 um); DRC with the kit's main rules passed; 29 other checks passed | `signoff run --record`, record 48 |
+| Release | `signoff run --release` SIGNOFF PASS at both levels, nothing open | no release on record 48, whose top failed sign-off. Release 1.1 (record 44): partition SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks (`runs/release_partition_excerpt_44.txt`, `runs/release_top_excerpt_44.txt`) | `make release` at 28f43c7 on record 44's build |
 
 ## Status
 
@@ -239,9 +244,17 @@ Closed in this state of the repository:
   early constraint checks.
 
 Open:
-- main's RTL and floorplan have no signed-off layout: record 47, which passed sign-off at both
-  levels, carries the RTL of commit 04f12a2 and the former floorplan, and record 48's top has
-  reached only its global route (overflow 0, run 74) in a build of its own;
+- record 48, the layout of main, is not signed off: its top failed LVS on one short between
+  `net11543` and `_23766_` in the channel between `u_partition0` and the output buffer, which
+  neither the router's check nor the DRC check showed; its cause is not traced and no ECO has
+  mended it yet. Two own checks fail on it (`scan_enable_timing`, and
+  `floorplan_measures_imarx` on the spare cells), and the top's DRC with the kit's extra rules
+  was not run on it;
+- on record 48's top two cells stand over 200 um from every complete spare group, the farthest
+  a repeater (`wire16176`) in the lower column of T at 248.3 um (record 47: 191.4 um at most);
+  why the spare groups there no longer reach it was not traced;
+- on record 48 `u_partition1`'s registers reach their mean clock arrival 0.102 ns after the
+  top's own registers at the slow corner, 0.002 ns beyond the aim of 0.1 ns;
 - the top's own logic is 34,833 cells at synthesis, close to the size check's 36,000;
 - the reader's link limit of 10 slots has no directed test, and no bench run loses a cell of a
   departed link and then delivers a later one, so the bench's limit for such a link (a delivered
@@ -254,8 +267,8 @@ Open:
 - the rate tests (`rate`, `pairrate`) stay outside the bench's twelve runs, since sign-off
   allows at most twelve;
 - the fabric ports are not on the north edge that the requirements give (targets table);
-- `scan_en` misses its `func` budget at the slow corner, by 1.021 ns flat across both levels and
-  by 2.551 ns in the partition alone at its own budget (record 47);
+- `scan_en` misses its `func` budget at the slow corner, by 0.539 ns flat across both levels and
+  by 2.551 ns in the partition alone at its own budget (record 48);
 - release 1.1 misses one figure of release 1.0: at the fast corner `u_partition1`'s registers
   reach their mean clock arrival 0.105 ns after the top's own registers, against the aim of
   0.1 ns (record 44). Record 45, a clean build with the branches padded by both corners, meets
