@@ -704,7 +704,15 @@ not positive.
 
 The state machine writes word L of the context table and then, in one cycle, sets the link
 ACTIVE and loads the reader's counts. If any event of the link has arrived since the snapshot,
-the apply cycle included, it repeats the join from a new snapshot.
+the apply cycle included, it repeats the join from a new snapshot. A refusal is made again from
+a new snapshot in the same way when an event of the link has arrived since its snapshot.
+
+A FRAME event sets the link's F at once, while since becomes 1 only with the WRITTEN event of
+the frame start, which the event port sends some cycles later (section 3.7). A snapshot taken
+between the two events is open, and no join, refusal or start is decided on it. The state
+machine takes a new snapshot until it is closed. After 31 new snapshots of one link at one
+boundary the last one decides, and an open one is a refusal, which only a frame start that is
+never written can cause.
 
 A group with no ACTIVE member is started by a scan that visits one link per cycle and latches a
 start for a link in ADDING, in IMA SYNC and fresh, whose group is not active, while

@@ -224,6 +224,7 @@ module imarx (
     wire [7:0]   snapshot_run;
     wire         snapshot_sync;
     wire         snapshot_touched;
+    wire         snapshot_open;
     wire         link_join;
     wire [4:0]   join_link;
     wire [9:0]   join_unread;
@@ -292,6 +293,7 @@ module imarx (
         .snapshot_run        (snapshot_run),
         .snapshot_sync       (snapshot_sync),
         .snapshot_touched    (snapshot_touched),
+        .snapshot_open       (snapshot_open),
         .link_join           (link_join),
         .join_link           (join_link),
         .join_unread         (join_unread),
@@ -362,6 +364,7 @@ module imarx (
         .snapshot_run        (snapshot_run),
         .snapshot_sync       (snapshot_sync),
         .snapshot_touched    (snapshot_touched),
+        .snapshot_open       (snapshot_open),
         .link_join           (link_join),
         .join_link           (join_link),
         .join_unread         (join_unread),

@@ -48,6 +48,7 @@ module imarx_group_fsm (
     input  wire [7:0]   snapshot_run,
     input  wire         snapshot_sync,
     input  wire         snapshot_touched,
+    input  wire         snapshot_open,
     output wire         link_join,
     output wire [4:0]   join_link,
     output wire [9:0]   join_unread,
@@ -555,7 +556,9 @@ module imarx_group_fsm (
                     task_state <= TASK_SLOT;
                 end
                 TASK_SLOT: begin
-                    if (!join_ok) begin
+                    if (snapshot_repeat) begin
+                        task_state <= TASK_SNAPSHOT;
+                    end else if (!join_ok) begin
                         task_state <= task_start ? TASK_IDLE : TASK_PICK;
                     end else begin
                         task_state <= TASK_WRITE;
@@ -600,6 +603,31 @@ module imarx_group_fsm (
         end
     end
 
+    // Snapshot repeats
+    // A snapshot taken between a link's FRAME and WRITTEN events pairs the new
+    // frame's F with the old frame's since, so no decision is made on it. A
+    // refusal after which an event of the link arrived is made again too, as
+    // a join is at its apply cycle. The event port sends the WRITTEN within a
+    // few cycles of its FRAME; the repeat count only keeps a link whose
+    // WRITTEN never comes from holding the state machine, and such a link is
+    // refused at this boundary.
+    localparam [4:0] REPEAT_LIMIT = 5'd31;
+
+    reg  [4:0]  snapshot_repeats;
+    wire        snapshot_repeat;
+
+    assign snapshot_repeat = (snapshot_open | (~join_ok & snapshot_touched)) & (snapshot_repeats != REPEAT_LIMIT);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            snapshot_repeats <= 5'd0;
+        end else if ((task_state == TASK_PICK) | (task_state == TASK_IDLE)) begin
+            snapshot_repeats <= 5'd0;
+        end else if ((task_state == TASK_SLOT) & snapshot_repeat) begin
+            snapshot_repeats <= snapshot_repeats + 5'd1;
+        end
+    end
+
     // Evaluation of a join at the group's frame; a start takes the link's own frame
     always @(posedge clk) begin
         if (task_state == TASK_SNAPSHOT) begin
@@ -607,7 +635,7 @@ module imarx_group_fsm (
         end
         if (task_state == TASK_EVALUATE) begin
             join_fsn <= task_start ? snapshot_fsn : target_fsn;
-            join_ok <= snapshot_sync & (snapshot_since != 9'd0) & ~link_busy[task_link]
+            join_ok <= snapshot_sync & ~snapshot_open & (snapshot_since != 9'd0) & ~link_busy[task_link]
                      & (task_start ? ~group_active[task_group]
                                    : (behind | (ahead & (ahead_count <= JOIN_LIMIT)
                                                       & (ahead_count <= {3'b000, snapshot_run}))));

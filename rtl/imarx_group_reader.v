@@ -63,6 +63,7 @@ module imarx_group_reader (
     output reg  [7:0]   snapshot_run,
     output reg          snapshot_sync,
     output wire         snapshot_touched,
+    output reg          snapshot_open,
     input  wire         link_join,
     input  wire [4:0]   join_link,
     input  wire [9:0]   join_unread,
@@ -306,6 +307,7 @@ module imarx_group_reader (
     wire [31:0]  room;
     wire [319:0] unread_flat;
     wire [287:0] since_flat;
+    wire [31:0]  open_flat;
     wire [255:0] fsn_flat;
     wire [255:0] slot_flat;
     wire [255:0] run_flat;
@@ -527,6 +529,7 @@ module imarx_group_reader (
             assign link_stopped[link]          = idle_ticks[1];
             assign unread_flat[10*link +: 10]  = unread;
             assign since_flat[9*link +: 9]     = since;
+            assign open_flat[link]             = frame_next;
             assign fsn_flat[8*link +: 8]       = frame_fsn;
             assign slot_flat[8*link +: 8]      = last_slot;
             assign run_flat[8*link +: 8]       = run;
@@ -555,6 +558,7 @@ module imarx_group_reader (
             snapshot_slot  <= slot_flat[8*snapshot_link +: 8];
             snapshot_run   <= run_flat[8*snapshot_link +: 8];
             snapshot_sync  <= link_sync[snapshot_link];
+            snapshot_open  <= open_flat[snapshot_link];
             watch_link     <= snapshot_link;
         end
     end

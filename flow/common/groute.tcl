@@ -49,6 +49,12 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable]
+
+# The repair's repeaters can stand where no cell stood at placement: in
+# record 48 the top's wire16176 stood 248.3 um from every complete group,
+# and in record 49 36 repeaters west of u_partition0 up to 1,547.6 um.
+# Such cells get groups here, and their tie nets are routed with the rest.
+add_spare_groups_in_reach $spare_bound $spare_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_groute_congestion.rpt
 estimate_parasitics -global_routing
