@@ -498,6 +498,31 @@ module imarx_group_fsm (
     assign ahead_count  = {2'b00, snapshot_since} + ({1'b0, frame_length} * {8'd0, distance[2:0]});
     assign slot_base    = {3'b000, snapshot_slot} + 11'd1 - {join_count[9], join_count};
 
+    // Snapshot repeats
+    // A snapshot taken between a link's FRAME and WRITTEN events pairs the new
+    // frame's F with the old frame's since, so no decision is made on it. A
+    // refusal after which an event of the link arrived is made again too, as
+    // a join is at its apply cycle. The event port sends the WRITTEN within a
+    // few cycles of its FRAME; the repeat count only keeps a link whose
+    // WRITTEN never comes from holding the state machine, and such a link is
+    // refused at this boundary.
+    localparam [4:0] REPEAT_LIMIT = 5'd31;
+
+    reg  [4:0]  snapshot_repeats;
+    wire        snapshot_repeat;
+
+    assign snapshot_repeat = (snapshot_open | (~join_ok & snapshot_touched)) & (snapshot_repeats != REPEAT_LIMIT);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            snapshot_repeats <= 5'd0;
+        end else if ((task_state == TASK_PICK) | (task_state == TASK_IDLE)) begin
+            snapshot_repeats <= 5'd0;
+        end else if ((task_state == TASK_SLOT) & snapshot_repeat) begin
+            snapshot_repeats <= snapshot_repeats + 5'd1;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             task_state    <= TASK_IDLE;
@@ -600,31 +625,6 @@ module imarx_group_fsm (
                     task_state <= TASK_IDLE;
                 end
             endcase
-        end
-    end
-
-    // Snapshot repeats
-    // A snapshot taken between a link's FRAME and WRITTEN events pairs the new
-    // frame's F with the old frame's since, so no decision is made on it. A
-    // refusal after which an event of the link arrived is made again too, as
-    // a join is at its apply cycle. The event port sends the WRITTEN within a
-    // few cycles of its FRAME; the repeat count only keeps a link whose
-    // WRITTEN never comes from holding the state machine, and such a link is
-    // refused at this boundary.
-    localparam [4:0] REPEAT_LIMIT = 5'd31;
-
-    reg  [4:0]  snapshot_repeats;
-    wire        snapshot_repeat;
-
-    assign snapshot_repeat = (snapshot_open | (~join_ok & snapshot_touched)) & (snapshot_repeats != REPEAT_LIMIT);
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            snapshot_repeats <= 5'd0;
-        end else if ((task_state == TASK_PICK) | (task_state == TASK_IDLE)) begin
-            snapshot_repeats <= 5'd0;
-        end else if ((task_state == TASK_SLOT) & snapshot_repeat) begin
-            snapshot_repeats <= snapshot_repeats + 5'd1;
         end
     end
 
