@@ -327,6 +327,7 @@ module imarx_tb;
             "contention": u_reader.run_contention();
             "correction": u_links.run_correction();
             "joinstall": u_failure.run_stall_after_join();
+            "joinphase": u_reader.run_join_phase();
             "rate": begin
                 u_traffic.start_up();
                 u_reader.run_seventh_slot_rate();

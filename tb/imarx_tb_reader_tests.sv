@@ -862,4 +862,329 @@ module imarx_tb_reader_tests;
         $display("%0t: tests beside the stopped-link test done", $realtime);
     endtask
 
+    // ========================================================================
+    // Joins at every phase of a frame start against the group's boundary
+    // ========================================================================
+
+    localparam int PHASE_PERCENT = 5;
+    localparam int PHASE_PLANNED = 4;
+    localparam int PHASE_SETTLE  = 400;
+    localparam int PHASE_DELIVER = 3000;
+
+    // Case A leads, one octet apart from group to group
+    localparam int PHASE_LEAD = 28;
+
+    int phases_running = 0;
+
+    function automatic int phase_first(input int group, input int code, input int shift);
+        return (20 + group) * m_of_code(code) + m_of_code(code) - 16 - shift;
+    endfunction
+
+    task automatic phase_config(input int group, input int behind, input int joiners [$],
+                                input int code);
+        u_ctl.set_group(group, code);
+        u_ctl.enable_line(behind, code);
+        foreach (joiners[i])
+            u_ctl.enable_line(joiners[i], code);
+        u_score.expect_link(behind, CHECK_FULL, group);
+        foreach (joiners[i])
+            u_score.expect_link(joiners[i], CHECK_FULL, group);
+        u_ctl.add_member(behind, group);
+    endtask
+
+    // The joiners share one byte phase and run lead_slots cells and
+    // lead_octets octets ahead of the link behind. Every line meets its ICP
+    // 12 cells after the start and position 0 after 16 + shift cells, so
+    // that groups of other shifts reach their boundaries apart.
+    function automatic void phase_start(input int group, input int behind, input int joiners [$],
+                                        input int code, input int lead_slots,
+                                        input int lead_octets, input int shift, input int noise);
+        int m;
+        int first;
+        int offset;
+        m      = m_of_code(code);
+        first  = phase_first(group, code, shift);
+        offset = m - 4 - shift;
+        u_tx.start_link(behind, group, code, offset, first, noise + lead_octets, PHASE_PERCENT, 0);
+        foreach (joiners[i])
+            u_tx.start_link(joiners[i], group, code, (offset + lead_slots) % m, first + lead_slots,
+                            noise, PHASE_PERCENT, 0);
+    endfunction
+
+    // Owed cells of link l in this frame below this position
+    function automatic int cells_left(input int l, input int frame, input int positions);
+        int count;
+        count = 0;
+        foreach (u_score.sent[l][i])
+            if (u_score.sent[l][i].fabs == frame && u_score.sent[l][i].position < positions
+                && u_score.owed(l, u_score.sent[l][i]))
+                count++;
+        return count;
+    endfunction
+
+    // The joiners are added early in a frame of the started group and must be
+    // ACTIVE at its next boundary. Both sides stop right after that boundary,
+    // the link behind after its last cell of the frame and the joiners after
+    // their latest cell at position 0, so the group waits at (F', 0) for the
+    // link behind and every joiner holds exactly its join count.
+    task automatic phase_join(input int group, input int behind, input int joiners [$],
+                              input int code, input int lead_slots, input int lead_octets,
+                              input int shift);
+        int          m;
+        int          add_position;
+        int          frame;
+        int          target;
+        int          state;
+        int          reason;
+        int          unread;
+        int          member;
+        int          left;
+        int          waited;
+        bit          ready;
+        bit [1:0]    stopped;
+        int          links [$];
+        logic [31:0] rdata;
+        logic [31:0] expected;
+
+        m            = m_of_code(code);
+        add_position = (m == 256) ? 40 : 4;
+        links        = joiners;
+        links.push_front(behind);
+
+        // Group started, every line in IMA SYNC. A joiner far ahead waits as
+        // many frames more, so that the slot of (F', 0) is one that it wrote.
+        frame = phase_first(group, code, shift) / m + 2 + (lead_slots + m - 1) / m;
+        for (int extra = 0; extra < 3; extra++) begin
+            u_tx.wait_position(behind, frame, add_position);
+            u_ctl.read_link(behind, state, reason, unread, member);
+            ready = state == STATE_ACTIVE;
+            foreach (joiners[i]) begin
+                u_ctl.read_ok(addr_part(joiners[i], PART_LINK_STATUS), rdata);
+                ready &= rdata[3:0] == 4'hA;
+            end
+            if (ready)
+                break;
+            frame++;
+        end
+        if (!ready) begin
+            imarx_tb.fail($sformatf("group %0d: link %0d not ACTIVE or a joiner not in IMA SYNC by FSN %0d",
+                                    group, behind, (frame - 1) & 255));
+            return;
+        end
+
+        // Joiners added
+        target = frame + 1;
+        foreach (links[i])
+            for (int k = 0; k < PHASE_PLANNED; k++)
+                if (target * m + k > u_tx.next_index[links[i]])
+                    u_tx.plan_header(links[i], target * m + k, 40'd0);
+        foreach (joiners[i]) begin
+            u_score.require_from(joiners[i], target);
+            u_ctl.add_member(joiners[i], group);
+        end
+        if (u_tx.next_index[behind] > frame * m + m - 4)
+            imarx_tb.fail($sformatf("group %0d: MEMBER 1 written at (%0d, %0d) of link %0d, too late for the boundary",
+                                    group, (u_tx.next_index[behind] / m) & 255,
+                                    u_tx.next_index[behind] % m, behind));
+
+        // Both sides stopped after the boundary. One thread watches both
+        // lines, because Verilator keeps the variables that a fork inside
+        // this task uses in one static copy, shared by the groups' threads.
+        stopped = 2'b00;
+        while (stopped != 2'b11) begin
+            @(posedge imarx_tb.core_clk);
+            if (!stopped[0] && u_tx.next_index[behind] >= target * m) begin
+                u_tx.set_mode(behind, TX_SILENT);
+                stopped[0] = 1'b1;
+            end
+            if (!stopped[1] && u_tx.next_index[joiners[0]] >= target * m + lead_slots + 1) begin
+                foreach (joiners[i])
+                    u_tx.set_mode(joiners[i], TX_SILENT);
+                stopped[1] = 1'b1;
+            end
+        end
+        u_links.wait_line_idle(behind);
+        u_links.wait_line_idle(joiners[0]);
+        imarx_tb.core_wait(PHASE_SETTLE);
+
+        // Group held at (F', 0), joiners ACTIVE with their join count
+        expected = 32'h8000_0000 | (32'(target & 255) << 8) | 32'(code);
+        u_ctl.read_ok(addr_group(group), rdata);
+        if (rdata != expected)
+            imarx_tb.fail($sformatf("group %0d reads %h after the boundary into FSN %0d, expected %h",
+                                    group, rdata, target & 255, expected));
+        u_ctl.read_link(behind, state, reason, unread, member);
+        if (state != STATE_ACTIVE || unread != 0)
+            imarx_tb.fail($sformatf("group %0d: link %0d in state %0d with %0d unread at (%0d, 0), expected ACTIVE with 0",
+                                    group, behind, state, unread, target & 255));
+        foreach (joiners[i]) begin
+            u_ctl.read_link(joiners[i], state, reason, unread, member);
+            $display("group %0d, M = %0d: link %0d, %0d slots and %0d octets ahead of link %0d, state %0d with %0d unread after the boundary into FSN %0d",
+                     group, m, joiners[i], lead_slots, lead_octets, behind, state, unread,
+                     target & 255);
+            if (state != STATE_ACTIVE || unread != lead_slots + 1)
+                imarx_tb.fail($sformatf("link %0d, %0d slots and %0d octets ahead of link %0d, in state %0d reason %0d with %0d unread after the first boundary of group %0d (FSN %0d), expected ACTIVE with %0d",
+                                        joiners[i], lead_slots, lead_octets, behind, state, reason,
+                                        unread, group, target & 255, lead_slots + 1));
+        end
+
+        // Lines again at their old lead, then the first cells of F' in order
+        u_tx.set_mode(behind, TX_RUN);
+        imarx_tb.core_wait(53 - lead_octets);
+        foreach (joiners[i])
+            u_tx.set_mode(joiners[i], TX_RUN);
+        u_tx.wait_position(behind, target, PHASE_PLANNED + 8);
+        waited = 0;
+        do begin
+            imarx_tb.core_wait(100);
+            waited += 100;
+            left = 0;
+            foreach (links[i])
+                left += cells_left(links[i], target, PHASE_PLANNED + 4);
+        end while (left != 0 && waited < PHASE_DELIVER);
+        foreach (links[i]) begin
+            left = cells_left(links[i], target, PHASE_PLANNED + 4);
+            if (left != 0)
+                imarx_tb.fail($sformatf("group %0d: %0d cells of link %0d at (%0d, 0 to %0d) not delivered",
+                                        group, left, links[i], target & 255, PHASE_PLANNED + 3));
+        end
+    endtask
+
+    // Case A: one link joins less than a cell ahead at M = 256, with its
+    // frame start swept an octet at a time across the group's boundary, in 16
+    // groups at once. Group g has links g and g + 8, or g + 8 and g + 16, so
+    // each joiner has its partition's event port to itself within 5 cycles
+    // of its own events. The reader's steps alternate between even and odd
+    // cycles, so the joiners of odd groups start an octet later and the leads
+    // meet the boundary at both parities.
+    function automatic int ahead_behind(input int group);
+        return (group < 8) ? group : group + 8;
+    endfunction
+
+    task automatic ahead_join(input int group);
+        int behind;
+        behind = ahead_behind(group);
+        phase_join(group, behind, '{behind + 8}, 3, 0, PHASE_LEAD + group, 2 * group);
+
+        // Stopped, so that the reader keeps up with the groups still to join.
+        // The link behind stops after the same cell as the joiner, because a
+        // cell of the joiner beyond it would never be read.
+        u_tx.set_mode(behind + 8, TX_SILENT);
+        while (u_tx.next_index[behind] < u_tx.next_index[behind + 8])
+            @(posedge imarx_tb.core_clk);
+        u_tx.set_mode(behind, TX_SILENT);
+    endtask
+
+    task automatic join_phases_ahead();
+        $display("%0t: joins less than a cell ahead at M = 256, leads of %0d to %0d octets", $realtime,
+                 PHASE_LEAD, PHASE_LEAD + 15);
+        for (int g = 0; g < 16; g++)
+            phase_config(g, ahead_behind(g), '{ahead_behind(g) + 8}, 3);
+        for (int g = 0; g < 16; g++)
+            phase_start(g, ahead_behind(g), '{ahead_behind(g) + 8}, 3, 0, PHASE_LEAD + g, 2 * g,
+                        6 * (g % 8) + g % 2);
+        for (int g = 0; g < 16; g++) begin
+            automatic int group = g;
+            phases_running++;
+            fork
+                begin
+                    ahead_join(group);
+                    phases_running--;
+                end
+            join_none
+        end
+        wait (phases_running == 0);
+        imarx_tb.drain_and_check(4000);
+        u_traffic.check_cells_register();
+    endtask
+
+    // Case B: all eight links of partition 1 join group 0 behind link 0, and
+    // those of partition 3 group 1 behind link 16, in one byte phase. The
+    // event port sends their eight FRAME events first, so each WRITTEN comes
+    // 8 cycles after its FRAME.
+    localparam int SHARED_LEADS [2] = '{33, 37};
+
+    function automatic void shared_links(input int group, output int behind, output int joiners [$]);
+        behind = 16 * group;
+        joiners.delete();
+        for (int l = 8 + 16 * group; l < 16 + 16 * group; l++)
+            joiners.push_back(l);
+    endfunction
+
+    task automatic shared_join(input int group);
+        int behind;
+        int joiners [$];
+        shared_links(group, behind, joiners);
+        phase_join(group, behind, joiners, 3, 0, SHARED_LEADS[group], 14 + 2 * group);
+    endtask
+
+    // Case C: one link joins 128 slots and a few octets ahead at M = 32 in
+    // each of groups 2 to 8, and both leave after one more boundary
+    localparam int FAR_LEADS [7]    = '{31, 32, 33, 34, 35, 36, 37};
+    localparam int FAR_PAIRS [7][2] = '{'{1, 2}, '{3, 4}, '{5, 6}, '{7, 23}, '{17, 18}, '{19, 20},
+                                        '{21, 22}};
+
+    task automatic far_join(input int pair);
+        int behind;
+        int ahead;
+        behind = FAR_PAIRS[pair][0];
+        ahead  = FAR_PAIRS[pair][1];
+        phase_join(2 + pair, behind, '{ahead}, 0, 128, FAR_LEADS[pair], 2 * pair);
+        retire_links('{behind, ahead}, 2 + pair);
+    endtask
+
+    task automatic join_phases_shared();
+        int behind;
+        int joiners [$];
+
+        $display("%0t: joins of eight links of one partition at M = 256, and 128 slots ahead at M = 32",
+                 $realtime);
+        u_failure.fresh_core();
+        for (int g = 0; g < 2; g++) begin
+            shared_links(g, behind, joiners);
+            phase_config(g, behind, joiners, 3);
+        end
+        foreach (FAR_PAIRS[i])
+            phase_config(2 + i, FAR_PAIRS[i][0], '{FAR_PAIRS[i][1]}, 0);
+        for (int g = 0; g < 2; g++) begin
+            shared_links(g, behind, joiners);
+            phase_start(g, behind, joiners, 3, 0, SHARED_LEADS[g], 14 + 2 * g, 0);
+        end
+        foreach (FAR_PAIRS[i])
+            phase_start(2 + i, FAR_PAIRS[i][0], '{FAR_PAIRS[i][1]}, 0, 128, FAR_LEADS[i], 2 * i,
+                        7 * i + 3);
+
+        for (int g = 0; g < 2; g++) begin
+            automatic int group = g;
+            phases_running++;
+            fork
+                begin
+                    shared_join(group);
+                    phases_running--;
+                end
+            join_none
+        end
+        for (int i = 0; i < 7; i++) begin
+            automatic int pair = i;
+            phases_running++;
+            fork
+                begin
+                    far_join(pair);
+                    phases_running--;
+                end
+            join_none
+        end
+        wait (phases_running == 0);
+        imarx_tb.drain_and_check(4000);
+        u_traffic.check_cells_register();
+    endtask
+
+    task automatic run_join_phase();
+        u_traffic.start_up();
+        u_ctl.enable_reader();
+        join_phases_ahead();
+        join_phases_shared();
+    endtask
+
+
 endmodule
