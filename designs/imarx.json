@@ -82,8 +82,7 @@
       "+test=resets +seed=8",
       "+test=minreset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=minreset +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=links +seed=12",
-      "+test=joinphase +seed=16"
+      "+test=links +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -155,8 +155,11 @@ reason = "the register bank treats SEQ as NONSEQ and BUSY as IDLE, which htrans[
 # ----------------------------------------------------------------------------
 
 # Two links of one bank drained at the writer's minimum share, from phases
-# that the design bench does not reach, and header correction and detection
-# mode at the full byte rate in every partition
+# that the design bench does not reach, header correction and detection
+# mode at the full byte rate in every partition, and joins at every phase of
+# a frame start against the boundary.  The design bench holds the twelve
+# runs that sign-off allows, so joinphase runs here and does not count at a
+# release.
 [[extra_bench]]
 top       = "imarx_tb"
 files     = ["tb/imarx_tb_pkg.sv", "tb/imarx_tb_transmitter.sv", "tb/imarx_tb_scoreboard.sv",
@@ -166,7 +169,7 @@ files     = ["tb/imarx_tb_pkg.sv", "tb/imarx_tb_transmitter.sv", "tb/imarx_tb_sc
              "tb/imarx_tb_reader_tests.sv", "tb/imarx_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=contention +seed=13", "+test=contention +seed=15",
-             "+test=correction +seed=14"]
+             "+test=correction +seed=14", "+test=joinphase +seed=16"]
 
 # ----------------------------------------------------------------------------
 # Scan
