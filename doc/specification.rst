@@ -1525,7 +1525,8 @@ own. After legalisation a point more than 195 um from every complete group gets 
 and the stage stops if one is left over 200 um. At the top, the clock tree stage adds groups
 in the same way after the tree is built, for the register root's delay buffers, which run
 along the north margin past the context table where no cell stood at placement; these groups
-are on no tree either. The distance from a cell to a
+are on no tree either. At both levels the global route stage adds groups in the same way after
+its repair, for repeaters that the repair placed beyond every group's reach. The distance from a cell to a
 group is taken to the far corner of the box of the group's cells. The pitch of 160 um leaves
 30 um of the 200 um bound for a group's own box (about 25 x 15 um laid out, up to 80 um wide
 and high together after legalisation) and 5 um for cells that later steps move. Cells in the

@@ -16,7 +16,7 @@ partitions (`imarx_partition`, eight links and four 2048x64 SRAMs each) stand in
 top (`imarx`) that holds the group reader, a 64x64 context table, a 512x64 output buffer and
 the register bank.
 
-![Top level, final layout: the picture of record 48 (build/imarx/final.png), the layout of main](runs/top_route.png)
+![Top level, final layout: the picture of record 48 (build/imarx/final.png), the last routed top of main's floorplan](runs/top_route.png)
 
 ## Main after release 1.1
 
@@ -48,7 +48,7 @@ read-data multiplexers and the cell bus stage (commit 98c377c). With both, the t
 after the clock tree ended with no overflow; with either alone it overflowed 251 and 54 times
 (record 48, runs 73 to 75; specification, section 8.3; design review R19).
 
-Record 48 (`runs/pnr_route.rst`) is the layout of main's RTL and floorplan: the RTL of commit
+Record 48 (`runs/pnr_route.rst`) is the last routed layout of main's floorplan: the RTL of commit
 83cf958 with the bench of 28c9065, the floorplan of 98c377c, built by `make -j 2 THREADS=8
 SIGNOFF_JOBS=6 signoff` in clean checkouts of 964f2af, 98c377c and d5f81b8 on one build folder,
 each run going on from the first stage whose inputs had changed. Its partition is record 47's
@@ -59,10 +59,39 @@ between `net11543` and `_23766_`, two nets of T's logic in the channel between `
 and the output buffer, which the DRC check does not show (see the targets table). Of the 11 own
 checks, 9 passed. `scan_enable_timing` failed as before, and `floorplan_measures_imarx` failed
 on the spare cells: two cells of the top stand over 200 um from every complete spare group, the
-farthest a repeater in the lower column of T at 248.3 um. Main's layout is therefore not signed
+farthest a repeater in the lower column of T at 248.3 um. Record 48 is therefore not signed
 off, and no release was made on it. Record 49, the same top with the fabric ports on the north
 edge, routed with no violation through its ECO, but is not signed off, and its floorplan change
 is not in this state (`runs/pnr_route.rst`, record 49).
+
+Main also decides no join, refusal or start on a snapshot that the reader took between a
+link's FRAME and WRITTEN events (commits 0feeb30 and a04016f, specification, section 4.6).
+Such a snapshot paired the new frame's F with the old frame's since, so a link less than one
+cell, or 128 slots at M = 32, ahead of its group was refused at every boundary. The bench's
+test `joinphase` sweeps the joining link's lead from 28 to 43 octets at M = 256 in 16 groups at
+once, joins the eight links of one partition in one byte phase so that their WRITTEN events
+queue 8 cycles behind their FRAME events, and joins 7 pairs 128 slots ahead at M = 32. With
+seed 16 it fails on the RTL of 3b516e8 with 21 failed checks and passes on main. It runs in the
+top's extra bench, since the design bench holds the twelve runs that sign-off allows, so it
+does not count at a release.
+
+Record 50 (`runs/pnr_route.rst`) is the layout of main with that mend, built from synthesis on
+an empty build folder. Its global route stage now gives a spare group to any cell that the
+repair placed out of reach of every complete group (specification, section 8.6), which added
+one group in the top. Its partition ended SIGNOFF PASS with 29 checks and record 48's
+figures to the last digit (run 82, setup +1.719 ns, hold +0.0235 ns). Its top routed after the tree with
+no overflow after 6 extra iterations and in detail with no violation and no antenna violation
+(108 minutes, run 84). The build was stopped there, since the top's ECO, trunk stage, views and
+sign-off take about three hours more, so record 50's top is not signed off. Whether it is free
+of record 48's LVS short, and whether its final cells stand within reach of the spare groups,
+is not known, and the pending list keeps both rows. The targets table below is therefore of
+record 48's top.
+
+The last layout that passed sign-off is release 1.1 (commit 28f43c7, record 44). It lacks these
+changes of main: the repairs of the reader, the group state machine and the frame
+tracker (commits bba9345 to 83cf958), the join mend above, the wider upper part of T and the
+output buffer's orientation (964f2af, 98c377c), and the spare groups after the global route's
+repair.
 
 ## Release 1.1
 
@@ -135,7 +164,8 @@ committed figures. In record 41, `make signoff` took 131 minutes and `make relea
 ## Targets and results
 
 The targets of the specification are listed against the measured figures below, for record
-48, the layout of main. Figures come from the sign-off runs of record 48 (runs 76 and 77,
+48, the last routed top, and for record 50's partition where a row names run 82. Record 50, the
+layout of main, has not reached the top's sign-off (see above). Figures come from the sign-off runs of record 48 (runs 76 and 77,
 `runs/signoff.csv`, `runs/partition_signoff_excerpt_48.txt`, `runs/top_signoff_excerpt_48.txt`)
 and from the own checks of its build (`runs/own_checks.csv`), unless a row names another run.
 The partition of record 48 is record 47's layout. Release 1.1's figures (record 44) are in
@@ -145,7 +175,7 @@ recorded in `runs/pnr_route.rst`.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Outline at RTL freeze | `die_area_um2` at most 3,079,000 (partition) and 20,496,000 (top, bounding box) | partition 1,711.20 x 1,799.28 um, 3,078,928 um2; top bounding box 5,512.80 x 3,717.84 um, 20,495,708 um2 (the L itself covers 15,419,574 um2) | sign-off goals, record 48 |
-| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.719 ns, hold +0.0235 ns, both modes, every corner (sign-off, extracted) | record 48, `signoff run` |
+| Core clock, partition | 11.625 ns at the slow corner, hold at the fast corner, 5% OCV | setup +1.719 ns, hold +0.0235 ns, both modes, every corner (sign-off, extracted), the same in records 48 and 50 | record 50, run 82, `signoff run` |
 | Core clock, top | as above | setup +0.070 ns, hold +0.081 ns (sign-off, partitions by their timing views); flat across both levels setup +0.070 ns, hold +0.117 ns (slow) and +0.035 ns (fast), +0.178 ns across the partitions' boundary at the fast corner | record 48, `signoff run`, `scripts/flat_timing.sh` |
 | Clock balance, top | registers at ports within 0.5 ns of the mean | port skew 0.143 ns, clock pin slew 43.6 ps of 150 (typical); the partitions' register means stand +0.034 to +0.102 ns (slow) and +0.044 to +0.071 ns (fast) from the top's registers: **`u_partition1` at the slow corner misses the aim of 0.1 ns by 0.002 ns**, the rest within it; every SRAM clocked at least 0.151 ns (fast; 0.116 ns derated) before its capture registers | record 48, `signoff run`, `scripts/clock_tree.sh` |
 | Cell bus throughput | at most 14 cycles per cell | 14 (`FIGURE cycles_per_cell`, bench run test=workload) | `signoff run`, record 48 |
@@ -156,14 +186,14 @@ recorded in `runs/pnr_route.rst`.
 | Reader latency | at most 7 cycles | 6 for all 11,242 and 6,125 data reads of the check's two runs | `tests/latency/run.sh`, record 48 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run`, record 48 |
 | Partition cells | about 16,000 | 17,124 at the first synthesis (5,426 flops, 77 clock gates) | `make synth-partition` |
-| Top's own cells | about 12,000 | 30,483 at the first synthesis (5,052 flops); 34,833 cells and 771,728 um2 with the two SRAMs at the synthesis of record 48 | `make synth-top` |
+| Top's own cells | about 12,000 | 30,483 at the first synthesis (5,052 flops); 34,924 cells and 771,705 um2 with the two SRAMs at the synthesis of record 50 (record 48: 34,833) | `make synth-top` |
 | Partition utilisation | 52% at RTL freeze | 52.2% at placement without the spare cells, 53.3% with them (502,315 and 512,989 um2 on 962,434 um2 of rows that can hold cells, record 42); 61.1% on the final layout, 60.0% without the spare cells (tree, hold repair and diodes included) | `make check-floorplan`; `scripts/floorplan_measures.tcl`, record 48 |
 | Channels | at most 40 um | P0/P1 38.64 um, P2/P3 39.84 um | `scripts/floorplan_measures.tcl`, record 48 |
 | Routing | no overflow, no violation | partition: overflow 0, router violations 0 after its trunk stage (record 47); top: overflow 0 after 22 extra iterations, detailed route 0 violations after five iterations, 0 after the ECO and the trunk stage in the router's own check; sign-off routing and antenna checks pass at both levels, but LVS finds one short in the top (see Sign-off) | record 48 |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.088% (VSS) and 0.080% (VDD) at 41.9 mW; top 0.119% (VDD) and 0.089% (VSS) at 215.7 mW, the partitions' power included | `signoff run`, record 48 |
 | Manufacturability report | three zeros | 0.00 um of clock trunk wire off Metal4 and Metal5, 0 padding violations and 0 shapes on reserved Metal5 tracks at both levels | `scripts/manufacturability.tcl`, record 48 |
 | Top DRC with the kit's extra rules | no marker | not run on record 48. Release 1.1: PASS, 862 rules, `drc_violations` 0, on record 44's own top GDS (`runs/top_extra_drc_excerpt_44.txt`) | `signoff/imarx_extra_drc.toml`, record 44 |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks (the kit's extra DRC rules included); top: **SIGNOFF FAIL**, LVS 11 of 12 items, one short between `net11543` (`_51187_/B1` at x = 1,769.04 um, y = 2,046.87 um) and `_23766_` (`_51189_/Y` at x = 1,777.92 um, y = 2,077.11 um); DRC with the kit's main rules passed; 29 other checks passed | `signoff run --record`, record 48 |
+| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS, 29 checks (the kit's extra DRC rules included), records 48 and 50 (run 82, `runs/partition_signoff_excerpt_50.txt`); top of record 48: **SIGNOFF FAIL**, LVS 11 of 12 items, one short between `net11543` (`_51187_/B1` at x = 1,769.04 um, y = 2,046.87 um) and `_23766_` (`_51189_/Y` at x = 1,777.92 um, y = 2,077.11 um); DRC with the kit's main rules passed; 29 other checks passed | `signoff run --record`, record 48 |
 | Release | `signoff run --release` SIGNOFF PASS at both levels, nothing open | no release on record 48, whose top failed sign-off. Release 1.1 (record 44): partition SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks (`runs/release_partition_excerpt_44.txt`, `runs/release_top_excerpt_44.txt`) | `make release` at 28f43c7 on record 44's build |
 
 ## Status
@@ -244,18 +274,22 @@ Closed in this state of the repository:
   early constraint checks.
 
 Open:
-- record 48, the layout of main, is not signed off: its top failed LVS on one short between
-  `net11543` and `_23766_` in the channel between `u_partition0` and the output buffer, which
-  neither the router's check nor the DRC check showed; its cause is not traced and no ECO has
-  mended it yet. Two own checks fail on it (`scan_enable_timing`, and
-  `floorplan_measures_imarx` on the spare cells), and the top's DRC with the kit's extra rules
-  was not run on it;
-- on record 48's top two cells stand over 200 um from every complete spare group, the farthest
-  a repeater (`wire16176`) in the lower column of T at 248.3 um (record 47: 191.4 um at most);
-  why the spare groups there no longer reach it was not traced;
+- record 50, the layout of main, is not finished and not signed off (see above); the last
+  layout that passed sign-off is release 1.1 (commit 28f43c7);
+- record 48's top failed LVS on one short between `net11543` and `_23766_` in the channel
+  between `u_partition0` and the output buffer, which neither the router's check nor the DRC
+  check showed; its cause was not traced, no ECO mended it, and record 50's top, routed anew,
+  has not been through LVS yet. The row stays in `signoff/pending` until a top passes LVS;
+- on record 48's top two cells stood over 200 um from every complete spare group, the farthest
+  a repeater (`wire16176`) in the lower column of T at 248.3 um. The repair of the global route
+  stage places such repeaters after the last groups were placed, so that stage now adds groups
+  for them (one in record 50). The ECO's repeaters are not covered, and record 50's final top
+  has not been measured yet, so the row stays in `signoff/pending`;
+- `joinphase` runs only in the top's extra bench, because the design bench holds the twelve
+  runs that sign-off allows, so it does not count at a release;
 - on record 48 `u_partition1`'s registers reach their mean clock arrival 0.102 ns after the
   top's own registers at the slow corner, 0.002 ns beyond the aim of 0.1 ns;
-- the top's own logic is 34,833 cells at synthesis, close to the size check's 36,000;
+- the top's own logic is 34,924 cells at synthesis (record 50), close to the size check's 36,000;
 - the reader's link limit of 10 slots has no directed test, and no bench run loses a cell of a
   departed link and then delivers a later one, so the bench's limit for such a link (a delivered
   cell at most 9 cells after the first lost one) is reached by no run; it was seen to fail on a
