@@ -746,7 +746,9 @@ register access          2, with the response registered at the end (D = 3, sect
 =======================  =========================================================================
 
 A join or start that is repeated because an event of the link arrived adds 5 cycles and another
-wait for the table. The table serves the reader first (section 4.8).
+wait for the table. Each new snapshot of section 4.6, after an open snapshot or after a refusal
+that an event of the link followed, adds 3 cycles, up to 31 of them for one link in one task.
+The table serves the reader first (section 4.8).
 
 At a boundary, or at once for a group with no ACTIVE member, a FAILED link goes to IDLE with
 MEMBER 0 and its ``IRQ_STATUS`` bit set. An ACTIVE link that is leaving goes to IDLE with MEMBER
@@ -886,8 +888,9 @@ D of a core register, state machine idle        3, a ``LINK`` read 7
 data phase of a core-register access,           9 to 10 ``hclk`` cycles, a ``LINK`` read 11 to 12
 handshake and state machine idle
 the same behind a status poll                   up to 18 ``hclk`` cycles, a ``LINK`` read 20
-longest wait behind the state machine's tasks   about 256 core cycles (149 ``hclk`` cycles), and
-                                                the waits for the context table (estimate)
+longest wait behind the state machine's tasks   about 256 core cycles (149 ``hclk`` cycles), the
+                                                waits for the context table and the repeated
+                                                snapshots and joins (estimate)
 change of the core's interrupt state to         28.5 ``hclk`` cycles at most (25 Th + 6 Tc), bus
 ``irq``                                         idle
 fall of ``core_ready`` to ERROR at the fabric   3 ``hclk`` cycles
@@ -904,16 +907,17 @@ in progress and for every task of higher priority that is ready when that one en
 one boundary a frame, and a link in ADDING starts or joins only once, so the longest burst is a
 boundary in each of the 16 groups with all 32 links joining, 16 x 4 + 32 x 6 = 256 core cycles
 or 2.98 us, before the access's own D. This is an estimate from the task lengths. The waits for
-the context table come on top, and so do 5 cycles for every join repeated after an event of its
-link. The reader takes the table first and can hold it in every cycle while it works off a
-backlog, so these waits depend on the load and not on the state machine. In steady traffic at
-line rates, the 32 links write about one slot every 560 cycles together, and a slot lets its
-group advance by one position at most, which is 32 look-aheads and about 70 cycles of the table
-(an estimate). In the twelve runs of the design bench on the present RTL, counted by a monitor
-that is not part of the bench, the longest ``LINK`` read had D = 195, of which 188 cycles were
-spent behind the starts and joins of 16 groups (``groups``, seed 4), and a data phase of 121
-``hclk`` cycles. The longest wait for the table was 69 cycles (``links``, partition 0 at one
-octet a cycle).
+the context table come on top, and so do 5 cycles for every join or start repeated after an
+event of its link and 3 cycles for every new snapshot of section 4.6. The reader takes the table
+first and can hold it in every cycle while it works off a backlog, so these waits depend on the
+load and not on the state machine. In steady traffic at line rates, the 32 links write about one
+slot every 560 cycles together, and a slot lets its group advance by one position at most, which
+is 32 look-aheads and about 70 cycles of the table (an estimate). In the twelve runs of the
+design bench on the RTL of commit a04016f, counted by a monitor that is not part of the bench,
+the longest ``LINK`` read had D = 205, of which 198 cycles were spent behind one boundary at
+which 31 links joined group 7, three of them twice (``groups``, seed 11), and a data phase of
+127 ``hclk`` cycles. The longest wait for the table was 86 cycles, in a ``LINK`` read
+(``links``, partition 0 at one octet a cycle).
 
 The core's reset state crosses into ``hclk`` as ``core_ready``. It falls at the assertion of
 the core reset and rises when the context table has been written. While the fabric sees
