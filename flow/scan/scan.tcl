@@ -192,6 +192,43 @@ proc shorten_path {items window} {
     return $order
 }
 
+# Chain ends off synchroniser first stages
+# The nearest flop that is no first stage is moved to each end, since the
+# flops next to an end are often the other stages of the same crossing.
+proc chain_ends_clear {order first_stages} {
+    set names [lmap inst $order {$inst getName}]
+    set last [expr {[llength $order] - 1}]
+
+    set tail -1
+    for {set i $last} {$i >= 0} {incr i -1} {
+        if {[lindex $names $i] ni $first_stages} {
+            set tail $i
+            break
+        }
+    }
+    set head -1
+    for {set i 0} {$i < $last} {incr i} {
+        if {$i != $tail && [lindex $names $i] ni $first_stages} {
+            set head $i
+            break
+        }
+    }
+    if {$tail < 0 || ($last > 0 && $head < 0)} {
+        utl::error FLW 57 "a chain of [llength $order] flops has no flop for each end that is not a synchroniser's first stage"
+    }
+
+    set tail_inst [lindex $order $tail]
+    set order [concat [lreplace $order $tail $tail] [list $tail_inst]]
+    if {$last > 0} {
+        if {$head > $tail} {
+            incr head -1
+        }
+        set head_inst [lindex $order $head]
+        set order [concat [list $head_inst] [lreplace $order $head $head]]
+    }
+    return $order
+}
+
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
@@ -244,13 +281,7 @@ proc stitch_scan_chains {chains file} {
             set end [expr {$number * $total / $count}]
             set order [shorten_path [lrange $members $start [expr {$end - 1}]] $scan_window]
             set start $end
-            foreach {position neighbour} {end end-1 0 1} {
-                if {[[lindex $order $position] getName] in $first_stages} {
-                    set held [lindex $order $position]
-                    lset order $position [lindex $order $neighbour]
-                    lset order $neighbour $held
-                }
-            }
+            set order [chain_ends_clear $order $first_stages]
             dict set orders $index [list $domain $order]
         }
     }
