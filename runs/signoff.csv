@@ -1,18 +1,18 @@
 name,figure,value
 imarx,bench_cycles_per_cell,14
-imarx,cell_area_um2,792931
+imarx,cell_area_um2,795725
 imarx,core_area_um2,2.04841e+07
 imarx,die_area_um2,2.04957e+07
 imarx,excepted_endpoints,362
 imarx,exceptions,28
-imarx,hold_slack_ns,0.080532
+imarx,hold_slack_ns,0.080889
 imarx,max_delays_ns,31.625
 imarx,period_ns,11.625
-imarx,power_mw,215.686
-imarx,setup_slack_ns,0.069503
-imarx,synth_cells,34827
-imarx,timed_endpoints,23535
-imarx,wire_length_um,3.6579e+06
+imarx,power_mw,215.458
+imarx,setup_slack_ns,0.391583
+imarx,synth_cells,34918
+imarx,timed_endpoints,23559
+imarx,wire_length_um,3.59058e+06
 imarx_partition,bench_cycles_per_cell,14
 imarx_partition,cell_area_um2,592962
 imarx_partition,core_area_um2,3.00638e+06
