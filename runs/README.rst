@@ -37,7 +37,7 @@ build folder that stopped at the top's trunk stage (FLW-0055, run 52 from the fl
 extraction), and run 53 from the top built again on that build from its trunk stage after the
 fix, so that runs 51 and 53 are sign-off's own but not one clean build. Runs 54 and 55 come
 from one ``make -j 2 signoff`` in a clean checkout of fedb1d1 with an empty build folder, and
-runs 56 and 57 from ``make release`` on that build at 28f43c7 (release 1.1). Runs 58 and 59 come from one ``make -j 2 signoff`` in a clean checkout of c615c80 with an empty build folder, and run 60 from the top's trunk stage run again on a copy of that build with the change of c67ffe2, with sign-off's run on the result. Run 65 is the partition of one ``make -j 2 signoff`` in a clean checkout of 04f12a2 with an empty build folder (record 47), and run 66 the partition's release bars on that build. Run 67 is record 47's top, built by the same command on that build from the top's trunk stage, with sign-off's run. Run 68 stopped at the top's global route after the tree (50 extra iterations) on the RTL of f9609a1 with run 65's partition. Runs 69 to 72 are trial global routes after placement (30 extra iterations) on the RTL of 83cf958: run 70 stopped with GRT-0229 (an edge usage of 65,535 in the first extra iteration) and run 72 was stopped after 27 iterations without converging, so neither has an overflow figure. Run 73 is the top of one ``make -j 2 THREADS=8 SIGNOFF_JOBS=6 signoff`` in a clean checkout of 964f2af, stopped by the overflow of its global route after the tree. Runs 74 and 75 are built by hand from synthesis to the global route after the tree at seven threads, in build folders of their own; their slack is from global-route parasitics after repair (run 75: after the tree, since its route did not end). Runs 76 and 77 come from ``make -j 2 THREADS=8 SIGNOFF_JOBS=6 signoff`` in a clean checkout of d5f81b8 on record 48's build, which went on from the top's detailed route; both are sign-off's own, and run 77's DRC is the one short that LVS found. Runs 78 and 79 are built by hand at four threads from record 48's netlist in a build folder of their own, with the floorplan change of record 49, which is not in this state of the repository, and run 80 by ``make THREADS=7 views-top`` on that build, its slack the flow's own after the ECO. Runs 81 to 83 come from ``make -j 2 THREADS=8`` in the checkout of main, on an empty build folder on a new machine (record 50): run 81 is the partition's final stage, its slack the flow's own, run 82 the partition's sign-off, run 83 the top's global route after the tree, its slack from global-route parasitics after repair, and run 84 the top's detailed route with its antenna rounds, after which the make was stopped. The overflow is the total of a global route, and DRC the router's own count. Area is the standard-cell area of the netlist before scan, from ``synth_stat.txt``.
+runs 56 and 57 from ``make release`` on that build at 28f43c7 (release 1.1). Runs 58 and 59 come from one ``make -j 2 signoff`` in a clean checkout of c615c80 with an empty build folder, and run 60 from the top's trunk stage run again on a copy of that build with the change of c67ffe2, with sign-off's run on the result. Run 65 is the partition of one ``make -j 2 signoff`` in a clean checkout of 04f12a2 with an empty build folder (record 47), and run 66 the partition's release bars on that build. Run 67 is record 47's top, built by the same command on that build from the top's trunk stage, with sign-off's run. Run 68 stopped at the top's global route after the tree (50 extra iterations) on the RTL of f9609a1 with run 65's partition. Runs 69 to 72 are trial global routes after placement (30 extra iterations) on the RTL of 83cf958: run 70 stopped with GRT-0229 (an edge usage of 65,535 in the first extra iteration) and run 72 was stopped after 27 iterations without converging, so neither has an overflow figure. Run 73 is the top of one ``make -j 2 THREADS=8 SIGNOFF_JOBS=6 signoff`` in a clean checkout of 964f2af, stopped by the overflow of its global route after the tree. Runs 74 and 75 are built by hand from synthesis to the global route after the tree at seven threads, in build folders of their own; their slack is from global-route parasitics after repair (run 75: after the tree, since its route did not end). Runs 76 and 77 come from ``make -j 2 THREADS=8 SIGNOFF_JOBS=6 signoff`` in a clean checkout of d5f81b8 on record 48's build, which went on from the top's detailed route; both are sign-off's own, and run 77's DRC is the one short that LVS found. Runs 78 and 79 are built by hand at four threads from record 48's netlist in a build folder of their own, with the floorplan change of record 49, which is not in this state of the repository, and run 80 by ``make THREADS=7 views-top`` on that build, its slack the flow's own after the ECO. Runs 81 to 83 come from ``make -j 2 THREADS=8`` in the checkout of main, on an empty build folder on a new machine (record 50): run 81 is the partition's final stage, its slack the flow's own, run 82 the partition's sign-off, run 83 the top's global route after the tree, its slack from global-route parasitics after repair, and run 84 the top's detailed route with its antenna rounds, after which the make was stopped. Runs 85 to 92 come from record 51's build at twelve threads in the checkout of main, on an empty build folder on a new machine: run 85 is the partition's final stage and run 86 its sign-off; runs 87 and 88 are the first top's global route and ECO, from the flow's own timing, and run 89 its sign-off, which failed crossings on a scan chain's end; runs 90 and 91 are the second top, built again from its floorplan after the stitcher's change (6c738ba), and run 92 its sign-off. The overflow is the total of a global route, and DRC the router's own count. Area is the standard-cell area of the netlist before scan, from ``synth_stat.txt``.
 The records of runs 1 to 10 are in ``pnr_floorplan.rst`` and those of runs 11 to 60 in
 ``pnr_route.rst``, under the section given, but for run 45, whose record is ``decap_fill.rst``.
 
@@ -128,6 +128,14 @@ Run  Level            Netlist and floorplan                           Stage     
 82   imarx_partition  record 50's partition, bench of c1bea6f         sign-off     +1.72     0.00      +0.02  0         0    .            50
 83   imarx            record 50's make run, c1bea6f                   groute       +0.13     0.00      +0.10  0         .    571,113      50
 84   imarx            the same                                        droute       .         .         .      .         0    571,113      50
+85   imarx_partition  record 51's make run, bcda2d1                   final        +1.72     0.00      +0.03  0         0    .            51
+86   imarx_partition  record 51's partition                           sign-off     +1.72     0.00      +0.02  0         0    .            51
+87   imarx            record 51's first top, bcda2d1                  groute       +0.13     0.00      +0.10  0         .    571,113      51
+88   imarx            the same                                        ECO          +0.77     0.00      +0.09  0         0    571,113      51
+89   imarx            the same                                        sign-off     +0.33     0.00      +0.08  0         0    571,113      51
+90   imarx            record 51's second top, 6c738ba                 groute       +0.13     0.00      +0.10  0         .    571,113      51
+91   imarx            the same                                        ECO          +0.88     0.00      +0.09  0         0    571,113      51
+92   imarx            the same                                        sign-off     +0.39     0.00      +0.08  0         0    571,113      51
 ===  ===============  ==============================================  ===========  ========  ========  =====  ========  ===  ===========  ======
 
 2. Cell counts
